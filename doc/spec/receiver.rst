@@ -177,3 +177,137 @@ comes on ``ring_rd_data`` exactly two cycles after the grant, marked by
      - no
      - yes
      - demodulator read granted
+
+Acquisition search
+==================
+
+The search looks for a pilot in the last 64 samples of a carrier every 32
+samples, so that every pilot start falls inside one window at one of 33
+alignments (0 to 32, the position of pilot symbol 0 in the window).
+
+Jobs
+----
+
+A carrier ``c`` whose bit is set in ``cfg_search_mask`` queues a search job
+when its sample count modulo 32 equals ``c`` modulo 32, that is when
+(``smp_index`` + 1) mod 32 = ``c`` mod 32. In frame order the carriers then
+queue in turn, two per frame and 512 cycles apart. The window of a job is the
+64 samples up to and including the one that queued it, so its oldest sample has
+the index ``w`` = (``smp_index`` + 1) mod 64, which is ``c`` mod 32 or that plus
+32.
+
+A job starts when the search is free and the read of the ring word holding the
+oldest sample is granted. It copies the carrier's 16 ring words into a snapshot
+buffer, oldest word first, and every pass reads the snapshot. A new sample of
+the carrier overwrites the oldest sample first, so a sample written after the
+first word's grant does not disturb the copy. The job is dropped, and
+``evt_job_dropped`` pulses once for it, in these cases:
+
+* a sample of its carrier is written before the job starts;
+* a sample of its carrier is written during the copy into a word not yet read
+  (only possible when one carrier receives more than four samples in a row);
+* it is queued while two jobs are already waiting.
+
+Two jobs can wait. A job that is dropped loses its window for good, and a burst
+whose pilot falls in that window is missed.
+
+Correlation
+-----------
+
+A job tests the 8 hypotheses of the Doppler-rate grid at all 33 alignments.
+For hypothesis ``h`` the window sample ``x(n)`` (``n`` = 0 to 63 from the
+oldest) is turned by -phi_h(n - 32), with the phase rounded to a multiple of
+pi/4:
+
+    q_h(n) = floor(((2h - 7) (n - 32)^2 + 1024) / 2048) mod 8.
+
+The turn by a multiple of pi/2 is exact. An odd ``q`` adds a turn by -pi/4,
+which sums and differences I and Q and scales them by 23/256 in place of
+1/(8 sqrt 2). An even ``q`` scales by 1/8. The result is rounded (adding half
+before the shift) and clipped to +-15 per component, giving ``y_h(n)``. The
+correlation at alignment ``a`` is
+
+    C_h(a) = sum over k = 0..31 of y_h(a + k) conj(p_k),
+
+with ``p_k`` the pilot symbol of components +-1, so it takes only additions.
+Its components fit 11 bits.
+
+Peak and threshold
+------------------
+
+The peak is the candidate with the largest ``M`` = max(\|Re C\|, \|Im C\|) +
+min(\|Re C\|, \|Im C\|) / 2 (the halving truncates) over all hypotheses and
+alignments. A tie goes to the lower hypothesis and then to the lower
+alignment. The window energy is
+
+    E = sum over n of (r(Re x(n))^2 + r(Im x(n))^2),
+
+where r() scales by 1/8 with rounding and clips to +-15 like the correlation
+input. The peak is a detection when
+
+    8 (Re C^2 + Im C^2) > ``cfg_threshold`` x E
+
+and its alignment is not 32. A pilot at alignment 32 is also alignment 0 of the
+carrier's next window, so it is reported by the next job, once. Searching
+alignment 32 still keeps a pilot there from showing up as a weaker peak at
+alignment 31.
+
+For noise alone, 8 \|C\|^2 / E is about 8 on average at one candidate and the
+peak over a job's 264 candidates is about 39. The model gave the figures below
+(pilot at a random alignment 0 to 31, random phase, no frequency offset or rate,
+200 bursts per point; noise figures from 2,000 windows of noise). The default
+threshold used by the tests is 160.
+
+.. list-table:: Detection rate in the model
+   :header-rows: 1
+
+   * - ``cfg_threshold``
+     - Es/N0 0 dB
+     - 3 dB
+     - 6 dB
+     - 10 dB
+   * - 128
+     - 0.725
+     - 0.995
+     - 1.0
+     - 1.0
+   * - 160
+     - 0.41
+     - 0.895
+     - 0.995
+     - 1.0
+   * - 192
+     - 0.09
+     - 0.66
+     - 0.935
+     - 1.0
+
+Over the 2,000 noise windows the peak statistic had a median of 39, 99% and
+99.9% quantiles of 68 and 97, and a largest value of 105, so none of the three
+thresholds gave a false detection there.
+
+Detection output
+----------------
+
+A detection is a one-cycle pulse on ``det_valid`` with the fields below, held
+until the next detection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``det_carrier[5:0]``
+     - carrier tag
+   * - ``det_hypothesis[2:0]``
+     - ``h`` of the peak
+   * - ``det_start[5:0]``
+     - index of pilot symbol 0 in the ring, (``w`` + ``a``) mod 64
+   * - ``det_corr_i[15:0]``, ``det_corr_q[15:0]``
+     - C_h(a), sign-extended
+
+Because ``w`` mod 32 = ``c`` mod 32 and alignment 32 is never reported, the
+alignment follows from the outputs as ``a`` = (``det_start`` - ``det_carrier``)
+mod 32. The carrier phase at pilot symbol 16 is close to arg(C) + pi rate_h
+(``a`` - 16)^2, because the derotation is taken about window sample 32 and not
+about the pilot's middle. ``evt_burst_detected`` pulses with ``det_valid``.

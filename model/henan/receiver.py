@@ -144,3 +144,101 @@ def sample_stream(bursts_per_carrier, start_symbol, n_symbols, noise, seed=0,
             cycle = cycle_offset + CYCLES_PER_SAMPLE * (frame * CARRIERS + slot)
             stream.append((cycle, pack_sample(i[carrier, frame], q[carrier, frame], carrier)))
     return stream
+
+
+# Acquisition
+DEFAULT_THRESHOLD = 160
+CORR_CLIP = 15
+
+
+def to_complex(window_samples):
+    """Accept complex ints, an (i, q) pair of arrays, or packed tdata words."""
+    if isinstance(window_samples, tuple) and len(window_samples) == 2:
+        i, q = window_samples
+        return np.asarray(i, dtype=np.int64) + 1j * np.asarray(q, dtype=np.int64)
+    return np.asarray(window_samples)
+
+
+def derotation_index(h, n):
+    """Phase of hypothesis h at window sample n (0..63) in steps of pi/4."""
+    t = np.asarray(n, dtype=np.int64) - WINDOW_CENTRE
+    return ((2 * h - 7) * t * t + 1024) >> 11 & 7
+
+
+def coarse(values):
+    """Sample component scaled by 1/8 with rounding and clipped to +-15."""
+    return np.clip((np.asarray(values, dtype=np.int64) + 4) >> 3, -CORR_CLIP, CORR_CLIP)
+
+
+def derotate(i, q, index):
+    """Turn by -index * pi/4 and scale by 1/8, with 23/256 standing for 1/(8 sqrt 2)."""
+    i = np.asarray(i, dtype=np.int64).copy()
+    q = np.asarray(q, dtype=np.int64).copy()
+    index = np.asarray(index, dtype=np.int64)
+    for quarter in range(3):
+        turn = (index >> 1) > quarter
+        i, q = np.where(turn, q, i), np.where(turn, -i, q)
+    odd = (index & 1) == 1
+    wide_i = np.where(odd, 23 * (i + q), 32 * i)
+    wide_q = np.where(odd, 23 * (q - i), 32 * q)
+    return (np.clip((wide_i + 128) >> 8, -CORR_CLIP, CORR_CLIP),
+            np.clip((wide_q + 128) >> 8, -CORR_CLIP, CORR_CLIP))
+
+
+def window_energy(i, q):
+    ci = coarse(i)
+    cq = coarse(q)
+    return int(np.sum(ci * ci + cq * cq))
+
+
+def magnitude(ci, cq):
+    """max + min / 2, the peak search's measure of |C|."""
+    a = np.abs(ci)
+    b = np.abs(cq)
+    return np.maximum(a, b) + (np.minimum(a, b) >> 1)
+
+
+def correlations(window_samples):
+    """C[h, a] for every hypothesis and alignment, as integer I and Q arrays."""
+    x = to_complex(window_samples)
+    if x.size != WINDOW:
+        raise ValueError("a search window has %d samples" % WINDOW)
+    xi = np.round(x.real).astype(np.int64)
+    xq = np.round(x.imag).astype(np.int64)
+    n = np.arange(WINDOW)
+    pilot = pilot_symbols()
+    pi_ = pilot.real.astype(np.int64)
+    pq_ = pilot.imag.astype(np.int64)
+    corr_i = np.zeros((HYPOTHESES, ALIGNMENTS), dtype=np.int64)
+    corr_q = np.zeros((HYPOTHESES, ALIGNMENTS), dtype=np.int64)
+    for h in range(HYPOTHESES):
+        yi, yq = derotate(xi, xq, derotation_index(h, n))
+        for a in range(ALIGNMENTS):
+            si = yi[a:a + PILOT_LENGTH]
+            sq = yq[a:a + PILOT_LENGTH]
+            corr_i[h, a] = np.sum(pi_ * si + pq_ * sq)
+            corr_q[h, a] = np.sum(pi_ * sq - pq_ * si)
+    return corr_i, corr_q, window_energy(xi, xq)
+
+
+def acquire(window_samples, threshold=DEFAULT_THRESHOLD, details=False):
+    """Search one 64-sample window, oldest sample first.
+
+    Returns (detected, hypothesis, alignment, corr) with corr the complex
+    correlation at the peak. The peak is the largest max + min/2 over all
+    hypotheses and alignments 0..32, the lowest hypothesis and then the lowest
+    alignment winning a tie. It is detected when 8 |C|^2 > threshold * energy
+    and its alignment is not 32.
+    """
+    corr_i, corr_q, energy = correlations(window_samples)
+    metric = magnitude(corr_i, corr_q)
+    flat = int(np.argmax(metric))
+    hypothesis, alignment = divmod(flat, ALIGNMENTS)
+    ci = int(corr_i[hypothesis, alignment])
+    cq = int(corr_q[hypothesis, alignment])
+    power = ci * ci + cq * cq
+    detected = 8 * power > threshold * energy and alignment != ALIGNMENTS - 1
+    result = (bool(detected), hypothesis, alignment, complex(ci, cq))
+    if details:
+        return result + (power, energy)
+    return result
