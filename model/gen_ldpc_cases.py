@@ -19,6 +19,7 @@ SETS = [
     ("decoded_full.hex", 10, False),
     ("decoded_early.hex", 10, True),
     ("decoded_short.hex", 3, True),
+    ("decoded_single.hex", 1, False),
 ]
 
 
@@ -69,7 +70,7 @@ def main():
 
     cases = pick_cases()
     llr_lines = [header("192 load words of 96 bits per codeword")]
-    decoded_lines = {name: [header(f"37 output words per codeword, {limit} iterations at most, "
+    decoded_lines = {name: [header(f"37 output words per codeword, iteration limit {limit}, "
                                    f"early stop {'on' if early else 'off'}")] for name, limit, early in SETS}
     for number, (label, seed, ebn0_db) in enumerate(cases):
         info, llrs = codeword(seed, ebn0_db)
@@ -78,7 +79,7 @@ def main():
         for name, limit, early in SETS:
             bits, iterations, ok = ldpc.decode(llrs, limit, early)
             errors = int(np.count_nonzero(bits != info))
-            decoded_lines[name].append(f"// codeword {number}: {iterations} iterations, parity "
+            decoded_lines[name].append(f"// codeword {number}: iterations run {iterations}, parity "
                                        f"{'satisfied' if ok else 'not satisfied'}, {errors} info bit errors\n")
             decoded_lines[name] += [f"{word:08x}\n" for word in ldpc.output_words(bits, iterations, ok)]
 
