@@ -20,14 +20,24 @@ the point exp(j(pi/4 + m pi/2)) scaled to components of +-1, so 0 is (+1, +1),
    * - Pilot symbols
      - Indices ``m``
    * - 0 to 15
-     - 3 0 0 1 1 3 1 3 0 2 0 3 1 3 0 0
+     - 2 2 2 2 1 3 1 3 3 1 1 3 2 2 0 0
    * - 16 to 31
-     - 1 2 0 1 2 2 1 3 2 1 1 0 3 3 3 2
+     - 0 0 2 2 3 1 1 3 1 3 1 3 0 0 0 0
 
-The sequence was chosen by a local search over QPSK sequences for the lowest
-peak aperiodic autocorrelation sidelobe. Its largest sidelobe is 7.2 against a
-main lobe of 64 (-18.9 dB), and the sum of its symbols is 2 + 2j, so a DC offset
-at the input hardly leaks into the correlation.
+The pilot is a quaternary Golay sequence, so that a search lane can correlate
+with it in five lattice stages of two additions each instead of 32 additions
+per alignment. The sequence ``a_k`` comes from the recursion
+
+    a_i(k) = a_(i-1)(k) + w_i b_(i-1)(k - D_i),
+    b_i(k) = a_(i-1)(k) - w_i b_(i-1)(k - D_i),
+
+starting from a single 1 in both, with delays ``D`` = 16, 2, 8, 1, 4 and
+weights ``w`` = 1, 1, j, 1, j. The pilot is ``p_k`` = (1 + j) conj(a_(31-k)).
+Over all 122,880 choices of delay order and weights, the lowest peak aperiodic
+autocorrelation sidelobe is 8 against a main lobe of 64 (-18.1 dB). This
+sequence reaches it, and its delay order needs the fewest delay flops among
+those that do, because the long delays sit in the early, narrow stages. Its symbols sum to zero, so a DC offset at the input does not
+leak into the correlation.
 
 Payload mapping
 ---------------

@@ -16,9 +16,13 @@ AMPLITUDE = 32
 FULL_SCALE = 127
 
 # Pilot, as QPSK indices m of the symbol exp(j * (pi / 4 + m * pi / 2)) * sqrt(2)
-PILOT_INDEX = (3, 0, 0, 1, 1, 3, 1, 3, 0, 2, 0, 3, 1, 3, 0, 0,
-               1, 2, 0, 1, 2, 2, 1, 3, 2, 1, 1, 0, 3, 3, 3, 2)
+PILOT_INDEX = (2, 2, 2, 2, 1, 3, 1, 3, 3, 1, 1, 3, 2, 2, 0, 0,
+               0, 0, 2, 2, 3, 1, 1, 3, 1, 3, 1, 3, 0, 0, 0, 0)
 QPSK_POINTS = np.array([1 + 1j, -1 + 1j, -1 - 1j, 1 - 1j])
+
+# Golay recursion behind the pilot: stage delays and weights
+GOLAY_DELAYS = (16, 2, 8, 1, 4)
+GOLAY_WEIGHTS = (1, 1, 1j, 1, 1j)
 
 # Doppler-rate grid: rate_h = (2h - 7) * 2**-RATE_SHIFT cycles per sample squared
 HYPOTHESES = 8
@@ -31,6 +35,30 @@ ALIGNMENTS = WINDOW - PILOT_LENGTH + 1
 def pilot_symbols():
     """The 32 pilot symbols, components +-1."""
     return QPSK_POINTS[list(PILOT_INDEX)].copy()
+
+
+def golay_sequence():
+    """a_k of the recursion a_i = a_(i-1) + w_i b_(i-1)(k - D_i), b_i = a_(i-1) - w_i b_(i-1)(k - D_i)."""
+    a = np.zeros(PILOT_LENGTH, dtype=complex)
+    a[0] = 1
+    b = a.copy()
+    for delay, weight in zip(GOLAY_DELAYS, GOLAY_WEIGHTS):
+        late = np.concatenate([np.zeros(delay), b[:-delay]])
+        a, b = a + weight * late, a - weight * late
+    return a
+
+
+def golay_correlate(y):
+    """Pilot correlation of a stream y by the Golay lattice, as the lanes compute it.
+
+    Output n is C at alignment n - 31, valid from n = 31 on.
+    """
+    a = (1 - 1j) * np.asarray(y, dtype=complex)
+    b = a.copy()
+    for delay, weight in zip(GOLAY_DELAYS, GOLAY_WEIGHTS):
+        late = np.concatenate([np.zeros(delay), b[:-delay]])
+        a, b = a + weight * late, a - weight * late
+    return a
 
 
 def modulate(code_bits):
