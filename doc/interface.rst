@@ -250,7 +250,7 @@ APB3 slave
      - 12
      - ``apb_pclk``
      -
-     - byte address. Bits ``[1:0]`` are ignored.
+     - byte address of a 32-bit register
    * - ``apb_psel``
      - in
      - 1
@@ -304,9 +304,10 @@ The slave follows APB3 with wait states. Every register lives in the ``clk``
 domain, so an access is carried across by a four-phase handshake and takes
 about 6 ``apb_pclk`` cycles of wait states. ``apb_prdata``, ``apb_pready`` and
 ``apb_pslverr`` come straight from flops. ``apb_pslverr`` is 1 for an access to
-an unmapped address, which has no effect and reads 0, and for an access
-interrupted by a core reset (see `Where requests meet`_). Writes to read-only
-registers are ignored without an error.
+an unmapped address or with ``apb_paddr[1:0]`` not zero, which has no effect
+and reads 0, and for an access interrupted by a core reset (see `Where requests
+meet`_). Writes to read-only registers are ignored without an error. An access
+starts in its setup phase and ``apb_pready`` rises only in its access phase.
 
 JTAG TAP
 --------
@@ -452,9 +453,9 @@ and W1C (write 1 to clear). A counter counts events since ``rst_n`` modulo
    * - 0x018
      - ``THRESHOLD``
      - RW
-     - 0x0000_0040
-     - ``[7:0]`` detection threshold, scaled by window energy as the
-       acquisition section of the specification defines
+     - 0x0000_00A0
+     - ``[7:0]`` detection threshold (``cfg_threshold``), which the
+       acquisition search compares with the peak scaled by the window energy
    * - 0x01C
      - ``DECODER``
      - RW
@@ -539,8 +540,9 @@ Where requests meet
        handshake is idle. The access then executes normally.
    * - Core reset during an APB access already passed to the core
      - The access completes, after the core is out of reset, with
-       ``apb_pslverr`` = 1. It has no lasting effect, because the core reset
-       clears every register. A read returns 0.
+       ``apb_pslverr`` = 1 and read data 0. It has no lasting effect, because
+       the core reset clears every register. An access that the core executed
+       just before the reset can instead complete normally with its result.
    * - APB reset during an access
      - The access ends without a response. It takes effect once or not at
        all, never twice. ``apb_pready`` stays low after the release until the
