@@ -98,6 +98,18 @@ samples away from the pilot's middle looks like an extra frequency of ``r d``
 cycles per sample across the pilot. Taking ``n`` from the middle of the window
 rather than its start keeps ``d`` within 16 samples instead of 48, which is
 what makes this spacing possible. Rates outside +-8 x 2^-13 are not searched.
+The 0.3 dB figure is for exact arithmetic. With the lanes' 1/8 scaling and pi/4
+phase steps, a clean pilot at nominal level correlates to at least 0.9 of its
+ideal value (256) for every grid and midpoint rate at alignments 0, 16 and 31.
+
+Note that at these rates the quadratic phase across the 32 pilot symbols is at
+most 0.7 rad, so the correlation power of neighbouring hypotheses differs by a
+few percent. The reported hypothesis is the template that fitted the pilot best
+and not an estimate of the rate to one grid step. In the model, a clean pilot
+at the window's middle with the rate of hypothesis 0 or 7 gives at least 15%
+more power at that hypothesis than at the opposite one, while at alignments 0
+and 31 the middle hypotheses 3 and 4 usually win, because a pilot off centre
+sees the derotation as an extra frequency.
 
 Samples
 =======
