@@ -1,0 +1,156 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and a second review of the plan followed. Each row gives the failing case that
+was shown, its severity, the fix now in the design and the run or check that
+covers it. No requirement was eased. Test names refer to runs of the top bench
+(``tb/henan_rx_tb.sv``, ``+test=NAME``), of the partition bench
+(``tb/ldpc_dec_tb.sv``) or to flow reports, as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With all 64 carriers in frame order, every carrier reached its search
+       point in the same 1,024-cycle frame, so later jobs found their windows
+       partly overwritten and about 45% of pilot alignments were never
+       searched, while the drop rule never fired.
+     - high
+     - Carrier c queues a job when its sample count modulo 32 equals c modulo
+       32, so jobs arrive evenly every 512 cycles. A job copies its window to
+       a snapshot buffer at start and fits 480 cycles at ``LANES`` = 2. A job
+       whose carrier receives a sample before it starts is dropped and
+       counted.
+     - top bench ``alignment``: pilots at every alignment 0 to 32, all
+       detected, no job dropped
+   * - R2
+     - The payload phase was fixed open-loop at the pilot. A 20 Hz residual
+       offset turns the phase by about 1.5 rad by the end of the payload, and
+       a Doppler-rate error left by the hypothesis grid grows faster still, so
+       LLR signs flip and the CRC fails.
+     - high
+     - Two passes per 48-symbol block column: a time-ordered pass with a
+       decision-directed phase and frequency tracker seeded from the pilot,
+       keeping one correction per ring word, then the decoder-order pass that
+       applies them.
+     - top bench ``workload``: a burst with a 20 Hz offset and a Doppler
+       rate midway between grid points decodes and matches the model
+   * - R3
+     - Decoding used both posterior ports in every cycle, so loading the next
+       codeword could not overlap decoding and throughput fell short.
+     - medium
+     - One free cycle on both ports after every second row group (816 cycles
+       an iteration). Loads use the free write cycles and drains the free read
+       cycles.
+     - partition bench ``workload`` (``FIGURE codeword_cycles``, goal at most
+       8,500) and the RTL assertion on the 16-cycle write-back bound
+   * - R4
+     - BIST normally starts with the pool idle, so every partition's root
+       clock gate was closed and 16 of the 18 SRAMs saw no clock. Their fail
+       flags stayed clear and a faulty die passed.
+     - high
+     - The top's ``clk_en`` flop takes the dispatcher's enable or the BIST
+       run flag, and ``BIST_EN`` rises at least two cycles later.
+     - top bench ``mbist_clean`` and ``mbist_fault`` from an idle pool
+   * - R5
+     - One broadcast address served both 512- and 1,024-word SRAMs. A 10-bit
+       March aliases the small memories, and a 9-bit March leaves record words
+       512 to 767 untested.
+     - medium
+     - 10-bit broadcast address. Collars of 512-word SRAMs hold their BIST
+       enables and compare off while address bit 9 is set.
+     - top bench ``mbist_fault`` with a fault on a record word above 511;
+       partition bench ``mbist_fault``
+   * - R6
+     - Reset synchronizers on a scan chain reset their domain during shift
+       when a 0 passes their second stage.
+     - medium
+     - In test mode each reset synchronizer passes its raw reset port, and the
+       tester holds the resets inactive during shift.
+     - scan shift simulation through every chain (not run yet)
+   * - R7
+     - Samples kept arriving during BIST. A ring write could land in the
+       cycle before or after a ``BIST_EN`` edge, which the SRAM forbids, and
+       samples accepted during BIST were lost silently.
+     - medium
+     - During BIST ``s_axis_tready`` is low and every functional ``MEN`` is
+       held low from one cycle before a ``BIST_EN`` rise to one cycle after
+       its fall. The ring and search state are cleared after the run.
+     - top bench ``mbist_clean`` with samples at the full rate
+   * - R8
+     - Turned by 90 degrees, the SRAMs' Metal4 supply bars run parallel to
+       the Metal5 straps, which then meet them only by chance, and supply pins
+       stay open.
+     - high
+     - A macro grid over each strip joins every bar to the vertical TopMetal1
+       straps with stacked vias.
+     - power grid check of the partition floorplan stage, and the CI check
+       for unconnected supplies
+   * - R9
+     - The first partition outline gave 51% utilization, not 56%, and the
+       band under the strips would have had to hold nearly all the logic at
+       about 90% density.
+     - medium
+     - Outline from the formula, recomputed from the measured cell area.
+       Pipeline registers and write-back storage are placed in the columns
+       beside their strips.
+     - placement report of density per region and the global-route
+       congestion summary
+   * - R10
+     - A payload that does not start on a ring-word boundary spans 13 ring
+       words per block column. Reading only 12 leaves the last symbols of the
+       column without their own phase correction, which loses bursts near the
+       working SNR.
+     - high
+     - The demodulator reads 13 words and keeps 13 corrections when the
+       payload is not word-aligned, and masks samples outside the column so
+       that the tracker uses each symbol once.
+     - top bench ``word_positions``: payloads at all four sample positions
+       near the decoding threshold
+   * - R11
+     - In the top-level workload each decoder iterates for under 1% of the
+       time, so power and IR drop taken over the whole run describe idle
+       decoders, and the power ratios use the wrong full-load figure.
+     - high
+     - The workload ends four bursts in the same symbol period with early
+       stop off. Full-load power is taken only over the window in which all
+       four decoders iterate, and one-satellite power while its decoder
+       iterates.
+     - top bench ``workload`` and ``one_satellite`` power windows
+   * - R12
+     - Choosing ``LANES`` by cell count alone could select one lane, whose
+       jobs take longer than their mean interval, so nearly half the jobs, and
+       their bursts, are dropped at full load.
+     - medium
+     - ``LANES`` is chosen from 2 and 3 only. The 64-carrier workload must
+       drop no job.
+     - top bench ``workload`` and ``alignment``: drop counter zero
+   * - R13
+     - BIST started through the TAP while a decoder iterates overwrites its
+       posterior memory. A March ending on a zero background leaves an
+       all-zero codeword, which meets every parity check and a zero-seeded
+       CRC, and was delivered as a good burst.
+     - high
+     - Starting BIST aborts every burst slot, dispatcher entry and decoder
+       codeword and holds them cleared until the ring is cleared. A packet
+       already begun ends with ``m_axis_tuser`` set. The CRC starts from all
+       ones, so an all-zero codeword fails it.
+     - top bench ``mbist_abort``; partition bench ``bist_abort``
+   * - R14
+     - The register crossing had no rule for one side being reset alone. A
+       core reset could replay the last APB write, and a write started during
+       the reset could complete at once and be lost.
+     - medium
+     - Four-phase request and acknowledge handshake that either reset clears
+       on both sides through synchronizers, ``apb_pready`` held low until both
+       sides are ready, a stated outcome for an interrupted access and a
+       minimum length for each reset.
+     - top bench ``resets``
