@@ -264,8 +264,9 @@ next column. After 36 data words comes the status word with ``dout_last``.
 In a sustained run the reads of one codeword follow the last read of the
 previous one, so codewords complete every 816 x ``cfg_max_iter`` cycles, 8,160
 at ten iterations. With early stop on, the decoder waits after each iteration
-until its last write-back has decided convergence, which adds 16 cycles per
-iteration.
+until its last write-back has decided convergence, which adds 14 cycles per
+iteration (a codeword that converges in six iterations takes 4,980 cycles from
+the start of its decode to the decision).
 
 Clocks and gating
 -----------------
