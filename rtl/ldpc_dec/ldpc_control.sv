@@ -555,16 +555,36 @@ module ldpc_control (
 
     // An idle decoder leaves every SRAM deselected
     idle_memories: assert property (@(posedge clk) disable iff (!rst_n)
-        !busy |-> !post_next_rd_en && !post_next_wr_en && !rec_next_rd_en && !rec_next_wr_en);
+        busy || !(post_next_rd_en || post_next_wr_en || rec_next_rd_en || rec_next_wr_en));
+
+    // Read history for the two assertions below. It feeds nothing else, so
+    // synthesis drops it together with the assertions.
+    logic [13:0][8:0] read_history_address;
+    logic [13:0] read_history_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_history_valid <= 14'd0;
+        end else begin
+            read_history_valid <= {read_history_valid[12:0], decode_issue};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_history_address[0] <= decode_address;
+        for (int k = 1; k < 14; k++) begin
+            read_history_address[k] <= read_history_address[k-1];
+        end
+    end
 
     // Each write-back lands 14 cycles after its read, inside the 16 allowed
     write_back_distance: assert property (@(posedge clk) disable iff (!rst_n || hold)
-        update_valid |-> $past(decode_issue, 14) && update_address == $past(decode_address, 14));
+        !update_valid || (read_history_valid[13] && update_address == read_history_address[13]));
 
     // No word is read while its write-back is pending
-    for (genvar k = 1; k <= 14; k++) begin : g_pending
+    for (genvar k = 0; k < 14; k++) begin : g_pending
         read_while_pending: assert property (@(posedge clk) disable iff (!rst_n || hold)
-            decode_issue && $past(decode_issue, k) |-> decode_address != $past(decode_address, k));
+            !(decode_issue && read_history_valid[k]) || decode_address != read_history_address[k]);
     end
 
 endmodule
