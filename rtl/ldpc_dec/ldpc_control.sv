@@ -6,6 +6,7 @@
 module ldpc_control (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        hold,
     input  logic        bist_request,
 
@@ -73,7 +74,6 @@ module ldpc_control (
     } group_info_t;
 
     typedef struct packed {
-        logic        valid;
         logic [2:0]  position;
         logic [3:0]  rotation;
         logic        record;
@@ -109,10 +109,12 @@ module ldpc_control (
 
     // Pipeline tokens
     token_t      issue_token;
-    token_t      read_token;
-    token_t      capture_token;
-    token_t      rotate_token;
-    token_t      subtract_token;
+    logic [4:0]  token_valid;
+    token_t      token [5];
+    logic [4:0]  clk_token;
+    logic        clk_result;
+    logic        clk_update;
+    logic        clk_done;
     logic [6:0]  delay_valid;
     logic        out_valid;
     logic [2:0]  out_position;
@@ -168,6 +170,7 @@ module ldpc_control (
     logic [1:0]  decoding_next;
     logic [1:0]  draining_next;
     logic        busy;
+    logic        result_load;
 
     // Read schedule lookup
     ldpc_schedule_rom u_read_rom (
@@ -255,9 +258,8 @@ module ldpc_control (
         end
     end
 
-    // Read tokens up to the subtract stage
+    // Read tokens up to the subtract stage: issue, read, capture, rotate, subtract
     always_comb begin
-        issue_token.valid = decode_issue;
         issue_token.position = position;
         issue_token.rotation = read_rotation;
         issue_token.record = rec_next_rd_en;
@@ -269,40 +271,49 @@ module ldpc_control (
         issue_token.info.early_stop = early_stop;
     end
 
-    token_t issue_token_q;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_token_q <= '0;
-            read_token <= '0;
-            capture_token <= '0;
-            rotate_token <= '0;
-            subtract_token <= '0;
+            token_valid <= 5'd0;
         end else if (hold) begin
-            issue_token_q <= '0;
-            read_token <= '0;
-            capture_token <= '0;
-            rotate_token <= '0;
-            subtract_token <= '0;
+            token_valid <= 5'd0;
         end else begin
-            issue_token_q <= issue_token;
-            read_token <= issue_token_q;
-            capture_token <= read_token;
-            rotate_token <= capture_token;
-            subtract_token <= rotate_token;
+            token_valid <= {token_valid[3:0], decode_issue};
         end
     end
 
-    assign capture_valid = capture_token.valid;
-    assign capture_rotation = capture_token.rotation;
-    assign capture_position = capture_token.position;
-    assign capture_first_iteration = (capture_token.info.iteration == 5'd1);
-    assign rotate_valid = rotate_token.valid;
-    assign rotate_position = rotate_token.position;
-    assign subtract_valid = subtract_token.valid;
-    assign subtract_position = subtract_token.position;
-    assign record_valid = capture_token.record;
-    assign record_slot = capture_token.position;
+    for (genvar s = 0; s < 5; s++) begin : g_token
+        token_t stage;
+
+        clock_gate u_gate_token (
+            .clk         (clk),
+            .enable      (s == 0 ? decode_issue : token_valid[s-1]),
+            .test_enable (scan_en),
+            .gated_clk   (clk_token[s])
+        );
+
+        if (s == 0) begin : g_issue
+            always_ff @(posedge clk_token[s]) begin
+                stage <= issue_token;
+            end
+        end else begin : g_next
+            always_ff @(posedge clk_token[s]) begin
+                stage <= token[s-1];
+            end
+        end
+
+        assign token[s] = stage;
+    end
+
+    assign capture_valid = token_valid[2];
+    assign capture_rotation = token[2].rotation;
+    assign capture_position = token[2].position;
+    assign capture_first_iteration = (token[2].info.iteration == 5'd1);
+    assign rotate_valid = token_valid[3];
+    assign rotate_position = token[3].position;
+    assign subtract_valid = token_valid[4];
+    assign subtract_position = token[4].position;
+    assign record_valid = token_valid[2] && token[2].record;
+    assign record_slot = token[2].position;
 
     // Delay line loads
     always_ff @(posedge clk or negedge rst_n) begin
@@ -311,29 +322,40 @@ module ldpc_control (
         end else if (hold) begin
             delay_valid <= 7'd0;
         end else begin
-            delay_valid <= {delay_valid[5:0], subtract_token.valid};
+            delay_valid <= {delay_valid[5:0], subtract_valid};
         end
     end
 
-    assign delay_load = {delay_valid, subtract_token.valid};
+    assign delay_load = {delay_valid, subtract_valid};
 
     // Update sequence: starts when a row group's result is complete
+    assign result_load = subtract_valid && subtract_position == 3'd7;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
             out_position <= 3'd0;
-            result_info <= '0;
         end else if (hold) begin
             out_valid <= 1'b0;
             out_position <= 3'd0;
-        end else if (subtract_token.valid && subtract_token.position == 3'd7) begin
+        end else if (result_load) begin
             out_valid <= 1'b1;
             out_position <= 3'd0;
-            result_info <= subtract_token.info;
         end else if (out_valid) begin
             out_position <= out_position + 3'd1;
             out_valid <= (out_position != 3'd7);
         end
+    end
+
+    clock_gate u_gate_result (
+        .clk         (clk),
+        .enable      (result_load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_result)
+    );
+
+    always_ff @(posedge clk_result) begin
+        result_info <= token[4].info;
     end
 
     assign update_load = out_valid;
@@ -352,25 +374,27 @@ module ldpc_control (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             update_valid <= 1'b0;
-            update_address <= 9'd0;
-            write_rotation <= 4'd0;
-            update_first <= 1'b0;
-            update_last <= 1'b0;
-            update_parity_fail <= 1'b0;
-            update_info <= '0;
         end else if (hold) begin
             update_valid <= 1'b0;
         end else begin
             update_valid <= out_valid;
-            if (out_valid) begin
-                update_address <= {result_info.buffer, write_column, write_sum[2:0]};
-                write_rotation <= (write_sum[3] && write_shift == 4'd11) ? 4'd0 : write_shift + {3'd0, write_sum[3]};
-                update_first <= result_info.layer == 4'd0 && result_info.group == 3'd0 && out_position == 3'd0;
-                update_last <= result_info.layer == LAST_LAYER && result_info.group == 3'd7 && out_position == 3'd7;
-                update_parity_fail <= parity_fail;
-                update_info <= result_info;
-            end
         end
+    end
+
+    clock_gate u_gate_update (
+        .clk         (clk),
+        .enable      (out_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_update)
+    );
+
+    always_ff @(posedge clk_update) begin
+        update_address <= {result_info.buffer, write_column, write_sum[2:0]};
+        write_rotation <= (write_sum[3] && write_shift == 4'd11) ? 4'd0 : write_shift + {3'd0, write_sum[3]};
+        update_first <= result_info.layer == 4'd0 && result_info.group == 3'd0 && out_position == 3'd0;
+        update_last <= result_info.layer == LAST_LAYER && result_info.group == 3'd7 && out_position == 3'd7;
+        update_parity_fail <= parity_fail;
+        update_info <= result_info;
     end
 
     // Records of the row group, written while it updates. The last
@@ -397,8 +421,6 @@ module ldpc_control (
             iteration_parity_ok <= 1'b0;
             iteration_unchanged <= 1'b0;
             iteration_done <= 1'b0;
-            iteration_converged <= 1'b0;
-            done_info <= '0;
         end else if (hold) begin
             iteration_done <= 1'b0;
         end else begin
@@ -407,11 +429,19 @@ module ldpc_control (
                 iteration_parity_ok <= parity_ok_next;
                 iteration_unchanged <= unchanged_next;
             end
-            if (update_valid && update_last) begin
-                iteration_converged <= parity_ok_next && unchanged_next;
-                done_info <= update_info;
-            end
         end
+    end
+
+    clock_gate u_gate_done (
+        .clk         (clk),
+        .enable      (update_valid && update_last),
+        .test_enable (scan_en),
+        .gated_clk   (clk_done)
+    );
+
+    always_ff @(posedge clk_done) begin
+        iteration_converged <= parity_ok_next && unchanged_next;
+        done_info <= update_info;
     end
 
     assign codeword_finished = iteration_done && (done_info.last_by_count || (done_info.early_stop && iteration_converged));

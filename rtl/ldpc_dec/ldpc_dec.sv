@@ -150,6 +150,7 @@ module ldpc_dec (
     ldpc_control u_control (
         .clk                     (clk_root),
         .rst_n                   (rst_n_sync),
+        .scan_en                 (scan_en),
         .hold                    (bist_en_q),
         .bist_request            (bist_en),
         .cfg_max_iter            (cfg_max_iter),
