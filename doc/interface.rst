@@ -560,9 +560,11 @@ Where requests meet
    * - ``IDCODE`` or ``BYPASS`` while a run is in progress
      - Work as usual.
    * - ``jtag_trst_n`` or Test-Logic-Reset while a run is in progress
-     - The run goes on and its result can be read after the TAP reset.
+     - The run goes on and its result can be read after the TAP reset. A
+       start that the core had already seen may still start a run.
    * - ``rst_n`` while a run is in progress or a start is pending
      - The run or the start is cancelled, and done and running read 0.
+       ``MBIST_RUN`` while the core is in reset is ignored.
    * - BIST started during traffic
      - Every burst slot, dispatcher entry and decoder codeword is discarded,
        and the sample ring and search state are cleared. A packet already
