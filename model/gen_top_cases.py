@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+"""Writes the cases of the henan_rx testbench into tests/cases/henan_rx."""
+
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from henan import framing, ldpc  # noqa: E402
+from henan import receiver as rx  # noqa: E402
+
+CASE_DIR = os.path.join(ROOT, "tests", "cases", "henan_rx")
+GENERATOR = "gen_top_cases.py"
+MAGIC = 0x48520001
+CFG_WORDS = 4096
+LIST_BASE = 64
+BURST_WORDS = 8
+FRAME_WORDS = 20
+MASK32 = 0xFFFFFFFF
+MASK64 = (1 << 64) - 1
+
+# Configuration words, as the bench reads them
+CFG = {
+    "noise_seed": 1,
+    "noise_gain": 2,
+    "mask_low": 3,
+    "mask_high": 4,
+    "threshold": 5,
+    "max_iter": 6,
+    "early_stop": 7,
+    "bursts": 8,
+    "frames": 9,
+    "detected": 10,
+    "dropped": 11,
+    "lost": 12,
+    "delivered": 13,
+    "crc_errors": 14,
+    "symbols": 15,
+    "detections": 16,
+    "detection_base": 17,
+    "decode_cycles": 18,
+}
+
+# Burst flags
+FLAG_PILOT_ONLY = 1
+FLAG_HOLD = 2
+
+
+# Bench noise
+
+def _mix(x):
+    x = x ^ (x >> np.uint32(16))
+    x = x * np.uint32(0x7FEB352D)
+    x = x ^ (x >> np.uint32(15))
+    x = x * np.uint32(0x846CA68B)
+    return x ^ (x >> np.uint32(16))
+
+
+def _nibble_sum(bits):
+    return ((bits & 15) + ((bits >> 4) & 15) + ((bits >> 8) & 15) + ((bits >> 12) & 15)).astype(np.int64) - 30
+
+
+def bench_noise(seed, gain, carriers, samples):
+    """I and Q of the bench's noise, (carrier, sample count) arrays, as the bench makes them."""
+    with np.errstate(over="ignore"):
+        c = np.arange(carriers, dtype=np.uint32)[:, None]
+        n = np.arange(samples, dtype=np.uint32)[None, :]
+        x = np.uint32(seed) ^ (c * np.uint32(0x9E3779B1)) ^ (n * np.uint32(0x85EBCA77))
+        x = _mix(x)
+    i = np.clip(_nibble_sum(x & np.uint32(0xFFFF)) * gain, -127, 127)
+    q = np.clip(_nibble_sum(x >> np.uint32(16)) * gain, -127, 127)
+    return i, q
+
+
+class Scenario:
+    """Every carrier's samples, by the count at which the design takes them."""
+
+    def __init__(self, name, samples, noise_seed=1, noise_gain=1, mask=(1 << 64) - 1,
+                 threshold=rx.DEFAULT_THRESHOLD, max_iter=10, early_stop=False):
+        self.name = name
+        self.samples = samples
+        self.noise_seed = noise_seed
+        self.noise_gain = noise_gain
+        self.mask = mask
+        self.threshold = threshold
+        self.max_iter = max_iter
+        self.early_stop = early_stop
+        self.noise = bench_noise(noise_seed, noise_gain, rx.CARRIERS, samples)
+        self.streams = {}
+        self.bursts = []
+        self.frames = []
+        self.expect = {"dropped": 0, "lost": 0, "delivered": 0, "crc_errors": 0}
+        self.detections = []
+        self.decode_cycles = 0
+
+    def stream(self, epoch):
+        if epoch not in self.streams:
+            self.streams[epoch] = (self.noise[0].copy(), self.noise[1].copy())
+        return self.streams[epoch]
+
+    def place(self, carrier, start, symbols, flags=0, info=0, epoch=0):
+        """Put quantized symbols on a carrier from sample count start on, in an epoch."""
+        i, q = rx.quantize(symbols)
+        end = start + i.size
+        if end > self.samples:
+            raise ValueError("burst runs past the scenario")
+        for other in self.bursts:
+            if (other["carrier"] == carrier and other["epoch"] == epoch
+                    and start < other["end"] and other["start"] < end):
+                raise ValueError("bursts overlap on carrier %d" % carrier)
+        stream_i, stream_q = self.stream(epoch)
+        stream_i[carrier, start:end] = i
+        stream_q[carrier, start:end] = q
+        burst = {"carrier": carrier, "start": start, "end": end, "i": i, "q": q, "epoch": epoch,
+                 "flags": flags | (epoch << 4), "info": info, "frame": None}
+        self.bursts.append(burst)
+        return burst
+
+    def window(self, carrier, count, epoch=0):
+        """The 64 samples before count, oldest first."""
+        stream_i, stream_q = self.stream(epoch)
+        return (stream_i[carrier, count - rx.WINDOW:count], stream_q[carrier, count - rx.WINDOW:count])
+
+    def search(self, epochs=(0,)):
+        """Every detection of every enabled carrier: (epoch, count, carrier, hypothesis, alignment, corr)."""
+        found = []
+        for epoch in epochs:
+            for carrier in range(rx.CARRIERS):
+                if not (self.mask >> carrier) & 1:
+                    continue
+                first = carrier % 32 if carrier % 32 else 32
+                for count in range(first, self.samples + 1, 32):
+                    if count < rx.WINDOW:
+                        continue
+                    detected, hypothesis, alignment, corr = rx.acquire(
+                        self.window(carrier, count, epoch), self.threshold)
+                    if detected:
+                        found.append((epoch, count, carrier, hypothesis, alignment, corr))
+        found.sort()
+        self.detections = found
+        return found
+
+    def add_frame(self, header, info_bits, ok):
+        words = [word for word, _, _ in framing.output_frame(header, info_bits, ok)]
+        tuser = framing.output_frame(header, info_bits, ok)[-1][2]
+        self.frames.append(words + [tuser])
+        return len(self.frames) - 1
+
+    def write(self):
+        cfg = [0] * LIST_BASE
+        cfg[0] = MAGIC
+        values = {
+            "noise_seed": self.noise_seed,
+            "noise_gain": self.noise_gain,
+            "mask_low": self.mask & MASK32,
+            "mask_high": self.mask >> 32,
+            "threshold": self.threshold,
+            "max_iter": self.max_iter,
+            "early_stop": int(self.early_stop),
+            "bursts": len(self.bursts),
+            "frames": len(self.frames),
+            "detected": len(self.detections),
+            "symbols": self.samples,
+            "detections": len(self.detections),
+            "decode_cycles": self.decode_cycles,
+        }
+        values.update(self.expect)
+        bursts = sorted(self.bursts, key=lambda b: (b["carrier"], b["start"]))
+        samples = []
+        listing = []
+        for burst in bursts:
+            listing += [burst["carrier"], burst["start"], burst["end"] - burst["start"], len(samples),
+                        MASK32 if burst["frame"] is None else burst["frame"], burst["flags"],
+                        0, burst["info"]]
+            samples += [((int(q) & 0xFF) << 8) | (int(i) & 0xFF) for i, q in zip(burst["i"], burst["q"])]
+        values["detection_base"] = LIST_BASE + len(listing)
+        for epoch, count, carrier, _, _, _ in self.detections:
+            listing.append((carrier << 24) | (epoch << 20) | count)
+        for key, value in values.items():
+            cfg[CFG[key]] = value & MASK32
+        cfg += [value & MASK32 for value in listing]
+        if len(cfg) > CFG_WORDS:
+            raise ValueError("case %s is too long for the bench" % self.name)
+        note = "// generated by model/%s, do not edit" % GENERATOR
+        os.makedirs(CASE_DIR, exist_ok=True)
+        base = os.path.join(CASE_DIR, self.name)
+        with open(base + "_cfg.hex", "w") as out:
+            out.write(note + "\n")
+            out.writelines("%08x\n" % value for value in cfg)
+        with open(base + "_smp.hex", "w") as out:
+            out.write(note + "\n")
+            out.writelines("%04x\n" % value for value in (samples or [0]))
+        with open(base + "_frm.hex", "w") as out:
+            out.write(note + "\n")
+            for frame in (self.frames or [[0] * FRAME_WORDS]):
+                out.writelines("%016x\n" % (value & MASK64) for value in frame)
+        print("%s: %d bursts, %d frames, %d detections" % (self.name, len(self.bursts),
+                                                          len(self.frames), len(self.detections)))
+
+
+def random_codeword(rng):
+    data = rng.integers(0, 2, framing.DATA_BITS)
+    info = np.array(framing.info_with_crc(data), dtype=np.int64)
+    return info, ldpc.encode(info)
+
+
+# Cases
+
+def alignment_case():
+    """A pilot at every alignment 0 to 32 of the job that should find it, all on different carriers."""
+    rng = np.random.default_rng(11)
+    scenario = Scenario("alignment", samples=192, noise_seed=0x5A17, noise_gain=1)
+    for alignment in range(rx.ALIGNMENTS):
+        carrier = (alignment * 2 + alignment // 32) % rx.CARRIERS
+        count = 96 + carrier % 32 if carrier % 32 else 128
+        _, code = random_codeword(rng)
+        burst = rx.make_burst(code, 0.0, 0.0, rng.uniform(0, 2 * np.pi), 10.0, int(rng.integers(1 << 30)))
+        scenario.place(carrier, count - rx.WINDOW + alignment, burst[:rx.PILOT_LENGTH], FLAG_PILOT_ONLY,
+                       info=alignment)
+    found = scenario.search()
+    carriers = sorted({carrier for _, _, carrier, _, _, _ in found})
+    if len(found) != rx.ALIGNMENTS or len(carriers) != rx.ALIGNMENTS:
+        raise AssertionError("the model does not find every pilot once: %r" % (found,))
+    scenario.write()
+
+
+def mbist_case():
+    """Noise before the run, then a pilot after it, which the restarted search must find."""
+    rng = np.random.default_rng(12)
+    scenario = Scenario("mbist", samples=160, noise_seed=0xB157, noise_gain=1)
+    _, code = random_codeword(rng)
+    burst = rx.make_burst(code, 0.0, 0.0, 1.0, 10.0, 7)
+    carrier = 37
+    scenario.place(carrier, 96 + carrier % 32 - rx.WINDOW + 13, burst[:rx.PILOT_LENGTH], FLAG_PILOT_ONLY,
+                   epoch=1)
+    found = scenario.search(epochs=(0, 1))
+    if [(epoch, carrier) for epoch, _, carrier, _, _, _ in found] != [(1, 37)]:
+        raise AssertionError("the model should find the one pilot after the run: %r" % (found,))
+    scenario.write()
+
+
+def idle_case():
+    scenario = Scenario("idle", samples=64, noise_seed=0x1D1E, noise_gain=2, mask=0)
+    scenario.write()
+
+
+def main():
+    alignment_case()
+    mbist_case()
+    idle_case()
+
+
+if __name__ == "__main__":
+    main()
