@@ -261,6 +261,13 @@ next column. After 36 data words comes the status word with ``dout_last``.
    * - 31:6
      - zero
 
+A lone codeword at ten iterations, with ``dout_ready`` held high, gives its
+status word 8,346 cycles after its last load word is taken: 8,160 cycles of
+reads, the 14-cycle write-back tail and about 170 cycles of drain. A noiseless
+codeword with early stop takes 1,002 cycles. While the next codeword decodes,
+the drain has only the free read cycles, so in a sustained run a codeword's
+status word comes about 1,600 cycles after its decode ends.
+
 In a sustained run the reads of one codeword follow the last read of the
 previous one, so codewords complete every 816 x ``cfg_max_iter`` cycles, 8,160
 at ten iterations. With early stop on, the decoder waits after each iteration
@@ -300,5 +307,18 @@ flight, holds its control idle, and keeps ``llr_ready``, ``dout_valid`` and
 SRAM enables directly, and the macros' ``BIST_EN`` pins take ``bist_en`` one
 register later than the others. The functional enables are therefore low on
 the edges next to every ``BIST_EN`` change, as the SRAM datasheet requires. The
-BIST controller must keep ``bist_men`` low in the first two cycles after it
-raises ``bist_en`` and in the cycle before it lowers it.
+BIST controller must keep ``bist_men`` low in the first two cycles in which
+``bist_en`` is high. It may lower ``bist_en`` in the cycle after its last
+operation.
+
+Assertions
+----------
+
+The RTL carries three assertions, which simulation checks and synthesis
+ignores. Every posterior write-back must land exactly 14 cycles after the read
+of the same word. No decode read may address a word that was read in the 14
+cycles before, because that word's write-back is still pending. A decoder that
+is idle (nothing loaded, decoding or draining) must leave every SRAM enable
+low. The read history that the first two need exists only for them, so
+synthesis scripts must run ``chformal -remove`` after reading the RTL.
+
