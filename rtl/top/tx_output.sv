@@ -42,6 +42,9 @@ module tx_output (
     logic [4:0]  word_count_q;
     logic [15:0] sequence_q;
     logic        ready_q;
+    logic        good_q;
+    logic        failed_q;
+    logic        crc_error_q;
 
     logic [5:0]  beat_count_next;
     logic [63:0] tdata_next;
@@ -191,8 +194,21 @@ module tx_output (
     assign m_axis_tlast = tlast_q;
     assign m_axis_tuser = tuser_q;
 
-    assign evt_delivered_good = delivered & tlast_q & ~tuser_q;
-    assign evt_delivered_failed = delivered & tlast_q & tuser_q;
-    assign evt_crc_error = delivered & tlast_q & crc_bad_q;
+    // Delivery events, registered so that m_axis_tready reaches only flops
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            good_q <= 1'b0;
+            failed_q <= 1'b0;
+            crc_error_q <= 1'b0;
+        end else begin
+            good_q <= delivered & tlast_q & ~tuser_q;
+            failed_q <= delivered & tlast_q & tuser_q;
+            crc_error_q <= delivered & tlast_q & crc_bad_q;
+        end
+    end
+
+    assign evt_delivered_good = good_q;
+    assign evt_delivered_failed = failed_q;
+    assign evt_crc_error = crc_error_q;
 
 endmodule
