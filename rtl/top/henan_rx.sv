@@ -247,6 +247,7 @@ module henan_rx #(
     burst_demod u_burst_demod (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .flush            (flush),
         .smp_valid        (smp_valid),
         .smp_carrier      (smp_carrier),
