@@ -319,6 +319,7 @@ ignores. Every posterior write-back must land exactly 14 cycles after the read
 of the same word. No decode read may address a word that was read in the 14
 cycles before, because that word's write-back is still pending. A decoder that
 is idle (nothing loaded, decoding or draining) must leave every SRAM enable
-low. The read history that the first two need exists only for them, so
-synthesis scripts must run ``chformal -remove`` after reading the RTL.
+low. The read history that the first two need exists only for them and
+disappears when synthesis reads the RTL without assertions
+(``read_slang --ignore-assertions``).
 
