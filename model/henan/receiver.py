@@ -199,7 +199,7 @@ def coarse(values):
 
 
 def derotate(i, q, index):
-    """Turn by -index * pi/4 and scale by 1/8, with 23/256 standing for 1/(8 sqrt 2)."""
+    """Turn coarse samples by -index * pi/4, with 23/32 standing for 1/sqrt(2)."""
     i = np.asarray(i, dtype=np.int64).copy()
     q = np.asarray(q, dtype=np.int64).copy()
     index = np.asarray(index, dtype=np.int64)
@@ -207,10 +207,9 @@ def derotate(i, q, index):
         turn = (index >> 1) > quarter
         i, q = np.where(turn, q, i), np.where(turn, -i, q)
     odd = (index & 1) == 1
-    wide_i = np.where(odd, 23 * (i + q), 32 * i)
-    wide_q = np.where(odd, 23 * (q - i), 32 * q)
-    return (np.clip((wide_i + 128) >> 8, -CORR_CLIP, CORR_CLIP),
-            np.clip((wide_q + 128) >> 8, -CORR_CLIP, CORR_CLIP))
+    turned_i = np.clip((23 * (i + q) + 16) >> 5, -CORR_CLIP, CORR_CLIP)
+    turned_q = np.clip((23 * (q - i) + 16) >> 5, -CORR_CLIP, CORR_CLIP)
+    return np.where(odd, turned_i, i), np.where(odd, turned_q, q)
 
 
 def window_energy(i, q):
@@ -240,7 +239,7 @@ def correlations(window_samples):
     corr_i = np.zeros((HYPOTHESES, ALIGNMENTS), dtype=np.int64)
     corr_q = np.zeros((HYPOTHESES, ALIGNMENTS), dtype=np.int64)
     for h in range(HYPOTHESES):
-        yi, yq = derotate(xi, xq, derotation_index(h, n))
+        yi, yq = derotate(coarse(xi), coarse(xq), derotation_index(h, n))
         for a in range(ALIGNMENTS):
             si = yi[a:a + PILOT_LENGTH]
             sq = yq[a:a + PILOT_LENGTH]

@@ -42,7 +42,7 @@ def test_lattice_matches_direct_correlation():
     q = rng.integers(-127, 128, 64)
     corr_i, corr_q, _ = rx.correlations((i, q))
     for h in range(rx.HYPOTHESES):
-        yi, yq = rx.derotate(i, q, rx.derotation_index(h, np.arange(64)))
+        yi, yq = rx.derotate(rx.coarse(i), rx.coarse(q), rx.derotation_index(h, np.arange(64)))
         lattice = rx.golay_correlate(yi + 1j * yq)[31:]
         assert np.array_equal(lattice.real.astype(int), corr_i[h])
         assert np.array_equal(lattice.imag.astype(int), corr_q[h])

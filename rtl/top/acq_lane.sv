@@ -1,6 +1,6 @@
 // One hypothesis lane of the acquisition search.
-// Each window sample is turned by the lane's quadratic phase in pi/4 steps,
-// scaled to +-15 and run through the five-stage Golay lattice, which gives the
+// Each coarse window sample is turned by the lane's quadratic phase in pi/4
+// steps and run through the five-stage Golay lattice, which gives the
 // pilot correlation of one alignment per sample once 32 samples are in. The
 // lane keeps the candidate with the largest max + min/2 until it is cleared.
 // The lattice needs no clearing between passes, because the first candidate
@@ -10,8 +10,8 @@ module acq_lane (
     input  logic              rst_n,
     input  logic              enable,
 
-    input  logic signed [7:0] sample_i,
-    input  logic signed [7:0] sample_q,
+    input  logic signed [4:0] sample_i,
+    input  logic signed [4:0] sample_q,
     input  logic [10:0]       time_square,
     input  logic [2:0]        hypothesis,
 
@@ -31,8 +31,8 @@ module acq_lane (
     logic signed [4:0]  rate;
     logic signed [14:0] phase_product;
     logic [2:0]         phase;
-    logic signed [7:0]  held_i;
-    logic signed [7:0]  held_q;
+    logic signed [4:0]  held_i;
+    logic signed [4:0]  held_q;
 
     assign rate = $signed({1'b0, hypothesis, 1'b1}) - 5'sd8;
     assign phase_product = rate * $signed({1'b0, time_square}) + 15'sd1024;
@@ -46,29 +46,29 @@ module acq_lane (
     end
 
     // Quarter turns, then the sum and difference for an odd step
-    logic signed [8:0] turned_i;
-    logic signed [8:0] turned_q;
-    logic signed [9:0] rotated_i;
-    logic signed [9:0] rotated_q;
+    logic signed [4:0] turned_i;
+    logic signed [4:0] turned_q;
+    logic signed [5:0] rotated_i;
+    logic signed [5:0] rotated_q;
     logic              odd;
 
     always_comb begin
         case (phase[2:1])
             2'd0: begin
-                turned_i = 9'(held_i);
-                turned_q = 9'(held_q);
+                turned_i = held_i;
+                turned_q = held_q;
             end
             2'd1: begin
-                turned_i = 9'(held_q);
-                turned_q = -(9'(held_i));
+                turned_i = held_q;
+                turned_q = -held_i;
             end
             2'd2: begin
-                turned_i = -(9'(held_i));
-                turned_q = -(9'(held_q));
+                turned_i = -held_i;
+                turned_q = -held_q;
             end
             default: begin
-                turned_i = -(9'(held_q));
-                turned_q = 9'(held_i);
+                turned_i = -held_q;
+                turned_q = held_i;
             end
         endcase
     end
@@ -77,32 +77,37 @@ module acq_lane (
         if (enable) begin
             odd <= phase[0];
             if (phase[0]) begin
-                rotated_i <= turned_i + turned_q;
-                rotated_q <= turned_q - turned_i;
+                rotated_i <= 6'(turned_i) + 6'(turned_q);
+                rotated_q <= 6'(turned_q) - 6'(turned_i);
             end else begin
-                rotated_i <= 10'(turned_i);
-                rotated_q <= 10'(turned_q);
+                rotated_i <= 6'(turned_i);
+                rotated_q <= 6'(turned_q);
             end
         end
     end
 
-    // Scale by 23/256 (odd) or 32/256 (even), round and clip to +-15
-    logic signed [14:0] wide_i;
-    logic signed [14:0] wide_q;
-    logic signed [6:0]  scaled_i;
-    logic signed [6:0]  scaled_q;
+    // An odd step scales by 23/32 for 1/sqrt(2), rounds and clips to +-15
+    logic signed [10:0] wide_i;
+    logic signed [10:0] wide_q;
+    logic signed [5:0]  scaled_i;
+    logic signed [5:0]  scaled_q;
     logic signed [4:0]  coarse_i;
     logic signed [4:0]  coarse_q;
 
-    assign wide_i = odd ? (15'(rotated_i) <<< 4) + (15'(rotated_i) <<< 3) - 15'(rotated_i) : 15'(rotated_i) <<< 5;
-    assign wide_q = odd ? (15'(rotated_q) <<< 4) + (15'(rotated_q) <<< 3) - 15'(rotated_q) : 15'(rotated_q) <<< 5;
-    assign scaled_i = 7'((wide_i + 15'sd128) >>> 8);
-    assign scaled_q = 7'((wide_q + 15'sd128) >>> 8);
+    assign wide_i = (11'(rotated_i) <<< 4) + (11'(rotated_i) <<< 3) - 11'(rotated_i) + 11'sd16;
+    assign wide_q = (11'(rotated_q) <<< 4) + (11'(rotated_q) <<< 3) - 11'(rotated_q) + 11'sd16;
+    assign scaled_i = 6'(wide_i >>> 5);
+    assign scaled_q = 6'(wide_q >>> 5);
 
     always_ff @(posedge clk) begin
         if (enable) begin
-            coarse_i <= (scaled_i > 7'sd15) ? 5'sd15 : (scaled_i < -7'sd15) ? -5'sd15 : 5'(scaled_i);
-            coarse_q <= (scaled_q > 7'sd15) ? 5'sd15 : (scaled_q < -7'sd15) ? -5'sd15 : 5'(scaled_q);
+            if (odd) begin
+                coarse_i <= (scaled_i > 6'sd15) ? 5'sd15 : (scaled_i < -6'sd15) ? -5'sd15 : 5'(scaled_i);
+                coarse_q <= (scaled_q > 6'sd15) ? 5'sd15 : (scaled_q < -6'sd15) ? -5'sd15 : 5'(scaled_q);
+            end else begin
+                coarse_i <= 5'(rotated_i);
+                coarse_q <= 5'(rotated_q);
+            end
         end
     end
 

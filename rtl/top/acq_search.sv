@@ -78,6 +78,7 @@ module acq_search #(
     logic [1:0] outstanding;
 
     // Job being searched
+    logic       preparing;
     logic       running;
     logic [5:0] job_carrier;
     logic [5:0] job_oldest;
@@ -96,7 +97,7 @@ module acq_search #(
     assign copy_hit = smp_valid & copy_active & (copy_carrier == smp_carrier) & ({1'b0, written_word} >= granted);
 
     assign last_read = running & (sample_number == 6'd63) & (pass == 2'(PASSES - 1));
-    assign can_start = ~copy_active & (outstanding == 2'd0) & (~running | last_read);
+    assign can_start = ~copy_active & ~preparing & (outstanding == 2'd0) & (~running | last_read);
     assign pop = can_start & queue_keep[0];
 
     // Queue update
@@ -204,28 +205,34 @@ module acq_search #(
         end
     end
 
-    logic [15:0] snapshot_sample;
+    logic [9:0] snapshot_sample;
 
     acq_snapshot u_snapshot (
         .clk          (clk),
         .write_enable (copy_active & search_rd_valid),
-        .write_word   (copy_oldest[5:2] + received[3:0]),
         .write_data   (ring_rd_data),
+        .prepare      (preparing),
+        .oldest_lane  (job_oldest[1:0]),
         .read_enable  (running),
-        .read_index   (job_oldest + sample_number),
+        .read_lane    (job_oldest[1:0] + sample_number[1:0]),
         .read_sample  (snapshot_sample)
     );
 
-    // Passes
+    // Passes, after one cycle to line up the snapshot lanes
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            preparing <= 1'b0;
             running <= 1'b0;
         end else if (flush) begin
+            preparing <= 1'b0;
             running <= 1'b0;
-        end else if (copy_done) begin
-            running <= 1'b1;
-        end else if (last_read) begin
-            running <= 1'b0;
+        end else begin
+            preparing <= copy_done;
+            if (preparing) begin
+                running <= 1'b1;
+            end else if (last_read) begin
+                running <= 1'b0;
+            end
         end
     end
 
@@ -247,8 +254,8 @@ module acq_search #(
     logic                 stage_valid [LATENCY + 1];
     logic                 stage_candidate [LATENCY + 1];
     logic                 stage_last [LATENCY + 1];
-    logic                 stage_first_pass [5];
-    logic                 stage_first_sample [4];
+    logic                 stage_first_pass [4];
+    logic                 stage_first_sample [3];
     logic [1:0]           sample_pass;
     logic [10:0]          time_square;
     logic [5:0]           time_offset;
@@ -282,10 +289,10 @@ module acq_search #(
             stage_candidate[s] <= stage_candidate[s - 1] & stage_valid[s - 1];
             stage_last[s] <= stage_last[s - 1] & stage_valid[s - 1];
         end
-        for (int s = 1; s < 5; s++) begin
+        for (int s = 1; s < 4; s++) begin
             stage_first_pass[s] <= stage_first_pass[s - 1] & stage_valid[s - 1];
         end
-        for (int s = 1; s < 4; s++) begin
+        for (int s = 1; s < 3; s++) begin
             stage_first_sample[s] <= stage_first_sample[s - 1] & stage_valid[s - 1];
         end
     end
@@ -334,8 +341,8 @@ module acq_search #(
             .clk                 (clk),
             .rst_n               (rst_n),
             .enable              (lanes_enable),
-            .sample_i            (snapshot_sample[7:0]),
-            .sample_q            (snapshot_sample[15:8]),
+            .sample_i            (snapshot_sample[4:0]),
+            .sample_q            (snapshot_sample[9:5]),
             .time_square         (time_square),
             .hypothesis          (lane_hypothesis[2:0]),
             .candidate_valid     (stage_candidate[LATENCY]),
@@ -351,40 +358,27 @@ module acq_search #(
     end
 
     // Window energy over the first pass
-    logic [4:0]  coarse_i;
-    logic [4:0]  coarse_q;
-    logic [8:0]  sample_energy;
-    logic [14:0] energy_sum;
-    logic [14:0] job_energy;
+    logic signed [4:0] energy_i;
+    logic signed [4:0] energy_q;
+    logic [8:0]        sample_energy;
+    logic [14:0]       energy_sum;
+    logic [14:0]       job_energy;
 
-    function automatic logic [4:0] coarse_magnitude(input logic signed [7:0] value);
-        logic signed [5:0] scaled;
-        scaled = 6'((9'(value) + 9'sd4) >>> 3);
-        if (scaled > 6'sd15) begin
-            return 5'd15;
-        end
-        if (scaled < -6'sd15) begin
-            return 5'd15;
-        end
-        return 5'(scaled[5] ? -scaled : scaled);
-    endfunction
+    assign energy_i = snapshot_sample[4:0];
+    assign energy_q = snapshot_sample[9:5];
 
     always_ff @(posedge clk) begin
         if (stage_valid[1] & stage_first_pass[1]) begin
-            coarse_i <= coarse_magnitude(snapshot_sample[7:0]);
-            coarse_q <= coarse_magnitude(snapshot_sample[15:8]);
+            sample_energy <= 9'(energy_i * energy_i) + 9'(energy_q * energy_q);
         end
         if (stage_valid[2] & stage_first_pass[2]) begin
-            sample_energy <= 9'(coarse_i * coarse_i) + 9'(coarse_q * coarse_q);
-        end
-        if (stage_valid[3] & stage_first_pass[3]) begin
-            if (stage_first_sample[3]) begin
+            if (stage_first_sample[2]) begin
                 energy_sum <= 15'(sample_energy);
             end else begin
                 energy_sum <= energy_sum + 15'(sample_energy);
             end
         end
-        if (stage_first_pass[4] & stage_last[4]) begin
+        if (stage_first_pass[3] & stage_last[3]) begin
             job_energy <= energy_sum;
         end
     end
