@@ -110,8 +110,16 @@ module ldpc_control (
     // Pipeline tokens
     token_t      issue_token;
     logic [4:0]  token_valid;
-    token_t      token [5];
-    logic [4:0]  clk_token;
+    token_t      issue_stage;
+    token_t      read_stage;
+    token_t      capture_stage;
+    token_t      rotate_stage;
+    token_t      subtract_stage;
+    logic        clk_issue;
+    logic        clk_read;
+    logic        clk_capture;
+    logic        clk_rotate;
+    logic        clk_subtract;
     logic        clk_result;
     logic        clk_update;
     logic        clk_done;
@@ -281,39 +289,71 @@ module ldpc_control (
         end
     end
 
-    for (genvar s = 0; s < 5; s++) begin : g_token
-        token_t stage;
+    clock_gate u_gate_issue (
+        .clk         (clk),
+        .enable      (decode_issue),
+        .test_enable (scan_en),
+        .gated_clk   (clk_issue)
+    );
 
-        clock_gate u_gate_token (
-            .clk         (clk),
-            .enable      (s == 0 ? decode_issue : token_valid[s-1]),
-            .test_enable (scan_en),
-            .gated_clk   (clk_token[s])
-        );
+    always_ff @(posedge clk_issue) begin
+        issue_stage <= issue_token;
+    end
 
-        if (s == 0) begin : g_issue
-            always_ff @(posedge clk_token[s]) begin
-                stage <= issue_token;
-            end
-        end else begin : g_next
-            always_ff @(posedge clk_token[s]) begin
-                stage <= token[s-1];
-            end
-        end
+    clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (token_valid[0]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_read)
+    );
 
-        assign token[s] = stage;
+    always_ff @(posedge clk_read) begin
+        read_stage <= issue_stage;
+    end
+
+    clock_gate u_gate_capture (
+        .clk         (clk),
+        .enable      (token_valid[1]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_capture)
+    );
+
+    always_ff @(posedge clk_capture) begin
+        capture_stage <= read_stage;
+    end
+
+    clock_gate u_gate_rotate (
+        .clk         (clk),
+        .enable      (token_valid[2]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_rotate)
+    );
+
+    always_ff @(posedge clk_rotate) begin
+        rotate_stage <= capture_stage;
+    end
+
+    clock_gate u_gate_subtract (
+        .clk         (clk),
+        .enable      (token_valid[3]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_subtract)
+    );
+
+    always_ff @(posedge clk_subtract) begin
+        subtract_stage <= rotate_stage;
     end
 
     assign capture_valid = token_valid[2];
-    assign capture_rotation = token[2].rotation;
-    assign capture_position = token[2].position;
-    assign capture_first_iteration = (token[2].info.iteration == 5'd1);
+    assign capture_rotation = capture_stage.rotation;
+    assign capture_position = capture_stage.position;
+    assign capture_first_iteration = (capture_stage.info.iteration == 5'd1);
     assign rotate_valid = token_valid[3];
-    assign rotate_position = token[3].position;
+    assign rotate_position = rotate_stage.position;
     assign subtract_valid = token_valid[4];
-    assign subtract_position = token[4].position;
-    assign record_valid = token_valid[2] && token[2].record;
-    assign record_slot = token[2].position;
+    assign subtract_position = subtract_stage.position;
+    assign record_valid = token_valid[2] && capture_stage.record;
+    assign record_slot = capture_stage.position;
 
     // Delay line loads
     always_ff @(posedge clk or negedge rst_n) begin
@@ -355,7 +395,7 @@ module ldpc_control (
     );
 
     always_ff @(posedge clk_result) begin
-        result_info <= token[4].info;
+        result_info <= subtract_stage.info;
     end
 
     assign update_load = out_valid;
