@@ -86,6 +86,12 @@ the row have odd parity. The record keeps min1, min2, index and the eight
 first iteration of a codeword ``R_old`` is 0 and the record memory is not
 read, so it never needs clearing.
 
+The receiver scales its LLRs so that a noiseless bit gives 12: an LLR is
+``clip(floor(12 y + 0.5), -127, 127)``, with ``y`` the received amplitude of
+the bit over the noiseless amplitude. The offset of 2 was chosen for this
+scale. In the model at 2.0 dB Eb/N0 (BPSK or Gray QPSK over AWGN) a codeword
+typically needs five to seven iterations with early stop.
+
 Early stop
 ----------
 
@@ -310,6 +316,29 @@ the edges next to every ``BIST_EN`` change, as the SRAM datasheet requires. The
 BIST controller must keep ``bist_men`` low in the first two cycles in which
 ``bist_en`` is high. It may lower ``bist_en`` in the cycle after its last
 operation.
+
+Reference model
+---------------
+
+The benches use these functions of ``model/henan/ldpc.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Returns
+   * - ``base_matrix()``
+     - the 12 x 24 shifts, -1 for an empty block
+   * - ``encode(info_bits)``
+     - 2,304 code bits for 1,152 info bits
+   * - ``channel_llrs(code_bits, ebn0_db, seed)``
+     - 2,304 LLRs at the receiver's scale
+   * - ``llr_words(llrs)``
+     - the 192 load words (96-bit integers) in load order
+   * - ``decode(llrs, max_iter=10, early_stop=False)``
+     - ``(info_bits, iterations, parity_ok)``, bit-exact with the RTL
+   * - ``output_words(info_bits, iterations, parity_ok)``
+     - the 37 output words (32-bit integers), status word last
 
 Assertions
 ----------
