@@ -1,7 +1,7 @@
 // Decoder control: read schedule, pipeline tokens, write-back addressing,
 // convergence flags and the bookkeeping of the two codeword buffers. Reads
-// run eight per row group with a free cycle after every second row group;
-// drain reads take the free read cycles and load writes the free write
+// run eight per row group with a free cycle after every second row group.
+// Drain reads take the free read cycles and load writes the free write
 // cycles. Everything clears while hold (the registered bist_en) is high.
 module ldpc_control (
     input  logic        clk,
