@@ -98,8 +98,8 @@ samples away from the pilot's middle looks like an extra frequency of ``r d``
 cycles per sample across the pilot. Taking ``n`` from the middle of the window
 rather than its start keeps ``d`` within 16 samples instead of 48, which is
 what makes this spacing possible. Rates outside +-8 x 2^-13 are not searched.
-The 0.3 dB figure is for exact arithmetic. With the lanes' 1/8 scaling and pi/4
-phase steps, a clean pilot at nominal level correlates to at least 0.9 of its
+The 0.3 dB figure is for exact arithmetic. With the search's 1/8 scaling and
+pi/4 phase steps, a clean pilot at nominal level correlates to at least 0.9 of its
 ideal value (256) for every grid and midpoint rate at alignments 0, 16 and 31.
 
 Note that at these rates the quadratic phase across the 32 pilot symbols is at
@@ -142,12 +142,24 @@ another order ("reverse", "shuffle" for a new order in every frame, or a list of
 64 tags). Sample ``j`` of frame ``f`` comes at cycle 1024 f + 16 j. Carriers
 without a burst carry noise.
 
+Sample input
+============
+
+``rx_input`` takes the stream into a two-entry FIFO. ``s_axis_tready`` comes
+from a flop and is gated only by ``flush``, so it is low while ``rst_n`` is
+asserted, in the first cycle after the reset ends, and in every cycle in which
+``flush`` is high. The FIFO passes one sample a cycle to the ring, which takes
+one whenever ``flush`` is low, so the port can accept a transfer in every cycle
+and the FIFO never holds more than one sample in normal operation. A flush
+empties the FIFO, and the samples in it are lost. Bits 31:22 of
+``s_axis_tdata`` are ignored and every tag value is valid.
+
 Sample ring
 ===========
 
 The ring holds the last 64 samples of every carrier in two single-port 512 x 64
 SRAMs. Antennas 0 and 1 are in the first SRAM, antennas 2 and 3 in the second.
-Every carrier counts its own samples from 0 (after reset or a flush), and the
+Every carrier counts its own samples from 0 after reset or a flush, and the
 count modulo 64 is the sample's index. A word holds four samples of one carrier
 with consecutive indices.
 
@@ -163,27 +175,31 @@ with consecutive indices.
    * - 16-bit lane
      - ``i`` mod 4, bits 16l+15 .. 16l, I in the low byte and Q in the high byte
 
-After every write the ring sends a one-cycle pulse on ``smp_valid`` with
-``smp_carrier`` and ``smp_index`` (the index of the sample just written). The
-pulse comes after the SRAM has taken the write, so a read requested in the
-cycle after the pulse returns the new sample. At that point the ring holds
-samples ``smp_index`` - 63 to ``smp_index`` (modulo 64) of the carrier, and
-the sample with index ``smp_index`` + 1 is the oldest.
+A sample leaves the FIFO in cycle ``t``, when its carrier's count is read and
+incremented. It is written in cycle ``t`` + 1 with the bit mask of its lane,
+and in cycle ``t`` + 2 the ring pulses ``smp_valid`` with ``smp_carrier`` and
+``smp_index`` (the index of the sample just written). A read requested in the
+cycle of the pulse therefore returns the new sample. At that point the ring
+holds samples ``smp_index`` - 63 to ``smp_index`` (modulo 64) of the carrier,
+and the sample with index ``smp_index`` + 1 is the oldest. Two samples of one
+carrier may come in consecutive cycles.
 
 Reads
 -----
 
 Two requesters share one read port: the search (``search_rd_*``) and the
 demodulator (``demod_rd_*``). A requester holds ``*_rd_req`` with a carrier and
-a word number (``*_rd_word``, 0 to 15) until it sees its grant in the same
-cycle. A write always wins, and the search wins over the demodulator. The word
-comes on ``ring_rd_data`` exactly two cycles after the grant, marked by
-``search_rd_valid`` or ``demod_rd_valid``.
+a word number (``*_rd_word``, 0 to 15) until it sees its grant, which comes
+combinationally in the cycle the read is accepted. A write always wins, and the
+search wins over the demodulator. The word comes on ``ring_rd_data`` exactly
+two cycles after the grant, marked by ``search_rd_valid`` or ``demod_rd_valid``.
+A sample written in the cycle after a grant is not in the data returned for
+it.
 
 .. list-table:: Ring port priority in one cycle
    :header-rows: 1
 
-   * - Write pending
+   * - Write in this cycle
      - Search request
      - Demodulator request
      - Outcome
@@ -200,6 +216,37 @@ comes on ``ring_rd_data`` exactly two cycles after the grant, marked by
      - yes
      - demodulator read granted
 
+Writes take at most one cycle in 16 on average, so a requester waits rarely,
+but it can wait several cycles when the FIFO passes a burst.
+
+Memory BIST
+-----------
+
+The BIST pins go straight to both SRAMs, so both are tested in parallel at the
+same address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Use
+   * - ``ring_bist_en``, ``ring_bist_men``, ``ring_bist_wen``, ``ring_bist_ren``
+     - in
+     - the SRAMs' BIST select, enable, write and read
+   * - ``ring_bist_addr[8:0]``
+     - in
+     - word address
+   * - ``ring_bist_din``
+     - in
+     - data background, written to all 64 bits with the full mask
+   * - ``ring_bist_rdata[127:0]``
+     - out
+     - {second SRAM's output, first SRAM's output}, straight from the macros
+
+While ``flush`` is high the ring holds every functional SRAM enable low, grants
+no read, and clears the counts and any write in progress.
+
 Acquisition search
 ==================
 
@@ -212,73 +259,122 @@ Jobs
 
 A carrier ``c`` whose bit is set in ``cfg_search_mask`` queues a search job
 when its sample count modulo 32 equals ``c`` modulo 32, that is when
-(``smp_index`` + 1) mod 32 = ``c`` mod 32. In frame order the carriers then
-queue in turn, two per frame and 512 cycles apart. The window of a job is the
-64 samples up to and including the one that queued it, so its oldest sample has
-the index ``w`` = (``smp_index`` + 1) mod 64, which is ``c`` mod 32 or that plus
-32.
+(``smp_index`` + 1) mod 32 = ``c`` mod 32, and it has received at least 64
+samples since reset or the last flush. In frame order the carriers then queue
+in turn, two per frame and 512 cycles apart. The window of a job is the 64
+samples up to and including the one that queued it, so its oldest sample has
+the index ``w`` = (``smp_index`` + 1) mod 64, which is ``c`` mod 32 or that
+plus 32. The mask is read when the job is queued.
 
 A job starts when the search is free and the read of the ring word holding the
-oldest sample is granted. It copies the carrier's 16 ring words into a snapshot
-buffer, oldest word first, and every pass reads the snapshot. A new sample of
-the carrier overwrites the oldest sample first, so a sample written after the
-first word's grant does not disturb the copy. The job is dropped, and
-``evt_job_dropped`` pulses once for it, in these cases:
+oldest sample is granted. It copies the carrier's 16 ring words oldest first
+into a snapshot, and every pass reads the snapshot. A new sample of the carrier
+overwrites the oldest sample first, so a sample written after the first word's
+grant does not disturb the copy. The job is dropped, and ``evt_job_dropped``
+pulses once for it, in these cases:
 
 * a sample of its carrier is written before the job starts;
 * a sample of its carrier is written during the copy into a word not yet read
   (only possible when one carrier receives more than four samples in a row);
 * it is queued while two jobs are already waiting.
 
-Two jobs can wait. A job that is dropped loses its window for good, and a burst
-whose pilot falls in that window is missed.
+Two jobs can wait. A dropped job loses its window for good, and a burst whose
+pilot falls in that window is missed. When two jobs are dropped in one cycle,
+the second pulse follows in the next cycle.
 
-Correlation
------------
+Snapshot and derotation
+-----------------------
 
-A job tests the 8 hypotheses of the Doppler-rate grid at all 33 alignments.
-For hypothesis ``h`` the window sample ``x(n)`` (``n`` = 0 to 63 from the
-oldest) is turned by -phi_h(n - 32), with the phase rounded to a multiple of
-pi/4:
+The copy converts every sample to coarse form, r(v) = floor((v + 4) / 8)
+clipped to +-15, for I and Q. For hypothesis ``h`` the coarse window sample
+``x(n)`` (``n`` = 0 to 63 from the oldest) is turned by -phi_h, with the phase
+rounded to a multiple of pi/4:
 
     q_h(n) = floor(((2h - 7) (n - 32)^2 + 1024) / 2048) mod 8.
 
 The turn by a multiple of pi/2 is exact. An odd ``q`` adds a turn by -pi/4,
-which sums and differences I and Q and scales them by 23/256 in place of
-1/(8 sqrt 2). An even ``q`` scales by 1/8. The result is rounded (adding half
-before the shift) and clipped to +-15 per component, giving ``y_h(n)``. The
-correlation at alignment ``a`` is
+which takes the sum and difference of I and Q, multiplies by 23/32 in place of
+1/sqrt(2), rounds (adding 16 before the shift by 5) and clips to +-15. The
+result is ``y_h(n)``.
+
+Correlation
+-----------
+
+The correlation at alignment ``a`` is
 
     C_h(a) = sum over k = 0..31 of y_h(a + k) conj(p_k),
 
-with ``p_k`` the pilot symbol of components +-1, so it takes only additions.
-Its components fit 11 bits.
+with ``p_k`` the pilot symbol of components +-1. Its components fit 11 bits. A
+lane computes it with the Golay lattice in place of the sum: the input is
+(1 - j) y_h(n), and each stage adds and subtracts its ``b`` branch delayed by
+``D`` samples and turned by ``w``, exactly as in the pilot's recursion. Once 32
+samples of a pass are in, the lattice gives C_h(n - 31) for every further
+sample ``n``. The model's ``golay_correlate`` is the same lattice and the
+tests check it against the sum.
+
+Passes and timing
+-----------------
+
+A pass streams the 64 snapshot samples, one a cycle, to all ``LANES`` lanes,
+and lane ``l`` of pass ``p`` tests hypothesis ``p`` x ``LANES`` + ``l``. A job
+takes ceil(8 / ``LANES``) passes back to back. The last pass of ``LANES`` = 3
+has one idle lane.
+
+.. list-table:: Cycles of one job
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - first grant to first snapshot read: 16 reads, the read latency, one
+       cycle to line up the snapshot lanes, and one cycle for every ring write
+       in between (``W``)
+     - 19 + ``W``
+   * - one pass
+     - 64
+   * - last snapshot read to the start of the threshold test
+     - 10 + ``LANES``
+   * - start of the threshold test to ``det_valid``
+     - 29
+
+The search is busy with a job from its first grant to its last snapshot read,
+and the next job can be granted in the cycle after that read, so a job occupies
+the search for 19 + ``W`` + 64 ceil(8 / ``LANES``) cycles: 275 + ``W`` with
+``LANES`` = 2 and 211 + ``W`` with ``LANES`` = 3. In frame order a job arrives
+every 512 cycles and a copy meets about one ring write, so with ``LANES`` = 2 a
+job ends more than 200 cycles inside the 480 cycles that the plan allows, and
+the queue is empty when the next job arrives. With ``LANES`` = 1 a job would
+take 19 + 512 = 531 cycles, longer than the mean interval of 512 cycles, so
+jobs would pile up and be dropped at full load.
+``LANES`` must therefore be 2 or 3.
 
 Peak and threshold
 ------------------
 
-The peak is the candidate with the largest ``M`` = max(\|Re C\|, \|Im C\|) +
-min(\|Re C\|, \|Im C\|) / 2 (the halving truncates) over all hypotheses and
-alignments. A tie goes to the lower hypothesis and then to the lower
-alignment. The window energy is
+Each lane keeps its candidate with the largest ``M`` = max(\|Re C\|,
+\|Im C\|) + min(\|Re C\|, \|Im C\|) / 2 (the halving truncates), and after
+every pass the lane peaks are merged into the job's peak, lowest lane first. A
+candidate replaces the peak only when its ``M`` is strictly larger, so a tie
+goes to the lower hypothesis and then to the lower alignment. The window energy
+is
 
-    E = sum over n of (r(Re x(n))^2 + r(Im x(n))^2),
+    E = sum over n of (r(Re x(n))^2 + r(Im x(n))^2)
 
-where r() scales by 1/8 with rounding and clips to +-15 like the correlation
-input. The peak is a detection when
+over the coarse samples. The peak is a detection when
 
     8 (Re C^2 + Im C^2) > ``cfg_threshold`` x E
 
 and its alignment is not 32. A pilot at alignment 32 is also alignment 0 of the
 carrier's next window, so it is reported by the next job, once. Searching
 alignment 32 still keeps a pilot there from showing up as a weaker peak at
-alignment 31.
+alignment 31. ``cfg_threshold`` is read when the threshold test starts.
 
-For noise alone, 8 \|C\|^2 / E is about 8 on average at one candidate and the
-peak over a job's 264 candidates is about 39. The model gave the figures below
-(pilot at a random alignment 0 to 31, random phase, no frequency offset or rate,
-200 bursts per point; noise figures from 2,000 windows of noise). The default
-threshold used by the tests is 160.
+For noise alone, 8 \|C\|^2 / E is about 8 on average at one candidate, and its
+largest value over a job's 264 candidates has a median of 39. The model gave
+the figures below (pilot at a random alignment 0 to 31, random phase, no
+frequency offset or rate, 200 bursts per point). Over 2,000 windows of noise
+the largest value had 99% and 99.9% quantiles of 69 and 84 and a maximum of 95,
+so none of the three thresholds gave a false detection there. The tests use a
+threshold of 160.
 
 .. list-table:: Detection rate in the model
    :header-rows: 1
@@ -289,30 +385,26 @@ threshold used by the tests is 160.
      - 6 dB
      - 10 dB
    * - 128
-     - 0.725
+     - 0.80
      - 0.995
      - 1.0
      - 1.0
    * - 160
-     - 0.41
-     - 0.895
-     - 0.995
+     - 0.35
+     - 0.935
+     - 0.99
      - 1.0
    * - 192
-     - 0.09
-     - 0.66
+     - 0.12
+     - 0.585
      - 0.935
      - 1.0
-
-Over the 2,000 noise windows the peak statistic had a median of 39, 99% and
-99.9% quantiles of 68 and 97, and a largest value of 105, so none of the three
-thresholds gave a false detection there.
 
 Detection output
 ----------------
 
-A detection is a one-cycle pulse on ``det_valid`` with the fields below, held
-until the next detection.
+A detection is a one-cycle pulse on ``det_valid``. The fields below are valid
+in that cycle only, and ``evt_burst_detected`` pulses with it.
 
 .. list-table::
    :header-rows: 1
@@ -332,4 +424,16 @@ Because ``w`` mod 32 = ``c`` mod 32 and alignment 32 is never reported, the
 alignment follows from the outputs as ``a`` = (``det_start`` - ``det_carrier``)
 mod 32. The carrier phase at pilot symbol 16 is close to arg(C) + pi rate_h
 (``a`` - 16)^2, because the derotation is taken about window sample 32 and not
-about the pilot's middle. ``evt_burst_detected`` pulses with ``det_valid``.
+about the pilot's middle. The detection pulse comes 57 + ``LANES`` + ``W``
++ 64 ceil(8 / ``LANES``) cycles after the job's first grant (315 + ``W`` with
+``LANES`` = 2, 252 + ``W`` with ``LANES`` = 3), and the pilot's last symbol can
+be the newest sample in the ring at that point.
+
+Flush
+-----
+
+While ``flush`` is high the search drops its queue and any job in progress
+without counting them, holds ``search_rd_req`` low, starts no detection, and
+forgets how many samples each carrier has received, so a carrier queues again
+only after 64 new samples. The snapshot, lane contents and peaks left over are
+never used.

@@ -167,7 +167,7 @@ module acq_search #(
     end
 
     // Copy
-    assign search_rd_req = copy_active & ~granted[4];
+    assign search_rd_req = copy_active & ~granted[4] & ~flush;
     assign search_rd_carrier = copy_carrier;
     assign search_rd_word = copy_oldest[5:2] + granted[3:0];
     assign copy_done = copy_active & search_rd_valid & (received == 5'd15) & ~copy_hit;
