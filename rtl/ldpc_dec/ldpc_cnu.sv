@@ -11,12 +11,12 @@ module ldpc_cnu (
 
     input  logic [7:0]  rotated_in,
 
-    input  logic [2:0]  subtract_position,
+    input  logic [7:0]  subtract_select,
     input  logic [20:0] old_record,
 
     input  logic [2:0]  node_position,
 
-    input  logic [2:0]  update_position,
+    input  logic [7:0]  update_select,
 
     output logic [20:0] result_record,
     output logic        result_parity,
@@ -37,12 +37,12 @@ module ldpc_cnu (
         end
     endfunction
 
-    // Message of one position from a record, as a signed 9-bit value
-    function automatic logic signed [8:0] message(input logic [20:0] record, input logic [2:0] position);
+    // Message of one position (one-hot select) from a record, as a signed 9-bit value
+    function automatic logic signed [8:0] message(input logic [20:0] record, input logic [7:0] select);
         logic [4:0] magnitude;
         logic       negative;
-        magnitude = (position == record[12:10]) ? record[9:5] : record[4:0];
-        negative = (^record[20:13]) ^ record[13 + position];
+        magnitude = select[record[12:10]] ? record[9:5] : record[4:0];
+        negative = (^record[20:13]) ^ (|(record[20:13] & select));
         message = negative ? -$signed({4'b0, magnitude}) : $signed({4'b0, magnitude});
     endfunction
 
@@ -75,7 +75,7 @@ module ldpc_cnu (
 
     // Subtract the old message
     always_ff @(posedge clk_subtract) begin
-        q <= saturate($signed({rotated[7], rotated}) - message(old_record, subtract_position));
+        q <= saturate($signed({rotated[7], rotated}) - message(old_record, subtract_select));
         read_sign <= rotated[7];
     end
 
@@ -146,7 +146,7 @@ module ldpc_cnu (
 
     // Add the new message
     always_ff @(posedge clk_update) begin
-        updated <= saturate($signed({q_delay[7][7], q_delay[7]}) + message(result_record, update_position));
+        updated <= saturate($signed({q_delay[7][7], q_delay[7]}) + message(result_record, update_select));
         updated_read_sign <= sign_delay[7];
     end
 

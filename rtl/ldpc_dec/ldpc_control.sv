@@ -33,12 +33,13 @@ module ldpc_control (
     output logic [2:0]  capture_position,
     output logic        capture_first_iteration,
     output logic        rotate_valid,
-    output logic [2:0]  rotate_position,
+    output logic [7:0]  rotate_select,
     output logic        subtract_valid,
     output logic [2:0]  subtract_position,
     output logic [7:0]  delay_load,
     output logic        update_load,
     output logic [2:0]  update_position,
+    output logic [7:0]  update_select,
     output logic [3:0]  write_rotation,
     output logic        record_valid,
     output logic [2:0]  record_slot,
@@ -331,6 +332,7 @@ module ldpc_control (
 
     always_ff @(posedge clk_rotate) begin
         rotate_stage <= capture_stage;
+        rotate_select <= 8'd1 << capture_stage.position;
     end
 
     clock_gate u_gate_subtract (
@@ -349,7 +351,6 @@ module ldpc_control (
     assign capture_position = capture_stage.position;
     assign capture_first_iteration = (capture_stage.info.iteration == 5'd1);
     assign rotate_valid = token_valid[3];
-    assign rotate_position = rotate_stage.position;
     assign subtract_valid = token_valid[4];
     assign subtract_position = subtract_stage.position;
     assign record_valid = token_valid[2] && capture_stage.record;
@@ -375,14 +376,17 @@ module ldpc_control (
         if (!rst_n) begin
             out_valid <= 1'b0;
             out_position <= 3'd0;
+            update_select <= 8'd0;
         end else if (hold) begin
             out_valid <= 1'b0;
             out_position <= 3'd0;
         end else if (result_load) begin
             out_valid <= 1'b1;
             out_position <= 3'd0;
+            update_select <= 8'd1;
         end else if (out_valid) begin
             out_position <= out_position + 3'd1;
+            update_select <= {update_select[6:0], 1'b0};
             out_valid <= (out_position != 3'd7);
         end
     end

@@ -12,7 +12,7 @@ module ldpc_datapath (
     input  logic        capture_first_iteration,
 
     input  logic        rotate_valid,
-    input  logic [2:0]  rotate_position,
+    input  logic [7:0]  rotate_select,
 
     input  logic        subtract_valid,
     input  logic [2:0]  subtract_position,
@@ -21,6 +21,7 @@ module ldpc_datapath (
 
     input  logic        update_load,
     input  logic [2:0]  update_position,
+    input  logic [7:0]  update_select,
     input  logic [3:0]  write_rotation,
 
     input  logic        record_valid,
@@ -153,10 +154,10 @@ module ldpc_datapath (
             .clk_delay         (clk_delay),
             .clk_update        (clk_update),
             .rotated_in        (rotated[8*k +: 8]),
-            .subtract_position (rotate_position),
+            .subtract_select   (rotate_select),
             .old_record        (active[21*k +: 21]),
             .node_position     (subtract_position),
-            .update_position   (update_position),
+            .update_select     (update_select),
             .result_record     (result_packed[21*k +: 21]),
             .result_parity     (result_parity[k]),
             .updated           (updated[8*k +: 8]),

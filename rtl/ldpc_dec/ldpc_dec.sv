@@ -62,12 +62,13 @@ module ldpc_dec (
     logic [2:0]  capture_position;
     logic        capture_first_iteration;
     logic        rotate_valid;
-    logic [2:0]  rotate_position;
+    logic [7:0]  rotate_select;
     logic        subtract_valid;
     logic [2:0]  subtract_position;
     logic [7:0]  delay_load;
     logic        update_load;
     logic [2:0]  update_position;
+    logic [7:0]  update_select;
     logic [3:0]  write_rotation;
     logic        record_valid;
     logic [2:0]  record_slot;
@@ -172,12 +173,13 @@ module ldpc_dec (
         .capture_position        (capture_position),
         .capture_first_iteration (capture_first_iteration),
         .rotate_valid            (rotate_valid),
-        .rotate_position         (rotate_position),
+        .rotate_select           (rotate_select),
         .subtract_valid          (subtract_valid),
         .subtract_position       (subtract_position),
         .delay_load              (delay_load),
         .update_load             (update_load),
         .update_position         (update_position),
+        .update_select           (update_select),
         .write_rotation          (write_rotation),
         .record_valid            (record_valid),
         .record_slot             (record_slot),
@@ -249,12 +251,13 @@ module ldpc_dec (
         .capture_position        (capture_position),
         .capture_first_iteration (capture_first_iteration),
         .rotate_valid            (rotate_valid),
-        .rotate_position         (rotate_position),
+        .rotate_select           (rotate_select),
         .subtract_valid          (subtract_valid),
         .subtract_position       (subtract_position),
         .delay_load              (delay_load),
         .update_load             (update_load),
         .update_position         (update_position),
+        .update_select           (update_select),
         .write_rotation          (write_rotation),
         .record_valid            (record_valid),
         .record_slot             (record_slot),
