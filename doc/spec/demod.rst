@@ -222,24 +222,29 @@ Timing
 
    * - Step
      - Cycles
-   * - first-pass symbol: read, CORDIC, error, update
+   * - first-pass symbol: read (1), wait for the word (2), CORDIC (10),
+       update (1)
      - 14
-   * - second-pass symbol: read, CORDIC, LLR
+   * - second-pass symbol: read (1), wait (2), CORDIC (10)
      - 13
-   * - seed (CORDIC alongside up to 16 chirp steps)
-     - up to 19
-   * - column 1 to 23: load, 48 first-pass symbols, store, 96 second-pass
-       symbols, 8 output handshakes
-     - 1,923
+   * - load word: 12 symbols and the handshake
+     - 157
+   * - column 1 to 23: 48 first-pass symbols, 8 load words and 5 cycles of
+       control
+     - 1,933
+   * - column 0: seed (the CORDIC alongside up to 16 chirp steps) added
+     - up to 1,950
    * - column 0 with a repeated first pass
-     - 2,636
+     - up to 2,641
 
-Slots are served in turn, lowest index first. In the worst case all four
-slots finish a column 0 with a repeated pass in the same frame, and the last
-one is done 10,544 cycles after its column became ready, within the 16,384 of
-the deadline. Ring writes and search reads come first on the ring port, and
-the decoder accepts a load word at least once every 17 cycles while it
-decodes, which leaves several thousand cycles of margin.
+The smoke simulation of the RTL measured these figures with an immediate
+grant and ``llr_ready`` held high, apart from a cycle or two lost to ring
+writes. Slots are served in turn, lowest index first. In the worst case all
+four slots finish a column 0 with a repeated pass in the same frame, and the
+last one is done 10,564 cycles after its column became ready, within the
+16,384 of the deadline. Ring writes and search reads come first on the ring
+port, and the decoder accepts a load word at least once every 17 cycles while
+it decodes, which leaves several thousand cycles of margin.
 
 Ports
 -----
