@@ -1,0 +1,221 @@
+# Floorplan: outline, SRAM strips, keep-outs, ports and scan flops
+source $::env(FLOW_DIR)/load.tcl
+
+read_lefs
+read_libs
+read_verilog $::env(INPUT)
+link_design $top
+
+# Scan flops go in before the outline is sized, since they are larger, and
+# before the grid, since scan_replace crashes once the grid is built.
+scan_replace
+
+# areas
+set macro_area 0.0
+foreach inst [macro_insts] {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set cell_area 0.0
+set cell_count 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr cell_count
+}
+
+# Core outline: the macros plus the cells at the target utilization, as a
+# rectangle of the set aspect ratio. Height is rounded up to whole rows and
+# width to whole sites.
+set site_width 0.48
+set row_height 3.78
+set core_target [expr {$macro_area + $cell_area / $utilization}]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_width [expr {sqrt($core_target * $aspect_ratio)}]
+    set core_height [expr {$core_width / $aspect_ratio}]
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+        [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+# routing tracks on the cells' pin grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Strips: every macro stands turned by 90 degrees, flush with the north edge
+# of the core. The columns share the width that macros and slivers leave.
+proc macro_of {master_name rank} {
+    set found {}
+    foreach inst [macro_insts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    set names [lsort -dictionary $found]
+    if {$rank >= [llength $names]} {
+        error "no instance $rank of $master_name (found [llength $names])"
+    }
+    return [[block] findInst [lindex $names $rank]]
+}
+
+set macros_width 0.0
+set columns 0
+foreach strip $strips {
+    if {[lindex $strip 0] eq "column"} {
+        incr columns
+    } else {
+        set master [[ord::get_db] findMaster [lindex $strip 1]]
+        set macros_width [expr {$macros_width + [um [$master getHeight]]}]
+    }
+}
+set column_width [expr {($core_width - $macros_width - 2 * $sliver_width) / $columns}]
+set column_width [expr {floor($column_width / 0.005) * 0.005}]
+if {$column_width < 2 * $macro_halo} {
+    error "strips need [format %.1f $macros_width] um of a [format %.1f $core_width] um core"
+}
+
+# R90 turns the pin edge (south in the view) to the east, R270 to the west.
+set orientation {east R90 west R270}
+set x [expr {$core_margin + $sliver_width}]
+set core_top [expr {$core_margin + $core_height}]
+set placed_macros {}
+foreach strip $strips {
+    if {[lindex $strip 0] eq "column"} {
+        set x [expr {$x + $column_width}]
+        continue
+    }
+    lassign $strip kind master_name rank face
+    set inst [macro_of $master_name $rank]
+    set master [$inst getMaster]
+    set y [expr {$core_top - [um [$master getWidth]]}]
+    $inst setOrient [dict get $orientation $face]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend placed_macros [list $inst $face]
+    set x [expr {$x + [um [$master getHeight]]}]
+}
+
+# Each macro's signal pins must face the edge that its entry names.
+foreach entry $placed_macros {
+    lassign $entry inst face
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        incr pins
+    }
+    set seen [expr {$pin_x / $pins > $centre ? "east" : "west"}]
+    if {$seen ne $face} {
+        error "[$inst getName] faces $seen, not $face"
+    }
+}
+
+# keep-outs: no rows under a macro or within its halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach inst [macro_insts] {
+    $inst setHalo [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] 0
+}
+
+# Ports. Each row walks along its edge from the named corner, one pin a
+# pitch, on tracks of its layer.
+proc ports_matching {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set names {}
+        foreach bterm [[block] getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+            }
+        }
+        if {![llength $names]} {
+            error "no port matches $pattern"
+        }
+        foreach name [lsort -dictionary $names] {
+            if {$name ni $found} {
+                lappend found $name
+            }
+        }
+    }
+    return $found
+}
+
+set placed_ports {}
+foreach row $pin_rows {
+    lassign $row edge corner start pitch layer patterns
+    set ports [ports_matching $patterns]
+    set index 0
+    foreach name $ports {
+        set along [expr {$start + $index * $pitch}]
+        switch -- $edge {
+            south - north {
+                set x [expr {$corner eq "west" ? $along : $die_width - $along}]
+                set x [expr {round($x / 0.48) * 0.48}]
+                set y [expr {$edge eq "south" ? 0.4 : $die_height - 0.4}]
+                set size {0.2 0.8}
+            }
+            west - east {
+                set y [expr {$corner eq "south" ? $along : $die_height - $along}]
+                set y [expr {round($y / 0.42) * 0.42}]
+                set x [expr {$edge eq "west" ? 0.4 : $die_width - 0.4}]
+                set size {0.8 0.2}
+            }
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size \
+            -force_to_die_boundary
+        lappend placed_ports $name
+        incr index
+    }
+}
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getName] ni $placed_ports} {
+        error "port [$bterm getName] is in no pin row"
+    }
+}
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+# report
+set report [open $stage_dir/floorplan.rpt w]
+puts $report "cells (scan flops in)   $cell_count"
+puts $report [format "cell area               %.0f um2" $cell_area]
+puts $report [format "macro area              %.0f um2" $macro_area]
+puts $report [format "core target             %.0f um2 = macros + cells / %.2f" $core_target $utilization]
+puts $report [format "core                    %.2f x %.2f um (%.0f um2)" $core_width $core_height \
+    [expr {$core_width * $core_height}]]
+puts $report [format "columns                 %.2f um each" $column_width]
+puts $report [format "slivers                 %.2f um each" $sliver_width]
+foreach entry $placed_macros {
+    lassign $entry inst face
+    set box [$inst getBBox]
+    puts $report [format "%-40s %-8s x %.2f..%.2f y %.2f..%.2f faces %s" [$inst getName] \
+        [$inst getOrient] [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]] $face]
+}
+close $report
+puts [exec cat $stage_dir/floorplan.rpt]
+
+write_stage $top

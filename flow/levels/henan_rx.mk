@@ -1,0 +1,95 @@
+# henan_rx: the top level and the partition's abstract views
+
+# The top's floorplan, grid and placement run scripts of their own
+# (flow/top_*.tcl), so the stage rules of flow.mk are made for the other
+# levels only and the top's rules follow here.
+LEVELS := $(filter-out henan_rx,$(LEVELS))
+
+henan_rx_DIR := $(BUILD)/henan_rx
+henan_rx_PERIOD := 9.765625
+henan_rx_THREADS := 4
+henan_rx_SDC ?= constraints/henan_rx/func.sdc
+PARTITION_VIEWS ?= $(BUILD)/ldpc_dec/views
+
+# The partition is a black box at the top. Synthesis reads only its port
+# list, cut from its RTL, so that its body and SRAMs are not elaborated.
+henan_rx_PORTS := $(henan_rx_DIR)/synth/ldpc_dec_ports.sv
+henan_rx_RTL ?= $(sort $(wildcard rtl/top/*.sv)) \
+    rtl/lib/clock_gate.sv rtl/lib/clock_mux.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv \
+    rtl/lib/sram_1p_512x64.sv
+
+henan_rx_ENV = LEVEL=henan_rx LEVEL_SETTINGS=flow/levels/henan_rx.tcl FLOW_DIR=flow \
+    CLOCK_PERIOD_NS=$(henan_rx_PERIOD) THREADS=$(henan_rx_THREADS) PARTITION_VIEWS=$(PARTITION_VIEWS)
+
+# top_openroad(script, stage, input)
+top_openroad = mkdir -p $(henan_rx_DIR)/$(2) && \
+    $(henan_rx_ENV) STAGE_DIR=$(henan_rx_DIR)/$(2) INPUT=$(3) SDC_FILE=$(henan_rx_SDC) \
+    $(OPENROAD) -no_init -no_splash -threads $(henan_rx_THREADS) -exit $(1) \
+    2>&1 | tee $(henan_rx_DIR)/$(2)/openroad.log > /dev/null || \
+    { tail -n 30 $(henan_rx_DIR)/$(2)/openroad.log; exit 1; }
+
+# synthesis
+$(henan_rx_PORTS): rtl/ldpc_dec/ldpc_dec.sv
+	@mkdir -p $(dir $@)
+	{ echo "// generated from $< by flow/levels/henan_rx.mk: ports only"; \
+	  sed -n '/^module ldpc_dec/,/^);/p' $<; echo endmodule; } > $@
+	grep -q '^);' $@
+
+$(henan_rx_DIR)/synth/inputs.sha: $(henan_rx_PORTS) FORCE
+	$(call stamp,$@,$(henan_rx_RTL) $(henan_rx_PORTS) flow/synth.tcl flow/abc_delay.script flow/levels/henan_rx.tcl)
+
+$(henan_rx_DIR)/synth/henan_rx.v: $(henan_rx_DIR)/synth/inputs.sha
+	$(henan_rx_ENV) STAGE_DIR=$(henan_rx_DIR)/synth RTL_FILES="$(henan_rx_RTL) $(henan_rx_PORTS)" TMPDIR=/tmp \
+	    $(YOSYS) -c flow/synth.tcl > $(henan_rx_DIR)/synth/yosys.log 2>&1 || \
+	    { tail -n 30 $(henan_rx_DIR)/synth/yosys.log; exit 1; }
+	$(henan_rx_ENV) STAGE_DIR=$(henan_rx_DIR)/synth tclsh flow/cell_count.tcl
+
+# floorplan: partitions, SRAMs, rows, ports and scan flops
+$(henan_rx_DIR)/floorplan/inputs.sha: $(henan_rx_DIR)/synth/henan_rx.v FORCE
+	$(call stamp,$@,$< $(PARTITION_VIEWS)/ldpc_dec.lef $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
+	    flow/top_floorplan.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+
+$(henan_rx_DIR)/floorplan/henan_rx.odb: $(henan_rx_DIR)/floorplan/inputs.sha
+	$(call top_openroad,flow/top_floorplan.tcl,floorplan,$(henan_rx_DIR)/synth/henan_rx.v)
+
+# power grid and taps
+$(henan_rx_DIR)/pdn/inputs.sha: $(henan_rx_DIR)/floorplan/henan_rx.odb FORCE
+	$(call stamp,$@,$< flow/top_pdn.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+
+$(henan_rx_DIR)/pdn/henan_rx.odb: $(henan_rx_DIR)/pdn/inputs.sha
+	$(call top_openroad,flow/top_pdn.tcl,pdn,$(henan_rx_DIR)/floorplan/henan_rx.odb)
+
+# placement, scan chains, repair and global route
+$(henan_rx_DIR)/place/inputs.sha: $(henan_rx_DIR)/pdn/henan_rx.odb FORCE
+	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
+	    flow/top_place.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+
+$(henan_rx_DIR)/place/henan_rx.odb: $(henan_rx_DIR)/place/inputs.sha
+	$(call top_openroad,flow/top_place.tcl,place,$(henan_rx_DIR)/pdn/henan_rx.odb)
+
+.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place
+henan_rx-synth: $(henan_rx_DIR)/synth/henan_rx.v
+henan_rx-floorplan: $(henan_rx_DIR)/floorplan/henan_rx.odb
+henan_rx-pdn: $(henan_rx_DIR)/pdn/henan_rx.odb
+henan_rx-place: $(henan_rx_DIR)/place/henan_rx.odb
+
+# Partition abstract: LEF, then one Liberty view per corner, each written
+# in an OpenROAD session of its own with only that corner's libraries
+ABSTRACT_STAGE ?= place
+ldpc_dec_VIEWS := $(BUILD)/ldpc_dec/views
+ldpc_dec_ABSTRACT_SOURCE := $(BUILD)/ldpc_dec/$(ABSTRACT_STAGE)/ldpc_dec.odb
+ldpc_dec_VIEW_FILES := $(ldpc_dec_VIEWS)/ldpc_dec.lef \
+    $(foreach corner,slow typ fast,$(ldpc_dec_VIEWS)/ldpc_dec_$(corner).lib)
+
+$(ldpc_dec_VIEWS)/ldpc_dec.lef: VIEW = lef
+$(foreach corner,slow typ fast,$(eval $(ldpc_dec_VIEWS)/ldpc_dec_$(corner).lib: VIEW = $(corner)))
+$(ldpc_dec_VIEW_FILES): $(ldpc_dec_ABSTRACT_SOURCE) flow/abstract.tcl constraints/ldpc_dec/func.sdc
+	mkdir -p $(ldpc_dec_VIEWS)
+	LEVEL_SETTINGS=flow/levels/ldpc_dec.tcl FLOW_DIR=flow THREADS=$(henan_rx_THREADS) \
+	    STAGE_DIR=$(ldpc_dec_VIEWS) INPUT=$< VIEW=$(VIEW) SDC_FILE=constraints/ldpc_dec/func.sdc \
+	    $(OPENROAD) -no_init -no_splash -threads $(henan_rx_THREADS) -exit flow/abstract.tcl \
+	    2>&1 | tee $(ldpc_dec_VIEWS)/$(VIEW).log > /dev/null || \
+	    { tail -n 30 $(ldpc_dec_VIEWS)/$(VIEW).log; exit 1; }
+
+.PHONY: ldpc_dec-views
+ldpc_dec-views: $(ldpc_dec_VIEW_FILES)

@@ -1,0 +1,73 @@
+# ldpc_dec partition settings, by stage
+
+# synthesis
+set top ldpc_dec
+set blackboxes {}
+set clock_port clk
+set scan_enable_port scan_en
+
+# macros
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist}
+
+# floorplan
+set utilization 0.56
+set aspect_ratio 1.6
+set core_margin 0.0
+
+# Strips along the north edge from west to east. A macro entry names its
+# master, its rank among that master's instances by name, and the edge that
+# its pins face. The columns between facing strips share the width that the
+# strips leave, and hold their capture and write-data logic. The outer
+# strips stand flush with the core's edges, since their backs have no pins.
+set strips {
+    {macro RM_IHPSG13_2P_512x32_c2_bm_bist 0 east}
+    {column}
+    {macro RM_IHPSG13_2P_512x32_c2_bm_bist 1 west}
+    {macro RM_IHPSG13_2P_512x32_c2_bm_bist 2 east}
+    {column}
+    {macro RM_IHPSG13_2P_1024x32_c2_bm_bist 0 west}
+}
+set sliver_width 0.0
+set macro_halo 10.0
+
+# Ports in rows along an edge: edge, the corner that the row starts from,
+# distance of the first pin from that corner, pitch, layer, port patterns.
+# The LLR bus, the widest, is nearest the spine's centre.
+set pin_rows {
+    {south east 40.0 1.92 Metal2 {
+        llr_data* llr_valid llr_ready
+        dout_valid dout_ready dout_data* dout_last
+        rst_n clk clk_en
+        cfg_max_iter* cfg_early_stop sts_load_free sts_busy
+        bist_en bist_men bist_wen bist_ren bist_addr* bist_din bist_clear bist_fail*
+        test_mode scan_en scan_in* scan_out*
+    }}
+}
+
+# power grid
+set supply_pin_layers {TopMetal1}
+set rail_width 0.44
+# Straps alternate VDD and VSS every half pitch, the first VDD strap centred
+# at first. A Metal5 strap lies midway between two Metal1 rails and is kept
+# to 1 um, since the via stacks that join the rails to TopMetal1 land on
+# Metal5 pads up to 1.1 um either side of a rail. A wider strap cuts the
+# rails beside it off the grid (PDN-0179).
+set metal5_strap {width 1.0 pitch 68.04 first 17.01}
+set topmetal1_strap {width 2.2 pitch 30.24 first 7.56}
+
+# placement
+set signal_layers {Metal2 Metal5}
+set place_density 0.75
+set cell_padding 1
+set routability_driven 1
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# scan and clock gating
+set scan_chains 6
+set sync_first_stages {*u_reset_sync.stage1*}
+set gated_flops_min 0.90
+
+# Utilization is judged on the final database. Placement adds port buffers
+# and repairs, and the clock tree more, so the placed design may read a few
+# points over the target.
+set utilization_window {0.53 0.62}

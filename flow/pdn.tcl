@@ -1,0 +1,55 @@
+# Power grid: Metal1 rails, Metal5 and TopMetal1 straps, SRAM macro grids
+source $::env(FLOW_DIR)/load.tcl
+load_stage_input
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid. The TopMetal1 straps are the level's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+foreach {layer strap} [list Metal5 $metal5_strap TopMetal1 $topmetal1_strap] {
+    set width [dict get $strap width]
+    set pitch [dict get $strap pitch]
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
+        -offset [expr {[dict get $strap first] - $width / 2}] -spacing [expr {$pitch / 2 - $width}]
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# Turned by 90 degrees, each SRAM's Metal4 supply bars run east to west
+# under the TopMetal1 straps, so a stack of vias joins them at every
+# crossing. Metal5 over the strips is left to these stacks.
+define_pdn_grid -name sram -macro -cells $macro_masters -halo [list $macro_halo $macro_halo] \
+    -grid_over_boundary
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+
+pdngen
+
+# pdngen also makes pins of the rails and straps that reach the die's
+# edge. Only the TopMetal1 straps are to be the level's supply pins.
+foreach name {VDD VSS} {
+    foreach bterm [[[block] findNet $name] getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set layers {}
+            foreach shape [$pin getBoxes] {
+                lappend layers [[$shape getTechLayer] getName]
+            }
+            if {[lindex $layers 0] ni $supply_pin_layers} {
+                odb::dbBPin_destroy $pin
+            }
+        }
+    }
+}
+
+# Every supply pin, those of the SRAMs too, must reach the level's pins.
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $stage_dir/$net.unconnected.rpt
+}
+
+write_stage $top
