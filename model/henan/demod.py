@@ -34,6 +34,9 @@ ERROR_BITS = 10
 NARROW_GEAR = 3
 PROBE_LIMIT = 7800
 
+# A slot keeps the tracker between columns without the low 8 bits
+KEPT_DROP = 8
+
 # Corrections kept per ring word
 CORRECTION_PHASE_BITS = 10
 CORRECTION_FREQUENCY_BITS = 10
@@ -98,6 +101,12 @@ class Tracker:
 
     def copy(self):
         return Tracker(self.theta, self.omega, self.rho)
+
+    def keep(self):
+        """The tracker as the slot keeps it between columns."""
+        self.theta = self.theta >> KEPT_DROP << KEPT_DROP
+        self.omega = self.omega >> KEPT_DROP << KEPT_DROP
+        self.rho = self.rho >> KEPT_DROP << KEPT_DROP
 
     def phase(self):
         """Integer part of the phase, 12 bits."""
@@ -234,6 +243,7 @@ def demodulate(samples, hypothesis, start, corr, carrier, details=False):
         else:
             gear = NARROW_GEAR if narrow else min(column, NARROW_GEAR)
             corrections, error_sum = track_column(block, lane0, tracker, gear)
+        tracker.keep()
         log["corrections"].append(corrections)
         log["error_sums"].append(error_sum)
         log["gears"].append(gear)

@@ -128,7 +128,7 @@ module demod_engine (
 
     assign correction_word = lane_position[5:2];
     assign lane_offset = correction_word == 4'd0 ? lane - first_lane : lane;
-    assign correction_write = state == FIRST_UPDATE && (symbol == 6'd0 || lane == 2'd0);
+    assign correction_write = capture && (symbol == 6'd0 || lane == 2'd0);
     assign correction_select = state == SECOND_READ;
     assign correction_compute = state == SECOND_WAIT;
 
@@ -168,13 +168,12 @@ module demod_engine (
     // Tracker
     assign load = state == LOAD && column != 5'd0;
     assign seed_init = state == LOAD && column == 5'd0;
-    assign predict = state == SEED && chirp_steps != 5'd0;
+    assign predict = (state == SEED && chirp_steps != 5'd0) || capture;
     assign seed_finish = state == SEED_FINISH;
     assign capture = state == FIRST_ANGLE && cordic_done;
     assign update = state == FIRST_UPDATE;
     assign sum_clear = state == LOAD;
     assign store = state == STORE;
-    assign gear = narrow || column >= 5'd3 ? 2'd3 : column[1:0];
 
     // LLR words
     assign llr_push = state == SECOND_ROTATE && cordic_done;
@@ -186,6 +185,16 @@ module demod_engine (
     assign take = state == IDLE && |ready;
     assign take_slot = next_slot;
     assign advance = state == DONE;
+
+    // Gear, registered because it is steady for the whole pass and the
+    // tracker's adders leave no room for the slot multiplexer in front
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gear <= '0;
+        end else begin
+            gear <= narrow || column >= 5'd3 ? 2'd3 : column[1:0];
+        end
+    end
 
     // Sequence
     always_ff @(posedge clk or negedge rst_n) begin

@@ -2,8 +2,10 @@
 // The working registers serve the slot whose column is being processed: they
 // are loaded from that slot's store (or seeded) before the first pass, updated
 // once per symbol from the angle error, and written back after the pass. A
-// slot's phase register holds the normalized pilot correlation from the slot
-// opening until column 0 is seeded from it.
+// symbol's step is split in two: the prediction from frequency and rate in the
+// cycle that captures the error, then the error terms. A slot's frequency
+// field holds the normalized pilot correlation from the slot opening until
+// column 0 is seeded from it.
 module demod_tracker (
     input  logic        clk,
     input  logic        rst_n,
@@ -43,20 +45,20 @@ module demod_tracker (
     logic signed [22:0] rho;
     logic signed [9:0]  error;
 
-    // Per-slot store
-    logic        [19:0] slot_theta [4];
-    logic signed [23:0] slot_omega [4];
-    logic signed [22:0] slot_rho [4];
-    logic        [3:0]  narrow;
+    // Per-slot store, without the low 8 bits of each register
+    logic [11:0] slot_theta [4];
+    logic [15:0] slot_omega [4];
+    logic [14:0] slot_rho [4];
+    logic [3:0]  narrow;
 
     for (genvar s = 0; s < 4; s++) begin : g_store
         logic store_here;
         logic open_here;
         logic store_clk;
-        logic        [19:0] kept_theta;
-        logic signed [23:0] kept_omega;
-        logic signed [22:0] kept_rho;
-        logic               kept_narrow;
+        logic [11:0] kept_theta;
+        logic [15:0] kept_omega;
+        logic [14:0] kept_rho;
+        logic        kept_narrow;
 
         assign store_here = store && slot == s;
         assign open_here = open && open_slot == s;
@@ -75,12 +77,12 @@ module demod_tracker (
                 kept_rho <= '0;
                 kept_narrow <= 1'b0;
             end else if (open_here) begin
-                kept_theta <= {4'd0, open_corr};
+                kept_omega <= open_corr;
                 kept_narrow <= 1'b0;
             end else begin
-                kept_theta <= theta;
-                kept_omega <= omega;
-                kept_rho <= rho;
+                kept_theta <= theta[19:8];
+                kept_omega <= omega[23:8];
+                kept_rho <= rho[22:8];
                 kept_narrow <= store_narrow;
             end
         end
@@ -91,56 +93,64 @@ module demod_tracker (
         assign narrow[s] = kept_narrow;
     end
 
-    assign corr_i = slot_theta[slot][15:8];
-    assign corr_q = slot_theta[slot][7:0];
+    assign corr_i = slot_omega[slot][15:8];
+    assign corr_q = slot_omega[slot][7:0];
     assign slot_narrow = narrow[slot];
 
-    // Gain terms of one step, zero for a prediction
-    logic signed [9:0]  step_error;
+    // Error terms of one step
     logic signed [15:0] phase_gain;
     logic signed [16:0] frequency_gain;
     logic signed [18:0] rate_gain;
 
-    assign step_error = update ? error : 10'sd0;
-
     always_comb begin
         case (gear)
             2'd0: begin
-                phase_gain = 16'(step_error) <<< 6;
-                frequency_gain = 17'(step_error) <<< 7;
-                rate_gain = 19'(step_error) <<< 9;
+                phase_gain = 16'(error) <<< 6;
+                frequency_gain = 17'(error) <<< 7;
+                rate_gain = 19'(error) <<< 9;
             end
             2'd1: begin
-                phase_gain = 16'(step_error) <<< 5;
-                frequency_gain = 17'(step_error) <<< 5;
-                rate_gain = 19'(step_error) <<< 6;
+                phase_gain = 16'(error) <<< 5;
+                frequency_gain = 17'(error) <<< 5;
+                rate_gain = 19'(error) <<< 6;
             end
             2'd2: begin
-                phase_gain = 16'(step_error) <<< 4;
-                frequency_gain = 17'(step_error) <<< 3;
-                rate_gain = 19'(step_error) <<< 3;
+                phase_gain = 16'(error) <<< 4;
+                frequency_gain = 17'(error) <<< 3;
+                rate_gain = 19'(error) <<< 3;
             end
             default: begin
-                phase_gain = 16'(step_error) <<< 3;
-                frequency_gain = 17'(step_error) <<< 1;
-                rate_gain = 19'(step_error);
+                phase_gain = 16'(error) <<< 3;
+                frequency_gain = 17'(error) <<< 1;
+                rate_gain = 19'(error);
             end
         endcase
     end
 
-    // Next working values
+    // Next working values: one two-input adder per register
     logic        [19:0] theta_addend;
-    logic        [19:0] theta_step;
-    logic signed [23:0] omega_step;
-    logic signed [22:0] rho_step;
+    logic signed [23:0] omega_addend;
+    logic        [19:0] theta_next;
+    logic signed [23:0] omega_next;
+    logic signed [22:0] rho_next;
     logic signed [23:0] omega_start;
     logic signed [22:0] rho_start;
     logic signed [4:0]  rate_units;
 
-    assign theta_addend = seed_finish ? {seed_angle, 8'd0} : 20'(omega >>> 4);
-    assign theta_step = theta + theta_addend + 20'(phase_gain);
-    assign omega_step = omega + 24'(rho >>> 7) + 24'(frequency_gain);
-    assign rho_step = rho + 23'(rate_gain);
+    always_comb begin
+        if (seed_finish) begin
+            theta_addend = {seed_angle, 8'd0};
+        end else if (update) begin
+            theta_addend = 20'(phase_gain);
+        end else begin
+            theta_addend = 20'(omega >>> 4);
+        end
+    end
+
+    assign omega_addend = update ? 24'(frequency_gain) : 24'(rho >>> 7);
+    assign theta_next = theta + theta_addend;
+    assign omega_next = omega + omega_addend;
+    assign rho_next = rho + 23'(rate_gain);
     assign rate_units = $signed({1'b0, seed_hypothesis, 1'b0}) - 5'sd7;
     assign omega_start = 24'(rate_units) <<< 10;
     assign rho_start = 23'(rate_units) <<< 18;
@@ -161,21 +171,24 @@ module demod_tracker (
             omega <= '0;
             rho <= '0;
         end else if (load) begin
-            theta <= slot_theta[slot];
-            omega <= slot_omega[slot];
-            rho <= slot_rho[slot];
+            theta <= {slot_theta[slot], 8'd0};
+            omega <= {slot_omega[slot], 8'd0};
+            rho <= {slot_rho[slot], 8'd0};
         end else if (seed_init) begin
             theta <= '0;
             omega <= omega_start;
             rho <= rho_start;
         end else if (seed_finish) begin
-            theta <= theta_step;
+            theta <= theta_next;
             omega <= '0;
             rho <= '0;
+        end else if (update) begin
+            theta <= theta_next;
+            omega <= omega_next;
+            rho <= rho_next;
         end else begin
-            theta <= theta_step;
-            omega <= omega_step;
-            rho <= rho_step;
+            theta <= theta_next;
+            omega <= omega_next;
         end
     end
 
