@@ -102,18 +102,23 @@ symbol. All phases are in units of 1/4096 of a turn.
 
    * - Register
      - Width
+     - Kept by the slot
      - Format
    * - phase ``theta``
      - 20
+     - bits 19:8
      - 12 integer and 8 fraction bits, modulo one turn
    * - frequency ``omega``
      - 24
+     - bits 23:8
      - turns per symbol, 12 integer and 12 fraction bits, modulo one turn
    * - rate ``rho``
      - 23
+     - bits 22:8
      - turns per symbol squared, signed, 4 integer and 19 fraction bits
    * - error ``e``
      - 10
+     -
      - signed, -512 to 511
 
 For a sample of angle ``psi`` the error is the distance to the nearest QPSK
@@ -139,18 +144,19 @@ phase used for that symbol and the frequency at that moment.
 Seed
 ^^^^
 
-The tracker starts at payload symbol 0 from the pilot phase. The search
-reports ``C`` = (``det_corr_i``, ``det_corr_q``) after derotating its window
-about the window centre, so the phase at pilot symbol 16 is arg(``C``) + pi
-``rate_h`` ``d``^2 with ``d`` = ``a`` - 16 and ``a`` the alignment (see
-Detection output). With ``rate_h`` = (2h - 7) 2^-13 cycles per sample squared
-the added term is (2h - 7) ``d``^2 / 4 units. We compute it by stepping the
-tracker ``|d|`` times with ``e`` = 0 from ``theta`` = 0, ``omega`` =
-(2h - 7) / 4 and ``rho`` = (2h - 7) / 2, which needs no multiplier. The
-angle of ``C`` comes from the CORDIC: the slot stores ``C`` shifted right by
-0 to 3 bits, the least shift that brings both parts into -128 to 127, which is
-enough because the search's correlation fits 11 bits. The seed is then
-``theta`` = the stepped phase + arg(``C``), ``omega`` = 0 and ``rho`` = 0.
+The tracker starts at payload symbol 0 from the pilot phase. The search reports
+``C`` = (``det_corr_i``, ``det_corr_q``) after derotating its window about the
+window centre, so the phase at pilot symbol 16 is arg(``C``) + pi ``rate_h``
+``d``^2 with ``d`` = ``a`` - 16 and ``a`` the alignment (see Detection output).
+With ``rate_h`` = (2h - 7) 2^-13 cycles per sample squared the added term is
+(2h - 7) ``d``^2 / 4 units. We compute it by stepping the tracker ``|d|`` times
+with ``e`` = 0 from ``theta`` = 0, ``omega`` = (2h - 7) / 4 and ``rho`` =
+(2h - 7) / 2, which needs no multiplier. The angle of ``C`` comes from the
+CORDIC: the slot stores ``C`` (in its frequency field, unused until then)
+shifted right by 0 to 3 bits, the least shift that brings both parts into -128
+to 127, which is enough because the search's correlation fits 11 bits. The seed
+is then ``theta`` = the stepped phase + arg(``C``), with ``omega`` and ``rho``
+at 0.
 
 The payload is not derotated by the hypothesis's quadratic phase, and the
 rate register starts at 0. Over a 32-symbol pilot two neighbouring grid rates
@@ -173,8 +179,15 @@ Column 0 is first run in wide mode while the pass sums ``|e|``. If the sum
 exceeds 7,800 (a mean error of 0.25 rad) the burst is taken as noisy: the
 slot switches to narrow mode, the tracker is seeded again and the first pass
 of column 0 is repeated. Otherwise the wide run stands. At the end of the
-first pass ``theta``, ``omega``, ``rho`` and the mode are written back to the
-slot.
+first pass the slot keeps ``theta``, ``omega`` and ``rho`` without their low 8
+bits, and the mode. The next column starts from these with the low bits at
+zero. Dropping them costs nothing measurable and saves a third of the slots'
+tracker store.
+
+In the RTL a symbol's step takes two cycles: the prediction (``theta`` +=
+``omega`` >> 4, ``omega`` += ``rho`` >> 7) in the cycle that captures ``e``,
+and the error terms in the next. The sums are the same as above, with one
+two-input adder per register.
 
 Second pass and LLRs
 --------------------
@@ -323,7 +336,7 @@ stop.
      - Wide mode
    * - 0 (midway between -1 and +1)
      - 3 dB
-     - 43 of 56
+     - 42 of 56
      - 0
    * - 0
      - 4 dB
