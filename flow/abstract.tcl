@@ -1,0 +1,55 @@
+# Abstract of a hardened level from a saved stage: its LEF, or its timing
+# model at one corner
+source $::env(FLOW_DIR)/load.tcl
+set view $::env(VIEW)
+
+if {$view eq "lef"} {
+    read_db $::env(INPUT)
+    write_abstract_lef -bloat_occupied_layers $stage_dir/$top.lef
+    exit
+}
+
+# Only this corner's views are loaded. With several corners in one session
+# the fast model takes the slow corner's clock-to-output.
+set corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $corners $view] cell_corner sram_corner
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach master $macro_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+}
+read_db $::env(INPUT)
+source $platform/setRC.tcl
+
+# The model would count a port's driving cell into every arc, the clock's
+# too, so the constraints are read without set_driving_cell.
+set stage [file tail [file dirname $::env(INPUT)]]
+set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
+set source [open $::env(SDC_FILE)]
+set constraints [read $source]
+close $source
+set kept {}
+foreach line [split $constraints "\n"] {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+        lappend kept $line
+    }
+}
+set model_sdc $stage_dir/${view}.sdc
+set sink [open $model_sdc w]
+puts $sink [join $kept "\n"]
+close $sink
+read_constraints $model_sdc
+
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# The model's arcs start at the port, so the source latency stays out.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${top}_$view -cell_name $top $stage_dir/${top}_$view.lib

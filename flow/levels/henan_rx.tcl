@@ -1,0 +1,87 @@
+# henan_rx top settings, by stage
+
+# synthesis
+set top henan_rx
+set blackboxes {ldpc_dec}
+set clock_port clk
+set scan_enable_port scan_en
+
+# macros
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set partition ldpc_dec
+
+# floorplan
+set core_margin 0.0
+set margin_west 29.76
+set margin_east 29.76
+set channel_width 29.76
+set spine_utilization 0.56
+set sram_gap 60.48
+
+# Partitions two by two around the spine, each turned so that its port
+# edge (south in R0) faces the spine
+set partition_slots {
+    u_dec0 {north west R0}
+    u_dec1 {north east MY}
+    u_dec2 {south west MX}
+    u_dec3 {south east R180}
+}
+
+# Sample SRAMs in the spine's west half, by rank among their master's
+# instances: one against each partition row, pins towards the centre line
+set sram_slots {
+    0 north
+    1 south
+}
+
+# Rows are cut this far from every macro. The SRAMs' pin edges get the
+# extra keep-out on top, for pin access.
+set macro_halo_x 1.92
+set macro_halo_y 3.78
+set sram_pin_keepout 3.78
+set mouth_keepout 7.56
+
+# Ports in rows centred on an anchor: the spine's centre line on the west
+# and east edges, the mouth of the southern channel on the south edge.
+# A row with two layers stacks a pin of each at every position.
+set pin_rows {
+    {west spine {Metal3} 0.84 {
+        clk rst_n test_mode scan_en s_axis_tvalid s_axis_tready s_axis_tdata* scan_in*
+    }}
+    {east spine {Metal3} 0.84 {
+        m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser m_axis_tdata* irq scan_out*
+    }}
+    {south channel {Metal2 Metal4} 0.48 {
+        apb_pclk apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*
+        apb_prdata* apb_pready apb_pslverr
+        jtag_tck jtag_trst_n jtag_tms jtag_tdi jtag_tdo
+    }}
+}
+
+# power grid
+set rail_width 0.44
+set rail_stack_columns 4
+
+# TopMetal1 over the spine repeats the partition's straps. Feed straps, a
+# VDD and a VSS side by side, run the full height in both margins and in
+# the channels, under the taps.
+set spine_strap {width 2.2 pitch 30.24 first 7.56}
+set feed_strap {width 8.0 spacing 4.88}
+
+# TopMetal2 straps alternate VDD and VSS over the whole die. The first pair
+# lies along the south edge and the last along the north edge.
+set topmetal2_strap {width 10.0 pitch 60.0 edge 1.0}
+
+# Metal5 across each sample SRAM, over its upright Metal4 supply bars
+set sram_strap {width 2.0 pitch 20.0 first 6.0}
+
+# Taps per rail on TopMetal2, on the first and last strap of the rail
+set tap_columns {margin_west channel margin_east}
+set tap_size 10.0
+
+# placement
+set place_density 0.60
+set scan_chains 4
+set setup_margin 0.0
+set antenna_cell sg13g2_antennanp
+set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
