@@ -314,6 +314,10 @@ module demod_engine (
                     end
                 end
 
+                DONE: begin
+                    state <= IDLE;
+                end
+
                 default: begin
                     state <= IDLE;
                 end
