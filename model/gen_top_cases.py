@@ -9,7 +9,7 @@ import numpy as np
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from henan import framing, ldpc  # noqa: E402
+from henan import demod, framing, ldpc  # noqa: E402
 from henan import receiver as rx  # noqa: E402
 
 CASE_DIR = os.path.join(ROOT, "tests", "cases", "henan_rx")
@@ -119,27 +119,40 @@ class Scenario:
         self.bursts.append(burst)
         return burst
 
+    def remove(self, burst):
+        """Take a burst out again, leaving the bench's noise."""
+        self.bursts.remove(burst)
+        stream_i, stream_q = self.stream(burst["epoch"])
+        carrier = burst["carrier"]
+        stream_i[carrier, burst["start"]:burst["end"]] = self.noise[0][carrier, burst["start"]:burst["end"]]
+        stream_q[carrier, burst["start"]:burst["end"]] = self.noise[1][carrier, burst["start"]:burst["end"]]
+
     def window(self, carrier, count, epoch=0):
         """The 64 samples before count, oldest first."""
         stream_i, stream_q = self.stream(epoch)
         return (stream_i[carrier, count - rx.WINDOW:count], stream_q[carrier, count - rx.WINDOW:count])
 
+    def search_carrier(self, carrier, epoch=0):
+        """Detections of one carrier's jobs: (epoch, count, carrier, hypothesis, alignment, corr)."""
+        found = []
+        first = carrier % 32 if carrier % 32 else 32
+        for count in range(first, self.samples + 1, 32):
+            if count < rx.WINDOW:
+                continue
+            detected, hypothesis, alignment, corr = rx.acquire(self.window(carrier, count, epoch),
+                                                               self.threshold)
+            if detected:
+                found.append((epoch, count, carrier, hypothesis, alignment, corr))
+        return found
+
     def search(self, epochs=(0,)):
-        """Every detection of every enabled carrier: (epoch, count, carrier, hypothesis, alignment, corr)."""
+        """Every detection of every enabled carrier, in time order."""
         found = []
         for epoch in epochs:
             for carrier in range(rx.CARRIERS):
-                if not (self.mask >> carrier) & 1:
-                    continue
-                first = carrier % 32 if carrier % 32 else 32
-                for count in range(first, self.samples + 1, 32):
-                    if count < rx.WINDOW:
-                        continue
-                    detected, hypothesis, alignment, corr = rx.acquire(
-                        self.window(carrier, count, epoch), self.threshold)
-                    if detected:
-                        found.append((epoch, count, carrier, hypothesis, alignment, corr))
-        found.sort()
+                if (self.mask >> carrier) & 1:
+                    found += self.search_carrier(carrier, epoch)
+        found.sort(key=lambda d: (d[0], d[1], d[2]))
         self.detections = found
         return found
 
@@ -201,6 +214,79 @@ class Scenario:
                                                           len(self.frames), len(self.detections)))
 
 
+def rate_hz(units):
+    """A Doppler rate in units of 2^-13 cycles per sample squared, in Hz/s."""
+    return units * 2.0 ** -rx.RATE_SHIFT * rx.SYMBOL_RATE ** 2
+
+
+def coded_burst(scenario, rng, carrier, start, snr_db, freq_hz=0.0, rate_units=0, epoch=0):
+    """A coded burst with its pilot at sample count start."""
+    info, code = random_codeword(rng)
+    symbols = rx.make_burst(code, freq_hz, rate_hz(rate_units), rng.uniform(0, 2 * np.pi), snr_db,
+                            int(rng.integers(1 << 30)))
+    burst = scenario.place(carrier, start, symbols, epoch=epoch)
+    burst["sent"] = info
+    return burst
+
+
+def open_slots(scenario, epoch=0):
+    """Detections in time order open their antenna's slot and claim the lowest free decoder.
+    Returns the bursts that got a slot, each with its detection and decoder."""
+    slots = {}
+    decoders = []
+    bursts = [b for b in scenario.bursts if b["epoch"] == epoch]
+    for found_epoch, count, carrier, hypothesis, alignment, corr in scenario.detections:
+        if found_epoch != epoch:
+            continue
+        pilot = count - rx.WINDOW + alignment
+        match = [b for b in bursts if b["carrier"] == carrier and b["start"] == pilot]
+        if not match:
+            raise AssertionError("detection on carrier %d at count %d matches no burst" % (carrier, count))
+        burst = match[0]
+        antenna = carrier >> 4
+        if antenna in slots or "decoder" in burst:
+            continue
+        if len(decoders) == 4:
+            raise AssertionError("the case needs more than four decoders at once")
+        burst["decoder"] = len(decoders)
+        burst["detection"] = (count, hypothesis, alignment, corr)
+        slots[antenna] = burst
+        decoders.append(burst)
+    return decoders
+
+
+def model_decode(scenario, burst):
+    """Demodulate and decode a burst from the detection that opened its slot."""
+    count, hypothesis, alignment, corr = burst["detection"]
+    carrier = burst["carrier"]
+    start = (count + alignment) % rx.WINDOW
+    stream_i, stream_q = scenario.stream(burst["epoch"])
+    first = burst["start"]
+    samples = (stream_i[carrier, first:first + rx.BURST_SYMBOLS],
+               stream_q[carrier, first:first + rx.BURST_SYMBOLS])
+    llrs = demod.demodulate(samples, hypothesis, start, corr, carrier)
+    info, iterations, ok = ldpc.decode(llrs, scenario.max_iter, scenario.early_stop)
+    meta = carrier | (hypothesis << 6) | (start << 9) | (alignment << 15)
+    return meta, info, iterations, ok
+
+
+def expect_frames(scenario, bursts, must_decode=True):
+    """The model's packet for every burst that got a slot."""
+    crc_errors = 0
+    for burst in bursts:
+        meta, info, iterations, ok = model_decode(scenario, burst)
+        if must_decode and not (ok and np.array_equal(info, burst["sent"])):
+            raise AssertionError("the model does not decode the burst on carrier %d" % burst["carrier"])
+        header = framing.header_word(meta, burst["carrier"] >> 4, burst["decoder"], 0)
+        burst["frame"] = scenario.add_frame(header, info, ok)
+        crc_errors += 0 if framing.crc_ok(info) else 1
+        print("  carrier %2d: pilot at %d, meta %05x, decoder %d, %d iterations, %s"
+              % (burst["carrier"], burst["start"], meta, burst["decoder"], iterations,
+                 "good" if ok and framing.crc_ok(info) else "failed"))
+    scenario.expect["delivered"] = len(bursts)
+    scenario.expect["crc_errors"] = crc_errors
+
+
 def random_codeword(rng):
     data = rng.integers(0, 2, framing.DATA_BITS)
     info = np.array(framing.info_with_crc(data), dtype=np.int64)
@@ -212,10 +298,10 @@ def random_codeword(rng):
 def alignment_case():
     """A pilot at every alignment 0 to 32 of the job that should find it, all on different carriers."""
     rng = np.random.default_rng(11)
-    scenario = Scenario("alignment", samples=192, noise_seed=0x5A17, noise_gain=1)
+    scenario = Scenario("alignment", samples=136, noise_seed=0x5A17, noise_gain=1)
     for alignment in range(rx.ALIGNMENTS):
         carrier = (alignment * 2 + alignment // 32) % rx.CARRIERS
-        count = 96 + carrier % 32 if carrier % 32 else 128
+        count = rx.WINDOW + carrier % 32
         _, code = random_codeword(rng)
         burst = rx.make_burst(code, 0.0, 0.0, rng.uniform(0, 2 * np.pi), 10.0, int(rng.integers(1 << 30)))
         scenario.place(carrier, count - rx.WINDOW + alignment, burst[:rx.PILOT_LENGTH], FLAG_PILOT_ONLY,
@@ -230,15 +316,90 @@ def alignment_case():
 def mbist_case():
     """Noise before the run, then a pilot after it, which the restarted search must find."""
     rng = np.random.default_rng(12)
-    scenario = Scenario("mbist", samples=160, noise_seed=0xB157, noise_gain=1)
+    scenario = Scenario("mbist", samples=104, noise_seed=0xB157, noise_gain=1)
     _, code = random_codeword(rng)
     burst = rx.make_burst(code, 0.0, 0.0, 1.0, 10.0, 7)
     carrier = 37
-    scenario.place(carrier, 96 + carrier % 32 - rx.WINDOW + 13, burst[:rx.PILOT_LENGTH], FLAG_PILOT_ONLY,
-                   epoch=1)
+    scenario.place(carrier, carrier % 32 + 13, burst[:rx.PILOT_LENGTH], FLAG_PILOT_ONLY, epoch=1)
     found = scenario.search(epochs=(0, 1))
     if [(epoch, carrier) for epoch, _, carrier, _, _, _ in found] != [(1, 37)]:
         raise AssertionError("the model should find the one pilot after the run: %r" % (found,))
+    scenario.write()
+
+
+def workload_case():
+    """Four bursts, one per antenna, ending in the same symbol period, decoded with 31 iterations."""
+    rng = np.random.default_rng(21)
+    start = 40
+    scenario = Scenario("workload", samples=start + rx.BURST_SYMBOLS + 8, noise_seed=0x3011,
+                        noise_gain=1, max_iter=31, early_stop=False)
+    # the first to finish carries the 20 Hz residual and a rate midway between grid points
+    impairments = ((2, 20.0, 2), (16 + 7, -20.0, -4), (32 + 12, 20.0, 6), (48 + 13, 0.0, 0))
+    for carrier, freq, rate in impairments:
+        coded_burst(scenario, rng, carrier, start, 15.0, freq, rate)
+    scenario.search()
+    bursts = open_slots(scenario)
+    if len(bursts) != 4:
+        raise AssertionError("workload: %d bursts opened" % len(bursts))
+    expect_frames(scenario, bursts)
+    scenario.decode_cycles = scenario.max_iter * ldpc.ITERATION_CYCLES
+    scenario.write()
+
+
+def one_satellite_case():
+    """Antenna 0 searched, one burst, one decoder."""
+    rng = np.random.default_rng(22)
+    start = 45
+    scenario = Scenario("one_satellite", samples=start + rx.BURST_SYMBOLS + 8, noise_seed=0x0511,
+                        noise_gain=1, mask=0xFFFF, max_iter=10, early_stop=False)
+    coded_burst(scenario, rng, 9, start, 12.0, 20.0, 0)
+    scenario.search()
+    bursts = open_slots(scenario)
+    expect_frames(scenario, bursts)
+    scenario.decode_cycles = scenario.max_iter * ldpc.ITERATION_CYCLES
+    scenario.write()
+
+
+def word_positions_case():
+    """Payloads at each lane of a ring word, near the decoding threshold, 10 iterations with early stop."""
+    rng = np.random.default_rng(23)
+    scenario = Scenario("word_positions", samples=40 + 3 + rx.BURST_SYMBOLS + 8, noise_seed=0x4A4E,
+                        noise_gain=1, max_iter=10, early_stop=True)
+    for lane, carrier in enumerate((5, 16 + 10, 32 + 3, 48 + 14)):
+        start = 40 + lane
+        for _ in range(40):
+            burst = coded_burst(scenario, rng, carrier, start, 4.0, 20.0, 0)
+            found = [d for d in scenario.search_carrier(carrier) if d[1] - rx.WINDOW + d[4] == start]
+            if found:
+                burst["detection"] = found[0][1], found[0][3], found[0][4], found[0][5]
+                _, info, _, ok = model_decode(scenario, burst)
+                del burst["detection"]
+                if ok and np.array_equal(info, burst["sent"]):
+                    break
+            scenario.remove(burst)
+        else:
+            raise AssertionError("no burst decodes at lane %d" % lane)
+    scenario.search()
+    bursts = open_slots(scenario)
+    if len(bursts) != 4:
+        raise AssertionError("word_positions: %d bursts opened" % len(bursts))
+    expect_frames(scenario, bursts)
+    scenario.decode_cycles = scenario.max_iter * ldpc.ITERATION_CYCLES
+    scenario.write()
+
+
+def abort_case():
+    """Four bursts decoded with 10 iterations; the run starts the BIST while they drain."""
+    rng = np.random.default_rng(24)
+    start = 40
+    scenario = Scenario("abort", samples=start + rx.BURST_SYMBOLS + 8, noise_seed=0xAB0E,
+                        noise_gain=1, max_iter=10, early_stop=False)
+    for carrier in (3, 16 + 9, 32 + 1, 48 + 6):
+        coded_burst(scenario, rng, carrier, start, 15.0, -20.0, 2)
+    scenario.search(epochs=(0, 1))
+    bursts = open_slots(scenario)
+    expect_frames(scenario, bursts)
+    scenario.decode_cycles = scenario.max_iter * ldpc.ITERATION_CYCLES
     scenario.write()
 
 
@@ -251,6 +412,10 @@ def main():
     alignment_case()
     mbist_case()
     idle_case()
+    workload_case()
+    one_satellite_case()
+    word_positions_case()
+    abort_case()
 
 
 if __name__ == "__main__":
