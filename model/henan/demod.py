@@ -41,10 +41,9 @@ KEPT_DROP = 8
 CORRECTION_PHASE_BITS = 10
 CORRECTION_FREQUENCY_BITS = 10
 
-# LLR = (29 x + 256) >> 9, saturated
+# LLR = (29 x + 256) >> 9, at most 68 in size, so never saturated
 LLR_MULTIPLIER = 29
 LLR_SHIFT = 9
-LLR_MAX = ldpc.LLR_MAX
 
 
 def wrap(value, bits):
@@ -183,7 +182,7 @@ def derotation(corrections, lane0, symbol):
 
 
 def llr(value):
-    return max(-LLR_MAX, min(LLR_MAX, (LLR_MULTIPLIER * value + (1 << (LLR_SHIFT - 1))) >> LLR_SHIFT))
+    return (LLR_MULTIPLIER * value + (1 << (LLR_SHIFT - 1))) >> LLR_SHIFT
 
 
 def column_llrs(samples, lane0, corrections):
