@@ -1,0 +1,37 @@
+# ldpc_dec sign-off configuration
+include = "signoff/ldpc_dec.limits.toml"
+design = "designs/ldpc_dec.json"
+
+[files]
+synth = "build/ldpc_dec/synth/ldpc_dec.v"
+odb = "build/ldpc_dec/final/ldpc_dec.odb"
+gds = "build/ldpc_dec/final/ldpc_dec.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ldpc_dec/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldpc_dec/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ldpc_dec/mbist.sdc"]
+
+# SRAMs, simulated with the models that take write-fault masks
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after synthesis; the RTL ties scan_out low and leaves scan_in unread"
