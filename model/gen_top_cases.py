@@ -403,6 +403,14 @@ def abort_case():
     scenario.write()
 
 
+def resets_case():
+    """Noise on every carrier, searched, through a series of resets."""
+    scenario = Scenario("resets", samples=100, noise_seed=0x7E5E, noise_gain=2)
+    if scenario.search():
+        raise AssertionError("the model finds a pilot in the noise")
+    scenario.write()
+
+
 def idle_case():
     scenario = Scenario("idle", samples=64, noise_seed=0x1D1E, noise_gain=2, mask=0)
     scenario.write()
@@ -412,6 +420,7 @@ def main():
     alignment_case()
     mbist_case()
     idle_case()
+    resets_case()
     workload_case()
     one_satellite_case()
     word_positions_case()
