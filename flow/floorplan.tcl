@@ -135,6 +135,82 @@ foreach inst [macro_insts] {
     $inst setHalo [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] 0
 }
 
+# Registers at the SRAM pins: every flop whose D or Q is joined straight to
+# a macro's signal pin is placed in the column just outside the halo, in
+# the row of that pin, and held there. Left to the placer they were drawn
+# towards the check-node units, and their wires to the SRAMs crossed over
+# the central strips, which have no vertical routing and only part of
+# Metal5 (6,140 global-route overflows).
+proc pin_registers {inst} {
+    global macro_clock_pins
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" ||
+            [[$iterm getMTerm] getName] in $macro_clock_pins} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            set master [$cell getMaster]
+            if {[$master isSequential] && ![$master isBlock] && [[$other getMTerm] getName] in {D Q}} {
+                lappend found [list $pin_y $cell]
+            }
+        }
+    }
+    return [lsort -integer -index 0 $found]
+}
+
+set row_height_dbu [dbu $row_height]
+set site_dbu [dbu $site_width]
+set pin_register_count 0
+foreach entry $placed_macros {
+    lassign $entry inst face
+    set box [$inst getBBox]
+    set edge [expr {$face eq "east" ? [$box xMax] + [dbu $macro_halo] : [$box xMin] - [dbu $macro_halo]}]
+    set next_free {}
+    foreach pair [pin_registers $inst] {
+        lassign $pair pin_y cell
+        if {[$cell getPlacementStatus] eq "FIRM"} {
+            continue
+        }
+        set width [[$cell getMaster] getWidth]
+        set home [expr {$pin_y / $row_height_dbu}]
+        set placed 0
+        foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+            set row_index [expr {$home + $step}]
+            set y [expr {$row_index * $row_height_dbu}]
+            if {$y < [$box yMin] || $y + $row_height_dbu > [$box yMax] - [dbu $macro_halo]} {
+                continue
+            }
+            set used [expr {[dict exists $next_free $row_index] ? [dict get $next_free $row_index] : 0}]
+            if {$used + $width > [dbu 40.0]} {
+                continue
+            }
+            if {$face eq "east"} {
+                set x [expr {int(ceil(double($edge + $used) / $site_dbu)) * $site_dbu}]
+                set end [expr {$x + $width}]
+                dict set next_free $row_index [expr {$end - $edge}]
+            } else {
+                set x [expr {int(floor(double($edge - $used - $width) / $site_dbu)) * $site_dbu}]
+                set end $x
+                dict set next_free $row_index [expr {$edge - $x}]
+            }
+            $cell setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
+            $cell setLocation $x $y
+            $cell setPlacementStatus FIRM
+            incr pin_register_count
+            set placed 1
+            break
+        }
+        if {!$placed} {
+            error "no room beside [$inst getName] for [$cell getName]"
+        }
+    }
+}
+
 # Ports. Each row walks along its edge from the named corner, one pin a
 # pitch, on tracks of its layer.
 proc ports_matching {patterns} {
@@ -209,6 +285,7 @@ puts $report [format "core                    %.2f x %.2f um (%.0f um2)" $core_w
     [expr {$core_width * $core_height}]]
 puts $report [format "columns                 %.2f um each" $column_width]
 puts $report [format "slivers                 %.2f um each" $sliver_width]
+puts $report [format "pin registers           %d placed beside their SRAM pins" $pin_register_count]
 foreach entry $placed_macros {
     lassign $entry inst face
     set box [$inst getBBox]

@@ -4,6 +4,7 @@
 
 OPENROAD ?= openroad
 YOSYS ?= yosys
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 THREADS ?= 8
 
 .PHONY: FORCE
@@ -58,6 +59,8 @@ $$($(1)_DIR)/place/inputs.sha: $$($(1)_DIR)/pdn/$(1).odb FORCE
 $$($(1)_DIR)/place/$(1).odb: $$($(1)_DIR)/place/inputs.sha
 	$$(call openroad,flow/place.tcl,$$($(1)_DIR)/place/openroad.log,$$($(1)_ENV) \
 	    STAGE_DIR=$$($(1)_DIR)/place INPUT=$$($(1)_DIR)/pdn/$(1).odb)
+	$(PYTHON) flow/picture.py $$($(1)_DIR)/place/$(1).def $$($(1)_DIR)/place/$(1).png \
+	    $$$$(sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/levels/$(1).tcl)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-check-reject
 $(1)-synth: $$($(1)_DIR)/synth/$(1).v

@@ -31,18 +31,26 @@ add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 
 pdngen
 
-# pdngen also makes pins of the rails and straps that reach the die's
-# edge. Only the TopMetal1 straps are to be the level's supply pins.
+# pdngen also makes pin shapes of the rails and Metal5 straps that reach
+# the die's edge. Only the TopMetal1 straps are to be the level's supply
+# pins, so each supply pin is made again from those shapes alone.
 foreach name {VDD VSS} {
     foreach bterm [[[block] findNet $name] getBTerms] {
         foreach pin [$bterm getBPins] {
-            set layers {}
+            set keep {}
             foreach shape [$pin getBoxes] {
-                lappend layers [[$shape getTechLayer] getName]
+                if {[[$shape getTechLayer] getName] in $supply_pin_layers} {
+                    lappend keep [list [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax]]
+                }
             }
-            if {[lindex $layers 0] ni $supply_pin_layers} {
-                odb::dbBPin_destroy $pin
+            set status [$pin getPlacementStatus]
+            odb::dbBPin_destroy $pin
+            set pin [odb::dbBPin_create $bterm]
+            foreach shape $keep {
+                odb::dbBox_create $pin {*}$shape
             }
+            $pin setPlacementStatus $status
         }
     }
 }

@@ -204,6 +204,7 @@ close $density_report
 dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete -force $stage_dir/congestion.rpt
 utl::teeStringBegin
 global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
 set route_log [utl::teeStringEnd]
@@ -224,9 +225,22 @@ close $congestion
 set overflow 0
 regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
 
+# The routed wires of the rotators' selects and outputs span the band and
+# come out far longer than the placement estimate, so the repairs run again
+# on the global route's parasitics.
 estimate_parasitics -global_routing
 report_timing_to $stage_dir/timing_groute.rpt
+set routed_wns_before [sta::worst_slack -max]
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_timing_to $stage_dir/timing_groute_repaired.rpt
 set routed_wns [sta::worst_slack -max]
+set routed_tns [sta::total_negative_slack -max]
 
 # summary
 set cell_area 0.0
@@ -242,11 +256,20 @@ foreach inst [[block] getInsts] {
 set summary [open $stage_dir/summary.rpt w]
 puts $summary "cells $cells"
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
-puts $summary [format "utilization_pct %.1f" [expr {100.0 * $all_used / $all_capacity}]]
+set macro_area 0.0
+foreach inst [macro_insts] {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+puts $summary [format "row_density_pct %.1f" [expr {100.0 * $all_used / $all_capacity}]]
 puts $summary [format "wns_ns %.3f" $placed_wns]
 puts $summary [format "tns_ns %.3f" $placed_tns]
 puts $summary [format "hold_ns %.3f" $placed_hold]
+puts $summary [format "wns_groute_before_repair_ns %.3f" $routed_wns_before]
 puts $summary [format "wns_groute_ns %.3f" $routed_wns]
+puts $summary [format "tns_groute_ns %.3f" $routed_tns]
 puts $summary "overflow $overflow"
 close $summary
 puts [exec cat $stage_dir/summary.rpt $stage_dir/density.rpt]

@@ -28,6 +28,7 @@ set strips {
     {macro RM_IHPSG13_2P_1024x32_c2_bm_bist 0 west}
 }
 set sliver_width 0.0
+set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set macro_halo 10.0
 
 # Ports in rows along an edge: edge, the corner that the row starts from,
