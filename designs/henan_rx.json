@@ -94,12 +94,11 @@
       "+test=idle",
       "+test=one_satellite",
       "+test=alignment",
-      "+test=word_positions +seed=4",
       "+test=mbist_clean",
       "+test=mbist_fault +sram_fault=u_dec2.u_rec_mem.u_bank +sram_fault_addr=700 +sram_fault_set=00000100 +expect_fail=13",
       "+test=mbist_fault +sram_fault=u_dec1.u_post_mem.u_bank1 +sram_fault_addr=300 +sram_fault_clear=00010000 +expect_fail=7",
       "+test=mbist_fault +sram_fault=u_sample_ring.g_sram[1].u_sram +sram_fault_addr=77 +sram_fault_set=00000001 +expect_fail=1",
-      "+test=mbist_abort",
+      "+test=mbist_abort +seed=4",
       "+test=resets +seed=7",
       "+test=reset_crossing +seed=11"
     ]

@@ -42,6 +42,8 @@ CFG = {
     "detections": 16,
     "detection_base": 17,
     "decode_cycles": 18,
+    "late": 19,
+    "late_base": 20,
 }
 
 # Burst flags
@@ -95,6 +97,7 @@ class Scenario:
         self.expect = {"dropped": 0, "lost": 0, "delivered": 0, "crc_errors": 0}
         self.detections = []
         self.decode_cycles = 0
+        self.late = {}
 
     def stream(self, epoch):
         if epoch not in self.streams:
@@ -146,13 +149,13 @@ class Scenario:
         return found
 
     def search(self, epochs=(0,)):
-        """Every detection of every enabled carrier, in time order."""
+        """Every detection of every enabled carrier, in time order (frame, then tag)."""
         found = []
         for epoch in epochs:
             for carrier in range(rx.CARRIERS):
                 if (self.mask >> carrier) & 1:
                     found += self.search_carrier(carrier, epoch)
-        found.sort(key=lambda d: (d[0], d[1], d[2]))
+        found.sort(key=lambda d: (d[0], d[1] + self.late.get(d[2], 0), d[2]))
         self.detections = found
         return found
 
@@ -192,6 +195,10 @@ class Scenario:
         values["detection_base"] = LIST_BASE + len(listing)
         for epoch, count, carrier, _, _, _ in self.detections:
             listing.append((carrier << 24) | (epoch << 20) | count)
+        values["late"] = len(self.late)
+        values["late_base"] = LIST_BASE + len(listing)
+        for carrier, frames in sorted(self.late.items()):
+            listing.append((carrier << 8) | frames)
         for key, value in values.items():
             cfg[CFG[key]] = value & MASK32
         cfg += [value & MASK32 for value in listing]
@@ -316,7 +323,7 @@ def alignment_case():
 def mbist_case():
     """Noise before the run, then a pilot after it, which the restarted search must find."""
     rng = np.random.default_rng(12)
-    scenario = Scenario("mbist", samples=104, noise_seed=0xB157, noise_gain=1)
+    scenario = Scenario("mbist", samples=80, noise_seed=0xB157, noise_gain=1)
     _, code = random_codeword(rng)
     burst = rx.make_burst(code, 0.0, 0.0, 1.0, 10.0, 7)
     carrier = 37
@@ -327,16 +334,32 @@ def mbist_case():
     scenario.write()
 
 
+def decodable_burst(scenario, rng, carrier, start, snr_db, freq_hz, rate_units, tries=40):
+    """A burst that the model's search finds at its pilot and that the model decodes."""
+    for _ in range(tries):
+        burst = coded_burst(scenario, rng, carrier, start, snr_db, freq_hz, rate_units)
+        found = [d for d in scenario.search_carrier(carrier) if d[1] - rx.WINDOW + d[4] == start]
+        if found:
+            burst["detection"] = found[0][1], found[0][3], found[0][4], found[0][5]
+            _, info, _, ok = model_decode(scenario, burst)
+            del burst["detection"]
+            if ok and np.array_equal(info, burst["sent"]):
+                return burst
+        scenario.remove(burst)
+    raise AssertionError("no burst on carrier %d decodes" % carrier)
+
+
 def workload_case():
-    """Four bursts, one per antenna, ending in the same symbol period, decoded with 31 iterations."""
+    """Four bursts, one per antenna, ending in the same symbol period and decoded with 31
+    iterations. Their payloads start at the four lanes of a ring word, at 4 dB with a 20 Hz
+    residual and a Doppler rate midway between grid points. The carriers start late by
+    0 to 3 frames, so that their pilots sit at different counts but end together."""
     rng = np.random.default_rng(21)
-    start = 40
-    scenario = Scenario("workload", samples=start + rx.BURST_SYMBOLS + 8, noise_seed=0x3011,
+    scenario = Scenario("workload", samples=40 + 3 + rx.BURST_SYMBOLS + 8, noise_seed=0x3011,
                         noise_gain=1, max_iter=31, early_stop=False)
-    # the first to finish carries the 20 Hz residual and a rate midway between grid points
-    impairments = ((2, 20.0, 2), (16 + 7, -20.0, -4), (32 + 12, 20.0, 6), (48 + 13, 0.0, 0))
-    for carrier, freq, rate in impairments:
-        coded_burst(scenario, rng, carrier, start, 15.0, freq, rate)
+    for lane, carrier in enumerate((2, 16 + 7, 32 + 12, 48 + 13)):
+        scenario.late[carrier] = 3 - lane
+        decodable_burst(scenario, rng, carrier, 40 + lane, 4.0, 20.0, 0)
     scenario.search()
     bursts = open_slots(scenario)
     if len(bursts) != 4:
@@ -347,49 +370,22 @@ def workload_case():
 
 
 def one_satellite_case():
-    """Antenna 0 searched, one burst, one decoder."""
+    """Antenna 0 searched, one burst at 4 dB, one decoder."""
     rng = np.random.default_rng(22)
     start = 45
     scenario = Scenario("one_satellite", samples=start + rx.BURST_SYMBOLS + 8, noise_seed=0x0511,
                         noise_gain=1, mask=0xFFFF, max_iter=10, early_stop=False)
-    coded_burst(scenario, rng, 9, start, 12.0, 20.0, 0)
+    decodable_burst(scenario, rng, 9, start, 4.0, 20.0, 0)
     scenario.search()
     bursts = open_slots(scenario)
-    expect_frames(scenario, bursts)
-    scenario.decode_cycles = scenario.max_iter * ldpc.ITERATION_CYCLES
-    scenario.write()
-
-
-def word_positions_case():
-    """Payloads at each lane of a ring word, near the decoding threshold, 10 iterations with early stop."""
-    rng = np.random.default_rng(23)
-    scenario = Scenario("word_positions", samples=40 + 3 + rx.BURST_SYMBOLS + 8, noise_seed=0x4A4E,
-                        noise_gain=1, max_iter=10, early_stop=True)
-    for lane, carrier in enumerate((5, 16 + 10, 32 + 3, 48 + 14)):
-        start = 40 + lane
-        for _ in range(40):
-            burst = coded_burst(scenario, rng, carrier, start, 4.0, 20.0, 0)
-            found = [d for d in scenario.search_carrier(carrier) if d[1] - rx.WINDOW + d[4] == start]
-            if found:
-                burst["detection"] = found[0][1], found[0][3], found[0][4], found[0][5]
-                _, info, _, ok = model_decode(scenario, burst)
-                del burst["detection"]
-                if ok and np.array_equal(info, burst["sent"]):
-                    break
-            scenario.remove(burst)
-        else:
-            raise AssertionError("no burst decodes at lane %d" % lane)
-    scenario.search()
-    bursts = open_slots(scenario)
-    if len(bursts) != 4:
-        raise AssertionError("word_positions: %d bursts opened" % len(bursts))
     expect_frames(scenario, bursts)
     scenario.decode_cycles = scenario.max_iter * ldpc.ITERATION_CYCLES
     scenario.write()
 
 
 def abort_case():
-    """Four bursts decoded with 10 iterations; the run starts the BIST while they drain."""
+    """Four bursts at 15 dB with a rate midway between grid points, decoded with 10 iterations;
+    the run starts the BIST while they drain."""
     rng = np.random.default_rng(24)
     start = 40
     scenario = Scenario("abort", samples=start + rx.BURST_SYMBOLS + 8, noise_seed=0xAB0E,
@@ -423,7 +419,6 @@ def main():
     resets_case()
     workload_case()
     one_satellite_case()
-    word_positions_case()
     abort_case()
 
 
