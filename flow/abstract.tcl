@@ -26,8 +26,7 @@ source $platform/setRC.tcl
 
 # The model would count a port's driving cell into every arc, the clock's
 # too, so the constraints are read without set_driving_cell.
-set stage [file tail [file dirname $::env(INPUT)]]
-set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
+set ::clock_tree_built [expr {$::env(ABSTRACT_STAGE) ni {floorplan pdn place}}]
 set source [open $::env(SDC_FILE)]
 set constraints [read $source]
 close $source

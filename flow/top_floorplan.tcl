@@ -194,10 +194,6 @@ foreach row $pin_rows {
         incr index
     }
     set span [expr {($positions - 1) * $pitch}]
-    if {$edge eq "south"} {
-        set mouth_x0 $first
-        set mouth_x1 [expr {$first + $span}]
-    }
     lappend port_report [format "%-6s %3d ports %-15s %.2f..%.2f um" $edge [llength $ports] \
         [join $layers /] $first [expr {$first + $span}]]
 }
@@ -207,11 +203,14 @@ foreach bterm [[block] getBTerms] {
     }
 }
 
-# No rows under the south pins, where the feed straps' via stacks would
-# land on the rails among the pins
+# Rows only in the spine. Cells in the southern channel pulled the APB
+# logic there, and its nets to the spine overflowed the channel. Rows in
+# the margins beside the partitions would hold nothing, and their outer
+# rails would lie half outside the die.
 foreach row [[block] getRows] {
     set box [$row getBBox]
-    if {[um [$box yMin]] < $mouth_keepout && [um [$box xMax]] > $mouth_x0 && [um [$box xMin]] < $mouth_x1} {
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$y < $spine_bottom || $y > $spine_top} {
         odb::dbRow_destroy $row
     }
 }

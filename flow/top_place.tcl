@@ -85,9 +85,14 @@ if {$setup_problems ne ""} {
     error "check_setup found unconstrained or unclocked paths"
 }
 
-# electrical repair, timing repair and legal placement
+# electrical repair, timing repair and legal placement. The test ports are
+# held by case analysis, which repair_design skips, so their nets are
+# repaired with it lifted.
 estimate_parasitics -placement
+set held [get_ports {test_mode scan_en}]
+unset_case_analysis $held
 repair_design
+set_case_analysis 0 $held
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
@@ -134,6 +139,8 @@ foreach inst $macros {
     }
 }
 global_connect
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 
@@ -240,6 +247,7 @@ close $density_report
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
 utl::teeStringBegin
 global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
 set route_log [utl::teeStringEnd]

@@ -86,7 +86,8 @@ $(foreach corner,slow typ fast,$(eval $(ldpc_dec_VIEWS)/ldpc_dec_$(corner).lib: 
 $(ldpc_dec_VIEW_FILES): $(ldpc_dec_ABSTRACT_SOURCE) flow/abstract.tcl constraints/ldpc_dec/func.sdc
 	mkdir -p $(ldpc_dec_VIEWS)
 	LEVEL_SETTINGS=flow/levels/ldpc_dec.tcl FLOW_DIR=flow THREADS=$(henan_rx_THREADS) \
-	    STAGE_DIR=$(ldpc_dec_VIEWS) INPUT=$< VIEW=$(VIEW) SDC_FILE=constraints/ldpc_dec/func.sdc \
+	    STAGE_DIR=$(ldpc_dec_VIEWS) INPUT=$< ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW=$(VIEW) \
+	    SDC_FILE=constraints/ldpc_dec/func.sdc \
 	    $(OPENROAD) -no_init -no_splash -threads $(henan_rx_THREADS) -exit flow/abstract.tcl \
 	    2>&1 | tee $(ldpc_dec_VIEWS)/$(VIEW).log > /dev/null || \
 	    { tail -n 30 $(ldpc_dec_VIEWS)/$(VIEW).log; exit 1; }

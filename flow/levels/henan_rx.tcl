@@ -39,7 +39,6 @@ set sram_slots {
 set macro_halo_x 1.92
 set macro_halo_y 3.78
 set sram_pin_keepout 3.78
-set mouth_keepout 7.56
 
 # Ports in rows centred on an anchor: the spine's centre line on the west
 # and east edges, the mouth of the southern channel on the south edge.
@@ -84,4 +83,6 @@ set place_density 0.60
 set scan_chains 4
 set setup_margin 0.0
 set antenna_cell sg13g2_antennanp
-set route_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# The southern channel must pass all 88 APB and JTAG wires north on Metal2
+# and Metal4, so those keep most of their tracks.
+set route_adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.15}
