@@ -16,8 +16,8 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 foreach {layer strap} [list Metal5 $metal5_strap TopMetal1 $topmetal1_strap] {
     set width [dict get $strap width]
     set pitch [dict get $strap pitch]
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
-        -offset [expr {[dict get $strap first] - $width / 2}] -spacing [expr {$pitch / 2 - $width}]
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -starts_with POWER \
+        -offset [dict get $strap first] -spacing [expr {$pitch / 2 - $width}]
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}

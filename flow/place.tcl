@@ -118,6 +118,48 @@ set placed_wns [sta::worst_slack -max]
 set placed_tns [sta::total_negative_slack -max]
 set placed_hold [sta::worst_slack -min]
 
+# global route for the congestion map
+dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete -force $stage_dir/congestion.rpt
+utl::teeStringBegin
+global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+set congestion [open $stage_dir/congestion_summary.rpt w]
+set keep 0
+foreach line [split $route_log "\n"] {
+    if {[string match "*Final congestion report*" $line]} {
+        set keep 1
+    }
+    if {$keep} {
+        puts $congestion $line
+    }
+    if {$keep && [string match "*Total*" $line]} {
+        set keep 0
+    }
+}
+close $congestion
+set overflow 0
+regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+
+# The routed wires of the rotators' selects and outputs span the band and
+# come out far longer than the placement estimate, so the repairs run again
+# on the global route's parasitics.
+estimate_parasitics -global_routing
+report_timing_to $stage_dir/timing_groute.rpt
+set routed_wns_before [sta::worst_slack -max]
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_timing_to $stage_dir/timing_groute_repaired.rpt
+set routed_wns [sta::worst_slack -max]
+set routed_tns [sta::total_negative_slack -max]
+
 # Density of each region: the band below the strips, and the columns and
 # slivers between and beside them. A region's capacity is the area of its
 # rows, so halos don't count.
@@ -199,48 +241,6 @@ foreach region $regions {
 puts $density_report [format "%-12s %-30s %12.0f %12.0f %7.1f%%" all "" $all_capacity $all_used \
     [expr {100.0 * $all_used / $all_capacity}]]
 close $density_report
-
-# global route for the congestion map
-dict for {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-file delete -force $stage_dir/congestion.rpt
-utl::teeStringBegin
-global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
-set route_log [utl::teeStringEnd]
-set congestion [open $stage_dir/congestion_summary.rpt w]
-set keep 0
-foreach line [split $route_log "\n"] {
-    if {[string match "*Final congestion report*" $line]} {
-        set keep 1
-    }
-    if {$keep} {
-        puts $congestion $line
-    }
-    if {$keep && [string match "*Total*" $line]} {
-        set keep 0
-    }
-}
-close $congestion
-set overflow 0
-regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
-
-# The routed wires of the rotators' selects and outputs span the band and
-# come out far longer than the placement estimate, so the repairs run again
-# on the global route's parasitics.
-estimate_parasitics -global_routing
-report_timing_to $stage_dir/timing_groute.rpt
-set routed_wns_before [sta::worst_slack -max]
-repair_design
-repair_timing -setup -skip_pin_swap
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_timing_to $stage_dir/timing_groute_repaired.rpt
-set routed_wns [sta::worst_slack -max]
-set routed_tns [sta::total_negative_slack -max]
 
 # summary
 set cell_area 0.0

@@ -49,11 +49,9 @@ set pin_rows {
 set supply_pin_layers {TopMetal1}
 set rail_width 0.44
 # Straps alternate VDD and VSS every half pitch, the first VDD strap centred
-# at first. A Metal5 strap lies midway between two Metal1 rails and is kept
-# to 1 um, since the via stacks that join the rails to TopMetal1 land on
-# Metal5 pads up to 1.1 um either side of a rail. A wider strap cuts the
-# rails beside it off the grid (PDN-0179).
-set metal5_strap {width 1.0 pitch 68.04 first 17.01}
+# at first. A Metal5 strap lies midway between two Metal1 rails: nearer to
+# one, it blocks the via stacks that join that rail to TopMetal1 (PDN-0179).
+set metal5_strap {width 1.6 pitch 68.04 first 17.01}
 set topmetal1_strap {width 2.2 pitch 30.24 first 7.56}
 
 # placement
