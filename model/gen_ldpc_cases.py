@@ -13,6 +13,11 @@ SCRIPT = "model/gen_ldpc_cases.py"
 NOISY_EBN0_DB = 2.0
 FAILING_EBN0_DB = 1.0
 NOISY_CODEWORDS = 4
+# Noiseless codewords with wrong LLRs: (bits, magnitude). In the first the
+# checks fail in iteration 1 while no hard decision changes, and it converges
+# in iteration 3. In the second, bit 2300 of the weight-1 parity column never
+# flips, so every iteration fails its checks without a change.
+WRONG_BITS = [((1300,), 20), ((2300,), 127)]
 
 # Output sets: file name, iteration limit, early stop
 SETS = [
@@ -23,12 +28,16 @@ SETS = [
 ]
 
 
-def codeword(seed, ebn0_db):
+def codeword(seed, ebn0_db, wrong=(), magnitude=0):
+    """Info bits and LLRs. Without ebn0_db the LLRs are noiseless, and the
+    bits in wrong get the magnitude with the wrong sign."""
     rng = np.random.default_rng(seed)
     info = rng.integers(0, 2, ldpc.INFO_BITS)
     code = ldpc.encode(info)
     if ebn0_db is None:
         llrs = np.where(code == 0, ldpc.CHANNEL_SCALE, -ldpc.CHANNEL_SCALE)
+        for bit in wrong:
+            llrs[bit] = -magnitude if code[bit] == 0 else magnitude
     else:
         llrs = ldpc.channel_llrs(code, ebn0_db, seed)
     return info, llrs
@@ -36,24 +45,28 @@ def codeword(seed, ebn0_db):
 
 def pick_cases():
     """The noiseless codeword, then noisy ones that converge after 4 to 9
-    iterations with early stop, then one that does not converge in 10.
-    Seeds are tried in order from 1, so the choice is fixed."""
-    cases = [("noiseless", 0, None)]
+    iterations with early stop, then one that does not converge in 10, then
+    the noiseless ones with wrong bits. Seeds are tried in order from 1, so
+    the choice is fixed."""
+    cases = [("noiseless", 0, None, (), 0)]
     seed = 1
     while len(cases) < 1 + NOISY_CODEWORDS:
         _info, llrs = codeword(seed, NOISY_EBN0_DB)
         _bits, iterations, ok = ldpc.decode(llrs, 10, True)
         if ok and 4 <= iterations <= 9:
-            cases.append((f"Eb/N0 {NOISY_EBN0_DB} dB", seed, NOISY_EBN0_DB))
+            cases.append((f"Eb/N0 {NOISY_EBN0_DB} dB", seed, NOISY_EBN0_DB, (), 0))
         seed += 1
     seed = 1
     while True:
         _info, llrs = codeword(seed, FAILING_EBN0_DB)
         _bits, _iterations, ok = ldpc.decode(llrs, 10, False)
         if not ok:
-            cases.append((f"Eb/N0 {FAILING_EBN0_DB} dB, fails", seed, FAILING_EBN0_DB))
+            cases.append((f"Eb/N0 {FAILING_EBN0_DB} dB, fails", seed, FAILING_EBN0_DB, (), 0))
             break
         seed += 1
+    for bits, magnitude in WRONG_BITS:
+        names = " and ".join(str(bit) for bit in bits)
+        cases.append((f"noiseless but bit {names} wrong at {magnitude}", 0, None, bits, magnitude))
     return cases
 
 
@@ -72,8 +85,8 @@ def main():
     llr_lines = [header("192 load words of 96 bits per codeword")]
     decoded_lines = {name: [header(f"37 output words per codeword, iteration limit {limit}, "
                                    f"early stop {'on' if early else 'off'}")] for name, limit, early in SETS}
-    for number, (label, seed, ebn0_db) in enumerate(cases):
-        info, llrs = codeword(seed, ebn0_db)
+    for number, (label, seed, ebn0_db, wrong, magnitude) in enumerate(cases):
+        info, llrs = codeword(seed, ebn0_db, wrong, magnitude)
         llr_lines.append(f"// codeword {number}: {label}, seed {seed}\n")
         llr_lines += [f"{word:024x}\n" for word in ldpc.llr_words(llrs)]
         for name, limit, early in SETS:

@@ -102,28 +102,28 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     wire a_access = a_men && (a_wen || a_ren);
 
     // The datasheet forbids any access on the edges just before and just
-    // after a BIST_EN change. Such a write lands inverted and such a read
-    // returns inverted data.
-    reg             a_clocked;
+    // after a BIST_EN change, so such an access is an error. The write also
+    // lands inverted and the read returns inverted data. Neither rule is
+    // checked on the first four edges, which may come before reset has
+    // acted on a netlist that starts from random values.
+    reg [2:0]       a_edges;
+    reg             a_last_access;
     reg             a_last_bist_en;
     reg             a_last_write;
     reg [ABITS-1:0] a_last_addr;
-    reg             rule_reported;
 
     initial begin
-        a_clocked = 1'b0;
+        a_edges = 3'd0;
+        a_last_access = 1'b0;
         a_last_write = 1'b0;
-        rule_reported = 1'b0;
     end
 
     always @(posedge a_clk) begin : port_a
         reg             broken;
         reg [WIDTH-1:0] word;
-        broken = a_clocked && a_last_bist_en !== A_BIST_EN;
-        if (broken && (a_access || a_last_write) && !rule_reported) begin
-            $display("%m: access next to a BIST_EN change at %0t", $time);
-            rule_reported = 1'b1;
-        end
+        broken = a_edges == 3'd4 && a_last_bist_en !== A_BIST_EN;
+        if (broken && (a_access || a_last_access))
+            $error("%m: access on an edge next to a BIST_EN change");
         if (broken && a_last_write)
             memory[a_last_addr] <= ~memory[a_last_addr];
         if (a_men && a_wen) begin
@@ -139,7 +139,9 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
             else
                 a_read <= memory[a_addr];
         end
-        a_clocked <= 1'b1;
+        if (a_edges != 3'd4)
+            a_edges <= a_edges + 3'd1;
+        a_last_access <= a_access;
         a_last_bist_en <= A_BIST_EN;
         a_last_write <= a_men && a_wen;
         a_last_addr <= a_addr;
