@@ -1,0 +1,7 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,utilization_pct
+ldpc_dec-place-1,2026-12-23,2847218,ldpc_dec,place,-2.553,-21.478,-0.403,6140,,290210,58.9
+ldpc_dec-place-2,2026-12-23,2847218,ldpc_dec,place,-1.694,,-0.433,3154,,286318,58.5
+ldpc_dec-pdn-1,2026-12-23,c18e660,ldpc_dec,pdn,,,,,,,
+ldpc_dec-place-3,2026-12-23,2847218,ldpc_dec,place,-2.066,,-0.656,0,,281034,57.4
+ldpc_dec-place-4,2026-12-23,c18e660,ldpc_dec,place,0.188,0.000,-0.656,0,,282281,57.7
+ldpc_dec-place-5,2026-12-23,749fbc0,ldpc_dec,place,0.718,0.000,-0.658,0,,282362,57.7
