@@ -59,15 +59,14 @@ set site_width 0.48
 set row_height 3.78
 set die_width [expr {$margin_west + 2 * $partition_width + $channel_width + $margin_east}]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
-set spine_for_srams [expr {2 * ($sram_height + $sram_pin_keepout) + $sram_gap}]
+set spine_for_srams [expr {2 * ($sram_clearance + $sram_height + $sram_pin_keepout) + $sram_gap}]
 set spine_for_cells [expr {($cell_area / $spine_utilization + $sram_area) / $die_width}]
 set spine_height [expr {max($spine_for_srams, $spine_for_cells)}]
 set spine_height [expr {ceil($spine_height / $row_height - 1e-9) * $row_height}]
-set die_height [expr {2 * $partition_height + $spine_height + 2 * $core_margin}]
+set die_height [expr {$margin_south + 2 * $partition_height + $spine_height + $margin_north}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin \
-        [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+    -core_area [list 0 0 $die_width $die_height]
 
 # routing tracks on the cells' pin grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -77,12 +76,12 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # partitions
-set spine_bottom [expr {$core_margin + $partition_height}]
+set spine_bottom [expr {$margin_south + $partition_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
 set column_x [dict create \
     west $margin_west \
     east [expr {$margin_west + $partition_width + $channel_width}]]
-set row_y [dict create south $core_margin north $spine_top]
+set row_y [dict create south $margin_south north $spine_top]
 foreach inst $partitions {
     set name [$inst getName]
     if {![dict exists $partition_slots $name]} {
@@ -98,7 +97,7 @@ foreach inst $partitions {
 set sram_orientation {north R0 south MX}
 foreach {rank row} $sram_slots {
     set inst [lindex $srams $rank]
-    set y [expr {$row eq "north" ? $spine_top - $sram_height : $spine_bottom}]
+    set y [expr {$row eq "north" ? $spine_top - $sram_height - $sram_clearance : $spine_bottom + $sram_clearance}]
     place_macro -macro_name [$inst getName] -orientation [dict get $sram_orientation $row] \
         -location [list $margin_west $y]
     $inst setPlacementStatus FIRM
@@ -244,8 +243,8 @@ set report [open $stage_dir/floorplan.rpt w]
 puts $report "cells (scan flops in)   $cell_count"
 puts $report [format "cell area               %.0f um2" $cell_area]
 puts $report [format "partition               %.2f x %.2f um" $partition_width $partition_height]
-puts $report [format "spine for the SRAMs     %.2f um = 2 x (%.2f + %.2f) + %.2f" $spine_for_srams \
-    $sram_height $sram_pin_keepout $sram_gap]
+puts $report [format "spine for the SRAMs     %.2f um = 2 x (%.2f + %.2f + %.2f) + %.2f" $spine_for_srams \
+    $sram_clearance $sram_height $sram_pin_keepout $sram_gap]
 puts $report [format "spine for the cells     %.2f um = (%.0f / %.2f + %.0f) / %.2f" $spine_for_cells \
     $cell_area $spine_utilization $sram_area $die_width]
 puts $report [format "spine                   %.2f x %.2f um, y %.2f..%.2f" $die_width $spine_height \

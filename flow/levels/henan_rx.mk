@@ -45,7 +45,8 @@ $(henan_rx_DIR)/synth/henan_rx.v: $(henan_rx_DIR)/synth/inputs.sha
 	$(henan_rx_ENV) STAGE_DIR=$(henan_rx_DIR)/synth tclsh flow/cell_count.tcl
 
 # floorplan: partitions, SRAMs, rows, ports and scan flops
-$(henan_rx_DIR)/floorplan/inputs.sha: $(henan_rx_DIR)/synth/henan_rx.v FORCE
+$(henan_rx_DIR)/floorplan/inputs.sha: $(henan_rx_DIR)/synth/henan_rx.v $(PARTITION_VIEWS)/ldpc_dec.lef \
+    $(PARTITION_VIEWS)/ldpc_dec_slow.lib FORCE
 	$(call stamp,$@,$< $(PARTITION_VIEWS)/ldpc_dec.lef $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
 	    flow/top_floorplan.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
@@ -60,7 +61,7 @@ $(henan_rx_DIR)/pdn/henan_rx.odb: $(henan_rx_DIR)/pdn/inputs.sha
 	$(call top_openroad,flow/top_pdn.tcl,pdn,$(henan_rx_DIR)/floorplan/henan_rx.odb)
 
 # placement, scan chains, repair and global route
-$(henan_rx_DIR)/place/inputs.sha: $(henan_rx_DIR)/pdn/henan_rx.odb FORCE
+$(henan_rx_DIR)/place/inputs.sha: $(henan_rx_DIR)/pdn/henan_rx.odb $(PARTITION_VIEWS)/ldpc_dec_slow.lib FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
 	    flow/top_place.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 

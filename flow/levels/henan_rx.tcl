@@ -11,9 +11,10 @@ set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set partition ldpc_dec
 
 # floorplan
-set core_margin 0.0
 set margin_west 29.76
 set margin_east 29.76
+set margin_south 3.78
+set margin_north 3.78
 set channel_width 29.76
 set spine_utilization 0.56
 set sram_gap 60.48
@@ -39,6 +40,11 @@ set sram_slots {
 set macro_halo_x 1.92
 set macro_halo_y 3.78
 set sram_pin_keepout 3.78
+
+# The partition's abstract obstructs 0.63 um beyond its outline, so the
+# SRAMs stand this far off the partition edges and a row height of margin
+# keeps the partitions off the north and south die edges.
+set sram_clearance 1.26
 
 # Ports in rows centred on an anchor: the spine's centre line on the west
 # and east edges, the mouth of the southern channel on the south edge.
