@@ -23,8 +23,8 @@ define expect_miss
 endef
 
 .PHONY: checks checks-reject
-checks: check-xstate check-gated-flops check-region-util
-checks-reject: check-xstate-reject check-gated-flops-reject check-region-util-reject
+checks: check-xstate check-gated-flops check-region-util check-scan-shift
+checks-reject: check-xstate-reject check-gated-flops-reject check-region-util-reject check-scan-shift-reject
 
 # four-state reset simulation
 .PHONY: check-xstate check-xstate-netlist check-xstate-reject
@@ -64,3 +64,22 @@ check-region-util-reject: $(CHECK_PARTITION_PLACED) $(CHECK_TOP_PLACED)
 	    BUILD=$(BUILD) checks/region_util --only henan_rx --top $(word 2,$^) \
 	    --top-edit $(CHECK_CASES)/region_util_wide_channel.tcl \
 	    --openroad $(OPENROAD) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/region_util-reject)
+
+# scan shift through every chain, on the final databases or the placed ones
+CHECK_PARTITION_FINAL ?= $(BUILD)/ldpc_dec/final/ldpc_dec.odb
+CHECK_TOP_FINAL ?= $(BUILD)/henan_rx/final/henan_rx.odb
+
+.PHONY: check-scan-shift check-scan-shift-placed check-scan-shift-reject
+check-scan-shift:
+	BUILD=$(BUILD) checks/scan_shift --partition-db $(CHECK_PARTITION_FINAL) --top-db $(CHECK_TOP_FINAL) \
+	    --openroad $(OPENROAD) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/scan_shift
+
+check-scan-shift-placed: $(CHECK_PARTITION_PLACED) $(CHECK_TOP_PLACED)
+	BUILD=$(BUILD) checks/scan_shift --partition-db $(word 1,$^) --top-db $(word 2,$^) \
+	    --openroad $(OPENROAD) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/scan_shift-placed
+
+check-scan-shift-reject: $(CHECK_PARTITION_PLACED)
+	$(call expect_miss,scan-shift-reject,SCAN SHIFT FAIL: ldpc_dec chain,\
+	    BUILD=$(BUILD) checks/scan_shift --only ldpc_dec --partition-db $< \
+	    --partition-edit $(CHECK_CASES)/scan_shift_cut_chain.sed \
+	    --openroad $(OPENROAD) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/scan_shift-reject)

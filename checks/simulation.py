@@ -13,7 +13,7 @@ FLOP_CELL = re.compile(r"^\s*(sg13g2_s?df\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
 PARTITION_INSTANCE = re.compile(r"^\s*ldpc_dec\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
 FLOP_DELAY_NS = 0.1
 
-ERROR_LINE = re.compile(r"^(\S+?):(\d+): (?:error|sorry): (.*)$")
+ERROR_LINE = re.compile(r"^(\S+?):(\d+): (?:vvp\.tgt )?(?:error|sorry): (.*)$")
 HARMLESS_LINE = re.compile(r"^(\S+: \$finish called at \d+ \(\w+\)|VCD info: .*)$")
 
 
@@ -102,9 +102,10 @@ def compile_errors(output):
     return list(seen.values())
 
 
-def compile_bench(bench, bench_top, sources, binary, log, timeout, annotations=None):
+def compile_bench(bench, bench_top, sources, binary, log, timeout, annotations=None, defines=()):
     """Returns None, or the Icarus errors when it cannot elaborate."""
     command = ["iverilog", "-g2012", "-gno-assertions", "-o", binary, "-s", bench_top]
+    command += ["-D" + name for name in defines]
     if annotations:
         macro, include_dir = annotations
         command += ["-gspecify", "-D" + macro, "-I", include_dir]
