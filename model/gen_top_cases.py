@@ -384,14 +384,14 @@ def one_satellite_case():
 
 
 def abort_case():
-    """Four bursts at 15 dB with a rate midway between grid points, decoded with 10 iterations;
-    the run starts the BIST while they drain."""
+    """Four bursts at 15 dB with a 20 Hz residual and rates midway between grid points, decoded
+    with 10 iterations; the run starts the BIST while they drain."""
     rng = np.random.default_rng(24)
     start = 40
     scenario = Scenario("abort", samples=start + rx.BURST_SYMBOLS + 8, noise_seed=0xAB0E,
                         noise_gain=1, max_iter=10, early_stop=False)
-    for carrier in (3, 16 + 9, 32 + 1, 48 + 6):
-        coded_burst(scenario, rng, carrier, start, 15.0, -20.0, 2)
+    for carrier, rate in ((3, 2), (16 + 9, -6), (32 + 1, 4), (48 + 6, -2)):
+        coded_burst(scenario, rng, carrier, start, 15.0, 20.0, rate)
     scenario.search(epochs=(0, 1))
     bursts = open_slots(scenario)
     expect_frames(scenario, bursts)
