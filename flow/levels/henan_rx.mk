@@ -68,11 +68,22 @@ $(henan_rx_DIR)/place/inputs.sha: $(henan_rx_DIR)/pdn/henan_rx.odb $(PARTITION_V
 $(henan_rx_DIR)/place/henan_rx.odb: $(henan_rx_DIR)/place/inputs.sha
 	$(call top_openroad,flow/top_place.tcl,place,$(henan_rx_DIR)/pdn/henan_rx.odb)
 
-.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place
+# small picture of the placed top for the run records
+henan_rx_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+runs/henan_rx-place.png: $(henan_rx_DIR)/place/henan_rx.odb flow/picture.py
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "flow"); import picture; \
+	    picture.main(sys.argv[1], sys.argv[2], sys.argv[4:], sys.argv[3], 900)' \
+	    $(henan_rx_DIR)/place/henan_rx.def $@ $(henan_rx_PLATFORM)/sg13g2.lyp \
+	    $(henan_rx_PLATFORM)/lef/sg13g2_tech.lef $(henan_rx_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    $(abspath $(PARTITION_VIEWS)/ldpc_dec.lef)
+
+.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-picture
 henan_rx-synth: $(henan_rx_DIR)/synth/henan_rx.v
 henan_rx-floorplan: $(henan_rx_DIR)/floorplan/henan_rx.odb
 henan_rx-pdn: $(henan_rx_DIR)/pdn/henan_rx.odb
 henan_rx-place: $(henan_rx_DIR)/place/henan_rx.odb
+henan_rx-picture: runs/henan_rx-place.png
 
 # Partition abstract: LEF, then one Liberty view per corner, each written
 # in an OpenROAD session of its own with only that corner's libraries
