@@ -5,3 +5,9 @@ ldpc_dec-pdn-1,2026-12-23,c18e660,ldpc_dec,pdn,,,,,,,
 ldpc_dec-place-3,2026-12-23,2847218,ldpc_dec,place,-2.066,,-0.656,0,,281034,57.4
 ldpc_dec-place-4,2026-12-23,c18e660,ldpc_dec,place,0.188,0.000,-0.656,0,,282281,57.7
 ldpc_dec-place-5,2026-12-23,749fbc0,ldpc_dec,place,0.718,0.000,-0.658,0,,282362,57.7
+henan_rx-place-1,2026-12-23,d5df419,henan_rx,place,-2.603,0.000,-0.672,5369,,440041,37.5
+henan_rx-place-2,2026-12-23,d5df419,henan_rx,place,0.140,0.000,-0.451,2450,,448269,43.7
+henan_rx-place-3,2026-12-23,d5df419,henan_rx,place,,,-0.451,5901,,448269,43.7
+henan_rx-place-4,2026-12-23,ca746c7,henan_rx,place,0.198,0.000,-0.451,0,,448269,43.7
+henan_rx-place-5,2026-12-23,433149f,henan_rx,place,0.913,0.000,-0.649,0,,447095,45.9
+henan_rx-place-6,2026-12-23,433149f,henan_rx,place,0.915,0.000,-0.652,0,,447081,45.9
