@@ -9,7 +9,7 @@ if {$view eq "lef"} {
     exit
 }
 
-# Only this corner's views are loaded. With several corners in one session
+# Only this corner's views are loaded. With several corners in one run
 # the fast model takes the slow corner's clock-to-output.
 set corners {
     slow {slow_1p08V_125C slow_1p08V_125C}

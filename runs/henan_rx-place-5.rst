@@ -3,7 +3,7 @@ henan_rx-place-5 and -6: placement on the partition's own views
 
 From run 5 on, the top reads the partition's abstract written by
 ``make ldpc_dec-views`` from its placed database: the LEF of the 1,386.72 x
-869.40 um outline and one timing view per corner, each written in a session
+869.40 um outline and one timing view per corner, each written in an OpenROAD run
 with only that corner loaded. The views have ideal clocks, since the
 partition has no clock tree yet. Run 6 is the same flow on views written
 again from the partition's next placement (ldpc_dec-place-5).

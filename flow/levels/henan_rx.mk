@@ -86,7 +86,7 @@ henan_rx-place: $(henan_rx_DIR)/place/henan_rx.odb
 henan_rx-picture: runs/henan_rx-place.png
 
 # Partition abstract: LEF, then one Liberty view per corner, each written
-# in an OpenROAD session of its own with only that corner's libraries
+# in an OpenROAD run of its own with only that corner's libraries
 ABSTRACT_STAGE ?= place
 ldpc_dec_VIEWS := $(BUILD)/ldpc_dec/views
 ldpc_dec_ABSTRACT_SOURCE := $(BUILD)/ldpc_dec/$(ABSTRACT_STAGE)/ldpc_dec.odb
