@@ -40,6 +40,21 @@ lef = "build/ldpc_dec/views/ldpc_dec.lef"
 gds = "build/ldpc_dec/views/ldpc_dec.gds"
 lib = { slow = "build/ldpc_dec/views/ldpc_dec_slow.lib", typical = "build/ldpc_dec/views/ldpc_dec_typ.lib", fast = "build/ldpc_dec/views/ldpc_dec_fast.lib" }
 
+# Port budgets of the ports that the locked entries leave out: test, JTAG,
+# irq, and every port in shift mode. Inputs are driven by sg13g2_buf_4 and
+# outputs load 10 fF.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["func", "mbist"]
+output_pct = [0.0, 50.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
