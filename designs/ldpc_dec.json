@@ -42,9 +42,9 @@
       "+test=backpressure +seed=3",
       "+test=max_iter +seed=5",
       "+test=mbist_clean",
-      "+test=mbist_fault +sram_fault=u_post_mem.u_bank1 +sram_fault_addr=300 +sram_fault_clear=00000001 +expect_fail=2",
-      "+test=mbist_fault +sram_fault=u_rec_mem.u_bank +sram_fault_addr=700 +sram_fault_set=00000100 +expect_fail=8",
-      "+test=mbist_fault +sram_fault=u_post_mem.u_bank0,u_post_mem.u_bank2 +sram_fault_set=80000000 +expect_fail=5",
+      "+test=mbist_fault +sram_fault=u_post_mem.u_bank1 +sram_fault_addr=300 +sram_fault_clear=00000001 +expect_fail=2 +expect_lower=0",
+      "+test=mbist_fault +sram_fault=u_rec_mem.u_bank +sram_fault_addr=700 +sram_fault_set=00000100 +expect_fail=8 +expect_lower=0",
+      "+test=mbist_fault +sram_fault=u_post_mem.u_bank0,u_post_mem.u_bank2 +sram_fault_set=80000000 +expect_fail=5 +expect_lower=5",
       "+test=bist_abort",
       "+test=reset",
       "+test=idle"
