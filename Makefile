@@ -1,8 +1,8 @@
-# Henan-RX build: make LEVEL-STAGE (ldpc_dec-place), make ci-flow
+# Henan-RX build: make LEVEL-STAGE (ldpc_dec-place), make ci
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-.DEFAULT_GOAL := ci-flow
+.DEFAULT_GOAL := ci
 
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
@@ -12,7 +12,30 @@ export PDK_ROOT FLOW_HOME
 LEVELS := ldpc_dec henan_rx
 include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 include flow/flow.mk
+include checks/checks.mk
 
 # CI: the partition through placement, then the floorplan checks
 .PHONY: ci-flow
 ci-flow: ldpc_dec-check ldpc_dec-check-reject
+
+# CI, as .ci/run calls it: model tests, both benches with their mutants, the
+# partition through placement with its floorplan checks, early sign-off of
+# both levels and the project's own checks that need no layout
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-function ci-early ci-checks
+ci: ci-model ci-function ci-flow ci-early ci-checks
+
+ci-model:
+	python3 -m pytest -q model/tests
+
+ci-function:
+	$(SIGNOFF) run signoff/ldpc_dec.toml --only lock,design,bench,mutants --out $(CI_OUT)/ldpc_dec-function -j 4
+	$(SIGNOFF) run signoff/henan_rx.toml --only lock,design,bench,mutants --out $(CI_OUT)/henan_rx-function -j 4
+
+ci-early: ldpc_dec-place henan_rx-synth
+	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(BUILD)/ldpc_dec/place/ldpc_dec.odb --out $(CI_OUT)/ldpc_dec-early
+	$(SIGNOFF) run signoff/henan_rx.toml --early $(BUILD)/henan_rx/synth/henan_rx.v --out $(CI_OUT)/henan_rx-early
+
+ci-checks: check-xstate check-xstate-reject check-gated-flops check-gated-flops-reject

@@ -101,3 +101,4 @@ workload must drop no job.
 .. include:: spec/control.rst
 .. include:: spec/resets.rst
 .. include:: spec/floorplan.rst
+.. include:: spec/top_floorplan.rst
