@@ -20,6 +20,14 @@ sdc = ["constraints/ldpc_dec/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/ldpc_dec/mbist.sdc"]
 
+# Port budgets: half the period on each side of the boundary
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # SRAMs, simulated with the models that take write-fault masks
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
