@@ -50,6 +50,9 @@ CFG = {
 FLAG_PILOT_ONLY = 1
 FLAG_HOLD = 2
 
+# Sample count at which the abort run resets the core
+ABORT_RESET_COUNT = 200
+
 
 # Bench noise
 
@@ -313,9 +316,30 @@ def alignment_case():
         burst = rx.make_burst(code, 0.0, 0.0, rng.uniform(0, 2 * np.pi), 10.0, int(rng.integers(1 << 30)))
         scenario.place(carrier, count - rx.WINDOW + alignment, burst[:rx.PILOT_LENGTH], FLAG_PILOT_ONLY,
                        info=alignment)
+    # Pilots whose peak lies just above or just below the threshold, where any
+    # difference in the search's arithmetic changes the outcome
+    for number, carrier in enumerate(range(3, 19, 2)):
+        above = number % 2 == 0
+        count = rx.WINDOW + carrier % 32
+        for _ in range(2000):
+            _, code = random_codeword(rng)
+            alignment = int(rng.integers(0, 32))
+            burst = rx.make_burst(code, 0.0, 0.0, rng.uniform(0, 2 * np.pi), -2.0, int(rng.integers(1 << 30)))
+            placed = scenario.place(carrier, count - rx.WINDOW + alignment, burst[:rx.PILOT_LENGTH],
+                                    FLAG_PILOT_ONLY, info=alignment)
+            detected, _, _, _, power, energy = rx.acquire(scenario.window(carrier, count), scenario.threshold,
+                                                          details=True)
+            ratio = 8 * power / (scenario.threshold * energy)
+            others = scenario.search_carrier(carrier)
+            if (above and detected and ratio < 1.03 and len(others) == 1) or \
+                    (not above and 0.97 < ratio < 1.0 and not others):
+                break
+            scenario.remove(placed)
+        else:
+            raise AssertionError("no pilot near the threshold on carrier %d" % carrier)
     found = scenario.search()
     carriers = sorted({carrier for _, _, carrier, _, _, _ in found})
-    if len(found) != rx.ALIGNMENTS or len(carriers) != rx.ALIGNMENTS:
+    if len(found) != rx.ALIGNMENTS + 4 or len(carriers) != len(found):
         raise AssertionError("the model does not find every pilot once: %r" % (found,))
     scenario.write()
 
@@ -328,9 +352,15 @@ def mbist_case():
     burst = rx.make_burst(code, 0.0, 0.0, 1.0, 10.0, 7)
     carrier = 37
     scenario.place(carrier, carrier % 32 + 13, burst[:rx.PILOT_LENGTH], FLAG_PILOT_ONLY, epoch=1)
+    # The bench starts the run as the job that would find this one is queued
+    _, code = random_codeword(rng)
+    burst = rx.make_burst(code, 0.0, 0.0, 2.0, 10.0, 8)
+    job = rx.WINDOW + 5
+    scenario.place(5, job - rx.WINDOW + 20, burst[:rx.PILOT_LENGTH], FLAG_PILOT_ONLY | FLAG_HOLD, info=job)
     found = scenario.search(epochs=(0, 1))
-    if [(epoch, carrier) for epoch, _, carrier, _, _, _ in found] != [(1, 37)]:
-        raise AssertionError("the model should find the one pilot after the run: %r" % (found,))
+    if [(epoch, count, carrier) for epoch, count, carrier, _, _, _ in found] != [(0, job, 5), (1, 69, 37)]:
+        raise AssertionError("the model should find one pilot before the run and one after: %r" % (found,))
+    scenario.detections = found[1:]
     scenario.write()
 
 
@@ -384,19 +414,53 @@ def one_satellite_case():
 
 
 def abort_case():
-    """Four bursts at 15 dB with a 20 Hz residual and rates midway between grid points, decoded
-    with 10 iterations; the run starts the BIST while they drain."""
+    """Bursts on all four antennas cut by a core reset while they load, then four more at 20 Hz
+    residual, decoded with 10 iterations: the first fails to decode and goes out as decoded, the
+    second, at a rate midway between grid points, goes out whole under backpressure, and the run
+    starts the BIST while the third drains and the fourth iterates."""
     rng = np.random.default_rng(24)
     start = 40
     scenario = Scenario("abort", samples=start + rx.BURST_SYMBOLS + 8, noise_seed=0xAB0E,
                         noise_gain=1, max_iter=10, early_stop=False)
-    for carrier, rate in ((3, 2), (16 + 9, -6), (32 + 1, 4), (48 + 6, -2)):
-        coded_burst(scenario, rng, carrier, start, 15.0, 20.0, rate)
-    scenario.search(epochs=(0, 1))
-    bursts = open_slots(scenario)
-    expect_frames(scenario, bursts)
-    scenario.decode_cycles = scenario.max_iter * ldpc.ITERATION_CYCLES
+    carriers = (3, 16 + 9, 32 + 1, 48 + 6)
+
+    # before the reset, which the bench applies at count ABORT_RESET_COUNT
+    for carrier in carriers:
+        coded_burst(scenario, rng, carrier, carrier % 32 + 5, 15.0, 0.0, 0, epoch=0)
+        if not [d for d in scenario.search_carrier(carrier, 0) if d[1] < ABORT_RESET_COUNT - 16]:
+            raise AssertionError("a burst before the reset is not found")
+
+    # after the reset
+    for _ in range(200):
+        burst = coded_burst(scenario, rng, carriers[0], start, 1.5, 20.0, 0, epoch=1)
+        found = [d for d in scenario.search_carrier(carriers[0], 1) if d[1] - rx.WINDOW + d[4] == start]
+        if found:
+            burst["detection"] = found[0][1], found[0][3], found[0][4], found[0][5]
+            _, info, _, ok = model_decode(scenario, burst)
+            del burst["detection"]
+            if not ok:
+                break
+        scenario.remove(burst)
+    else:
+        raise AssertionError("no burst found that fails to decode")
+    for carrier, rate in zip(carriers[1:], (2, -6, 4)):
+        coded_burst(scenario, rng, carrier, start, 15.0, 20.0, rate, epoch=1)
+    scenario.search(epochs=(1, 2))
+    bursts = open_slots(scenario, epoch=1)
+    if len(bursts) != 4:
+        raise AssertionError("abort: %d bursts opened" % len(bursts))
+    expect_frames(scenario, bursts, must_decode=False)
+    for burst in bursts:
+        if burst["carrier"] != carriers[0] and not np.array_equal(b_frame_info(scenario, burst), burst["sent"]):
+            raise AssertionError("abort: the model does not decode the burst on carrier %d" % burst["carrier"])
     scenario.write()
+
+
+def b_frame_info(scenario, burst):
+    bits = []
+    for word in scenario.frames[burst["frame"]][1:19]:
+        bits += [(word >> k) & 1 for k in range(64)]
+    return np.array(bits, dtype=np.int64)
 
 
 def resets_case():
