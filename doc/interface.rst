@@ -534,15 +534,19 @@ Where requests meet
        stop draining. No word is lost or reordered. A decoder that still holds
        an undelivered codeword takes no new one after its second, so long
        backpressure ends in bursts lost, each counted.
-   * - APB access while ``rst_n`` is asserted or while the core comes out of
-       reset
+   * - Core reset during an APB access, that is with ``apb_psel`` high at the
+       first rising edge of ``apb_pclk`` after ``rst_n`` falls
+     - ``apb_pready`` goes low when ``rst_n`` falls and stays low while it is
+       low. The access completes a few ``apb_pclk`` cycles after ``rst_n``
+       rises, once the core is armed again, with ``apb_pslverr`` = 1 and read
+       data 0. It has no effect, because it is never executed after the reset
+       and the reset clears every register.
+   * - APB access that starts later, while ``rst_n`` is asserted or while the
+       core comes out of reset
      - ``apb_pready`` stays low until the core is out of reset and the
        handshake is idle. The access then executes normally.
-   * - Core reset during an APB access already passed to the core
-     - The access completes, after the core is out of reset, with
-       ``apb_pslverr`` = 1 and read data 0. It has no lasting effect, because
-       the core reset clears every register. An access that the core executed
-       just before the reset can instead complete normally with its result.
+   * - Core reset after an access has completed
+     - The access keeps its normal response. The reset clears what it wrote.
    * - APB reset during an access
      - The access ends without a response. It takes effect once or not at
        all, never twice. ``apb_pready`` stays low after the release until the

@@ -5,9 +5,12 @@ Each clock domain has its own active-low reset: ``rst_n`` for the core
 (``clk``, including the four decoders), ``apb_presetn`` for the APB front end
 (``apb_pclk``) and ``jtag_trst_n`` for the TAP (``jtag_tck``). A reset asserts
 asynchronously and is released through ``rtl/lib/reset_sync`` two rising edges
-of its own clock after the pin goes high. With ``test_mode`` at 1 the
-synchronizers pass the pins through, so that shifting a chain through their
-flops cannot reset the design.
+of its own clock after the pin goes high. The APB front end has a second
+synchronizer on ``apb_pclk`` whose input is ``rst_n`` and ``apb_presetn``
+together. It clears the front end's response flops the moment either pin
+falls, so the APB port learns of a core reset without waiting for the
+handshake. With ``test_mode`` at 1 the synchronizers pass the pins through, so
+that shifting a chain through their flops cannot reset the design.
 
 The only signals between the domains are the two register handshakes (APB to
 core and TAP to core) and the BIST status read by the TAP. Each handshake is
@@ -29,12 +32,13 @@ What each reset clears
      - every register of the core and the decoders: configuration, counters,
        interrupt status, sample counts and search state, burst slots,
        dispatcher tables, decoder codewords, output packet, BIST controller
-       and status. The SRAM contents are kept but are never read before they
+       and status, and the APB front end's response flops. The SRAM contents are kept but are never read before they
        are written again.
      - ``s_axis_tready``, ``m_axis_tvalid`` and ``irq`` go low at once. A
        packet in progress on ``m_axis`` is cut without ``tlast``. A running
-       BIST run stops, and done and running read 0. APB accesses wait, and
-       one already passed to the core ends with ``apb_pslverr`` (see below).
+       BIST run stops, and done and running read 0. ``apb_pready`` goes low
+       at once. An APB access in progress ends with ``apb_pslverr`` = 1 and
+       a new one waits (see below).
        A BIST start from the TAP that the core has not taken yet is dropped.
    * - ``apb_presetn``
      - the APB front end: its state, request and response flops
@@ -63,10 +67,11 @@ Minimum lengths
      - Why
    * - ``rst_n``
      - 200 ns, with ``clk``, ``apb_pclk`` and ``jtag_tck`` running
-     - The APB and TAP halves of the handshakes must see the core's armed
-       flag fall while the core is still in reset. Each sees it through a
-       two-flop synchronizer within three cycles of its own clock, 150 ns for
-       ``jtag_tck``. We round that up to four ``jtag_tck`` cycles.
+     - The TAP half of the BIST start handshake must see the core's armed
+       flag fall while the core is still in reset. It sees it through a
+       two-flop synchronizer within three ``jtag_tck`` cycles (150 ns), which
+       we round up to four. The APB front end sees the reset at once and
+       needs no time of its own.
    * - ``apb_presetn``
      - 40 ns (two ``apb_pclk`` cycles), with ``apb_pclk`` running
      - The request flop clears at once and stays low after the release, so
@@ -85,9 +90,10 @@ No transfer while in reset
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` is low while the core is in reset and rises only when the
-input FIFO is out of reset. ``m_axis_tvalid`` is low. ``apb_pready`` is low
-while either the APB front end or the core is in reset and until the handshake
-between them is idle again. The TAP sits in Test-Logic-Reset with ``jtag_tdo``
+input FIFO is out of reset. ``m_axis_tvalid`` is low. ``apb_pready`` goes low
+the moment ``rst_n`` or ``apb_presetn`` falls, stays low until two rising edges
+of ``apb_pclk`` after both are high again, and then until the handshake
+between the front end and the core is idle. The TAP sits in Test-Logic-Reset with ``jtag_tdo``
 at 0 while ``jtag_trst_n`` is asserted.
 
 The first transfer after a reset ends is handled like any other. After
@@ -113,7 +119,17 @@ is taking at that moment.
 The core side also has an ``armed`` flag. A core reset clears it, and it is set
 again only once the core sees the request low. The front end treats ``armed``
 low during an access as an aborted access and starts no new one until
-``armed`` is back. These rules give the outcomes below.
+``armed`` is back.
+
+The front end also sees a core reset directly, through its own reset
+synchronizer, which clears ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` at once. One flop samples that reset on every ``apb_pclk``
+edge, so the state machine works from a single registered copy. At the first
+edge at which the flop shows the reset, the access on the bus, if any, is
+marked as cut. That is the access whose ``apb_psel`` was high at the first
+rising edge of ``apb_pclk`` after ``rst_n`` fell, since ``apb_psel`` only
+changes after an edge. The front end starts no request while the flop shows
+the reset. These rules give the outcomes below.
 
 .. list-table::
    :header-rows: 1
@@ -121,17 +137,18 @@ low during an access as an aborted access and starts no new one until
 
    * - Event
      - Outcome
-   * - ``rst_n`` before the core has executed the access
-     - The front end sees ``armed`` fall, drops the request and waits. When
-       the core is armed again the access completes with ``apb_pslverr`` = 1
-       and read data 0. It never executes, because the core re-arms only after
-       the request has fallen.
-   * - ``rst_n`` after the core has executed the access
-     - The access completes with its response or with ``apb_pslverr`` = 1,
-       depending on which of ``acknowledge`` and ``armed`` the front end sees
-       first. Its effect is undone by the reset either way.
+   * - ``rst_n`` during an access (``apb_psel`` high at the first
+       ``apb_pclk`` edge after the fall)
+     - ``apb_pready`` is low from the fall. The front end drops the request
+       and waits. When the core is armed again the access completes with
+       ``apb_pslverr`` = 1 and read data 0. It never executes after the
+       reset, because the core re-arms only after the request has fallen. If
+       the core executed it before the reset, the reset has undone it.
    * - ``rst_n`` while no access is in progress
-     - A new access waits with ``apb_pready`` low until the core is armed.
+     - An access that starts later waits with ``apb_pready`` low until the
+       core is armed, and then executes normally.
+   * - ``rst_n`` after an access completed
+     - The access has its normal response. The reset clears what it wrote.
    * - ``apb_presetn`` during an access
      - The request falls at once. The core has executed the access before or
        executes it once on the request it saw, or not at all. The front end
@@ -146,8 +163,14 @@ no run is in progress starts one.
 Where the rules come from
 -------------------------
 
-A core reset that is shorter than the front end's synchronizer delay could
-otherwise let the core re-arm, execute a request raised in the meantime, and
-then have the front end see the old ``armed`` low and report that access as
-failed, although it took effect. The minimum length of ``rst_n`` closes that
-window, because the front end has seen ``armed`` low before the core can re-arm.
+A core reset that is shorter than a synchronizer delay could let the core
+re-arm, execute a request raised in the meantime, and then have the other side
+see the old ``armed`` low and treat that request as failed, although it took
+effect. The APB front end avoids it by seeing the reset at once and raising no
+request while the reset shows. The TAP relies on the minimum length of
+``rst_n`` instead, because it sees ``armed`` low before the core can re-arm.
+
+Clearing ``apb_pready`` asynchronously is what keeps the APB port from
+completing an access while the core is in reset. Waiting for ``armed`` to
+fall, as the handshake alone would, leaves two or three ``apb_pclk`` cycles
+in which an acknowledge from before the reset can still complete the access.

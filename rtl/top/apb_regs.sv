@@ -6,6 +6,7 @@ module apb_regs (
 
     input  logic        apb_pclk,
     input  logic        apb_presetn,
+    input  logic        apb_core_rst_n,
     input  logic [11:0] apb_paddr,
     input  logic        apb_psel,
     input  logic        apb_penable,
@@ -71,24 +72,25 @@ module apb_regs (
     logic [4:0]  count_clear;
 
     apb_sync u_sync (
-        .apb_pclk    (apb_pclk),
-        .apb_presetn (apb_presetn),
-        .apb_paddr   (apb_paddr),
-        .apb_psel    (apb_psel),
-        .apb_penable (apb_penable),
-        .apb_pwrite  (apb_pwrite),
-        .apb_pwdata  (apb_pwdata),
-        .apb_prdata  (apb_prdata),
-        .apb_pready  (apb_pready),
-        .apb_pslverr (apb_pslverr),
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .reg_access  (reg_access),
-        .reg_write   (reg_write),
-        .reg_addr    (reg_addr),
-        .reg_wdata   (reg_wdata),
-        .reg_rdata   (reg_rdata),
-        .reg_error   (reg_error)
+        .apb_pclk       (apb_pclk),
+        .apb_presetn    (apb_presetn),
+        .apb_core_rst_n (apb_core_rst_n),
+        .apb_paddr      (apb_paddr),
+        .apb_psel       (apb_psel),
+        .apb_penable    (apb_penable),
+        .apb_pwrite     (apb_pwrite),
+        .apb_pwdata     (apb_pwdata),
+        .apb_prdata     (apb_prdata),
+        .apb_pready     (apb_pready),
+        .apb_pslverr    (apb_pslverr),
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .reg_access     (reg_access),
+        .reg_write      (reg_write),
+        .reg_addr       (reg_addr),
+        .reg_wdata      (reg_wdata),
+        .reg_rdata      (reg_rdata),
+        .reg_error      (reg_error)
     );
 
     assign write_access = reg_access & reg_write & (reg_addr[1:0] == 2'd0);

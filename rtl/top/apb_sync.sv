@@ -1,12 +1,14 @@
 // APB3 front end and its handshake into the clk domain. The apb_pclk side
 // holds an access in flops and raises a request, and the clk side executes it
 // once and raises an acknowledge (four phases, both through sync_bit). Each
-// side's reset state is held until the other side has seen it: the clk side
-// ignores a request that was already high when it came out of reset, and the
-// apb_pclk side ends an access with an error when the clk side drops armed.
+// side's reset state is held until the other side has seen it, and the
+// response flops are cleared at once by a core reset, so that no access
+// completes while the core is in reset. An access that was open when the core
+// reset came ends with an error once the core is armed again.
 module apb_sync (
     input  logic        apb_pclk,
     input  logic        apb_presetn,
+    input  logic        apb_core_rst_n,
     input  logic [11:0] apb_paddr,
     input  logic        apb_psel,
     input  logic        apb_penable,
@@ -42,7 +44,12 @@ module apb_sync (
     logic        pslverr_q;
     logic        acknowledge_sync;
     logic        armed_sync;
+    logic        core_down_q;
+    logic        core_down_last_q;
+    logic        access_cut;
     logic        handshake_idle;
+    logic        respond_good;
+    logic        respond_error;
 
     // clk side
     logic        request_sync;
@@ -75,7 +82,22 @@ module apb_sync (
         .q     (request_sync)
     );
 
-    assign handshake_idle = ~request_q & ~acknowledge_sync & armed_sync;
+    // Core reset as seen here. apb_core_rst_n falls with rst_n and rises on
+    // apb_pclk, and only core_down_q samples it, so that the state machine
+    // sees one clean copy. An access is cut when apb_psel was high at the
+    // first edge after rst_n fell, which shows as an access phase at the next.
+    always_ff @(posedge apb_pclk or negedge apb_presetn) begin
+        if (!apb_presetn) begin
+            core_down_q <= 1'b1;
+            core_down_last_q <= 1'b1;
+        end else begin
+            core_down_q <= ~apb_core_rst_n;
+            core_down_last_q <= core_down_q;
+        end
+    end
+
+    assign access_cut = core_down_q & ~core_down_last_q & apb_psel & apb_penable;
+    assign handshake_idle = ~request_q & ~acknowledge_sync & armed_sync & ~core_down_q;
 
     // Access hold registers, without reset so that an APB reset cannot change
     // them while the clk side reads them
@@ -87,13 +109,14 @@ module apb_sync (
         end
     end
 
+    // Bus state
     always_ff @(posedge apb_pclk or negedge apb_presetn) begin
         if (!apb_presetn) begin
             bus_state_q <= BUS_IDLE;
             request_q <= 1'b0;
-            prdata_q <= 32'd0;
-            pready_q <= 1'b0;
-            pslverr_q <= 1'b0;
+        end else if (access_cut) begin
+            request_q <= 1'b0;
+            bus_state_q <= BUS_ABORT;
         end else begin
             case (bus_state_q)
                 BUS_IDLE: begin
@@ -105,9 +128,6 @@ module apb_sync (
                 BUS_REQUEST: begin
                     if (acknowledge_sync & apb_penable) begin
                         request_q <= 1'b0;
-                        prdata_q <= rdata_hold_q;
-                        pslverr_q <= error_hold_q;
-                        pready_q <= 1'b1;
                         bus_state_q <= BUS_DONE;
                     end else if (~armed_sync) begin
                         request_q <= 1'b0;
@@ -116,18 +136,36 @@ module apb_sync (
                 end
                 BUS_ABORT: begin
                     if (handshake_idle) begin
-                        prdata_q <= 32'd0;
-                        pslverr_q <= 1'b1;
-                        pready_q <= 1'b1;
                         bus_state_q <= BUS_DONE;
                     end
                 end
                 default: begin
-                    pready_q <= 1'b0;
-                    pslverr_q <= 1'b0;
                     bus_state_q <= BUS_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Response flops, cleared by either reset
+    assign respond_good = (bus_state_q == BUS_REQUEST) & acknowledge_sync & apb_penable & ~access_cut;
+    assign respond_error = (bus_state_q == BUS_ABORT) & handshake_idle;
+
+    always_ff @(posedge apb_pclk or negedge apb_core_rst_n) begin
+        if (!apb_core_rst_n) begin
+            prdata_q <= 32'd0;
+            pready_q <= 1'b0;
+            pslverr_q <= 1'b0;
+        end else if (respond_good) begin
+            prdata_q <= rdata_hold_q;
+            pslverr_q <= error_hold_q;
+            pready_q <= 1'b1;
+        end else if (respond_error) begin
+            prdata_q <= 32'd0;
+            pslverr_q <= 1'b1;
+            pready_q <= 1'b1;
+        end else begin
+            pready_q <= 1'b0;
+            pslverr_q <= 1'b0;
         end
     end
 

@@ -39,6 +39,7 @@ module henan_rx #(
     logic         tap_clock;
     logic         core_rst_n;
     logic         apb_rst_n;
+    logic         apb_core_rst_n;
     logic         tap_rst_n;
 
     // Configuration and events
@@ -165,6 +166,15 @@ module henan_rx #(
         .rst_n_raw  (apb_presetn),
         .test_mode  (test_mode),
         .rst_n_sync (apb_rst_n)
+    );
+
+    // The APB side learns of a core reset at once, so that no access can
+    // complete while the core is in reset.
+    reset_sync u_apb_core_reset (
+        .clk        (apb_clock),
+        .rst_n_raw  (rst_n & apb_presetn),
+        .test_mode  (test_mode),
+        .rst_n_sync (apb_core_rst_n)
     );
 
     reset_sync u_tap_reset (
@@ -446,6 +456,7 @@ module henan_rx #(
         .rst_n                (core_rst_n),
         .apb_pclk             (apb_clock),
         .apb_presetn          (apb_rst_n),
+        .apb_core_rst_n       (apb_core_rst_n),
         .apb_paddr            (apb_paddr),
         .apb_psel             (apb_psel),
         .apb_penable          (apb_penable),
