@@ -342,7 +342,14 @@ JTAG TAP
      - test data out, 0 outside Shift-IR and Shift-DR
 
 The TAP has the IEEE 1149.1 state machine, reset by ``jtag_trst_n`` or by five
-rising edges of ``jtag_tck`` with ``jtag_tms`` high. Every flop of the block
+rising edges of ``jtag_tck`` with ``jtag_tms`` high. ``jtag_trst_n`` resets the
+state machine and the instruction register directly, so the TAP follows
+``jtag_tms`` from the first rising edge of ``jtag_tck`` after the release. As
+IEEE 1149.1 requires, ``jtag_tms`` must be high while ``jtag_trst_n`` rises,
+so that the state machine stays in Test-Logic-Reset whichever edge the release
+meets. The data registers and the BIST start request leave reset two rising
+edges after the release, through the TAP's reset synchronizer, which is
+before the earliest Capture-DR can reach them. Every flop of the block
 works on the rising edge, so ``jtag_tdo`` changes shortly after the rising edge
 of ``jtag_tck`` rather than on the falling edge as IEEE 1149.1 has it. The
 controller must sample it before the next rising edge (at the falling edge, for

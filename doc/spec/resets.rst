@@ -9,8 +9,11 @@ of its own clock after the pin goes high. The APB front end has a second
 synchronizer on ``apb_pclk`` whose input is ``rst_n`` and ``apb_presetn``
 together. It clears the front end's response flops the moment either pin
 falls, so the APB port learns of a core reset without waiting for the
-handshake. With ``test_mode`` at 1 the synchronizers pass the pins through, so
-that shifting a chain through their flops cannot reset the design.
+handshake. The TAP's state machine and instruction register are the one
+exception to the synchronized release. They take ``jtag_trst_n`` straight from
+the pin, as IEEE 1149.1 has it. With ``test_mode`` at 1 the synchronizers pass
+the pins through, so that shifting a chain through their flops cannot reset
+the design.
 
 The only signals between the domains are the two register handshakes (APB to
 core and TAP to core) and the BIST status read by the TAP. Each handshake is
@@ -46,8 +49,9 @@ What each reset clears
        without a response and takes effect in the core once or not at all.
        The registers keep their values.
    * - ``jtag_trst_n``
-     - the TAP state machine (to Test-Logic-Reset), the instruction register
-       (to IDCODE) and the start request
+     - the TAP state machine (to Test-Logic-Reset) and the instruction
+       register (to IDCODE), both straight from the pin, and through the
+       synchronizer the data registers and the start request
      - A BIST run goes on. A start request that the core has already seen
        can still start a run.
 
@@ -101,7 +105,10 @@ The first transfer after a reset ends is handled like any other. After
 APB access that was waiting starts as soon as the front end sees the core
 armed, a few ``apb_pclk`` cycles after the core's release. After ``apb_presetn`` an access
 starts when the front end sees the acknowledge low and the core armed, two to
-three ``apb_pclk`` cycles after the release.
+three ``apb_pclk`` cycles after the release. After ``jtag_trst_n`` the TAP
+follows ``jtag_tms`` from the first rising edge of ``jtag_tck``, because its
+state machine and instruction register take the pin directly, as IEEE 1149.1
+has it. ``jtag_tms`` must be high while ``jtag_trst_n`` rises.
 
 Register handshake across a reset
 ---------------------------------

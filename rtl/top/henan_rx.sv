@@ -513,7 +513,8 @@ module henan_rx #(
 
     jtag_tap u_jtag_tap (
         .tck               (tap_clock),
-        .trst_n            (tap_rst_n),
+        .trst_n            (jtag_trst_n),
+        .trst_sync_n       (tap_rst_n),
         .tms               (jtag_tms),
         .tdi               (jtag_tdi),
         .tdo               (jtag_tdo),

@@ -1,10 +1,13 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and two memory BIST instructions.
 // MBIST_RUN raises a start request towards the clk domain when the TAP enters
 // Run-Test/Idle from an update state, and MBIST_STATUS captures the BIST
-// status. Every flop works on the rising edge of jtag_tck, TDO included.
+// status. The state machine and the instruction register take TRST* straight
+// from the pin, as the standard has it, and the rest takes it through the
+// reset synchronizer. Every flop works on the rising edge of jtag_tck.
 module jtag_tap (
     input  logic        tck,
     input  logic        trst_n,
+    input  logic        trst_sync_n,
     input  logic        tms,
     input  logic        tdi,
     output logic        tdo,
@@ -61,28 +64,28 @@ module jtag_tap (
     // Crossings from the clk domain
     sync_bit #(.RESET_VALUE(1'b1)) u_acknowledge_sync (
         .clk   (tck),
-        .rst_n (trst_n),
+        .rst_n (trst_sync_n),
         .d     (start_acknowledge),
         .q     (acknowledge_sync)
     );
 
     sync_bit #(.RESET_VALUE(1'b0)) u_armed_sync (
         .clk   (tck),
-        .rst_n (trst_n),
+        .rst_n (trst_sync_n),
         .d     (start_armed),
         .q     (armed_sync)
     );
 
     sync_bit #(.RESET_VALUE(1'b0)) u_done_sync (
         .clk   (tck),
-        .rst_n (trst_n),
+        .rst_n (trst_sync_n),
         .d     (status_done),
         .q     (done_sync)
     );
 
     sync_bit #(.RESET_VALUE(1'b0)) u_running_sync (
         .clk   (tck),
-        .rst_n (trst_n),
+        .rst_n (trst_sync_n),
         .d     (status_running),
         .q     (running_sync)
     );
@@ -109,6 +112,9 @@ module jtag_tap (
         endcase
     end
 
+    // TRST* is released while TMS is high, so the state machine stays in
+    // Test-Logic-Reset at whatever edge the release lands, and it answers
+    // from the first rising edge of TCK after the release.
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             state_q <= TEST_LOGIC_RESET;
@@ -143,8 +149,8 @@ module jtag_tap (
     // done, since they change only while done is low.
     assign status_word = {running_sync, status_fail & {18{done_sync}}, done_sync & (status_fail == 18'd0), done_sync};
 
-    always_ff @(posedge tck or negedge trst_n) begin
-        if (!trst_n) begin
+    always_ff @(posedge tck or negedge trst_sync_n) begin
+        if (!trst_sync_n) begin
             dr_shift_q <= 32'd0;
             bypass_q <= 1'b0;
         end else begin
@@ -180,8 +186,8 @@ module jtag_tap (
     // side is in reset, which cancels the start.
     assign run_entry = ((state_q == UPDATE_IR) & ~tms & (ir_shift_q == INSTRUCTION_MBIST_RUN)) | ((state_q == UPDATE_DR) & ~tms & (ir_q == INSTRUCTION_MBIST_RUN));
 
-    always_ff @(posedge tck or negedge trst_n) begin
-        if (!trst_n) begin
+    always_ff @(posedge tck or negedge trst_sync_n) begin
+        if (!trst_sync_n) begin
             request_q <= 1'b0;
         end else if (request_q) begin
             if (acknowledge_sync | ~armed_sync) begin
