@@ -12,7 +12,8 @@ seen at the ports. How the units behind them work is in the specification.
 Ports
 =====
 
-All ports are sampled or launched on the rising edge of their clock. The
+All ports are sampled or launched on the rising edge of their clock, except
+``jtag_tdo``, which is launched on the falling edge of ``jtag_tck``. The
 reset value is the value held while the domain's reset is asserted and until
 the domain's logic is ready after its release.
 
@@ -349,11 +350,15 @@ IEEE 1149.1 requires, ``jtag_tms`` must be high while ``jtag_trst_n`` rises,
 so that the state machine stays in Test-Logic-Reset whichever edge the release
 meets. The data registers and the BIST start request leave reset two rising
 edges after the release, through the TAP's reset synchronizer, which is
-before the earliest Capture-DR can reach them. Every flop of the block
-works on the rising edge, so ``jtag_tdo`` changes shortly after the rising edge
-of ``jtag_tck`` rather than on the falling edge as IEEE 1149.1 has it. The
-controller must sample it before the next rising edge (at the falling edge, for
-example). Registers shift least significant bit first.
+before the earliest Capture-DR can reach them.
+
+``jtag_tdo`` comes from a flop on the falling edge of ``jtag_tck``, as IEEE
+1149.1 has it. It changes shortly after each falling edge, and the controller
+samples it at the next rising edge, the one at which the register shifts. For
+example, the falling edge after the TAP enters Shift-DR puts bit 0 of the
+selected register on ``jtag_tdo``, and the controller takes it at the rising
+edge that shifts bit 1 into its place. Registers shift least significant bit
+first.
 
 The instruction register has 4 bits. Capture-IR loads 0b0001. Test-Logic-Reset
 selects IDCODE.

@@ -283,7 +283,11 @@ instruction register, and the data registers listed in the port and register
 document. Every action happens on a rising edge of ``jtag_tck`` while the TAP
 is in the named state: Capture loads, Shift shifts towards ``jtag_tdo``, and
 Update-IR loads the instruction. ``jtag_tdo`` shows bit 0 of the selected
-register during Shift-IR and Shift-DR and is 0 otherwise.
+register during Shift-IR and Shift-DR and is 0 otherwise. It comes from the
+TAP's only falling-edge flop, which takes that value half a period after each
+rising edge and holds it through the next rising edge. In test mode the flop
+takes the inverted test clock. It must sit at the end of a scan chain, where
+the opposite edge needs no lockup latch.
 
 ``MBIST_RUN`` raises the start request when the TAP leaves Update-IR or
 Update-DR for Run-Test/Idle with ``MBIST_RUN`` as the instruction (the new one

@@ -3,7 +3,8 @@
 // Run-Test/Idle from an update state, and MBIST_STATUS captures the BIST
 // status. The state machine and the instruction register take TRST* straight
 // from the pin, as the standard has it, and the rest takes it through the
-// reset synchronizer. Every flop works on the rising edge of jtag_tck.
+// reset synchronizer. Every flop works on the rising edge of jtag_tck but
+// the TDO flop, which takes the falling edge.
 module jtag_tap (
     input  logic        tck,
     input  logic        trst_n,
@@ -50,6 +51,8 @@ module jtag_tap (
     logic [31:0] dr_shift_q;
     logic        bypass_q;
     logic        request_q;
+    logic        tdo_next;
+    logic        tdo_q;
 
     logic        acknowledge_sync;
     logic        armed_sync;
@@ -172,15 +175,30 @@ module jtag_tap (
         end
     end
 
+    // TDO
     always_comb begin
         if (state_q == SHIFT_IR) begin
-            tdo = ir_shift_q[0];
+            tdo_next = ir_shift_q[0];
         end else if (state_q == SHIFT_DR) begin
-            tdo = (select_idcode | select_status) ? dr_shift_q[0] : bypass_q;
+            tdo_next = (select_idcode | select_status) ? dr_shift_q[0] : bypass_q;
         end else begin
-            tdo = 1'b0;
+            tdo_next = 1'b0;
         end
     end
+
+    // TDO changes on the falling edge of TCK, as IEEE 1149.1 has it, so a
+    // controller samples it at the next rising edge with half a period of
+    // hold. In scan the flop goes at the end of a chain, where its opposite
+    // edge needs no lockup latch.
+    always_ff @(negedge tck or negedge trst_sync_n) begin
+        if (!trst_sync_n) begin
+            tdo_q <= 1'b0;
+        end else begin
+            tdo_q <= tdo_next;
+        end
+    end
+
+    assign tdo = tdo_q;
 
     // BIST start request. It is withdrawn once acknowledged, or when the clk
     // side is in reset, which cancels the start.
