@@ -42,13 +42,35 @@ puts $sink [join $kept "\n"]
 close $sink
 read_constraints $model_sdc
 
-if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+# parasitics: extracted once routed, else estimated
+set routed 0
+foreach net [[block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stage_dir/${view}.spef
+    read_spef $stage_dir/${view}.spef
+} elseif {$::clock_tree_built} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
 }
 
 # The model's arcs start at the port, so the source latency stays out.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${top}_$view -cell_name $top $stage_dir/${top}_$view.lib
+
+# The top's tree must reach the clock pin earlier by the mean latency of
+# the registers, since the port budgets count from that mean. Before the
+# tree the model's clock is ideal and the offset is zero.
+set latency [expr {$::clock_tree_built ? [mean_clock_arrival clk] : 0.0}]
+set sink [open $stage_dir/${top}_$view.latency w]
+puts $sink [format "%.4f" $latency]
+close $sink

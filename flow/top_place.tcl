@@ -1,5 +1,5 @@
 # Top placement: port buffers, global placement, scan chains, repair,
-# antenna cells at the partitions, legal placement and global route
+# legal placement and global route
 source $::env(FLOW_DIR)/load.tcl
 read_libs
 read_liberty $::env(PARTITION_VIEWS)/${partition}_slow.lib
@@ -75,6 +75,12 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# One tie cell per load, beside it. Flops without a reset have their
+# RESET_B tied high, and a single tie cell for all of them (over 3,000
+# pins) broke every slew limit; repair_design leaves constant nets alone.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 # Every endpoint must be constrained, the scan flops' test pins too, so
 # this waits for the chains.
 sta::redirect_string_begin
@@ -98,50 +104,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 
-# OpenROAD's abstract of a partition carries no antenna values, so every
-# net across a partition edge gets a diode cell at its top-level end: one
-# beside each partition input pin and one beside each gate that a
-# partition output drives.
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-proc add_diode {net x y} {
-    global diode_master diodes
-    set inst [odb::dbInst_create [block] $diode_master "partition_diode_$diodes"]
-    incr diodes
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL"} {
-            $iterm connect $net
-        }
-    }
-}
-foreach inst $macros {
-    if {[[$inst getMaster] getName] ne $partition} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            add_diode $net $x $y
-        } else {
-            foreach sink [$net getITerms] {
-                if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-                    lassign [[$sink getInst] getLocation] x y
-                    add_diode $net $x $y
-                }
-            }
-        }
-    }
-}
-global_connect
-estimate_parasitics -placement
-repair_design
-detailed_placement
 check_placement -verbose
 
 # timing at the slow corner
@@ -287,7 +249,6 @@ set summary [open $stage_dir/summary.rpt w]
 puts $summary "cells $cells"
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 puts $summary [format "utilization_pct %.1f" [expr {100.0 * $all_used / $all_capacity}]]
-puts $summary "partition_diodes $diodes"
 puts $summary [format "wns_ns %.3f" $placed_wns]
 puts $summary [format "tns_ns %.3f" $placed_tns]
 puts $summary [format "hold_ns %.3f" $placed_hold]

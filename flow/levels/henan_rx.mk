@@ -21,9 +21,9 @@ henan_rx_RTL ?= $(sort $(wildcard rtl/top/*.sv)) \
 henan_rx_ENV = LEVEL=henan_rx LEVEL_SETTINGS=flow/levels/henan_rx.tcl FLOW_DIR=flow \
     CLOCK_PERIOD_NS=$(henan_rx_PERIOD) THREADS=$(henan_rx_THREADS) PARTITION_VIEWS=$(PARTITION_VIEWS)
 
-# top_openroad(script, stage, input)
+# top_openroad(script, stage, input, more environment)
 top_openroad = mkdir -p $(henan_rx_DIR)/$(2) && \
-    $(henan_rx_ENV) STAGE_DIR=$(henan_rx_DIR)/$(2) INPUT=$(3) SDC_FILE=$(henan_rx_SDC) \
+    $(henan_rx_ENV) STAGE_DIR=$(henan_rx_DIR)/$(2) INPUT=$(3) SDC_FILE=$(henan_rx_SDC) $(4) \
     $(OPENROAD) -no_init -no_splash -threads $(henan_rx_THREADS) -exit $(1) \
     2>&1 | tee $(henan_rx_DIR)/$(2)/openroad.log > /dev/null || \
     { tail -n 30 $(henan_rx_DIR)/$(2)/openroad.log; exit 1; }
@@ -78,11 +78,33 @@ runs/henan_rx-place.png: $(henan_rx_DIR)/place/henan_rx.odb flow/picture.py
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	    $(abspath $(PARTITION_VIEWS)/ldpc_dec.lef)
 
-.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-picture
+# clock tree, taps onto it at the macros' clock pins, setup repair
+$(henan_rx_DIR)/cts/inputs.sha: $(henan_rx_DIR)/place/henan_rx.odb $(PARTITION_VIEWS)/ldpc_dec_slow.lib FORCE
+	$(call stamp,$@,$< $(henan_rx_SDC) constraints/henan_rx/shift.sdc $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
+	    $(PARTITION_VIEWS)/ldpc_dec_fast.lib $(PARTITION_VIEWS)/ldpc_dec_slow.latency \
+	    flow/top_cts.tcl flow/top_hold.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+
+# Hold is repaired in sessions of its own with the fast corner loaded,
+# once a mode: the clock tree stage keeps to the slow corner, where the
+# taps are measured.
+$(henan_rx_DIR)/cts/inputs.sha: $(PARTITION_VIEWS)/ldpc_dec_fast.lib flow/top_hold.tcl
+
+$(henan_rx_DIR)/cts/henan_rx.odb: $(henan_rx_DIR)/cts/inputs.sha
+	$(call top_openroad,flow/top_cts.tcl,cts,$(henan_rx_DIR)/place/henan_rx.odb)
+	mv $(henan_rx_DIR)/cts/henan_rx.odb $(henan_rx_DIR)/cts/tree.odb
+	mv $(henan_rx_DIR)/cts/openroad.log $(henan_rx_DIR)/cts/tree.log
+	$(call top_openroad,flow/top_hold.tcl,cts,$(henan_rx_DIR)/cts/tree.odb,OUTPUT=$(henan_rx_DIR)/cts/hold_func.odb)
+	mv $(henan_rx_DIR)/cts/openroad.log $(henan_rx_DIR)/cts/hold_func.log
+	$(call top_openroad,flow/top_hold.tcl,cts,$(henan_rx_DIR)/cts/hold_func.odb,\
+	    OUTPUT=$(henan_rx_DIR)/cts/henan_rx.odb SDC_FILE=constraints/henan_rx/shift.sdc)
+	mv $(henan_rx_DIR)/cts/openroad.log $(henan_rx_DIR)/cts/hold_shift.log
+
+.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-cts henan_rx-picture
 henan_rx-synth: $(henan_rx_DIR)/synth/henan_rx.v
 henan_rx-floorplan: $(henan_rx_DIR)/floorplan/henan_rx.odb
 henan_rx-pdn: $(henan_rx_DIR)/pdn/henan_rx.odb
 henan_rx-place: $(henan_rx_DIR)/place/henan_rx.odb
+henan_rx-cts: $(henan_rx_DIR)/cts/henan_rx.odb
 henan_rx-picture: runs/henan_rx-place.png
 
 # Partition abstract: LEF, then one Liberty view per corner, each written
@@ -92,13 +114,21 @@ ldpc_dec_VIEWS := $(BUILD)/ldpc_dec/views
 ldpc_dec_ABSTRACT_SOURCE := $(BUILD)/ldpc_dec/$(ABSTRACT_STAGE)/ldpc_dec.odb
 ldpc_dec_VIEW_FILES := $(ldpc_dec_VIEWS)/ldpc_dec.lef \
     $(foreach corner,slow typ fast,$(ldpc_dec_VIEWS)/ldpc_dec_$(corner).lib)
+$(foreach corner,slow typ fast,$(ldpc_dec_VIEWS)/ldpc_dec_$(corner).latency): $(ldpc_dec_VIEWS)/ldpc_dec_%.latency: \
+    $(ldpc_dec_VIEWS)/ldpc_dec_%.lib
 
 $(ldpc_dec_VIEWS)/ldpc_dec.lef: VIEW = lef
 $(foreach corner,slow typ fast,$(eval $(ldpc_dec_VIEWS)/ldpc_dec_$(corner).lib: VIEW = $(corner)))
-$(ldpc_dec_VIEW_FILES): $(ldpc_dec_ABSTRACT_SOURCE) flow/abstract.tcl constraints/ldpc_dec/func.sdc
+# The views are written from the partition's database as it stands: its
+# hash is the only link, so that the top never rebuilds the partition.
+$(ldpc_dec_VIEWS)/source.sha: FORCE
+	@test -f $(ldpc_dec_ABSTRACT_SOURCE) || { echo "$(ldpc_dec_ABSTRACT_SOURCE) is not built"; exit 1; }
+	$(call stamp,$@,$(ldpc_dec_ABSTRACT_SOURCE) flow/abstract.tcl constraints/ldpc_dec/func.sdc)
+
+$(ldpc_dec_VIEW_FILES): $(ldpc_dec_VIEWS)/source.sha
 	mkdir -p $(ldpc_dec_VIEWS)
 	LEVEL_SETTINGS=flow/levels/ldpc_dec.tcl FLOW_DIR=flow THREADS=$(henan_rx_THREADS) \
-	    STAGE_DIR=$(ldpc_dec_VIEWS) INPUT=$< ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW=$(VIEW) \
+	    STAGE_DIR=$(ldpc_dec_VIEWS) INPUT=$(ldpc_dec_ABSTRACT_SOURCE) ABSTRACT_STAGE=$(ABSTRACT_STAGE) VIEW=$(VIEW) \
 	    SDC_FILE=constraints/ldpc_dec/func.sdc \
 	    $(OPENROAD) -no_init -no_splash -threads $(henan_rx_THREADS) -exit flow/abstract.tcl \
 	    2>&1 | tee $(ldpc_dec_VIEWS)/$(VIEW).log > /dev/null || \

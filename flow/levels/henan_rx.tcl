@@ -92,3 +92,20 @@ set antenna_cell sg13g2_antennanp
 # The southern channel must pass all 88 APB and JTAG wires north on Metal2
 # and Metal4, so those keep most of their tracks.
 set route_adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.15}
+
+# clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+# Leaves whose registers come early are delayed towards this percentile of
+# the registers' arrivals.
+set clock_balance_percentile 80
+set clock_balance_buffer sg13g2_buf_8
+# A macro clock pin is fed by its own buffer from a tree net at most this
+# far away (um), after trying the nets with the nearest estimates.
+set clock_tap_buffer sg13g2_buf_8
+set clock_tap_reach 400
+set clock_tap_tries 10
+set hold_margin 0.08
