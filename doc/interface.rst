@@ -9,6 +9,27 @@ on ``jtag_tck`` (20 MHz). Both are asynchronous to ``clk`` and reach the core
 only through request and acknowledge handshakes. This document gives what is
 seen at the ports. How the units behind them work is in the specification.
 
+Parameter
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Name
+     - Default
+     - Meaning
+   * - ``LANES``
+     - 3
+     - Doppler-rate hypothesis lanes of the acquisition search, 2 or 3. A
+       search job takes ceil(8 / ``LANES``) passes of 64 cycles.
+
+The default follows the rule in the specification's section on hypothesis
+lanes. The first synthesis counted about 53,800 logic cells for the whole
+design with two lanes, and the third lane adds about 2,000, which brings the
+design nearer the planned 72,000 cells. The ports and registers do not depend
+on ``LANES``.
+
 Ports
 =====
 

@@ -1,6 +1,6 @@
 // Henan-RX top level: receiver, decoder pool, output, registers, BIST and TAP
 module henan_rx #(
-    parameter int LANES = 2
+    parameter int LANES = 3
 ) (
     input  logic        clk,
     input  logic        rst_n,
