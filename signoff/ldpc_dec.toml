@@ -43,3 +43,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after synthesis; the RTL ties scan_out low and leaves scan_in unread"
+
+# Clock-domain crossings. The partition has one clock, so its only
+# asynchronous input is rst_n.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through the reset synchronizer two clk edges after the pin rises"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the reset synchronizer passes rst_n straight to every reset pin, so that shifting through its flops never resets the partition. The tester holds rst_n high while it shifts and captures."
