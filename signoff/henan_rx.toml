@@ -62,6 +62,78 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after synthesis; the RTL ties them low and passes only the partitions' chains through"
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[22]", "s_axis_tdata[23]", "s_axis_tdata[24]", "s_axis_tdata[25]", "s_axis_tdata[26]",
+         "s_axis_tdata[27]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "bits 31 to 22 of a sample word are zero by the port definition, and the input stage takes only the sample and the carrier tag"
+
+# Clock-domain crossings. Registers go by their netlist names: the
+# mbist_ctrl flops that drive the TAP are named after the top's nets
+# (start_acknowledge, start_armed, status_done, status_fail, and bist_run
+# for the run flag that also drives status_running).
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn", "jtag_trst_n"]
+modes = ["shift"]
+reason = "with test_mode high every reset synchronizer passes its raw reset straight on and the APB and TAP flops run on clk, so that shifting through the synchronizers never resets the design. The tester holds the three resets inactive while it shifts and captures."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_sync.request_q", "u_apb_regs.u_sync.acknowledge_q", "u_apb_regs.u_sync.armed_q"]
+reason = "APB register handshake: the request crosses into clk, the acknowledge and armed flags back into apb_pclk, each a level held until the other side answers, through sync_bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["start_request", "start_acknowledge", "start_armed", "status_done", "bist_run"]
+reason = "BIST start handshake between the TAP and mbist_ctrl (request into clk, acknowledge and armed into jtag_tck), and the done and running levels that MBIST_STATUS captures, all through sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.reg_addr", "u_apb_regs.reg_write", "u_apb_regs.reg_wdata"]
+reason = "the access (address, write flag, write data) is held in apb_pclk flops from before the request rises until the acknowledge is back, and the clk side uses it only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_sync.rdata_hold_q", "u_apb_regs.u_sync.error_hold_q"]
+to = ["apb_prdata", "apb_pslverr"]
+reason = "the response (read data and error) is held in clk flops from before the acknowledge rises until the request falls, and the apb_pclk side takes it only under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_fail"]
+to = ["u_jtag_tap.dr_shift_q"]
+reason = "the BIST fail flags change only while done is low and done rises four clk cycles after they are written, so Capture-DR takes them only under the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+to = ["u_jtag_tap.state_q*", "u_jtag_tap.ir_q*", "u_jtag_tap.ir_shift_q*"]
+modes = ["func", "mbist"]
+reason = "the TAP state machine and instruction register take TRST* straight from the pin, as IEEE 1149.1 requires. TMS is held high while TRST* is released, so at the first jtag_tck edge every one of these flops loads its reset value again (Test-Logic-Reset, IDCODE, shift register unchanged) and a release near the edge cannot upset them."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage*", "u_apb_core_reset.stage*"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released two clk edges after the pin rises by u_core_reset, and on apb_pclk by u_apb_core_reset, together with apb_presetn, so that the APB response flops clear at once on a core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.stage*", "u_apb_core_reset.stage*"]
+modes = ["func", "mbist"]
+reason = "apb_presetn asserts asynchronously and is released on apb_pclk by u_apb_reset, and by u_apb_core_reset together with rst_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_tap_reset.stage*"]
+modes = ["func", "mbist"]
+reason = "jtag_trst_n asserts asynchronously and is released on jtag_tck by u_tap_reset for the TAP's data registers, start request, synchronizers and TDO flop"
+
 # Full load: all four decoders iterating with every carrier searched
 [power]
 workload = "test=workload"
