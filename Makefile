@@ -31,8 +31,8 @@ ci-model:
 	python3 -m pytest -q model/tests
 
 ci-function:
-	$(SIGNOFF) run signoff/ldpc_dec.toml --only lock,design,bench,mutants --out $(CI_OUT)/ldpc_dec-function -j 4
-	$(SIGNOFF) run signoff/henan_rx.toml --only lock,design,bench,mutants --out $(CI_OUT)/henan_rx-function -j 4
+	$(SIGNOFF) run signoff/ldpc_dec.toml --only lock,design,bench,mutants --out $(CI_OUT)/ldpc_dec-function -j 12
+	$(SIGNOFF) run signoff/henan_rx.toml --only lock,design,bench,mutants --out $(CI_OUT)/henan_rx-function -j 12
 
 ci-early: ldpc_dec-place henan_rx-synth
 	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(BUILD)/ldpc_dec/place/ldpc_dec.odb --out $(CI_OUT)/ldpc_dec-early
