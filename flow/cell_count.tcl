@@ -1,6 +1,9 @@
 # Cell counts of a synthesized netlist, from Yosys's statistics. Logic cells
-# leave out buffers, ties and macros.
+# leave out buffers, ties, macros and the hardened blocks that the level
+# reads as black boxes.
 package require json
+
+source $::env(LEVEL_SETTINGS)
 
 set out $::env(STAGE_DIR)
 set handle [open $out/stat.json]
@@ -14,8 +17,13 @@ set ties 0
 set flops 0
 set gates 0
 set macros 0
+set blocks 0
 dict for {type count} [dict get $design num_cells_by_type] {
     incr total $count
+    if {$type in $blackboxes} {
+        incr blocks $count
+        continue
+    }
     switch -glob -- $type {
         sg13g2_buf_* - sg13g2_dlygate* { incr buffers $count }
         sg13g2_tie* { incr ties $count }
@@ -39,7 +47,8 @@ puts $report [format "%-22s %8d" "  clock gates" $gates]
 puts $report [format "%-22s %8d" "buffers" $buffers]
 puts $report [format "%-22s %8d" "ties" $ties]
 puts $report [format "%-22s %8d" "macros" $macros]
+puts $report [format "%-22s %8d" "hardened blocks" $blocks]
 puts $report [format "%-22s %8d" "all cells" $total]
 puts $report [format "%-22s %8.0f um2" "area, macros aside" [expr {[dict get $design area]}]]
 close $report
-puts -nonewline [exec cat $out/cells.rpt]
+puts [exec cat $out/cells.rpt]

@@ -29,24 +29,30 @@ foreach inst [[block] getInsts] {
 
 # Core outline: the macros plus the cells at the target utilization, as a
 # rectangle of the set aspect ratio. Height is rounded up to whole rows and
-# width to whole sites.
+# width to whole sites. The margin is one value for all sides, or x then y,
+# and the core is widened so that the die keeps the aspect ratio.
 set site_width 0.48
 set row_height 3.78
+lassign $core_margin margin_x margin_y
+if {$margin_y eq ""} {
+    set margin_y $margin_x
+}
 set core_target [expr {$macro_area + $cell_area / $utilization}]
 if {[info exists core_size]} {
     lassign $core_size core_width core_height
 } else {
     set core_width [expr {sqrt($core_target * $aspect_ratio)}]
     set core_height [expr {$core_width / $aspect_ratio}]
-    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
     set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+    set core_width [expr {max($core_width, ($core_height + 2 * $margin_y) * $aspect_ratio - 2 * $margin_x)}]
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 }
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin \
-        [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+    -core_area [list $margin_x $margin_y \
+        [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 # routing tracks on the cells' pin grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -89,8 +95,8 @@ if {$column_width < 2 * $macro_halo} {
 
 # R90 turns the pin edge (south in the view) to the east, R270 to the west.
 set orientation {east R90 west R270}
-set x [expr {$core_margin + $sliver_width}]
-set core_top [expr {$core_margin + $core_height}]
+set x [expr {$margin_x + $sliver_width}]
+set core_top [expr {$margin_y + $core_height}]
 set placed_macros {}
 foreach strip $strips {
     if {[lindex $strip 0] eq "column"} {
@@ -164,7 +170,9 @@ proc pin_registers {inst} {
 }
 
 set row_height_dbu [dbu $row_height]
+set row_origin [dbu $margin_y]
 set site_dbu [dbu $site_width]
+set site_origin [dbu $margin_x]
 set pin_register_count 0
 foreach entry $placed_macros {
     lassign $entry inst face
@@ -177,11 +185,11 @@ foreach entry $placed_macros {
             continue
         }
         set width [[$cell getMaster] getWidth]
-        set home [expr {$pin_y / $row_height_dbu}]
+        set home [expr {($pin_y - $row_origin) / $row_height_dbu}]
         set placed 0
         foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
             set row_index [expr {$home + $step}]
-            set y [expr {$row_index * $row_height_dbu}]
+            set y [expr {$row_origin + $row_index * $row_height_dbu}]
             if {$y < [$box yMin] || $y + $row_height_dbu > [$box yMax] - [dbu $macro_halo]} {
                 continue
             }
@@ -190,11 +198,11 @@ foreach entry $placed_macros {
                 continue
             }
             if {$face eq "east"} {
-                set x [expr {int(ceil(double($edge + $used) / $site_dbu)) * $site_dbu}]
+                set x [expr {$site_origin + int(ceil(double($edge + $used - $site_origin) / $site_dbu)) * $site_dbu}]
                 set end [expr {$x + $width}]
                 dict set next_free $row_index [expr {$end - $edge}]
             } else {
-                set x [expr {int(floor(double($edge - $used - $width) / $site_dbu)) * $site_dbu}]
+                set x [expr {$site_origin + int(floor(double($edge - $used - $width - $site_origin) / $site_dbu)) * $site_dbu}]
                 set end $x
                 dict set next_free $row_index [expr {$edge - $x}]
             }

@@ -6,6 +6,8 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 THREADS ?= 8
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: FORCE
 FORCE:
@@ -62,11 +64,60 @@ $$($(1)_DIR)/place/$(1).odb: $$($(1)_DIR)/place/inputs.sha
 	$(PYTHON) flow/picture.py $$($(1)_DIR)/place/$(1).def $$($(1)_DIR)/place/$(1).png \
 	    $$$$(sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/levels/$(1).tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-check $(1)-check-reject
+# clock tree, with setup and hold repair at the slow and fast corners
+$$($(1)_DIR)/cts/inputs.sha: $$($(1)_DIR)/place/$(1).odb FORCE
+	$$(call stamp,$$@,$$< flow/cts.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
+
+$$($(1)_DIR)/cts/$(1).odb: $$($(1)_DIR)/cts/inputs.sha
+	$$(call openroad,flow/cts.tcl,$$($(1)_DIR)/cts/openroad.log,$$($(1)_ENV) \
+	    STAGE_DIR=$$($(1)_DIR)/cts INPUT=$$($(1)_DIR)/place/$(1).odb)
+
+# global route, repairs on its parasitics and antenna diodes
+$$($(1)_DIR)/groute/inputs.sha: $$($(1)_DIR)/cts/$(1).odb FORCE
+	$$(call stamp,$$@,$$< flow/groute.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
+
+$$($(1)_DIR)/groute/$(1).odb: $$($(1)_DIR)/groute/inputs.sha
+	$$(call openroad,flow/groute.tcl,$$($(1)_DIR)/groute/openroad.log,$$($(1)_ENV) \
+	    STAGE_DIR=$$($(1)_DIR)/groute INPUT=$$($(1)_DIR)/cts/$(1).odb)
+
+# detailed route
+$$($(1)_DIR)/route/inputs.sha: $$($(1)_DIR)/groute/$(1).odb FORCE
+	$$(call stamp,$$@,$$< flow/route.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
+
+$$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route/inputs.sha
+	$$(call openroad,flow/route.tcl,$$($(1)_DIR)/route/openroad.log,$$($(1)_ENV) \
+	    STAGE_DIR=$$($(1)_DIR)/route INPUT=$$($(1)_DIR)/groute/$(1).odb)
+
+# Finishing reads the last routed database: the ECO stage's where the level
+# has one.
+$(1)_ROUTED ?= $$($(1)_DIR)/route/$(1).odb
+$$($(1)_DIR)/final/inputs.sha: $$($(1)_ROUTED) FORCE
+	$$(call stamp,$$@,$$< flow/finish.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
+
+$$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final/inputs.sha
+	$$(call openroad,flow/finish.tcl,$$($(1)_DIR)/final/openroad.log,$$($(1)_ENV) \
+	    STAGE_DIR=$$($(1)_DIR)/final INPUT=$$($(1)_ROUTED))
+
+# GDS from the final DEF, the kit's cells and the SRAMs' layouts
+$$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/final/$(1).odb flow/stream.py
+	$(PYTHON) flow/stream.py $$($(1)_DIR)/final/$(1).def $$(@:.gds=.part.gds) $(1) $(PLATFORM_DIR)/sg13g2.lyt \
+	    $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $$(foreach master,$$(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/levels/$(1).tcl), \
+	        $(KIT_DIR)/sg13g2_sram/lef/$$(master).lef $(KIT_DIR)/sg13g2_sram/gds/$$(master).gds) \
+	    > $$($(1)_DIR)/final/stream.log 2>&1 || { tail -n 20 $$($(1)_DIR)/final/stream.log; exit 1; }
+	mv $$(@:.gds=.part.gds) $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final
+.PHONY: $(1)-check $(1)-check-reject
 $(1)-synth: $$($(1)_DIR)/synth/$(1).v
 $(1)-floorplan: $$($(1)_DIR)/floorplan/$(1).odb
 $(1)-pdn: $$($(1)_DIR)/pdn/$(1).odb
 $(1)-place: $$($(1)_DIR)/place/$(1).odb
+$(1)-cts: $$($(1)_DIR)/cts/$(1).odb
+$(1)-groute: $$($(1)_DIR)/groute/$(1).odb
+$(1)-route: $$($(1)_DIR)/route/$(1).odb
+$(1)-final: $$($(1)_DIR)/final/$(1).gds
 
 # floorplan and scan targets on the placed design
 $(1)-check: $$($(1)_DIR)/place/$(1).odb

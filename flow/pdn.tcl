@@ -10,7 +10,10 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid. The TopMetal1 straps are the level's supply pins.
+# Core grid. The TopMetal1 straps are the level's supply pins. pdngen
+# centres the first strap of a pair on -offset, counted from the core's
+# edge, and starts with VSS unless -starts_with says otherwise, so the
+# setting's first is the first VDD strap's centre.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 foreach {layer strap} [list Metal5 $metal5_strap TopMetal1 $topmetal1_strap] {

@@ -85,6 +85,92 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# Synthesis leaves one tie cell of each kind, and the tie-high net reaches
+# every flop without a reset (over 3,000 pins), across the strips. Each
+# tie net is rebuilt as tie cells that drive at most the Liberty fanout
+# limit within one square, each placed at the centre of its loads. The
+# tie-low net also kept the name of scan_out[0] after stitching, so
+# write_verilog drove that port twice: the new nets have names of their
+# own.
+proc load_location {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    } else {
+        set box [[$iterm getInst] getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set tie_count 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} {
+        continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[llength [$net getBTerms]]} {
+        error "tie net [$net getName] drives a port"
+    }
+    set kind [expr {[$master getName] eq "sg13g2_tiehi" ? "high" : "low"}]
+    set squares {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} {
+            continue
+        }
+        lassign [load_location $iterm] x y
+        dict lappend squares [list [expr {$x / [dbu $tie_square]}] [expr {$y / [dbu $tie_square]}]] \
+            [list $iterm $x $y]
+    }
+    set groups {}
+    dict for {square loads} $squares {
+        set loads [lsort -integer -index 1 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+            lappend groups [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+        }
+    }
+    foreach group $groups {
+        set tie [odb::dbInst_create [block] $master tie_${kind}_$tie_count]
+        set tie_net [odb::dbNet_create [block] tie_${kind}_net_$tie_count]
+        incr tie_count
+        [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load iterm x y
+            $iterm disconnect
+            $iterm connect $tie_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $tie setPlacementStatus PLACED
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+global_connect
+
+# The chains' ports were unconnected when the ports were buffered.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net "scan_in\[$chain\]" \
+        -buffer_name port_buffer_scan_in_$chain -net_name port_net_scan_in_$chain
+    set port [get_ports "scan_out\[$chain\]"]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $port \
+        -buffer_name port_buffer_scan_out_$chain -net_name port_net_scan_out_$chain
+}
+
+# nets between the columns go round through the band
+set crossing_buffers [buffer_crossings sg13g2_buf_4 sg13g2_buf_8]
+
 # Every endpoint must be constrained, the scan flops' test pins too, so
 # this waits for the chains.
 sta::redirect_string_begin
@@ -95,9 +181,13 @@ if {$setup_problems ne ""} {
     error "check_setup found unconstrained or unclocked paths"
 }
 
-# electrical repair and legal placement
+# Electrical repair and legal placement. The test ports are held by case
+# analysis, which repair_design skips, so it runs with that lifted.
 estimate_parasitics -placement
+set held [get_ports {test_mode scan_en}]
+unset_case_analysis $held
 repair_design
+set_case_analysis 0 $held
 detailed_placement
 check_placement -verbose
 check_macros
@@ -149,12 +239,22 @@ regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> o
 estimate_parasitics -global_routing
 report_timing_to $stage_dir/timing_groute.rpt
 set routed_wns_before [sta::worst_slack -max]
+unset_case_analysis $held
 repair_design
+set_case_analysis 0 $held
 repair_timing -setup -skip_pin_swap
+detailed_placement
+incr crossing_buffers [buffer_crossings sg13g2_buf_4 sg13g2_buf_8]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt \
+    -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+set overflow_first $overflow
+set overflow 0
+regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
 estimate_parasitics -global_routing
 report_timing_to $stage_dir/timing_groute_repaired.rpt
 set routed_wns [sta::worst_slack -max]
@@ -270,6 +370,8 @@ puts $summary [format "hold_ns %.3f" $placed_hold]
 puts $summary [format "wns_groute_before_repair_ns %.3f" $routed_wns_before]
 puts $summary [format "wns_groute_ns %.3f" $routed_wns]
 puts $summary [format "tns_groute_ns %.3f" $routed_tns]
+puts $summary "crossing_buffers $crossing_buffers"
+puts $summary "overflow_first $overflow_first"
 puts $summary "overflow $overflow"
 close $summary
 puts [exec cat $stage_dir/summary.rpt $stage_dir/density.rpt]

@@ -12,7 +12,11 @@ set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_b
 # floorplan
 set utilization 0.56
 set aspect_ratio 1.6
-set core_margin 0.0
+# The Metal1 rails on the outer row edges, and the via stacks on them,
+# reach 0.63 um past the core, so the die is a row taller than the core at
+# the north and south (the floorplan snaps the core to whole rows). East
+# and west need no margin.
+set core_margin {0.0 3.78}
 
 # Strips along the north edge from west to east. A macro entry names its
 # master, its rank among that master's instances by name, and the edge that
@@ -58,8 +62,31 @@ set topmetal1_strap {width 2.2 pitch 30.24 first 7.56}
 set signal_layers {Metal2 Metal5}
 set place_density 0.75
 set cell_padding 1
+set tie_square 50.0
+set tie_fanout 8
 set routability_driven 1
 set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+
+# clock tree and its repairs
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffer_delay 0.15
+set sram_clock_lead 0.3
+set setup_margin 0.0
+set hold_margin 0.05
+
+# routing: detailed routing starts only from a global route without
+# overflow and with setup no worse than this
+set route_slack_floor 0.1
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_route_rounds 3
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan and clock gating
 set scan_chains 6

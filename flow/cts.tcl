@@ -1,0 +1,224 @@
+# Clock tree: the tree below the root gate, SRAM clocks on the register
+# tree, then electrical, setup and hold repair at the slow and fast corners
+source $::env(FLOW_DIR)/load.tcl
+load_corners_input
+read_constraints $::env(SDC_DIR)/func.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# The tree builder puts SRAM clock pins on a macro tree of their own, which
+# it balances only coarsely against the registers. The pins come off the
+# tree here and are hung on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [macro_insts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getName] in $macro_clock_pins} {
+            lappend sram_clock_pins [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+
+# Liberty limits every pin to a fanout of 8, clock nets too.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -apply_ndr none -repair_clock_nets
+
+# Nets of the tree that a clock net feeds through buffers alone
+proc tree_nets {name} {
+    set found {}
+    set queue [list [[block] findNet $name]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc loads {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
+# Mean clock arrival at the slow corner, midway between early and late
+proc slow_arrival {pins} {
+    sta::worst_slack -max
+    set sum 0.0
+    foreach pin $pins {
+        set vertex [lindex [[get_pins $pin] vertices] 0]
+        set arrivals [::clock_arrival::at_vertex $vertex rise]
+        set sum [expr {$sum + [dict get $arrivals clk slow]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Clock pins of the flops joined straight to a macro's signal pins
+proc sram_register_clocks {inst} {
+    global macro_clock_pins
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" ||
+            [[$iterm getMTerm] getName] in $macro_clock_pins} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {[[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock]} {
+                dict set found "[$cell getName]/CLK" 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Each SRAM gets a buffer beside its clock pins, fed from the net of its
+# old clock's tree whose arrival, with the buffer, leads the SRAM's own
+# registers by the set lead. A lead shortens the read path and eases the
+# SRAM's input hold, whose slow-corner hold time is about 1 ns, at the cost
+# of input setup, which has several ns to spare. Distance counts 1 ps a um.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_buffers {}
+set tree {}
+foreach entry $sram_clock_pins {
+    set name [lindex $entry 1]
+    if {![dict exists $tree $name]} {
+        dict set tree $name [tree_nets $name]
+    }
+}
+foreach inst [macro_insts] {
+    set pins {}
+    set old_net ""
+    set x 0
+    set y 0
+    foreach entry $sram_clock_pins {
+        lassign $entry iterm name
+        if {[$iterm getInst] eq $inst} {
+            lappend pins $iterm
+            set old_net $name
+            set box [$iterm getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {![llength $pins]} {
+        continue
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set target [expr {[slow_arrival [sram_register_clocks $inst]] - $sram_clock_lead * 1e-9}]
+    set best ""
+    set best_cost 0
+    foreach net [dict get $tree $old_net] {
+        if {[loads $net] >= 8} {
+            continue
+        }
+        set driver [driver_of $net]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [um [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+        set arrival [slow_arrival [list "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+        set cost [expr {abs($arrival + $sram_clock_buffer_delay * 1e-9 - $target) + $distance * 1e-12}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+            set best_note [format "%.0f um away, %.3f ns, target %.3f ns" $distance \
+                [expr {$arrival * 1e9}] [expr {$target * 1e9}]]
+        }
+    }
+    if {$best eq ""} {
+        error "no net of the $old_net tree can feed [$inst getName]"
+    }
+    set index [llength $sram_buffers]
+    set buffer [odb::dbInst_create [block] $sram_buffer_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create [block] sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+
+    # beside the pins, just outside the halo
+    set box [$inst getBBox]
+    if {$x > ([$box xMin] + [$box xMax]) / 2} {
+        set place_x [expr {[$box xMax] + [dbu $macro_halo]}]
+    } else {
+        set place_x [expr {[$box xMin] - [dbu $macro_halo] - [$sram_buffer_master getWidth]}]
+    }
+    $buffer setLocation $place_x $y
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers [list [$inst getName] [$best getName] $best_note]
+}
+global_connect
+detailed_placement
+set crossing_buffers [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
+detailed_placement
+check_placement -verbose
+
+# Port budgets count from the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_DIR)/func.sdc
+
+estimate_parasitics -placement
+set tree_figures [report_corner_timing $stage_dir/timing_tree.rpt]
+repair_stage_timing
+detailed_placement
+incr crossing_buffers [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set repaired_figures [report_corner_timing $stage_dir/timing.rpt]
+sta::redirect_file_begin $stage_dir/clock.rpt
+report_clock_skew -setup
+report_clock_skew -hold
+foreach entry $sram_buffers {
+    lassign $entry sram net note
+    puts "$sram clocked from $net ($note)"
+}
+sta::redirect_file_end
+
+# summary
+set hold_buffers 0
+set clock_buffers 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name]} {
+        incr hold_buffers
+    }
+    if {[string match clkbuf* $name] || [string match sram_clock_buffer* $name]} {
+        incr clock_buffers
+    }
+}
+set summary [open $stage_dir/summary.rpt w]
+write_corner_figures $summary "after the tree" $tree_figures
+write_corner_figures $summary "after repair" $repaired_figures
+puts $summary "clock_buffers $clock_buffers"
+puts $summary "crossing_buffers $crossing_buffers"
+puts $summary "hold_buffers $hold_buffers"
+close $summary
+puts [exec cat $stage_dir/summary.rpt $stage_dir/clock.rpt]
+
+write_stage $top
