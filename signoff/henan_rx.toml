@@ -92,13 +92,13 @@ reason = "BIST start handshake between the TAP and mbist_ctrl (request into clk,
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.reg_addr", "u_apb_regs.reg_write", "u_apb_regs.reg_wdata"]
-reason = "the access (address, write flag, write data) is held in apb_pclk flops from before the request rises until the acknowledge is back, and the clk side uses it only under the synchronized request"
+reason = "the access (address, write flag, write data) is loaded into apb_pclk flops at the edge at which the request rises and held while the request or the acknowledge is high, and the clk side uses it only under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.u_sync.rdata_hold_q", "u_apb_regs.u_sync.error_hold_q"]
 to = ["apb_prdata", "apb_pslverr"]
-reason = "the response (read data and error) is held in clk flops from before the acknowledge rises until the request falls, and the apb_pclk side takes it only under the synchronized acknowledge"
+reason = "the response (read data and error) is loaded into clk flops at the edge at which the acknowledge rises and held until the next request, and the apb_pclk side takes it only under the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
