@@ -1,6 +1,6 @@
-# Top hold repair at the fast corner, with setup held at the slow one. It
-# runs once a mode: function mode, then shift mode, where scan_en is free
-# and the scan paths between the domains' flops are timed on clk.
+# Top setup and hold repair with the slow and fast corners loaded. It runs
+# once a mode: function mode, then shift mode, where scan_en is free and
+# the scan paths between the domains' flops are timed on clk.
 source $::env(FLOW_DIR)/load.tcl
 
 define_corners slow fast
@@ -49,6 +49,9 @@ proc slacks {} {
 report_corners $stage_dir/hold_${mode}_before.rpt
 set before [slacks]
 
+# Setup first: in shift mode scan_en has 40% of the period outside, and
+# the TAP's falling-edge jtag_tdo flop gives it half a period in all.
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -37,7 +37,7 @@ model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
 [[macro]]
 name = "ldpc_dec"
 lef = "build/ldpc_dec/views/ldpc_dec.lef"
-gds = "build/ldpc_dec/views/ldpc_dec.gds"
+gds = "build/ldpc_dec/final/ldpc_dec.gds"
 lib = { slow = "build/ldpc_dec/views/ldpc_dec_slow.lib", typical = "build/ldpc_dec/views/ldpc_dec_typ.lib", fast = "build/ldpc_dec/views/ldpc_dec_fast.lib" }
 
 # Port budgets of the ports that the locked entries leave out: test, JTAG,
@@ -139,3 +139,10 @@ reason = "jtag_trst_n asserts asynchronously and is released on jtag_tck by u_ta
 workload = "test=workload"
 from_ns = "full_load_from_ns"
 to_ns = "full_load_to_ns"
+mode = "func"
+# The six taps of each rail on TopMetal2: the west margin, the channels and
+# the east margin, on the southmost and northmost straps
+sources.VDD = [["TopMetal2", 14.88, 6.00], ["TopMetal2", 1448.16, 6.00], ["TopMetal2", 2881.44, 6.00],
+               ["TopMetal2", 14.88, 2178.96], ["TopMetal2", 1448.16, 2178.96], ["TopMetal2", 2881.44, 2178.96]]
+sources.VSS = [["TopMetal2", 14.88, 36.18], ["TopMetal2", 1448.16, 36.18], ["TopMetal2", 2881.44, 36.18],
+               ["TopMetal2", 14.88, 2209.14], ["TopMetal2", 1448.16, 2209.14], ["TopMetal2", 2881.44, 2209.14]]

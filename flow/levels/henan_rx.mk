@@ -99,12 +99,43 @@ $(henan_rx_DIR)/cts/henan_rx.odb: $(henan_rx_DIR)/cts/inputs.sha
 	    OUTPUT=$(henan_rx_DIR)/cts/henan_rx.odb SDC_FILE=constraints/henan_rx/shift.sdc)
 	mv $(henan_rx_DIR)/cts/openroad.log $(henan_rx_DIR)/cts/hold_shift.log
 
-.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-cts henan_rx-picture
+# diodes at the partitions, global and detailed route, antenna repair
+$(henan_rx_DIR)/route/inputs.sha: $(henan_rx_DIR)/cts/henan_rx.odb FORCE
+	$(call stamp,$@,$< $(henan_rx_SDC) flow/top_route.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+
+$(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
+	$(call top_openroad,flow/top_route.tcl,route,$(henan_rx_DIR)/cts/henan_rx.odb)
+
+# fill, final database, DEF, netlist and extracted timing
+$(henan_rx_DIR)/final/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
+	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
+	    flow/top_finish.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+
+$(henan_rx_DIR)/final/henan_rx.odb: $(henan_rx_DIR)/final/inputs.sha
+	$(call top_openroad,flow/top_finish.tcl,final,$(henan_rx_DIR)/route/henan_rx.odb)
+
+# GDS: the DEF streamed with the cells', SRAMs' and partitions' own GDS
+PARTITION_GDS ?= $(BUILD)/ldpc_dec/final/ldpc_dec.gds
+KLAYOUT ?= klayout
+henan_rx_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+$(henan_rx_DIR)/final/henan_rx.gds: $(henan_rx_DIR)/final/henan_rx.odb $(PARTITION_GDS) flow/top_gds.py
+	$(KLAYOUT) -b -r flow/top_gds.py -rd in_def=$(henan_rx_DIR)/final/henan_rx.def -rd out_gds=$@ \
+	    -rd top=henan_rx -rd tech=$(henan_rx_PLATFORM)/sg13g2.lyt -rd layer_map=$(henan_rx_PLATFORM)/sg13g2.map \
+	    -rd lefs="$(henan_rx_PLATFORM)/lef/sg13g2_tech.lef $(henan_rx_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	        $(henan_rx_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(abspath $(PARTITION_VIEWS)/ldpc_dec.lef)" \
+	    -rd gds="$(henan_rx_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	        $(henan_rx_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(abspath $(PARTITION_GDS))" \
+	    > $(henan_rx_DIR)/final/gds.log 2>&1 || { tail -n 20 $(henan_rx_DIR)/final/gds.log; exit 1; }
+
+.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-cts henan_rx-route henan_rx-final henan_rx-gds henan_rx-picture
 henan_rx-synth: $(henan_rx_DIR)/synth/henan_rx.v
 henan_rx-floorplan: $(henan_rx_DIR)/floorplan/henan_rx.odb
 henan_rx-pdn: $(henan_rx_DIR)/pdn/henan_rx.odb
 henan_rx-place: $(henan_rx_DIR)/place/henan_rx.odb
 henan_rx-cts: $(henan_rx_DIR)/cts/henan_rx.odb
+henan_rx-route: $(henan_rx_DIR)/route/henan_rx.odb
+henan_rx-final: $(henan_rx_DIR)/final/henan_rx.odb
+henan_rx-gds: $(henan_rx_DIR)/final/henan_rx.gds
 henan_rx-picture: runs/henan_rx-place.png
 
 # Partition abstract: LEF, then one Liberty view per corner, each written

@@ -90,8 +90,10 @@ set scan_chains 4
 set setup_margin 0.0
 set antenna_cell sg13g2_antennanp
 # The southern channel must pass all 88 APB and JTAG wires north on Metal2
-# and Metal4, so those keep most of their tracks.
-set route_adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.15}
+# and Metal4, so those keep most of their tracks. Once the clock tree and
+# the hold buffers were in, the horizontal layers overflowed by 1,800 over
+# the east ends of the sample SRAMs at 0.3 and 0.15, and not at 0.1 and 0.05.
+set route_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.1 Metal5 0.05}
 
 # clock tree
 set clock_root_buffer sg13g2_buf_16
@@ -109,3 +111,6 @@ set clock_tap_buffer sg13g2_buf_8
 set clock_tap_reach 400
 set clock_tap_tries 10
 set hold_margin 0.08
+
+# routing
+set antenna_margin 10

@@ -1,0 +1,71 @@
+# Top finishing: filler cells, supply connections, the final database,
+# DEF and netlist, and timing at both corners on extracted parasitics
+source $::env(FLOW_DIR)/load.tcl
+
+define_corners slow fast
+set corner_files {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+dict for {corner files} $corner_files {
+    lassign $files cell_corner sram_corner
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+    }
+    read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition}_$corner.lib
+}
+read_db $::env(INPUT)
+source $platform/setRC.tcl
+
+# Plain fill only: the decap cells can break Metal1 spacing (M1.b).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $stage_dir/$net.unconnected.rpt
+}
+
+write_stage $top
+write_def $stage_dir/$top.def
+write_verilog -remove_cells $fill_cells $stage_dir/$top.v
+
+# timing on the extracted wires
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/$top.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/$top.spef
+}
+
+sta::redirect_file_begin $stage_dir/timing.rpt
+foreach corner {slow fast} {
+    puts "corner $corner"
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+        -fields {fanout capacitance slew} -digits 3
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+        -fields {fanout capacitance slew} -digits 3
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+set summary [open $stage_dir/summary.rpt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} label {setup hold} {
+        puts $summary [format "%s_%s_ns %.3f" $label $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+    }
+}
+puts $summary [format "tns_ns %.3f" [sta::total_negative_slack -max]]
+set fillers 0
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+        incr fillers
+    }
+}
+puts $summary "fill_cells $fillers"
+close $summary
+puts [exec cat $stage_dir/summary.rpt]
