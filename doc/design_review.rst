@@ -75,7 +75,8 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - medium
      - In test mode each reset synchronizer passes its raw reset port, and the
        tester holds the resets inactive during shift.
-     - scan shift simulation through every chain (not run yet)
+     - ``checks/scan_shift`` through every chain of both levels, so far on
+       the placed databases (the final netlists are not built yet)
    * - R7
      - Samples kept arriving during BIST. A ring write could land in the
        cycle before or after a ``BIST_EN`` edge, which the SRAM forbids, and
@@ -113,8 +114,9 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - The demodulator reads 13 words and keeps 13 corrections when the
        payload is not word-aligned, and masks samples outside the column so
        that the tracker uses each symbol once.
-     - top bench ``word_positions``: payloads at all four sample positions
-       near the decoding threshold
+     - top bench ``workload``: four payloads starting at the four sample
+       positions of a ring word, at 4 dB, all decoded; the demodulator
+       model's tests at each lane offset
    * - R11
      - In the top-level workload each decoder iterates for under 1% of the
        time, so power and IR drop taken over the whole run describe idle
@@ -153,4 +155,4 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        on both sides through synchronizers, ``apb_pready`` held low until both
        sides are ready, a stated outcome for an interrupted access and a
        minimum length for each reset.
-     - top bench ``resets``
+     - top bench ``resets`` and ``reset_crossing``
