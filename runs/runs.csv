@@ -11,3 +11,5 @@ henan_rx-place-3,2026-12-23,d5df419,henan_rx,place,,,-0.451,5901,,448269,43.7
 henan_rx-place-4,2026-12-23,ca746c7,henan_rx,place,0.198,0.000,-0.451,0,,448269,43.7
 henan_rx-place-5,2026-12-23,433149f,henan_rx,place,0.913,0.000,-0.649,0,,447095,45.9
 henan_rx-place-6,2026-12-23,433149f,henan_rx,place,0.915,0.000,-0.652,0,,447081,45.9
+henan_rx-place-7,2026-12-23,dce4f49,henan_rx,place,1.913,0.000,-0.563,0,,532880,53.9
+henan_rx-cts-1,2026-12-23,dce4f49,henan_rx,cts,1.602,0.000,0.080,,,,
