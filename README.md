@@ -30,7 +30,7 @@ from its placed database, so they are estimates.
 |---|---|---|---|
 | Clock | 102.4 MHz (9.766 ns) | all flows and benches at 9.766 ns | |
 | Partition setup WNS, placed | within 5% of the period (-0.49 ns) | +0.718 ns, TNS 0, no overflow | `ldpc_dec-place-5` (749fbc0) |
-| Top setup WNS, placed | within 5% of the period (-0.49 ns) | +0.915 ns, TNS 0, no overflow | `henan_rx-place-6` (433149f) |
+| Top setup WNS, placed | within 5% of the period (-0.49 ns) | +0.915 ns, TNS 0, no overflow, `LANES` = 2; with `LANES` = 3 about +1.91 ns at global route and +1.60 ns after the clock tree (estimate, run from a working tree) | `henan_rx-place-6` (433149f); `henan_rx-place-7`, `henan_rx-cts-1` |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
 | Partition utilization | 56% | 57.7% placed (band 64.3%, columns 59.1% and 62.2%) | `ldpc_dec-place-5` |
@@ -40,7 +40,7 @@ from its placed database, so they are estimates.
 | Cells | about 72,000 | 56,507 logic cells at `LANES` = 3 (top 17,991, partition 9,629 x 4) | synthesis of 28fb2b0 |
 | Idle and one-satellite power | at most 15% and 40% of full load | not measured yet | |
 | Static IR drop | 1.0% top, 0.6% partition (2% at 1.25 x full load) | not measured yet | |
-| Hold (also at the fast corner) | no violation, 50 ps uncertainty | not closed: hold is repaired in the clock-tree stages now being run | |
+| Hold (also at the fast corner) | no violation, 50 ps uncertainty | top after its clock tree: +0.106 ns slow, +0.080 ns fast (estimate); not measured on a routed design | `henan_rx-cts-1` |
 
 Cell counts are the logic cells of the synthesized netlists, buffers and
 tie cells aside. The partition came out at 9,629 cells against the plan's
@@ -60,18 +60,27 @@ Closed:
   multiplexers and synchronizers behind wrappers (`rtl/lib/`).
 - Partition bench: 11 runs pass, 99.5% of lines and 99.2% of branches,
   mutants 30 of 30 and 19 of 20.
-- Top bench: 11 runs pass (full load with four decoders iterating together,
-  idle, one satellite, alignments, BIST clean, faulty and aborted, resets,
-  backpressure).
+- Top bench: 11 runs pass (full load with four decoders iterating together
+  and payloads at all four ring-word positions, idle, one satellite,
+  alignments, BIST clean, faulty and aborted with backpressure, resets,
+  reset crossing), mutants 26 of 30 and 15 of 20.
 - Constraints for `func`, `shift` and `mbist` at both levels; both levels
   through synthesis, floorplan, power grid and placement with scan chains
   stitched (6 per partition, 28 at the top).
 
 Open (each miss with its figure is listed in `signoff/pending` and
 `tb/pending`):
-- The top bench's mutant score is below the bar (see `tb/pending`).
-- Clock trees, detailed routing, GDS and the full `signoff run` at both
-  levels; power figures, static IR drop, flat timing across the hierarchy.
+- The top bench's eleven runs take 75 s together against the 40 s aim.
+- Gate-level simulation at the top fails from random starts, because the
+  decoders, simulated as RTL there, get no power-on reset (a `tool:` row in
+  `tb/pending`; the four-state reset check `checks/xstate` stands in).
+- Not covered by a run: a core reset cutting a packet on `m_axis`, bursts lost
+  for lack of a free decoder, and early stop at the top.
+- Detailed routing, GDS and the full `signoff run` at both levels. The
+  partition has a clock tree and a global route without overflow; the top
+  has a clock tree and its detailed route has not converged yet. Power
+  figures, static IR drop and flat timing across the hierarchy are not
+  measured.
 - RTL freeze is not declared.
 
 ## Building and testing
