@@ -9,7 +9,14 @@ henan_rx_DIR := $(BUILD)/henan_rx
 henan_rx_PERIOD := 9.765625
 henan_rx_THREADS := 4
 henan_rx_SDC ?= constraints/henan_rx/func.sdc
+# The partition's views are written by 'make ldpc_dec-views' alone. The
+# top's stages hash them but do not remake them, so that a partition
+# run in progress never restarts the top.
 PARTITION_VIEWS ?= $(BUILD)/ldpc_dec/views
+henan_rx_VIEWS := $(addprefix $(PARTITION_VIEWS)/,ldpc_dec.lef \
+    $(foreach corner,slow typ fast,ldpc_dec_$(corner).lib ldpc_dec_$(corner).latency))
+henan_rx_views_present = @for view in $(henan_rx_VIEWS); do \
+    test -f $$view || { echo "$$view is missing: make ldpc_dec-views"; exit 1; }; done
 
 # The partition is a black box at the top. Synthesis reads only its port
 # list, cut from its RTL, so that its body and SRAMs are not elaborated.
@@ -45,8 +52,8 @@ $(henan_rx_DIR)/synth/henan_rx.v: $(henan_rx_DIR)/synth/inputs.sha
 	$(henan_rx_ENV) STAGE_DIR=$(henan_rx_DIR)/synth tclsh flow/cell_count.tcl
 
 # floorplan: partitions, SRAMs, rows, ports and scan flops
-$(henan_rx_DIR)/floorplan/inputs.sha: $(henan_rx_DIR)/synth/henan_rx.v $(PARTITION_VIEWS)/ldpc_dec.lef \
-    $(PARTITION_VIEWS)/ldpc_dec_slow.lib FORCE
+$(henan_rx_DIR)/floorplan/inputs.sha: $(henan_rx_DIR)/synth/henan_rx.v FORCE
+	$(henan_rx_views_present)
 	$(call stamp,$@,$< $(PARTITION_VIEWS)/ldpc_dec.lef $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
 	    flow/top_floorplan.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
@@ -61,7 +68,7 @@ $(henan_rx_DIR)/pdn/henan_rx.odb: $(henan_rx_DIR)/pdn/inputs.sha
 	$(call top_openroad,flow/top_pdn.tcl,pdn,$(henan_rx_DIR)/floorplan/henan_rx.odb)
 
 # placement, scan chains, repair and global route
-$(henan_rx_DIR)/place/inputs.sha: $(henan_rx_DIR)/pdn/henan_rx.odb $(PARTITION_VIEWS)/ldpc_dec_slow.lib FORCE
+$(henan_rx_DIR)/place/inputs.sha: $(henan_rx_DIR)/pdn/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
 	    flow/top_place.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
@@ -79,7 +86,7 @@ runs/henan_rx-place.png: $(henan_rx_DIR)/place/henan_rx.odb flow/picture.py
 	    $(abspath $(PARTITION_VIEWS)/ldpc_dec.lef)
 
 # clock tree, taps onto it at the macros' clock pins, setup repair
-$(henan_rx_DIR)/cts/inputs.sha: $(henan_rx_DIR)/place/henan_rx.odb $(PARTITION_VIEWS)/ldpc_dec_slow.lib FORCE
+$(henan_rx_DIR)/cts/inputs.sha: $(henan_rx_DIR)/place/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) constraints/henan_rx/shift.sdc $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_fast.lib $(PARTITION_VIEWS)/ldpc_dec_slow.latency \
 	    flow/top_cts.tcl flow/top_hold.tcl flow/load.tcl flow/levels/henan_rx.tcl)
@@ -87,8 +94,6 @@ $(henan_rx_DIR)/cts/inputs.sha: $(henan_rx_DIR)/place/henan_rx.odb $(PARTITION_V
 # Hold is repaired in sessions of its own with the fast corner loaded,
 # once a mode: the clock tree stage keeps to the slow corner, where the
 # taps are measured.
-$(henan_rx_DIR)/cts/inputs.sha: $(PARTITION_VIEWS)/ldpc_dec_fast.lib flow/top_hold.tcl
-
 $(henan_rx_DIR)/cts/henan_rx.odb: $(henan_rx_DIR)/cts/inputs.sha
 	$(call top_openroad,flow/top_cts.tcl,cts,$(henan_rx_DIR)/place/henan_rx.odb)
 	mv $(henan_rx_DIR)/cts/henan_rx.odb $(henan_rx_DIR)/cts/tree.odb
