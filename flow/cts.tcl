@@ -171,6 +171,9 @@ foreach inst [macro_insts] {
     $buffer setPlacementStatus PLACED
     lappend sram_buffers [list [$inst getName] [$best getName] $best_note]
 }
+# The wires from clock gates to their buffers in the band are long.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_length
 global_connect
 detailed_placement
 set crossing_buffers [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]

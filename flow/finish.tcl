@@ -18,7 +18,7 @@ write_verilog -remove_cells $fill_cells $stage_dir/$top.v
 write_sdc -no_timestamp $stage_dir/$top.sdc
 
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $stage_dir/$top.spef
 
 # Function-mode timing with scan_en held, as sign-off reads it, then with

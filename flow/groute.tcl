@@ -33,13 +33,22 @@ global_route -start_incremental
 detailed_placement
 incr crossing_buffers [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
 detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt -verbose
-set overflow [route_overflow [utl::teeStringEnd]]
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 check_placement -verbose
 
 # Antennas on the guides. Each diode is legalized and its net routed again.
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+
+# The nets routed again come out longer than their estimate during the
+# repairs, so setup is repaired once more on the final guides.
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_final.rpt -verbose
+set overflow [route_overflow [utl::teeStringEnd]]
 check_placement -verbose
 estimate_parasitics -global_routing
 set repaired_figures [report_corner_timing $stage_dir/timing.rpt]

@@ -52,11 +52,31 @@ proc read_corner_libs {} {
     }
 }
 
+# Sign-off extracts with the kit's OpenRCX rules, whose wire capacitance
+# on this layout came out 1.2 times the platform's per-micron figures, and
+# scales it by 1.12 at the slow corner and 0.88 at the fast one. The
+# estimates of these stages are scaled alike, so that the repairs aim at
+# sign-off's figures.
 proc load_corners_input {} {
-    global platform
+    global platform wire_capacitance_scale
     read_corner_libs
     read_db $::env(INPUT)
-    source $platform/setRC.tcl
+    set handle [open $platform/setRC.tcl]
+    set settings [read $handle]
+    close $handle
+    foreach line [split $settings "\n"] {
+        if {![regexp {^set_(layer|wire)_rc } $line]} {
+            continue
+        }
+        dict for {corner scale} $wire_capacitance_scale {
+            set command [list {*}$line -corner $corner]
+            set at [lsearch -exact $command -capacitance]
+            if {$at >= 0} {
+                lset command [incr at] [expr {[lindex $command $at] * $scale}]
+            }
+            {*}$command
+        }
+    }
 }
 
 proc block {} {
@@ -136,10 +156,10 @@ proc write_corner_figures {channel label figures} {
 # get their hold repair too; sign-off times shift in a mode of its own.
 # repair_design skips nets under case analysis, so it runs with none.
 proc repair_stage_timing {} {
-    global setup_margin hold_margin
+    global setup_margin hold_margin electrical_margin
     set test_ports [get_ports {test_mode scan_en}]
     unset_case_analysis $test_ports
-    repair_design
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     set_case_analysis 0 $test_ports
     repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
     unset_case_analysis [get_ports scan_en]
@@ -150,10 +170,10 @@ proc repair_stage_timing {} {
 # Nets between the columns on either side of the central strips. No
 # Metal5 track crosses a strip, since the macro grid's via stacks cover
 # every supply bar, and the global router does not find the way round
-# through the band on its own. A buffer in the band, below the far column,
-# drives the loads on the far side, so that neither net crosses. An SRAM
-# pin counts on the side that it faces. Returns the number of buffers
-# added; their names carry the stage's.
+# through the band on its own. A buffer at the top of the band, below the
+# far loads, drives the loads on the far side, so that neither net
+# crosses. An SRAM pin counts on the side that it faces. Returns the number
+# of buffers added; their names carry the stage's.
 proc buffer_crossings {signal_cell clock_cell {with_clocks 1}} {
     global macro_halo
     set spans {}
@@ -218,11 +238,15 @@ proc buffer_crossings {signal_cell clock_cell {with_clocks 1}} {
         }
         if {$driver eq "west" || ($driver eq "other" && $east <= $west)} {
             set far east
-            set x [expr {$east_edge - [dbu 10.0]}]
         } else {
             set far west
-            set x [expr {$west_edge + [dbu 10.0]}]
         }
+        set x 0
+        foreach iterm [dict get $sides $far] {
+            set box [$iterm getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        set x [expr {$x / [llength [dict get $sides $far]]}]
         set master [[ord::get_db] findMaster [expr {$clock ? $clock_cell : $signal_cell}]]
         set name crossing_[file tail $::stage_dir]_[incr ::crossing_count]
         set buffer [odb::dbInst_create [block] $master ${name}_buffer]

@@ -168,7 +168,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         -buffer_name port_buffer_scan_out_$chain -net_name port_net_scan_out_$chain
 }
 
-# nets between the columns go round through the band
+# Nets between the columns go round through the band. A clock gate's
+# buffer in the band is a sink of its own for the tree builder, which
+# balances the far side's tree against it.
 set crossing_buffers [buffer_crossings sg13g2_buf_4 sg13g2_buf_8]
 
 # Every endpoint must be constrained, the scan flops' test pins too, so

@@ -49,9 +49,9 @@ if {$markers || $antenna_nets} {
     write_stage $top
 }
 
-# timing on the extracted wires, both corners from the nominal rules
+# timing on the wires extracted with the kit's nominal rules, at both corners
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set figures [report_corner_timing $stage_dir/timing.rpt]
 
 set summary [open $stage_dir/summary.rpt w]

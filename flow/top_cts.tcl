@@ -122,8 +122,8 @@ proc buffer_ahead {iterms master_name x y name} {
 # A tap is a buffer beside the pins. Its input goes to the tree net that
 # brings the pins nearest the target, tried in the order of an estimate
 # (the net's own arrival, 0.5 ps a micron to the tap and one buffer).
-proc tap {name iterms target} {
-    global tree clock_tap_buffer clock_tap_reach clock_tap_tries
+proc tap {name iterms target tree} {
+    global clock_tap_buffer clock_tap_reach clock_tap_tries
     set master [[ord::get_db] findMaster $clock_tap_buffer]
     lassign [centre_of $iterms] x y
     set inst [odb::dbInst_create [block] $master clock_tap_$name]
@@ -317,16 +317,79 @@ foreach entry [tree_nets $clock_net] {
         lappend tree $net
     }
 }
-set registers_mean [mean_clock_arrival $clock_port]
 set source [open $::env(PARTITION_VIEWS)/${partition}_slow.latency]
 set partition_latency [string trim [read $source]]
 close $source
-set tap_report {}
+set partitions {}
+set srams {}
 dict for {name iterms} $macro_clock_pins {
-    set latency [expr {[[[[block] findInst $name] getMaster] getName] eq $partition ? $partition_latency : 0.0}]
-    set tap_name [regsub -all {[^A-Za-z0-9]+} $name _]
-    lassign [tap $tap_name $iterms [expr {$registers_mean - $latency}]] fed_from reached stages
-    lappend tap_report [list $name $latency "$fed_from + $stages" [[lindex $iterms 0] getName]]
+    if {[[[[block] findInst $name] getMaster] getName] eq $partition} {
+        dict set partitions $name $iterms
+    } else {
+        dict set srams $name $iterms
+    }
+}
+
+# The partitions' own trees are deeper than the top's, so their pins take
+# the clock from a trunk of their own, straight from the clock port to the
+# middle of their pins, and the registers' tree is held back by a chain
+# at its head until the partitions' target lies past the trunk's end.
+set all_pins {}
+dict for {name iterms} $partitions {
+    lappend all_pins {*}$iterms
+}
+lassign [centre_of $all_pins] trunk_x trunk_y
+lassign [lrange [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] end-1 end] port_x port_y
+set root_loads {}
+foreach iterm [$clock_net getITerms] {
+    lappend root_loads $iterm
+}
+set step [dbu $clock_trunk_step]
+set length [expr {abs($trunk_x - $port_x) + abs($trunk_y - $port_y)}]
+set stages [expr {max(1, int(ceil(double($length) / $step)))}]
+set trunk {}
+set feed $clock_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {double($stage) / $stages * $length}]
+    set run_x [expr {abs($trunk_x - $port_x)}]
+    if {$along <= $run_x} {
+        set x [expr {$port_x + ($trunk_x > $port_x ? 1 : -1) * int($along)}]
+        set y $port_y
+    } else {
+        set x $trunk_x
+        set y [expr {$port_y + ($trunk_y > $port_y ? 1 : -1) * int($along - $run_x)}]
+    }
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_root_buffer] clock_trunk_$stage]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setSourceType TIMING
+    set net [odb::dbNet_create [block] clock_trunk_net_$stage]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm X] connect $net
+    lappend trunk $net
+    set feed $net
+}
+estimate_parasitics -placement
+set trunk_end [arrival [[driver_of [lindex $trunk end]] getName]]
+
+set registers_mean [mean_clock_arrival $clock_port]
+set hold_back [expr {$trunk_end + $clock_tap_allowance - ($registers_mean - $partition_latency)}]
+set held_stages [expr {max(0, int(ceil($hold_back / 0.11)))}]
+lassign [[lindex $root_loads 0] getAvgXY] found x y
+for {set stage 0} {$stage < $held_stages} {incr stage} {
+    buffer_ahead $root_loads $clock_balance_buffer $x $y clock_hold_back_$stage
+}
+estimate_parasitics -placement
+set registers_mean [mean_clock_arrival $clock_port]
+
+set tap_report {}
+foreach {group latency candidates} [list $srams 0.0 $tree $partitions $partition_latency $trunk] {
+    dict for {name iterms} $group {
+        set tap_name [regsub -all {[^A-Za-z0-9]+} $name _]
+        lassign [tap $tap_name $iterms [expr {$registers_mean - $latency}] $candidates] fed_from reached stages
+        lappend tap_report [list $name $latency "$fed_from + $stages" [[lindex $iterms 0] getName]]
+    }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -337,7 +400,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_clock_nets
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
@@ -352,6 +415,8 @@ puts $report [format "registers' mean arrival %.3f ns, partition latency %.3f ns
     $registers_mean $partition_latency]
 puts $report [format "%d buffers split nets over the fanout limit" $split_buffers]
 puts $report [format "%d balance buffers towards %.3f ns" $balance_buffers $balance_target]
+puts $report [format "partition trunk of %d buffers, its end at %.3f ns; %d buffers hold the registers back" \
+    [llength $trunk] $trunk_end $held_stages]
 puts $report [format "%-42s %9s %9s %9s  %s" macro target reached error "fed from + delay stages"]
 foreach entry $tap_report {
     lassign $entry name latency fed_from pin

@@ -58,7 +58,16 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -guide_file $stage_dir/route.guide -congestion_report_file $stage_dir/congestion.rpt -verbose
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Slew and capacitance again on the routed estimate, diodes included: at
+# the placement estimate a few SRAM data pins and long partition inputs
+# came out over their limits once extracted.
+global_route -start_incremental
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 proc report_timing_to {path} {

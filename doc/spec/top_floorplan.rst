@@ -9,18 +9,20 @@ demodulator) sits in the west half and the dispatcher, CRC check and output
 in the east half. The APB and JTAG wires come in at the south edge and run
 north to the spine in the channel between the two southern partitions.
 
-Every figure below is computed by the top's floorplan script
-(``flow/top_floorplan.tcl``) from the synthesized netlist, the partition's
-abstract and the settings in ``flow/levels/henan_rx.tcl``. The examples are
-those of the placement run recorded in ``runs/``. They rest on the
-partition's abstract as written from its placed database, with ideal clocks,
-so they are estimates until the partition is routed.
+Every figure below is computed by the top's scripts (``flow/top_*.tcl``)
+from the synthesized netlist, the partition's abstract and the settings in
+``flow/levels/henan_rx.tcl``. The examples are those of the runs recorded in
+``runs/``, on the partition's abstract as written from its routed database
+(``make ldpc_dec-views ABSTRACT_STAGE=final``). That abstract is a LEF and
+one timing view per corner, so paths inside the partitions are not timed
+here, and the partition's power counts only once its own sign-off run
+gives it.
 
 Partitions
 ----------
 
 The partition outline is taken from its abstract, which is written from the
-partition's own floorplan (1,386.72 x 869.40 um in the recorded run). Each
+partition's own floorplan (1,403.52 x 876.96 um in the recorded run). Each
 copy is turned so that its port edge, the south edge of ``u_dec0``, faces
 the spine, and its ports, which sit at the east end of that edge, come out
 next to the spine's centre.
@@ -58,7 +60,7 @@ past its core edge).
 
 The die width follows directly:
 
-  29.76 + 1,386.72 + 29.76 + 1,386.72 + 29.76 = 2,862.72 um
+  29.76 + 1,403.52 + 29.76 + 1,403.52 + 29.76 = 2,896.32 um
 
 Spine
 -----
@@ -79,17 +81,16 @@ it. Each pin edge also has a keep-out of 3.78 um on top of the row cut.
   2 x (1.26 + 191.34 + 3.78) + 60.48 = 453.24 um
 
 For the cells we use the same utilization as the partitions, 0.56. With the
-scan flops swapped in, the top has 421,462 um2 of cells, and the two SRAMs
+scan flops swapped in, the top has 482,576 um2 of cells, and the two SRAMs
 take 300,205 um2:
 
-  (421,462 / 0.56 + 300,205) / 2,862.72 = 367.77 um
+  (482,576 / 0.56 + 300,205) / 2,896.32 = 401.18 um
 
 The SRAMs set the height, which becomes 453.60 um (120 rows). The die is
-then 3.78 + 869.40 + 453.60 + 869.40 + 3.78 = 2,199.96 um tall, and 6.298
-mm2 in all. Placed, the spine's rows are 45.9% full (53.2% in the west
-half around the SRAMs, 43.4% in the east half). The spare room is the price
-of stacking the SRAMs. If the top grows past about 558,000 um2 of cells, the
-cell term takes over and the spine grows with it.
+then 3.78 + 876.96 + 453.60 + 876.96 + 3.78 = 2,215.08 um tall, and 6.416
+mm2 in all. Placed, the spine's rows are 53.9% full (55.8% in the west
+half around the SRAMs, 53.6% in the east half). If the top grows past about
+567,000 um2 of cells, the cell term takes over and the spine grows with it.
 
 Rows are left only in the spine. The channels hold no cells: in an early run
 the placer pulled the APB register logic into the southern channel, next to
@@ -185,15 +186,19 @@ the feed straps. Sign-off's power sources are these points.
      - x (um)
      - y (um)
    * - VDD
-     - 14.88, 1,431.36, 2,847.84
-     - 6.00 and 2,163.84
+     - 14.88, 1,448.16, 2,881.44
+     - 6.00 and 2,178.96
    * - VSS
-     - 14.88, 1,431.36, 2,847.84
-     - 35.97 and 2,193.81
+     - 14.88, 1,448.16, 2,881.44
+     - 36.18 and 2,209.14
 
-Whether the static drop analysis conducts through the partitions' pins, and
-so whether the margins must widen to carry the vertical current alone, has
-not been measured yet.
+The drop analysis does not conduct through the partitions' pins. It gives
+each partition one node per supply, at its centre, and it does not carry
+current along the partition's TopMetal1 straps. We checked this on the
+grid with the six feed straps of the margins and channels taken out: the
+connectivity check then lost the two northern partitions, although every
+TopMetal2 strap still crosses their pins. The vertical current of the
+analysis therefore runs in the feed straps alone.
 
 Placement
 ---------
@@ -206,11 +211,10 @@ slow view. The test ports are held by case analysis in function mode, and
 the repair skips held nets, so ``scan_en`` and ``test_mode`` are repaired
 with the case analysis lifted.
 
-OpenROAD's abstract of a partition has no antenna values, so the checker
-cannot see an antenna violation on a net that crosses a partition edge. The
-flow therefore puts an ``sg13g2_antennanp`` diode beside every partition
-input pin and beside every gate that a partition output drives (712 in the
-recorded run).
+Synthesis ties the reset pin of every flop without a reset to a single tie
+cell, a net of over 3,000 pins that no repair touches because it is
+constant. Placement gives each such pin a tie cell of its own
+(``repair_tie_fanout``).
 
 .. list-table:: Recorded placement
    :header-rows: 1
@@ -218,12 +222,96 @@ recorded run).
    * - Figure
      - Value
    * - logic cells of the synthesized netlist
-     - 15,285 (4,814 flip-flops, 172 clock gates)
-   * - placed cells, with buffers and diodes
-     - 18,660, 447,081 um2
+     - 17,991 (5,455 flip-flops, 174 clock gates)
+   * - placed cells, with buffers and tie cells
+     - 24,562, 532,416 um2
    * - setup WNS at the slow corner, placement / global route
-     - +1.081 ns / +0.915 ns, TNS 0
+     - +1.936 ns / +1.394 ns, TNS 0
    * - global-route overflow
      - 0
    * - hold WNS, ideal clocks
-     - -0.652 ns, before the clock tree
+     - -0.610 ns, before the clock tree
+
+Clock tree
+----------
+
+The tree of ``clk`` is built in three parts by ``flow/top_cts.tcl``. The
+tree builder clocks the registers and clock gates. The SRAMs' and
+partitions' clock pins are taken off the clock net before it runs, since it
+would otherwise put them on a macro tree of its own, and the registers
+behind a chain of delay buffers. Leaf clusters take 8 sinks at most,
+because Liberty's fanout limit of 8 holds on clock nets too, and the few
+nets that the builder gave more branches are split by position.
+
+The builder balances gated branches against free ones only coarsely: the
+free leaves came up to 1.3 ns ahead of the registers behind the deepest
+gates. The stage therefore balances the tree from the top down. A net gets
+a chain of buffers at its head for the delay that every register below it
+can take, up to the 80th percentile of the registers' arrivals, so a delay
+that a whole branch needs is paid once.
+
+The port budgets of both levels count from the mean clock arrival at their
+own registers. A partition's clock pin must therefore come earlier than
+the top's mean by the partition's own mean latency, which
+``flow/abstract.tcl`` writes beside each timing view. An SRAM's pin meets
+the top's mean. Each macro clock pin gets a buffer of its own (a tap)
+beside it, fed from the tree net that brings it nearest its target, with
+more buffers ahead of it where the net comes too early.
+
+.. list-table:: Mean register latencies at the slow corner, recorded run
+   :header-rows: 1
+
+   * - Level
+     - Mean latency
+   * - ``ldpc_dec`` (views of the routed partition; typical 2.479 ns, fast 1.680 ns)
+     - 3.878 ns
+   * - ``henan_rx``, registers
+     - 5.154 ns
+   * - ``henan_rx``, partition clock pins (target 1.276 ns)
+     - 1.208 to 1.440 ns
+
+The partition's tree is deeper than the top's, so the partitions take the
+clock from a trunk of their own, six buffers from the clock port to the
+middle of their four pins. A chain of 19 buffers at the head of the
+register tree holds the registers back until the partitions' target lies
+past the trunk's end. The taps of ``u_dec1`` and ``u_dec3`` hang on the
+trunk's last net and still come 0.16 ns late. These arrivals are estimates
+on the placement's parasitics, taken at the slow corner only.
+
+Setup and hold are repaired once the tree is built, at the slow and fast
+corners together, in function mode and then in shift mode
+(``flow/top_hold.tcl``). Shift mode leaves ``scan_en`` free, so the scan
+paths between the domains' flops, which all take ``clk`` there, are timed.
+It also gives ``scan_en`` only half a period to the TAP's falling-edge
+``jtag_tdo`` flop. Hold is repaired with a margin of 0.08 ns, and slew and
+capacitance 30% inside Liberty's limits, since extraction adds to the
+estimates.
+
+Routing
+-------
+
+OpenROAD's abstract of a partition has no antenna values, so the checker
+cannot see an antenna violation on a net that crosses a partition edge.
+Before global routing, ``flow/top_route.tcl`` therefore puts an
+``sg13g2_antennanp`` diode beside every partition input pin and beside
+every gate that a partition output drives (712 diodes).
+
+Signals route on Metal2 to Metal5. The global router keeps 20% of Metal2,
+10% of Metal3 and Metal4 and 5% of Metal5 back for the detailed router. The
+vertical layers keep most of their tracks for the APB bus in the southern
+channel. Metal3 is blocked over the sample SRAMs, and with 30% of it and 15%
+of Metal5 kept back the horizontal layers overflowed over the SRAMs' east
+ends once the clock tree was in. Slew and capacitance are repaired once more
+on the global route, then antennas, and the detailed route is followed by up
+to three rounds of antenna repair and routing.
+
+Finishing
+---------
+
+``flow/top_finish.tcl`` fills the rows with plain filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``). Decap cells are left out, since
+they can break the Metal1 spacing rule M1.b. It then writes the final
+database, DEF and netlist, and times both corners on parasitics extracted
+with the kit's rules. ``flow/top_gds.py`` streams the DEF with KLayout and
+merges the standard cells', the sample SRAMs' and the partition's own GDS,
+so that the top's GDS holds every cell's layout.

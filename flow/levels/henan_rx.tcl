@@ -108,9 +108,16 @@ set clock_balance_buffer sg13g2_buf_8
 # A macro clock pin is fed by its own buffer from a tree net at most this
 # far away (um), after trying the nets with the nearest estimates.
 set clock_tap_buffer sg13g2_buf_8
-set clock_tap_reach 400
+set clock_tap_reach 600
 set clock_tap_tries 10
+# The partitions' trunk has a buffer every this many um, and its end must
+# lead their target by at least the allowance (ns) for a tap buffer.
+set clock_trunk_step 250
+set clock_tap_allowance 0.45
 set hold_margin 0.08
+# Slew and capacitance are repaired this far (%) inside Liberty's limits,
+# since extraction after routing adds to the estimates.
+set repair_margin 30
 
 # routing
 set antenna_margin 10

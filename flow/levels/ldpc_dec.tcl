@@ -67,16 +67,22 @@ set tie_fanout 8
 set routability_driven 1
 set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 
+# wire capacitance of the estimates from the clock tree on, against the
+# platform's figures, by corner
+set wire_capacitance_scale {slow 1.35 fast 1.06}
+
 # clock tree and its repairs
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_wire_length 250
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_buffer_delay 0.15
 set sram_clock_lead 0.3
 set setup_margin 0.0
 set hold_margin 0.05
+set electrical_margin 20
 
 # routing: detailed routing starts only from a global route without
 # overflow and with setup no worse than this
