@@ -83,3 +83,6 @@ check-scan-shift-reject: $(CHECK_PARTITION_PLACED)
 	    BUILD=$(BUILD) checks/scan_shift --only ldpc_dec --partition-db $< \
 	    --partition-edit $(CHECK_CASES)/scan_shift_cut_chain.sed \
 	    --openroad $(OPENROAD) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/scan_shift-reject)
+
+# checks kept in files of their own: each adds its targets to the two lists
+include $(filter-out checks/checks.mk,$(sort $(wildcard checks/*.mk)))
