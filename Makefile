@@ -18,7 +18,8 @@ include checks/checks.mk
 .PHONY: ci-flow
 ci-flow: ldpc_dec-check ldpc_dec-check-reject
 
-# CI, as .ci/run calls it: model tests, both benches with their mutants, the
+# CI, as .ci/run calls it: model tests, both benches with their mutants and
+# coverage, the
 # partition through placement with its floorplan checks, early sign-off of
 # both levels and the project's own checks that need no layout
 SIGNOFF ?= signoff
@@ -31,11 +32,28 @@ ci-model:
 	python3 -m pytest -q model/tests
 
 ci-function:
-	$(SIGNOFF) run signoff/ldpc_dec.toml --only lock,design,bench,mutants --out $(CI_OUT)/ldpc_dec-function -j 12
-	$(SIGNOFF) run signoff/henan_rx.toml --only lock,design,bench,mutants --out $(CI_OUT)/henan_rx-function -j 12
+	$(SIGNOFF) run signoff/ldpc_dec.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ldpc_dec-function -j 12
+	$(SIGNOFF) run signoff/henan_rx.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/henan_rx-function -j 12
 
 ci-early: ldpc_dec-place henan_rx-synth
 	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(BUILD)/ldpc_dec/place/ldpc_dec.odb --out $(CI_OUT)/ldpc_dec-early
 	$(SIGNOFF) run signoff/henan_rx.toml --early $(BUILD)/henan_rx/synth/henan_rx.v --out $(CI_OUT)/henan_rx-early
 
 ci-checks: check-xstate check-xstate-reject check-gated-flops check-gated-flops-reject
+
+# Sign-off from a clean checkout: every level to GDS, the partition's
+# hand-off views, the command at each level, then the project's own checks
+# on the routed design. It takes hours and runs outside CI; run it with -k
+# so that a miss at one level does not hide the others.
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff signoff-ldpc_dec signoff-henan_rx
+signoff: signoff-ldpc_dec signoff-henan_rx
+	$(MAKE) checks checks-reject
+
+signoff-ldpc_dec: ldpc_dec-handoff
+	$(SIGNOFF) run signoff/ldpc_dec.toml -j $(THREADS)
+
+# The top is built on the partition's final views, so they come first.
+signoff-henan_rx: ldpc_dec-handoff
+	$(MAKE) henan_rx-gds
+	$(SIGNOFF) run signoff/henan_rx.toml -j $(THREADS)
