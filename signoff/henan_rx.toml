@@ -134,11 +134,17 @@ to = ["u_tap_reset.stage*"]
 modes = ["func", "mbist"]
 reason = "jtag_trst_n asserts asynchronously and is released on jtag_tck by u_tap_reset for the TAP's data registers, start request, synchronizers and TDO flop"
 
-# Full load: all four decoders iterating with every carrier searched
+# Power window: full load by default, all four decoders iterating with every
+# carrier searched. The standard-cell power figures run the same check with
+# -D power_test=idle -D power_window=idle, and with one_satellite for both.
+[vars]
+power_test = "workload"
+power_window = "full_load"
+
 [power]
-workload = "test=workload"
-from_ns = "full_load_from_ns"
-to_ns = "full_load_to_ns"
+workload = "test=$power_test"
+from_ns = "${power_window}_from_ns"
+to_ns = "${power_window}_to_ns"
 mode = "func"
 # The six taps of each rail on TopMetal2: the west margin, the channels and
 # the east margin, on the southmost and northmost straps
