@@ -83,15 +83,38 @@ proc boundary_pins {inst direction} {
     return [get_pins -filter "direction == $direction" $inst/*]
 }
 
+# Drivers without parasitics, counting only those with loads: the
+# extraction leaves out nets that drive nothing, such as unread SRAM
+# outputs, dummy clock loads and unread input ports.
 proc parasitics_line {} {
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
     if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
         || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         error "unparsed annotation report: $text"
     }
-    return "PARASITICS unannotated $unannotated partial $partial"
+    set loaded 0
+    set idle 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            continue
+        }
+        if {[string first / $name] >= 0} {
+            set net [[get_pins $name] net]
+        } else {
+            set net [get_nets -quiet $name]
+        }
+        if {$net ne "NULL" && $net ne "" && [llength [sta::net_load_pins $net]]} {
+            incr loaded
+        } else {
+            incr idle
+        }
+    }
+    if {$loaded + $idle != $unannotated + $partial} {
+        error "the annotation report names [expr {$loaded + $idle}] drivers, not [expr {$unannotated + $partial}]"
+    }
+    return "PARASITICS unannotated $loaded idle $idle"
 }
 
 # Writes the paths that report_checks finds into REPORTS/NAME.json.

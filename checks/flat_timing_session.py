@@ -15,7 +15,7 @@ CORNERS = ["slow", "fast"]
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
 TOOL_LINE = re.compile(r"^(Warning|Error)( \d+)?: (.*)$")
-PARASITICS_LINE = re.compile(r"^PARASITICS unannotated (\d+) partial (\d+)$")
+PARASITICS_LINE = re.compile(r"^PARASITICS unannotated (\d+) idle (\d+)$")
 DONE_LINE = re.compile(r"^FLAT SESSION DONE (.+)$")
 
 
@@ -136,9 +136,8 @@ def run_session(script, mode, corner, design, args):
     if result.returncode != 0 or partitions is None or parasitics is None:
         last = result.stdout.strip().splitlines()[-1:] or ["no output"]
         raise CannotRun(f"{name}: sta stopped early, exit {result.returncode}: {last[0]} (log {log})")
-    if args.top_spef and sum(parasitics):
-        raise CannotRun(f"{name}: {parasitics[0]} drivers without parasitics and {parasitics[1]} "
-                        f"partly without (log {log})")
+    if args.top_spef and parasitics[0]:
+        raise CannotRun(f"{name}: {parasitics[0]} drivers with loads have no parasitics or only part (log {log})")
     return reports, parasitics, partitions
 
 
