@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the cases of the henan_rx testbench into tests/cases/henan_rx."""
 
+import argparse
 import os
 import sys
 
@@ -44,11 +45,27 @@ CFG = {
     "decode_cycles": 18,
     "late": 19,
     "late_base": 20,
+    "cut_after": 21,
 }
 
 # Burst flags
 FLAG_PILOT_ONLY = 1
 FLAG_HOLD = 2
+FLAG_LOST = 4
+
+# Word 19 of a frame: tuser in bit 0, then what the bench checks of the packet
+FRAME_ITERATIONS_SHIFT = 8
+FRAME_TIMED = 1 << 16
+FRAME_DECODER = 1 << 17
+FRAME_DECODER_SHIFT = 20
+
+# Frames from a burst's last sample until its decoder has taken the last LLR
+# word: the last column takes about 1,933 cycles
+LOAD_TAIL_FRAMES = 3
+FRAME_CYCLES = rx.CARRIERS * rx.CYCLES_PER_SAMPLE
+
+# Cycles from the decision of the last iteration until the header leaves, with room to spare
+HEADER_TAIL_CYCLES = 400
 
 # Sample count at which the abort run resets the core
 ABORT_RESET_COUNT = 200
@@ -101,6 +118,7 @@ class Scenario:
         self.detections = []
         self.decode_cycles = 0
         self.late = {}
+        self.cut_after = 0
 
     def stream(self, epoch):
         if epoch not in self.streams:
@@ -162,10 +180,16 @@ class Scenario:
         self.detections = found
         return found
 
-    def add_frame(self, header, info_bits, ok):
+    def add_frame(self, header, info_bits, ok, iterations=None, decoder=None):
+        """A packet the bench expects. With iterations, the bench holds its delay after the
+        burst to that many early-stop iterations; with decoder, the header's decoder field."""
         words = [word for word, _, _ in framing.output_frame(header, info_bits, ok)]
-        tuser = framing.output_frame(header, info_bits, ok)[-1][2]
-        self.frames.append(words + [tuser])
+        check = framing.output_frame(header, info_bits, ok)[-1][2]
+        if iterations is not None:
+            check |= FRAME_TIMED | (iterations << FRAME_ITERATIONS_SHIFT)
+        if decoder is not None:
+            check |= FRAME_DECODER | (decoder << FRAME_DECODER_SHIFT)
+        self.frames.append(words + [check])
         return len(self.frames) - 1
 
     def write(self):
@@ -185,6 +209,7 @@ class Scenario:
             "symbols": self.samples,
             "detections": len(self.detections),
             "decode_cycles": self.decode_cycles,
+            "cut_after": self.cut_after,
         }
         values.update(self.expect)
         bursts = sorted(self.bursts, key=lambda b: (b["carrier"], b["start"]))
@@ -263,6 +288,47 @@ def open_slots(scenario, epoch=0):
         slots[antenna] = burst
         decoders.append(burst)
     return decoders
+
+
+def decode_frames(max_iter):
+    """Frames from a codeword's last load word until its header is sent, with early
+    stop at the iteration limit and the output running."""
+    cycles = max_iter * (ldpc.ITERATION_CYCLES + ldpc.EARLY_STOP_GAP) + HEADER_TAIL_CYCLES
+    return -(-cycles // FRAME_CYCLES)
+
+
+def claim_decoders(requests, decode_length, release=0, decoders=4):
+    """The decoder that each detection claims, or None for a burst lost.
+
+    requests holds (count, antenna, end) in detection order, all in one epoch:
+    the count at which the detection comes and the count after the burst's last
+    sample. A claim lasts until the decoder has taken the last LLR word. The
+    codeword then holds one of the decoder's two buffers until its header is
+    sent, decode_length frames later, but not before count release while the
+    output is held. The lowest numbered decoder that is neither claimed nor
+    holding two codewords is picked. Counts are whole frames, so a case must
+    keep its detections a few frames away from these edges."""
+    claimed = [-1] * decoders
+    loaded = [[] for _ in range(decoders)]
+    slots = {}
+    picks = []
+    for count, antenna, end in requests:
+        if slots.get(antenna, -1) > count:
+            raise AssertionError("antenna %d gets a pilot while its slot is open" % antenna)
+        free = []
+        for decoder in range(decoders):
+            held = [load for load in loaded[decoder] if load <= count < max(load + decode_length, release)]
+            if claimed[decoder] <= count and len(held) < 2:
+                free.append(decoder)
+        if not free:
+            picks.append(None)
+            continue
+        decoder = free[0]
+        claimed[decoder] = end + LOAD_TAIL_FRAMES
+        slots[antenna] = end + LOAD_TAIL_FRAMES
+        loaded[decoder].append(end + LOAD_TAIL_FRAMES)
+        picks.append(decoder)
+    return picks
 
 
 def model_decode(scenario, burst):
@@ -463,6 +529,112 @@ def b_frame_info(scenario, burst):
     return np.array(bits, dtype=np.int64)
 
 
+def chosen_burst(scenario, rng, carrier, start, snr_db, wanted, epoch, tries=300):
+    """A burst that the model's search finds at its pilot and whose decode gives
+    wanted(iterations, parity_ok, crc_ok)."""
+    for _ in range(tries):
+        burst = coded_burst(scenario, rng, carrier, start, snr_db, 20.0, 0, epoch=epoch)
+        found = [d for d in scenario.search_carrier(carrier, epoch) if d[1] - rx.WINDOW + d[4] == start]
+        if found:
+            burst["detection"] = found[0][1], found[0][3], found[0][4], found[0][5]
+            _, info, iterations, ok = model_decode(scenario, burst)
+            if wanted(iterations, ok, framing.crc_ok(info)):
+                return burst
+            del burst["detection"]
+        scenario.remove(burst)
+    raise AssertionError("no burst on carrier %d decodes as wanted" % carrier)
+
+
+def pool_case():
+    """Early stop with four iterations at most, a packet cut by a core reset, and a burst lost.
+
+    Before the reset one burst per antenna, ending four frames apart: the first
+    converges in the first iteration, the second in the third, the third stops
+    at the limit with its info bits right and a parity check still failing, and
+    the fourth is cut on m_axis. After it the output is held. Antenna 0 sends
+    two bursts that both end up in decoder 0 while the other antennas claim
+    decoders 1 to 3, so its third pilot finds no decoder. Once the output runs,
+    the held bursts come out and the others converge at the limit, fail, and
+    converge in the second iteration."""
+    rng = np.random.default_rng(31)
+    limit = 4
+    first = lambda iterations, ok, crc: iterations == 1 and ok
+    third = lambda iterations, ok, crc: iterations == 3 and ok
+    second = lambda iterations, ok, crc: iterations == 2 and ok
+    at_limit = lambda iterations, ok, crc: iterations == limit and ok
+    parity_only = lambda iterations, ok, crc: not ok and crc
+    failed = lambda iterations, ok, crc: not ok and not crc
+    any_good = lambda iterations, ok, crc: ok
+
+    # Epoch 0: (carrier, pilot, Es/N0, outcome, timed)
+    before = [(5, 40, 12.0, first, True), (16 + 11, 44, 6.0, third, True),
+              (32 + 6, 48, 3.0, parity_only, True), (48 + 14, 56, 12.0, any_good, False)]
+    # Epoch 1: two bursts of antenna 0 back to back, then the other antennas,
+    # then antenna 0's lost pilot
+    second_start = 8 + rx.BURST_SYMBOLS + 2
+    others = second_start + 80
+    lost_start = second_start + rx.BURST_SYMBOLS + 2
+    after = [(3, 8, 8.0, any_good, False), (12, second_start, 8.0, any_good, False),
+             (16 + 4, others, 3.5, at_limit, True), (32 + 13, others + 4, 2.0, failed, True),
+             (48 + 3, others + 8, 10.0, second, True)]
+    lost_carrier = 9
+    samples = max(start for _, start, _, _, _ in after) + rx.BURST_SYMBOLS + 8
+    carriers = [c for c, _, _, _, _ in before + after] + [lost_carrier]
+    scenario = Scenario("pool", samples=samples, noise_seed=0x9001, noise_gain=1,
+                        mask=sum(1 << c for c in carriers), max_iter=limit, early_stop=True)
+
+    timed = {}
+    for epoch, plan in ((0, before), (1, after)):
+        for carrier, start, snr_db, wanted, clocked in plan:
+            burst = chosen_burst(scenario, rng, carrier, start, snr_db, wanted, epoch)
+            timed[id(burst)] = clocked
+    _, code = random_codeword(rng)
+    pilot = rx.make_burst(code, 20.0, 0.0, 0.5, 10.0, 77)[:rx.PILOT_LENGTH]
+    lost = scenario.place(lost_carrier, lost_start, pilot, FLAG_PILOT_ONLY | FLAG_LOST, epoch=1)
+
+    # Every pilot found once, and nothing else
+    found = scenario.search(epochs=(0, 1))
+    for epoch in (0, 1):
+        requests = []
+        bursts = []
+        for found_epoch, count, carrier, hypothesis, alignment, corr in found:
+            if found_epoch != epoch:
+                continue
+            match = [b for b in scenario.bursts if b["epoch"] == epoch and b["carrier"] == carrier
+                     and b["start"] == count - rx.WINDOW + alignment and "decoder" not in b]
+            if len(match) != 1:
+                raise AssertionError("pool: detection on carrier %d at count %d is no burst's" % (carrier, count))
+            match[0]["detection"] = count, hypothesis, alignment, corr
+            match[0]["decoder"] = None
+            requests.append((count, carrier >> 4, match[0]["end"]))
+            bursts.append(match[0])
+        release = lost["detection"][0] + 2 if epoch == 1 else 0
+        for burst, decoder in zip(bursts, claim_decoders(requests, decode_frames(limit), release)):
+            burst["decoder"] = decoder
+        if len(bursts) != len([b for b in scenario.bursts if b["epoch"] == epoch]):
+            raise AssertionError("pool: a burst of epoch %d is not found" % epoch)
+    decoders = [b["decoder"] for b in scenario.bursts]
+    if sorted(decoders[:4]) != [0, 1, 2, 3] or decoders[4:6] != [0, 0] or decoders[-1] is not None:
+        raise AssertionError("pool: decoders %r" % decoders)
+    lost["info"] = lost["detection"][0]
+
+    for burst in scenario.bursts[:-1]:
+        meta, info, iterations, ok = model_decode(scenario, burst)
+        header = framing.header_word(meta, burst["carrier"] >> 4, burst["decoder"], 0)
+        burst["frame"] = scenario.add_frame(header, info, ok, iterations if timed[id(burst)] else None,
+                                            burst["decoder"])
+        good = ok and framing.crc_ok(info)
+        if burst["epoch"] == 1:
+            scenario.expect["delivered"] += 1
+            scenario.expect["crc_errors"] += 0 if framing.crc_ok(info) else 1
+        print("  epoch %d carrier %2d: pilot at %d, decoder %d, %d iterations, %s"
+              % (burst["epoch"], burst["carrier"], burst["start"], burst["decoder"], iterations,
+                 "good" if good else "failed"))
+    scenario.expect["lost"] = 1
+    scenario.cut_after = 3
+    scenario.write()
+
+
 def resets_case():
     """Noise on every carrier, searched, through a series of resets."""
     scenario = Scenario("resets", samples=100, noise_seed=0x7E5E, noise_gain=2)
@@ -476,14 +648,28 @@ def idle_case():
     scenario.write()
 
 
+CASES = {
+    "alignment": alignment_case,
+    "mbist": mbist_case,
+    "idle": idle_case,
+    "resets": resets_case,
+    "workload": workload_case,
+    "one_satellite": one_satellite_case,
+    "abort": abort_case,
+    "pool": pool_case,
+}
+
+
 def main():
-    alignment_case()
-    mbist_case()
-    idle_case()
-    resets_case()
-    workload_case()
-    one_satellite_case()
-    abort_case()
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", metavar="CASE",
+                        help="cases to write, all by default: " + ", ".join(CASES))
+    args = parser.parse_args()
+    unknown = [name for name in args.cases if name not in CASES]
+    if unknown:
+        parser.error("unknown case %s" % ", ".join(unknown))
+    for name in args.cases or CASES:
+        CASES[name]()
 
 
 if __name__ == "__main__":

@@ -1,0 +1,48 @@
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+
+import gen_top_cases as cases  # noqa: E402
+
+BURST = 1184
+DECODE = cases.decode_frames(4)
+
+
+def test_lowest_free_decoder_in_detection_order():
+    requests = [(100, 1, 1200), (101, 3, 1201), (105, 0, 1205), (110, 2, 1210)]
+    assert cases.claim_decoders(requests, DECODE) == [0, 1, 2, 3]
+
+
+def test_claim_ends_after_the_last_load_word():
+    end = 1200
+    requests = [(100, 0, end), (101, 1, end + 4), (end + cases.LOAD_TAIL_FRAMES, 2, 2 * end)]
+    assert cases.claim_decoders(requests, DECODE) == [0, 1, 0]
+    requests[2] = (end + cases.LOAD_TAIL_FRAMES - 1, 2, 2 * end)
+    assert cases.claim_decoders(requests, DECODE) == [0, 1, 2]
+
+
+def held_output_requests():
+    first_end = 8 + BURST
+    second_end = first_end + BURST
+    return [(40, 0, first_end), (first_end + 36, 0, second_end),
+            (first_end + 120, 1, second_end + 80), (first_end + 125, 2, second_end + 84),
+            (first_end + 130, 3, second_end + 88), (second_end + 40, 0, second_end + BURST)]
+
+
+def test_burst_lost_when_every_decoder_is_claimed_or_full():
+    requests = held_output_requests()
+    release = requests[-1][0] + 2
+    assert cases.claim_decoders(requests, DECODE, release) == [0, 0, 1, 2, 3, None]
+
+
+def test_burst_taken_once_the_output_runs():
+    requests = held_output_requests()
+    assert cases.claim_decoders(requests, DECODE) == [0, 0, 1, 2, 3, 0]
+
+
+def test_pilot_on_an_open_slot_is_a_case_error():
+    with pytest.raises(AssertionError):
+        cases.claim_decoders([(100, 0, 1200), (300, 0, 1500)], DECODE)
