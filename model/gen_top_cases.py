@@ -546,92 +546,84 @@ def chosen_burst(scenario, rng, carrier, start, snr_db, wanted, epoch, tries=300
 
 
 def pool_case():
-    """Early stop with four iterations at most, a packet cut by a core reset, and a burst lost.
+    """A burst lost with every decoder claimed or full, early stop with four iterations
+    at most, and a packet cut by a core reset.
 
-    Before the reset one burst per antenna, ending four frames apart: the first
-    converges in the first iteration, the second in the third, the third stops
-    at the limit with its info bits right and a parity check still failing, and
-    the fourth is cut on m_axis. After it the output is held. Antenna 0 sends
-    two bursts that both end up in decoder 0 while the other antennas claim
-    decoders 1 to 3, so its third pilot finds no decoder. Once the output runs,
-    the held bursts come out and the others converge at the limit, fail, and
-    converge in the second iteration."""
+    The output is held from the start. Antenna 0 sends two bursts back to back,
+    which both end up in decoder 0, the first of them failing its CRC. The other
+    antennas then claim decoders 1 to 3, so antenna 0's third pilot finds no
+    decoder. Once the output runs, the held bursts leave and the others follow
+    at their own pace: one converges in the first iteration, one stops at the
+    limit with its info bits right and a parity check still failing, and the
+    last converges in the third and is cut by a core reset on m_axis."""
     rng = np.random.default_rng(31)
     limit = 4
     first = lambda iterations, ok, crc: iterations == 1 and ok
     third = lambda iterations, ok, crc: iterations == 3 and ok
-    second = lambda iterations, ok, crc: iterations == 2 and ok
-    at_limit = lambda iterations, ok, crc: iterations == limit and ok
     parity_only = lambda iterations, ok, crc: not ok and crc
     failed = lambda iterations, ok, crc: not ok and not crc
     any_good = lambda iterations, ok, crc: ok
 
-    # Epoch 0: (carrier, pilot, Es/N0, outcome, timed)
-    before = [(5, 40, 12.0, first, True), (16 + 11, 44, 6.0, third, True),
-              (32 + 6, 48, 3.0, parity_only, True), (48 + 14, 56, 12.0, any_good, False)]
-    # Epoch 1: two bursts of antenna 0 back to back, then the other antennas,
-    # then antenna 0's lost pilot
+    # (carrier, pilot, Es/N0, outcome, timed). Antenna 0's second burst follows
+    # its first, the others start after its detection and end after the lost
+    # pilot's, and the last one ends well after the rest, which leaves time to
+    # read the counters before it is cut.
     second_start = 8 + rx.BURST_SYMBOLS + 2
     others = second_start + 80
     lost_start = second_start + rx.BURST_SYMBOLS + 2
-    after = [(3, 8, 8.0, any_good, False), (12, second_start, 8.0, any_good, False),
-             (16 + 4, others, 3.5, at_limit, True), (32 + 13, others + 4, 2.0, failed, True),
-             (48 + 3, others + 8, 10.0, second, True)]
+    plan = [(3, 8, 2.0, failed, False), (12, second_start, 8.0, any_good, False),
+            (16 + 4, others, 12.0, first, True), (32 + 13, others + 4, 3.0, parity_only, True),
+            (48 + 3, others + 20, 6.0, third, True)]
     lost_carrier = 9
-    samples = max(start for _, start, _, _, _ in after) + rx.BURST_SYMBOLS + 8
-    carriers = [c for c, _, _, _, _ in before + after] + [lost_carrier]
+    samples = max(start for _, start, _, _, _ in plan) + rx.BURST_SYMBOLS + 8
+    carriers = [c for c, _, _, _, _ in plan] + [lost_carrier]
     scenario = Scenario("pool", samples=samples, noise_seed=0x9001, noise_gain=1,
                         mask=sum(1 << c for c in carriers), max_iter=limit, early_stop=True)
 
     timed = {}
-    for epoch, plan in ((0, before), (1, after)):
-        for carrier, start, snr_db, wanted, clocked in plan:
-            burst = chosen_burst(scenario, rng, carrier, start, snr_db, wanted, epoch)
-            timed[id(burst)] = clocked
+    for carrier, start, snr_db, wanted, clocked in plan:
+        burst = chosen_burst(scenario, rng, carrier, start, snr_db, wanted, 0)
+        timed[id(burst)] = clocked
     _, code = random_codeword(rng)
     pilot = rx.make_burst(code, 20.0, 0.0, 0.5, 10.0, 77)[:rx.PILOT_LENGTH]
-    lost = scenario.place(lost_carrier, lost_start, pilot, FLAG_PILOT_ONLY | FLAG_LOST, epoch=1)
+    lost = scenario.place(lost_carrier, lost_start, pilot, FLAG_PILOT_ONLY | FLAG_LOST)
 
     # Every pilot found once, and nothing else
-    found = scenario.search(epochs=(0, 1))
-    for epoch in (0, 1):
-        requests = []
-        bursts = []
-        for found_epoch, count, carrier, hypothesis, alignment, corr in found:
-            if found_epoch != epoch:
-                continue
-            match = [b for b in scenario.bursts if b["epoch"] == epoch and b["carrier"] == carrier
-                     and b["start"] == count - rx.WINDOW + alignment and "decoder" not in b]
-            if len(match) != 1:
-                raise AssertionError("pool: detection on carrier %d at count %d is no burst's" % (carrier, count))
-            match[0]["detection"] = count, hypothesis, alignment, corr
-            match[0]["decoder"] = None
-            requests.append((count, carrier >> 4, match[0]["end"]))
-            bursts.append(match[0])
-        release = lost["detection"][0] + 2 if epoch == 1 else 0
-        for burst, decoder in zip(bursts, claim_decoders(requests, decode_frames(limit), release)):
-            burst["decoder"] = decoder
-        if len(bursts) != len([b for b in scenario.bursts if b["epoch"] == epoch]):
-            raise AssertionError("pool: a burst of epoch %d is not found" % epoch)
+    requests = []
+    bursts = []
+    for _, count, carrier, hypothesis, alignment, corr in scenario.search():
+        match = [b for b in scenario.bursts if b["carrier"] == carrier
+                 and b["start"] == count - rx.WINDOW + alignment and "decoder" not in b]
+        if len(match) != 1:
+            raise AssertionError("pool: detection on carrier %d at count %d is no burst's" % (carrier, count))
+        match[0]["detection"] = count, hypothesis, alignment, corr
+        match[0]["decoder"] = None
+        requests.append((count, carrier >> 4, match[0]["end"]))
+        bursts.append(match[0])
+    if len(bursts) != len(scenario.bursts):
+        raise AssertionError("pool: a burst is not found")
+    release = lost["detection"][0] + 2
+    for burst, decoder in zip(bursts, claim_decoders(requests, decode_frames(limit), release)):
+        burst["decoder"] = decoder
     decoders = [b["decoder"] for b in scenario.bursts]
-    if sorted(decoders[:4]) != [0, 1, 2, 3] or decoders[4:6] != [0, 0] or decoders[-1] is not None:
+    if decoders[:2] != [0, 0] or sorted(decoders[2:5]) != [1, 2, 3] or decoders[5] is not None:
         raise AssertionError("pool: decoders %r" % decoders)
     lost["info"] = lost["detection"][0]
 
+    # Packets leave in the order in which the bursts end, the held ones first
     for burst in scenario.bursts[:-1]:
         meta, info, iterations, ok = model_decode(scenario, burst)
         header = framing.header_word(meta, burst["carrier"] >> 4, burst["decoder"], 0)
         burst["frame"] = scenario.add_frame(header, info, ok, iterations if timed[id(burst)] else None,
                                             burst["decoder"])
-        good = ok and framing.crc_ok(info)
-        if burst["epoch"] == 1:
+        if burst is not scenario.bursts[-2]:
             scenario.expect["delivered"] += 1
             scenario.expect["crc_errors"] += 0 if framing.crc_ok(info) else 1
-        print("  epoch %d carrier %2d: pilot at %d, decoder %d, %d iterations, %s"
-              % (burst["epoch"], burst["carrier"], burst["start"], burst["decoder"], iterations,
-                 "good" if good else "failed"))
+        print("  carrier %2d: pilot at %d, decoder %d, %d iterations, %s"
+              % (burst["carrier"], burst["start"], burst["decoder"], iterations,
+                 "good" if ok and framing.crc_ok(info) else "failed"))
     scenario.expect["lost"] = 1
-    scenario.cut_after = 3
+    scenario.cut_after = scenario.expect["delivered"]
     scenario.write()
 
 
