@@ -36,6 +36,53 @@ The planned size is 16,000 logic cells for the top's own logic and 14,000 for
 each partition, about 72,000 in all. Cells are counted as the logic cells of
 the synthesized netlist, buffers and tie cells aside.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``28fb2b0``, the last commit that changed
+``rtl/``. A later RTL change needs a reason from a report, a review or a
+failing test, and is listed in this section with that reason. None has been
+made so far.
+
+The frozen netlists give the cell areas below (Yosys, slow corner, scan
+flops swapped in by the floorplan stage). The partition's outline follows
+from its SRAM area and its cell area at 56% utilization as a 1.6:1 core,
+as derived in the floorplan section. The top's die follows from the
+partition outline, the channels and the spine, as derived in the top
+floorplan section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells
+     - Cell area, synthesized
+     - Cell area, scan flops in
+     - SRAM area
+     - Core
+     - Die
+   * - ``ldpc_dec``
+     - 9,629
+     - 227,372 um2
+     - 271,755 um2
+     - 716,118 um2
+     - 1,403.52 x 869.40 um (1,220,220 um2)
+     - 1,403.52 x 876.96 um
+   * - ``henan_rx``, own logic
+     - 17,991
+     - 403,375 um2
+     - 482,576 um2
+     - 300,205 um2
+     - 2,896.32 x 2,215.08 um (6.416 mm2)
+     - 2,896.32 x 2,215.08 um
+
+With four partitions the design holds 17,991 + 4 x 9,629 = 56,507 logic
+cells. The partition's core target is 716,118 + 271,755 / 0.56 =
+1,201,395 um2. Its height is rounded up to 230 rows (869.40 um) and its
+width is then widened to 1,403.52 um, so that the die, one row taller at
+the north and south, keeps the 1.6:1 shape. The settings fix this core with
+``core_size``, so the outline no longer follows the netlist.
+
 Clocks
 ======
 

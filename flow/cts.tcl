@@ -188,8 +188,17 @@ estimate_parasitics -placement
 set tree_figures [report_corner_timing $stage_dir/timing_tree.rpt]
 repair_stage_timing
 detailed_placement
-incr crossing_buffers [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
+
+# Repair adds nets that cross the band too. Their buffers lengthen paths
+# that repair has just closed, so timing is repaired once more after them.
+set late_crossings [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
+incr crossing_buffers $late_crossings
 detailed_placement
+if {$late_crossings} {
+    estimate_parasitics -placement
+    repair_stage_timing
+    detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -20,13 +20,40 @@ sdc = ["constraints/ldpc_dec/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/ldpc_dec/mbist.sdc"]
 
-# Port budgets: half the period on each side of the boundary
+# Port budgets: half the period on each side of the boundary. clk_en has
+# 35% outside in function mode, since the root clock gate that it enables
+# is clocked about 4 ns ahead of the registers; the other inputs are named
+# so that they keep half.
 [[timing.port]]
 name = "*"
-input_pct = [0, 50]
+input_pct = [0, 35]
 output_pct = [0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "llr_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "dout_ready"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "bist_*"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
 
 # SRAMs, simulated with the models that take write-fault masks
 [[macro]]

@@ -41,6 +41,11 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
+# The root clock gate is clocked at the root of the tree, about 4 ns ahead
+# of the registers that the budgets count from, so clk_en gets 35% outside
+# instead of half. The top drives it straight from a dispatcher flop.
+set_input_delay {*}$outside -max [expr {0.35 * $period}] [get_ports clk_en]
+
 # rst_n is asynchronous at this boundary: the partition releases it through
 # its own reset synchronizer (in test mode it passes the port straight on).
 # Its paths to the flops' reset pins are bounded by one period instead of a

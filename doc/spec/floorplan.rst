@@ -16,8 +16,12 @@ Partition outline
 
 The core is the SRAM area plus the cell area at the target utilization of
 56%, as a 1.6:1 rectangle. The cell area is taken after the scan flops are
-swapped in, since they are what the final database holds. Width is rounded
-up to whole sites (0.48 um) and height to whole rows (3.78 um).
+swapped in, since they are what the final database holds. Height is rounded
+up to whole rows (3.78 um). The die is one row taller than the core at the
+north and south, because the outer Metal1 rails and their via stacks reach
+0.63 um past the core. The width is then widened to
+keep the die at 1.6:1 and rounded up to whole sites (0.48 um):
+876.96 x 1.6 = 1,403.14 um gives 1,403.52 um.
 
 .. math::
 
@@ -32,14 +36,14 @@ up to whole sites (0.48 um) and height to whole rows (3.78 um).
    SRAM area                 716,118 um2              3 x 685.49 x 219.77 + 685.49 x 385.37
    Cell area, scan flops in  271,755 um2              9,635 cells
    Core target               1,201,395 um2            716,118 + 271,755 / 0.56
-   Core                      1,386.72 x 869.40 um     2,889 sites by 230 rows
+   Core                      1,403.52 x 869.40 um     2,924 sites by 230 rows
    ========================= ======================== ======================================
 
 Utilization is measured as cell area over the core area that the macros
 leave. The placed design adds port buffers and repair buffers and reads
-57.7%. The clock tree and hold repair will add more, so the placement check
-accepts 53% to 62% at this stage. The outline is recomputed at every run
-until RTL freeze, when ``core_size`` in the settings fixes it.
+58.1%. The clock tree and hold repair will add more, so the placement check
+accepts 53% to 62% at this stage. Since RTL freeze, ``core_size`` in the
+settings fixes this outline.
 
 SRAM strips and columns
 -----------------------
@@ -55,15 +59,15 @@ east and R270 to the west.
    Instance                         Orientation   Pins face        x (um)
    ================================ ============= ================ =====================
    ``u_post_mem.u_bank0.u_macro``   R90           east, column 1   0 to 219.77
-   column 1                                                        219.77 to 390.79
-   ``u_post_mem.u_bank1.u_macro``   R270          west, column 1   390.79 to 610.55
-   ``u_post_mem.u_bank2.u_macro``   R90           east, column 2   610.55 to 830.33
-   column 2                                                        830.33 to 1,001.34
-   ``u_rec_mem.u_bank.u_macro``     R270          west, column 2   1,001.34 to 1,386.71
+   column 1                                                        219.77 to 399.19
+   ``u_post_mem.u_bank1.u_macro``   R270          west, column 1   399.19 to 618.96
+   ``u_post_mem.u_bank2.u_macro``   R90           east, column 2   618.96 to 838.73
+   column 2                                                        838.73 to 1,018.14
+   ``u_rec_mem.u_bank.u_macro``     R270          west, column 2   1,018.14 to 1,403.51
    ================================ ============= ================ =====================
 
 The two columns share the width that the strips leave,
-(1,386.72 - 1,044.68) / 2 = 171.02 um each. The outer strips have no pins
+(1,403.52 - 1,044.68) / 2 = 179.42 um each. The outer strips have no pins
 on their backs, so they stand flush with the west and east edges and leave
 no slivers. The central pair stands back to back. The band below the strips
 is 869.40 - 685.49 = 183.91 um tall.
@@ -182,7 +186,9 @@ mbist files read the func files.
    ================================ ================================ ==========================
    Ports                            Budget                           Clock
    ================================ ================================ ==========================
-   ``ldpc_dec``, all but ``rst_n``  50% of the period                ``clk``
+   ``ldpc_dec`` ``clk_en``          35% of the period in func and    ``clk``
+                                    mbist, 50% in shift
+   ``ldpc_dec``, other ports        50% of the period                ``clk``
    ``s_axis_*``                     4.4 ns                           ``clk``
    ``m_axis_*``                     3.9 ns                           ``clk``
    ``irq``                          50% of the period                ``clk``
@@ -193,6 +199,14 @@ mbist files read the func files.
    ``scan_in``, ``scan_out``        func, 20 ns in shift)
    every top port in shift mode     40% of the period (20 ns)        ``clk``
    ================================ ================================ ==========================
+
+The partition's ``clk_en`` opens its root clock gate, which is clocked at
+the root of the tree. In the routed partition that is about 4 ns ahead of
+the registers from whose mean arrival the budgets count, so at half the
+period the enable would have a few picoseconds inside the partition. It
+gets 35% outside instead. The top drives each ``clk_en`` straight from a
+dispatcher flop, so the top's side of the path is one flop and a wire to
+the partition's pin, which 65% of the period covers easily.
 
 The resets are asynchronous at both levels, since each domain releases its
 own through a reset synchronizer. ``rst_n``, ``apb_presetn`` and
