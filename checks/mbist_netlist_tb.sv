@@ -148,13 +148,20 @@ module mbist_netlist_tb;
     int sram_flag [SRAMS];
     byte bist_writes [SRAMS][WORDS];
     byte bist_reads [SRAMS][WORDS];
+    bit unknown_seen [SRAMS];
     bit counting = 1'b0;
 
+    // Unknown pins are found by reduction, because $isunknown returned true
+    // here in Icarus 13 for arguments that printed as known
     function automatic void note_access(input int sram, input logic bist_en, input logic men, input logic wen,
                                         input logic ren, input logic [9:0] address);
         if (bist_en !== 1'b1 || men !== 1'b1 || !counting) return;
         if ((^{wen, ren, address}) === 1'bx) begin
-            fail($sformatf("%s: unknown BIST access pins (write %b, read %b, address %b)", sram_name[sram], wen, ren, address));
+            if (!unknown_seen[sram]) begin
+                fail($sformatf("%s: unknown BIST access pins (write %b, read %b, address %b)",
+                               sram_name[sram], wen, ren, address));
+            end
+            unknown_seen[sram] = 1'b1;
         end else if (wen) begin
             bist_writes[sram][address]++;
         end else if (ren) begin
