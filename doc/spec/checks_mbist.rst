@@ -62,8 +62,8 @@ fails the run.
      - ``u_dec3.u_rec_mem.u_bank``, word 1023, bit 8 cleared
      - 0x080001, flag 17 alone
 
-Fail flag 2 + 4p + k belongs to SRAM k of ``u_dec``\ p, as the interface
-document gives it. The check finds the 18 SRAMs in the netlists, so a run
+Fail flag 2 + 4p + k belongs to SRAM k of ``u_dec``\ p, as *Henan-RX ports
+and registers* gives it under JTAG TAP. The check finds the 18 SRAMs in the netlists, so a run
 fails to start if one is missing or named differently, or if a fault mask
 reaches a different SRAM from the one that the run names.
 
@@ -77,8 +77,9 @@ Icarus reads them:
   black box) is dropped, and the partition's netlist supplies it.
 * Supply pin connections (``VDD``, ``VSS``, the SRAMs' ``VDD!``, ``VSS!`` and
   ``VDDARRAY!``) are removed because the cell models have no supply pins.
-* Physical cells without a model (fill, decap, tap, antenna) are left out. A
-  logic cell without a model stops the check.
+* Physical-only cells that the kit's Verilog has no model for, such as a tap
+  or end cap, are left out. Fill, decap and antenna cells have models and
+  stay. Any other cell without a model stops the check.
 * Every flop and latch is wrapped with a 0.1 ns delay on its outputs. With
   the kit's zero-delay models, a flop behind a clock gate would otherwise
   take the value that a flop on an earlier branch of the tree has just
@@ -95,8 +96,10 @@ Running it
 (``build/henan_rx/final/henan_rx.v`` and ``build/ldpc_dec/final/ldpc_dec.v``),
 and ``make check-mbist-netlist-synth`` reads the synthesized ones. The three
 runs are compiled once and run two at a time. Each run simulates 14,822
-``clk`` cycles (about 145 us), about 10,300 of them in the March. On the
-synthesized netlists the three runs took 87 s of CPU time together.
+``clk`` cycles (about 145 us), about 10,300 of them in the March. The three
+runs took 87 to 121 s of CPU time together on the synthesized netlists, and
+195 s on netlists written from the placed top and the partition after clock
+tree synthesis.
 
 ``make check-mbist-netlist-reject`` runs the ``partition`` case on a top
 netlist edited by ``tests/cases/checks/mbist_clk_en_cut.sed``, which ties
