@@ -29,7 +29,7 @@ set routed_figures [report_corner_timing $stage_dir/timing_routed.rpt]
 # Repairs on the routed parasitics. The router follows the changed nets
 # and routes them again once the cells are legal.
 repair_stage_timing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
 incr crossing_buffers [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
 detailed_placement
@@ -44,7 +44,7 @@ check_placement -verbose
 # repairs, so setup is repaired once more on the final guides.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_final.rpt -verbose

@@ -12,6 +12,8 @@ set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_b
 # floorplan
 set utilization 0.56
 set aspect_ratio 1.6
+# Outline fixed at RTL freeze, as the frozen netlist gives it at 56%
+set core_size {1403.52 869.40}
 # The Metal1 rails on the outer row edges, and the via stacks on them,
 # reach 0.63 um past the core, so the die is a row taller than the core at
 # the north and south (the floorplan snaps the core to whole rows). East
@@ -65,7 +67,9 @@ set cell_padding 1
 set tie_square 50.0
 set tie_fanout 8
 set routability_driven 1
-set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# No Metal4 is held back: with the clock tree and hold buffers in, the
+# vertical demand where the columns meet the band overflowed by 12 with 0.1.
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.0 Metal5 0.1}
 
 # wire capacitance of the estimates from the clock tree on, against the
 # platform's figures, by corner
