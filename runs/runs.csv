@@ -13,3 +13,7 @@ henan_rx-place-5,2026-12-23,433149f,henan_rx,place,0.913,0.000,-0.649,0,,447095,
 henan_rx-place-6,2026-12-23,433149f,henan_rx,place,0.915,0.000,-0.652,0,,447081,45.9
 henan_rx-place-7,2026-12-23,dce4f49,henan_rx,place,1.913,0.000,-0.563,0,,532880,53.9
 henan_rx-cts-1,2026-12-23,dce4f49,henan_rx,cts,1.602,0.000,0.080,,,,
+ldpc_dec-place-6,2026-12-24,cde8cfd,ldpc_dec,place,0.301,0.000,-0.654,0,,292743,58.1
+ldpc_dec-cts-1,2026-12-24,17584c0,ldpc_dec,cts,0.031,0.000,0.051,,,,
+ldpc_dec-groute-1,2026-12-24,17584c0,ldpc_dec,groute,-0.035,,,12,,,
+ldpc_dec-groute-2,2026-12-24,cde8cfd,ldpc_dec,groute,-0.005,-0.005,0.011,0,,,
