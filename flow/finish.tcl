@@ -21,6 +21,11 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $stage_dir/$top.spef
 
+# The extraction annotates one corner only, so both read the SPEF.
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/$top.spef
+}
+
 # Function-mode timing with scan_en held, as sign-off reads it, then with
 # it free for the shift paths' hold.
 set held_figures [report_corner_timing $stage_dir/timing.rpt]

@@ -88,6 +88,18 @@ $$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route/inputs.sha
 	$$(call openroad,flow/route.tcl,$$($(1)_DIR)/route/openroad.log,$$($(1)_ENV) \
 	    STAGE_DIR=$$($(1)_DIR)/route INPUT=$$($(1)_DIR)/groute/$(1).odb)
 
+# ECO: hold and setup repaired on the extracted wires of the routed
+# database, and the changed nets routed again
+$$($(1)_DIR)/eco/inputs.sha: $$($(1)_DIR)/route/$(1).odb FORCE
+	$$(call stamp,$$@,$$< flow/extract.tcl flow/eco.tcl flow/load.tcl flow/levels/$(1).tcl \
+	    $$(wildcard constraints/$(1)/*.sdc))
+
+$$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha
+	$$(call openroad,flow/extract.tcl,$$($(1)_DIR)/eco/extract.log,$$($(1)_ENV) \
+	    STAGE_DIR=$$($(1)_DIR)/eco INPUT=$$($(1)_DIR)/route/$(1).odb SPEF=$$($(1)_DIR)/eco/routed.spef)
+	$$(call openroad,flow/eco.tcl,$$($(1)_DIR)/eco/openroad.log,$$($(1)_ENV) \
+	    STAGE_DIR=$$($(1)_DIR)/eco INPUT=$$($(1)_DIR)/route/$(1).odb SPEF=$$($(1)_DIR)/eco/routed.spef)
+
 # Finishing reads the last routed database: the ECO stage's where the level
 # has one.
 $(1)_ROUTED ?= $$($(1)_DIR)/route/$(1).odb
@@ -108,7 +120,7 @@ $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/final/$(1).odb flow/stream.py
 	    > $$($(1)_DIR)/final/stream.log 2>&1 || { tail -n 20 $$($(1)_DIR)/final/stream.log; exit 1; }
 	mv $$(@:.gds=.part.gds) $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final
 .PHONY: $(1)-check $(1)-check-reject
 $(1)-synth: $$($(1)_DIR)/synth/$(1).v
 $(1)-floorplan: $$($(1)_DIR)/floorplan/$(1).odb
@@ -117,6 +129,7 @@ $(1)-place: $$($(1)_DIR)/place/$(1).odb
 $(1)-cts: $$($(1)_DIR)/cts/$(1).odb
 $(1)-groute: $$($(1)_DIR)/groute/$(1).odb
 $(1)-route: $$($(1)_DIR)/route/$(1).odb
+$(1)-eco: $$($(1)_DIR)/eco/$(1).odb
 $(1)-final: $$($(1)_DIR)/final/$(1).gds
 
 # floorplan and scan targets on the placed design

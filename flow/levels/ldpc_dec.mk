@@ -3,6 +3,8 @@ ldpc_dec_RTL ?= $(sort $(wildcard rtl/ldpc_dec/*.sv)) \
     rtl/lib/clock_gate.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv \
     rtl/lib/sram_2p_512x32.sv rtl/lib/sram_2p_1024x32.sv
 ldpc_dec_PERIOD := 9.765625
+# Finishing takes the ECO stage's database
+ldpc_dec_ROUTED := $(BUILD)/ldpc_dec/eco/ldpc_dec.odb
 
 # Hand-off views in the folder that the top reads: the final GDS, netlist,
 # SPEF and SDC, the LEF and one Liberty view per corner from the final

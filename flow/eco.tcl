@@ -1,0 +1,90 @@
+# ECO on the routed database: hold and setup repaired on the extracted
+# wires, the changed nets routed again in detail, antennas repaired
+source $::env(FLOW_DIR)/load.tcl
+load_corners_input
+set ::clock_tree_built 1
+read_constraints $::env(SDC_DIR)/func.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+if {![grt::have_routes]} {
+    error "$::env(INPUT) holds no global route"
+}
+
+# The routed wires' extraction, made in a session of its own. On a routed
+# design the repair times unchanged nets on it and estimates the nets that
+# it changes from their global route.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+}
+set before_figures [report_corner_timing $stage_dir/timing_before.rpt]
+
+# Hold with scan_en free, as in the earlier stages, then setup with the
+# test ports held
+global_route -start_incremental -allow_congestion
+set test_ports [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_case_analysis 0 $test_ports
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+
+set route_options [list -verbose 1]
+detailed_route -output_drc $stage_dir/drc.rpt {*}$route_options
+set antenna_rounds 0
+while {[check_antennas -report_file $stage_dir/antenna_$antenna_rounds.rpt] &&
+       $antenna_rounds < $antenna_route_rounds} {
+    incr antenna_rounds
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+    check_placement -verbose
+    detailed_route -output_drc $stage_dir/drc.rpt {*}$route_options
+}
+set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+
+set markers 0
+if {[file exists $stage_dir/drc.rpt]} {
+    set handle [open $stage_dir/drc.rpt]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $handle
+}
+
+# Written before extraction, which drops the router's patches
+if {$markers || $antenna_nets} {
+    write_db $stage_dir/${top}_rejected.odb
+} else {
+    write_stage $top
+}
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $stage_dir/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/eco.spef
+}
+set after_figures [report_corner_timing $stage_dir/timing.rpt]
+
+set hold_buffers 0
+foreach inst [[block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+    }
+}
+set summary [open $stage_dir/summary.rpt w]
+write_corner_figures $summary "extracted, before" $before_figures
+write_corner_figures $summary "extracted, after" $after_figures
+puts $summary "hold_buffers $hold_buffers"
+puts $summary "drc_markers $markers"
+puts $summary "antenna_rounds $antenna_rounds"
+puts $summary "antenna_nets $antenna_nets"
+close $summary
+puts [exec cat $stage_dir/summary.rpt]
+
+if {$markers || $antenna_nets} {
+    error "ECO route left $markers markers and $antenna_nets antenna nets"
+}
