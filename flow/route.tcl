@@ -52,6 +52,10 @@ if {$markers || $antenna_nets} {
 # timing on the wires extracted with the kit's nominal rules, at both corners
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $stage_dir/$top.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/$top.spef
+}
 set figures [report_corner_timing $stage_dir/timing.rpt]
 
 set summary [open $stage_dir/summary.rpt w]
