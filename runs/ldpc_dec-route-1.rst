@@ -48,3 +48,24 @@ the wires that it reads, then repairs hold and setup with the test ports
 as in the earlier stages and routes the changed nets again. The route and
 finishing stages now read their SPEF back for both corners. The database
 that the route stage writes does not change with its report.
+
+.. table:: Timing on the extraction, both corners read from the SPEF
+
+   ============================ ============ ============ ============
+   Figure                       Route        ECO          Final
+   ============================ ============ ============ ============
+   Setup, slow                  +0.031 ns    +0.035 ns    +0.035 ns
+   Hold, slow                   +0.046 ns    +0.072 ns    +0.072 ns
+   Hold, fast                   -0.073 ns    +0.029 ns    +0.029 ns
+   Hold buffers                 1,370        1,371        1,371
+   Detailed route markers       0            0            0
+   Antenna nets                 0            0            0
+   ============================ ============ ============ ============
+
+The ECO's own route pass took about 20 minutes, most of it in one worker
+on the last tenth of its fourth iteration, and two antenna rounds. The
+final database has 15,277 cells with 353,890 um2 of cell area, 70.2% of
+the rows that the SRAMs leave, against 58.1% at placement: the clock tree,
+the hold buffers and the band crossings added about 5,600 cells. With
+``scan_en`` free at the function period, setup reads -4.475 ns on the shift
+paths, which shift mode times at 50 ns.

@@ -17,3 +17,6 @@ ldpc_dec-place-6,2026-12-24,cde8cfd,ldpc_dec,place,0.301,0.000,-0.654,0,,292743,
 ldpc_dec-cts-1,2026-12-24,17584c0,ldpc_dec,cts,0.031,0.000,0.051,,,,
 ldpc_dec-groute-1,2026-12-24,17584c0,ldpc_dec,groute,-0.035,,,12,,,
 ldpc_dec-groute-2,2026-12-24,cde8cfd,ldpc_dec,groute,-0.005,-0.005,0.011,0,,,
+ldpc_dec-route-1,2026-12-24,cde8cfd,ldpc_dec,route,0.031,0.000,-0.073,0,0,,
+ldpc_dec-eco-1,2026-12-24,fec7279,ldpc_dec,eco,0.035,0.000,0.029,,0,,
+ldpc_dec-final-1,2026-12-24,fec7279,ldpc_dec,final,0.035,0.000,0.029,,0,353890,70.2
