@@ -14,3 +14,7 @@ ldpc_dec_HANDOFF ?= $(BUILD)/ldpc_dec/views
 ldpc_dec-handoff: $(BUILD)/ldpc_dec/final/ldpc_dec.gds
 	$(MAKE) ldpc_dec-views ABSTRACT_STAGE=final
 	cp $(foreach view,gds v spef sdc,$(BUILD)/ldpc_dec/final/ldpc_dec.$(view)) $(ldpc_dec_HANDOFF)/
+
+# small picture of the routed partition for the run records
+runs/ldpc_dec-route.png: $(BUILD)/ldpc_dec/final/ldpc_dec.def flow/picture.py
+	$(PYTHON) flow/picture.py $< $@ $$(sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/levels/ldpc_dec.tcl)
