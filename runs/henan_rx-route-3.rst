@@ -1,0 +1,40 @@
+henan_rx-place-8, -cts-2 and -route-3: the top on the partition's routed views
+=============================================================================
+
+The top was built again from its synthesized netlist on the views written
+from the partition's routed database before its ECO (``make
+ldpc_dec-handoff``, commit ``cde8cfd``). Those views give the partition a
+mean clock latency of about 4.2 ns at the slow corner, so the top's registers
+were balanced to 5.55 ns, and each partition's clock pin is tapped to
+arrive earlier by the partition's latency.
+
+.. table:: Top stages, slow corner unless marked, estimated parasitics
+
+   ============================== ===================== =====================
+   Figure                         Placement (place-8)   Clock tree (cts-2)
+   ============================== ===================== =====================
+   Setup                          +1.872 ns             +1.340 ns
+   Setup at global route          +1.497 ns
+   Hold, func, slow / fast        -0.548 ns             +0.222 / +0.080 ns
+   Hold, shift, slow / fast                             +0.157 / +0.067 ns
+   Hold buffers (func + shift)                          458 + 149
+   Overflow                       0
+   Cells, cell area               24,585, 532,463 um2
+   ============================== ===================== =====================
+
+Routing
+-------
+
+The global route had no overflow after the extra iterations, repair added
+16 buffers, and antenna repair on the guides placed 24 diodes and 47
+jumpers. The detailed route then ran on 4 threads on a loaded machine:
+
+::
+
+   Number of violations = 16425.  5975.  5323.  242.  60.  56.  56.  0.
+   Number of violations = 1030.  136.  84.
+
+The first pass was clean after eight iterations and about 80 minutes. The
+check found 14 antenna nets, and the route after their diodes stood at 84
+markers when one worker of its fourth iteration stalled in its set-up
+(``FlexDRWorker::initMazeCost_connFig``) for over half an hour.
