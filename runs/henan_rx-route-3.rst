@@ -3,10 +3,15 @@ henan_rx-place-8, -cts-2 and -route-3: the top on the partition's routed views
 
 The top was built again from its synthesized netlist on the views written
 from the partition's routed database before its ECO (``make
-ldpc_dec-handoff``, commit ``cde8cfd``). Those views give the partition a
-mean clock latency of about 4.2 ns at the slow corner, so the top's registers
-were balanced to 5.55 ns, and each partition's clock pin is tapped to
-arrive earlier by the partition's latency.
+ldpc_dec-handoff`` at commit ``cde8cfd``), and its clock tree and route ran
+at ``fec7279``. Those views give the partition a mean clock latency of
+about 4.2 ns at the slow corner, so the top's registers were balanced to
+5.55 ns, and each partition's clock pin is tapped to arrive earlier by the
+partition's latency. The placement that the clock tree took was later
+rebuilt on the views from the partition's final database, when a check
+asked for the placed top, and the placement figures below are those of
+that rebuild (place-8, commit ``5515510``); the first placement's figures
+were not kept.
 
 .. table:: Top stages, slow corner unless marked, estimated parasitics
 
