@@ -76,9 +76,12 @@ Closed:
 - Partition flow to GDS: clock tree, global route without overflow, detailed
   route without markers, antenna repair, a post-route ECO stage, fill and
   GDS, and the hand-off views (`make ldpc_dec-handoff`).
-- The project's own checks that passed on this build: region utilization,
-  shapes and channels, gated flops, four-state reset simulation, and memory
-  BIST on gate-level netlists (synthesized so far).
+- The project's own checks that passed on this build (`runs/checks-1.rst`):
+  region utilization, shapes and channels, gated flops, four-state reset
+  simulation, scan shift through the partition's six chains on its final
+  database, and memory BIST through the TAP on the top's synthesized and the
+  partition's final netlist (clean, and with faults flagged at the right
+  SRAM).
 
 Open (each miss with its figure is listed in `tb/pending`):
 - Partition sign-off: slack (-0.120 ns setup on one port path, -0.031 ns
@@ -102,9 +105,8 @@ Open (each miss with its figure is listed in `tb/pending`):
   design that need it (flat timing and skew across the hierarchy, scan
   shift and MBIST on the final netlists, the idle, one-satellite and
   full-load power figures) have not run.
-- The project's checks of scan shift and MBIST have run on placed and
-  synthesized netlists only; `make check-mbist-netlist` reads the final
-  netlists once both levels have them.
+- Scan shift through the top's own chains and MBIST with the top's final
+  netlist wait for the top's routed database.
 
 ## Building and testing
 
