@@ -35,7 +35,8 @@ figures are recorded in `runs/signoff.csv`.
 | Partition hold, signed off | no violation, 50 ps uncertainty | -0.031 ns on 3 scan inputs at the slow corner; fast corner met | same |
 | Partition DRC, LVS, antennas | none | none | same |
 | Partition static IR drop | 0.6% (the specification's share of 2% at 1.25 x full load) | 0.35% on VSS, 0.06% on VDD | same |
-| Partition power, workload | (for the ratios below) | 64.5 mW at the typical corner | same |
+| Partition power, workload | (a part of full load) | 64.5 mW at the typical corner | same |
+| Idle and one-satellite power | at most 15% and 40% of full load | not measured: the top's power runs wait for its routed database; the partition draws 0.486 mW with its clock gated and 64.45 mW iterating alone | `runs/checks-1.rst` |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
 | Partition utilization | 56% | outline at 56% of the frozen netlist; 58.1% placed, 70.2% routed with clock tree and hold buffers | `ldpc_dec-place-6`, `ldpc_dec-final-1` |
