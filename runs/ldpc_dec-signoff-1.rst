@@ -54,9 +54,13 @@ Next
 
 A trial of the ECO stage with a 0.25 ns setup margin, a 0.06 ns hold margin
 and a buffer beside every driver over 240 fF or 8 loads repaired 61 hold
-endpoints with 58 buffers and the one setup path by resizing, but its
-detailed route then started from about 15,000 markers and had not
-converged within 40 minutes on a loaded machine. It is not part of this
-run. The misses stand in ``tb/pending`` with these figures, and the run
+endpoints with 58 buffers and the one setup path by resizing, about 130
+cells in all. Its detailed route started from about 15,000 markers, the
+cells moved by legalization having lost their wires, and stood at 206
+after eight iterations. A second trial with a 270 fF threshold added 73
+cells (49 hold buffers) and went from 11,688 to 2,485 markers in three
+iterations before it was stopped to free the machine. Neither is part of
+the flow yet. An ECO that places its cells without moving others would
+keep the router's work small. The misses stand in ``tb/pending`` with these figures, and the run
 with the partition's misses listed gives SIGNOFF OPEN for slack and
 electrical.
