@@ -40,6 +40,32 @@ jumpers. The detailed route then ran on 4 threads on a loaded machine:
    Number of violations = 1030.  136.  84.
 
 The first pass was clean after eight iterations and about 80 minutes. The
-check found 14 antenna nets, and the route after their diodes stood at 84
-markers when one worker of its fourth iteration stalled in its set-up
-(``FlexDRWorker::initMazeCost_connFig``) for over half an hour.
+check found 14 antenna nets. The route after their diodes stood at 84
+markers when one worker of its fourth iteration spent about 50 minutes in
+its set-up (``FlexDRWorker::initMazeCost_connFig``); it then went on to no
+marker, one more antenna net took a second round, and the stage ended
+clean after about three hours on 4 threads:
+
+::
+
+   Number of violations = 1030.  136.  84.  1.  0.
+   Number of violations = 78.  11.  9.  0.
+
+.. table:: Top after routing and finishing (extracted, both corners read from the SPEF)
+
+   ============================== ==================
+   Figure                         Value
+   ============================== ==================
+   Setup at global route          +1.022 ns
+   Hold at global route           +0.186 ns
+   Setup, slow / fast (final)     +0.570 / +3.805 ns
+   Hold, slow / fast (final)      +0.233 / +0.052 ns
+   Antenna nets                   0
+   Partition diodes               712
+   ============================== ==================
+
+The stage chain's make had read the makefiles before the partition's ECO
+stage took its extraction step, so it could not remake the partition's
+GDS. The top's GDS was streamed by hand with the command of the
+``henan_rx-gds`` rule from this final database and the partition's final
+GDS.

@@ -22,4 +22,5 @@ ldpc_dec-eco-1,2026-12-24,fec7279,ldpc_dec,eco,0.035,0.000,0.029,,0,,
 ldpc_dec-final-1,2026-12-24,fec7279,ldpc_dec,final,0.035,0.000,0.029,,0,353890,70.2
 henan_rx-place-8,2026-12-24,5515510,henan_rx,place,1.872,0.000,-0.548,0,,532463,53.9
 henan_rx-cts-2,2026-12-24,fec7279,henan_rx,cts,1.340,0.000,0.080,,,,
-henan_rx-route-3,2026-12-24,fec7279,henan_rx,route,,,,0,84,,
+henan_rx-route-3,2026-12-24,fec7279,henan_rx,route,1.022,0.000,0.186,0,0,,
+henan_rx-final-1,2026-12-24,fec7279,henan_rx,final,0.570,0.000,0.052,,0,,
