@@ -172,3 +172,12 @@ $(ldpc_dec_VIEW_FILES): $(ldpc_dec_VIEWS)/source.sha
 
 .PHONY: ldpc_dec-views
 ldpc_dec-views: $(ldpc_dec_VIEW_FILES)
+
+# small picture of the routed top for the run records
+runs/henan_rx-route.png: $(henan_rx_DIR)/final/henan_rx.odb flow/picture.py
+	$(PYTHON) -c 'import sys; sys.path.insert(0, "flow"); import picture; \
+	    picture.main(sys.argv[1], sys.argv[2], sys.argv[4:], sys.argv[3], 900)' \
+	    $(henan_rx_DIR)/final/henan_rx.def $@ $(henan_rx_PLATFORM)/sg13g2.lyp \
+	    $(henan_rx_PLATFORM)/lef/sg13g2_tech.lef $(henan_rx_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    $(abspath $(PARTITION_VIEWS)/ldpc_dec.lef)
