@@ -10,15 +10,18 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
+![Routed top level: four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+
 ![Routed partition ldpc_dec: four SRAM strips along its north edge, the logic columns between them and the band below](runs/ldpc_dec-route.png)
 
 The block is **not signed off**. RTL is frozen at `28fb2b0` (see the
 specification, section "RTL freeze"). The partition `ldpc_dec` is routed to
 GDS and has had a whole `signoff run`: 27 checks pass, DRC and LVS among
 them, and slack and electrical miss by small margins that are listed in
-`tb/pending`. The top level is placed, with its clock tree and hold repair,
-on the partition's routed views; its detailed route did not finish in this
-pass, so it has no GDS or sign-off run yet (see Status).
+`tb/pending`. The top level is routed to GDS on the partition's routed
+views, with no marker and no antenna net. Its `signoff run` was still
+running at this landing; the checks that it had finished are listed under
+Status, and every top timing item among them passed.
 
 ## Targets and results
 
@@ -46,8 +49,9 @@ figures are recorded in `runs/signoff.csv`.
 | Cells | about 72,000 | 56,507 logic cells (top 17,991, partition 9,629 x 4) | synthesis of 28fb2b0 |
 | Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | CI, `signoff --only coverage` |
 | Top coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches (both levels' RTL) | CI, `signoff --only coverage` |
-| Top setup and hold, clock tree stage | no violation | +1.340 ns setup; hold +0.222 ns slow, +0.080 ns fast in func, +0.157 and +0.067 ns in shift (estimate, on the partition's views) | `henan_rx-cts-2` |
-| Top routing | no overflow before detailed routing | no overflow; detailed route clean before the antenna round, 84 markers after it when stopped | `henan_rx-route-3` |
+| Top setup and hold, signed off | no violation | slack check passed, 60 of 60 items (func, shift and mbist at the slow, typical and fast corners); the flow's final figures are +0.570 ns setup and +0.233 / +0.052 ns hold | `signoff run signoff/henan_rx.toml` on `henan_rx-final-1` (fec7279) |
+| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets after two antenna rounds; sign-off's antenna, grid, parasitics and structure checks passed | `henan_rx-route-3`, same run |
+| Top port buffers | a buffer at every digital port | scan_in[2] and scan_out[2] unbuffered (listed) | same run |
 
 Cell counts are the logic cells of the synthesized netlists, buffers and
 tie cells aside. The partition came out at 9,629 cells against the plan's
@@ -100,14 +104,17 @@ Open (each miss with its figure is listed in `tb/pending`):
 - Gate-level simulation at the top fails from random starts, because the
   decoders, simulated as RTL there, get no power-on reset (a `tool:` row in
   `tb/pending`; the four-state reset check `checks/xstate` stands in).
-- Top level: its detailed route did not finish in this pass. The first
-  pass was clean, but the route after the antenna diodes stalled at 84
-  markers. The top's GDS, its `signoff run`, and the checks on the routed
-  design that need it (flat timing and skew across the hierarchy, scan
-  shift and MBIST on the final netlists, the idle, one-satellite and
-  full-load power figures) have not run.
-- Scan shift through the top's own chains and MBIST with the top's final
-  netlist wait for the top's routed database.
+- Top sign-off: the run on the routed top was cut by this landing. The
+  checks it finished: lock, design, size, placement, antenna, grid,
+  structure, parasitics, corners, slack (60 of 60), equiv and macros
+  passed; electrical failed on the two unbuffered scan ports (listed, with
+  their cause). Bench, gate simulation, mutants, power, IR drop, DRC, LVS
+  and the levels check had not reported.
+- The checks on the routed design that were started with it (flat timing
+  and skew across the hierarchy, scan shift through every chain on both
+  final databases, MBIST with the top's final netlist) had not reported
+  either, and the idle, one-satellite and full-load power figures have not
+  run.
 
 ## Building and testing
 
