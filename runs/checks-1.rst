@@ -22,11 +22,23 @@ reject target was run with it and reported its planted miss.
    synthesized, partition final             18 SRAMs (3 runs, 44466 clk cycles, 345 s CPU)
    ======================================== ===================================================================
 
-Not run in this pass, because the top has no routed database yet: flat
-timing and skew across the hierarchy (``make check-flat-timing``,
-``make check-skew``), which read both levels' sign-off netlists and
-extractions; scan shift through the top's chains on its final database;
-MBIST with the top's final netlist; and the three power figures
-(``make check-power-figures``), of which only the partition's idle and busy
-windows ran (0.486 mW with its clock gated and 64.45 mW iterating, typical
-corner, on the final database).
+Not run in this pass: the three power figures (``make
+check-power-figures``), of which only the partition's idle and busy windows
+ran (0.486 mW with its clock gated and 64.45 mW iterating, typical corner,
+on the final database), since the top's power runs need its whole sign-off.
+
+Once the top was routed, two more ran on the final databases:
+
+::
+
+   MBIST NETLIST PASS: clean, partition, record as expected on all 18 SRAMs
+     (3 runs, 44466 clk cycles, 434 s CPU)             top and partition final netlists
+   FLAT TIMING FAIL: func slow all setup -0.005 ns; func slow all hold -0.073 ns; ...
+     across the boundaries setup +1.249 ns (u_dec0 out), hold +0.250 ns (u_dec1 in)
+
+Flat timing read the top's final netlist from the flow and both levels'
+netlists and extractions from sign-off. Its misses are all inside the
+partitions, the partition's own listed misses seen with the top's clock,
+and every path across a partition boundary passes. Skew across the
+hierarchy and scan shift through every chain of both final databases were
+still running at this landing.
