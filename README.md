@@ -107,20 +107,23 @@ Open (each miss with its figure is listed in `tb/pending`):
 - Top sign-off: the run on the routed top was cut by this landing. Of the
   checks it finished, lock, design, size, placement, antenna, grid,
   structure, parasitics, corners, slack (60 of 60), equiv, macros,
-  exceptions, constrained, sdc, coverage and routing passed. Electrical
-  failed on the two unbuffered scan ports and clocks on port-register skew
-  (0.884 ns against 0.5 ns at the slow corner, 5 of 128 registers); both
-  are listed with their cause. Bench, gate simulation, mutants, power, IR
-  drop, DRC, LVS and the levels check had not reported.
+  exceptions, constrained, sdc, coverage, routing, bench, power and LVS
+  passed. Electrical failed on the two unbuffered scan ports, clocks on
+  port-register skew (0.884 ns against 0.5 ns at the slow corner, 5 of 128
+  registers) and IR drop on VSS by a hair (1.0022% against 1.0%); gate
+  simulation stays open on its listed `tool:` row. All are listed with
+  their cause. Mutants, DRC and the levels check had not reported.
 - Flat timing across the hierarchy (`make check-flat-timing`, top final
   netlist with both levels' sign-off extractions) fails only inside the
   partitions, on the partition's own listed misses (-0.005 ns setup and
   -0.073 ns hold as seen with the top's clock); every path across the
   partition boundaries passes, with +1.249 ns setup and +0.250 / +0.070 ns
   hold. MBIST through the TAP on both levels' final netlists passes.
-  Skew across the hierarchy and scan shift through the top's chains on the
-  final databases had not reported, and the idle, one-satellite and
-  full-load power figures have not run.
+  Skew across the hierarchy (`make check-skew`) fails: the partitions'
+  port registers sit 0.6 to 0.8 ns off the top's at the slow corner, while
+  every crossing path meets timing (listed). Scan shift through the top's
+  chains on the final databases had not reported, and the idle,
+  one-satellite and full-load power figures have not run.
 
 ## Building and testing
 
