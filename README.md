@@ -51,6 +51,7 @@ figures are recorded in `runs/signoff.csv`.
 | Top coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches (both levels' RTL) | CI, `signoff --only coverage` |
 | Top setup and hold, signed off | no violation | slack check passed, 60 of 60 items (func, shift and mbist at the slow, typical and fast corners); the flow's final figures are +0.570 ns setup and +0.233 / +0.052 ns hold | `signoff run signoff/henan_rx.toml` on `henan_rx-final-1` (fec7279) |
 | Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets after two antenna rounds; sign-off's antenna, grid, parasitics and structure checks passed | `henan_rx-route-3`, same run |
+| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 1.0022% on VSS (listed), VDD within | same run |
 | Top port buffers | a buffer at every digital port | scan_in[2] and scan_out[2] unbuffered (listed) | same run |
 
 Cell counts are the logic cells of the synthesized netlists, buffers and
