@@ -1,6 +1,7 @@
 # ECO on the routed database: hold and setup repaired on the extracted
 # wires, the changed nets routed again in detail, antennas repaired
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/routed.tcl
 load_corners_input
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/func.sdc
@@ -13,9 +14,7 @@ if {![grt::have_routes]} {
 # The routed wires' extraction, made in a session of its own. On a routed
 # design the repair times unchanged nets on it and estimates the nets that
 # it changes from their global route.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-}
+read_corner_spef $::env(SPEF)
 set before_figures [report_corner_timing $stage_dir/timing_before.rpt]
 
 # Hold with scan_en free, as in the earlier stages, then setup with the
@@ -31,28 +30,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
-set route_options [list -verbose 1]
-detailed_route -output_drc $stage_dir/drc.rpt {*}$route_options
-set antenna_rounds 0
-while {[check_antennas -report_file $stage_dir/antenna_$antenna_rounds.rpt] &&
-       $antenna_rounds < $antenna_route_rounds} {
-    incr antenna_rounds
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
-    check_placement -verbose
-    detailed_route -output_drc $stage_dir/drc.rpt {*}$route_options
-}
-set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
-
-set markers 0
-if {[file exists $stage_dir/drc.rpt]} {
-    set handle [open $stage_dir/drc.rpt]
-    foreach line [split [read $handle] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $handle
-}
+lassign [route_in_detail] markers antenna_rounds antenna_nets
 
 # Written before extraction, which drops the router's patches
 if {$markers || $antenna_nets} {
@@ -61,12 +39,8 @@ if {$markers || $antenna_nets} {
     write_stage $top
 }
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $stage_dir/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/eco.spef
-}
+extract_spef $stage_dir/eco.spef
+read_corner_spef $stage_dir/eco.spef
 set after_figures [report_corner_timing $stage_dir/timing.rpt]
 
 set hold_buffers 0

@@ -1,6 +1,7 @@
 # Finishing: fill cells, the final database, DEF and netlist, extracted
 # parasitics and the final timing at both corners
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/routed.tcl
 load_corners_input
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/func.sdc
@@ -17,14 +18,8 @@ write_def $stage_dir/$top.def
 write_verilog -remove_cells $fill_cells $stage_dir/$top.v
 write_sdc -no_timestamp $stage_dir/$top.sdc
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $stage_dir/$top.spef
-
-# The extraction annotates one corner only, so both read the SPEF.
-foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/$top.spef
-}
+extract_spef $stage_dir/$top.spef
+read_corner_spef $stage_dir/$top.spef
 
 # Function-mode timing with scan_en held, as sign-off reads it, then with
 # it free for the shift paths' hold.

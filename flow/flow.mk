@@ -82,7 +82,7 @@ $$($(1)_DIR)/groute/$(1).odb: $$($(1)_DIR)/groute/inputs.sha
 
 # detailed route
 $$($(1)_DIR)/route/inputs.sha: $$($(1)_DIR)/groute/$(1).odb FORCE
-	$$(call stamp,$$@,$$< flow/route.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
+	$$(call stamp,$$@,$$< flow/route.tcl flow/routed.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
 
 $$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route/inputs.sha
 	$$(call openroad,flow/route.tcl,$$($(1)_DIR)/route/openroad.log,$$($(1)_ENV) \
@@ -91,7 +91,7 @@ $$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route/inputs.sha
 # ECO: hold and setup repaired on the extracted wires of the routed
 # database, and the changed nets routed again
 $$($(1)_DIR)/eco/inputs.sha: $$($(1)_DIR)/route/$(1).odb FORCE
-	$$(call stamp,$$@,$$< flow/extract.tcl flow/eco.tcl flow/load.tcl flow/levels/$(1).tcl \
+	$$(call stamp,$$@,$$< flow/extract.tcl flow/eco.tcl flow/routed.tcl flow/load.tcl flow/levels/$(1).tcl \
 	    $$(wildcard constraints/$(1)/*.sdc))
 
 $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha
@@ -104,7 +104,7 @@ $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha
 # has one.
 $(1)_ROUTED ?= $$($(1)_DIR)/route/$(1).odb
 $$($(1)_DIR)/final/inputs.sha: $$($(1)_ROUTED) FORCE
-	$$(call stamp,$$@,$$< flow/finish.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
+	$$(call stamp,$$@,$$< flow/finish.tcl flow/routed.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
 
 $$($(1)_DIR)/final/$(1).odb: $$($(1)_DIR)/final/inputs.sha
 	$$(call openroad,flow/finish.tcl,$$($(1)_DIR)/final/openroad.log,$$($(1)_ENV) \

@@ -1,5 +1,6 @@
 # Detailed route, with antenna repair until the router's wires pass
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/routed.tcl
 load_corners_input
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/func.sdc
@@ -8,31 +9,7 @@ if {![grt::have_routes]} {
     error "$::env(INPUT) holds no global route"
 }
 
-set route_options [list -verbose 1]
-detailed_route -output_drc $stage_dir/drc.rpt {*}$route_options
-
-# Each round of diodes reroutes their nets and the router's first passes.
-set antenna_rounds 0
-while {[check_antennas -report_file $stage_dir/antenna_$antenna_rounds.rpt] &&
-       $antenna_rounds < $antenna_route_rounds} {
-    incr antenna_rounds
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
-    check_placement -verbose
-    detailed_route -output_drc $stage_dir/drc.rpt {*}$route_options
-}
-set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
-
-# markers of the last pass
-set markers 0
-if {[file exists $stage_dir/drc.rpt]} {
-    set handle [open $stage_dir/drc.rpt]
-    foreach line [split [read $handle] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $handle
-}
+lassign [route_in_detail] markers antenna_rounds antenna_nets
 
 set diodes 0
 foreach inst [[block] getInsts] {
@@ -50,12 +27,8 @@ if {$markers || $antenna_nets} {
 }
 
 # timing on the wires extracted with the kit's nominal rules, at both corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $stage_dir/$top.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/$top.spef
-}
+extract_spef $stage_dir/$top.spef
+read_corner_spef $stage_dir/$top.spef
 set figures [report_corner_timing $stage_dir/timing.rpt]
 
 set summary [open $stage_dir/summary.rpt w]

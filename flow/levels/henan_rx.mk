@@ -75,15 +75,21 @@ $(henan_rx_DIR)/place/inputs.sha: $(henan_rx_DIR)/pdn/henan_rx.odb FORCE
 $(henan_rx_DIR)/place/henan_rx.odb: $(henan_rx_DIR)/place/inputs.sha
 	$(call top_openroad,flow/top_place.tcl,place,$(henan_rx_DIR)/pdn/henan_rx.odb)
 
-# small picture of the placed top for the run records
+# small pictures of the placed and routed top for the run records;
+# top_picture(def, png)
 henan_rx_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+top_picture = $(PYTHON) -c 'import sys; sys.path.insert(0, "flow"); import picture; \
+    picture.main(sys.argv[1], sys.argv[2], sys.argv[4:], sys.argv[3], 900)' \
+    $(1) $(2) $(henan_rx_PLATFORM)/sg13g2.lyp \
+    $(henan_rx_PLATFORM)/lef/sg13g2_tech.lef $(henan_rx_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $(abspath $(PARTITION_VIEWS)/ldpc_dec.lef)
+
 runs/henan_rx-place.png: $(henan_rx_DIR)/place/henan_rx.odb flow/picture.py
-	$(PYTHON) -c 'import sys; sys.path.insert(0, "flow"); import picture; \
-	    picture.main(sys.argv[1], sys.argv[2], sys.argv[4:], sys.argv[3], 900)' \
-	    $(henan_rx_DIR)/place/henan_rx.def $@ $(henan_rx_PLATFORM)/sg13g2.lyp \
-	    $(henan_rx_PLATFORM)/lef/sg13g2_tech.lef $(henan_rx_PLATFORM)/lef/sg13g2_stdcell.lef \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	    $(abspath $(PARTITION_VIEWS)/ldpc_dec.lef)
+	$(call top_picture,$(henan_rx_DIR)/place/henan_rx.def,$@)
+
+runs/henan_rx-route.png: $(henan_rx_DIR)/final/henan_rx.odb flow/picture.py
+	$(call top_picture,$(henan_rx_DIR)/final/henan_rx.def,$@)
 
 # clock tree, taps onto it at the macros' clock pins, setup repair
 $(henan_rx_DIR)/cts/inputs.sha: $(henan_rx_DIR)/place/henan_rx.odb FORCE
@@ -172,12 +178,3 @@ $(ldpc_dec_VIEW_FILES): $(ldpc_dec_VIEWS)/source.sha
 
 .PHONY: ldpc_dec-views
 ldpc_dec-views: $(ldpc_dec_VIEW_FILES)
-
-# small picture of the routed top for the run records
-runs/henan_rx-route.png: $(henan_rx_DIR)/final/henan_rx.odb flow/picture.py
-	$(PYTHON) -c 'import sys; sys.path.insert(0, "flow"); import picture; \
-	    picture.main(sys.argv[1], sys.argv[2], sys.argv[4:], sys.argv[3], 900)' \
-	    $(henan_rx_DIR)/final/henan_rx.def $@ $(henan_rx_PLATFORM)/sg13g2.lyp \
-	    $(henan_rx_PLATFORM)/lef/sg13g2_tech.lef $(henan_rx_PLATFORM)/lef/sg13g2_stdcell.lef \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	    $(abspath $(PARTITION_VIEWS)/ldpc_dec.lef)
