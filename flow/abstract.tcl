@@ -1,6 +1,7 @@
 # Abstract of a hardened level from a saved stage: its LEF, or its timing
 # model at one corner
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/routed.tcl
 set view $::env(VIEW)
 
 if {$view eq "lef"} {
@@ -42,7 +43,8 @@ puts $sink [join $kept "\n"]
 close $sink
 read_constraints $model_sdc
 
-# parasitics: extracted once routed, else estimated
+# parasitics: extracted once routed, as the stages extract, with this
+# corner's scale; else estimated
 set routed 0
 foreach net [[block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -51,9 +53,8 @@ foreach net [[block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $stage_dir/${view}.spef
-    read_spef $stage_dir/${view}.spef
+    extract_spef $stage_dir/${view}.spef
+    read_spef [scaled_spef $stage_dir/${view}.spef $view]
 } elseif {$::clock_tree_built} {
     estimate_parasitics -global_routing
 } else {

@@ -26,6 +26,62 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
     -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -apply_ndr none -repair_clock_nets
 
+# The tree builder can leave levels out of its top tree, so that one buffer
+# drove 16 others against Liberty's fanout of 8. The loads of such a net
+# are split, nearest in x, between new buffers of the driver's kind, each
+# placed at the middle of its loads, so that every branch gains the same
+# stage. Returns the number of buffers added.
+proc split_clock_fanout {limit} {
+    set added 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {$driver eq "" || [llength $loads] <= $limit} {
+            continue
+        }
+        set master [[$driver getInst] getMaster]
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set name clock_split_[incr ::clock_split_count]
+            set buffer [odb::dbInst_create [block] $master ${name}_buffer]
+            set branch [odb::dbNet_create [block] ${name}_net]
+            $branch setSigType CLOCK
+            set sum_x 0
+            set sum_y 0
+            foreach entry $members {
+                lassign $entry x y iterm
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+    }
+    global_connect
+    return $added
+}
+set clock_split_count 0
+set split_buffers [split_clock_fanout 8]
+
 # Nets of the tree that a clock net feeds through buffers alone
 proc tree_nets {name} {
     set found {}
@@ -171,12 +227,15 @@ foreach inst [macro_insts] {
     $buffer setPlacementStatus PLACED
     lappend sram_buffers [list [$inst getName] [$best getName] $best_note]
 }
-# The wires from clock gates to their buffers in the band are long.
+# The wires from clock gates to their buffers in the band are long, and a
+# crossing buffer at the band's top can stand far from a gate that feeds
+# it (800 um from a prefetch slot's gate, 313 fF at sign-off's slow
+# corner), so the clock nets are repaired after the crossings.
+detailed_placement
+set crossing_buffers [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_wire_length
 global_connect
-detailed_placement
-set crossing_buffers [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
 detailed_placement
 check_placement -verbose
 
@@ -195,6 +254,10 @@ set late_crossings [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
 incr crossing_buffers $late_crossings
 detailed_placement
 if {$late_crossings} {
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $clock_wire_length
+    global_connect
+    detailed_placement
     estimate_parasitics -placement
     repair_stage_timing
     detailed_placement
@@ -229,6 +292,7 @@ write_corner_figures $summary "after the tree" $tree_figures
 write_corner_figures $summary "after repair" $repaired_figures
 puts $summary "clock_buffers $clock_buffers"
 puts $summary "crossing_buffers $crossing_buffers"
+puts $summary "clock_split_buffers $split_buffers"
 puts $summary "hold_buffers $hold_buffers"
 close $summary
 puts [exec cat $stage_dir/summary.rpt $stage_dir/clock.rpt]

@@ -17,16 +17,55 @@ if {![grt::have_routes]} {
 read_corner_spef $::env(SPEF)
 set before_figures [report_corner_timing $stage_dir/timing_before.rpt]
 
-# Hold with scan_en free, as in the earlier stages, then setup with the
-# test ports held
+# The repair reads the sign-off corners' extraction, so its margins cover
+# only the nets that it changes, which it times from their global route.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+
+# Every cell's master before the repair, so that only new and resized
+# cells move in legalization: cells that moved lost their wires, and a
+# trial that let legalization move them all started detailed routing from
+# 15,000 markers.
+set masters {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+        dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    }
+}
+
+# Electrical with the test ports free, hold with scan_en free, as in the
+# earlier stages, then setup with the test ports held
 global_route -start_incremental -allow_congestion
 set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_case_analysis 0 $test_ports
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+
+set locked {}
+set moved 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name]} {
+        lassign [dict get $masters $name] master status
+        if {$master eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+        lappend locked [list $inst $status]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        incr moved
+    }
+}
 detailed_placement
+foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
@@ -42,6 +81,19 @@ if {$markers || $antenna_nets} {
 extract_spef $stage_dir/eco.spef
 read_corner_spef $stage_dir/eco.spef
 set after_figures [report_corner_timing $stage_dir/timing.rpt]
+sta::redirect_file_begin $stage_dir/electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+# Another round runs while any path or pin still misses.
+set misses 0
+dict for {corner values} $after_figures {
+    lassign $values setup_wns setup_tns hold_wns hold_tns
+    if {$setup_wns < 0 || $hold_wns < 0} {
+        incr misses
+    }
+}
+incr misses [regexp -all {\(VIOLATED\)} [exec cat $stage_dir/electrical.rpt]]
 
 set hold_buffers 0
 foreach inst [[block] getInsts] {
@@ -53,9 +105,11 @@ set summary [open $stage_dir/summary.rpt w]
 write_corner_figures $summary "extracted, before" $before_figures
 write_corner_figures $summary "extracted, after" $after_figures
 puts $summary "hold_buffers $hold_buffers"
+puts $summary "new_or_resized_cells $moved"
 puts $summary "drc_markers $markers"
 puts $summary "antenna_rounds $antenna_rounds"
 puts $summary "antenna_nets $antenna_nets"
+puts $summary "misses $misses"
 close $summary
 puts [exec cat $stage_dir/summary.rpt]
 

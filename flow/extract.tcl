@@ -2,5 +2,5 @@
 # extraction rewrites the wires that it reads
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
-load_corners_input
+read_db $::env(INPUT)
 extract_spef $::env(SPEF)

@@ -89,16 +89,25 @@ $$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route/inputs.sha
 	    STAGE_DIR=$$($(1)_DIR)/route INPUT=$$($(1)_DIR)/groute/$(1).odb)
 
 # ECO: hold and setup repaired on the extracted wires of the routed
-# database, and the changed nets routed again
+# database, and the changed nets routed again, in up to ECO_ROUNDS rounds
+# while any path or pin misses. Each round extracts its input afresh.
+ECO_ROUNDS ?= 3
 $$($(1)_DIR)/eco/inputs.sha: $$($(1)_DIR)/route/$(1).odb FORCE
 	$$(call stamp,$$@,$$< flow/extract.tcl flow/eco.tcl flow/routed.tcl flow/load.tcl flow/levels/$(1).tcl \
 	    $$(wildcard constraints/$(1)/*.sdc))
 
 $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha
-	$$(call openroad,flow/extract.tcl,$$($(1)_DIR)/eco/extract.log,$$($(1)_ENV) \
-	    STAGE_DIR=$$($(1)_DIR)/eco INPUT=$$($(1)_DIR)/route/$(1).odb SPEF=$$($(1)_DIR)/eco/routed.spef)
-	$$(call openroad,flow/eco.tcl,$$($(1)_DIR)/eco/openroad.log,$$($(1)_ENV) \
-	    STAGE_DIR=$$($(1)_DIR)/eco INPUT=$$($(1)_DIR)/route/$(1).odb SPEF=$$($(1)_DIR)/eco/routed.spef)
+	rm -f $$($(1)_DIR)/eco/$(1).odb $$($(1)_DIR)/eco/summary_*.rpt
+	for round in $$$$(seq $$(ECO_ROUNDS)); do \
+	    input=$$($(1)_DIR)/eco/$(1).odb; \
+	    test -f $$$$input || input=$$($(1)_DIR)/route/$(1).odb; \
+	    $$(call openroad,flow/extract.tcl,$$($(1)_DIR)/eco/extract_$$$$round.log,$$($(1)_ENV) \
+	        STAGE_DIR=$$($(1)_DIR)/eco INPUT=$$$$input SPEF=$$($(1)_DIR)/eco/routed.spef); \
+	    $$(call openroad,flow/eco.tcl,$$($(1)_DIR)/eco/openroad_$$$$round.log,$$($(1)_ENV) \
+	        STAGE_DIR=$$($(1)_DIR)/eco INPUT=$$$$input SPEF=$$($(1)_DIR)/eco/routed.spef); \
+	    cp $$($(1)_DIR)/eco/summary.rpt $$($(1)_DIR)/eco/summary_$$$$round.rpt; \
+	    grep -q '^misses 0$$$$' $$($(1)_DIR)/eco/summary.rpt && break; \
+	done; true
 
 # Finishing reads the last routed database: the ECO stage's where the level
 # has one.

@@ -33,17 +33,42 @@ proc drc_markers {path} {
     return $markers
 }
 
-# Extraction with the kit's nominal rules. It rewrites the wires that it
-# reads, so a database to keep is written first.
+# Extraction with the kit's rules and the via resistances that sign-off's
+# extraction sets (each cut 22 ohm on Cont, 20 on Via1 to Via4, 4 on
+# TopVia1, 2.2 on TopVia2). It rewrites the wires that it reads, so a
+# database to keep is written first.
+set extraction_cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 proc extract_spef {path} {
+    dict for {layer ohms} $::extraction_cut_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     write_spef $path
 }
 
-# The extraction annotates one corner only, so both read the SPEF.
+# The extraction annotates one corner only. Each corner reads a copy whose
+# capacitance unit carries the corner's scale, as sign-off's extraction
+# does: 1.12 at the slow corner, 1 at the typical one and 0.88 at the fast
+# one. Returns the copy's path.
+set extraction_cap_scale {slow 1.12 typ 1 fast 0.88}
+proc scaled_spef {path corner} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+        error "$path: no '*C_UNIT 1 PF' line to scale"
+    }
+    set scale [dict get $::extraction_cap_scale $corner]
+    set scaled [file rootname $path]_$corner.spef
+    set handle [open $scaled w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $handle
+    return $scaled
+}
+
 proc read_corner_spef {path} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $path
+        read_spef -corner $corner [scaled_spef $path $corner]
     }
 }

@@ -1,6 +1,7 @@
 # Top finishing: filler cells, supply connections, the final database,
 # DEF and netlist, and timing at both corners on extracted parasitics
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/routed.tcl
 
 define_corners slow fast
 set corner_files {
@@ -34,11 +35,8 @@ write_verilog -remove_cells $fill_cells $stage_dir/$top.v
 # timing on the extracted wires
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/$top.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/$top.spef
-}
+extract_spef $stage_dir/$top.spef
+read_corner_spef $stage_dir/$top.spef
 
 sta::redirect_file_begin $stage_dir/timing.rpt
 foreach corner {slow fast} {

@@ -7,7 +7,7 @@ LEVELS := $(filter-out henan_rx,$(LEVELS))
 
 henan_rx_DIR := $(BUILD)/henan_rx
 henan_rx_PERIOD := 9.765625
-henan_rx_THREADS := 4
+henan_rx_THREADS := 6
 henan_rx_SDC ?= constraints/henan_rx/func.sdc
 # The partition's views are written by 'make ldpc_dec-views' alone. The
 # top's stages hash them but do not remake them, so that a partition
@@ -117,13 +117,24 @@ $(henan_rx_DIR)/route/inputs.sha: $(henan_rx_DIR)/cts/henan_rx.odb FORCE
 $(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
 	$(call top_openroad,flow/top_route.tcl,route,$(henan_rx_DIR)/cts/henan_rx.odb)
 
+# ECO on the routed database: supply straps under the taps, scan port
+# buffers, port register clocks, setup and hold on the extracted wires
+$(henan_rx_DIR)/eco/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
+	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
+	    flow/extract.tcl flow/top_eco.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+
+$(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
+	$(call top_openroad,flow/extract.tcl,eco,$(henan_rx_DIR)/route/henan_rx.odb,SPEF=$(henan_rx_DIR)/eco/routed.spef)
+	mv $(henan_rx_DIR)/eco/openroad.log $(henan_rx_DIR)/eco/extract.log
+	$(call top_openroad,flow/top_eco.tcl,eco,$(henan_rx_DIR)/route/henan_rx.odb,SPEF=$(henan_rx_DIR)/eco/routed.spef)
+
 # fill, final database, DEF, netlist and extracted timing
-$(henan_rx_DIR)/final/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
-	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
-	    flow/top_finish.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+$(henan_rx_DIR)/final/inputs.sha: $(henan_rx_DIR)/eco/henan_rx.odb FORCE
+	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
+	    flow/top_finish.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/final/henan_rx.odb: $(henan_rx_DIR)/final/inputs.sha
-	$(call top_openroad,flow/top_finish.tcl,final,$(henan_rx_DIR)/route/henan_rx.odb)
+	$(call top_openroad,flow/top_finish.tcl,final,$(henan_rx_DIR)/eco/henan_rx.odb)
 
 # GDS: the DEF streamed with the cells', SRAMs' and partitions' own GDS
 PARTITION_GDS ?= $(BUILD)/ldpc_dec/final/ldpc_dec.gds
@@ -138,13 +149,14 @@ $(henan_rx_DIR)/final/henan_rx.gds: $(henan_rx_DIR)/final/henan_rx.odb $(PARTITI
 	        $(henan_rx_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(abspath $(PARTITION_GDS))" \
 	    > $(henan_rx_DIR)/final/gds.log 2>&1 || { tail -n 20 $(henan_rx_DIR)/final/gds.log; exit 1; }
 
-.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-cts henan_rx-route henan_rx-final henan_rx-gds henan_rx-picture
+.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-cts henan_rx-route henan_rx-eco henan_rx-final henan_rx-gds henan_rx-picture
 henan_rx-synth: $(henan_rx_DIR)/synth/henan_rx.v
 henan_rx-floorplan: $(henan_rx_DIR)/floorplan/henan_rx.odb
 henan_rx-pdn: $(henan_rx_DIR)/pdn/henan_rx.odb
 henan_rx-place: $(henan_rx_DIR)/place/henan_rx.odb
 henan_rx-cts: $(henan_rx_DIR)/cts/henan_rx.odb
 henan_rx-route: $(henan_rx_DIR)/route/henan_rx.odb
+henan_rx-eco: $(henan_rx_DIR)/eco/henan_rx.odb
 henan_rx-final: $(henan_rx_DIR)/final/henan_rx.odb
 henan_rx-gds: $(henan_rx_DIR)/final/henan_rx.gds
 henan_rx-picture: runs/henan_rx-place.png
@@ -165,7 +177,7 @@ $(foreach corner,slow typ fast,$(eval $(ldpc_dec_VIEWS)/ldpc_dec_$(corner).lib: 
 # hash is the only link, so that the top never rebuilds the partition.
 $(ldpc_dec_VIEWS)/source.sha: FORCE
 	@test -f $(ldpc_dec_ABSTRACT_SOURCE) || { echo "$(ldpc_dec_ABSTRACT_SOURCE) is not built"; exit 1; }
-	$(call stamp,$@,$(ldpc_dec_ABSTRACT_SOURCE) flow/abstract.tcl constraints/ldpc_dec/func.sdc)
+	$(call stamp,$@,$(ldpc_dec_ABSTRACT_SOURCE) flow/abstract.tcl flow/routed.tcl constraints/ldpc_dec/func.sdc)
 
 $(ldpc_dec_VIEW_FILES): $(ldpc_dec_VIEWS)/source.sha
 	mkdir -p $(ldpc_dec_VIEWS)

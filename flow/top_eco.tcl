@@ -1,0 +1,301 @@
+# Top ECO on the routed database: wider supply straps under the taps,
+# buffers at the scan ports that stitching left bare, and delay ahead of
+# the port registers that the tree clocks early
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/routed.tcl
+
+define_corners slow fast
+set corner_files {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+dict for {corner files} $corner_files {
+    lassign $files cell_corner sram_corner
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+    }
+    read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition}_$corner.lib
+}
+read_db $::env(INPUT)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+if {![grt::have_routes]} {
+    error "$::env(INPUT) holds no global route"
+}
+read_corner_spef $::env(SPEF)
+set before_figures [report_corner_timing $stage_dir/timing_before.rpt]
+
+set masters {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+        dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    }
+}
+
+# Supply straps under the taps
+#
+# Each tap feeds its rail's edge strap, which carries up to 28 mA along the
+# die edge before TopMetal1 takes it inwards, and that run was most of the
+# 12 mV drop. The four edge straps are widened away from the die edge, up
+# to 5 um (TopMetal2's wide-line spacing) from the next strap of the other
+# net. TopMetal2 carries no signal, so no route changes.
+set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
+set strap_space [dbu 5.0]
+set strap_width [dbu 25.0]
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach wire [[[block] findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $topmetal2} {
+                dict lappend straps [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax] $net_name $wire]
+            }
+        }
+    }
+}
+
+# Boxes that overlap in y form one strap, so that a second round finds the
+# straps already widened.
+set rows {}
+foreach range [lsort -integer -index 0 [dict keys $straps]] {
+    lassign $range y0 y1
+    if {[llength $rows] && $y0 <= [lindex $rows end 1]} {
+        lset rows end 1 [expr {max($y1, [lindex $rows end 1])}]
+        lset rows end 2 [concat [lindex $rows end 2] [dict get $straps $range]]
+    } else {
+        lappend rows [list $y0 $y1 [dict get $straps $range]]
+    }
+}
+set last [expr {[llength $rows] - 1}]
+set widened {}
+foreach index [list 0 1 [expr {$last - 1}] $last] {
+    lassign [lindex $rows $index] y0 y1 segments
+    set old_height [expr {$y1 - $y0}]
+    if {$index <= 1} {
+        set y1 [expr {min($y0 + $strap_width, [lindex $rows [expr {$index + 1}] 0] - $strap_space)}]
+    } else {
+        set y0 [expr {max($y1 - $strap_width, [lindex $rows [expr {$index - 1}] 1] + $strap_space)}]
+    }
+    if {$y1 - $y0 <= $old_height} {
+        continue
+    }
+    foreach segment $segments {
+        lassign $segment x0 x1 net_name wire
+        odb::dbSBox_create $wire $topmetal2 $x0 $y0 $x1 $y1 STRIPE
+    }
+    lappend widened [format "%-4s %9.2f %9.2f" $net_name [um $y0] [um $y1]]
+}
+
+global_route -start_incremental -allow_congestion
+
+# Port buffers
+#
+# The top's chains are stitched after buffer_ports, so a chain whose ends
+# got no repair buffer meets its ports with logic.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_buffers {}
+proc bare_port {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_* $name] || ![bare_port $bterm]} {
+        continue
+    }
+    set label [string map {[ _ ] {}} $name]
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [odb::dbInst_create [block] $port_buffer_master port_buffer_$label]
+    set port_net [odb::dbNet_create [block] port_net_$label]
+    set logic_net [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $logic_net
+    } else {
+        [$buffer findITerm A] connect $logic_net
+        [$buffer findITerm X] connect $port_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $name
+}
+
+# Port registers clocked early
+#
+# Port budgets count from the registers' mean clock arrival, and sign-off
+# holds every port register within 0.5 ns of it. A few that the tree left
+# about 0.5 to 0.9 ns early are moved, one leaf net at a time, behind a
+# chain of clock buffers beside them, each worth about 0.11 ns.
+proc slow_arrival {pin} {
+    sta::worst_slack -max
+    set vertex [lindex [$pin vertices] 0]
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] $::clock_port slow]]
+}
+
+set port_registers {}
+foreach port [get_ports -quiet *] {
+    set name [get_full_name $port]
+    if {$name in [list $clock_port apb_pclk jtag_tck]} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+        foreach path $paths {
+            if {[$path check_role] eq "setup"} {
+                dict set port_registers [[$path pin] instance] 1
+            }
+        }
+    } else {
+        set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1000 -unique_paths_to_endpoint]
+        foreach path $paths {
+            set inst [[lindex [[$path path] pins] 0] instance]
+            if {$inst ne "NULL"} {
+                dict set port_registers $inst 1
+            }
+        }
+    }
+}
+
+set registers_mean [mean_clock_arrival $clock_port slow]
+set port_register_window 0.3
+set early_pins {}
+foreach inst [dict keys $port_registers] {
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq "" || [get_full_name [get_property $clock_pin clocks]] ne $clock_port} {
+        continue
+    }
+    set arrival [slow_arrival $clock_pin]
+    if {$arrival < $registers_mean - $port_register_window} {
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        dict lappend early_pins [[$iterm getNet] getName] [list $iterm $clock_pin]
+    }
+}
+
+set delay_master [[ord::get_db] findMaster $clock_balance_buffer]
+set delay_buffers 0
+set delay_report {}
+dict for {net_name entries} $early_pins {
+    set iterms [lmap entry $entries {lindex $entry 0}]
+    set probe [lindex $entries 0 1]
+    set before [slow_arrival $probe]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set stages 0
+    set reached $before
+    while {$reached < $registers_mean - 0.11 && $stages < 12} {
+        set upstream [[lindex $iterms 0] getNet]
+        set buffer [odb::dbInst_create [block] $delay_master port_register_delay_$delay_buffers]
+        set net [odb::dbNet_create [block] port_register_delay_net_$delay_buffers]
+        $net setSigType CLOCK
+        incr delay_buffers
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set iterms [list [$buffer findITerm A]]
+        set reached [slow_arrival $probe]
+        incr stages
+    }
+    lappend delay_report [format "%-40s %2d pins %7.3f -> %7.3f ns, %d buffers" \
+        $net_name [llength $entries] $before $reached $stages]
+}
+global_connect
+
+# The later capture costs the scan paths into the delayed registers their
+# hold (-0.27 ns on granted[0] SCD at the slow corner), and setup had
+# -0.005 ns left on the new extraction. scan_en is free in the flow's
+# constraints, so the shift paths are repaired with the others.
+set eco_setup_margin 0.02
+set eco_hold_margin 0.02
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Only new and resized cells move in legalization, so that no other wire
+# is lost.
+set locked {}
+set moved 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name]} {
+        lassign [dict get $masters $name] master status
+        if {$master eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+        lappend locked [list $inst $status]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        incr moved
+    }
+}
+detailed_placement
+foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+
+set antenna_route_rounds 3
+lassign [route_in_detail] markers antenna_rounds antenna_nets
+if {$markers || $antenna_nets} {
+    write_db $stage_dir/${top}_rejected.odb
+} else {
+    write_stage $top
+}
+
+extract_spef $stage_dir/eco.spef
+read_corner_spef $stage_dir/eco.spef
+set after_figures [report_corner_timing $stage_dir/timing.rpt]
+set after_mean [mean_clock_arrival $clock_port slow]
+
+set misses 0
+dict for {corner values} $after_figures {
+    lassign $values setup_wns setup_tns hold_wns hold_tns
+    if {$setup_wns < 0 || $hold_wns < 0} {
+        incr misses
+    }
+}
+
+set summary [open $stage_dir/summary.rpt w]
+write_corner_figures $summary "extracted, before" $before_figures
+write_corner_figures $summary "extracted, after" $after_figures
+puts $summary "widened_straps [llength $widened]"
+foreach line $widened {
+    puts $summary "  $line"
+}
+puts $summary "port_buffers [llength $port_buffers] $port_buffers"
+puts $summary [format "registers_mean_ns %.3f before, %.3f after" $registers_mean $after_mean]
+puts $summary "port_register_delay_buffers $delay_buffers"
+foreach line $delay_report {
+    puts $summary "  $line"
+}
+puts $summary "new_or_resized_cells $moved"
+puts $summary "drc_markers $markers"
+puts $summary "antenna_rounds $antenna_rounds"
+puts $summary "antenna_nets $antenna_nets"
+puts $summary "misses $misses"
+close $summary
+puts [exec cat $stage_dir/summary.rpt]
+
+if {$markers || $antenna_nets} {
+    error "ECO route left $markers markers and $antenna_nets antenna nets"
+}
