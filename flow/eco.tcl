@@ -71,6 +71,36 @@ global_route -end_incremental -allow_congestion
 
 lassign [route_in_detail] markers antenna_rounds antenna_nets
 
+# Shorts that the router cannot clear where new wires meet old ones: the
+# nets of each marker lose their wires and are routed again from their
+# guides, at most twice.
+proc marker_nets {path} {
+    set names {}
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "*srcs:*" $line]} {
+            foreach word [lrange [split [string trim $line] " "] 1 end] {
+                if {[string match net:* $word]} {
+                    dict set names [string range $word 4 end] 1
+                }
+            }
+        }
+    }
+    close $handle
+    return [dict keys $names]
+}
+set cleanup_rounds 0
+while {$markers && $cleanup_rounds < 2} {
+    incr cleanup_rounds
+    foreach name [marker_nets $stage_dir/drc.rpt] {
+        set net [[block] findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    lassign [route_in_detail] markers antenna_rounds antenna_nets
+}
+
 # Written before extraction, which drops the router's patches
 if {$markers || $antenna_nets} {
     write_db $stage_dir/${top}_rejected.odb
@@ -106,6 +136,7 @@ write_corner_figures $summary "extracted, before" $before_figures
 write_corner_figures $summary "extracted, after" $after_figures
 puts $summary "hold_buffers $hold_buffers"
 puts $summary "new_or_resized_cells $moved"
+puts $summary "marker_cleanup_rounds $cleanup_rounds"
 puts $summary "drc_markers $markers"
 puts $summary "antenna_rounds $antenna_rounds"
 puts $summary "antenna_nets $antenna_nets"

@@ -124,9 +124,17 @@ $(henan_rx_DIR)/eco/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
 	    flow/extract.tcl flow/top_eco.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
-	$(call top_openroad,flow/extract.tcl,eco,$(henan_rx_DIR)/route/henan_rx.odb,SPEF=$(henan_rx_DIR)/eco/routed.spef)
-	mv $(henan_rx_DIR)/eco/openroad.log $(henan_rx_DIR)/eco/extract.log
-	$(call top_openroad,flow/top_eco.tcl,eco,$(henan_rx_DIR)/route/henan_rx.odb,SPEF=$(henan_rx_DIR)/eco/routed.spef)
+	rm -f $@ $(henan_rx_DIR)/eco/summary_*.rpt
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	    input=$@; \
+	    test -f $$input || input=$(henan_rx_DIR)/route/henan_rx.odb; \
+	    $(call top_openroad,flow/extract.tcl,eco,$$input,SPEF=$(henan_rx_DIR)/eco/routed.spef); \
+	    mv $(henan_rx_DIR)/eco/openroad.log $(henan_rx_DIR)/eco/extract_$$round.log; \
+	    $(call top_openroad,flow/top_eco.tcl,eco,$$input,SPEF=$(henan_rx_DIR)/eco/routed.spef); \
+	    mv $(henan_rx_DIR)/eco/openroad.log $(henan_rx_DIR)/eco/openroad_$$round.log; \
+	    cp $(henan_rx_DIR)/eco/summary.rpt $(henan_rx_DIR)/eco/summary_$$round.rpt; \
+	    grep -q '^misses 0$$' $(henan_rx_DIR)/eco/summary.rpt && break; \
+	done; true
 
 # fill, final database, DEF, netlist and extracted timing
 $(henan_rx_DIR)/final/inputs.sha: $(henan_rx_DIR)/eco/henan_rx.odb FORCE
