@@ -24,3 +24,11 @@ henan_rx-place-8,2026-12-24,5515510,henan_rx,place,1.872,0.000,-0.548,0,,532463,
 henan_rx-cts-2,2026-12-24,fec7279,henan_rx,cts,1.340,0.000,0.080,,,,
 henan_rx-route-3,2026-12-24,fec7279,henan_rx,route,1.022,0.000,0.186,0,0,,
 henan_rx-final-1,2026-12-24,fec7279,henan_rx,final,0.570,0.000,0.052,,0,,
+ldpc_dec-cts-2,2026-12-24,c195e56,ldpc_dec,cts,0.030,0.000,0.049,,,,
+ldpc_dec-route-2,2026-12-24,c195e56,ldpc_dec,route,-0.158,-0.241,-0.245,0,0,,
+ldpc_dec-eco-2,2026-12-24,c195e56,ldpc_dec,eco,-0.035,-0.035,-0.027,,0,,
+ldpc_dec-final-2,2026-12-24,c195e56,ldpc_dec,final,-0.035,-0.035,-0.027,,0,354245,70.3
+ldpc_dec-eco-3,2026-12-24,a4e5f33,ldpc_dec,eco,0.377,0.000,0.030,,5,,
+henan_rx-eco-1,2026-12-24,c195e56,henan_rx,eco,0.225,0.000,0.014,,0,,
+henan_rx-eco-2,2026-12-24,a4e5f33,henan_rx,eco,0.208,0.000,0.034,,0,,
+henan_rx-final-2,2026-12-24,a4e5f33,henan_rx,final,0.208,0.000,0.034,,0,,

@@ -15,13 +15,17 @@ its spine.
 ![Routed partition ldpc_dec: four SRAM strips along its north edge, the logic columns between them and the band below](runs/ldpc_dec-route.png)
 
 The block is **not signed off**. RTL is frozen at `28fb2b0` (see the
-specification, section "RTL freeze"). The partition `ldpc_dec` is routed to
-GDS and has had a whole `signoff run`: 27 checks pass, DRC and LVS among
-them, and slack and electrical miss by small margins that are listed in
-`tb/pending`. The top level is routed to GDS on the partition's routed
-views, with no marker and no antenna net. Its `signoff run` was still
-running at this landing; the checks that it had finished are listed under
-Status, and every top timing item among them passed.
+specification, section "RTL freeze"). Both levels are routed to GDS. The
+partition `ldpc_dec` had a whole `signoff run` on its first final database
+(27 checks passed, DRC and LVS among them); its flow now repairs on
+sign-off's own extraction, and on the current final database sign-off's
+slack and electrical checks leave one hold endpoint at -0.005 ns and one
+pin at 343 fF, listed in `tb/pending`. The top level's ECO stage buffers
+the bare scan ports, widens the supply straps under the taps and brings the
+early port registers to the registers' mean clock arrival. The whole
+`signoff run` of either level on the current databases has not been made.
+Figures name their run and commit; the ECO pass is recorded in
+`runs/eco-2.rst`.
 
 ## Targets and results
 
@@ -34,9 +38,9 @@ figures are recorded in `runs/signoff.csv`.
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Clock | 102.4 MHz (9.766 ns) | all flows, benches and sign-off at 9.766 ns | |
-| Partition setup, signed off | no violation | -0.120 ns on one port path (bist_en); +0.035 ns in the flow's nominal extraction | `signoff run signoff/ldpc_dec.toml` on `ldpc_dec-final-1` (fec7279) |
-| Partition hold, signed off | no violation, 50 ps uncertainty | -0.031 ns on 3 scan inputs at the slow corner; fast corner met | same |
-| Partition DRC, LVS, antennas | none | none | same |
+| Partition setup, signed off | no violation | +0.077 ns (`signoff --only slack`); the first whole run had -0.120 ns | `ldpc_dec-final-2` (c195e56); first run `ldpc_dec-final-1` (fec7279) |
+| Partition hold, signed off | no violation, 50 ps uncertainty | -0.005 ns at the fast corner on one SRAM enable (listed); the first whole run had -0.031 ns | same |
+| Partition DRC, LVS, antennas | none | none | `ldpc_dec-final-1` (fec7279) |
 | Partition static IR drop | 0.6% (the specification's share of 2% at 1.25 x full load) | 0.35% on VSS, 0.06% on VDD | same |
 | Partition power, workload | (a part of full load) | 64.5 mW at the typical corner | same |
 | Idle and one-satellite power | at most 15% and 40% of full load | not measured: the top's power runs wait for its routed database; the partition draws 0.486 mW with its clock gated and 64.45 mW iterating alone | `runs/checks-1.rst` |
@@ -49,10 +53,11 @@ figures are recorded in `runs/signoff.csv`.
 | Cells | about 72,000 | 56,507 logic cells (top 17,991, partition 9,629 x 4) | synthesis of 28fb2b0 |
 | Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | CI, `signoff --only coverage` |
 | Top coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches (both levels' RTL) | CI, `signoff --only coverage` |
-| Top setup and hold, signed off | no violation | slack check passed, 60 of 60 items (func, shift and mbist at the slow, typical and fast corners); the flow's final figures are +0.570 ns setup and +0.233 / +0.052 ns hold | `signoff run signoff/henan_rx.toml` on `henan_rx-final-1` (fec7279) |
+| Top setup and hold, signed off | no violation | slack check passed, 60 of 60 items (func, shift and mbist at the slow, typical and fast corners); the flow's figures are +0.208 ns setup and +0.171 / +0.034 ns hold | `signoff --only slack` on `henan_rx-final-2` (a4e5f33) |
+| Top capacitance | Liberty limits | two pins over at the slow corner, 645.6 fF against 600 fF and 314.8 fF against 300 fF, both on nets into the partitions (listed) | `signoff --only electrical` on `henan_rx-final-2` (a4e5f33) |
 | Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets after two antenna rounds; sign-off's antenna, grid, parasitics and structure checks passed | `henan_rx-route-3`, same run |
-| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 1.0022% on VSS (listed), VDD within | same run |
-| Top port buffers | a buffer at every digital port | scan_in[2] and scan_out[2] unbuffered (listed) | same run |
+| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 1.0022% on VSS before the ECO widened the tap straps; not measured since | `henan_rx-final-1` (fec7279) |
+| Top port buffers | a buffer at every digital port | every port buffered; the ECO buffered scan_in[2] and scan_out[2] | `signoff --only electrical` on `henan_rx-final-2` (a4e5f33) |
 
 Cell counts are the logic cells of the synthesized netlists, buffers and
 tie cells aside. The partition came out at 9,629 cells against the plan's
@@ -90,41 +95,36 @@ Closed:
   SRAM).
 
 Open (each miss with its figure is listed in `tb/pending`):
-- Partition sign-off: slack (-0.120 ns setup on one port path, -0.031 ns
-  hold on three scan inputs) and electrical (two pins at 306 and 313 fF
-  against 300 fF, one clock buffer with a fanout of 16 against 8). The flow
-  repairs on the kit's nominal extraction, and sign-off's slow-corner
-  extraction costs these margins. The next ECO run keeps setup and hold
-  margins and splits such nets.
+- Partition sign-off on the current final database (`ldpc_dec-final-2`,
+  first ECO round): one hold endpoint at -0.005 ns at the fast corner and
+  one pin at 343 fF against 300 fF. The ECO's second round meets both in
+  the flow, but its detailed route stops on 5 Metal5 shorts along the band
+  under the SRAM strips, so it is not in the hand-off (`runs/eco-2.rst`).
+  The whole `signoff run` has not been repeated on this database.
+- Top: the ECO database `henan_rx-final-2` passes sign-off's slack check
+  (60 of 60) and the port buffer item. Its capacitance item fails on two
+  nets into the partitions, whose views now carry sign-off's slow
+  capacitance. The port-register skew and IR drop checks had not reported
+  at this landing, and the whole run has not been made. The top's routed
+  database predates the rebuild of its placement and clock tree on newer
+  partition views, so its make stamps are stale and the ECO, finishing and
+  GDS recipes were run by hand; a clean build reroutes the top.
 - The top bench's pool run fails: with the output held, a decoder holding
   two undelivered codewords takes a third, where the port document has the
   burst lost. The specification's claim rules, which the RTL follows, allow
   it. The run is left out of the bench's list so that coverage and mutants
-  stay judged.
+  stay judged. Which rule holds needs a decision, and a change of the
+  dispatcher would reopen the RTL freeze.
 - The top bench's eleven runs take 75 s together against the 40 s aim.
 - Gate-level simulation at the top fails from random starts, because the
   decoders, simulated as RTL there, get no power-on reset (a `tool:` row in
-  `tb/pending`; the four-state reset check `checks/xstate` stands in).
-- Top sign-off: the run on the routed top was cut by this landing. Of the
-  checks it finished, lock, design, size, placement, antenna, grid,
-  structure, parasitics, corners, slack (60 of 60), equiv, macros,
-  exceptions, constrained, sdc, coverage, routing, bench, power and LVS
-  passed. Electrical failed on the two unbuffered scan ports, clocks on
-  port-register skew (0.884 ns against 0.5 ns at the slow corner, 5 of 128
-  registers) and IR drop on VSS by a hair (1.0022% against 1.0%); gate
-  simulation stays open on its listed `tool:` row. All are listed with
-  their cause. Mutants, DRC and the levels check had not reported.
-- Flat timing across the hierarchy (`make check-flat-timing`, top final
-  netlist with both levels' sign-off extractions) fails only inside the
-  partitions, on the partition's own listed misses (-0.005 ns setup and
-  -0.073 ns hold as seen with the top's clock); every path across the
-  partition boundaries passes, with +1.249 ns setup and +0.250 / +0.070 ns
-  hold. MBIST through the TAP on both levels' final netlists passes.
-  Skew across the hierarchy (`make check-skew`) fails: the partitions'
-  port registers sit 0.6 to 0.8 ns off the top's at the slow corner, while
-  every crossing path meets timing (listed). Scan shift through the top's
-  chains on the final databases had not reported, and the idle,
-  one-satellite and full-load power figures have not run.
+  `tb/pending`; the four-state reset check `checks/xstate` stands in). It
+  was not run again on this sign-off version.
+- Flat timing and skew across the hierarchy (`make check-flat-timing`,
+  `make check-skew`) failed on the earlier routed design and have not run
+  on the ECO databases. Scan shift through the top's chains on the final
+  databases and the idle, one-satellite and full-load power figures have
+  not run.
 
 ## Building and testing
 
@@ -138,9 +138,9 @@ early sign-off of both levels and the project's own checks. Other targets:
 | `make ldpc_dec-synth` ... `ldpc_dec-place` | partition stages, each saving a database under `build/ldpc_dec/STAGE/` |
 | `make henan_rx-synth` ... `henan_rx-place` | top-level stages on the partition's views |
 | `make ldpc_dec-views` | the partition's LEF and one Liberty view per corner |
-| `make ldpc_dec-route`, `ldpc_dec-eco`, `ldpc_dec-final` | partition routing, the post-route ECO, fill and GDS |
+| `make ldpc_dec-route`, `ldpc_dec-eco`, `ldpc_dec-final` | partition routing, the post-route ECO in up to `ECO_ROUNDS` rounds, fill and GDS |
 | `make ldpc_dec-handoff` | the partition's hand-off views: GDS, LEF, one Liberty view per corner, netlist, SPEF, SDC |
-| `make henan_rx-cts` ... `henan_rx-gds` | top clock tree, routing, finishing and GDS on the partition's views |
+| `make henan_rx-cts` ... `henan_rx-gds` | top clock tree, routing, ECO (`henan_rx-eco`), finishing and GDS on the partition's views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (hours; outside CI) |
 | `make checks`, `make checks-reject` | the project's own checks, and each on its bad input |
 
