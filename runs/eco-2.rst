@@ -86,3 +86,25 @@ were built for, and added one hold buffer.
 
 ``henan_rx-final-2`` was finished and streamed from round 2 with the
 partition's round-1 GDS.
+
+Sign-off's checks on ``henan_rx-final-2`` (``--only`` runs, commit
+``a4e5f33``):
+
+.. table:: Top checks before and after the ECO
+
+   ========================= ================================= =================================
+   Item                      henan_rx-final-1                  henan_rx-final-2
+   ========================= ================================= =================================
+   slack                     60 of 60                          60 of 60
+   IR drop, VSS / VDD        1.0022% / under 1%                0.234% / 0.237%
+   port buffers              scan_in[2], scan_out[2] bare      pass
+   port-register skew, slow  0.884 ns, 5 of 128 over 0.5 ns    0.517 ns, 1 of 128 (irq)
+   capacitance, slow         pass                              2 pins over (645.6 and 314.8 fF)
+   ========================= ================================= =================================
+
+The edge straps carried most of the drop: 12 mV before, 2.8 mV after. The
+irq register drives an output that is not timed on ``clk``, so the ECO's
+search by timing paths missed it. The two capacitance misses are nets into
+the partitions, whose slow views now carry sign-off's capacitance scale.
+The other checks (DRC, LVS, power, gate simulation, mutants and the rest)
+were not run on this database.

@@ -56,7 +56,7 @@ figures are recorded in `runs/signoff.csv`.
 | Top setup and hold, signed off | no violation | slack check passed, 60 of 60 items (func, shift and mbist at the slow, typical and fast corners); the flow's figures are +0.208 ns setup and +0.171 / +0.034 ns hold | `signoff --only slack` on `henan_rx-final-2` (a4e5f33) |
 | Top capacitance | Liberty limits | two pins over at the slow corner, 645.6 fF against 600 fF and 314.8 fF against 300 fF, both on nets into the partitions (listed) | `signoff --only electrical` on `henan_rx-final-2` (a4e5f33) |
 | Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets after two antenna rounds; sign-off's antenna, grid, parasitics and structure checks passed | `henan_rx-route-3`, same run |
-| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 1.0022% on VSS before the ECO widened the tap straps; not measured since | `henan_rx-final-1` (fec7279) |
+| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 0.234% on VSS, 0.237% on VDD, from 1.0022% on VSS before the ECO widened the tap straps | `signoff --only ir` on `henan_rx-final-2` (a4e5f33) |
 | Top port-register skew | within 0.5 ns of the mean (with macros) | 0.517 ns, one register (irq) of 128 at the slow corner, from 0.884 ns on five before the ECO (listed) | `signoff --only clocks` on `henan_rx-final-2` (a4e5f33) |
 | Top port buffers | a buffer at every digital port | every port buffered; the ECO buffered scan_in[2] and scan_out[2] | `signoff --only electrical` on `henan_rx-final-2` (a4e5f33) |
 
@@ -107,8 +107,8 @@ Open (each miss with its figure is listed in `tb/pending`):
   nets into the partitions, whose views now carry sign-off's slow
   capacitance. Port-register skew fell from 0.884 ns on five registers to
   0.517 ns on one (irq, whose path the ECO did not find), against 0.5 ns.
-  The IR drop check had not reported at this landing, and the whole run
-  has not been made. The top's routed
+  IR drop passes at 0.234% on VSS (from 1.0022%). The whole run has not
+  been made on this database. The top's routed
   database predates the rebuild of its placement and clock tree on newer
   partition views, so its make stamps are stale and the ECO, finishing and
   GDS recipes were run by hand; a clean build reroutes the top.
