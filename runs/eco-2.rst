@@ -46,7 +46,7 @@ its detailed route stopped at 5 shorts on Metal5 between two new nets
 SRAM strips (y 508 to 525 um), where the macro grid leaves few Metal5
 tracks. The marker cleanup that followed (wires of the marker nets
 destroyed and routed again from their guides) stood at 10 markers when the
-run was stopped for this landing. The hand-off views and the final
+run was stopped unfinished. The hand-off views and the final
 database are those of round 1. Rerouting the marker nets from the same
 guides does not clear such shorts; the next attempt has to give them new
 guides or keep repair buffers off that band.
