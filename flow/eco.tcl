@@ -2,6 +2,7 @@
 # wires, the changed nets routed again in detail, antennas repaired
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
 load_corners_input
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/func.sdc
@@ -26,12 +27,7 @@ set eco_hold_margin 0.03
 # cells move in legalization: cells that moved lost their wires, and a
 # trial that let legalization move them all started detailed routing from
 # 15,000 markers.
-set masters {}
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
-        dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-    }
-}
+set masters [placed_masters]
 
 # Electrical with the test ports free, hold with scan_en free, as in the
 # earlier stages, then setup with the test ports held
@@ -44,28 +40,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 set_case_analysis 0 $test_ports
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 
-set locked {}
-set moved 0
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name]} {
-        lassign [dict get $masters $name] master status
-        if {$master eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-        } else {
-            $inst setPlacementStatus PLACED
-            incr moved
-        }
-        lappend locked [list $inst $status]
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        incr moved
-    }
-}
-detailed_placement
-foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-}
+set moved [legalize_changed $masters]
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
@@ -116,13 +91,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end
 
 # Another round runs while any path or pin still misses.
-set misses 0
-dict for {corner values} $after_figures {
-    lassign $values setup_wns setup_tns hold_wns hold_tns
-    if {$setup_wns < 0 || $hold_wns < 0} {
-        incr misses
-    }
-}
+set misses [timing_misses $after_figures]
 incr misses [regexp -all {\(VIOLATED\)} [exec cat $stage_dir/electrical.rpt]]
 
 set hold_buffers 0

@@ -93,7 +93,7 @@ $$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route/inputs.sha
 # while any path or pin misses. Each round extracts its input afresh.
 ECO_ROUNDS ?= 3
 $$($(1)_DIR)/eco/inputs.sha: $$($(1)_DIR)/route/$(1).odb FORCE
-	$$(call stamp,$$@,$$< flow/extract.tcl flow/eco.tcl flow/routed.tcl flow/load.tcl flow/levels/$(1).tcl \
+	$$(call stamp,$$@,$$< flow/extract.tcl flow/eco.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl flow/levels/$(1).tcl \
 	    $$(wildcard constraints/$(1)/*.sdc))
 
 $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha

@@ -3,6 +3,7 @@
 # the port registers that the tree clocks early
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
 
 define_corners slow fast
 set corner_files {
@@ -29,12 +30,7 @@ if {![grt::have_routes]} {
 read_corner_spef $::env(SPEF)
 set before_figures [report_corner_timing $stage_dir/timing_before.rpt]
 
-set masters {}
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
-        dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-    }
-}
+set masters [placed_masters]
 
 # Supply straps under the taps
 #
@@ -229,28 +225,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 
 # Only new and resized cells move in legalization, so that no other wire
 # is lost.
-set locked {}
-set moved 0
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name]} {
-        lassign [dict get $masters $name] master status
-        if {$master eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-        } else {
-            $inst setPlacementStatus PLACED
-            incr moved
-        }
-        lappend locked [list $inst $status]
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        incr moved
-    }
-}
-detailed_placement
-foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-}
+set moved [legalize_changed $masters]
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 
@@ -267,13 +242,7 @@ read_corner_spef $stage_dir/eco.spef
 set after_figures [report_corner_timing $stage_dir/timing.rpt]
 set after_mean [mean_clock_arrival $clock_port slow]
 
-set misses 0
-dict for {corner values} $after_figures {
-    lassign $values setup_wns setup_tns hold_wns hold_tns
-    if {$setup_wns < 0 || $hold_wns < 0} {
-        incr misses
-    }
-}
+set misses [timing_misses $after_figures]
 
 set summary [open $stage_dir/summary.rpt w]
 write_corner_figures $summary "extracted, before" $before_figures

@@ -121,7 +121,7 @@ $(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
 # buffers, port register clocks, setup and hold on the extracted wires
 $(henan_rx_DIR)/eco/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
-	    flow/extract.tcl flow/top_eco.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/extract.tcl flow/top_eco.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
 	rm -f $@ $(henan_rx_DIR)/eco/summary_*.rpt
