@@ -10,9 +10,9 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
-![Routed top level: four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+![Routed top level (henan_rx-final-2): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
-![Routed partition ldpc_dec: four SRAM strips along its north edge, the logic columns between them and the band below](runs/ldpc_dec-route.png)
+![Routed partition ldpc_dec (ldpc_dec-final-2): four SRAM strips along its north edge, the logic columns between them and the band below](runs/ldpc_dec-route.png)
 
 The block is **not signed off**. RTL is frozen at `28fb2b0` (see the
 specification, section "RTL freeze"). Both levels are routed to GDS. The
