@@ -6,7 +6,6 @@ source $::env(FLOW_DIR)/eco_steps.tcl
 load_corners_input
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/func.sdc
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 if {![grt::have_routes]} {
     error "$::env(INPUT) holds no global route"
@@ -34,8 +33,19 @@ set masters [placed_masters]
 global_route -start_incremental -allow_congestion
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
+
+# Resizing first, since it keeps the wires: drivers near their load limit
+# get the next size, and buffers ahead of hold misses become delay cells.
+# The repairs then buffer only what resizing left.
+set eco_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $eco_dont_use
+set cap_limits [liberty_cap_limits $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set slow_scene [lindex [sta::scenes] 0]
+set resized_for_load [size_up_loaded_drivers $cap_limits $slow_scene $electrical_margin $eco_dont_use]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 set_case_analysis 0 [get_ports test_mode]
+set delay_swaps [delay_cells_for_hold $cap_limits $slow_scene $eco_hold_margin $eco_setup_margin \
+    sg13g2_dlygate4sd1_1]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_case_analysis 0 $test_ports
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
@@ -103,6 +113,15 @@ foreach inst [[block] getInsts] {
 set summary [open $stage_dir/summary.rpt w]
 write_corner_figures $summary "extracted, before" $before_figures
 write_corner_figures $summary "extracted, after" $after_figures
+puts $summary "resized_for_load [dict size $resized_for_load]"
+dict for {name change} $resized_for_load {
+    puts $summary "  $name [join $change { -> }]"
+}
+puts $summary "delay_cells_for_hold [dict size $delay_swaps]"
+dict for {name change} $delay_swaps {
+    lassign $change old new old_hold new_hold
+    puts $summary [format "  %s %s -> %s, hold %.3f -> %.3f ns" $name $old $new $old_hold $new_hold]
+}
 puts $summary "hold_buffers $hold_buffers"
 puts $summary "new_or_resized_cells $moved"
 puts $summary "marker_cleanup_rounds $cleanup_rounds"

@@ -51,3 +51,150 @@ proc timing_misses {figures} {
     }
     return $misses
 }
+
+# Output pins' capacitance limits (pF) of one Liberty file, by cell and pin,
+# with the library's default for pins that give none
+proc liberty_cap_limits {path} {
+    set limits {}
+    set default 0.0
+    set cell ""
+    set pin ""
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+            set default $value
+        } elseif {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+            set pin ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> pin]} {
+        } elseif {[regexp {^\s*direction\s*:\s*"?output"?} $line] && $cell ne "" && $pin ne ""} {
+            if {![dict exists $limits $cell $pin]} {
+                dict set limits $cell $pin $default
+            }
+        } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne "" && $pin ne ""} {
+            dict set limits $cell $pin $value
+        }
+    }
+    close $handle
+    if {![dict size $limits]} {
+        error "no output pins read from $path"
+    }
+    return $limits
+}
+
+# A net's pin and wire capacitance (pF) at one scene
+proc net_load_pf {db_net scene} {
+    set net [sta::find_net [$db_net getName]]
+    if {$net eq "NULL" || $net eq ""} {
+        error "no timing net for [$db_net getName]"
+    }
+    return [expr {[sta::Net_capacitance $net $scene max] * 1e12}]
+}
+
+# Drivers whose load is within margin_pct of their capacitance limit at the
+# slow corner are replaced by the next larger cell of the same function.
+# Resizing keeps every wire, where a repair buffer adds a net that must be
+# routed among the old ones: in the partition's second ECO round, two long
+# repair nets across the band under the SRAM strips left Metal5 shorts
+# that the detailed router did not clear. Returns the resized cells.
+proc size_up_loaded_drivers {limits scene margin_pct dont_use} {
+    set resized {}
+    set sizes {}
+    foreach cell [dict keys $limits] {
+        if {[regexp {^(.*)_([0-9]+)$} $cell -> base size] && $cell ni $dont_use} {
+            dict lappend sizes $base $size
+        }
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set changed 0
+        foreach inst [[block] getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $limits $master] || ![regexp {^(.*)_([0-9]+)$} $master -> base size]} {
+                continue
+            }
+            set worst 0.0
+            dict for {pin limit} [dict get $limits $master] {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set load [net_load_pf [$iterm getNet] $scene]
+                set worst [expr {max($worst, $load / ($limit * (1.0 - $margin_pct / 100.0)))}]
+            }
+            if {$worst <= 1.0} {
+                continue
+            }
+            foreach larger [lsort -integer [dict get $sizes $base]] {
+                if {$larger <= $size} {
+                    continue
+                }
+                set candidate ${base}_$larger
+                set fits 1
+                dict for {pin limit} [dict get $limits $master] {
+                    if {![dict exists $limits $candidate $pin]} {
+                        set fits 0
+                    }
+                }
+                if {!$fits} {
+                    continue
+                }
+                replace_cell [$inst getName] $candidate
+                dict set resized [$inst getName] [list $master $candidate]
+                incr changed
+                break
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    return $resized
+}
+
+# Hold misses whose endpoint is driven by a plain buffer are mended by
+# making that buffer a delay cell, where every load of its net keeps its
+# setup margin and the delay cell is loaded to at most half its limit: no
+# new net, no new wire. Returns the swapped cells.
+proc delay_cells_for_hold {limits scene hold_margin setup_margin delay_master} {
+    set swapped {}
+    set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set drivers {}
+    foreach path $paths {
+        set iterm [sta::sta_to_db_pin [$path pin]]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [regexp {^sg13g2_buf_[0-9]+$} [[[$other getInst] getMaster] getName]]} {
+                dict set drivers [[$other getInst] getName] $net
+            }
+        }
+    }
+    dict for {name net} $drivers {
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        set delay_limit [tcl::mathfunc::min {*}[dict values [dict get $limits $delay_master]]]
+        if {[net_load_pf $net $scene] > 0.5 * $delay_limit} {
+            continue
+        }
+        set old_hold [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+        set master [[[[block] findInst $name] getMaster] getName]
+        replace_cell $name $delay_master
+        set new_hold [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_min}]]
+        set new_setup [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin slack_max}]]
+        if {$new_setup >= $setup_margin && $new_hold > $old_hold} {
+            dict set swapped $name [list $master $delay_master $old_hold $new_hold]
+        } else {
+            replace_cell $name $master
+        }
+    }
+    return $swapped
+}
