@@ -22,7 +22,6 @@ read_db $::env(INPUT)
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 if {![grt::have_routes]} {
     error "$::env(INPUT) holds no global route"
@@ -129,6 +128,23 @@ foreach bterm [[block] getBTerms] {
     lappend port_buffers $name
 }
 
+# Loads near their limits
+#
+# The partitions' views now carry the slow corner's input capacitance of
+# sign-off's extraction, higher than in the views that placement repaired
+# on: two nets into the partitions were 645.6 and 314.8 fF at sign-off,
+# against 600 and 300. Drivers are resized first, which keeps the wires,
+# and only what that leaves is buffered. The routed nets are timed on
+# sign-off's extraction (the ECO's figure for a net came within 1% of
+# sign-off's), so the margin need only cover the new nets, which are short.
+set eco_electrical_margin 5
+set eco_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $eco_dont_use
+set cap_limits [liberty_cap_limits $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set slow_scene [lindex [sta::scenes] 0]
+set resized_for_load [size_up_loaded_drivers $cap_limits $slow_scene $eco_electrical_margin $eco_dont_use]
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+
 # Port registers clocked early
 #
 # Port budgets count from the registers' mean clock arrival, and sign-off
@@ -142,6 +158,7 @@ proc slow_arrival {pin} {
 }
 
 set port_registers {}
+set output_registers {}
 foreach port [get_ports -quiet *] {
     set name [get_full_name $port]
     if {$name in [list $clock_port apb_pclk jtag_tck]} {
@@ -158,10 +175,17 @@ foreach port [get_ports -quiet *] {
     } else {
         set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 \
             -endpoint_path_count 1000 -unique_paths_to_endpoint]
+        # A path's pins run from its end back to its start, so the
+        # register is the one whose Q comes first from the start's side;
+        # the first pin is the port itself. Taking that first pin found
+        # no output register, and left irq 0.517 ns early at sign-off.
         foreach path $paths {
-            set inst [[lindex [[$path path] pins] 0] instance]
-            if {$inst ne "NULL"} {
-                dict set port_registers $inst 1
+            foreach pin [lreverse [[$path path] pins]] {
+                if {[string match */Q [get_full_name $pin]]} {
+                    dict set port_registers [$pin instance] 1
+                    dict set output_registers [$pin instance] 1
+                    break
+                }
             }
         }
     }
@@ -185,6 +209,13 @@ foreach inst [dict keys $port_registers] {
 set delay_master [[ord::get_db] findMaster $clock_balance_buffer]
 set delay_buffers 0
 set delay_report {}
+# A later round on an ECO database finds the earlier rounds' buffers, so
+# the names continue from the first free number.
+set delay_index 0
+while {[[block] findInst port_register_delay_$delay_index] ne "NULL" ||
+       [[block] findNet port_register_delay_net_$delay_index] ne "NULL"} {
+    incr delay_index
+}
 dict for {net_name entries} $early_pins {
     set iterms [lmap entry $entries {lindex $entry 0}]
     set probe [lindex $entries 0 1]
@@ -194,9 +225,10 @@ dict for {net_name entries} $early_pins {
     set reached $before
     while {$reached < $registers_mean - 0.11 && $stages < 12} {
         set upstream [[lindex $iterms 0] getNet]
-        set buffer [odb::dbInst_create [block] $delay_master port_register_delay_$delay_buffers]
-        set net [odb::dbNet_create [block] port_register_delay_net_$delay_buffers]
+        set buffer [odb::dbInst_create [block] $delay_master port_register_delay_$delay_index]
+        set net [odb::dbNet_create [block] port_register_delay_net_$delay_index]
         $net setSigType CLOCK
+        incr delay_index
         incr delay_buffers
         foreach iterm $iterms {
             $iterm connect $net
@@ -221,6 +253,8 @@ global_connect
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+set delay_swaps [delay_cells_for_hold $cap_limits $slow_scene $eco_hold_margin $eco_setup_margin \
+    sg13g2_dlygate4sd1_1]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
 # Only new and resized cells move in legalization, so that no other wire
@@ -253,6 +287,12 @@ foreach line $widened {
 }
 puts $summary "port_buffers [llength $port_buffers] $port_buffers"
 puts $summary [format "registers_mean_ns %.3f before, %.3f after" $registers_mean $after_mean]
+puts $summary "resized_for_load [dict size $resized_for_load]"
+dict for {name change} $resized_for_load {
+    puts $summary "  $name [join $change { -> }]"
+}
+puts $summary "delay_cells_for_hold [dict size $delay_swaps]"
+puts $summary "port_registers [dict size $port_registers], on output paths [dict size $output_registers]"
 puts $summary "port_register_delay_buffers $delay_buffers"
 foreach line $delay_report {
     puts $summary "  $line"
