@@ -90,7 +90,10 @@ $$($(1)_DIR)/route/$(1).odb: $$($(1)_DIR)/route/inputs.sha
 
 # ECO: hold and setup repaired on the extracted wires of the routed
 # database, and the changed nets routed again, in up to ECO_ROUNDS rounds
-# while any path or pin misses. Each round extracts its input afresh.
+# while any path or pin misses. Each round extracts its input afresh. A
+# later round whose detailed route is not clean is rejected (its database
+# is kept as LEVEL_rejected.odb) and the stage keeps the round before it,
+# whose misses its summary lists; a first round that fails stops the build.
 ECO_ROUNDS ?= 3
 $$($(1)_DIR)/eco/inputs.sha: $$($(1)_DIR)/route/$(1).odb FORCE
 	$$(call stamp,$$@,$$< flow/extract.tcl flow/eco.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl flow/levels/$(1).tcl \
@@ -103,8 +106,14 @@ $$($(1)_DIR)/eco/$(1).odb: $$($(1)_DIR)/eco/inputs.sha
 	    test -f $$$$input || input=$$($(1)_DIR)/route/$(1).odb; \
 	    $$(call openroad,flow/extract.tcl,$$($(1)_DIR)/eco/extract_$$$$round.log,$$($(1)_ENV) \
 	        STAGE_DIR=$$($(1)_DIR)/eco INPUT=$$$$input SPEF=$$($(1)_DIR)/eco/routed.spef); \
-	    $$(call openroad,flow/eco.tcl,$$($(1)_DIR)/eco/openroad_$$$$round.log,$$($(1)_ENV) \
-	        STAGE_DIR=$$($(1)_DIR)/eco INPUT=$$$$input SPEF=$$($(1)_DIR)/eco/routed.spef); \
+	    if ! $$($(1)_ENV) STAGE_DIR=$$($(1)_DIR)/eco INPUT=$$$$input SPEF=$$($(1)_DIR)/eco/routed.spef \
+	        $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/eco.tcl \
+	        > $$($(1)_DIR)/eco/openroad_$$$$round.log 2>&1; then \
+	        tail -n 5 $$($(1)_DIR)/eco/openroad_$$$$round.log; \
+	        test $$$$round -gt 1 || exit 1; \
+	        echo "ECO round $$$$round rejected; the stage keeps round $$$$((round - 1))"; \
+	        break; \
+	    fi; \
 	    cp $$($(1)_DIR)/eco/summary.rpt $$($(1)_DIR)/eco/summary_$$$$round.rpt; \
 	    grep -q '^misses 0$$$$' $$($(1)_DIR)/eco/summary.rpt && break; \
 	done; true
