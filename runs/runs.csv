@@ -32,3 +32,8 @@ ldpc_dec-eco-3,2026-12-24,a4e5f33,ldpc_dec,eco,0.377,0.000,0.030,,5,,
 henan_rx-eco-1,2026-12-24,c195e56,henan_rx,eco,0.225,0.000,0.014,,0,,
 henan_rx-eco-2,2026-12-24,a4e5f33,henan_rx,eco,0.208,0.000,0.034,,0,,
 henan_rx-final-2,2026-12-24,a4e5f33,henan_rx,final,0.208,0.000,0.034,,0,,
+ldpc_dec-eco-4,2026-12-24,409c4be,ldpc_dec,eco,0.402,0.000,0.016,,0,,
+ldpc_dec-eco-5,2026-12-24,409c4be,ldpc_dec,eco,0.402,0.000,0.032,,1,,
+ldpc_dec-final-3,2026-12-24,409c4be,ldpc_dec,final,0.402,0.000,0.016,,0,353973,70.2
+henan_rx-eco-3,2026-12-24,8af042d,henan_rx,eco,0.208,0.000,0.034,,0,,
+henan_rx-final-3,2026-12-24,8af042d,henan_rx,final,0.208,0.000,0.034,,0,,
