@@ -116,6 +116,11 @@ foreach bterm [[block] getBTerms] {
     set logic_net [$bterm getNet]
     $bterm disconnect
     $bterm connect $port_net
+    # The logic side must not keep the port's name, or the netlist merges
+    # it with the port.
+    if {[$logic_net getName] eq $name} {
+        $logic_net rename port_logic_$label
+    }
     if {[$bterm getIoType] eq "INPUT"} {
         [$buffer findITerm A] connect $port_net
         [$buffer findITerm X] connect $logic_net

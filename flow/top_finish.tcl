@@ -19,6 +19,23 @@ dict for {corner files} $corner_files {
 read_db $::env(INPUT)
 source $platform/setRC.tcl
 
+# A net that carries a port's name without being that port's net would be
+# merged with the port in the netlist and the DEF: the ECO's buffer on
+# scan_in[2] left the logic side of the buffer on the net named scan_in[2],
+# which sign-off then read as a port with two drivers and an undriven hold
+# buffer. Such a net is renamed; its wires stay.
+set renamed_nets {}
+foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        set label [string map {[ _ ] {}} $name]
+        $net rename port_logic_$label
+        lappend renamed_nets $name
+    }
+}
+puts "renamed_nets [llength $renamed_nets] $renamed_nets"
+
 # Plain fill only: the decap cells can break Metal1 spacing (M1.b).
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
@@ -65,5 +82,6 @@ foreach inst [[block] getInsts] {
     }
 }
 puts $summary "fill_cells $fillers"
+puts $summary "renamed_nets [llength $renamed_nets] $renamed_nets"
 close $summary
 puts [exec cat $stage_dir/summary.rpt]
