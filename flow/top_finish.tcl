@@ -34,6 +34,18 @@ foreach bterm [[block] getBTerms] {
         lappend renamed_nets $name
     }
 }
+# An input port whose net has another name is written as an unconnected
+# wire (write_verilog gives only outputs an assign), so each port's own
+# net takes the port's name once that name is free.
+foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getName] ne $name && [llength [$net getBTerms]] == 1 &&
+        [[block] findNet $name] eq "NULL"} {
+        lappend renamed_nets "[$net getName]->$name"
+        $net rename $name
+    }
+}
 puts "renamed_nets [llength $renamed_nets] $renamed_nets"
 
 # Plain fill only: the decap cells can break Metal1 spacing (M1.b).
