@@ -89,3 +89,64 @@ checks passed and one open::
 The open pin is listed in ``tb/pending``. Next: time the nets that an ECO
 adds at the extraction's scale, so that round 1 sizes such a buffer
 itself, or keep the band crossing's buffer near its driver.
+
+Top
+---
+
+Cause of the port-register miss. The ECO looked for the register of each
+output path at the path's first pin, but a path's pins run from its end
+back to its start, so the first pin was the port itself and no output
+register was found; ``irq`` stayed 0.517 ns early. The register is now the
+one whose Q comes first from the start's side (commit ``8af042d``). A trial
+that instead took every register joined to a port through buffers found
+5,180 of them (through the scan, reset and test nets), delayed 45 leaves
+with 272 buffers and lost 0.29 ns of setup; it was discarded.
+
+``henan_rx-eco-3`` ran the ECO's third round by hand on round 2's database,
+with the partition's views from ``ldpc_dec-eco-4``: 246 port registers, 109
+of them on output paths, two leaves delayed (``irq``'s among them, 4.739 to
+5.213 ns against the mean of 5.256 ns), three drivers into the partitions
+resized (``place5265``, ``place5274``, ``place5277`` to ``sg13g2_buf_2``),
+three buffers on the two remaining loaded nets and one hold buffer. The
+route ended with no marker; the flow's figures stayed at +0.208 ns setup
+and +0.170 / +0.034 ns hold.
+
+The first whole sign-off run on its finished database (``henan_rx-final-3``)
+failed structure: the ECO's buffer on ``scan_in[2]`` (from round 1) had
+left the logic side on a net named ``scan_in[2]``, and ``write_verilog``
+leaves an input port unconnected when its net has another name (outputs
+get an ``assign``). Sign-off read ``scan_in[2]`` as unread and the hold
+buffer behind it as undriven. Finishing now names each port's net after its
+port and renames any other net that carries a port's name (commits
+``fd70777`` and ``f06cb88``; ``henan_rx-final-5`` renamed five nets, wires
+unchanged), and the ECO's port buffers no longer leave such a net.
+
+Whole sign-off on ``henan_rx-final-5``
+--------------------------------------
+
+``signoff run signoff/henan_rx.toml -j 10 --record`` (about 62 minutes, DRC
+and mutants the longest) gave SIGNOFF OPEN, 27 checks passed and two open::
+
+   OPEN  gatesim      0 of 22 items passed   (the listed tool: row)
+   OPEN  levels       0 of 1 items passed
+     fail ldpc_dec: build/signoff/ldpc_dec/report.json says OPEN
+
+.. table:: Top sign-off figures
+
+   ====================== =====================================================
+   Item                   henan_rx-final-5 (f06cb88)
+   ====================== =====================================================
+   setup, hold            +0.347 ns, +0.034 ns (60 of 60 items)
+   electrical             28 of 28 (worst capacitance 54.4 of 64 fF on an SRAM
+                          output; fanout 8 of 8)
+   clocks                 27 of 27; clk port registers 0.487 ns from the mean
+                          (at most 0.5), apb_pclk 0.490 ns (at most 0.6)
+   IR drop                0.838% on VSS, 0.812% on VDD (at most 1.0%)
+   DRC, LVS, antenna      pass (862 deck rules)
+   power (full load)      277.8 mW at the typical corner, partitions included
+   mutants                26 of 30 and 15 of 20
+   ====================== =====================================================
+
+The IR figure is higher than the 0.234% that ``signoff --only ir`` read on
+``henan_rx-final-2``; the power check notes that each partition counts with
+the 64.57 mW of its own run, but the cause of the rise was not examined.

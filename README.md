@@ -10,22 +10,23 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
-![Routed top level (henan_rx-final-2): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+![Routed top level (henan_rx-final-5): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
-![Routed partition ldpc_dec (ldpc_dec-final-2): four SRAM strips along its north edge, the logic columns between them and the band below](runs/ldpc_dec-route.png)
+![Routed partition ldpc_dec (ldpc_dec-final-3): four SRAM strips along its north edge, the logic columns between them and the band below](runs/ldpc_dec-route.png)
 
 The block is **not signed off**. RTL is frozen at `28fb2b0` (see the
-specification, section "RTL freeze"). Both levels are routed to GDS. The
-partition `ldpc_dec` had a whole `signoff run` on its first final database
-(27 checks passed, DRC and LVS among them); its flow now repairs on
-sign-off's own extraction, and on the current final database sign-off's
-slack and electrical checks leave one hold endpoint at -0.005 ns and one
-pin at 343 fF, listed in `tb/pending`. The top level's ECO stage buffers
-the bare scan ports, widens the supply straps under the taps and brings the
-early port registers to the registers' mean clock arrival. The whole
-`signoff run` of either level on the current databases has not been made.
-Figures name their run and commit; the ECO pass is recorded in
-`runs/eco-2.rst`.
+specification, section "RTL freeze"). Both levels are routed to GDS and had
+a whole `signoff run` on their final databases, `ldpc_dec-final-3` and
+`henan_rx-final-5`; every miss is listed with its figure in `tb/pending`.
+The partition passes 28 checks, DRC and LVS among them, with +0.513 ns
+setup and +0.057 ns hold, and misses only on one pin at 345.8 fF against
+300 fF. The top passes 27 checks, DRC, LVS, slack (+0.347 ns setup, +0.034 ns
+hold), electrical, clocks and IR among them; it stays open on its
+gate-level simulation (a `tool:` row) and on the levels check, which waits
+for the partition's PASS. Figures name
+their run and commit; the ECO pass is recorded in `runs/eco-2.rst` and
+`runs/eco-3.rst`, the own checks on the final databases in
+`runs/checks-2.rst`.
 
 ## Targets and results
 
@@ -38,27 +39,32 @@ figures are recorded in `runs/signoff.csv`.
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Clock | 102.4 MHz (9.766 ns) | all flows, benches and sign-off at 9.766 ns | |
-| Partition setup, signed off | no violation | +0.077 ns (`signoff --only slack`); the first whole run had -0.120 ns | `ldpc_dec-final-2` (c195e56); first run `ldpc_dec-final-1` (fec7279) |
-| Partition hold, signed off | no violation, 50 ps uncertainty | -0.005 ns at the fast corner on one SRAM enable (listed); the first whole run had -0.031 ns | same |
-| Partition DRC, LVS, antennas | none | none | `ldpc_dec-final-1` (fec7279) |
-| Partition static IR drop | 0.6% (the specification's share of 2% at 1.25 x full load) | 0.35% on VSS, 0.06% on VDD | same |
-| Partition power, workload | (a part of full load) | 64.5 mW at the typical corner | same |
-| Idle and one-satellite power | at most 15% and 40% of full load | not measured: the top's power runs wait for its routed database; the partition draws 0.486 mW with its clock gated and 64.45 mW iterating alone | `runs/checks-1.rst` |
+| Partition setup, signed off | no violation | +0.513 ns (whole `signoff run`); the first whole run had -0.120 ns | `ldpc_dec-final-3` (409c4be); first run `ldpc_dec-final-1` (fec7279) |
+| Partition hold, signed off | no violation, 50 ps uncertainty | +0.057 ns; the first whole run had -0.031 ns | same |
+| Partition capacitance | Liberty limits | one pin over: fanout4787/X at 345.8 fF against 300 fF at the slow corner (listed) | same |
+| Partition DRC, LVS, antennas | none | none | `ldpc_dec-final-3` (409c4be) |
+| Partition static IR drop | 0.6% (the specification's share of 2% at 1.25 x full load) | 0.249% on VSS, 0.061% on VDD | same |
+| Partition power, workload | (a part of full load) | 64.57 mW at the typical corner | same |
+| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 6.5% and one satellite 28.6% of the 158.16 mW full load (10.31, 45.24 and 158.16 mW; partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-3` and `ldpc_dec-final-3` (`runs/checks-2.rst`) |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
-| Partition utilization | 56% | outline at 56% of the frozen netlist; 58.1% placed, 70.2% routed with clock tree and hold buffers | `ldpc_dec-place-6`, `ldpc_dec-final-1` |
+| Partition utilization | 56% | outline at 56% of the frozen netlist; 58.1% placed, 70.2% routed with clock tree and hold buffers | `ldpc_dec-place-6`, `ldpc_dec-final-3` |
 | Partition shape | 1.6:1 | 1,403.52 x 876.96 um die (1.600:1) | `make check-region-util` |
 | Channels between partitions | at most 30 um | 29.76 um | `make check-region-util` |
 | Flops behind clock gates | at least 90% | 98.0% of 17,683 (synthesized netlists) | `make check-gated-flops` |
 | Cells | about 72,000 | 56,507 logic cells (top 17,991, partition 9,629 x 4) | synthesis of 28fb2b0 |
 | Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | CI, `signoff --only coverage` |
 | Top coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches (both levels' RTL) | CI, `signoff --only coverage` |
-| Top setup and hold, signed off | no violation | slack check passed, 60 of 60 items (func, shift and mbist at the slow, typical and fast corners); the flow's figures are +0.208 ns setup and +0.171 / +0.034 ns hold | `signoff --only slack` on `henan_rx-final-2` (a4e5f33) |
-| Top capacitance | Liberty limits | two pins over at the slow corner, 645.6 fF against 600 fF and 314.8 fF against 300 fF, both on nets into the partitions (listed) | `signoff --only electrical` on `henan_rx-final-2` (a4e5f33) |
-| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets after two antenna rounds; sign-off's antenna, grid, parasitics and structure checks passed | `henan_rx-route-3`, same run |
-| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 0.234% on VSS, 0.237% on VDD, from 1.0022% on VSS before the ECO widened the tap straps | `signoff --only ir` on `henan_rx-final-2` (a4e5f33) |
-| Top port-register skew | within 0.5 ns of the mean (with macros) | 0.517 ns, one register (irq) of 128 at the slow corner, from 0.884 ns on five before the ECO (listed) | `signoff --only clocks` on `henan_rx-final-2` (a4e5f33) |
-| Top port buffers | a buffer at every digital port | every port buffered; the ECO buffered scan_in[2] and scan_out[2] | `signoff --only electrical` on `henan_rx-final-2` (a4e5f33) |
+| Top setup and hold, signed off | no violation | +0.347 ns setup, +0.034 ns hold; slack passed, 60 of 60 items (func, shift and mbist at the slow, typical and fast corners) | whole `signoff run` on `henan_rx-final-5` (f06cb88) |
+| Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items (the ECO resized three drivers into the partitions and buffered two nets) | same |
+| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-3`, `henan_rx-eco-3`, same run |
+| Top DRC and LVS | none | none (862 rules); LVS passed | same |
+| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 0.838% on VSS, 0.812% on VDD (0.234% on the ECO's earlier `--only ir` run; the rise was not examined) | same |
+| Top port-register skew | within 0.5 ns of the mean (with macros) | clocks passed, 27 of 27 items | same |
+| Flat timing across the hierarchy | no violation | every boundary path passes (setup +1.187 ns, hold +0.144 / +0.034 ns slow / fast); two top port paths miss in shift, -0.099 ns setup and -0.009 ns hold, whose budgets move with the flat mean clock arrival (listed) | `make check-flat-timing` (`runs/checks-2.rst`) |
+| Skew across the hierarchy | within the check's 0.10 ns of mean skew | +0.91 / -0.89 ns at the slow corner between the top's and the partitions' port registers (listed) | `make check-skew` (`runs/checks-2.rst`) |
+| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` (`runs/checks-2.rst`) |
+| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops on `ldpc_dec-final-3`; top: all 28 chains shift, 17,682 of 17,683 flops by shift latency, since chain 0 holds the falling-edge flop `jtag_tdo`, which passes its bit on within the cycle (listed) | `checks/scan_shift` (`runs/checks-2.rst`) |
 
 Cell counts are the logic cells of the synthesized netlists, buffers and
 tie cells aside. The partition came out at 9,629 cells against the plan's
@@ -86,32 +92,42 @@ Closed:
   reset crossing), mutants 26 of 30 and 15 of 20. CI runs coverage at both
   levels.
 - Partition flow to GDS: clock tree, global route without overflow, detailed
-  route without markers, antenna repair, a post-route ECO stage, fill and
-  GDS, and the hand-off views (`make ldpc_dec-handoff`).
-- The project's own checks that passed on this build (`runs/checks-1.rst`):
-  region utilization, shapes and channels, gated flops, four-state reset
-  simulation, scan shift through the partition's six chains on its final
-  database, and memory BIST through the TAP on the top's synthesized and the
-  partition's final netlist (clean, and with faults flagged at the right
-  SRAM).
+  route without markers, antenna repair, a post-route ECO stage that resizes
+  before it buffers and keeps the last clean round, fill and GDS, and the
+  hand-off views (`make ldpc_dec-handoff`).
+- Partition sign-off: a whole `signoff run` on `ldpc_dec-final-3` with 28
+  checks passed (`runs/eco-3.rst`).
+- Top to GDS on the partition's views, with an ECO stage that widens the
+  supply straps under the taps, buffers bare scan ports, brings early port
+  registers to the mean and repairs loads, and finishing that names each
+  port's net after its port.
+- The project's own checks on the final databases (`runs/checks-2.rst`):
+  the three power figures (idle 6.5% and one satellite 28.6% of full load),
+  memory BIST through the TAP on both final netlists (clean, and with faults
+  flagged at the right SRAM), scan shift through the partition's six chains;
+  earlier (`runs/checks-1.rst`) region utilization, shapes and channels,
+  gated flops (98.0%) and the four-state reset simulation.
 
 Open (each miss with its figure is listed in `tb/pending`):
-- Partition sign-off on the current final database (`ldpc_dec-final-2`,
-  first ECO round): one hold endpoint at -0.005 ns at the fast corner and
-  one pin at 343 fF against 300 fF. The ECO's second round meets both in
-  the flow, but its detailed route stops on 5 Metal5 shorts along the band
-  under the SRAM strips, so it is not in the hand-off (`runs/eco-2.rst`).
-  The whole `signoff run` has not been repeated on this database.
-- Top: the ECO database `henan_rx-final-2` passes sign-off's slack check
-  (60 of 60) and the port buffer item. Its capacitance item fails on two
-  nets into the partitions, whose views now carry sign-off's slow
-  capacitance. Port-register skew fell from 0.884 ns on five registers to
-  0.517 ns on one (irq, whose path the ECO did not find), against 0.5 ns.
-  IR drop passes at 0.234% on VSS (from 1.0022%). The whole run has not
-  been made on this database. The top's routed
-  database predates the rebuild of its placement and clock tree on newer
-  partition views, so its make stamps are stale and the ECO, finishing and
-  GDS recipes were run by hand; a clean build reroutes the top.
+- Partition: one pin over its capacitance limit, `fanout4787/X` at 345.8 fF
+  against 300 fF at the slow corner, a repair buffer that the ECO's first
+  round timed on its global route. The second round resizes it, but its
+  detailed route stops on one Metal5 short under the SRAM strips, also after
+  both nets got new global routes, so the stage keeps round 1
+  (`runs/eco-3.rst`).
+- Top: the whole `signoff run` on `henan_rx-final-5` is OPEN on two
+  checks only: gate-level simulation (`tool:` row below) and levels, which
+  passes once the partition passes.
+- Scan: chain 0 of the top holds the falling-edge flop `jtag_tdo` between
+  rising-edge flops, so it shifts 1,364 flops in 1,363 cycles, and its
+  half-cycle shift path from `scan_en` is the flat timing's -0.099 ns. The
+  stitching should put falling-edge flops at a chain's end, or behind a
+  lockup latch.
+- Flat timing misses on two top port paths in shift mode (-0.099 ns setup,
+  -0.009 ns hold), whose budgets count from the flat netlist's mean clock
+  arrival; skew across the hierarchy is +0.91 / -0.89 ns against the check's
+  0.10 ns, with every crossing path met. Both need the partitions' port
+  registers nearer the top's clock, which this pass did not change.
 - The top bench's pool run fails: with the output held, a decoder holding
   two undelivered codewords takes a third, where the port document has the
   burst lost. The specification's claim rules, which the RTL follows, allow
@@ -121,13 +137,13 @@ Open (each miss with its figure is listed in `tb/pending`):
 - The top bench's eleven runs take 75 s together against the 40 s aim.
 - Gate-level simulation at the top fails from random starts, because the
   decoders, simulated as RTL there, get no power-on reset (a `tool:` row in
-  `tb/pending`; the four-state reset check `checks/xstate` stands in). It
-  was not run again on this sign-off version.
-- Flat timing and skew across the hierarchy (`make check-flat-timing`,
-  `make check-skew`) failed on the earlier routed design and have not run
-  on the ECO databases. Scan shift through the top's chains on the final
-  databases and the idle, one-satellite and full-load power figures have
-  not run.
+  `tb/pending`, failing the same way on signoff 1.6d; the four-state reset
+  check `checks/xstate` stands in).
+- The top's routed database predates the rebuild of its placement and clock
+  tree on newer partition views, so its make stamps are stale: its ECO
+  rounds, finishing and GDS were run by hand with the committed scripts
+  (`runs/eco-2.rst`, `runs/eco-3.rst`), and a clean build places and routes
+  the top again.
 
 ## Building and testing
 
