@@ -37,15 +37,9 @@ unset_case_analysis $test_ports
 # Resizing first, since it keeps the wires: drivers near their load limit
 # get the next size, and buffers ahead of hold misses become delay cells.
 # The repairs then buffer only what resizing left.
-set eco_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_dont_use $eco_dont_use
-set cap_limits [liberty_cap_limits $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set slow_scene [lindex [sta::scenes] 0]
-set resized_for_load [size_up_loaded_drivers $cap_limits $slow_scene $electrical_margin $eco_dont_use]
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set resized_for_load [repair_loads $electrical_margin]
 set_case_analysis 0 [get_ports test_mode]
-set delay_swaps [delay_cells_for_hold $cap_limits $slow_scene $eco_hold_margin $eco_setup_margin \
-    sg13g2_dlygate4sd1_1]
+set delay_swaps [delay_cells_for_hold $eco_hold_margin $eco_setup_margin]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_case_analysis 0 $test_ports
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin

@@ -81,6 +81,26 @@ proc liberty_cap_limits {path} {
     return $limits
 }
 
+# Cells that the ECO repairs may not use, and the slow corner's output
+# limits, which resizing and the hold repair's delay cells are held to
+set eco_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set eco_cap_limits [liberty_cap_limits $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+
+# The slow corner's scene: the ECO stages define the slow corner first.
+proc slow_scene {} {
+    return [lindex [sta::scenes] 0]
+}
+
+# Loads near their limits: drivers are resized first, which keeps the
+# wires, and repair_design buffers only what that leaves, both at
+# margin_pct. Returns the resized cells.
+proc repair_loads {margin_pct} {
+    set_dont_use $::eco_dont_use
+    set resized [size_up_loaded_drivers $::eco_cap_limits [slow_scene] $margin_pct $::eco_dont_use]
+    repair_design -slew_margin $margin_pct -cap_margin $margin_pct
+    return $resized
+}
+
 # A net's pin and wire capacitance (pF) at one scene
 proc net_load_pf {db_net scene} {
     set net [sta::find_net [$db_net getName]]
@@ -154,8 +174,10 @@ proc size_up_loaded_drivers {limits scene margin_pct dont_use} {
 # making that buffer a delay cell, where every load of its net keeps its
 # setup margin and the delay cell is loaded to at most half its limit: no
 # new net, no new wire. Returns the swapped cells.
-proc delay_cells_for_hold {limits scene hold_margin setup_margin delay_master} {
+proc delay_cells_for_hold {hold_margin setup_margin {delay_master sg13g2_dlygate4sd1_1}} {
     set swapped {}
+    set scene [slow_scene]
+    set delay_limit [tcl::mathfunc::min {*}[dict values [dict get $::eco_cap_limits $delay_master]]]
     set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
         -endpoint_path_count 1 -unique_paths_to_endpoint]
     set drivers {}
@@ -181,7 +203,6 @@ proc delay_cells_for_hold {limits scene hold_margin setup_margin delay_master} {
             }
             sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }]
-        set delay_limit [tcl::mathfunc::min {*}[dict values [dict get $limits $delay_master]]]
         if {[net_load_pf $net $scene] > 0.5 * $delay_limit} {
             continue
         }

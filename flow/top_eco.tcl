@@ -116,11 +116,6 @@ foreach bterm [[block] getBTerms] {
     set logic_net [$bterm getNet]
     $bterm disconnect
     $bterm connect $port_net
-    # The logic side must not keep the port's name, or the netlist merges
-    # it with the port.
-    if {[$logic_net getName] eq $name} {
-        $logic_net rename port_logic_$label
-    }
     if {[$bterm getIoType] eq "INPUT"} {
         [$buffer findITerm A] connect $port_net
         [$buffer findITerm X] connect $logic_net
@@ -143,12 +138,7 @@ foreach bterm [[block] getBTerms] {
 # sign-off's extraction (the ECO's figure for a net came within 1% of
 # sign-off's), so the margin need only cover the new nets, which are short.
 set eco_electrical_margin 5
-set eco_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_dont_use $eco_dont_use
-set cap_limits [liberty_cap_limits $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set slow_scene [lindex [sta::scenes] 0]
-set resized_for_load [size_up_loaded_drivers $cap_limits $slow_scene $eco_electrical_margin $eco_dont_use]
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+set resized_for_load [repair_loads $eco_electrical_margin]
 
 # Port registers clocked early
 #
@@ -258,8 +248,7 @@ global_connect
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-set delay_swaps [delay_cells_for_hold $cap_limits $slow_scene $eco_hold_margin $eco_setup_margin \
-    sg13g2_dlygate4sd1_1]
+set delay_swaps [delay_cells_for_hold $eco_hold_margin $eco_setup_margin]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
 # Only new and resized cells move in legalization, so that no other wire
