@@ -51,7 +51,8 @@ Its detailed route then stopped at one short::
 
 ``net4777`` is the long net of ``fanout4787``; ``net1792`` runs 834 um from
 ``place1796`` to ``bank_wr_data[25]`` along Metal5 at y 514.5 um. A second
-try of the round ran from the same database with a cleanup that destroyed
+try of the round (``ldpc_dec-eco-6``, run by hand, the cleanup never
+committed) ran from the same database with a cleanup that destroyed
 the wires of both marker nets and gave them new global routes (a pin taken
 off and put back marks a net for the incremental global route). The short
 came back at the same point after both cleanup rounds, so that cleanup is
@@ -98,7 +99,7 @@ output path at the path's first pin, but a path's pins run from its end
 back to its start, so the first pin was the port itself and no output
 register was found; ``irq`` stayed 0.517 ns early. The register is now the
 one whose Q comes first from the start's side (commit ``8af042d``). A trial
-that instead took every register joined to a port through buffers found
+(``henan_rx-eco-3t``, uncommitted) that instead took every register joined to a port through buffers found
 5,180 of them (through the scan, reset and test nets), delayed 45 leaves
 with 272 buffers and lost 0.29 ns of setup; it was discarded.
 
@@ -119,7 +120,8 @@ get an ``assign``). Sign-off read ``scan_in[2]`` as unread and the hold
 buffer behind it as undriven. Finishing now names each port's net after its
 port and renames any other net that carries a port's name (commits
 ``fd70777`` and ``f06cb88``; ``henan_rx-final-5`` renamed five nets, wires
-unchanged), and the ECO's port buffers no longer leave such a net.
+unchanged). Finishing is the one place that keeps port and net names
+apart, for whatever an ECO round leaves.
 
 Whole sign-off on ``henan_rx-final-5``
 --------------------------------------
