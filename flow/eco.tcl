@@ -11,14 +11,14 @@ if {![grt::have_routes]} {
     error "$::env(INPUT) holds no global route"
 }
 
-# The routed wires' extraction, made in a session of its own. On a routed
-# design the repair times unchanged nets on it and estimates the nets that
-# it changes from their global route.
+# The routed wires' extraction, made in a session of its own. The repairs
+# time unchanged nets on it. A net that they add has only its pins' load
+# until it is routed, so new drivers are sized by hand (size_new_drivers).
 read_corner_spef $::env(SPEF)
 set before_figures [report_corner_timing $stage_dir/timing_before.rpt]
 
 # The repair reads the sign-off corners' extraction, so its margins cover
-# only the nets that it changes, which it times from their global route.
+# only the nets that it changes.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 

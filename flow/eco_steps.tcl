@@ -93,11 +93,102 @@ proc slow_scene {} {
 
 # Loads near their limits: drivers are resized first, which keeps the
 # wires, and repair_design buffers only what that leaves, both at
-# margin_pct. Returns the resized cells.
+# margin_pct. The buffers that it adds are then sized for their new nets.
+# Returns the resized cells.
 proc repair_loads {margin_pct} {
     set_dont_use $::eco_dont_use
     set resized [size_up_loaded_drivers $::eco_cap_limits [slow_scene] $margin_pct $::eco_dont_use]
+    set before {}
+    foreach inst [[block] getInsts] {
+        dict set before [$inst getName] 1
+    }
     repair_design -slew_margin $margin_pct -cap_margin $margin_pct
+    set added [size_new_drivers $before $::eco_cap_limits [slow_scene] $margin_pct $::eco_dont_use]
+    return [dict merge $resized $added]
+}
+
+# Signal wire capacitance per micron (pF) at the slow corner: the
+# platform's figure, scaled as the level's estimates are
+proc slow_wire_pf_per_um {} {
+    set handle [open $::platform/setRC.tcl]
+    set settings [read $handle]
+    close $handle
+    if {![regexp -line {^set_wire_rc -signal .*-capacitance ([0-9.eE+-]+)} $settings -> per_um]} {
+        error "no signal wire capacitance in $::platform/setRC.tcl"
+    }
+    return [expr {$per_um * [dict get $::wire_capacitance_scale slow]}]
+}
+
+# A net's half perimeter (um) over its pins and ports
+proc net_half_perimeter {db_net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$db_net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [um [expr {$dx + $dy}]]
+}
+
+# Cells that a repair added drive nets that have no parasitics yet, since
+# the routed nets' extraction stands in for estimates and a new net has no
+# wire until it is routed: in the partition's first ECO round, repair_design
+# gave a 1,300 um net a sg13g2_buf_1 that it saw at 22 fF, and sign-off
+# read 346 fF against 300. Each new driver gets the smallest size of its
+# function whose limit, less margin_pct, covers its pins and its half
+# perimeter of wire. Returns the resized cells.
+proc size_new_drivers {before limits scene margin_pct dont_use} {
+    set per_um [slow_wire_pf_per_um]
+    set resized {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $before $name] || ![dict exists $limits $master] ||
+            ![regexp {^(.*)_([0-9]+)$} $master -> base size]} {
+            continue
+        }
+        set load 0.0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                set load [expr {max($load, [net_load_pf $net $scene] + [net_half_perimeter $net] * $per_um)}]
+            }
+        }
+        set candidates [lsort -integer [lmap cell [dict keys $limits] {
+            if {$cell in $dont_use || ![regexp "^${base}_(\[0-9\]+)\$" $cell -> larger] || $larger < $size} {
+                continue
+            }
+            set larger
+        }]]
+        if {![llength $candidates]} {
+            continue
+        }
+        foreach larger $candidates {
+            set limit [tcl::mathfunc::min {*}[dict values [dict get $limits ${base}_$larger]]]
+            if {$load <= $limit * (1.0 - $margin_pct / 100.0)} {
+                break
+            }
+        }
+        if {$larger != $size} {
+            replace_cell $name ${base}_$larger
+            dict set resized $name [list $master ${base}_$larger]
+        }
+    }
     return $resized
 }
 

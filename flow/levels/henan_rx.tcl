@@ -121,3 +121,8 @@ set repair_margin 30
 
 # routing
 set antenna_margin 10
+
+# Wire capacitance against the platform's figures, by corner, for the nets
+# that an ECO adds: the kit's extraction rules read about 1.2 times the
+# platform's per-micron figures, scaled by 1.12 at the slow corner.
+set wire_capacitance_scale {slow 1.35 fast 1.06}
