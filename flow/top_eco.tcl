@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
 
 define_corners slow fast
 set corner_files {
@@ -128,6 +129,9 @@ foreach bterm [[block] getBTerms] {
     lappend port_buffers $name
 }
 
+# Lockup latches ahead of falling-edge scan flops
+set scan_latches [scan_lockup_latches $scan_chains]
+
 # Loads near their limits
 #
 # The partitions' views now carry the slow corner's input capacitance of
@@ -243,13 +247,16 @@ global_connect
 
 # The later capture costs the scan paths into the delayed registers their
 # hold (-0.27 ns on granted[0] SCD at the slow corner), and setup had
-# -0.005 ns left on the new extraction. scan_en is free in the flow's
-# constraints, so the shift paths are repaired with the others.
+# -0.005 ns left on the new extraction. Hold is repaired with scan_en
+# free, so that the shift paths, the lockup latches' among them, are
+# repaired with the others.
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
 set delay_swaps [delay_cells_for_hold $eco_hold_margin $eco_setup_margin]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells move in legalization, so that no other wire
 # is lost.
@@ -280,6 +287,7 @@ foreach line $widened {
     puts $summary "  $line"
 }
 puts $summary "port_buffers [llength $port_buffers] $port_buffers"
+puts $summary "scan_lockup_latches [llength $scan_latches] $scan_latches"
 puts $summary [format "registers_mean_ns %.3f before, %.3f after" $registers_mean $after_mean]
 puts $summary "resized_for_load [dict size $resized_for_load]"
 dict for {name change} $resized_for_load {

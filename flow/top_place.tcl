@@ -1,6 +1,7 @@
 # Top placement: port buffers, global placement, scan chains, repair,
 # legal placement and global route
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/scan_order.tcl
 read_libs
 read_liberty $::env(PARTITION_VIEWS)/${partition}_slow.lib
 read_db $::env(INPUT)
@@ -59,6 +60,7 @@ set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
     -scan_enable_name_pattern $scan_enable_port \
     -scan_in_name_pattern "scan_in\[{}\]" -scan_out_name_pattern "scan_out\[{}\]"
 execute_dft_plan
+scan_lockup_latches $scan_chains
 foreach inst [[block] getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
         continue

@@ -69,6 +69,11 @@ names = ["s_axis_tdata[22]", "s_axis_tdata[23]", "s_axis_tdata[24]", "s_axis_tda
          "s_axis_tdata[27]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "bits 31 to 22 of a sample word are zero by the port definition, and the input stage takes only the sample and the carrier tag"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch of scan chain 0, open while the falling-edge jtag_tdo flop's clock is high, so that the flop shifts a bit of its own rather than a copy of its rising-edge predecessor"
+
 # Clock-domain crossings. Registers go by their netlist names: the
 # mbist_ctrl flops that drive the TAP are named after the top's nets
 # (start_acknowledge, start_armed, status_done, status_fail, and bist_run

@@ -286,8 +286,14 @@ Update-IR loads the instruction. ``jtag_tdo`` shows bit 0 of the selected
 register during Shift-IR and Shift-DR and is 0 otherwise. It comes from the
 TAP's only falling-edge flop, which takes that value half a period after each
 rising edge and holds it through the next rising edge. In test mode the flop
-takes the inverted test clock. It must sit at the end of a scan chain, where
-the opposite edge needs no lockup latch.
+takes the inverted test clock. Stitching places it among rising-edge flops
+in chain 0, and there it would copy its predecessor half a cycle after that
+changes, so the chain would shift one bit fewer than it has flops. A lockup
+latch (``scan_lockup_0``, ``sg13g2_dllrq_1``) is therefore placed ahead of
+it. The latch is open while the flop's clock is high and holds the
+predecessor's old bit through the rising edge, so the flop shifts a bit of
+its own. The same holds at a chain's end, which is why the flop is not
+moved there.
 
 ``MBIST_RUN`` raises the start request when the TAP leaves Update-IR or
 Update-DR for Run-Test/Idle with ``MBIST_RUN`` as the instruction (the new one

@@ -205,7 +205,9 @@ Placement
 
 Placement (``flow/top_place.tcl``) buffers every port, places the cells
 timing-driven at a target density of 0.60, stitches the top's four scan
-chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, and repairs slew,
+chains on ``scan_in[3:0]`` and ``scan_out[3:0]`` with a lockup latch ahead
+of each falling-edge flop that follows a rising-edge one (only ``jtag_tdo``,
+see the TAP section of the specification), and repairs slew,
 capacitance, fanout and setup at the slow corner against the partition's
 slow view. The test ports are held by case analysis in function mode, and
 the repair skips held nets, so ``scan_en`` and ``test_mode`` are repaired

@@ -70,7 +70,7 @@ $(henan_rx_DIR)/pdn/henan_rx.odb: $(henan_rx_DIR)/pdn/inputs.sha
 # placement, scan chains, repair and global route
 $(henan_rx_DIR)/place/inputs.sha: $(henan_rx_DIR)/pdn/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
-	    flow/top_place.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/top_place.tcl flow/scan_order.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/place/henan_rx.odb: $(henan_rx_DIR)/place/inputs.sha
 	$(call top_openroad,flow/top_place.tcl,place,$(henan_rx_DIR)/pdn/henan_rx.odb)
@@ -121,7 +121,7 @@ $(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
 # buffers, port register clocks, setup and hold on the extracted wires
 $(henan_rx_DIR)/eco/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
-	    flow/extract.tcl flow/top_eco.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/extract.tcl flow/top_eco.tcl flow/eco_steps.tcl flow/scan_order.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
 	rm -f $@ $(henan_rx_DIR)/eco/summary_*.rpt
