@@ -44,3 +44,5 @@ henan_rx-eco-3t,2026-12-24,409c4be-dirty,henan_rx,eco,-0.082,-0.110,0.003,,0,,
 ldpc_dec-eco-7,2026-12-24,f78e880,ldpc_dec,eco,0.408,0.000,0.026,,0,,
 ldpc_dec-final-4,2026-12-24,f78e880,ldpc_dec,final,0.408,0.000,0.026,,0,353975,70.2
 henan_rx-eco-4t,2026-12-24,e0fda28-dirty,henan_rx,eco,-2.778,-2.778,0.034,,0,,
+henan_rx-eco-4,2026-12-24,f19db49,henan_rx,eco,0.208,0.000,0.034,,0,,
+henan_rx-final-6,2026-12-25,f19db49,henan_rx,final,0.208,0.000,0.034,,0,634131,
