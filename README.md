@@ -149,7 +149,7 @@ early sign-off of both levels and the project's own checks. Other targets:
 |---|---|
 | `make ldpc_dec-synth` ... `ldpc_dec-place` | partition stages, each saving a database under `build/ldpc_dec/STAGE/` |
 | `make henan_rx-synth` ... `henan_rx-place` | top-level stages on the partition's views |
-| `make ldpc_dec-views` | the partition's LEF and one Liberty view per corner |
+| `make ldpc_dec-views` | the partition's LEF and one Liberty view per corner, from its placed database unless `ABSTRACT_STAGE` names another stage (`make ldpc_dec-handoff` writes them from the final one, which the routed top needs) |
 | `make ldpc_dec-route`, `ldpc_dec-eco`, `ldpc_dec-final` | partition routing, the post-route ECO in up to `ECO_ROUNDS` rounds, fill and GDS |
 | `make ldpc_dec-handoff` | the partition's hand-off views: GDS, LEF, one Liberty view per corner, netlist, SPEF, SDC |
 | `make henan_rx-cts` ... `henan_rx-gds` | top clock tree, routing, ECO (`henan_rx-eco`), finishing and GDS on the partition's views |
