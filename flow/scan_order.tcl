@@ -40,10 +40,9 @@ proc net_driver {net} {
     return ""
 }
 
-# A falling-edge flop has an odd number of inverters between its clock pin
-# and the first cell upstream that is neither a buffer nor an inverter.
-proc falling_edge_flop {inst} {
-    set inverters 0
+# Buffers and inverters from a flop's clock pin up to the first other cell
+proc clock_path_cells {inst} {
+    set cells {}
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver [net_driver $net]
@@ -51,13 +50,24 @@ proc falling_edge_flop {inst} {
             break
         }
         set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if {[regexp {^sg13g2_inv_} $master]} {
-            incr inverters
-        } elseif {![regexp {^sg13g2_buf_} $master]} {
+        if {![regexp {^sg13g2_(inv|buf)_} [[$cell getMaster] getName]]} {
             break
         }
+        lappend cells $cell
         set net [[$cell findITerm A] getNet]
+    }
+    return $cells
+}
+
+proc clock_inverter {cell} {
+    return [regexp {^sg13g2_inv_} [[$cell getMaster] getName]]
+}
+
+# A falling-edge flop has an odd number of inverters on that path.
+proc falling_edge_flop {inst} {
+    set inverters 0
+    foreach cell [clock_path_cells $inst] {
+        incr inverters [clock_inverter $cell]
     }
     return [expr {$inverters % 2}]
 }
@@ -132,18 +142,10 @@ proc scan_chain {k} {
 
 # The net ahead of the inverter nearest to a falling-edge flop's clock pin
 proc inverted_clock_net {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq "" || [is_port $driver]} {
-            break
+    foreach cell [clock_path_cells $inst] {
+        if {[clock_inverter $cell]} {
+            return [[$cell findITerm A] getNet]
         }
-        set cell [$driver getInst]
-        set upstream [[$cell findITerm A] getNet]
-        if {[regexp {^sg13g2_inv_} [[$cell getMaster] getName]]} {
-            return $upstream
-        }
-        set net $upstream
     }
     error "no clock inverter ahead of [$inst getName]"
 }
