@@ -72,72 +72,61 @@ proc falling_edge_flop {inst} {
     return [expr {$inverters % 2}]
 }
 
-# The way back from a scan input (a flop's SCD or an output port) through
-# buffers to the flop or input port that feeds it. Returns {source entry
-# first_net}: source is the feeding flop, or the port's name, entry is the
-# terminal on first_net that starts the way to the scan input, and
-# first_net is the net that the source drives, or the one behind the
-# input port's own buffer. Returns an empty list where other logic or a
-# tie cell feeds the scan input.
-proc scan_source {net entry} {
+# The flop or input port that feeds a scan input, back through buffers,
+# delay cells and lockup latches: a flop, a port's name, or an empty string
+# where other logic or a tie cell feeds it
+proc scan_source {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [net_driver $net]
         if {$driver eq ""} {
-            return {}
+            return ""
         }
         if {[is_port $driver]} {
-            return [list [$driver getName] $entry $net]
+            return [$driver getName]
         }
         set cell [$driver getInst]
         if {[$cell findITerm SCD] ne "NULL" && [$driver getMTerm] eq [[$cell getMaster] findMTerm Q]} {
-            return [list $cell $entry $net]
+            return $cell
         }
         set pass [scan_pass_pin $cell]
         if {$pass eq ""} {
-            return {}
+            return ""
         }
-        set upstream [[$cell findITerm $pass] getNet]
-        set upstream_driver [net_driver $upstream]
-        if {$upstream_driver ne "" && [is_port $upstream_driver] &&
-            [string match scan_in* [$upstream_driver getName]]} {
-            return [list [$upstream_driver getName] $entry $net]
-        }
-        set entry [$cell findITerm $pass]
-        set net $upstream
+        set net [[$cell findITerm $pass] getNet]
     }
     error "scan path at [$net getName] is longer than 64 buffers"
 }
 
-# Chain k's flops from scan_in[k] to scan_out[k], each with its way back
-# to its source: a list of {flop entry first_net}.
-proc scan_chain {k} {
+# Chains 0 to count-1, each the list of its flops from scan_in to scan_out
+proc scan_chains {count} {
     set successor {}
     foreach inst [[block] getInsts] {
         set scd [$inst findITerm SCD]
         if {$scd eq "NULL" || [$scd getNet] eq "NULL"} {
             continue
         }
-        set found [scan_source [$scd getNet] $scd]
-        if {![llength $found]} {
-            continue
-        }
-        lassign $found source entry first_net
-        if {[string match "scan_in*" $source] && $source ne "scan_in\[$k\]"} {
-            continue
-        }
-        dict set successor $source [list $inst $entry $first_net]
-    }
-    set chain {}
-    set at "scan_in\[$k\]"
-    while {[dict exists $successor $at]} {
-        set step [dict get $successor $at]
-        lappend chain $step
-        set at [lindex $step 0]
-        if {[llength $chain] > 100000} {
-            error "scan chain $k does not end"
+        set source [scan_source [$scd getNet]]
+        if {$source ne ""} {
+            dict set successor $source $inst
         }
     }
-    return $chain
+    set chains {}
+    for {set k 0} {$k < $count} {incr k} {
+        set chain {}
+        set at "scan_in\[$k\]"
+        while {[dict exists $successor $at]} {
+            set at [dict get $successor $at]
+            lappend chain $at
+            if {[llength $chain] > 100000} {
+                error "scan chain $k does not end"
+            }
+        }
+        if {![llength $chain]} {
+            error "scan_in\[$k\] leads to no scan flop"
+        }
+        lappend chains $chain
+    }
+    return $chains
 }
 
 # The net ahead of the inverter nearest to a falling-edge flop's clock pin
@@ -165,20 +154,15 @@ proc scan_lockup_latches {count} {
     set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
     set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
     set latches {}
-    for {set k 0} {$k < $count} {incr k} {
-        set chain [scan_chain $k]
-        if {![llength $chain]} {
-            error "scan_in\[$k\] leads to no scan flop"
-        }
+    foreach chain [scan_chains $count] {
         set previous_falling 1
-        foreach step $chain {
-            set flop [lindex $step 0]
+        foreach flop $chain {
             set falling [falling_edge_flop $flop]
             set scd [$flop findITerm SCD]
             set scan_net [$scd getNet]
             set driver [net_driver $scan_net]
             set latched [expr {$driver ne "" && ![is_port $driver] &&
-                [regexp {^sg13g2_dll} [[[$driver getInst] getMaster] getName]]}]
+                [scan_pass_pin [$driver getInst]] eq "D"}]
             if {$falling && !$previous_falling && !$latched} {
                 set clock_net [inverted_clock_net $flop]
                 set index [first_free_index scan_lockup_]
