@@ -166,4 +166,9 @@ made with make, make took the stale stamps as a reason to rebuild the top
 from the floorplan with the committed scripts. It ran placement (the lockup
 latch step included) and the clock tree without an error and was stopped
 in routing. The ECO and final databases were not touched, but the placed
-database under ``build/`` is now that rebuild's.
+database under ``build/`` is now that rebuild's. Its placement
+(``henan_rx-place-9``) came out at +1.379 ns setup, no overflow and 53.9%
+utilization, and its clock tree with hold repair (``henan_rx-cts-3``) at
++1.452 ns setup and +0.080 ns hold in function mode, against +1.872 ns and
++1.340 / +0.080 ns for ``henan_rx-place-8`` and ``henan_rx-cts-2``, on which
+the routed top stands. It was not routed, so it decided nothing further.

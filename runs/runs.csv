@@ -46,3 +46,5 @@ ldpc_dec-final-4,2026-12-24,f78e880,ldpc_dec,final,0.408,0.000,0.026,,0,353975,7
 henan_rx-eco-4t,2026-12-24,e0fda28-dirty,henan_rx,eco,-2.778,-2.778,0.034,,0,,
 henan_rx-eco-4,2026-12-24,f19db49,henan_rx,eco,0.208,0.000,0.034,,0,,
 henan_rx-final-6,2026-12-25,f19db49,henan_rx,final,0.208,0.000,0.034,,0,634131,
+henan_rx-place-9,2026-12-24,f19db49,henan_rx,place,1.379,0.000,-0.612,0,,532619,53.9
+henan_rx-cts-3,2026-12-24,f19db49,henan_rx,cts,1.452,0.000,0.080,,,,
