@@ -145,6 +145,20 @@ proc net_half_perimeter {db_net} {
     return [um [expr {$dx + $dy}]]
 }
 
+# Drive sizes of each cell function in the limits table, smallest first
+proc sizes_by_function {limits dont_use} {
+    set sizes {}
+    foreach cell [dict keys $limits] {
+        if {[regexp {^(.*)_([0-9]+)$} $cell -> base size] && $cell ni $dont_use} {
+            dict lappend sizes $base $size
+        }
+    }
+    dict for {base list} $sizes {
+        dict set sizes $base [lsort -integer $list]
+    }
+    return $sizes
+}
+
 # Cells that a repair added drive nets that have no parasitics yet, since
 # the routed nets' extraction stands in for estimates and a new net has no
 # wire until it is routed: in the partition's first ECO round, repair_design
@@ -154,6 +168,7 @@ proc net_half_perimeter {db_net} {
 # perimeter of wire. Returns the resized cells.
 proc size_new_drivers {before limits scene margin_pct dont_use} {
     set per_um [slow_wire_pf_per_um]
+    set sizes [sizes_by_function $limits $dont_use]
     set resized {}
     foreach inst [[block] getInsts] {
         set name [$inst getName]
@@ -169,12 +184,15 @@ proc size_new_drivers {before limits scene margin_pct dont_use} {
                 set load [expr {max($load, [net_load_pf $net $scene] + [net_half_perimeter $net] * $per_um)}]
             }
         }
-        set candidates [lsort -integer [lmap cell [dict keys $limits] {
-            if {$cell in $dont_use || ![regexp "^${base}_(\[0-9\]+)\$" $cell -> larger] || $larger < $size} {
+        if {![dict exists $sizes $base]} {
+            continue
+        }
+        set candidates [lmap larger [dict get $sizes $base] {
+            if {$larger < $size} {
                 continue
             }
             set larger
-        }]]
+        }]
         if {![llength $candidates]} {
             continue
         }
@@ -209,12 +227,7 @@ proc net_load_pf {db_net scene} {
 # that the detailed router did not clear. Returns the resized cells.
 proc size_up_loaded_drivers {limits scene margin_pct dont_use} {
     set resized {}
-    set sizes {}
-    foreach cell [dict keys $limits] {
-        if {[regexp {^(.*)_([0-9]+)$} $cell -> base size] && $cell ni $dont_use} {
-            dict lappend sizes $base $size
-        }
-    }
+    set sizes [sizes_by_function $limits $dont_use]
     for {set pass 0} {$pass < 3} {incr pass} {
         set changed 0
         foreach inst [[block] getInsts] {
@@ -234,7 +247,7 @@ proc size_up_loaded_drivers {limits scene margin_pct dont_use} {
             if {$worst <= 1.0} {
                 continue
             }
-            foreach larger [lsort -integer [dict get $sizes $base]] {
+            foreach larger [dict get $sizes $base] {
                 if {$larger <= $size} {
                     continue
                 }

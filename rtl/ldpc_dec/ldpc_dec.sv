@@ -1,7 +1,9 @@
 // LDPC decoder partition: layered min-sum decoding of the rate-1/2 code,
 // two posterior buffers (decode, and load or drain), one record memory.
 // The root clock gate opens with clk_en. The BIST broadcast is registered
-// here once and drives a collar at each SRAM.
+// here once and drives a collar at each SRAM. Every clock gate that clocks a
+// flop with a reset opens while the synchronized reset is held, so that such
+// flops clear on clock edges during reset as well as by their reset pins.
 module ldpc_dec (
     input  logic        clk,
     input  logic        rst_n,
@@ -97,7 +99,7 @@ module ldpc_dec (
 
     clock_gate u_gate_root (
         .clk         (clk),
-        .enable      (clk_en),
+        .enable      (clk_en | ~rst_n_sync),
         .test_enable (scan_en),
         .gated_clk   (clk_root)
     );
@@ -105,7 +107,7 @@ module ldpc_dec (
     // BIST broadcast, registered at the port
     clock_gate u_gate_bist (
         .clk         (clk_root),
-        .enable      (bist_en | bist_en_q),
+        .enable      (bist_en | bist_en_q | ~rst_n_sync),
         .test_enable (scan_en),
         .gated_clk   (clk_bist)
     );

@@ -59,9 +59,10 @@ module ldpc_drain (
     assign send_column = output_load && column_full;
     assign send_status = output_load && !column_full && status_pending;
 
+    // Open while reset is held, so that dout_data clears on clock edges too
     clock_gate u_gate_output (
         .clk         (clk),
-        .enable      (send_column | send_status),
+        .enable      (send_column | send_status | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (clk_output)
     );
