@@ -66,12 +66,75 @@ if {$::clock_tree_built} {
 
 # The model's arcs start at the port, so the source latency stays out.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${top}_$view -cell_name $top $stage_dir/${top}_$view.lib
 
-# The top's tree must reach the clock pin earlier by the mean latency of
-# the registers, since the port budgets count from that mean. Before the
-# tree the model's clock is ideal and the offset is zero.
-set latency [expr {$::clock_tree_built ? [mean_clock_arrival clk] : 0.0}]
+# Clock latencies the top's tree balances against: the mean over every
+# register, which the port budgets count from, and the means over the
+# registers that capture from the input ports and launch to the output
+# ports, which meet the top's own registers across the boundary. On
+# ldpc_dec-final-4 these came 0.10 and 0.17 ns after the mean at the slow
+# corner, so one figure cannot serve both. Before the tree all are zero.
+proc clock_pin_arrival {inst} {
+    foreach pin [get_pins -quiet [get_full_name $inst]/*] {
+        if {[get_property $pin is_register_clock] && [get_full_name [get_property $pin clocks]] eq "clk"} {
+            return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+        }
+    }
+    return ""
+}
+
+proc port_register_latency {direction} {
+    set ports [get_ports -filter "direction == $direction"]
+    if {$direction eq "input"} {
+        set ends [find_timing_paths -from $ports -path_delay max -group_path_count 10000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+    } else {
+        set ends [find_timing_paths -to $ports -path_delay max -group_path_count 10000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+    }
+    set instances {}
+    foreach end $ends {
+        if {$direction eq "input"} {
+            set inst [[$end pin] instance]
+        } else {
+            set inst ""
+            foreach pin [lreverse [[$end path] pins]] {
+                if {[string match */Q [get_full_name $pin]]} {
+                    set inst [$pin instance]
+                    break
+                }
+            }
+        }
+        if {$inst ne ""} {
+            dict set instances [get_full_name $inst] $inst
+        }
+    }
+
+    # Arrivals are read only once the path ends are done with, since a
+    # timing query frees them.
+    set registers {}
+    dict for {name inst} $instances {
+        set arrival [clock_pin_arrival $inst]
+        if {$arrival ne ""} {
+            dict set registers $name $arrival
+        }
+    }
+    if {![dict size $registers]} {
+        error "no register behind the $direction ports"
+    }
+    set values [dict values $registers]
+    return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+}
+
 set sink [open $stage_dir/${top}_$view.latency w]
-puts $sink [format "%.4f" $latency]
+if {$::clock_tree_built} {
+    puts $sink [format "mean %.4f" [mean_clock_arrival clk]]
+    foreach direction {input output} {
+        lassign [port_register_latency $direction] latency count
+        puts $sink [format "%s %.4f %d" $direction $latency $count]
+    }
+} else {
+    puts $sink "mean 0.0\ninput 0.0 0\noutput 0.0 0"
+}
 close $sink
+
+write_timing_model -library_name ${top}_$view -cell_name $top $stage_dir/${top}_$view.lib

@@ -169,6 +169,21 @@ proc pin_registers {inst} {
     return [lsort -integer -index 0 $found]
 }
 
+# Repair may later resize a pin register, and a FIRM cell is not moved
+# again, so each gets the room of its widest drive strength. A west-facing
+# register that grew past its slot once left the rows (DPL-0004).
+proc widest_drive {master} {
+    set width [$master getWidth]
+    if {[regexp {^(.*)_[0-9]+$} [$master getName] -> base]} {
+        foreach other [[$master getLib] getMasters] {
+            if {[regexp "^${base}_\[0-9\]+\$" [$other getName]]} {
+                set width [expr {max($width, [$other getWidth])}]
+            }
+        }
+    }
+    return $width
+}
+
 set row_height_dbu [dbu $row_height]
 set row_origin [dbu $margin_y]
 set site_dbu [dbu $site_width]
@@ -184,7 +199,7 @@ foreach entry $placed_macros {
         if {[$cell getPlacementStatus] eq "FIRM"} {
             continue
         }
-        set width [[$cell getMaster] getWidth]
+        set width [widest_drive [$cell getMaster]]
         set home [expr {($pin_y - $row_origin) / $row_height_dbu}]
         set placed 0
         foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {

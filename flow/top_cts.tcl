@@ -317,9 +317,14 @@ foreach entry [tree_nets $clock_net] {
         lappend tree $net
     }
 }
-set source [open $::env(PARTITION_VIEWS)/${partition}_slow.latency]
-set partition_latency [string trim [read $source]]
-close $source
+source $::env(FLOW_DIR)/partition_latency.tcl
+set partition_latency [dict get [read_partition_latency $::env(PARTITION_VIEWS)/${partition}_slow.latency] mean]
+
+# Routing has made the top's registers about 0.4 ns faster than these
+# estimates, and the partitions' pins on their short trunk hardly at all.
+# The pins are therefore tapped early by a lead, and the ECO on the
+# extracted database delays each one onto its target.
+set partition_target_latency [expr {$partition_latency + $clock_partition_lead}]
 set partitions {}
 set srams {}
 dict for {name iterms} $macro_clock_pins {
@@ -374,7 +379,7 @@ estimate_parasitics -placement
 set trunk_end [arrival [[driver_of [lindex $trunk end]] getName]]
 
 set registers_mean [mean_clock_arrival $clock_port]
-set hold_back [expr {$trunk_end + $clock_tap_allowance - ($registers_mean - $partition_latency)}]
+set hold_back [expr {$trunk_end + $clock_tap_allowance - ($registers_mean - $partition_target_latency)}]
 set held_stages [expr {max(0, int(ceil($hold_back / 0.11)))}]
 lassign [[lindex $root_loads 0] getAvgXY] found x y
 for {set stage 0} {$stage < $held_stages} {incr stage} {
@@ -384,7 +389,7 @@ estimate_parasitics -placement
 set registers_mean [mean_clock_arrival $clock_port]
 
 set tap_report {}
-foreach {group latency candidates} [list $srams 0.0 $tree $partitions $partition_latency $trunk] {
+foreach {group latency candidates} [list $srams 0.0 $tree $partitions $partition_target_latency $trunk] {
     dict for {name iterms} $group {
         set tap_name [regsub -all {[^A-Za-z0-9]+} $name _]
         lassign [tap $tap_name $iterms [expr {$registers_mean - $latency}] $candidates] fed_from reached stages
@@ -411,8 +416,8 @@ check_placement -verbose
 estimate_parasitics -placement
 set registers_mean [mean_clock_arrival $clock_port]
 set report [open $stage_dir/clock_taps.rpt w]
-puts $report [format "registers' mean arrival %.3f ns, partition latency %.3f ns (slow)" \
-    $registers_mean $partition_latency]
+puts $report [format "registers' mean arrival %.3f ns, partition latency %.3f ns and lead %.3f ns (slow)" \
+    $registers_mean $partition_latency $clock_partition_lead]
 puts $report [format "%d buffers split nets over the fanout limit" $split_buffers]
 puts $report [format "%d balance buffers towards %.3f ns" $balance_buffers $balance_target]
 puts $report [format "partition trunk of %d buffers, its end at %.3f ns; %d buffers hold the registers back" \

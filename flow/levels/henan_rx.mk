@@ -95,7 +95,7 @@ runs/henan_rx-route.png: $(henan_rx_DIR)/final/henan_rx.odb flow/picture.py
 $(henan_rx_DIR)/cts/inputs.sha: $(henan_rx_DIR)/place/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) constraints/henan_rx/shift.sdc $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_fast.lib $(PARTITION_VIEWS)/ldpc_dec_slow.latency \
-	    flow/top_cts.tcl flow/top_hold.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/top_cts.tcl flow/partition_latency.tcl flow/top_hold.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 # Hold is repaired in sessions of its own with the fast corner loaded,
 # once a mode: the clock tree stage keeps to the slow corner, where the
@@ -121,6 +121,7 @@ $(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
 # buffers, port register clocks, setup and hold on the extracted wires
 $(henan_rx_DIR)/eco/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
+	    $(PARTITION_VIEWS)/ldpc_dec_slow.latency flow/partition_latency.tcl \
 	    flow/extract.tcl flow/top_eco.tcl flow/eco_steps.tcl flow/scan_order.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
@@ -130,8 +131,15 @@ $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
 	    test -f $$input || input=$(henan_rx_DIR)/route/henan_rx.odb; \
 	    $(call top_openroad,flow/extract.tcl,eco,$$input,SPEF=$(henan_rx_DIR)/eco/routed.spef); \
 	    mv $(henan_rx_DIR)/eco/openroad.log $(henan_rx_DIR)/eco/extract_$$round.log; \
-	    $(call top_openroad,flow/top_eco.tcl,eco,$$input,SPEF=$(henan_rx_DIR)/eco/routed.spef); \
-	    mv $(henan_rx_DIR)/eco/openroad.log $(henan_rx_DIR)/eco/openroad_$$round.log; \
+	    if ! $(henan_rx_ENV) STAGE_DIR=$(henan_rx_DIR)/eco INPUT=$$input SDC_FILE=$(henan_rx_SDC) \
+	        SPEF=$(henan_rx_DIR)/eco/routed.spef \
+	        $(OPENROAD) -no_init -no_splash -threads $(henan_rx_THREADS) -exit flow/top_eco.tcl \
+	        > $(henan_rx_DIR)/eco/openroad_$$round.log 2>&1; then \
+	        tail -n 5 $(henan_rx_DIR)/eco/openroad_$$round.log; \
+	        test $$round -gt 1 || exit 1; \
+	        echo "ECO round $$round rejected; the stage keeps round $$((round - 1))"; \
+	        break; \
+	    fi; \
 	    cp $(henan_rx_DIR)/eco/summary.rpt $(henan_rx_DIR)/eco/summary_$$round.rpt; \
 	    grep -q '^misses 0$$' $(henan_rx_DIR)/eco/summary.rpt && break; \
 	done; true

@@ -114,6 +114,9 @@ set clock_tap_tries 10
 # lead their target by at least the allowance (ns) for a tap buffer.
 set clock_trunk_step 250
 set clock_tap_allowance 0.45
+# Partition clock pins are tapped this much (ns) ahead of their target,
+# which the ECO then reaches by delay alone (see flow/top_cts.tcl).
+set clock_partition_lead 0.6
 set hold_margin 0.08
 # Slew and capacitance are repaired this far (%) inside Liberty's limits,
 # since extraction after routing adds to the estimates.
