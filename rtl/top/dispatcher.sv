@@ -92,7 +92,6 @@ module dispatcher (
     logic [3:0]  dout_ready_q;
     logic        beat_valid_q;
     logic [31:0] beat_data_q;
-    logic [1:0]  header_antenna_q;
     logic [3:0]  candidate;
     logic        candidate_any;
     logic [1:0]  candidate_pick;
@@ -234,7 +233,10 @@ module dispatcher (
         end
     end
 
-    // Burst descriptors, two per decoder (one decoding or draining, one loading)
+    // Burst descriptors, two per decoder (one decoding or draining, one
+    // loading). A descriptor is popped when its status word is taken, so a
+    // codeword waiting on the output still counts against its decoder's two
+    // buffers and a new codeword never loads behind a drain.
     always_ff @(posedge clk) begin
         for (int p = 0; p < 4; p++) begin
             if (claim[p]) begin
@@ -318,7 +320,6 @@ module dispatcher (
             COLLECT_HEADER: begin
                 if (beat_free) begin
                     beat_valid_next = 1'b1;
-                    pop[select_q] = 1'b1;
                     collect_state_next = COLLECT_HEADER_HIGH;
                 end
             end
@@ -332,6 +333,7 @@ module dispatcher (
                 if (take) begin
                     beat_valid_next = 1'b1;
                     if (dout_word_last) begin
+                        pop[select_q] = 1'b1;
                         collect_state_next = COLLECT_IDLE;
                     end
                 end
@@ -339,19 +341,11 @@ module dispatcher (
         endcase
     end
 
-    // The descriptor is popped with the first header beat, so its antenna
-    // is kept for the second.
-    always_ff @(posedge clk) begin
-        if ((collect_state_q == COLLECT_HEADER) & beat_free) begin
-            header_antenna_q <= head_meta[33:32];
-        end
-    end
-
     always_ff @(posedge clk) begin
         if ((collect_state_q == COLLECT_HEADER) & beat_free) begin
             beat_data_q <= head_meta[31:0];
         end else if ((collect_state_q == COLLECT_HEADER_HIGH) & beat_free) begin
-            beat_data_q <= {28'd0, select_q, header_antenna_q};
+            beat_data_q <= {28'd0, select_q, head_meta[33:32]};
         end else if (take) begin
             beat_data_q <= dout_word;
         end
