@@ -64,8 +64,9 @@ FRAME_DECODER_SHIFT = 20
 LOAD_TAIL_FRAMES = 3
 FRAME_CYCLES = rx.CARRIERS * rx.CYCLES_PER_SAMPLE
 
-# Cycles from the decision of the last iteration until the header leaves, with room to spare
-HEADER_TAIL_CYCLES = 400
+# Cycles from the decision of the last iteration until the status word has
+# left, with room to spare over the lone codeword's drain of about 170 cycles
+STATUS_TAIL_CYCLES = 400
 
 # Sample count at which the abort run resets the core
 ABORT_RESET_COUNT = 200
@@ -291,9 +292,10 @@ def open_slots(scenario, epoch=0):
 
 
 def decode_frames(max_iter):
-    """Frames from a codeword's last load word until its header is sent, with early
-    stop at the iteration limit and the output running."""
-    cycles = max_iter * (ldpc.ITERATION_CYCLES + ldpc.EARLY_STOP_GAP) + HEADER_TAIL_CYCLES
+    """Frames from a codeword's last load word until its status word has left the
+    decoder, for a lone codeword with early stop at the iteration limit and the
+    output running."""
+    cycles = max_iter * (ldpc.ITERATION_CYCLES + ldpc.EARLY_STOP_GAP) + STATUS_TAIL_CYCLES
     return -(-cycles // FRAME_CYCLES)
 
 
@@ -303,11 +305,12 @@ def claim_decoders(requests, decode_length, release=0, decoders=4):
     requests holds (count, antenna, end) in detection order, all in one epoch:
     the count at which the detection comes and the count after the burst's last
     sample. A claim lasts until the decoder has taken the last LLR word. The
-    codeword then holds one of the decoder's two buffers until its header is
-    sent, decode_length frames later, but not before count release while the
-    output is held. The lowest numbered decoder that is neither claimed nor
-    holding two codewords is picked. Counts are whole frames, so a case must
-    keep its detections a few frames away from these edges."""
+    codeword then holds one of the decoder's two buffers until its status word
+    has left the decoder, decode_length frames later. While the output is held
+    it waits in the decoder, so it holds the buffer until count release at
+    least. The lowest numbered decoder that is neither claimed nor holding two
+    codewords is picked. Counts are whole frames, so a case must keep its
+    detections a few frames away from these edges."""
     claimed = [-1] * decoders
     loaded = [[] for _ in range(decoders)]
     slots = {}
@@ -551,7 +554,8 @@ def pool_case():
 
     The output is held from the start. Antenna 0 sends two bursts back to back,
     which both end up in decoder 0, the first of them failing its CRC. The other
-    antennas then claim decoders 1 to 3, so antenna 0's third pilot finds no
+    antennas then claim decoders 1 to 3. Decoder 0 still holds both codewords,
+    the first one's packet waiting on m_axis, so antenna 0's third pilot finds no
     decoder. Once the output runs, the held bursts leave and the others follow
     at their own pace: one converges in the first iteration, one stops at the
     limit with its info bits right and a parity check still failing, and the
