@@ -39,10 +39,40 @@ the synthesized netlist, buffers and tie cells aside.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``28fb2b0``, the last commit that changed
-``rtl/``. A later RTL change needs a reason from a report, a review or a
-failing test, and is listed in this section with that reason. None has been
-made so far.
+The RTL is frozen at commit ``28fb2b0``. A later RTL change needs a reason
+from a report, a review or a failing test, and is listed in this section with
+that reason. Two have been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``a51123b``
+     - In the decoder (``ldpc_dec``, ``ldpc_drain``), the clock gates that
+       clock a flop with a reset open while the synchronized reset is held.
+       These are the root gate, the BIST broadcast gate and the drain's
+       output gate. Their flops now clear on clock edges during reset as well
+       as by their reset pins. After the reset the gates follow their enables
+       again, so an idle pool stays gated.
+     - In gate-level simulation of the top, the decoders are simulated as RTL
+       and get no reset edge. A decoder held in reset from power-up with its
+       gates closed left those flops at their power-up state.
+   * - ``313a30a``
+     - The dispatcher releases a codeword's burst descriptor when the
+       codeword's status word is taken, no longer with its first header beat.
+       A codeword now counts against its decoder's two buffers until it has
+       left the decoder, as described in Decoder pool and output. The second
+       header beat takes the antenna from the descriptor, so the flop that
+       kept it is gone.
+     - The top testbench's pool run (``+test=pool``) failed with
+       ``BURSTS_LOST`` at 0 against 1. With ``m_axis`` held, decoder 0 had
+       sent the first header beat of its first codeword and also held a
+       second, yet it was claimed for antenna 0's third burst. Henan-RX
+       ports and registers (Where requests meet) has a decoder that still
+       holds an undelivered codeword take no new one after its second.
 
 The frozen netlists give the cell areas below (Yosys, slow corner, scan
 flops swapped in by the floorplan stage). The partition's outline follows

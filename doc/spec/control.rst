@@ -26,8 +26,8 @@ A decoder qualifies when all of these hold:
 * it is not claimed by a slot;
 * at least 7 cycles have passed since it took the last word of a codeword,
   because its ``sts_load_free`` needs that long to show the new state;
-* it holds fewer than two codewords whose header has not been sent, because
-  it has only two codeword buffers;
+* it holds fewer than two codewords whose status word has not been taken,
+  because it has only two codeword buffers;
 * its ``sts_load_free`` is high, or its root clock gate is closed. A closed
   gate means the decoder is idle, and its status outputs then hold whatever
   they had when the clock stopped.
@@ -63,7 +63,7 @@ true for its decoder:
 
 * the BIST is running (from the start of a run until ``flush`` falls);
 * the decoder is claimed, or within the 7-cycle guard after its last word;
-* the decoder holds a codeword whose header has not been sent;
+* the decoder holds a codeword whose status word has not been taken;
 * the decoder is being collected;
 * its ``sts_busy`` (registered at the top's side) is high.
 
@@ -86,6 +86,9 @@ descriptor is sent first, as two 32-bit beats, then its 36 info words and its
 status word are taken one at a time with ``dout_ready`` from a flop, so
 ``dout_ready`` is high at most every second cycle. While the output is held
 back, ``dout_ready`` stays low and the codeword waits in the decoder.
+The stored descriptor is released when the status word is taken, so a
+codeword counts against its decoder's two buffers from its claim until it has
+left the decoder completely.
 
 A codeword that no claim put there (a decoder that kept or resumed one after a
 BIST abort, for example) has no stored header and is never collected.
@@ -107,6 +110,29 @@ The beats to the output stage are:
    * - 38
      - the decoder's status word (iterations in ``[4:0]``, converged in
        ``[5]``)
+
+Output held back
+----------------
+
+While ``m_axis_tready`` is low, the packet waits in the output register, the
+next beat waits in the dispatcher, and the decoded codewords wait in their
+decoders. Because a codeword keeps its buffer until its status word has been
+taken, a decoder whose first codeword waits on the output takes no third
+codeword, whether its second one is loading, decoding or decoded. Once every
+decoder is claimed or holds two codewords, ``dec_available`` stays low, and
+each new detection is a burst lost, counted in ``BURSTS_LOST`` and
+``IRQ_STATUS[3]``. Bursts already assigned go on and are delivered when the
+output runs again.
+
+The same rule means that a new codeword always loads into a buffer that has
+been drained completely. Its LLR words never wait for a drain, so the
+demodulator never stalls behind the output, however long the output is held.
+
+In ordinary operation the rule never acts. A decoder takes a codeword's LLR
+words over the whole burst, about 1.2 million cycles, and decodes and drains a
+codeword in under 30,000 cycles even at 31 iterations. A decoder's first
+codeword has therefore left long before a third one could claim it, unless
+the output has been held back for about the length of a burst.
 
 CRC check
 ---------

@@ -89,6 +89,17 @@ Every flop a reset clears has an asynchronous reset, so no clock edge is needed
 while a reset is asserted. The two edges of the release, and the handshakes
 that follow it, need the clocks named above.
 
+In the decoders, every clock gate that clocks a flop with a reset is also open
+while the decoder's synchronized reset is held. These are the root gate, the
+BIST broadcast gate and the drain's output gate. Their flops then clear on
+clock edges as well as by their reset pins, on at least 20 edges of ``clk``
+in the 200 ns minimum of ``rst_n``. We need this where the reset pin alone is
+not seen, as in a gate-level simulation of the top, in which the decoders
+are simulated as RTL and a decoder held in reset from power-up gets no reset
+edge. After the release the gates follow their enables again, so an idle
+pool stays gated. The top's own clock gates do not open during reset, and
+their flops rely on their reset pins alone.
+
 No transfer while in reset
 --------------------------
 
