@@ -100,7 +100,8 @@
       "+test=mbist_fault +sram_fault=u_sample_ring.g_sram[1].u_sram +sram_fault_addr=77 +sram_fault_set=00000001 +expect_fail=1",
       "+test=mbist_abort +seed=4",
       "+test=resets +seed=7",
-      "+test=reset_crossing +seed=11"
+      "+test=reset_crossing +seed=11",
+      "+test=pool"
     ]
   },
   "spec": "doc/spec.rst",
