@@ -13,6 +13,7 @@ LEVELS := ldpc_dec henan_rx
 include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 include flow/flow.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # CI: the partition through placement, then the floorplan checks
 .PHONY: ci-flow
