@@ -5,6 +5,8 @@ HANDOFF_LEVELS := ldpc_dec henan_rx
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift mbist
 HANDOFF_THREADS ?= $(THREADS)
+HANDOFF_JOBS ?= 4
+STA ?= sta
 
 # handoff_openroad(level, view, constraints, more environment): one
 # OpenROAD run of flow/handoff_views.tcl, logged under the level's work
@@ -58,6 +60,30 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-reject
 handoff: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES))
 
+# Each view read back in a fresh session, with a result file of its own
+# under HANDOFF/check
+handoff_check = $(PYTHON) flow/handoff_check.py --openroad $(OPENROAD) --sta $(STA) --jobs $(HANDOFF_JOBS)
+
+handoff-check:
+	$(handoff_check) --views $(HANDOFF) --work $(HANDOFF)/check $(HANDOFF_LEVELS)
+
+# The check must fail on a broken view: the partition's views with the
+# committed function-mode SDC in place of the resolved one, since that file
+# needs sign-off's own Tcl to be read.
+HANDOFF_REJECT := $(HANDOFF)/reject
+handoff-check-reject:
+	rm -rf $(HANDOFF_REJECT)
+	mkdir -p $(HANDOFF_REJECT)/views/ldpc_dec
+	ln -s $(abspath $(ldpc_dec_HANDOFF_FILES)) $(HANDOFF_REJECT)/views/ldpc_dec/
+	rm $(HANDOFF_REJECT)/views/ldpc_dec/ldpc_dec_func.sdc
+	cp constraints/ldpc_dec/func.sdc $(HANDOFF_REJECT)/views/ldpc_dec/ldpc_dec_func.sdc
+	@if $(handoff_check) --views $(HANDOFF_REJECT)/views --work $(HANDOFF_REJECT)/check ldpc_dec \
+	    > $(HANDOFF_REJECT)/check.log 2>&1; then status=0; else status=$$?; fi; \
+	verdict="$$(tail -n 1 $(HANDOFF_REJECT)/check.log)"; \
+	echo "handoff-check-reject: $$verdict"; \
+	if [ $$status -ne 1 ] || ! grep -q 'HANDOFF CHECK FAIL: .*ldpc_dec_func.sdc' <<< "$$verdict"; then \
+	    echo "handoff-check-reject: expected a failure of ldpc_dec_func.sdc, got exit $$status"; exit 1; fi; \
+	echo "handoff-check-reject: rejected as expected"
