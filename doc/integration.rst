@@ -1,0 +1,595 @@
+==========================
+Henan-RX integration notes
+==========================
+
+Henan-RX is delivered to the chip as one hard block, ``henan_rx``, a
+2,896.32 x 2,215.08 um rectangle in IHP SG13G2 that holds the receiver's own
+logic, its two sample SRAMs and four copies of the hardened decoder partition
+``ldpc_dec``. The chip sees it through the views that ``make handoff`` writes:
+GDS, an abstract LEF, Liberty at three corners, the netlist, SPEF at three
+corners and the constraints of each mode. The ports and registers are
+specified in *Henan-RX ports and registers*, and the design in the
+*Henan-RX specification*.
+
+Every figure below comes from the top's final database ``henan_rx-final-6``
+(flow at ``f19db49``) and the partition's ``ldpc_dec-final-4`` (flow at
+``f78e880``), or from the sign-off runs and own checks made on them. They will
+be refreshed from the release run. The block is not signed off yet. The
+partition passes sign-off, and the top's run is open on the gate-level
+simulation alone, with the flat timing and skew checks still failing on the
+paths named below.
+
+Outline and pins
+================
+
+The block is a plain rectangle with its origin at the lower left corner. All
+signal pins sit on three edges, grouped by interface, and the north edge has
+none. Each pin is a 0.2 x 0.8 um rectangle on a routing track, reaching
+0.8 um into the block.
+
+.. list-table:: Outline and pins of ``henan_rx`` (``henan_rx-final-6``)
+   :header-rows: 1
+   :widths: 12 40 10 14 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position (um)
+   * - west
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``s_axis_tdata[31:0]``,
+       ``s_axis_tvalid``, ``s_axis_tready``, ``scan_in[27:0]``
+     - 66
+     - Metal3, 0.84 um pitch
+     - x = 0, y = 1,080.24 to 1,134.84
+   * - east
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``,
+       ``m_axis_tlast``, ``m_axis_tuser``, ``irq``, ``scan_out[27:0]``
+     - 97
+     - Metal3, 0.84 um pitch
+     - x = 2,896.32, y = 1,067.22 to 1,147.86
+   * - south
+     - ``apb_*`` with ``apb_pclk`` and ``apb_presetn``, ``jtag_tck``,
+       ``jtag_trst_n``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
+     - 88
+     - Metal2 and Metal4, 0.48 um pitch
+     - y = 0, x = 1,438.08 to 1,458.72
+   * - north
+     - none
+     - 0
+     -
+     -
+
+On the south edge every position holds one Metal2 and one Metal4 pin, so the
+88 pins take 44 positions at the mouth of the channel between the two
+southern partitions. The bus bits alternate between the two layers, and the
+LEF gives each pin's layer. The west and east rows are centred on the spine
+between the partitions, at about half the block's height.
+
+Blockages
+---------
+
+The abstract LEF obstructs the whole outline, from (0, 0) to
+(2,896.32, 2,214.14) um, on every layer from Metal1 to TopMetal2. The block
+routes signals on Metal1 to Metal5 up to its edge, uses TopMetal1 for its own
+grid and the partitions' supply pins, and covers the die with TopMetal2
+power straps, so the chip can route nothing over it. Pins are reached from
+outside the outline. The LEF carries no antenna values, so the chip's
+antenna check cannot see the gate behind each input pin (a port buffer or a
+hold delay cell inside the block). A long chip net that ends at a block input
+needs a diode on the chip's side.
+
+Power
+=====
+
+The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. Its grid
+ends in TopMetal2 straps that run east to west across the whole width, 10 um
+wide and alternating between the rails. The two straps of each edge that
+carry the taps are widened to 25 um. Supply enters at six taps per rail, three on the south
+edge and three on the north, at the west margin, the middle channel and the
+east margin. The taps are the block's supply pins in the LEF, squares of
+10 x 10 um of TopMetal2.
+
+.. list-table:: Supply taps, centre of each 10 x 10 um TopMetal2 square (``henan_rx-final-6``)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 14.88, 1,448.16, 2,881.44
+     - 6.00 (south), 2,178.96 (north)
+   * - ``VSS``
+     - 14.88, 1,448.16, 2,881.44
+     - 36.18 (south), 2,209.14 (north)
+
+Current per tap
+---------------
+
+Sign-off's power check on ``henan_rx-final-6`` gives 277.72 mW at full load
+(the top bench's ``workload`` run, four decoders iterating and all 64
+carriers searched, typical corner, SRAMs included). At 1.2 V that is
+231.4 mA per rail. We give the current per tap as that total divided by the
+six taps of a rail, which assumes that they share it evenly. The drop
+analysis did not report the current of each source.
+
+.. list-table:: Supply current at full load (``henan_rx-final-6``, estimates)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Full load
+     - 1.25 x full load
+   * - power, both rails
+     - 277.72 mW
+     - 347.2 mW
+   * - current per rail
+     - 231.4 mA
+     - 289.3 mA
+   * - current per tap (total / 6)
+     - 38.6 mA
+     - 48.2 mA
+   * - largest current in one grid segment, ``VDD`` / ``VSS``
+     - 24.6 / 23.7 mA
+     -
+
+The technology LEF allows 16 mA per um of TopMetal2 width on average, so a
+10 um tap carries 160 mA.
+
+The static drop at full load is 0.812% on ``VDD`` and 0.837% on ``VSS``
+(10.0 mV) in the top's analysis, with an ideal source at each of the six
+taps, and 0.248% inside the partition (``ldpc_dec-final-4``). The
+specification allows 2% at 1.25 times full load, which is 1.6% at full load,
+shared as 1.0% at the top and 0.6% in the partition. The two add to 1.085%.
+
+The inner taps
+--------------
+
+At each edge the outer strap of one rail runs the whole width of the block
+between the die edge and the other rail's taps. On the south edge that is the
+``VDD`` strap (y = 1.00 to 26.00 um) in front of the ``VSS`` taps, and on the
+north edge the ``VSS`` strap (y = 2,189.14 to 2,214.14 um) in front of the
+``VDD`` taps. TopMetal2 is the top metal, so a chip ring cannot reach
+those inner taps across the outer strap. Their straps come out only where
+they meet the west and east edges (x = 0 and 2,896.32 um), next to the outer
+taps. Sign-off fed all six taps as ideal sources, so a chip that can feed the
+inner rail only at the strap ends must have the drop analysed again with
+those points as sources. This needs to be agreed before the release run.
+
+Clocks
+======
+
+The block has three clocks, each with its own tree inside the block.
+``clk`` runs at 102.4 MHz, ``apb_pclk`` at 50 MHz and ``jtag_tck`` at 20 MHz,
+and the last two are asynchronous to ``clk``. In shift mode ``test_mode``
+hands ``clk`` to the APB and TAP flops, and ``apb_pclk`` and ``jtag_tck``
+then clock nothing.
+
+Insertion delay is the mean clock arrival at the block's registers, measured
+from the clock pin with an ``sg13g2_buf_4`` driving it. The port budgets
+below count from that mean, and every Liberty arc includes it. The
+``.latency`` views give the same mean for ``clk`` without the driving cell
+(5.168, 3.296 and 2.282 ns), together with the means over the registers
+behind the input ports and ahead of the output ports.
+
+.. list-table:: Mean clock insertion delay in function mode, ns (sign-off of ``henan_rx-final-6``)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``
+     - 5.258
+     - 3.348
+     - 2.313
+   * - ``apb_pclk``
+     - 1.465
+     - 0.918
+     - 0.603
+   * - ``jtag_tck``
+     - 1.238
+     - 0.773
+     - 0.506
+   * - ``clk`` in shift mode
+     - 5.271
+     - 3.356
+     - 2.318
+
+Because the arcs include the insertion delay, a chip register that talks to
+the block sees large hold requirements unless its clock is balanced to the
+block's registers. At the slow corner ``s_axis_tdata[0]`` has a hold time of
+4.17 ns and ``m_axis_tdata[0]`` a clock-to-output of 5.72 ns at the ``clk``
+pin. The chip should therefore bring the block's ``clk`` pin earlier than
+its own registers by about the latency in the ``.latency`` view of each
+corner, as the top does for its partitions.
+
+.. list-table:: Skew (``henan_rx-final-6``)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Value
+     - Bar
+     - From
+   * - port registers of ``clk`` from their mean, slow / typical / fast
+     - 0.487 / 0.298 / 0.195 ns
+     - 0.5 ns
+     - sign-off, clocks
+   * - port registers of ``apb_pclk`` from their mean, slow
+     - 0.490 ns
+     - 0.6 ns
+     - sign-off, clocks
+   * - port registers of ``jtag_tck`` from their mean, slow
+     - 0.295 ns
+     - 1.5 ns
+     - sign-off, clocks
+   * - every register of ``clk`` in shift mode, slow
+     - 1.295 ns
+     - 1.5 ns
+     - sign-off, clocks
+   * - largest skew that sign-off reports (``clock_skew_ns``)
+     - 2.064 ns
+     -
+     - sign-off, figures
+   * - clock pin slew at the typical corner
+     - 92.8 ps
+     - 150 ps
+     - sign-off, clocks
+   * - mean skew between the top's and each partition's port registers, slow
+     - +0.69 to +0.91 ns at partition inputs, -0.78 to -0.89 ns at outputs
+     - 0.10 ns
+     - ``make check-skew`` (run record *checks-3*), a miss
+
+The last row is open. Every path across the partition boundaries meets
+timing with it in the flat check (setup +1.187 ns at the slow corner, hold
++0.034 ns at the fast one), but closing it needs the top's tree built again with the
+partitions' port registers as its target.
+
+Port budgets
+============
+
+A budget is the time that the chip may take outside the block. An input
+delay counts from the clock edge as it reaches the block's mean register
+(the SDC views name the register nearest that mean with ``-reference_pin``),
+so ``s_axis_tdata`` must be stable at its pin 4.4 ns after that edge. Every
+minimum delay is 0. Inputs are driven by ``sg13g2_buf_4`` and outputs load
+10 fF in the constraints, and the Liberty views leave the driving cells out,
+so that the chip times its own drivers against the pin capacitances.
+
+.. list-table:: Budgets in function and memory BIST modes
+   :header-rows: 1
+   :widths: 40 10 15 35
+
+   * - Ports
+     - Dir
+     - Clock
+     - Maximum delay outside
+   * - ``s_axis_tdata``, ``s_axis_tvalid``
+     - in
+     - ``clk``
+     - 4.4 ns
+   * - ``s_axis_tready``
+     - out
+     - ``clk``
+     - 4.4 ns
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - 3.9 ns
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``
+     - out
+     - ``clk``
+     - 3.9 ns
+   * - ``irq``
+     - out
+     - ``clk``
+     - 4.883 ns (half the period)
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - ``clk``
+     - 3.906 ns (40%)
+   * - ``scan_out``
+     - out
+     - ``clk``
+     - 3.906 ns (40%)
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``
+     - in
+     - ``apb_pclk``
+     - 10 ns
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``apb_pclk``
+     - 10 ns
+   * - ``jtag_tms``, ``jtag_tdi``
+     - in
+     - ``jtag_tck``
+     - 20 ns (40%)
+   * - ``jtag_tdo``
+     - out
+     - ``jtag_tck``
+     - 20 ns (40%), launched on the falling edge
+   * - ``rst_n``, ``apb_presetn``, ``jtag_trst_n``
+     - in
+     - own domain
+     - one period of the domain (9.766, 20 and 50 ns), no hold check
+
+In shift mode ``clk`` runs at 20 MHz and every port but the resets gets
+20 ns (40% of 50 ns) on ``clk``. The resets are bounded by 50 ns there.
+Paths between ``clk`` and the APB or TAP domain are bounded by one core
+period with no hold check, and they stay inside the block.
+
+Resets
+======
+
+Each clock domain has its own active-low reset: ``rst_n`` for the core and
+the four decoders, ``apb_presetn`` for the APB front end and ``jtag_trst_n``
+for the TAP. Each asserts asynchronously and is released two rising edges of
+its own clock after the pin rises. Any one of them may be asserted alone at
+any time, in the middle of traffic too, so no order is needed between them
+at power-up. The *Henan-RX specification*, section Resets, gives the reasons.
+
+.. list-table:: Reset rules
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Reset
+     - Minimum low time
+     - Alone, it does this
+   * - ``rst_n``
+     - 200 ns, with ``clk``, ``apb_pclk`` and ``jtag_tck`` running
+     - Clears the core and the decoders. ``s_axis_tready``, ``m_axis_tvalid``
+       and ``irq`` go low at once, a packet on ``m_axis`` is cut without
+       ``tlast``, and a running BIST stops. An APB access in progress ends
+       with ``apb_pslverr`` = 1 once the core is out of reset, and a later
+       one waits.
+   * - ``apb_presetn``
+     - 40 ns, with ``apb_pclk`` running
+     - Clears the APB front end. An access in progress ends without a
+       response and takes effect once or not at all. The registers keep
+       their values.
+   * - ``jtag_trst_n``
+     - 100 ns, with ``jtag_tck`` running
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected. A BIST run goes
+       on. ``jtag_tms`` must be high while ``jtag_trst_n`` rises.
+
+With ``test_mode`` at 1 the reset synchronizers pass the pins straight to the
+flops, so the tester must hold all three resets high while it shifts and
+captures.
+
+Test access
+===========
+
+``test_mode`` is static. It is 0 in function and during the memory BIST, and
+1 for the whole of a scan test, where it hands ``clk`` to the APB and TAP
+flops and bypasses the reset synchronizers. ``scan_en`` at 1 shifts and at
+0 captures, and it is 0 in function. Scan shifts on ``clk`` at 20 MHz
+(50 ns), the frequency at which shift mode is signed off (setup +0.350 ns at
+the slow corner, hold +0.034 ns at the fast corner). Every flop is a scan
+flop with an asynchronous reset (``sg13g2_sdfrbpq_1`` or ``_2``), and every
+clock gate takes ``scan_en`` as its test enable.
+
+.. list-table:: Scan chains (``henan_rx-final-6``, ``ldpc_dec-final-4``)
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Chain
+     - Flops of
+     - Flops
+     - Ports
+   * - 0
+     - top, with the lockup latch
+     - 1,364
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1, 2
+     - top
+     - 1,364 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 3
+     - top
+     - 1,363
+     - ``scan_in[3]``, ``scan_out[3]``
+   * - 4 + 6p + k, k = 0 to 4
+     - chain k of ``u_dec``\ p
+     - 510 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 4 + 6p + 5
+     - chain 5 of ``u_dec``\ p
+     - 507
+     - ``scan_in[n]``, ``scan_out[n]``
+
+The 28 chains hold 17,683 flops, and the longest takes 1,364 shift cycles
+(68.2 us). Chain 0 holds the TAP's only falling-edge flop, ``jtag_tdo``,
+between two rising-edge flops. A lockup latch (``scan_lockup_0``,
+``sg13g2_dllrq_1``) stands ahead of it and holds its predecessor's bit through
+the rising edge, so the chain shifts 1,364 flops in 1,364 cycles. The latch is
+not a flop and is not counted. The own scan shift check shifted random bits
+through all 28 chains of the final netlists (run record *checks-3*). No ATPG
+patterns are delivered with the block.
+
+Memory BIST
+-----------
+
+The memory BIST tests all 18 SRAMs at once with March C- at ``clk`` speed,
+and it is started and read through the TAP. The TAP has a 4-bit instruction
+register, shifts least significant bit first, and has no boundary scan.
+
+.. list-table:: TAP instructions
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Instruction
+     - Code
+     - Action
+   * - ``IDCODE``
+     - 0b0001
+     - 32-bit IDCODE, 0x1485_2001, selected by Test-Logic-Reset
+   * - ``MBIST_RUN``
+     - 0b1000
+     - starts a run when the TAP enters Run-Test/Idle from Update-IR or
+       Update-DR
+   * - ``MBIST_STATUS``
+     - 0b1001
+     - Capture-DR loads the 21-bit status below
+   * - ``BYPASS``
+     - 0b1111
+     - 1-bit bypass, as is every other code
+
+A run goes as follows, with ``clk`` at 102.4 MHz, ``rst_n`` high and
+``test_mode`` and ``scan_en`` at 0:
+
+#. Reset the TAP with ``jtag_trst_n`` or five ``jtag_tck`` edges with
+   ``jtag_tms`` high.
+#. Shift 0b1000 into the instruction register and go through Update-IR to
+   Run-Test/Idle. The run starts a few ``clk`` cycles later.
+#. Wait at least 10,268 ``clk`` cycles (100.3 us), that is 2,006
+   ``jtag_tck`` cycles at 20 MHz.
+#. Shift 0b1001 into the instruction register, then capture and shift the
+   21-bit status. A pass reads 0x000003. If running is still 1, capture
+   again later.
+
+.. list-table:: BIST status
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Name
+     - Meaning
+   * - ``[0]``
+     - done
+     - a run has completed since ``rst_n``
+   * - ``[1]``
+     - pass
+     - done, and no SRAM failed
+   * - ``[19:2]``
+     - fail
+     - flag 0 and 1 are the sample ring SRAMs 0 and 1, flag 2 + 4p + k is
+       SRAM k of ``u_dec``\ p (k = 0 to 2 the posterior memories, 3 the
+       record memory)
+   * - ``[20]``
+     - running
+     - a run is in progress
+
+For about three ``jtag_tck`` cycles at the end of a run done and running can
+both read 0. The same status can be read over APB at 0x044. While the BIST
+runs, ``s_axis_tready`` is low and bursts in flight are discarded. A packet
+already begun on ``m_axis`` is completed with zero words and ends with
+``m_axis_tuser`` = 1. A ``rst_n`` during the run cancels it. The own check on
+both final netlists passed a clean run (0x000003) and flagged a fault in a
+posterior memory of ``u_dec0`` (0x000041) and in the record memory of
+``u_dec3`` (0x080001), as the run record *checks-3* gives.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels from their final databases
+as they stand, and ``make handoff-check`` reads each of them back in a fresh
+session. The partition's views are delivered because the top's netlist and
+SPEF treat each ``ldpc_dec`` as a cell. A flat analysis reads the
+partition's netlist and its SPEF once for each of ``u_dec0`` to ``u_dec3``.
+
+.. list-table:: What each view was made from
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Made from
+   * - ``LEVEL.gds``
+     - a copy of the final stage's GDS, streamed from the final DEF with the
+       kit's cell and SRAM layouts, and at the top the partition's GDS
+   * - ``LEVEL.lef``
+     - the final database, by ``write_abstract_lef -bloat_occupied_layers``,
+       so every layer that the block uses is obstructed over its outline
+   * - ``LEVEL_CORNER.lib``
+     - the final database in one OpenROAD run per corner with only that
+       corner's libraries, the top with the partition's Liberty view of the
+       same corner. Function-mode constraints without driving cells (the
+       clock port's among them), parasitics extracted in the same run, source
+       latency 0, by ``write_timing_model``
+   * - ``LEVEL_CORNER.latency``
+     - the same run: the mean ``clk`` latency over every register, and over
+       the registers behind the input ports and ahead of the output ports
+   * - ``LEVEL.v``
+     - a copy of the netlist that finishing wrote with the final database,
+       fill cells removed, no supply pins
+   * - ``LEVEL_CORNER.spef``
+     - extraction in the Liberty run with the kit's OpenRCX rules and
+       sign-off's via resistances. The corner's capacitance scale (1.12 slow,
+       1 typical, 0.88 fast) stands in its ``*C_UNIT`` line, as in sign-off's
+       own extraction
+   * - ``LEVEL_MODE.sdc``
+     - the level's committed constraints of the mode, read on the final
+       database with all three corners and their SPEF views loaded, and
+       written back by OpenSTA's ``write_sdc`` with every value resolved. They
+       read in any timer without the procedures that sign-off provides
+
+The Liberty views are written in function mode, so ``test_mode`` and
+``scan_en`` have no timing arcs there, and neither do the unused
+``s_axis_tdata[31:22]``. The chip's scan-mode timing of those ports needs the
+netlist, the SPEF and the shift-mode SDC. ``write_timing_model`` gives
+``VDD`` and ``VSS`` as plain input pins rather than supply pins, and the
+netlist has no supply connections, so a tool that reads both may warn about
+two unconnected inputs.
+
+.. list-table:: Read-back of the views of ``ldpc_dec-final-4`` and ``henan_rx-final-6`` (``make handoff-check``)
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - View
+     - Read by
+     - Result
+   * - LEF
+     - OpenROAD
+     - both pass: one block macro of the right size, supply pins of both
+       rails, obstructions, the netlist's ports (178 and 251)
+   * - Liberty, three corners
+     - OpenROAD
+     - all pass: an arc at every output, the netlist's ports
+   * - netlist
+     - OpenSTA
+     - both link with every leaf cell in a Liberty view (15,241 and 28,301
+       leaf instances)
+   * - SPEF, three corners
+     - OpenSTA
+     - all pass: every net with a load is annotated. The drivers left out
+       (279 and 180) drive nothing
+   * - SDC, three modes
+     - OpenSTA
+     - all pass: only SDC commands, read without a warning, ``check_setup``
+       clean
+
+No session printed a warning. The check fails a view that does not read
+cleanly, and it was shown failing on the committed function-mode SDC of the
+partition put in place of the resolved one (``make handoff-check-reject``).
+The GDS is not read back, since it is a copy of the stream that sign-off's
+DRC and LVS read.
+
+Estimates
+=========
+
+These figures rest on a model rather than on the layout at every corner, and
+are estimates:
+
+* Every power figure, and the currents derived from it, is at the typical
+  corner only. The SRAMs' share comes from the typical view of the kit's
+  SRAM Liberty, and each partition counts with the 64.56 mW of its own
+  bench run, not with its activity inside the top.
+* The top's timing and its Liberty views see the partitions through their
+  abstract (their Liberty views), so paths inside a partition are timed only
+  by the partition's own sign-off and by the flat check. The flat check
+  misses on two top port paths in shift mode (-0.088 ns setup from
+  ``scan_en`` to the ``jtag_tdo`` flop at the slow corner, -0.011 ns hold
+  from ``apb_paddr[8]`` at the fast corner), whose budgets count from the
+  flat netlist's mean, which takes in the partitions' later registers.
+* The top's drop analysis gives each partition one node at its centre and no
+  current along its TopMetal1 straps, so its 0.837% and the partition's
+  0.248% are added rather than solved together.
+* The current per tap divides the total evenly among the six taps.
+
+The SRAM timing itself is no estimate. The kit gives every SRAM that the
+block uses a slow, typical and fast view, although its fast views are
+characterized at -55 C against the cells' -40 C.
