@@ -37,13 +37,12 @@ module ldpc_bist_collar #(
     assign macro_bist_wr_data = {32{bist_din}};
 
     // BIST_EN one cycle after the port register, so that the functional
-    // enables, cleared from the port itself, are low around every change
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            macro_bist_en <= 1'b0;
-        end else begin
-            macro_bist_en <= bist_en;
-        end
+    // enables, cleared from the port itself, are low around every change.
+    // It has no reset of its own: a reset in the middle of a run clears the
+    // BIST enables at once and BIST_EN on the next edge (the clock runs
+    // during reset), so the SRAM sees no access next to the change.
+    always_ff @(posedge clk) begin
+        macro_bist_en <= bist_en;
     end
 
     // Read, capture, compare
