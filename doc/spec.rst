@@ -41,7 +41,7 @@ RTL freeze
 
 The RTL is frozen at commit ``28fb2b0``. A later RTL change needs a reason
 from a report, a review or a failing test, and is listed in this section with
-that reason. Two have been made.
+that reason. Three have been made.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +73,15 @@ that reason. Two have been made.
        second, yet it was claimed for antenna 0's third burst. Henan-RX
        ports and registers (Where requests meet) has a decoder that still
        holds an undelivered codeword take no new one after its second.
+   * - ``f7ee570``
+     - In each BIST collar, the flop that drives the SRAM's ``BIST_EN`` has
+       no reset of its own and follows the registered ``bist_en`` on the next
+       clock edge. A reset during a BIST run clears the BIST enables at once
+       and ``BIST_EN`` one edge later.
+     - With the decoder's clock running during reset (``a51123b``), the top
+       testbench's resets run (seed 7) put an SRAM access on the edge next
+       to a ``BIST_EN`` change, which the SRAM's datasheet forbids, because
+       the reset pin had cleared ``BIST_EN`` together with the enables.
 
 The frozen netlists give the cell areas below (Yosys, slow corner, scan
 flops swapped in by the floorplan stage). The partition's outline follows
