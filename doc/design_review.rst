@@ -75,8 +75,9 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - medium
      - In test mode each reset synchronizer passes its raw reset port, and the
        tester holds the resets inactive during shift.
-     - ``checks/scan_shift`` through every chain of both levels, so far on
-       the placed databases (the final netlists are not built yet)
+     - ``checks/scan_shift`` through every chain of both levels on the
+       final databases: all 28 top chains, 17,683 of 17,683 flops, on
+       ``henan_rx-final-6`` (runs/checks-3.rst)
    * - R7
      - Samples kept arriving during BIST. A ring write could land in the
        cycle before or after a ``BIST_EN`` edge, which the SRAM forbids, and
@@ -156,3 +157,37 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        sides are ready, a stated outcome for an interrupted access and a
        minimum length for each reset.
      - top bench ``resets`` and ``reset_crossing``
+   * - R15
+     - The dispatcher released a codeword's descriptor with its first header
+       beat. Under long backpressure on ``m_axis`` a decoder still draining
+       its first codeword and holding a second was claimed for a third, so
+       the burst was not counted as lost and its LLR words could wait on the
+       drain, stalling the demodulator.
+     - high
+     - A codeword counts against its decoder until its status word has been
+       taken. A decoder holding two undelivered codewords is not claimed,
+       and the burst is counted in ``BURSTS_LOST`` and ``IRQ_STATUS[3]``.
+     - top bench ``pool`` (``BURSTS_LOST`` at 1) and the bench's assertion
+       that a word presented to a decoder is never held back while it drains
+   * - R16
+     - A decoder held in reset from power-up with its root clock gate closed
+       got neither a reset edge nor a clock edge, so in gate-level simulation
+       of the top, where the decoders run as RTL, its flops kept their random
+       start (22 of 22 gatesim items failed from random starts).
+     - medium
+     - Each decoder clock gate that clocks a flop with a reset opens while
+       the synchronized reset is held, so those flops clear on clock edges
+       too. After reset the gates follow their enables and an idle pool
+       stays gated.
+     - sign-off gatesim of the top from all four starts on both netlists,
+       and of the partition
+   * - R17
+     - With the decoder clocked during reset (R16), a reset in the middle of
+       a BIST run cleared the SRAM's ``BIST_EN`` and its BIST enables at the
+       same instant, so the next edge came next to a ``BIST_EN`` change after
+       an access, which the SRAM forbids.
+     - medium
+     - The collar's ``BIST_EN`` flop has no reset and follows the registered
+       enable one edge after the BIST enables have dropped.
+     - top bench ``resets`` (seed 7)
+
