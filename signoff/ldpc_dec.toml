@@ -86,13 +86,10 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the reset synchronizer passes rst_n straight to every reset pin, so that shifting through its flops never resets the partition. The tester holds rst_n high while it shifts and captures."
 
-# Power window: the whole workload run by default, as the top counts it for
-# each copy. The standard-cell power figures also take the partition idle
-# with its clock gated (-D power_test=idle -D power_window=idle) and iterating
-# alone (-D power_window=busy).
+# Power window: the decoder iterating alone, as each copy does at full load
 [vars]
 power_test = "workload"
-power_window = "run"
+power_window = "busy"
 
 [power]
 workload = "test=$power_test"
