@@ -51,7 +51,9 @@ Each window is measured by sign-off's own power check. Both configurations
 take their power window from two entries of ``[vars]``, ``power_test`` (the
 testbench run) and ``power_window`` (the prefix of the window figures). The
 defaults give the windows that a full sign-off run uses, full load at the top
-and the whole workload run for the partition. ``make check-power-figures``
+and the decoder iterating (``busy``) for the partition, since that is what
+each copy does at full load and the top counts every copy at its
+partition's power. ``make check-power-figures``
 runs the check five times with ``--only power``, each into its own folder
 under ``build/checks/power_figures``, for example::
 
@@ -123,7 +125,7 @@ The static drop limit of 2% per rail holds at 1.25 times full-load power.
 Drop is linear in current, so this is 1.6% at full-load power, which the
 locked limits split as 1.0% for the top and 0.6% inside a partition. Sign-off's
 ``ir`` check at each level therefore already covers the factor of 1.25, and
-no figure of our own is needed. Note that the partition's drop is taken at
-the power of its whole workload run, and the top counts each partition copy
-at that same power, while in the full-load window every decoder iterates.
-The results below compare the two.
+no figure of our own is needed. The partition's drop is taken over its
+``busy`` window, and the top counts each copy at that power, so both levels
+see the full-load case in which every decoder iterates. The sum of the two
+levels' worst drops at 1.25 times full load is recorded in runs/ir-1.rst.
