@@ -1,6 +1,7 @@
 # Top ECO on the routed database: wider supply straps under the taps,
-# buffers at the scan ports that stitching left bare, and delay ahead of
-# the port registers that the tree clocks early
+# buffers at the scan ports that stitching left bare, delay ahead of the
+# port registers that the tree clocks early and ahead of the partitions'
+# clock pins and the registers that face them
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
@@ -215,14 +216,17 @@ while {[[block] findInst port_register_delay_$delay_index] ne "NULL" ||
        [[block] findNet port_register_delay_net_$delay_index] ne "NULL"} {
     incr delay_index
 }
-dict for {net_name entries} $early_pins {
-    set iterms [lmap entry $entries {lindex $entry 0}]
-    set probe [lindex $entries 0 1]
-    set before [slow_arrival $probe]
+
+# Clock buffers beside the given clock pins, one after another ahead of
+# them, while the probe's slow arrival stays below the limit. Returns the
+# arrival before and after, and the number of buffers.
+proc delay_clock_pins {iterms probe limit} {
+    global delay_master delay_index delay_buffers
     lassign [[lindex $iterms 0] getAvgXY] found x y
-    set stages 0
+    set before [slow_arrival $probe]
     set reached $before
-    while {$reached < $registers_mean - 0.11 && $stages < 12} {
+    set stages 0
+    while {$reached < $limit && $stages < 12} {
         set upstream [[lindex $iterms 0] getNet]
         set buffer [odb::dbInst_create [block] $delay_master port_register_delay_$delay_index]
         set net [odb::dbNet_create [block] port_register_delay_net_$delay_index]
@@ -240,8 +244,94 @@ dict for {net_name entries} $early_pins {
         set reached [slow_arrival $probe]
         incr stages
     }
+    return [list $before $reached $stages]
+}
+
+dict for {net_name entries} $early_pins {
+    set iterms [lmap entry $entries {lindex $entry 0}]
+    lassign [delay_clock_pins $iterms [lindex $entries 0 1] [expr {$registers_mean - 0.11}]] before reached stages
     lappend delay_report [format "%-40s %2d pins %7.3f -> %7.3f ns, %d buffers" \
         $net_name [llength $entries] $before $reached $stages]
+}
+
+# Partition clock pins and the registers that face them
+#
+# Each partition's clock pin is delayed until its registers' mean reaches
+# the top's at the slow corner, so that the mean of the whole flat design,
+# which its port budgets count from, stays the top's own. The partition's
+# port registers come later than its mean (the input and output latencies
+# of its views), so the top's registers that launch into a partition or
+# capture from it are then delayed onto the arrival of the port registers
+# that they meet. The tree taps the pins early by a lead, so delay alone
+# reaches each target.
+source $::env(FLOW_DIR)/partition_latency.tcl
+set partition_latency [read_partition_latency $::env(PARTITION_VIEWS)/${partition}_slow.latency]
+set partition_pin_report {}
+set facing_targets {}
+foreach inst_name [dict keys $partition_slots] {
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "no partition $inst_name"
+    }
+    set clock_iterm [$inst findITerm $clock_port]
+    set clock_pin [get_pins $inst_name/$clock_port]
+    set target [expr {$registers_mean - [dict get $partition_latency mean]}]
+    lassign [delay_clock_pins [list $clock_iterm] $clock_pin [expr {$target - 0.055}]] before reached stages
+    lappend partition_pin_report [format "%-8s target %7.3f, %7.3f -> %7.3f ns, %d buffers" \
+        $inst_name $target $before $reached $stages]
+
+    foreach pin [get_pins $inst_name/*] {
+        set port_name [lindex [split [get_full_name $pin] /] end]
+        if {[regexp {^(clk|clk_en|scan_.*|test_mode)$} $port_name]} {
+            continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+            set target [expr {$reached + [dict get $partition_latency input]}]
+            foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1000 \
+                              -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+                foreach path_pin [lreverse [[$path path] pins]] {
+                    if {[string match */Q [get_full_name $path_pin]]} {
+                        dict lappend facing_targets [get_full_name [$path_pin instance]] $target
+                        break
+                    }
+                }
+            }
+        } else {
+            set target [expr {$reached + [dict get $partition_latency output]}]
+            foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 1000 \
+                              -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                dict lappend facing_targets [get_full_name [[$path pin] instance]] $target
+            }
+        }
+    }
+}
+
+set facing_pins {}
+set facing_late 0
+# A clock gate that a partition output enables is left alone: delaying it
+# would delay every register behind it, and those that face the partition
+# are delayed one by one.
+dict for {name targets} $facing_targets {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq "" || [get_full_name [get_property $clock_pin clocks]] ne $clock_port ||
+        [string match *lgcp* [get_property [get_cells $name] ref_name]]} {
+        continue
+    }
+    set target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+    if {[slow_arrival $clock_pin] < $target - 0.055} {
+        set iterm [sta::sta_to_db_pin $clock_pin]
+        dict lappend facing_pins [[$iterm getNet] getName] [list $iterm $clock_pin $target]
+    } else {
+        incr facing_late
+    }
+}
+set facing_report {}
+dict for {net_name entries} $facing_pins {
+    set iterms [lmap entry $entries {lindex $entry 0}]
+    set target [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
+    lassign [delay_clock_pins $iterms [lindex $entries 0 1] [expr {$target - 0.055}]] before reached stages
+    lappend facing_report [format "%-40s %2d pins target %7.3f, %7.3f -> %7.3f ns, %d buffers" \
+        $net_name [llength $entries] $target $before $reached $stages]
 }
 global_connect
 
@@ -297,6 +387,16 @@ puts $summary "delay_cells_for_hold [dict size $delay_swaps]"
 puts $summary "port_registers [dict size $port_registers], on output paths [dict size $output_registers]"
 puts $summary "port_register_delay_buffers $delay_buffers"
 foreach line $delay_report {
+    puts $summary "  $line"
+}
+puts $summary [format "partition_latency_ns mean %.3f input %.3f output %.3f" \
+    {*}[lmap key {mean input output} {dict get $partition_latency $key}]]
+puts $summary "partition_clock_pins"
+foreach line $partition_pin_report {
+    puts $summary "  $line"
+}
+puts $summary "facing_registers [dict size $facing_targets], already late $facing_late"
+foreach line $facing_report {
     puts $summary "  $line"
 }
 puts $summary "new_or_resized_cells $moved"
