@@ -381,4 +381,32 @@ module dispatcher (
     assign beat_valid = beat_valid_q;
     assign beat_data = beat_data_q;
 
+    // Drain state for the assertion below. It feeds nothing else, so
+    // synthesis drops it together with the assertion.
+    logic [3:0] draining_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            draining_q <= 4'd0;
+        end else begin
+            for (int d = 0; d < 4; d++) begin
+                if (bist_run) begin
+                    draining_q[d] <= 1'b0;
+                end else if (dec_clk_en[d] & dec_dout_valid[d] & dec_dout_ready[d] & dec_dout_last[d]) begin
+                    draining_q[d] <= 1'b0;
+                end else if (dec_clk_en[d] & dec_dout_valid[d]) begin
+                    draining_q[d] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // A codeword claims a decoder only once its older codewords have left,
+    // so a word offered to a draining decoder goes into its free buffer and
+    // is taken at once. The demodulator would otherwise stall behind m_axis.
+    for (genvar d = 0; d < 4; d++) begin : g_drain
+        llr_during_drain: assert property (@(posedge clk) disable iff (!rst_n || bist_run)
+            !(dec_clk_en[d] && dec_llr_valid[d] && (draining_q[d] || dec_dout_valid[d])) || dec_llr_ready[d]);
+    end
+
 endmodule
