@@ -167,8 +167,9 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - A codeword counts against its decoder until its status word has been
        taken. A decoder holding two undelivered codewords is not claimed,
        and the burst is counted in ``BURSTS_LOST`` and ``IRQ_STATUS[3]``.
-     - top bench ``pool`` (``BURSTS_LOST`` at 1) and the bench's assertion
-       that a word presented to a decoder is never held back while it drains
+     - top bench ``pool`` (``BURSTS_LOST`` at 1) and the dispatcher's
+       assertion ``llr_during_drain``, active in every top bench run, that a
+       word presented to a decoder is never held back while it drains
    * - R16
      - A decoder held in reset from power-up with its root clock gate closed
        got neither a reset edge nor a clock edge, so in gate-level simulation

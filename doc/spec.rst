@@ -41,7 +41,7 @@ RTL freeze
 
 The RTL is frozen at commit ``28fb2b0``. A later RTL change needs a reason
 from a report, a review or a failing test, and is listed in this section with
-that reason. Three have been made.
+that reason. Four have been made.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,17 @@ that reason. Three have been made.
        testbench's resets run (seed 7) put an SRAM access on the edge next
        to a ``BIST_EN`` change, which the SRAM's datasheet forbids, because
        the reset pin had cleared ``BIST_EN`` together with the enables.
+   * - ``4fa5f2d``
+     - The dispatcher holds an assertion for each decoder that an LLR word
+       offered while the decoder drains a codeword is taken on the same edge
+       (``llr_during_drain``). A decoder drains from its first output word
+       until its status word is taken. The state behind the assertion feeds
+       nothing else, and synthesis removes it.
+     - The claim rule of ``313a30a`` exists so that the demodulator never
+       waits on a decoder's output, as Henan-RX ports and registers (Where
+       requests meet) asks. The testbench sees only the decoders' ports in
+       the netlists, so the rule is checked in the RTL, in the pool run and
+       every other run.
 
 The frozen netlists give the cell areas below (Yosys, slow corner, scan
 flops swapped in by the floorplan stage). The partition's outline follows
