@@ -7,7 +7,7 @@ LEVELS := $(filter-out henan_rx,$(LEVELS))
 
 henan_rx_DIR := $(BUILD)/henan_rx
 henan_rx_PERIOD := 9.765625
-henan_rx_THREADS := 6
+henan_rx_THREADS := 10
 henan_rx_SDC ?= constraints/henan_rx/func.sdc
 # The partition's views are written by 'make ldpc_dec-views' alone. The
 # top's stages hash them but do not remake them, so that a partition
