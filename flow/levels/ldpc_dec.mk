@@ -9,11 +9,11 @@ ldpc_dec_ROUTED := $(BUILD)/ldpc_dec/eco/ldpc_dec.odb
 # Hand-off views in the folder that the top reads: the final GDS, netlist,
 # SPEF and SDC, the LEF and one Liberty view per corner from the final
 # database (flow/abstract.tcl, one OpenROAD run a view)
-ldpc_dec_HANDOFF ?= $(BUILD)/ldpc_dec/views
+ldpc_dec_TOP_VIEWS := $(BUILD)/ldpc_dec/views
 .PHONY: ldpc_dec-handoff
 ldpc_dec-handoff: $(BUILD)/ldpc_dec/final/ldpc_dec.gds
 	$(MAKE) ldpc_dec-views ABSTRACT_STAGE=final
-	cp $(foreach view,gds v spef sdc,$(BUILD)/ldpc_dec/final/ldpc_dec.$(view)) $(ldpc_dec_HANDOFF)/
+	cp $(foreach view,gds v spef sdc,$(BUILD)/ldpc_dec/final/ldpc_dec.$(view)) $(ldpc_dec_TOP_VIEWS)/
 
 # small picture of the routed partition for the run records
 runs/ldpc_dec-route.png: $(BUILD)/ldpc_dec/final/ldpc_dec.def flow/picture.py
