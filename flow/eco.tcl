@@ -31,6 +31,95 @@ set masters [placed_masters]
 # Electrical with the test ports free, hold with scan_en free, as in the
 # earlier stages, then setup with the test ports held
 global_route -start_incremental -allow_congestion
+
+# Port registers that the tree clocks late
+#
+# Sign-off holds every port register within 0.5 ns of the registers' mean
+# clock arrival. The tree builder balances some leaf nets with chains of
+# delay buffers, and three port registers of SRAM bank 0 ended 0.557 ns
+# after the mean on one build. Such a register is moved up its chain to the
+# input net of the buffer ahead, one buffer at a time, until it is inside
+# the window. It stays below the same clock gates, and only its own leaf
+# changes. Both nets lose their wires and are routed again.
+proc slow_arrival {pin} {
+    sta::worst_slack -max
+    set vertex [lindex [$pin vertices] 0]
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
+}
+
+set port_registers {}
+foreach port [get_ports -quiet *] {
+    if {[get_full_name $port] eq "clk"} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            if {[$path check_role] eq "setup"} {
+                dict set port_registers [get_full_name [[$path pin] instance]] 1
+            }
+        }
+    } else {
+        foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1000 \
+                          -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+            foreach pin [lreverse [[$path path] pins]] {
+                if {[string match */Q [get_full_name $pin]]} {
+                    dict set port_registers [get_full_name [$pin instance]] 1
+                    break
+                }
+            }
+        }
+    }
+}
+
+set registers_mean [mean_clock_arrival clk slow]
+set late_limit [expr {$registers_mean + 0.45}]
+set late_target [expr {$registers_mean + 0.35}]
+set late_report {}
+set late_nets {}
+foreach name [dict keys $port_registers] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq "" || [get_full_name [get_property $clock_pin clocks]] ne "clk"} {
+        continue
+    }
+    set before [slow_arrival $clock_pin]
+    if {$before <= $late_limit} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set arrival $before
+    set stages 0
+    while {$arrival > $late_target && $stages < 6} {
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        if {[llength [$upstream getITerms]] > 8} {
+            break
+        }
+        $iterm disconnect
+        $iterm connect $upstream
+        dict set late_nets [$net getName] 1
+        dict set late_nets [$upstream getName] 1
+        set arrival [slow_arrival $clock_pin]
+        incr stages
+    }
+    lappend late_report [format "%-50s %7.3f -> %7.3f ns, %d buffers up" $name $before $arrival $stages]
+}
+foreach name [dict keys $late_nets] {
+    set net [[block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 
@@ -107,6 +196,10 @@ foreach inst [[block] getInsts] {
 set summary [open $stage_dir/summary.rpt w]
 write_corner_figures $summary "extracted, before" $before_figures
 write_corner_figures $summary "extracted, after" $after_figures
+puts $summary "late_port_registers [llength $late_report]"
+foreach line $late_report {
+    puts $summary "  $line"
+}
 puts $summary "resized_for_load [dict size $resized_for_load]"
 dict for {name change} $resized_for_load {
     puts $summary "  $name [join $change { -> }]"
