@@ -37,7 +37,7 @@ model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
 [[macro]]
 name = "ldpc_dec"
 lef = "build/ldpc_dec/views/ldpc_dec.lef"
-gds = "build/ldpc_dec/final/ldpc_dec.gds"
+gds = "build/ldpc_dec/views/ldpc_dec.gds"
 lib = { slow = "build/ldpc_dec/views/ldpc_dec_slow.lib", typical = "build/ldpc_dec/views/ldpc_dec_typ.lib", fast = "build/ldpc_dec/views/ldpc_dec_fast.lib" }
 
 # Port budgets of the ports that the locked entries leave out: test, JTAG,

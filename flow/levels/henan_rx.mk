@@ -152,8 +152,10 @@ $(henan_rx_DIR)/final/inputs.sha: $(henan_rx_DIR)/eco/henan_rx.odb FORCE
 $(henan_rx_DIR)/final/henan_rx.odb: $(henan_rx_DIR)/final/inputs.sha
 	$(call top_openroad,flow/top_finish.tcl,final,$(henan_rx_DIR)/eco/henan_rx.odb)
 
-# GDS: the DEF streamed with the cells', SRAMs' and partitions' own GDS
-PARTITION_GDS ?= $(BUILD)/ldpc_dec/final/ldpc_dec.gds
+# GDS: the DEF streamed with the cells', SRAMs' and partitions' own GDS.
+# The partition's GDS is the copy beside its views, so that a partition
+# rebuild in progress never reaches into the top.
+PARTITION_GDS ?= $(PARTITION_VIEWS)/ldpc_dec.gds
 KLAYOUT ?= klayout
 henan_rx_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 $(henan_rx_DIR)/final/henan_rx.gds: $(henan_rx_DIR)/final/henan_rx.odb $(PARTITION_GDS) flow/top_gds.py
