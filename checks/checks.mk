@@ -65,13 +65,14 @@ check-region-util-reject: $(CHECK_PARTITION_PLACED) $(CHECK_TOP_PLACED)
 	    --top-edit $(CHECK_CASES)/region_util_wide_channel.tcl \
 	    --openroad $(OPENROAD) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/region_util-reject)
 
-# scan shift through every chain, on the final databases or the placed ones
+# scan shift through every chain, on the final databases or the placed ones;
+# the top's 28 chains simulate for well over the default half hour
 CHECK_PARTITION_FINAL ?= $(BUILD)/ldpc_dec/final/ldpc_dec.odb
 CHECK_TOP_FINAL ?= $(BUILD)/henan_rx/final/henan_rx.odb
 
 .PHONY: check-scan-shift check-scan-shift-placed check-scan-shift-reject
 check-scan-shift:
-	BUILD=$(BUILD) checks/scan_shift --partition-db $(CHECK_PARTITION_FINAL) --top-db $(CHECK_TOP_FINAL) \
+	BUILD=$(BUILD) checks/scan_shift --partition-db $(CHECK_PARTITION_FINAL) --top-db $(CHECK_TOP_FINAL) --timeout 9000 \
 	    --openroad $(OPENROAD) --threads $(CHECK_THREADS) --work $(CHECKS_DIR)/scan_shift
 
 check-scan-shift-placed: $(CHECK_PARTITION_PLACED) $(CHECK_TOP_PLACED)
