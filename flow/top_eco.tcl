@@ -367,7 +367,14 @@ read_corner_spef $stage_dir/eco.spef
 set after_figures [report_corner_timing $stage_dir/timing.rpt]
 set after_mean [mean_clock_arrival $clock_port slow]
 
+# The load repair comes before the clock and hold changes, which can leave
+# a pin over its limit (a sample SRAM's A_WEN at 0.71 ns against 0.60 after
+# one round), so electrical misses also call for another round.
+sta::redirect_file_begin $stage_dir/electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
 set misses [timing_misses $after_figures]
+incr misses [regexp -all {\(VIOLATED\)} [exec cat $stage_dir/electrical.rpt]]
 
 set summary [open $stage_dir/summary.rpt w]
 write_corner_figures $summary "extracted, before" $before_figures
