@@ -194,7 +194,13 @@ foreach port [get_ports -quiet *] {
 set registers_mean [mean_clock_arrival $clock_port slow]
 set port_register_window 0.3
 set early_pins {}
+# A clock gate whose enable comes from a port is not a port register: it
+# stands ahead of its registers by design, and delaying it made every
+# register behind it late (s_axis_tvalid's gate, 0.66 ns, on one build).
 foreach inst [dict keys $port_registers] {
+    if {[string match *lgcp* [get_property $inst ref_name]]} {
+        continue
+    }
     set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
     if {$clock_pin eq "" || [get_full_name [get_property $clock_pin clocks]] ne $clock_port} {
         continue
@@ -335,6 +341,49 @@ dict for {net_name entries} $facing_pins {
 }
 global_connect
 
+# Scan enable tree
+#
+# scan_en reaches every scan flop through buffers that repair sized for
+# their load limits alone, and its path to the falling-edge flop jtag_tdo
+# has half the test period. On one build it missed by 0.164 ns at
+# sign-off's slow corner in shift mode, 1.08 ns of it in a sg13g2_buf_1
+# driving 230 fF. The setup repair runs with scan_en held and never sees
+# these paths, so each buffer of the tree is sized for its load here.
+proc scan_enable_size {load_pf} {
+    if {$load_pf > 0.12} {
+        return 8
+    } elseif {$load_pf > 0.04} {
+        return 4
+    }
+    return 0
+}
+set scan_enable_resized {}
+set queue [list [[[block] findBTerm scan_en] getNet]]
+set seen {}
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] ||
+            [dict exists $seen [$inst getName]]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        lappend queue $output
+        set wanted [scan_enable_size [net_load_pf $output [slow_scene]]]
+        if {$wanted > $size} {
+            replace_cell [$inst getName] sg13g2_buf_$wanted
+            dict set scan_enable_resized [$inst getName] [list $master sg13g2_buf_$wanted]
+        }
+    }
+}
+
 # The later capture costs the scan paths into the delayed registers their
 # hold (-0.27 ns on granted[0] SCD at the slow corner), and setup had
 # -0.005 ns left on the new extraction. Hold is repaired with scan_en
@@ -388,6 +437,10 @@ puts $summary "scan_lockup_latches [llength $scan_latches] $scan_latches"
 puts $summary [format "registers_mean_ns %.3f before, %.3f after" $registers_mean $after_mean]
 puts $summary "resized_for_load [dict size $resized_for_load]"
 dict for {name change} $resized_for_load {
+    puts $summary "  $name [join $change { -> }]"
+}
+puts $summary "scan_enable_resized [dict size $scan_enable_resized]"
+dict for {name change} $scan_enable_resized {
     puts $summary "  $name [join $change { -> }]"
 }
 puts $summary "delay_cells_for_hold [dict size $delay_swaps]"
