@@ -104,7 +104,63 @@ proc repair_loads {margin_pct} {
     }
     repair_design -slew_margin $margin_pct -cap_margin $margin_pct
     set added [size_new_drivers $before $::eco_cap_limits [slow_scene] $margin_pct $::eco_dont_use]
-    return [dict merge $resized $added]
+    set slew_resized [size_up_slew_drivers $::eco_cap_limits $::eco_dont_use]
+    return [dict merge $resized $added $slew_resized]
+}
+
+# Pins still over their slew limit: repair_design reported a sample SRAM's
+# A_WEN at 0.71 ns against 0.60 and changed nothing, its driver being a
+# sg13g2_nor3_1 about 420 um away. The driver of each such pin takes the
+# next larger size of its function, which keeps the wires. Returns the
+# resized cells.
+proc size_up_slew_drivers {limits dont_use} {
+    set sizes [sizes_by_function $limits $dont_use]
+    set resized {}
+    set report $::stage_dir/slew_violators.rpt
+    for {set pass 0} {$pass < 3} {incr pass} {
+        sta::redirect_file_begin $report
+        report_check_types -max_slew -violators
+        sta::redirect_file_end
+        set changed 0
+        set handle [open $report]
+        foreach line [split [read $handle] "\n"] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(.*)_([0-9]+)$} $master -> base size] || ![dict exists $sizes $base]} {
+                    continue
+                }
+                foreach larger [dict get $sizes $base] {
+                    if {$larger > $size} {
+                        set name [$inst getName]
+                        replace_cell $name ${base}_$larger
+                        if {![dict exists $resized $name]} {
+                            dict set resized $name [list $master]
+                        }
+                        dict set resized $name [list [lindex [dict get $resized $name] 0] ${base}_$larger]
+                        incr changed
+                        break
+                    }
+                }
+            }
+        }
+        close $handle
+        if {!$changed} {
+            break
+        }
+    }
+    return $resized
 }
 
 # Signal wire capacitance per micron (pF) at the slow corner: the
