@@ -76,8 +76,8 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - In test mode each reset synchronizer passes its raw reset port, and the
        tester holds the resets inactive during shift.
      - ``checks/scan_shift`` through every chain of both levels on the
-       final databases: all 28 top chains, 17,683 of 17,683 flops, on
-       ``henan_rx-final-6`` (runs/checks-3.rst)
+       final databases: all 28 top chains, 17,681 of 17,681 flops, on
+       ``henan_rx-final-7`` (runs/closure-1.rst)
    * - R7
      - Samples kept arriving during BIST. A ring write could land in the
        cycle before or after a ``BIST_EN`` edge, which the SRAM forbids, and
@@ -192,3 +192,38 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        enable one edge after the BIST enables have dropped.
      - top bench ``resets`` (seed 7)
 
+   * - R18
+     - The top's tree clocked each partition about 0.7 to 0.9 ns later than
+       the top's own port registers on ``henan_rx-final-6``, and the flat
+       netlist's mean arrival moved with the partitions' registers, so two
+       top port paths missed in flat timing.
+     - medium
+     - The top's tree taps each partition pin 0.6 ns early, and the ECO
+       delays the pin until the partition's registers meet the top's mean,
+       then delays the top registers that face a partition onto its port
+       registers' latency from the views. The slow-corner mean skew fell to
+       0.213 ns against the check's 0.10 ns; the rest is open.
+     - ``make check-skew`` and ``make check-flat-timing`` on
+       ``henan_rx-final-7`` (runs/closure-1.rst)
+   * - R19
+     - The top ECO took a clock gate whose enable comes from a port for an
+       early port register and delayed it, which made 44 port registers late
+       (0.832 ns against 0.5). Its setup repair runs with ``scan_en`` held,
+       so a half-cycle shift path through sg13g2_buf_1 cells missed by
+       0.164 ns, and an SRAM pin stayed over its slew limit.
+     - high
+     - Clock gates are left out of the ECO's port registers, the scan
+       enable's buffer tree is sized for its load, the driver of a pin over
+       its slew limit is resized, and electrical misses call for another
+       round. Not yet built through.
+     - whole ``signoff run`` on ``henan_rx-final-7`` (runs/closure-1.rst);
+       the rebuild is open
+   * - R20
+     - The partition's tree put three port registers of one SRAM bank at
+       the end of a chain of delay buffers, 0.557 ns after the mean against
+       0.5.
+     - medium
+     - The partition's ECO moves a port register more than 0.45 ns late up
+       its leaf's chain to within 0.35 ns. Not yet built through.
+     - whole ``signoff run`` on ``ldpc_dec-final-5``; trial round
+       ``ldpc_dec-eco-8t`` (runs/closure-1.rst)

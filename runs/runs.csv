@@ -48,3 +48,16 @@ henan_rx-eco-4,2026-12-24,f19db49,henan_rx,eco,0.208,0.000,0.034,,0,,
 henan_rx-final-6,2026-12-25,f19db49,henan_rx,final,0.208,0.000,0.034,,0,634131,
 henan_rx-place-9,2026-12-24,f19db49,henan_rx,place,1.379,0.000,-0.612,0,,532619,53.9
 henan_rx-cts-3,2026-12-24,f19db49,henan_rx,cts,1.452,0.000,0.080,,,,
+ldpc_dec-place-7,2026-12-25,c74d56a,ldpc_dec,place,0.254,0.000,-0.657,0,,294121,58.3
+ldpc_dec-cts-3,2026-12-25,c74d56a,ldpc_dec,cts,-0.611,-0.611,0.050,,,,
+ldpc_dec-groute-3,2026-12-25,c74d56a,ldpc_dec,groute,0.005,0.000,-0.092,0,,,
+ldpc_dec-route-3,2026-12-25,c74d56a,ldpc_dec,route,0.224,0.000,-0.003,,0,,
+ldpc_dec-eco-8,2026-12-25,c74d56a,ldpc_dec,eco,0.214,0.000,0.032,,0,,
+ldpc_dec-final-5,2026-12-25,c74d56a,ldpc_dec,final,0.214,0.000,0.032,,0,356410,70.7
+ldpc_dec-eco-8t,2026-12-25,c94d08f,ldpc_dec,eco,0.213,0.000,0.031,,0,,
+henan_rx-place-10,2026-12-25,23fddcc,henan_rx,place,1.954,0.000,-0.639,0,,531117,53.7
+henan_rx-cts-4,2026-12-25,23fddcc,henan_rx,cts,1.401,0.000,-0.764,,,,
+henan_rx-route-4,2026-12-25,23fddcc,henan_rx,route,0.734,0.000,-0.259,0,0,,
+henan_rx-eco-5,2026-12-25,23fddcc,henan_rx,eco,0.053,0.000,0.003,,0,,
+henan_rx-final-7,2026-12-25,23fddcc,henan_rx,final,0.053,0.000,-0.035,,0,,
+henan_rx-eco-5t,2026-12-25,5783738,henan_rx,eco,0.058,0.000,0.021,,0,,
