@@ -58,8 +58,8 @@ figures are recorded in `runs/signoff.csv`.
 | Partition utilization | 56% | outline at 56% of the frozen netlist; 58.3% placed, 70.7% routed with clock tree and hold buffers | `ldpc_dec-place-7`, `ldpc_dec-final-5` |
 | Partition shape | 1.6:1 | 1,403.52 x 876.96 um die (1.600:1) | `make check-region-util` |
 | Channels between partitions | at most 30 um | 29.76 um | `make check-region-util` |
-| Flops behind clock gates | at least 90% | 98.0% of 17,683 (synthesized netlists) | `make check-gated-flops` |
-| Cells | about 72,000 | 56,507 logic cells (top 17,991, partition 9,629 x 4) | synthesis of 28fb2b0 |
+| Flops behind clock gates | at least 90% | 98.1% of 17,681 (synthesized netlists of this build) | `make check-gated-flops` |
+| Cells | about 72,000 | 56,813 logic cells (top 17,821, partition 9,748 x 4) | sign-off's `synth_cells` on `henan_rx-final-7` and `ldpc_dec-final-5` |
 | Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | CI, `signoff --only coverage` |
 | Top coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches (both levels' RTL) | CI, `signoff --only coverage` |
 | Top setup and hold | no violation | setup -0.164 ns (scan_en to the falling-edge flop jtag_tdo in shift, 1 of 17,654 endpoints; every other item passes), hold +0.019 ns; on `henan_rx-final-6` (f19db49) +0.350 / +0.034 ns | whole `signoff run` on `henan_rx-final-7` (23fddcc) |
@@ -112,11 +112,11 @@ Closed:
 - Static IR drop and power at full load on both levels, with the partition's
   power window on the decoder iterating (`runs/ir-1.rst`).
 - Own checks on the final databases of this build: memory BIST on both final
-  netlists and scan shift through all 28 chains of the top and the
-  partition's six. Earlier builds (`runs/checks-3.rst`, `runs/checks-1.rst`):
+  netlists, scan shift through all 28 chains of the top and the
+  partition's six, gated flops (98.1%) and the four-state reset
+  simulation. Earlier builds (`runs/checks-3.rst`, `runs/checks-1.rst`):
   the three power figures (idle 6.5% and one satellite 28.6% of full load),
-  region utilization, shapes and channels, gated flops (98.0%) and the
-  four-state reset simulation.
+  region utilization, shapes and channels.
 
 Open (each with its figure and cause in `tb/pending`):
 - Partition port-register skew on `ldpc_dec-final-5` (0.557 ns against 0.5
@@ -130,8 +130,8 @@ Open (each with its figure and cause in `tb/pending`):
 - Skew across the hierarchy: up to 0.213 ns at the slow corner against the
   check's 0.10 ns, down from 0.91 ns; part of the rest is not yet traced.
 - The closing `make signoff` from a clean checkout, which rebuilds both
-  levels with these fixes, has not been run. The power figures, region
-  utilization and four-state reset checks were not rerun on this build.
+  levels with these fixes, has not been run. The power figures and region
+  utilization were not rerun on this build.
 - The top bench's twelve runs take 245 s together against the 40 s aim.
 
 ## Building and testing
