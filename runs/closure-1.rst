@@ -180,6 +180,8 @@ Own checks
 ``make check-mbist-netlist`` passed on both final netlists (all 18 SRAMs,
 3 runs, 44,466 clk cycles). ``make check-scan-shift``, now with 9,000 s a
 simulation, passed: 6 chains and 3,057 flops in the partition, 28 chains
-and 17,681 flops at the top in 2,928 cycles. The power figures, the
-four-state reset simulation and the region utilization check were not run
-on these databases.
+and 17,681 flops at the top in 2,928 cycles. ``make ci-checks`` passed on
+this build's synthesized netlists: the four-state reset simulation and
+98.1% of 17,681 flops behind clock gates, each also failing on its bad
+input. The power figures and the region utilization check were not run on
+these databases.
