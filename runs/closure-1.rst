@@ -183,5 +183,6 @@ simulation, passed: 6 chains and 3,057 flops in the partition, 28 chains
 and 17,681 flops at the top in 2,928 cycles. ``make ci-checks`` passed on
 this build's synthesized netlists: the four-state reset simulation and
 98.1% of 17,681 flops behind clock gates, each also failing on its bad
-input. The power figures and the region utilization check were not run on
-these databases.
+input. ``make check-region-util`` passed on ``ldpc_dec-place-7`` and
+``henan_rx-place-10`` (partition shape 1.600:1, channels 29.76 um). The power
+figures were not run on these databases.

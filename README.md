@@ -113,10 +113,9 @@ Closed:
   power window on the decoder iterating (`runs/ir-1.rst`).
 - Own checks on the final databases of this build: memory BIST on both final
   netlists, scan shift through all 28 chains of the top and the
-  partition's six, gated flops (98.1%) and the four-state reset
-  simulation. Earlier builds (`runs/checks-3.rst`, `runs/checks-1.rst`):
-  the three power figures (idle 6.5% and one satellite 28.6% of full load),
-  region utilization, shapes and channels.
+  partition's six, gated flops (98.1%), the four-state reset simulation,
+  and region utilization, shapes and channels. Earlier builds (`runs/checks-3.rst`, `runs/checks-1.rst`):
+  the three power figures (idle 6.5% and one satellite 28.6% of full load).
 
 Open (each with its figure and cause in `tb/pending`):
 - Partition port-register skew on `ldpc_dec-final-5` (0.557 ns against 0.5
@@ -130,8 +129,8 @@ Open (each with its figure and cause in `tb/pending`):
 - Skew across the hierarchy: up to 0.213 ns at the slow corner against the
   check's 0.10 ns, down from 0.91 ns; part of the rest is not yet traced.
 - The closing `make signoff` from a clean checkout, which rebuilds both
-  levels with these fixes, has not been run. The power figures and region
-  utilization were not rerun on this build.
+  levels with these fixes, has not been run. The power figures were not
+  rerun on this build.
 - The top bench's twelve runs take 245 s together against the 40 s aim.
 
 ## Building and testing
