@@ -215,7 +215,8 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - Clock gates are left out of the ECO's port registers, the scan
        enable's buffer tree is sized for its load, the driver of a pin over
        its slew limit is resized, and electrical misses call for another
-       round. Not yet built through.
+       round. Not yet built through; a trial showed that the faster scan
+       enable needs a hold repair on the shift constraints as well.
      - whole ``signoff run`` on ``henan_rx-final-7`` (runs/closure-1.rst);
        the rebuild is open
    * - R20

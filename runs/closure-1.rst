@@ -136,9 +136,27 @@ hold +0.145 / +0.021 ns, flow extraction). It left the A_WEN slew, since
 step was added. On the same database that step made the ``sg13g2_nor3_1`` a
 ``nor3_2`` and left no slew miss. The trial's script was edited while it
 ran, and the session stopped with a Tcl error after writing its summary,
-so its database was not used. The shift path itself was not timed on the
-trial, and the clock gate change came after it (its port register search
-ran on ``henan_rx-eco-5`` without error).
+so its database was not used for anything else. The clock gate change
+came after it (its port register search ran on ``henan_rx-eco-5`` without
+error).
+
+Timed on the shift constraints with the flow's extraction, the trial fixes
+the setup path and breaks hold:
+
+.. table:: Shift mode, flow extraction
+
+   ========================= ===================== =====================
+   Figure                    henan_rx-eco-5        henan_rx-eco-5t
+   ========================= ===================== =====================
+   scan_en to jtag_tdo, slow -0.21 ns              +2.07 ns
+   worst hold, fast          -0.07 ns (gate _24022_) -0.15 ns (u_apb_regs SCE)
+   ========================= ===================== =====================
+
+The ``u_apb_regs`` flops run on ``apb_pclk`` in function mode and on
+``clk`` in shift, so the ECO's hold repair, which reads the function
+constraints, never times their scan enable. The scan enable sizing needs a
+hold repair on the shift constraints in the ECO, as the tree stage has
+(``hold_shift``), and that is not written yet.
 
 Skew and flat timing
 --------------------

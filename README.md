@@ -125,7 +125,10 @@ Open (each with its figure and cause in `tb/pending`):
   `henan_rx-final-7`, and the two flat-timing misses, all from the top's ECO.
   The ECO now leaves clock gates out of its early port registers, sizes the
   scan enable's buffer tree and resizes the driver of any pin over its slew
-  limit.
+  limit. On a trial round the faster scan enable broke shift hold at the fast
+  corner (-0.15 ns on the APB registers), which the ECO's hold repair on the
+  function constraints does not see; a shift-mode hold repair in the ECO is
+  still to be written.
 - Skew across the hierarchy: up to 0.213 ns at the slow corner against the
   check's 0.10 ns, down from 0.91 ns; part of the rest is not yet traced.
 - The closing `make signoff` from a clean checkout, which rebuilds both
