@@ -32,8 +32,10 @@ levels were last built by make from an empty build folder: the partition as
   partition is.
 
 Each miss has a fix in the scripts, tried on a copy of the database but not
-yet built through; `tb/pending` lists every open item with its figure and
-cause. Figures name their run and commit.
+yet built through. The fix for the shift path trades it for shift hold
+misses that the ECO does not yet repair (see Status). `tb/pending` lists
+every open item with its figure and cause. Figures name their run and
+commit.
 
 ## Targets and results
 
