@@ -41,36 +41,7 @@ global_route -start_incremental -allow_congestion
 # input net of the buffer ahead, one buffer at a time, until it is inside
 # the window. It stays below the same clock gates, and only its own leaf
 # changes. Both nets lose their wires and are routed again.
-proc slow_arrival {pin} {
-    sta::worst_slack -max
-    set vertex [lindex [$pin vertices] 0]
-    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] clk slow]]
-}
-
-set port_registers {}
-foreach port [get_ports -quiet *] {
-    if {[get_full_name $port] eq "clk"} {
-        continue
-    }
-    if {[get_property $port direction] eq "input"} {
-        foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            if {[$path check_role] eq "setup"} {
-                dict set port_registers [get_full_name [[$path pin] instance]] 1
-            }
-        }
-    } else {
-        foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1000 \
-                          -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-            foreach pin [lreverse [[$path path] pins]] {
-                if {[string match */Q [get_full_name $pin]]} {
-                    dict set port_registers [get_full_name [$pin instance]] 1
-                    break
-                }
-            }
-        }
-    }
-}
+lassign [find_port_registers {clk}] port_registers
 
 set registers_mean [mean_clock_arrival clk slow]
 set late_limit [expr {$registers_mean + 0.45}]
@@ -179,13 +150,9 @@ if {$markers || $antenna_nets} {
 extract_spef $stage_dir/eco.spef
 read_corner_spef $stage_dir/eco.spef
 set after_figures [report_corner_timing $stage_dir/timing.rpt]
-sta::redirect_file_begin $stage_dir/electrical.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-sta::redirect_file_end
 
 # Another round runs while any path or pin still misses.
-set misses [timing_misses $after_figures]
-incr misses [regexp -all {\(VIOLATED\)} [exec cat $stage_dir/electrical.rpt]]
+set misses [expr {[timing_misses $after_figures] + [electrical_misses $stage_dir/electrical.rpt]}]
 
 set hold_buffers 0
 foreach inst [[block] getInsts] {

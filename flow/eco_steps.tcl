@@ -163,6 +163,58 @@ proc size_up_slew_drivers {limits dont_use} {
     return $resized
 }
 
+# Slow-corner clock arrival (ns) at one clock pin, on the level's clock
+proc slow_arrival {pin} {
+    sta::worst_slack -max
+    set vertex [lindex [$pin vertices] 0]
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] $::clock_port slow]]
+}
+
+# Registers on the paths from the input ports and to the output ports,
+# other than the clock ports given. Returns the names of all of them and of
+# those on output paths, as two dicts.
+proc find_port_registers {clock_ports} {
+    set registers {}
+    set output_registers {}
+    foreach port [get_ports -quiet *] {
+        if {[get_full_name $port] in $clock_ports} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000 \
+                              -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                if {[$path check_role] eq "setup"} {
+                    dict set registers [get_full_name [[$path pin] instance]] 1
+                }
+            }
+        } else {
+            # A path's pins run from its end back to its start, so the
+            # register is the one whose Q comes first from the start's side;
+            # the first pin is the port itself. Taking that first pin found
+            # no output register, and left irq 0.517 ns early at sign-off.
+            foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1000 \
+                              -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+                foreach pin [lreverse [[$path path] pins]] {
+                    if {[string match */Q [get_full_name $pin]]} {
+                        dict set registers [get_full_name [$pin instance]] 1
+                        dict set output_registers [get_full_name [$pin instance]] 1
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return [list $registers $output_registers]
+}
+
+# Slew, capacitance and fanout misses, written to the given report
+proc electrical_misses {path} {
+    sta::redirect_file_begin $path
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    sta::redirect_file_end
+    return [regexp -all {\(VIOLATED\)} [exec cat $path]]
+}
+
 # Signal wire capacitance per micron (pF) at the slow corner: the
 # platform's figure, scaled as the level's estimates are
 proc slow_wire_pf_per_um {} {

@@ -151,45 +151,7 @@ set resized_for_load [repair_loads $eco_electrical_margin]
 # holds every port register within 0.5 ns of it. A few that the tree left
 # about 0.5 to 0.9 ns early are moved, one leaf net at a time, behind a
 # chain of clock buffers beside them, each worth about 0.11 ns.
-proc slow_arrival {pin} {
-    sta::worst_slack -max
-    set vertex [lindex [$pin vertices] 0]
-    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] $::clock_port slow]]
-}
-
-set port_registers {}
-set output_registers {}
-foreach port [get_ports -quiet *] {
-    set name [get_full_name $port]
-    if {$name in [list $clock_port apb_pclk jtag_tck]} {
-        continue
-    }
-    if {[get_property $port direction] eq "input"} {
-        set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 \
-            -endpoint_path_count 1 -unique_paths_to_endpoint]
-        foreach path $paths {
-            if {[$path check_role] eq "setup"} {
-                dict set port_registers [[$path pin] instance] 1
-            }
-        }
-    } else {
-        set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 \
-            -endpoint_path_count 1000 -unique_paths_to_endpoint]
-        # A path's pins run from its end back to its start, so the
-        # register is the one whose Q comes first from the start's side;
-        # the first pin is the port itself. Taking that first pin found
-        # no output register, and left irq 0.517 ns early at sign-off.
-        foreach path $paths {
-            foreach pin [lreverse [[$path path] pins]] {
-                if {[string match */Q [get_full_name $pin]]} {
-                    dict set port_registers [$pin instance] 1
-                    dict set output_registers [$pin instance] 1
-                    break
-                }
-            }
-        }
-    }
-}
+lassign [find_port_registers [list $clock_port apb_pclk jtag_tck]] port_registers output_registers
 
 set registers_mean [mean_clock_arrival $clock_port slow]
 set port_register_window 0.3
@@ -197,11 +159,11 @@ set early_pins {}
 # A clock gate whose enable comes from a port is not a port register: it
 # stands ahead of its registers by design, and delaying it made every
 # register behind it late (s_axis_tvalid's gate, 0.66 ns, on one build).
-foreach inst [dict keys $port_registers] {
-    if {[string match *lgcp* [get_property $inst ref_name]]} {
+foreach name [dict keys $port_registers] {
+    if {[string match *lgcp* [get_property [get_cells $name] ref_name]]} {
         continue
     }
-    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    set clock_pin [get_pins -quiet $name/CLK]
     if {$clock_pin eq "" || [get_full_name [get_property $clock_pin clocks]] ne $clock_port} {
         continue
     }
@@ -419,11 +381,7 @@ set after_mean [mean_clock_arrival $clock_port slow]
 # The load repair comes before the clock and hold changes, which can leave
 # a pin over its limit (a sample SRAM's A_WEN at 0.71 ns against 0.60 after
 # one round), so electrical misses also call for another round.
-sta::redirect_file_begin $stage_dir/electrical.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-sta::redirect_file_end
-set misses [timing_misses $after_figures]
-incr misses [regexp -all {\(VIOLATED\)} [exec cat $stage_dir/electrical.rpt]]
+set misses [expr {[timing_misses $after_figures] + [electrical_misses $stage_dir/electrical.rpt]}]
 
 set summary [open $stage_dir/summary.rpt w]
 write_corner_figures $summary "extracted, before" $before_figures
