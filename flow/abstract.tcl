@@ -125,12 +125,65 @@ proc port_register_latency {direction} {
     return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
 }
 
+# The same for each port alone: the registers that capture from an input
+# port, or all that launch to an output port. The top delays the registers
+# that meet each port onto these. On ldpc_dec-final-5 the registers behind
+# dout_last and dout_valid came 4.87 ns after the clock pin against 4.59
+# over all output ports, so the top's registers that capture from them
+# were clocked 0.2 to 0.5 ns ahead of their launch in flat timing. Clock
+# gates are left out, as the top leaves its own.
+proc single_port_latency {port} {
+    if {[get_property $port direction] eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay max -group_path_count 10000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint]
+    } else {
+        set ends [find_timing_paths -to $port -path_delay max -group_path_count 10000 \
+            -endpoint_path_count 10000 -unique_paths_to_endpoint]
+    }
+    set instances {}
+    foreach end $ends {
+        if {[get_property $port direction] eq "input"} {
+            set inst [[$end pin] instance]
+        } else {
+            set inst ""
+            foreach pin [lreverse [[$end path] pins]] {
+                if {[string match */Q [get_full_name $pin]]} {
+                    set inst [$pin instance]
+                    break
+                }
+            }
+        }
+        if {$inst ne "" && ![string match *lgcp* [get_property $inst ref_name]]} {
+            dict set instances [get_full_name $inst] $inst
+        }
+    }
+    set values {}
+    dict for {name inst} $instances {
+        set arrival [clock_pin_arrival $inst]
+        if {$arrival ne ""} {
+            lappend values $arrival
+        }
+    }
+    return $values
+}
+
 set sink [open $stage_dir/${top}_$view.latency w]
 if {$::clock_tree_built} {
     puts $sink [format "mean %.4f" [mean_clock_arrival clk]]
     foreach direction {input output} {
         lassign [port_register_latency $direction] latency count
         puts $sink [format "%s %.4f %d" $direction $latency $count]
+    }
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[regexp {^(clk|scan_.*|test_mode)$} $name]} {
+            continue
+        }
+        set values [single_port_latency $port]
+        if {[llength $values]} {
+            puts $sink [format "port %s %.4f %d" $name \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+        }
     }
 } else {
     puts $sink "mean 0.0\ninput 0.0 0\noutput 0.0 0"

@@ -227,8 +227,8 @@ dict for {net_name entries} $early_pins {
 # Each partition's clock pin is delayed until its registers' mean reaches
 # the top's at the slow corner, so that the mean of the whole flat design,
 # which its port budgets count from, stays the top's own. The partition's
-# port registers come later than its mean (the input and output latencies
-# of its views), so the top's registers that launch into a partition or
+# port registers come later than its mean (the latencies of its views,
+# port by port), so the top's registers that launch into a partition or
 # capture from it are then delayed onto the arrival of the port registers
 # that they meet. The tree taps the pins early by a lead, so delay alone
 # reaches each target.
@@ -253,8 +253,16 @@ foreach inst_name [dict keys $partition_slots] {
         if {[regexp {^(clk|clk_en|scan_.*|test_mode)$} $port_name]} {
             continue
         }
+        # The port's own registers where the views give them, else the
+        # mean over all ports of its direction
+        set port_latency [dict get $partition_latency port]
+        if {[dict exists $port_latency $port_name]} {
+            set latency [dict get $port_latency $port_name]
+        } else {
+            set latency [dict get $partition_latency [get_property $pin direction]]
+        }
         if {[get_property $pin direction] eq "input"} {
-            set target [expr {$reached + [dict get $partition_latency input]}]
+            set target [expr {$reached + $latency}]
             foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1000 \
                               -endpoint_path_count 1000 -unique_paths_to_endpoint] {
                 foreach path_pin [lreverse [[$path path] pins]] {
@@ -265,7 +273,7 @@ foreach inst_name [dict keys $partition_slots] {
                 }
             }
         } else {
-            set target [expr {$reached + [dict get $partition_latency output]}]
+            set target [expr {$reached + $latency}]
             foreach path [find_timing_paths -through $pin -path_delay max -group_path_count 1000 \
                               -endpoint_path_count 1 -unique_paths_to_endpoint] {
                 dict lappend facing_targets [get_full_name [[$path pin] instance]] $target
@@ -276,6 +284,14 @@ foreach inst_name [dict keys $partition_slots] {
 
 set facing_pins {}
 set facing_late 0
+set facing_capped 0
+# A register that also meets a top port stays within sign-off's port skew
+# bound of the mean (0.5 ns): its target is capped at 0.40 ns after the
+# mean, since delay_clock_pins can pass its limit by up to one buffer. With
+# port-by-port latencies, the registers that capture dout_valid and
+# dout_last (4.85 ns behind the partition's pin) had targets up to 0.51 ns
+# after the mean on henan_rx-final-7.
+set facing_port_register_cap [expr {$registers_mean + 0.40}]
 # A clock gate that a partition output enables is left alone: delaying it
 # would delay every register behind it, and those that face the partition
 # are delayed one by one.
@@ -286,6 +302,10 @@ dict for {name targets} $facing_targets {
         continue
     }
     set target [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+    if {[dict exists $port_registers $name] && $target > $facing_port_register_cap} {
+        set target $facing_port_register_cap
+        incr facing_capped
+    }
     if {[slow_arrival $clock_pin] < $target - 0.055} {
         set iterm [sta::sta_to_db_pin $clock_pin]
         dict lappend facing_pins [[$iterm getNet] getName] [list $iterm $clock_pin $target]
@@ -413,7 +433,7 @@ puts $summary "partition_clock_pins"
 foreach line $partition_pin_report {
     puts $summary "  $line"
 }
-puts $summary "facing_registers [dict size $facing_targets], already late $facing_late"
+puts $summary "facing_registers [dict size $facing_targets], already late $facing_late, capped as port registers $facing_capped"
 foreach line $facing_report {
     puts $summary "  $line"
 }

@@ -9,6 +9,7 @@ henan_rx_DIR := $(BUILD)/henan_rx
 henan_rx_PERIOD := 9.765625
 henan_rx_THREADS := 10
 henan_rx_SDC ?= constraints/henan_rx/func.sdc
+henan_rx_SHIFT_SDC ?= constraints/henan_rx/shift.sdc
 # The partition's views are written by 'make ldpc_dec-views' alone. The
 # top's stages hash them but do not remake them, so that a partition
 # run in progress never restarts the top.
@@ -118,11 +119,14 @@ $(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
 	$(call top_openroad,flow/top_route.tcl,route,$(henan_rx_DIR)/cts/henan_rx.odb)
 
 # ECO on the routed database: supply straps under the taps, scan port
-# buffers, port register clocks, setup and hold on the extracted wires
+# buffers, port register clocks, setup and hold on the extracted wires;
+# then, on that round's routed database, setup and hold in shift mode
+# (flow/top_eco_shift.tcl). Another round follows while either misses.
 $(henan_rx_DIR)/eco/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_slow.latency flow/partition_latency.tcl \
-	    flow/extract.tcl flow/top_eco.tcl flow/eco_steps.tcl flow/scan_order.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/extract.tcl flow/top_eco.tcl flow/top_eco_shift.tcl flow/eco_steps.tcl flow/scan_order.tcl flow/routed.tcl \
+	    flow/load.tcl flow/levels/henan_rx.tcl $(henan_rx_SHIFT_SDC))
 
 $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
 	rm -f $@ $(henan_rx_DIR)/eco/summary_*.rpt
@@ -141,7 +145,17 @@ $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
 	        break; \
 	    fi; \
 	    cp $(henan_rx_DIR)/eco/summary.rpt $(henan_rx_DIR)/eco/summary_$$round.rpt; \
-	    grep -q '^misses 0$$' $(henan_rx_DIR)/eco/summary.rpt && break; \
+	    if ! $(henan_rx_ENV) STAGE_DIR=$(henan_rx_DIR)/eco INPUT=$@ SHIFT_SDC_FILE=$(henan_rx_SHIFT_SDC) \
+	        SPEF=$(henan_rx_DIR)/eco/eco.spef \
+	        $(OPENROAD) -no_init -no_splash -threads $(henan_rx_THREADS) -exit flow/top_eco_shift.tcl \
+	        > $(henan_rx_DIR)/eco/openroad_shift_$$round.log 2>&1; then \
+	        tail -n 5 $(henan_rx_DIR)/eco/openroad_shift_$$round.log; \
+	        echo "ECO shift round $$round rejected; the stage keeps the function-mode round"; \
+	        break; \
+	    fi; \
+	    cp $(henan_rx_DIR)/eco/summary_shift.rpt $(henan_rx_DIR)/eco/summary_shift_$$round.rpt; \
+	    grep -q '^misses 0$$' $(henan_rx_DIR)/eco/summary.rpt && \
+	        grep -q '^misses 0$$' $(henan_rx_DIR)/eco/summary_shift.rpt && break; \
 	done; true
 
 # fill, final database, DEF, netlist and extracted timing
