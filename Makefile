@@ -46,15 +46,18 @@ ci-checks: check-xstate check-xstate-reject check-gated-flops check-gated-flops-
 # hand-off views, the command at each level, then the project's own checks
 # on the routed design. It takes hours and runs outside CI; run it with -k
 # so that a miss at one level does not hide the others.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole runs, as a
+# rebuilt layout moves its figures beyond the record check's 2%.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-ldpc_dec signoff-henan_rx
 signoff: signoff-ldpc_dec signoff-henan_rx
 	$(MAKE) checks checks-reject
 
 signoff-ldpc_dec: ldpc_dec-handoff
-	$(SIGNOFF) run signoff/ldpc_dec.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ldpc_dec.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # The top is built on the partition's final views, so they come first.
 signoff-henan_rx: ldpc_dec-handoff
 	$(MAKE) henan_rx-gds
-	$(SIGNOFF) run signoff/henan_rx.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/henan_rx.toml -j $(THREADS) $(SIGNOFF_ARGS)
