@@ -61,3 +61,5 @@ henan_rx-route-4,2026-12-25,23fddcc,henan_rx,route,0.734,0.000,-0.259,0,0,,
 henan_rx-eco-5,2026-12-25,23fddcc,henan_rx,eco,0.053,0.000,0.003,,0,,
 henan_rx-final-7,2026-12-25,23fddcc,henan_rx,final,0.053,0.000,-0.035,,0,,
 henan_rx-eco-5t,2026-12-25,5783738,henan_rx,eco,0.058,0.000,0.021,,0,,
+ldpc_dec-eco-9,2026-12-25,6ad66f9,ldpc_dec,eco,0.084,0.000,0.036,,0,,
+ldpc_dec-final-6,2026-12-25,6ad66f9,ldpc_dec,final,0.084,0.000,0.036,,0,356415,70.7

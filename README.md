@@ -12,7 +12,13 @@ its spine.
 
 ![Routed top level (henan_rx-final-7): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
-![Routed partition ldpc_dec (ldpc_dec-final-5): four SRAM strips along its north edge, the logic columns between them and the band below](runs/ldpc_dec-route.png)
+![Routed partition ldpc_dec (ldpc_dec-final-6): four SRAM strips along its north edge, the logic columns between them and the band below](runs/ldpc_dec-route.png)
+
+**Partition signed off:** `ldpc_dec-final-6`, rebuilt by make from commit
+`6ad66f9`, gives SIGNOFF PASS (29 checks passed; setup +0.507 ns, hold
++0.051 ns, 64.96 mW with the decoder iterating). The top `henan_rx` is
+being rebuilt on its views; the rest of this section describes the
+earlier pass.
 
 The block is **not signed off**. RTL is frozen at `28fb2b0`, with four
 listed changes since (see the specification, section "RTL freeze"). Both
