@@ -215,16 +215,46 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - Clock gates are left out of the ECO's port registers, the scan
        enable's buffer tree is sized for its load, the driver of a pin over
        its slew limit is resized, and electrical misses call for another
-       round. Not yet built through; a trial showed that the faster scan
-       enable needs a hold repair on the shift constraints as well.
-     - whole ``signoff run`` on ``henan_rx-final-7`` (runs/closure-1.rst);
-       the rebuild is open
+       round. The faster scan enable broke shift hold on registers that run
+       on other clocks in function mode, so each ECO round now ends with a
+       setup and hold repair on the shift constraints (R21).
+     - whole ``signoff run`` on ``henan_rx-final-8`` (runs/closure-2.rst);
+       the misses on ``henan_rx-final-7`` (runs/closure-1.rst)
    * - R20
      - The partition's tree put three port registers of one SRAM bank at
        the end of a chain of delay buffers, 0.557 ns after the mean against
        0.5.
      - medium
      - The partition's ECO moves a port register more than 0.45 ns late up
-       its leaf's chain to within 0.35 ns. Not yet built through.
-     - whole ``signoff run`` on ``ldpc_dec-final-5``; trial round
-       ``ldpc_dec-eco-8t`` (runs/closure-1.rst)
+       its leaf's chain to within 0.35 ns. On ``ldpc_dec-final-6`` it moved
+       nine registers in two rounds, bank 0's from 5.065 to 4.762 ns, and
+       the clock check passes.
+     - whole ``signoff run`` on ``ldpc_dec-final-6``, SIGNOFF PASS
+       (runs/closure-2.rst); the miss on ``ldpc_dec-final-5``
+       (runs/closure-1.rst)
+   * - R21
+     - The top ECO's hold repair reads the function constraints, where the
+       APB and TAP registers run on ``apb_pclk`` and ``jtag_tck``, so the
+       scan paths into them, which run on ``clk`` in shift mode, were never
+       repaired after the tree stage. Sizing the scan enable tree made them
+       0.15 ns short of hold at the fast corner.
+     - high
+     - Each ECO round ends with a session on the shift constraints
+       (``flow/top_eco_shift.tcl``): setup and hold repair with 0.05 ns of
+       hold margin, legalization of the new cells only, incremental route.
+       On ``henan_rx-final-8`` its first round took shift hold from
+       -0.057 to +0.023 ns (fast) with 38 buffers.
+     - whole ``signoff run`` on ``henan_rx-final-8`` (runs/closure-2.rst);
+       trial on ``henan_rx-eco-5t``
+   * - R22
+     - The top ECO delayed the registers that face a partition onto one
+       latency per direction from the partition's views, but the registers
+       behind ``dout_valid`` and ``dout_last`` stand 4.85 ns behind the
+       partition's clock pin against 4.59 ns over all outputs, so flat
+       timing read 0.16 to 0.21 ns of mean skew at the partition outputs.
+     - medium
+     - The views' latency file gives each port's own register latency, and
+       the ECO delays each facing register onto the ports it meets, with
+       registers that also meet a top port capped 0.40 ns after the mean.
+     - ``make check-skew`` on ``henan_rx-final-8`` with ``ldpc_dec-final-6``
+       (runs/closure-2.rst)

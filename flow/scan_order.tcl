@@ -194,3 +194,77 @@ proc scan_lockup_latches {count} {
     }
     return $latches
 }
+
+# Synchronizer stages next to each other in their chain
+#
+# Sign-off's crossings check wants a synchronizer's first stage to feed its
+# second stage and nothing else. Stitching by location does not see this:
+# on henan_rx-final-8 it put the lockup latch ahead of jtag_tdo after
+# u_tap_reset.stage1, whose second stage sat elsewhere in the chain. Each
+# second stage (NAME.stage2, beside NAME.stage1) that does not follow its
+# first is taken out of its place, its predecessor then feeding its
+# successor, and put right after the first. The first stage's only other
+# load is the second's D pin, so every other load of its output is the
+# chain's; the second stage's successors are the scan inputs and output
+# ports on its output. Returns the second stages moved.
+proc chain_loads {net skip} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $skip} {
+            continue
+        }
+        lappend loads $iterm
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend loads $bterm
+        }
+    }
+    return $loads
+}
+
+proc move_load {load net} {
+    $load disconnect
+    $load connect $net
+}
+
+proc synchronizer_stages_together {} {
+    set moved {}
+    foreach first [[block] getInsts] {
+        if {![regexp {^(.*)\.stage1(\$.*)$} [$first getName] -> prefix suffix]} {
+            continue
+        }
+        set second [[block] findInst $prefix.stage2$suffix]
+        if {$second eq "NULL" || [$second findITerm SCD] eq "NULL" || [$first findITerm SCD] eq "NULL"} {
+            continue
+        }
+        set first_q [[$first findITerm Q] getNet]
+        set second_scd [$second findITerm SCD]
+        set second_d [$second findITerm D]
+        if {[$second_scd getNet] eq $first_q || [$second_d getNet] ne $first_q} {
+            continue
+        }
+        set second_q [[$second findITerm Q] getNet]
+        set second_previous [$second_scd getNet]
+        set second_next {}
+        foreach load [chain_loads $second_q ""] {
+            if {[is_port $load] || [$load getMTerm] eq [[[$load getInst] getMaster] findMTerm SCD]} {
+                lappend second_next $load
+            }
+        }
+        set first_next [chain_loads $first_q $second_d]
+        if {![llength $second_next]} {
+            puts "synchronizer_stages_together: [$second getName] has no scan successor on [$second_q getName]; left in place"
+            continue
+        }
+        foreach load $second_next {
+            move_load $load $second_previous
+        }
+        move_load $second_scd $first_q
+        foreach load $first_next {
+            move_load $load $second_q
+        }
+        lappend moved [$second getName]
+    }
+    return $moved
+}

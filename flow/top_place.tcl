@@ -60,6 +60,8 @@ set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
     -scan_enable_name_pattern $scan_enable_port \
     -scan_in_name_pattern "scan_in\[{}\]" -scan_out_name_pattern "scan_out\[{}\]"
 execute_dft_plan
+set synchronizer_moves [synchronizer_stages_together]
+puts "synchronizer second stages moved next to their first: [llength $synchronizer_moves] $synchronizer_moves"
 scan_lockup_latches $scan_chains
 foreach inst [[block] getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
