@@ -201,10 +201,12 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - The top's tree taps each partition pin 0.6 ns early, and the ECO
        delays the pin until the partition's registers meet the top's mean,
        then delays the top registers that face a partition onto its port
-       registers' latency from the views. The slow-corner mean skew fell to
-       0.213 ns against the check's 0.10 ns; the rest is open.
+       registers' latency from the views, port by port (R22). Flat timing
+       passes; the mean skew passes at the slow corner (up to 0.091 ns) and
+       misses at the fast one (0.136 ns at the partition inputs against the
+       check's 0.10 ns), which stays open.
      - ``make check-skew`` and ``make check-flat-timing`` on
-       ``henan_rx-final-7`` (runs/closure-1.rst)
+       ``henan_rx-final-8`` (runs/closure-2.rst)
    * - R19
      - The top ECO took a clock gate whose enable comes from a port for an
        early port register and delayed it, which made 44 port registers late
@@ -258,3 +260,14 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        registers that also meet a top port capped 0.40 ns after the mean.
      - ``make check-skew`` on ``henan_rx-final-8`` with ``ldpc_dec-final-6``
        (runs/closure-2.rst)
+   * - R23
+     - Scan stitching by location put the falling-edge ``jtag_tdo``, with
+       its lockup latch, right after the TAP reset synchronizer's first
+       stage, so that stage fed the latch besides its second stage, which
+       sign-off's crossings check forbids.
+     - medium
+     - After stitching, the placement stage moves each synchronizer's
+       second stage to follow its first. Tried on ``henan_rx-place-11``;
+       not yet built through.
+     - whole ``signoff run`` on ``henan_rx-final-8`` (runs/closure-2.rst);
+       the rebuild is open

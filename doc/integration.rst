@@ -11,13 +11,21 @@ corners and the constraints of each mode. The ports and registers are
 specified in *Henan-RX ports and registers*, and the design in the
 *Henan-RX specification*.
 
-Every figure below comes from the top's final database ``henan_rx-final-6``
-(flow at ``f19db49``) and the partition's ``ldpc_dec-final-4`` (flow at
-``f78e880``), or from the sign-off runs and own checks made on them. They will
-be refreshed from the release run. The block is not signed off yet. The
-partition passes sign-off, and the top's run is open on the gate-level
-simulation alone, with the flat timing and skew checks still failing on the
-paths named below.
+Unless a figure names another run, the figures below come from the top's
+final database ``henan_rx-final-6`` (flow at ``f19db49``) and the
+partition's ``ldpc_dec-final-4`` (flow at ``f78e880``), or from the sign-off
+runs and own checks made on them; they are to be refreshed from the release
+run. The block is not signed off yet. On the latest build
+(``runs/closure-2.rst``, commit ``6ad66f9``) the partition
+``ldpc_dec-final-6`` gives SIGNOFF PASS, and the top ``henan_rx-final-8``
+fails sign-off on one crossings item (the TAP reset synchronizer in the
+scan chain) and the project's skew check at the fast corner.
+
+.. figure:: ../runs/ldpc_dec-route.png
+   :width: 60%
+
+   Routed partition ``ldpc_dec`` (``ldpc_dec-final-6``): four SRAM strips
+   along its north edge, the logic columns between them and the band below.
 
 Outline and pins
 ================

@@ -63,3 +63,8 @@ henan_rx-final-7,2026-12-25,23fddcc,henan_rx,final,0.053,0.000,-0.035,,0,,
 henan_rx-eco-5t,2026-12-25,5783738,henan_rx,eco,0.058,0.000,0.021,,0,,
 ldpc_dec-eco-9,2026-12-25,6ad66f9,ldpc_dec,eco,0.084,0.000,0.036,,0,,
 ldpc_dec-final-6,2026-12-25,6ad66f9,ldpc_dec,final,0.084,0.000,0.036,,0,356415,70.7
+henan_rx-place-11,2026-12-25,6ad66f9,henan_rx,place,1.977,0.000,-0.643,0,,531127,53.7
+henan_rx-cts-5,2026-12-25,6ad66f9,henan_rx,cts,1.377,0.000,-0.761,,,,
+henan_rx-route-5,2026-12-25,6ad66f9,henan_rx,route,0.992,0.000,-0.138,0,0,,
+henan_rx-eco-6,2026-12-25,6ad66f9,henan_rx,eco,0.161,0.000,0.036,,0,,
+henan_rx-final-8,2026-12-25,6ad66f9,henan_rx,final,0.158,0.000,0.043,,0,,

@@ -10,38 +10,31 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
-![Routed top level (henan_rx-final-7): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+![Routed top level (henan_rx-final-8): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
-![Routed partition ldpc_dec (ldpc_dec-final-6): four SRAM strips along its north edge, the logic columns between them and the band below](runs/ldpc_dec-route.png)
+**Partition signed off; top not signed off.** RTL is frozen at `28fb2b0`,
+with four listed changes since (see the specification, section "RTL
+freeze"). Both levels were rebuilt by make from a clean checkout of commit
+`6ad66f9`; make kept the partition's stages up to routing, whose inputs had
+not changed, from the earlier pass (`runs/closure-2.rst`).
 
-**Partition signed off:** `ldpc_dec-final-6`, rebuilt by make from commit
-`6ad66f9`, gives SIGNOFF PASS (29 checks passed; setup +0.507 ns, hold
-+0.051 ns, 64.96 mW with the decoder iterating). The top `henan_rx` is
-being rebuilt on its views; the rest of this section describes the
-earlier pass.
+- `ldpc_dec-final-6`: **SIGNOFF PASS**, 29 checks passed (setup +0.507 ns,
+  hold +0.051 ns, 64.96 mW with the decoder iterating, gate-level
+  simulation 22 of 22). Its routed picture, `runs/ldpc_dec-route.png`, is
+  shown in the integration notes.
+- `henan_rx-final-8`, on those views: **SIGNOFF FAIL** on one item, 28
+  checks passed. Crossings fails `reset/jtag_trst_n`: scan stitching put
+  the lockup latch ahead of `jtag_tdo` right after the TAP reset
+  synchronizer's first stage. Slack (setup +0.413 ns, hold +0.036 ns),
+  clocks, electrical, DRC, LVS, IR, power, mutants, levels and gate-level
+  simulation (24 of 24) pass. The placement stage now keeps each
+  synchronizer's stages together in their chain (`dfaee78`); the top has
+  not been rebuilt with it.
 
-The block is **not signed off**. RTL is frozen at `28fb2b0`, with four
-listed changes since (see the specification, section "RTL freeze"). Both
-levels were last built by make from an empty build folder: the partition as
-`ldpc_dec-final-5` (commit `c74d56a`) and the top on its views as
-`henan_rx-final-7` (commit `23fddcc`), recorded in `runs/closure-1.rst`.
-
-- `ldpc_dec-final-5`: SIGNOFF OPEN, 28 checks passed, gate-level
-  simulation among them. One clock check is open: three port registers of
-  one SRAM bank stand 0.557 ns after the mean clock arrival at the slow
-  corner, against 0.5 ns. The earlier layout `ldpc_dec-final-4` (commit
-  `f78e880`, before the RTL changes) gave SIGNOFF PASS.
-- `henan_rx-final-7`: SIGNOFF FAIL, 26 checks passed, DRC, LVS, IR, power
-  and gate-level simulation (24 of 24) among them. Slack (-0.164 ns on one
-  shift path), port-register skew (0.832 ns) and one SRAM pin's slew fail,
-  all three from the top's ECO stage. The levels check is open because the
-  partition is.
-
-Each miss has a fix in the scripts, tried on a copy of the database but not
-yet built through. The fix for the shift path trades it for shift hold
-misses that the ECO does not yet repair (see Status). `tb/pending` lists
-every open item with its figure and cause. Figures name their run and
-commit.
+Release 1.0 is not signed off. The project's own checks on this build pass
+except the skew check at the fast corner (0.136 ns against 0.10 ns, see
+Status). `tb/pending` lists every open item with its figure and cause.
+Figures name their run and commit.
 
 ## Targets and results
 
@@ -54,32 +47,34 @@ figures are recorded in `runs/signoff.csv`.
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Clock | 102.4 MHz (9.766 ns) | all flows, benches and sign-off at 9.766 ns | |
-| Partition setup | no violation | +0.491 ns (whole `signoff run`, OPEN on clocks); +0.520 ns with SIGNOFF PASS on `ldpc_dec-final-4` (f78e880) | `ldpc_dec-final-5` (c74d56a) |
+| Partition setup | no violation | +0.507 ns (SIGNOFF PASS) | whole `signoff run` on `ldpc_dec-final-6` (6ad66f9) |
 | Partition hold | no violation, 50 ps uncertainty | +0.051 ns | same |
+| Partition port-register skew | within 0.5 ns of the mean | 0.499 ns slow (`bist_addr_q[3]` 0.50 ns early), 0 of 204 over | same |
 | Partition capacitance, slew, fanout | Liberty limits | electrical passed, 28 of 28 items | same |
 | Partition DRC, LVS, antennas | none | none | same |
-| Partition static IR drop | 0.6% (the specification's share of 2% at 1.25 x full load) | 0.222% with the decoder iterating | same |
-| Partition power, decoder iterating | (a part of full load) | 64.93 mW at the typical corner | same |
-| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 6.5% and one satellite 28.6% of the 158.11 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-6` and `ldpc_dec-final-4` (`runs/checks-3.rst`) |
+| Partition static IR drop | 0.6% (the specification's share of 2% at 1.25 x full load) | 0.223% on VSS (2.67 mV), 0.059% on VDD, with the decoder iterating | same |
+| Partition power, decoder iterating | (a part of full load) | 64.96 mW at the typical corner | same |
+| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 7.5% and one satellite 29.4% of the 161.64 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-8` and `ldpc_dec-final-6` (`runs/closure-2.rst`) |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
-| Partition utilization | 56% | outline at 56% of the frozen netlist; 58.3% placed, 70.7% routed with clock tree and hold buffers | `ldpc_dec-place-7`, `ldpc_dec-final-5` |
+| Partition utilization | 56% | outline at 56% of the frozen netlist; 58.3% placed, 70.7% routed with clock tree and hold buffers | `ldpc_dec-place-7`, `ldpc_dec-final-6` |
 | Partition shape | 1.6:1 | 1,403.52 x 876.96 um die (1.600:1) | `make check-region-util` |
 | Channels between partitions | at most 30 um | 29.76 um | `make check-region-util` |
 | Flops behind clock gates | at least 90% | 98.1% of 17,681 (synthesized netlists of this build) | `make check-gated-flops` |
-| Cells | about 72,000 | 56,813 logic cells (top 17,821, partition 9,748 x 4) | sign-off's `synth_cells` on `henan_rx-final-7` and `ldpc_dec-final-5` |
+| Cells | about 72,000 | 56,813 logic cells (top 17,821, partition 9,748 x 4) | sign-off's `synth_cells` on `henan_rx-final-8` and `ldpc_dec-final-6` |
 | Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | CI, `signoff --only coverage` |
 | Top coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches (both levels' RTL) | CI, `signoff --only coverage` |
-| Top setup and hold | no violation | setup -0.164 ns (scan_en to the falling-edge flop jtag_tdo in shift, 1 of 17,654 endpoints; every other item passes), hold +0.019 ns; on `henan_rx-final-6` (f19db49) +0.350 / +0.034 ns | whole `signoff run` on `henan_rx-final-7` (23fddcc) |
-| Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | one pin over: a sample SRAM's A_WEN at 0.711 ns against 0.595 ns (slow); 25 of 28 items pass | same |
-| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-4`, `henan_rx-eco-5`, same run |
+| Top setup and hold | no violation | setup +0.413 ns, hold +0.036 ns, every mode and corner (slack 60 of 60 items); on `henan_rx-final-7` setup -0.164 ns in shift | whole `signoff run` on `henan_rx-final-8` (6ad66f9), FAIL on crossings alone |
+| Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
+| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-5`, `henan_rx-eco-6`, same run |
 | Top DRC and LVS | none | none; LVS passed | same |
-| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 9.84 mV on VDD and 10.3 mV on VSS (0.86%), 280.4 mW with each partition at 64.93 mW; the earlier 0.234% counted the partitions at 0 mW (`runs/ir-1.rst`) | same |
-| Top port-register skew | within 0.5 ns of the mean (with macros) | 0.832 ns slow, 0.520 ns typical, 44 of 128 port registers behind a clock gate that the ECO delayed | same |
-| Flat timing across the hierarchy | no violation | every boundary path passes (setup +2.773 ns, hold +0.879 / +0.210 ns slow / fast, from +1.187 / +0.147 / +0.034 ns); two top paths miss, -0.326 ns setup on scan_en in shift and -0.105 ns hold on the delayed clock gate's enable (listed) | `make check-flat-timing` (`runs/closure-1.rst`) |
-| Skew across the hierarchy | within the check's 0.10 ns of mean skew | up to -0.213 ns at the partition outputs and +0.118 ns at u_dec0's inputs (slow), -0.086 ns (fast); +0.91 / -0.89 ns on `henan_rx-final-6` (listed) | `make check-skew` (`runs/closure-1.rst`) |
-| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-7` and `ldpc_dec-final-5` |
-| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops in 2,928 cycles, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-5` and `henan_rx-final-7` |
+| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 10.1 mV on VDD (0.84%) and 10.4 mV on VSS (0.86%), 281.0 mW with each partition at 64.96 mW; the earlier 0.234% counted the partitions at 0 mW (`runs/ir-1.rst`) | same |
+| Top port-register skew | within 0.5 ns of the mean (with macros) | clk 0.188 ns, apb_pclk 0.496 ns (bound 0.6), jtag_tck 0.292 ns (bound 1.5), slow corner; 0.832 ns on `henan_rx-final-7` | same |
+| Top clock-domain crossings | sign-off's crossings rules | 15 of 16 items pass; `reset/jtag_trst_n` fails: the TAP reset synchronizer's first stage also feeds the lockup latch ahead of `jtag_tdo` (listed; placement fix `dfaee78` not yet built) | same |
+| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.158 ns, worst hold +0.002 ns (shift, fast); boundaries setup +2.344 ns, hold +0.564 / +0.084 ns slow / fast | `make check-flat-timing` on `henan_rx-final-8` (`runs/closure-2.rst`) |
+| Skew across the hierarchy | within the check's 0.10 ns of mean skew | slow passes (up to -0.091 ns); fast misses at the partition inputs, -0.121 to -0.136 ns (listed); -0.213 ns slow on `henan_rx-final-7`, +0.91 / -0.89 ns on `henan_rx-final-6` | `make check-skew` on `henan_rx-final-8` (`runs/closure-2.rst`) |
+| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-8` and `ldpc_dec-final-6` |
+| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-6` and `henan_rx-final-8` |
 
 Cell counts are the logic cells of the synthesized netlists, buffers and
 tie cells aside. The partition came out at 9,629 cells against the plan's
@@ -105,43 +100,44 @@ Closed:
   decoder until the codeword's status word has left.
 - Partition bench: 11 runs pass, 99.5% of lines and 99.2% of branches;
   gate-level simulation of the synthesized and final netlists passes (22 of
-  22 on `ldpc_dec-final-5`).
+  22 on `ldpc_dec-final-6`).
 - Top bench: 12 runs pass, the pool run among them (bursts lost under long
   backpressure on `m_axis`, with an RTL assertion in every run that a word
   offered to a draining decoder is taken at once). Gate-level simulation of
   the top passes from all four starts on both netlists (24 of 24 on
-  `henan_rx-final-7`).
-- Both levels to GDS by make from an empty build folder, with the post-route
-  ECO as a scripted stage at each level, the partition's hand-off views
-  (`make ldpc_dec-handoff`) and the top built on them (`runs/closure-1.rst`).
+  `henan_rx-final-8`).
+- The partition `ldpc_dec` signed off: SIGNOFF PASS on `ldpc_dec-final-6`
+  (`6ad66f9`), built by make with the post-route ECO as a scripted stage,
+  and its hand-off views (`make ldpc_dec-handoff`) (`runs/closure-2.rst`).
+- The top built by make on those views through GDS, with the ECO's shift
+  session (`henan_rx-final-8`); every sign-off check but crossings passes.
 - Hand-off views of both levels (`make handoff`) and their read-back check
   (`make handoff-check`), last run on `ldpc_dec-final-4` and
   `henan_rx-final-6`.
 - Static IR drop and power at full load on both levels, with the partition's
-  power window on the decoder iterating (`runs/ir-1.rst`).
-- Own checks on the final databases of this build: memory BIST on both final
-  netlists, scan shift through all 28 chains of the top and the
-  partition's six, gated flops (98.1%), the four-state reset simulation,
-  and region utilization, shapes and channels. Earlier builds (`runs/checks-3.rst`, `runs/checks-1.rst`):
-  the three power figures (idle 6.5% and one satellite 28.6% of full load).
+  power window on the decoder iterating (`runs/ir-1.rst`; figures of this
+  build in the table).
+- Own checks on this build: flat timing in every mode at both corners,
+  memory BIST on both final netlists, scan shift through all 28 chains of
+  the top and the partition's six, the three power figures (idle 7.5% and
+  one satellite 29.4% of full load), gated flops (98.1%), the four-state
+  reset simulation, and region utilization, shapes and channels; each also
+  fails on its bad input (`make checks-reject`).
 
 Open (each with its figure and cause in `tb/pending`):
-- Partition port-register skew on `ldpc_dec-final-5` (0.557 ns against 0.5
-  at the slow corner). The partition's ECO now moves late port registers up
-  their leaf's chain of delay buffers.
-- Top slack, port-register skew and one SRAM pin's slew on
-  `henan_rx-final-7`, and the two flat-timing misses, all from the top's ECO.
-  The ECO now leaves clock gates out of its early port registers, sizes the
-  scan enable's buffer tree and resizes the driver of any pin over its slew
-  limit. On a trial round the faster scan enable broke shift hold at the fast
-  corner (-0.15 ns on the APB registers), which the ECO's hold repair on the
-  function constraints does not see; a shift-mode hold repair in the ECO is
-  still to be written.
-- Skew across the hierarchy: up to 0.213 ns at the slow corner against the
-  check's 0.10 ns, down from 0.91 ns; part of the rest is not yet traced.
-- The closing `make signoff` from a clean checkout, which rebuilds both
-  levels with these fixes, has not been run. The power figures were not
-  rerun on this build.
+- Top crossings, `reset/jtag_trst_n` on `henan_rx-final-8`: the TAP reset
+  synchronizer's first stage feeds the lockup latch ahead of `jtag_tdo`.
+  The placement stage now keeps each synchronizer's stages together in
+  their chain (`dfaee78`, tried on the placed database); the top has to be
+  rebuilt from placement and signed off again.
+- Skew across the hierarchy at the fast corner: the partitions' input
+  registers capture 0.121 to 0.136 ns before the top's launch registers,
+  against the check's 0.10 ns. The ECO balances at the slow corner with
+  buffer chains that scale differently from the partitions' trees. The slow
+  corner passes.
+- The partition's port-register skew passes with 1.5 ps to spare (0.499 ns
+  against 0.5, an early register).
+- Release 1.0 and its `--release` runs wait for a top that signs off.
 - The top bench's twelve runs take 245 s together against the 40 s aim.
 
 ## Building and testing
@@ -159,7 +155,7 @@ early sign-off of both levels and the project's own checks. Other targets:
 | `make ldpc_dec-route`, `ldpc_dec-eco`, `ldpc_dec-final` | partition routing, the post-route ECO in up to `ECO_ROUNDS` rounds, fill and GDS |
 | `make ldpc_dec-handoff` | the partition's hand-off views: GDS, LEF, one Liberty view per corner, netlist, SPEF, SDC |
 | `make henan_rx-cts` ... `henan_rx-gds` | top clock tree, routing, ECO (`henan_rx-eco`), finishing and GDS on the partition's views |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (hours; outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (hours; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a rebuild |
 | `make checks`, `make checks-reject` | the project's own checks, and each on its bad input |
 | `make handoff`, `make handoff-check` | hand-off views of both levels for chip integration (GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC per mode) under `build/handoff/`, and their read-back in fresh sessions |
 
