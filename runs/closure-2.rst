@@ -214,3 +214,15 @@ All on this build, from the clean checkout:
 - ``make checks-reject``: every check fails on its bad input.
 - ``make check-flat-timing`` passes; ``make check-skew`` fails at the fast
   corner as above.
+
+Hand-off views
+--------------
+
+``make handoff handoff-check`` on the final databases of this build wrote
+both levels' views (GDS, LEF, Liberty and SPEF at three corners, netlist,
+the resolved SDC of each mode) and read each back in a fresh session::
+
+   HANDOFF CHECK PASS: 22 views of ldpc_dec henan_rx read back, 0 with warnings
+
+These views come from a top that is not signed off; they serve
+integration trials, not release 1.0.

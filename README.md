@@ -112,8 +112,8 @@ Closed:
 - The top built by make on those views through GDS, with the ECO's shift
   session (`henan_rx-final-8`); every sign-off check but crossings passes.
 - Hand-off views of both levels (`make handoff`) and their read-back check
-  (`make handoff-check`), last run on `ldpc_dec-final-4` and
-  `henan_rx-final-6`.
+  (`make handoff-check`) on `ldpc_dec-final-6` and `henan_rx-final-8`: 22
+  views read back in fresh sessions with no warning.
 - Static IR drop and power at full load on both levels, with the partition's
   power window on the decoder iterating (`runs/ir-1.rst`; figures of this
   build in the table).
