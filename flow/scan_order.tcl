@@ -203,17 +203,20 @@ proc scan_lockup_latches {count} {
 # u_tap_reset.stage1, whose second stage sat elsewhere in the chain. Each
 # second stage (NAME.stage2, beside NAME.stage1) that does not follow its
 # first is taken out of its place, its predecessor then feeding its
-# successor, and put right after the first. The first stage's only other
-# load is the second's D pin, so every other load of its output is the
-# chain's; the second stage's successors are the scan inputs and output
-# ports on its output. Returns the second stages moved.
-proc chain_loads {net skip} {
+# successor, and put right after the first. Returns the second stages
+# moved.
+
+# A net's loads in the chain: scan inputs, lockup latches' data inputs and
+# output ports. Functional loads, a reset tree's buffers among them, stay.
+proc scan_successors {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || $iterm eq $skip} {
-            continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && ($pin eq "SCD" ||
+            ($pin eq "D" && [scan_pass_pin $inst] eq "D"))} {
+            lappend loads $iterm
         }
-        lappend loads $iterm
     }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
@@ -240,21 +243,15 @@ proc synchronizer_stages_together {} {
         }
         set first_q [[$first findITerm Q] getNet]
         set second_scd [$second findITerm SCD]
-        set second_d [$second findITerm D]
-        if {[$second_scd getNet] eq $first_q || [$second_d getNet] ne $first_q} {
+        if {[$second_scd getNet] eq $first_q || [[$second findITerm D] getNet] ne $first_q} {
             continue
         }
         set second_q [[$second findITerm Q] getNet]
         set second_previous [$second_scd getNet]
-        set second_next {}
-        foreach load [chain_loads $second_q ""] {
-            if {[is_port $load] || [$load getMTerm] eq [[[$load getInst] getMaster] findMTerm SCD]} {
-                lappend second_next $load
-            }
-        }
-        set first_next [chain_loads $first_q $second_d]
-        if {![llength $second_next]} {
-            puts "synchronizer_stages_together: [$second getName] has no scan successor on [$second_q getName]; left in place"
+        set first_next [scan_successors $first_q]
+        set second_next [scan_successors $second_q]
+        if {![llength $first_next] || ![llength $second_next]} {
+            puts "synchronizer_stages_together: [$second getName] or its first stage has no scan successor; left in place"
             continue
         }
         foreach load $second_next {
