@@ -48,7 +48,7 @@ proc tree_nets {root} {
                 continue
             }
             switch -glob -- [[$inst getMaster] getName] {
-                sg13g2_buf_* {
+                sg13g2_buf_* - sg13g2_dlygate* {
                     set output [$inst findITerm X]
                     set below $gated
                 }
@@ -378,12 +378,35 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
 estimate_parasitics -placement
 set trunk_end [arrival [[driver_of [lindex $trunk end]] getName]]
 
+# The chain is of delay cells, with one clock buffer at its end to drive
+# the root's loads, so that the registers' arrival scales from the slow to
+# the fast corner as the partitions' does. Their trunks and trees take
+# about 2.45 times as long at the slow corner as at the fast one, and a
+# chain of lightly loaded clock buffers 2.30 (henan_rx-final-8, where 31
+# sg13g2_buf_8 held the registers back by 3.15 ns): every register that
+# faces a partition was lined up with it at the slow corner and came about
+# 0.13 ns after it at the fast one. Cells are added until the root's loads
+# are held back by the whole amount. sg13g2_dlygate4sd1_1's ratio is 2.44
+# to 2.48 in the Liberty tables at 5 to 100 fF.
+set clock_hold_back_cell sg13g2_dlygate4sd1_1
 set registers_mean [mean_clock_arrival $clock_port]
 set hold_back [expr {$trunk_end + $clock_tap_allowance - ($registers_mean - $partition_target_latency)}]
-set held_stages [expr {max(0, int(ceil($hold_back / 0.11)))}]
-lassign [[lindex $root_loads 0] getAvgXY] found x y
-for {set stage 0} {$stage < $held_stages} {incr stage} {
-    buffer_ahead $root_loads $clock_balance_buffer $x $y clock_hold_back_$stage
+set held_stages 0
+if {$hold_back > 0} {
+    set probe [[lindex $root_loads 0] getName]
+    set held_from [arrival $probe]
+    lassign [[lindex $root_loads 0] getAvgXY] found x y
+    set chain_end [buffer_ahead $root_loads $clock_balance_buffer $x $y clock_hold_back_0]
+    set held_stages 1
+    estimate_parasitics -placement
+    while {[arrival $probe] - $held_from < $hold_back} {
+        if {$held_stages >= 100} {
+            error "the hold-back chain reached 100 cells short of $hold_back ns"
+        }
+        buffer_ahead [list [$chain_end findITerm A]] $clock_hold_back_cell $x $y clock_hold_back_$held_stages
+        incr held_stages
+        estimate_parasitics -placement
+    }
 }
 estimate_parasitics -placement
 set registers_mean [mean_clock_arrival $clock_port]
@@ -420,8 +443,8 @@ puts $report [format "registers' mean arrival %.3f ns, partition latency %.3f ns
     $registers_mean $partition_latency $clock_partition_lead]
 puts $report [format "%d buffers split nets over the fanout limit" $split_buffers]
 puts $report [format "%d balance buffers towards %.3f ns" $balance_buffers $balance_target]
-puts $report [format "partition trunk of %d buffers, its end at %.3f ns; %d buffers hold the registers back" \
-    [llength $trunk] $trunk_end $held_stages]
+puts $report [format "partition trunk of %d buffers, its end at %.3f ns; %d cells hold the registers back by %.3f ns" \
+    [llength $trunk] $trunk_end $held_stages $hold_back]
 puts $report [format "%-42s %9s %9s %9s  %s" macro target reached error "fed from + delay stages"]
 foreach entry $tap_report {
     lassign $entry name latency fed_from pin
