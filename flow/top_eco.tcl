@@ -145,6 +145,64 @@ set scan_latches [scan_lockup_latches $scan_chains]
 set eco_electrical_margin 5
 set resized_for_load [repair_loads $eco_electrical_margin]
 
+proc centre_of_iterms {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Clock pins near sign-off's slew bar
+#
+# Sign-off holds every clock pin to 150 ps at the typical corner. On
+# henan_rx-final-8 two flops beside a sample SRAM sat 800 um from the
+# sg13g2_buf_16 of their gated leaf net and reached 150.1 and 149.7 ps
+# there (190 ps at the slow corner), while every other clock pin stayed
+# under 85 ps (121 ps slow). Register clock pins over 0.15 ns at the slow
+# corner get a clock buffer beside them, one for each net, which then
+# drives them alone. Macro clock pins are left to their taps.
+set clock_slew_limit 0.15
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $clock_slew_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL" &&
+            ![[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend slow_clock_pins [[$iterm getNet] getName] [list $iterm $slew]
+        }
+    }
+}
+set slew_master [[ord::get_db] findMaster $clock_balance_buffer]
+set slew_report {}
+set slew_index 0
+dict for {net_name entries} $slow_clock_pins {
+    while {[[block] findInst clock_slew_buffer_$slew_index] ne "NULL" ||
+           [[block] findNet clock_slew_net_$slew_index] ne "NULL"} {
+        incr slew_index
+    }
+    set iterms [lmap entry $entries {lindex $entry 0}]
+    lassign [centre_of_iterms $iterms] x y
+    set upstream [[lindex $iterms 0] getNet]
+    set buffer [odb::dbInst_create [block] $slew_master clock_slew_buffer_$slew_index]
+    set net [odb::dbNet_create [block] clock_slew_net_$slew_index]
+    $net setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    lappend slew_report [format "%-40s %2d pins up to %.3f ns, clock_slew_buffer_%d" \
+        $net_name [llength $iterms] $worst $slew_index]
+}
+
 # Port registers clocked early
 #
 # Port budgets count from the registers' mean clock arrival, and sign-off
@@ -422,6 +480,10 @@ dict for {name change} $scan_enable_resized {
     puts $summary "  $name [join $change { -> }]"
 }
 puts $summary "delay_cells_for_hold [dict size $delay_swaps]"
+puts $summary "clock_slew_buffers [llength $slew_report]"
+foreach line $slew_report {
+    puts $summary "  $line"
+}
 puts $summary "port_registers [dict size $port_registers], on output paths [dict size $output_registers]"
 puts $summary "port_register_delay_buffers $delay_buffers"
 foreach line $delay_report {
