@@ -14,6 +14,7 @@ include $(foreach level,$(LEVELS),flow/levels/$(level).mk)
 include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
+include flow/reports.mk
 
 # CI: the partition through placement, then the floorplan checks
 .PHONY: ci-flow
