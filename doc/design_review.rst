@@ -77,7 +77,7 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        tester holds the resets inactive during shift.
      - ``checks/scan_shift`` through every chain of both levels on the
        final databases: all 28 top chains, 17,681 of 17,681 flops, on
-       ``henan_rx-final-7`` (runs/closure-1.rst)
+       ``henan_rx-final-9`` (runs/closure-3.rst)
    * - R7
      - Samples kept arriving during BIST. A ring write could land in the
        cycle before or after a ``BIST_EN`` edge, which the SRAM forbids, and
@@ -201,12 +201,12 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - The top's tree taps each partition pin 0.6 ns early, and the ECO
        delays the pin until the partition's registers meet the top's mean,
        then delays the top registers that face a partition onto its port
-       registers' latency from the views, port by port (R22). Flat timing
-       passes; the mean skew passes at the slow corner (up to 0.091 ns) and
-       misses at the fast one (0.136 ns at the partition inputs against the
-       check's 0.10 ns), which stays open.
+       registers' latency from the views, port by port (R22), and the
+       tree's hold-back chain scales between the corners as the partitions'
+       trees do (R24). Flat timing passes, and the mean skew passes at both
+       corners (up to 0.058 ns slow and 0.057 ns fast).
      - ``make check-skew`` and ``make check-flat-timing`` on
-       ``henan_rx-final-8`` (runs/closure-2.rst)
+       ``henan_rx-final-9`` (runs/closure-3.rst)
    * - R19
      - The top ECO took a clock gate whose enable comes from a port for an
        early port register and delayed it, which made 44 port registers late
@@ -267,7 +267,41 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        sign-off's crossings check forbids.
      - medium
      - After stitching, the placement stage moves each synchronizer's
-       second stage to follow its first. Tried on ``henan_rx-place-11``;
-       not yet built through.
-     - whole ``signoff run`` on ``henan_rx-final-8`` (runs/closure-2.rst);
-       the rebuild is open
+       second stage to follow its first. On ``henan_rx-place-12`` it moved
+       the second stages of the four reset synchronizers of the top.
+     - whole ``signoff run`` on ``henan_rx-final-9`` (runs/closure-3.rst);
+       the miss on ``henan_rx-final-8`` (runs/closure-2.rst)
+   * - R24
+     - The top's registers were held back behind the partitions' trunk by
+       31 lightly loaded ``sg13g2_buf_8``, whose delay is 2.30 times as
+       long at the slow corner as at the fast one, against 2.45 in the
+       partitions' trees. Registers lined up with a partition at the slow
+       corner came about 0.13 ns after it at the fast one, and the project's
+       skew check missed at the fast corner on ``henan_rx-final-8``.
+     - medium
+     - The hold-back chain is made of ``sg13g2_dlygate4sd1_1`` cells (2.44
+       to 2.48 in the Liberty tables) with one clock buffer at its end, and
+       cells are added until the whole hold-back is reached.
+     - ``make check-skew`` on ``henan_rx-final-9`` (runs/closure-3.rst)
+   * - R25
+     - Two flops beside a sample SRAM sat 800 um from the buffer of their
+       gated leaf net and reached 149.5 ps of clock slew at the typical
+       corner on ``henan_rx-final-8``, against sign-off's 150 ps.
+     - low
+     - The top ECO puts a clock buffer beside any register clock pin over
+       0.15 ns at the slow corner. On ``henan_rx-eco-7`` it buffered that
+       net's two pins (0.178 ns slow before).
+     - whole ``signoff run`` on ``henan_rx-final-9`` (runs/closure-3.rst)
+   * - R26
+     - A stricter copy of the kit's antenna deck, which credits a diode
+       only where it joins the net on the layer being judged, finds 8 nets
+       over the ratio of 200 in ``henan_rx-final-9`` (up to 847.6), five of
+       them at gates inside a partition near its ``llr_data`` inputs and
+       two at the ECO's hold cells on partition outputs. Sign-off's antenna
+       and DRC checks pass the layout.
+     - medium
+     - Open. A diode inside the partition beside each input's first gate,
+       and one beside each new gate that a partition drives, would cover
+       them.
+     - probe with the stricter deck (runs/closure-3.rst); listed in
+       ``tb/pending``

@@ -10,30 +10,30 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
-![Routed top level (henan_rx-final-8): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+![Routed top level (henan_rx-final-9): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
-**Partition signed off; top not signed off.** RTL is frozen at `28fb2b0`,
-with four listed changes since (see the specification, section "RTL
-freeze"). Both levels were rebuilt by make from a clean checkout of commit
-`6ad66f9`; make kept the partition's stages up to routing, whose inputs had
-not changed, from the earlier pass (`runs/closure-2.rst`).
+**Both levels signed off; release 1.0.** RTL is frozen at `28fb2b0`, with
+four listed changes since (see the specification, section "RTL freeze").
+Every database that sign-off reads was built by make from the committed
+scripts in a clean checkout (`runs/closure-2.rst`, `runs/closure-3.rst`).
 
-- `ldpc_dec-final-6`: **SIGNOFF PASS**, 29 checks passed (setup +0.507 ns,
-  hold +0.051 ns, 64.96 mW with the decoder iterating, gate-level
-  simulation 22 of 22). Its routed picture, `runs/ldpc_dec-route.png`, is
-  shown in the integration notes.
-- `henan_rx-final-8`, on those views: **SIGNOFF FAIL** on one item, 28
-  checks passed. Crossings fails `reset/jtag_trst_n`: scan stitching put
-  the lockup latch ahead of `jtag_tdo` right after the TAP reset
-  synchronizer's first stage. Slack (setup +0.413 ns, hold +0.036 ns),
-  clocks, electrical, DRC, LVS, IR, power, mutants, levels and gate-level
-  simulation (24 of 24) pass. The placement stage now keeps each
-  synchronizer's stages together in their chain (`dfaee78`); the top has
-  not been rebuilt with it.
+- `ldpc_dec-final-6` (built at `6ad66f9`): **SIGNOFF PASS**, 29 checks
+  passed, and **SIGNOFF PASS** again with `--release` (30 checks with the
+  lock compared): setup +0.507 ns, hold +0.051 ns, 64.96 mW with the decoder
+  iterating, gate-level simulation 22 of 22. Its routed picture is shown in
+  the integration notes.
+- `henan_rx-final-9` (built at `b541b2b`), on those views: **SIGNOFF
+  PASS**, 30 checks passed, and RELEASE_TOP: setup +0.333 ns, hold
+  +0.020 ns in every mode and corner, crossings 16 of 16, IR drop 0.86%,
+  280.9 mW at full load, gate-level simulation 24 of 24.
 
-Release 1.0 is not signed off. The project's own checks on this build pass
-except the skew check at the fast corner (0.136 ns against 0.10 ns, see
-Status). `tb/pending` lists every open item with its figure and cause.
+Release 1.0 is commit RELEASE_COMMIT. The project's own checks pass on
+this build: flat timing, skew across the hierarchy at both corners, scan
+shift through every chain, MBIST on both final netlists, the three power
+figures, gated flops, the four-state reset simulation and region
+utilization. `tb/pending` holds two open items: the top bench's run time,
+and antenna ratios over the limit that a stricter copy of the kit's antenna
+deck finds in the top's GDS, outside what sign-off checks.
 Figures name their run and commit.
 
 ## Targets and results
@@ -54,27 +54,27 @@ figures are recorded in `runs/signoff.csv`.
 | Partition DRC, LVS, antennas | none | none | same |
 | Partition static IR drop | 0.6% (the specification's share of 2% at 1.25 x full load) | 0.223% on VSS (2.67 mV), 0.059% on VDD, with the decoder iterating | same |
 | Partition power, decoder iterating | (a part of full load) | 64.96 mW at the typical corner | same |
-| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 7.5% and one satellite 29.4% of the 161.64 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-8` and `ldpc_dec-final-6` (`runs/closure-2.rst`) |
+| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 7.5% and one satellite 29.3% of the 161.54 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-9` and `ldpc_dec-final-6` (`runs/closure-3.rst`) |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
 | Partition utilization | 56% | outline at 56% of the frozen netlist; 58.3% placed, 70.7% routed with clock tree and hold buffers | `ldpc_dec-place-7`, `ldpc_dec-final-6` |
 | Partition shape | 1.6:1 | 1,403.52 x 876.96 um die (1.600:1) | `make check-region-util` |
 | Channels between partitions | at most 30 um | 29.76 um | `make check-region-util` |
 | Flops behind clock gates | at least 90% | 98.1% of 17,681 (synthesized netlists of this build) | `make check-gated-flops` |
-| Cells | about 72,000 | 56,813 logic cells (top 17,821, partition 9,748 x 4) | sign-off's `synth_cells` on `henan_rx-final-8` and `ldpc_dec-final-6` |
+| Cells | about 72,000 | 56,813 synthesized cells (top 17,821, partition 9,748 x 4); 90,412 standard cells placed and routed (top 28,524, partition 15,472 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-9` and `ldpc_dec-final-6` |
 | Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | CI, `signoff --only coverage` |
-| Top coverage | 90% of lines and branches | 98.7% of lines, 96.8% of branches (both levels' RTL) | CI, `signoff --only coverage` |
-| Top setup and hold | no violation | setup +0.413 ns, hold +0.036 ns, every mode and corner (slack 60 of 60 items); on `henan_rx-final-7` setup -0.164 ns in shift | whole `signoff run` on `henan_rx-final-8` (6ad66f9), FAIL on crossings alone |
+| Top coverage | 90% of lines and branches | 98.9% of lines, 97.1% of branches (both levels' RTL) | whole `signoff run` on `henan_rx-final-9`; CI, `signoff --only coverage` |
+| Top setup and hold | no violation | setup +0.333 ns, hold +0.020 ns (function, fast), every mode and corner (slack 60 of 60 items) | whole `signoff run` on `henan_rx-final-9` (b541b2b), SIGNOFF PASS (`runs/closure-3.rst`) |
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
-| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-5`, `henan_rx-eco-6`, same run |
+| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-6`, `henan_rx-eco-7`, same run |
 | Top DRC and LVS | none | none; LVS passed | same |
-| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 10.1 mV on VDD (0.84%) and 10.4 mV on VSS (0.86%), 281.0 mW with each partition at 64.96 mW; the earlier 0.234% counted the partitions at 0 mW (`runs/ir-1.rst`) | same |
-| Top port-register skew | within 0.5 ns of the mean (with macros) | clk 0.188 ns, apb_pclk 0.496 ns (bound 0.6), jtag_tck 0.292 ns (bound 1.5), slow corner; 0.832 ns on `henan_rx-final-7` | same |
-| Top clock-domain crossings | sign-off's crossings rules | 15 of 16 items pass; `reset/jtag_trst_n` fails: the TAP reset synchronizer's first stage also feeds the lockup latch ahead of `jtag_tdo` (listed; placement fix `dfaee78` not yet built) | same |
-| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.158 ns, worst hold +0.002 ns (shift, fast); boundaries setup +2.344 ns, hold +0.564 / +0.084 ns slow / fast | `make check-flat-timing` on `henan_rx-final-8` (`runs/closure-2.rst`) |
-| Skew across the hierarchy | within the check's 0.10 ns of mean skew | slow passes (up to -0.091 ns); fast misses at the partition inputs, -0.121 to -0.136 ns (listed); -0.213 ns slow on `henan_rx-final-7`, +0.91 / -0.89 ns on `henan_rx-final-6` | `make check-skew` on `henan_rx-final-8` (`runs/closure-2.rst`) |
-| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-8` and `ldpc_dec-final-6` |
-| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-6` and `henan_rx-final-8` |
+| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 10.0 mV on VDD (0.84%) and 10.3 mV on VSS (0.86%), worst in the spine at (1,993.9, 1,047.5) um, 280.9 mW with each partition at 64.96 mW (`runs/henan_rx-ir.png`) | same |
+| Top port-register skew | within 0.5 ns of the mean (with macros) | clk 0.182 ns, apb_pclk 0.501 ns (bound 0.6), jtag_tck 0.292 ns (bound 1.5), slow corner; clock pin slew 98.9 ps (bound 150 ps, typical) | same |
+| Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass, each reset synchronizer's second stage following its first in its scan chain | same |
+| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.216 ns (function, slow), worst hold +0.027 ns (function, fast); boundaries setup +2.559 ns, hold +0.531 / +0.201 ns slow / fast | `make check-flat-timing` on `henan_rx-final-9` (`runs/closure-3.rst`) |
+| Skew across the hierarchy | within the check's 0.10 ns of mean skew | passes at both corners: up to -0.058 ns slow and -0.057 ns fast (-0.136 ns fast on `henan_rx-final-8`, +0.91 / -0.89 ns on `henan_rx-final-6`); mean insertion 6.484 / 2.711 ns at the top, 6.489 to 6.509 / 2.710 to 2.716 ns in the partitions | `make check-skew` on `henan_rx-final-9` (`runs/closure-3.rst`) |
+| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-9` and `ldpc_dec-final-6` |
+| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-6` and `henan_rx-final-9` |
 
 Cell counts are the logic cells of the synthesized netlists, buffers and
 tie cells aside. The partition came out at 9,629 cells against the plan's
@@ -105,40 +105,44 @@ Closed:
   backpressure on `m_axis`, with an RTL assertion in every run that a word
   offered to a draining decoder is taken at once). Gate-level simulation of
   the top passes from all four starts on both netlists (24 of 24 on
-  `henan_rx-final-8`).
-- The partition `ldpc_dec` signed off: SIGNOFF PASS on `ldpc_dec-final-6`
-  (`6ad66f9`), built by make with the post-route ECO as a scripted stage,
-  and its hand-off views (`make ldpc_dec-handoff`) (`runs/closure-2.rst`).
-- The top built by make on those views through GDS, with the ECO's shift
-  session (`henan_rx-final-8`); every sign-off check but crossings passes.
+  `henan_rx-final-9`).
+- Both levels signed off, every database built by make with the post-route
+  ECO as a scripted stage: SIGNOFF PASS on `ldpc_dec-final-6` (`6ad66f9`,
+  `runs/closure-2.rst`) and on `henan_rx-final-9` (`b541b2b`,
+  `runs/closure-3.rst`), each also with `--release`.
 - Hand-off views of both levels (`make handoff`) and their read-back check
-  (`make handoff-check`) on `ldpc_dec-final-6` and `henan_rx-final-8`: 22
+  (`make handoff-check`) on `ldpc_dec-final-6` and `henan_rx-final-9`: 22
   views read back in fresh sessions with no warning.
 - Static IR drop and power at full load on both levels, with the partition's
   power window on the decoder iterating (`runs/ir-1.rst`; figures of this
-  build in the table).
-- Own checks on this build: flat timing in every mode at both corners,
-  memory BIST on both final netlists, scan shift through all 28 chains of
-  the top and the partition's six, the three power figures (idle 7.5% and
-  one satellite 29.4% of full load), gated flops (98.1%), the four-state
-  reset simulation, and region utilization, shapes and channels; each also
-  fails on its bad input (`make checks-reject`).
+  build in the table, the top's voltage map in `runs/henan_rx-ir.png`).
+- Own checks on this build: flat timing in every mode at both corners, skew
+  across the hierarchy at both corners, memory BIST on both final netlists,
+  scan shift through all 28 chains of the top and the partition's six, the
+  three power figures, gated flops (98.1%), the four-state reset
+  simulation, and region utilization, shapes and channels; each also fails
+  on its bad input (`make checks-reject`).
 
-Open (each with its figure and cause in `tb/pending`):
-- Top crossings, `reset/jtag_trst_n` on `henan_rx-final-8`: the TAP reset
-  synchronizer's first stage feeds the lockup latch ahead of `jtag_tdo`.
-  The placement stage now keeps each synchronizer's stages together in
-  their chain (`dfaee78`, tried on the placed database); the top has to be
-  rebuilt from placement and signed off again.
-- Skew across the hierarchy at the fast corner: the partitions' input
-  registers capture 0.121 to 0.136 ns before the top's launch registers,
-  against the check's 0.10 ns. The ECO balances at the slow corner with
-  buffer chains that scale differently from the partitions' trees. The slow
-  corner passes.
-- The partition's port-register skew passes with 1.5 ps to spare (0.499 ns
-  against 0.5, an early register).
-- Release 1.0 and its `--release` runs wait for a top that signs off.
-- The top bench's twelve runs take 245 s together against the 40 s aim.
+Open:
+- A probe of the top's GDS with a stricter copy of the kit's antenna deck,
+  which gives no credit to a diode that only a higher metal joins, flags 8
+  nets over the ratio of 200 (up to 847.6, at gates inside `u_dec1` and
+  `u_dec3` near their `llr_data` inputs, and at two hold cells on partition
+  outputs). Sign-off's antenna and DRC checks pass the layout. The diodes
+  that routing puts beside each partition pin join the net only above the
+  pin, and the ECO's hold cells on partition outputs have none; diodes
+  inside the partition beside each input's first gate, and beside each new
+  gate that a partition drives, are not built yet (`tb/pending`,
+  `runs/closure-3.rst`).
+- The top bench's twelve runs take 245 s of CPU together against the 40 s
+  that sign-off's bench guidance asks for (`tb/pending`).
+- Margins that pass but are small: the partition's port-register skew
+  (0.499 ns against 0.5, an early register) and the top's `apb_pclk`
+  port-register skew (0.501 ns against 0.6) at the slow corner, and hold at
+  the top's fast corner (+0.020 ns beyond the 0.05 ns uncertainty).
+- The inner supply taps of each edge are reached only at the strap ends
+  (see the integration notes, section "The inner taps"), which the chip's
+  ring must allow for.
 
 ## Building and testing
 
