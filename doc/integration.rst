@@ -11,15 +11,16 @@ corners and the constraints of each mode. The ports and registers are
 specified in *Henan-RX ports and registers*, and the design in the
 *Henan-RX specification*.
 
-Unless a figure names another run, the figures below come from the top's
-final database ``henan_rx-final-6`` (flow at ``f19db49``) and the
-partition's ``ldpc_dec-final-4`` (flow at ``f78e880``), or from the sign-off
-runs and own checks made on them; they are to be refreshed from the release
-run. The block is not signed off yet. On the latest build
-(``runs/closure-2.rst``, commit ``6ad66f9``) the partition
-``ldpc_dec-final-6`` gives SIGNOFF PASS, and the top ``henan_rx-final-8``
-fails sign-off on one crossings item (the TAP reset synchronizer in the
-scan chain) and the project's skew check at the fast corner.
+Both levels are signed off. The partition's final database
+``ldpc_dec-final-6`` (built at ``6ad66f9``) gives SIGNOFF PASS in its
+closing run, and again in its release run with ``--release``, where 30
+checks pass. The top's final database ``henan_rx-final-9`` was built by make
+at ``b541b2b`` and signed off from a clean checkout of ``7d620c4``, whose
+commits since change no build input. It gives SIGNOFF PASS with 30 checks
+passed. The top's release run is recorded in runs/closure-3.rst. Unless a
+figure names another source, the figures below come from these two
+databases, from the sign-off runs and the project's own checks made on
+them, or from the views written from them.
 
 .. figure:: ../runs/ldpc_dec-route.png
    :width: 60%
@@ -35,7 +36,7 @@ signal pins sit on three edges, grouped by interface, and the north edge has
 none. Each pin is a 0.2 x 0.8 um rectangle on a routing track, reaching
 0.8 um into the block.
 
-.. list-table:: Outline and pins of ``henan_rx`` (``henan_rx-final-6``)
+.. list-table:: Outline and pins of ``henan_rx`` (LEF of ``henan_rx-final-9``)
    :header-rows: 1
    :widths: 12 40 10 14 24
 
@@ -82,10 +83,16 @@ The abstract LEF obstructs the whole outline, from (0, 0) to
 routes signals on Metal1 to Metal5 up to its edge, uses TopMetal1 for its own
 grid and the partitions' supply pins, and covers the die with TopMetal2
 power straps, so the chip can route nothing over it. Pins are reached from
-outside the outline. The LEF carries no antenna values, so the chip's
-antenna check cannot see the gate behind each input pin (a port buffer or a
-hold delay cell inside the block). A long chip net that ends at a block input
-needs a diode on the chip's side.
+outside the outline.
+
+The LEF carries no antenna values, so the chip's antenna check cannot see the
+gate behind each input pin (a port buffer or a hold delay cell inside the
+block). A long chip net that ends at a block input needs a diode on the
+chip's side. Inside the block, sign-off's antenna and DRC checks pass, but a
+stricter copy of the kit's antenna deck, which gives no credit to a diode
+that only a higher metal joins, flags eight nets over the ratio of 200, most
+of them at gates inside ``u_dec1`` and ``u_dec3`` near their ``llr_data``
+inputs. They are listed among the project's open items.
 
 Power
 =====
@@ -93,12 +100,12 @@ Power
 The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. Its grid
 ends in TopMetal2 straps that run east to west across the whole width, 10 um
 wide and alternating between the rails. The two straps of each edge that
-carry the taps are widened to 25 um. Supply enters at six taps per rail, three on the south
-edge and three on the north, at the west margin, the middle channel and the
-east margin. The taps are the block's supply pins in the LEF, squares of
-10 x 10 um of TopMetal2.
+carry the taps are widened to 25 um. Supply enters at six taps per rail,
+three on the south edge and three on the north, at the west margin, the
+middle channel and the east margin. The taps are the block's supply pins in
+the LEF, squares of 10 x 10 um of TopMetal2.
 
-.. list-table:: Supply taps, centre of each 10 x 10 um TopMetal2 square (``henan_rx-final-6``)
+.. list-table:: Supply taps, centre of each 10 x 10 um TopMetal2 square (LEF of ``henan_rx-final-9``)
    :header-rows: 1
    :widths: 12 44 44
 
@@ -115,14 +122,13 @@ east margin. The taps are the block's supply pins in the LEF, squares of
 Current per tap
 ---------------
 
-Sign-off's power check on ``henan_rx-final-6`` gives 277.72 mW at full load
-(the top bench's ``workload`` run, four decoders iterating and all 64
-carriers searched, typical corner, SRAMs included). At 1.2 V that is
-231.4 mA per rail. We give the current per tap as that total divided by the
-six taps of a rail, which assumes that they share it evenly. The drop
-analysis did not report the current of each source.
+Sign-off's power check on ``henan_rx-final-9`` gives 280.93 mW at full load,
+SRAMs and partitions included (its parts are in Results). At 1.2 V that is
+234.1 mA per rail. We give the current per tap as that current divided among
+the six taps of a rail, which assumes that they share it evenly, because the
+drop analysis does not report the current of each source.
 
-.. list-table:: Supply current at full load (``henan_rx-final-6``, estimates)
+.. list-table:: Supply current at full load (sign-off of ``henan_rx-final-9``, current per tap an estimate)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -130,26 +136,20 @@ analysis did not report the current of each source.
      - Full load
      - 1.25 x full load
    * - power, both rails
-     - 277.72 mW
-     - 347.2 mW
+     - 280.93 mW
+     - 351.16 mW
    * - current per rail
-     - 231.4 mA
-     - 289.3 mA
-   * - current per tap (total / 6)
-     - 38.6 mA
-     - 48.2 mA
+     - 234.1 mA
+     - 292.6 mA
+   * - current per tap, an even share of six
+     - 39.0 mA
+     - 48.8 mA
    * - largest current in one grid segment, ``VDD`` / ``VSS``
-     - 24.6 / 23.7 mA
+     - 24.8 / 23.9 mA
      -
 
 The technology LEF allows 16 mA per um of TopMetal2 width on average, so a
-10 um tap carries 160 mA.
-
-The static drop at full load is 0.812% on ``VDD`` and 0.837% on ``VSS``
-(10.0 mV) in the top's analysis, with an ideal source at each of the six
-taps, and 0.248% inside the partition (``ldpc_dec-final-4``). The
-specification allows 2% at 1.25 times full load, which is 1.6% at full load,
-shared as 1.0% at the top and 0.6% in the partition. The two add to 1.085%.
+10 um tap carries 160 mA. The static drop that the taps give is in Results.
 
 The inner taps
 --------------
@@ -161,9 +161,12 @@ north edge the ``VSS`` strap (y = 2,189.14 to 2,214.14 um) in front of the
 ``VDD`` taps. TopMetal2 is the top metal, so a chip ring cannot reach
 those inner taps across the outer strap. Their straps come out only where
 they meet the west and east edges (x = 0 and 2,896.32 um), next to the outer
-taps. Sign-off fed all six taps as ideal sources, so a chip that can feed the
-inner rail only at the strap ends must have the drop analysed again with
-those points as sources. This needs to be agreed before the release run.
+taps.
+
+Sign-off fed all six taps of each rail as ideal sources, and the drop
+figures in Results hold only for that feed. A chip that feeds the inner
+rail of an edge only at the strap ends must have the block's drop analysed
+again with those points as its sources.
 
 Clocks
 ======
@@ -178,10 +181,12 @@ Insertion delay is the mean clock arrival at the block's registers, measured
 from the clock pin with an ``sg13g2_buf_4`` driving it. The port budgets
 below count from that mean, and every Liberty arc includes it. The
 ``.latency`` views give the same mean for ``clk`` without the driving cell
-(5.168, 3.296 and 2.282 ns), together with the means over the registers
-behind the input ports and ahead of the output ports.
+(6.401, 4.003 and 2.684 ns at the slow, typical and fast corners), together
+with the means over the registers behind the input ports and ahead of the
+output ports (6.124 and 6.328 ns at the slow corner) and the mean behind
+each port.
 
-.. list-table:: Mean clock insertion delay in function mode, ns (sign-off of ``henan_rx-final-6``)
+.. list-table:: Mean clock insertion delay in function mode, ns (sign-off of ``henan_rx-final-9``)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -190,31 +195,32 @@ behind the input ports and ahead of the output ports.
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 5.258
-     - 3.348
-     - 2.313
+     - 6.486
+     - 4.053
+     - 2.712
    * - ``apb_pclk``
-     - 1.465
-     - 0.918
-     - 0.603
+     - 1.492
+     - 0.940
+     - 0.621
    * - ``jtag_tck``
-     - 1.238
-     - 0.773
-     - 0.506
+     - 1.350
+     - 0.842
+     - 0.549
    * - ``clk`` in shift mode
-     - 5.271
-     - 3.356
-     - 2.318
+     - 6.491
+     - 4.055
+     - 2.714
 
 Because the arcs include the insertion delay, a chip register that talks to
 the block sees large hold requirements unless its clock is balanced to the
-block's registers. At the slow corner ``s_axis_tdata[0]`` has a hold time of
-4.17 ns and ``m_axis_tdata[0]`` a clock-to-output of 5.72 ns at the ``clk``
-pin. The chip should therefore bring the block's ``clk`` pin earlier than
-its own registers by about the latency in the ``.latency`` view of each
-corner, as the top does for its partitions.
+block's registers. At the slow corner the Liberty view gives
+``s_axis_tdata[0]`` a hold time of 4.96 ns and ``m_axis_tdata[0]`` a
+clock-to-output of 6.89 ns at a 10 fF load, both at the ``clk`` pin. The
+chip should therefore bring the block's ``clk`` pin earlier than its own
+registers by about the latency in the ``.latency`` view of each corner, as
+the top does for its partitions.
 
-.. list-table:: Skew (``henan_rx-final-6``)
+.. list-table:: Skew (``henan_rx-final-9``)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -223,38 +229,41 @@ corner, as the top does for its partitions.
      - Bar
      - From
    * - port registers of ``clk`` from their mean, slow / typical / fast
-     - 0.487 / 0.298 / 0.195 ns
+     - 0.182 / 0.121 / 0.073 ns
      - 0.5 ns
      - sign-off, clocks
-   * - port registers of ``apb_pclk`` from their mean, slow
-     - 0.490 ns
+   * - port registers of ``apb_pclk`` from their mean, slow / typical / fast
+     - 0.501 / 0.320 / 0.215 ns
      - 0.6 ns
      - sign-off, clocks
-   * - port registers of ``jtag_tck`` from their mean, slow
-     - 0.295 ns
+   * - port registers of ``jtag_tck`` from their mean, slow / typical / fast
+     - 0.292 / 0.189 / 0.128 ns
      - 1.5 ns
      - sign-off, clocks
    * - every register of ``clk`` in shift mode, slow
-     - 1.295 ns
+     - 1.273 ns
      - 1.5 ns
      - sign-off, clocks
    * - largest skew that sign-off reports (``clock_skew_ns``)
-     - 2.064 ns
+     - 1.905 ns
      -
      - sign-off, figures
    * - clock pin slew at the typical corner
-     - 92.8 ps
+     - 98.9 ps
      - 150 ps
      - sign-off, clocks
    * - mean skew between the top's and each partition's port registers, slow
-     - +0.69 to +0.91 ns at partition inputs, -0.78 to -0.89 ns at outputs
+     - -0.032 to -0.058 ns at partition inputs, -0.023 to -0.040 ns at outputs
      - 0.10 ns
-     - ``make check-skew`` (run record *checks-3*), a miss
+     - ``make check-skew``
+   * - the same, fast
+     - +0.011 to +0.019 ns at partition inputs, -0.053 to -0.057 ns at outputs
+     - 0.10 ns
+     - ``make check-skew``
 
-The last row is open. Every path across the partition boundaries meets
-timing with it in the flat check (setup +1.187 ns at the slow corner, hold
-+0.034 ns at the fast one), but closing it needs the top's tree built again with the
-partitions' port registers as its target.
+``make check-skew`` passes at both corners. The mean arrival is
+6.484 ns at the top's registers and 6.489 to 6.509 ns in the partitions at
+the slow corner, and 2.711 ns and 2.710 to 2.716 ns at the fast corner.
 
 Port budgets
 ============
@@ -376,12 +385,12 @@ Test access
 1 for the whole of a scan test, where it hands ``clk`` to the APB and TAP
 flops and bypasses the reset synchronizers. ``scan_en`` at 1 shifts and at
 0 captures, and it is 0 in function. Scan shifts on ``clk`` at 20 MHz
-(50 ns), the frequency at which shift mode is signed off (setup +0.350 ns at
-the slow corner, hold +0.034 ns at the fast corner). Every flop is a scan
+(50 ns), the frequency at which shift mode is signed off (setup +1.420 ns at
+the slow corner, hold +0.059 ns at the fast corner). Every flop is a scan
 flop with an asynchronous reset (``sg13g2_sdfrbpq_1`` or ``_2``), and every
 clock gate takes ``scan_en`` as its test enable.
 
-.. list-table:: Scan chains (``henan_rx-final-6``, ``ldpc_dec-final-4``)
+.. list-table:: Scan chains (``henan_rx-final-9``, ``ldpc_dec-final-6``)
    :header-rows: 1
    :widths: 18 42 20 20
 
@@ -399,7 +408,7 @@ clock gate takes ``scan_en`` as its test enable.
      - ``scan_in[n]``, ``scan_out[n]``
    * - 3
      - top
-     - 1,363
+     - 1,361
      - ``scan_in[3]``, ``scan_out[3]``
    * - 4 + 6p + k, k = 0 to 4
      - chain k of ``u_dec``\ p
@@ -410,14 +419,17 @@ clock gate takes ``scan_en`` as its test enable.
      - 507
      - ``scan_in[n]``, ``scan_out[n]``
 
-The 28 chains hold 17,683 flops, and the longest takes 1,364 shift cycles
-(68.2 us). Chain 0 holds the TAP's only falling-edge flop, ``jtag_tdo``,
-between two rising-edge flops. A lockup latch (``scan_lockup_0``,
-``sg13g2_dllrq_1``) stands ahead of it and holds its predecessor's bit through
-the rising edge, so the chain shifts 1,364 flops in 1,364 cycles. The latch is
-not a flop and is not counted. The own scan shift check shifted random bits
-through all 28 chains of the final netlists (run record *checks-3*). No ATPG
-patterns are delivered with the block.
+The 28 chains hold 17,681 flops (5,453 of the top and 3,057 in each
+partition), and the longest takes 1,364 shift cycles (68.2 us). Chain 0
+holds the TAP's only falling-edge flop, ``jtag_tdo``, between two
+rising-edge flops. A lockup latch (``scan_lockup_0``, ``sg13g2_dllrq_1``)
+stands ahead of it and holds its predecessor's bit through the rising edge,
+so the chain shifts 1,364 flops in 1,364 cycles. The flop ahead of the latch
+is the second stage of the TAP's reset synchronizer (``u_tap_reset``), since
+stitching keeps each synchronizer's two stages together in their chain. The
+latch is not a flop and is not counted. ``make check-scan-shift`` shifted
+random bits through all 28 chains of the final netlists and read every one
+back. No ATPG patterns are delivered with the block.
 
 Memory BIST
 -----------
@@ -486,10 +498,11 @@ For about three ``jtag_tck`` cycles at the end of a run done and running can
 both read 0. The same status can be read over APB at 0x044. While the BIST
 runs, ``s_axis_tready`` is low and bursts in flight are discarded. A packet
 already begun on ``m_axis`` is completed with zero words and ends with
-``m_axis_tuser`` = 1. A ``rst_n`` during the run cancels it. The own check on
-both final netlists passed a clean run (0x000003) and flagged a fault in a
-posterior memory of ``u_dec0`` (0x000041) and in the record memory of
-``u_dec3`` (0x080001), as the run record *checks-3* gives.
+``m_axis_tuser`` = 1. A ``rst_n`` during the run cancels it.
+``make check-mbist-netlist`` on both final netlists read 0x000003 from a
+clean run and flagged a write fault in a posterior memory of ``u_dec0``
+(0x000041) and in the record memory of ``u_dec3`` (0x080001), through the
+TAP and over APB alike.
 
 Views
 =====
@@ -543,7 +556,7 @@ netlist, the SPEF and the shift-mode SDC. ``write_timing_model`` gives
 netlist has no supply connections, so a tool that reads both may warn about
 two unconnected inputs.
 
-.. list-table:: Read-back of the views of ``ldpc_dec-final-4`` and ``henan_rx-final-6`` (``make handoff-check``)
+.. list-table:: Read-back of the views of ``ldpc_dec-final-6`` and ``henan_rx-final-9`` (``make handoff-check``)
    :header-rows: 1
    :widths: 22 22 56
 
@@ -559,22 +572,310 @@ two unconnected inputs.
      - all pass: an arc at every output, the netlist's ports
    * - netlist
      - OpenSTA
-     - both link with every leaf cell in a Liberty view (15,241 and 28,301
-       leaf instances)
+     - both link with every leaf cell in a Liberty view (15,476 and 28,530
+       leaf instances, SRAMs and partitions included)
    * - SPEF, three corners
      - OpenSTA
      - all pass: every net with a load is annotated. The drivers left out
-       (279 and 180) drive nothing
+       (260 and 176) drive nothing
    * - SDC, three modes
      - OpenSTA
      - all pass: only SDC commands, read without a warning, ``check_setup``
        clean
 
-No session printed a warning. The check fails a view that does not read
-cleanly, and it was shown failing on the committed function-mode SDC of the
-partition put in place of the resolved one (``make handoff-check-reject``).
-The GDS is not read back, since it is a copy of the stream that sign-off's
-DRC and LVS read.
+The check printed ``HANDOFF CHECK PASS`` for all 22 views, and no session
+printed a warning. The check fails a view that does not read cleanly, and
+it was shown failing on the committed function-mode SDC of the partition
+put in place of the resolved one (``make handoff-check-reject``). The GDS is
+not read back, since it is a copy of the stream that sign-off's DRC and LVS
+read.
+
+Results
+=======
+
+The sign-off figures below come from the top's closing run on
+``henan_rx-final-9``, since its release run had not finished when they were
+taken, and from the partition's release run on ``ldpc_dec-final-6``, whose
+figures equal those of its closing run.
+
+Power by workload
+-----------------
+
+The specification bounds the standard-cell power between satellite passes
+at 15% of full load, and with one satellite in view and one decoder busy at
+40%. ``make check-power-figures`` measures the three windows with sign-off's
+own power check at the typical corner, on the routed databases with their
+extracted parasitics. The top's share is the sum over its own standard
+cells, SRAMs and partitions aside. Each partition counts as busy or idle by
+the partition's own runs, busy with the decoder iterating (POWER_PART_BUSY mW
+of standard cells) and idle with its clock gated (POWER_PART_IDLE mW).
+
+POWER_TABLE
+
+Sign-off's power check gives the whole block 280.93 mW at full load on
+``henan_rx-final-9``, and the partition 64.96 mW with the decoder iterating
+on ``ldpc_dec-final-6``, each on its own testbench's window. The top counts
+every copy of the partition with that figure.
+
+.. list-table:: Power at full load, typical corner (sign-off's power check)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - ``henan_rx-final-9``
+     - ``ldpc_dec-final-6``
+   * - standard cells
+     - 20.97 mW
+     - 35.14 mW
+   * - SRAMs
+     - 0.12 mW (two sample SRAMs)
+     - 29.82 mW (four)
+   * - partitions
+     - 259.84 mW (4 x 64.96 mW)
+     -
+   * - total
+     - 280.93 mW
+     - 64.96 mW
+   * - window
+     - 12,340,093 to 12,528,743 ns of ``+test=workload``, four decoders
+       iterating with all 64 carriers searched
+     - 195,242 to 244,443 ns of the partition's ``workload`` run (5,038
+       cycles), the decoder iterating alone
+
+Static IR drop
+--------------
+
+Sign-off's IR check solves each level's grid statically at the typical
+corner, with the full-load power of its own power check and an ideal source
+at every supply pin: the six taps of each rail at the top, and the 47
+``VDD`` and 46 ``VSS`` TopMetal1 pin shapes of the partition. Every worst
+point is a cell's supply pin on its Metal1 rail. The specification allows
+2% per rail at 1.25 times full load. The analysis is static, so every drop
+is a resistance times a current, and each cell's current is its power over
+the supply voltage. At 1.25 times full-load power every current, and so
+every drop, is 1.25 times its full-load value, and the 2% becomes 1.6% at
+full load. The locked limits share it as 1.0% at the top and 0.6% in the
+partition, that is 1.25% and 0.75% at 1.25 times full load.
+
+.. list-table:: Worst static drop at full load (sign-off's IR check, typical corner)
+   :header-rows: 1
+   :widths: 18 10 18 18 12 24
+
+   * - Level
+     - Rail
+     - Full load
+     - 1.25 x full load
+     - Share, full load
+     - Worst point (um)
+   * - ``henan_rx-final-9``
+     - ``VDD``
+     - 10.041 mV, 0.837%
+     - 12.551 mV, 1.046%
+     - 1.0%
+     - ``clock_balance_81`` (1,993.88, 1,047.51)
+   * - ``henan_rx-final-9``
+     - ``VSS``
+     - 10.349 mV, 0.862%
+     - 12.936 mV, 1.078%
+     - 1.0%
+     - ``clock_balance_81`` (1,993.88, 1,050.54)
+   * - ``ldpc_dec-final-6``
+     - ``VDD``
+     - 0.707 mV, 0.059%
+     - 0.884 mV, 0.074%
+     - 0.6%
+     - ``clkbuf_3_2_0_u_post_mem.g_bank[1].clk_write`` (385.88, 325.53)
+   * - ``ldpc_dec-final-6``
+     - ``VSS``
+     - 2.672 mV, 0.223%
+     - 3.340 mV, 0.278%
+     - 0.6%
+     - ``u_control.drain_read_word[2]`` (1,327.62, 177.36)
+
+The top's worst points lie in the east half of the spine, midway between
+the north and south rows of taps, the place farthest from both. The
+partition's coordinates are its own.
+
+The drops of the two levels add, since the partition's grid is fed from
+the top's. We add the worst of each level per rail, which bounds the drop
+at any cell of a partition, because its pins see no more than the top's
+worst.
+
+.. list-table:: Both levels against 2% at 1.25 times full load
+   :header-rows: 1
+   :widths: 10 15 15 22 22 16
+
+   * - Rail
+     - Top
+     - Partition
+     - Sum, full load
+     - Sum, 1.25 x full load
+     - Limit
+   * - ``VDD``
+     - 10.041 mV
+     - 0.707 mV
+     - 10.748 mV, 0.896%
+     - 13.435 mV, 1.120%
+     - 24 mV, 2%
+   * - ``VSS``
+     - 10.349 mV
+     - 2.672 mV
+     - 13.021 mV, 1.085%
+     - 16.276 mV, 1.356%
+     - 24 mV, 2%
+
+The bound is loose. The top's solver gives each partition a single node,
+which reads at most 8.40 mV on ``VDD`` (``u_dec3``) and 8.50 mV on ``VSS``
+(``u_dec1``). With the partition's own worst added, a cell inside a
+partition sees at most 9.10 mV (0.759%) on ``VDD`` and 11.17 mV (0.931%) on
+``VSS`` at full load.
+
+.. figure:: ../runs/henan_rx-ir.png
+   :width: 100%
+
+   Static voltage of the top's cells at full load on ``henan_rx-final-9``
+   (sign-off's IR check, drawn by ``make ir-map``): ``VDD`` drop at the
+   left and ``VSS`` rise at the right, on one mV scale, with the worst pin
+   of each rail ringed. Bins that hold no pin of the top's own cells are
+   grey, the partitions among them.
+
+Cells by kind
+-------------
+
+``make cell-kinds`` counts every instance of a final database by kind,
+beside the synthesized netlist of the same build. Logic is every instance
+of that netlist, found by its name whatever size or scan flop it became,
+together with the lockup latch. Its area grows by about a fifth, mostly
+from the scan flops that the floorplan stage swaps in. Every other cell
+was added by a stage of the flow: the clock tree (buffers, delay cells and
+the clock gates, which synthesis already places), hold buffers, repair
+buffers (the port buffers among them), antenna diodes and tie cells. At the
+top, 3,525 of the 3,659 tie cells hold a reset pin high, on the flops that
+have no reset in the RTL and on the lockup latch. Fill, decap and well-tap
+cells are not counted.
+
+.. list-table:: Cells of ``ldpc_dec-final-6`` against its synthesized netlist
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Kind
+     - Final
+     - Area (um2)
+     - Synthesized
+     - Area (um2)
+   * - logic
+     - 9,680
+     - 271,325.4
+     - 9,684
+     - 226,863.5
+   * - clock tree
+     - 1,625
+     - 36,630.9
+     - 62
+     - 1,912.4
+   * - of which clock gates
+     - 62
+     - 1,912.4
+     - 62
+     - 1,912.4
+   * - hold buffers
+     - 1,469
+     - 24,008.1
+     - 0
+     - 0
+   * - repair buffers
+     - 1,917
+     - 19,125.6
+     - 0
+     - 0
+   * - antenna diodes
+     - 189
+     - 1,028.8
+     - 0
+     - 0
+   * - tie cells
+     - 592
+     - 4,296.5
+     - 2
+     - 14.5
+   * - standard cells
+     - 15,472
+     - 356,415.3
+     - 9,748
+     - 228,790.4
+   * - SRAMs
+     - 4
+     - 716,117.7
+     - 4
+     - 716,117.7
+   * - fill, not counted
+     - 14,119
+     - 108,637.2
+     -
+     -
+
+.. list-table:: Cells of ``henan_rx-final-9`` against its synthesized netlist
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Kind
+     - Final
+     - Area (um2)
+     - Synthesized
+     - Area (um2)
+   * - logic
+     - 17,642
+     - 475,632.3
+     - 17,645
+     - 396,442.8
+   * - clock tree
+     - 2,580
+     - 94,497.6
+     - 174
+     - 5,367.0
+   * - of which clock gates
+     - 174
+     - 5,367.0
+     - 174
+     - 5,367.0
+   * - hold buffers
+     - 736
+     - 12,047.6
+     - 0
+     - 0
+   * - repair buffers
+     - 3,100
+     - 32,067.7
+     - 0
+     - 0
+   * - antenna diodes
+     - 807
+     - 4,392.7
+     - 0
+     - 0
+   * - tie cells
+     - 3,659
+     - 26,555.6
+     - 2
+     - 14.5
+   * - standard cells
+     - 28,524
+     - 645,193.4
+     - 17,821
+     - 401,824.3
+   * - macros: four partitions and two sample SRAMs
+     - 6
+     - 5,223,528.4
+     - 6
+     - 5,223,528.4
+   * - fill, not counted
+     - 39,331
+     - 337,079.2
+     -
+     -
+
+With the four copies of the partition, the block holds 90,412 standard
+cells (28,524 + 4 x 15,472) and 18 SRAMs.
 
 Estimates
 =========
@@ -582,20 +883,24 @@ Estimates
 These figures rest on a model rather than on the layout at every corner, and
 are estimates:
 
-* Every power figure, and the currents derived from it, is at the typical
-  corner only. The SRAMs' share comes from the typical view of the kit's
-  SRAM Liberty, and each partition counts with the 64.56 mW of its own
-  bench run, not with its activity inside the top.
+* Every power figure, and the currents and drops derived from it, is at the
+  typical corner only, with activity from a testbench run without cell
+  delays, so glitch power is left out. The SRAMs' share comes from the
+  typical view of the kit's SRAM Liberty.
+* Each partition counts with the 64.96 mW of its own testbench's busy
+  window, not with its activity inside the top, and in the standard-cell
+  figures with its own busy and idle runs. The decoder iterates at ten
+  iterations in its own testbench and at up to 31 in the top's full load,
+  with other LLRs.
 * The top's timing and its Liberty views see the partitions through their
   abstract (their Liberty views), so paths inside a partition are timed only
   by the partition's own sign-off and by the flat check. The flat check
-  misses on two top port paths in shift mode (-0.088 ns setup from
-  ``scan_en`` to the ``jtag_tdo`` flop at the slow corner, -0.011 ns hold
-  from ``apb_paddr[8]`` at the fast corner), whose budgets count from the
-  flat netlist's mean, which takes in the partitions' later registers.
+  (``make check-flat-timing``) passes in all three modes at both corners,
+  with worst setup +0.216 ns (function, slow) and worst hold +0.027 ns
+  (function, fast).
 * The top's drop analysis gives each partition one node at its centre and no
-  current along its TopMetal1 straps, so its 0.837% and the partition's
-  0.248% are added rather than solved together.
+  current along its TopMetal1 straps, so the two levels' drops are added
+  rather than solved together.
 * The current per tap divides the total evenly among the six taps.
 
 The SRAM timing itself is no estimate. The kit gives every SRAM that the

@@ -23,11 +23,11 @@ scripts in a clean checkout (`runs/closure-2.rst`, `runs/closure-3.rst`).
   iterating, gate-level simulation 22 of 22. Its routed picture is shown in
   the integration notes.
 - `henan_rx-final-9` (built at `b541b2b`), on those views: **SIGNOFF
-  PASS**, 30 checks passed, and RELEASE_TOP: setup +0.333 ns, hold
+  PASS**, 30 checks passed: setup +0.333 ns, hold
   +0.020 ns in every mode and corner, crossings 16 of 16, IR drop 0.86%,
   280.9 mW at full load, gate-level simulation 24 of 24.
 
-Release 1.0 is commit RELEASE_COMMIT. The project's own checks pass on
+The project's own checks pass on
 this build: flat timing, skew across the hierarchy at both corners, scan
 shift through every chain, MBIST on both final netlists, the three power
 figures, gated flops, the four-state reset simulation and region
