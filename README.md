@@ -76,9 +76,11 @@ figures are recorded in `runs/signoff.csv`.
 | Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-9` and `ldpc_dec-final-6` |
 | Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-6` and `henan_rx-final-9` |
 
-Cell counts are the logic cells of the synthesized netlists, buffers and
-tie cells aside. The partition came out at 9,629 cells against the plan's
-14,000, so the whole design is below the planned 72,000. No logic was added
+Synthesized cell counts are every standard cell of the synthesized
+netlists, macros aside (sign-off's `synth_cells`). The partition came out
+at 9,748 cells against the plan's 14,000, so the whole design is below the
+planned 72,000; the tree, repair buffers, diodes and tie cells bring the
+routed design to 90,412 standard cells. No logic was added
 to reach a size. `LANES` is 3 by the rule in the specification (section
 "Hypothesis lanes"), which brings the design nearest 72,000 cells.
 
@@ -162,6 +164,7 @@ early sign-off of both levels and the project's own checks. Other targets:
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (hours; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a rebuild |
 | `make checks`, `make checks-reject` | the project's own checks, and each on its bad input |
 | `make handoff`, `make handoff-check` | hand-off views of both levels for chip integration (GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC per mode) under `build/handoff/`, and their read-back in fresh sessions |
+| `make cell-kinds`, `make ir-map` | cell count and area by kind at each final database against the synthesized netlist (`build/reports/`), and the top's voltage map at full load from sign-off's drop analysis (`runs/henan_rx-ir.png`) |
 
 A stage runs again when the content of its inputs changes. `build/` may be a
 link to a cache folder.
