@@ -242,6 +242,15 @@ compared (``lock``), each with its own ``--out`` under
 
      SIGNOFF PASS ldpc_dec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+- ``henan_rx`` on ``henan_rx-final-9``, from the clean checkout at
+  ``7f02534`` (the closing run's figures recorded), -j 10, 55 min::
+
+     PASS  record       24 of 24 items passed
+     SIGNOFF PASS henan_rx: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 1.0 is these two layouts: ``ldpc_dec-final-6``, built at
+``6ad66f9``, and ``henan_rx-final-9``, built at ``b541b2b``. No stage's
+input has changed since, so these runs serve as the release run.
 
 Hand-off views
 --------------

@@ -23,18 +23,21 @@ scripts in a clean checkout (`runs/closure-2.rst`, `runs/closure-3.rst`).
   iterating, gate-level simulation 22 of 22. Its routed picture is shown in
   the integration notes.
 - `henan_rx-final-9` (built at `b541b2b`), on those views: **SIGNOFF
-  PASS**, 30 checks passed: setup +0.333 ns, hold
-  +0.020 ns in every mode and corner, crossings 16 of 16, IR drop 0.86%,
-  280.9 mW at full load, gate-level simulation 24 of 24.
+  PASS**, 30 checks passed, and **SIGNOFF PASS** with `--release` (31
+  checks): setup +0.333 ns, hold +0.020 ns in every mode and corner,
+  crossings 16 of 16, IR drop 0.86%, 280.9 mW at full load, gate-level
+  simulation 24 of 24.
 
-The project's own checks pass on
-this build: flat timing, skew across the hierarchy at both corners, scan
-shift through every chain, MBIST on both final netlists, the three power
-figures, gated flops, the four-state reset simulation and region
-utilization. `tb/pending` holds two open items: the top bench's run time,
-and antenna ratios over the limit that a stricter copy of the kit's antenna
-deck finds in the top's GDS, outside what sign-off checks.
-Figures name their run and commit.
+Release 1.0 is these two layouts. Their release runs ran from commits
+`67207df` (partition) and `7f02534` (top), and no stage's input has changed
+since `b541b2b`; later commits add records, documents and report
+generators. The project's own checks pass on this build: flat timing, skew
+across the hierarchy at both corners, scan shift through every chain, MBIST
+on both final netlists, the three power figures, gated flops, the
+four-state reset simulation and region utilization. `tb/pending` holds two
+open items: the top bench's run time, and antenna ratios over the limit
+that a stricter copy of the kit's antenna deck finds in the top's GDS,
+outside what sign-off checks. Figures name their run and commit.
 
 ## Targets and results
 
