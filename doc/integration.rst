@@ -593,10 +593,9 @@ read.
 Results
 =======
 
-The sign-off figures below come from the top's closing run on
-``henan_rx-final-9``, since its release run had not finished when they were
-taken, and from the partition's release run on ``ldpc_dec-final-6``, whose
-figures equal those of its closing run.
+The sign-off figures below come from the release runs (``signoff run
+--release``) on ``henan_rx-final-9`` and ``ldpc_dec-final-6``, whose
+figures equal those of the closing runs on the same databases.
 
 Power by workload
 -----------------
@@ -607,10 +606,45 @@ at 15% of full load, and with one satellite in view and one decoder busy at
 own power check at the typical corner, on the routed databases with their
 extracted parasitics. The top's share is the sum over its own standard
 cells, SRAMs and partitions aside. Each partition counts as busy or idle by
-the partition's own runs, busy with the decoder iterating (POWER_PART_BUSY mW
-of standard cells) and idle with its clock gated (POWER_PART_IDLE mW).
+the partition's own runs: busy with the decoder iterating, 35.14 mW of
+standard cells over its busy window below, and idle with its clock gated,
+0.51 mW over 332 to 29,542 ns of its ``+test=idle`` run.
 
-POWER_TABLE
+.. list-table:: Standard-cell power by workload (``make check-power-figures`` on ``henan_rx-final-9`` and ``ldpc_dec-final-6``, typical corner)
+   :header-rows: 1
+   :widths: 14 24 10 13 13 13 13
+
+   * - Window
+     - Top testbench run and window length
+     - Busy decoders
+     - Top's cells
+     - Partitions' cells
+     - Total
+     - Of full load (bar)
+   * - idle
+     - ``+test=idle``, 560.0 us
+     - 0
+     - 10.04 mW
+     - 2.03 mW
+     - 12.07 mW
+     - 7.5% (15%)
+   * - one satellite
+     - ``+test=one_satellite``, 79.7 us
+     - 1
+     - 10.75 mW
+     - 36.67 mW
+     - 47.41 mW
+     - 29.3% (40%)
+   * - full load
+     - ``+test=workload``, 188.7 us
+     - 4
+     - 20.97 mW
+     - 140.57 mW
+     - 161.54 mW
+     - 100%
+
+The check gives POWER FIGURES PASS. The SRAMs are left out of these figures,
+as the specification asks.
 
 Sign-off's power check gives the whole block 280.93 mW at full load on
 ``henan_rx-final-9``, and the partition 64.96 mW with the decoder iterating

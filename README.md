@@ -139,8 +139,9 @@ Open:
   inside the partition beside each input's first gate, and beside each new
   gate that a partition drives, are not built yet (`tb/pending`,
   `runs/closure-3.rst`).
-- The top bench's twelve runs take 245 s of CPU together against the 40 s
-  that sign-off's bench guidance asks for (`tb/pending`).
+- The top bench's twelve runs take 178 to 245 s of CPU together, with the
+  machine's load, against the 40 s that sign-off's bench guidance asks for
+  (`tb/pending`).
 - Margins that pass but are small: the partition's port-register skew
   (0.499 ns against 0.5, an early register) and the top's `apb_pclk`
   port-register skew (0.501 ns against 0.6) at the slow corner, and hold at
