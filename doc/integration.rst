@@ -595,7 +595,9 @@ Results
 
 The sign-off figures below come from the release runs (``signoff run
 --release``) on ``henan_rx-final-9`` and ``ldpc_dec-final-6``, whose
-figures equal those of the closing runs on the same databases.
+figures equal those of the closing runs on the same databases. The voltage
+map and the voltages of single grid nodes are read from the closing runs'
+IR results.
 
 Power by workload
 -----------------
