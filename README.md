@@ -55,7 +55,7 @@ figures are recorded in `runs/signoff.csv`.
 | Partition port-register skew | within 0.5 ns of the mean | 0.499 ns slow (`bist_addr_q[3]` 0.50 ns early), 0 of 204 over | same |
 | Partition capacitance, slew, fanout | Liberty limits | electrical passed, 28 of 28 items | same |
 | Partition DRC, LVS, antennas | none | none | same |
-| Partition static IR drop | 0.6% (the specification's share of 2% at 1.25 x full load) | 0.223% on VSS (2.67 mV), 0.059% on VDD, with the decoder iterating | same |
+| Partition static IR drop | 0.6% at full load (the partition's share of the specification's 2% at 1.25 x full load, which is 1.6% at full load) | 0.223% on VSS (2.67 mV), 0.059% on VDD, with the decoder iterating | same |
 | Partition power, decoder iterating | (a part of full load) | 64.96 mW at the typical corner | same |
 | Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 7.5% and one satellite 29.3% of the 161.54 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-9` and `ldpc_dec-final-6` (`runs/closure-3.rst`) |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
@@ -71,7 +71,7 @@ figures are recorded in `runs/signoff.csv`.
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
 | Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-6`, `henan_rx-eco-7`, same run |
 | Top DRC and LVS | none | none; LVS passed | same |
-| Top static IR drop | 1.0% (the specification's share of 2% at 1.25 x full load) | 10.0 mV on VDD (0.84%) and 10.3 mV on VSS (0.86%), worst in the spine at (1,993.9, 1,047.5) um, 280.9 mW with each partition at 64.96 mW (`runs/henan_rx-ir.png`) | same |
+| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 10.0 mV on VDD (0.84%) and 10.3 mV on VSS (0.86%), worst in the spine at (1,993.9, 1,047.5) um, 280.9 mW with each partition at 64.96 mW (`runs/henan_rx-ir.png`); with the partition's drop added, 1.085% on VSS at full load, 1.36% at 1.25 x against 2% | same |
 | Top port-register skew | within 0.5 ns of the mean (with macros) | clk 0.182 ns, apb_pclk 0.501 ns (bound 0.6), jtag_tck 0.292 ns (bound 1.5), slow corner; clock pin slew 98.9 ps (bound 150 ps, typical) | same |
 | Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass, each reset synchronizer's second stage following its first in its scan chain | same |
 | Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.216 ns (function, slow), worst hold +0.027 ns (function, fast); boundaries setup +2.559 ns, hold +0.531 / +0.201 ns slow / fast | `make check-flat-timing` on `henan_rx-final-9` (`runs/closure-3.rst`) |
