@@ -17,7 +17,9 @@ closing run, and again in its release run with ``--release``, where 30
 checks pass. The top's final database ``henan_rx-final-9`` was built by make
 at ``b541b2b`` and signed off from a clean checkout of ``7d620c4``, whose
 commits since change no build input. It gives SIGNOFF PASS with 30 checks
-passed. The top's release run is recorded in runs/closure-3.rst. Unless a
+passed, and SIGNOFF PASS again in its release run with ``--release``,
+where 31 checks pass (the record of the closing run's figures among them).
+Unless a
 figure names another source, the figures below come from these two
 databases, from the sign-off runs and the project's own checks made on
 them, or from the views written from them.
