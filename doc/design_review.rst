@@ -303,5 +303,5 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - Open. A diode inside the partition beside each input's first gate,
        and one beside each new gate that a partition drives, would cover
        them.
-     - probe with the stricter deck (runs/closure-3.rst); listed in
-       ``tb/pending``
+     - ``make check-antenna-strict`` on ``henan_rx-final-9``, a miss
+       (runs/closure-3.rst); listed in ``tb/pending``

@@ -197,14 +197,16 @@ All on this build, from the clean checkout, as ``make checks`` and
    full load      20.971 mW   140.571 mW   4      161.542 mW  100.0%
    ============== =========== ============ ====== =========== ======== =====
 
-Antenna probe
--------------
+Stricter antenna check
+----------------------
 
 Sign-off's antenna check and the kit's DRC deck pass the layout, but the
 kit's antenna deck credits a diode that only a higher metal joins. We ran
 a stricter copy of that deck (the diode credited only where it joins the
 net on the layer being judged) over the top's GDS, about 25 minutes each,
-on ``henan_rx-final-8`` and ``henan_rx-final-9``:
+first by hand on ``henan_rx-final-8`` and ``henan_rx-final-9`` and then as
+``make check-antenna-strict`` (``checks/antenna_strict``), which makes the
+copy from the kit's deck at run time and judges both levels' GDS:
 
 .. table:: Nets over the antenna ratio of 200 in the stricter deck
 
@@ -226,8 +228,16 @@ the gates inside. Two more are the inputs of the ECO's hold cells
 and one is ``status_done`` in the spine (201.1). A diode inside the
 partition beside each input's first gate, and one beside each new gate that
 a partition drives, would cover them. Neither is built, and the item stays
-open in ``tb/pending``. The probe is no project check yet: it has no make
-target and was not shown failing on a bad input beyond these layouts.
+open in ``tb/pending``. The check fails on a report with one gate at a
+ratio of 250 (``make check-antenna-strict-reject``).
+
+``make check-antenna-strict`` on this build (both levels side by side, 25
+minutes for the top)::
+
+   ANTENNA STRICT PASS: ldpc_dec: 0 gates over the kit's antenna ratios, worst ratio 0.0
+   ANTENNA STRICT FAIL: henan_rx: 16 gates over the kit's antenna ratios, worst ratio 847.6
+
+The top's 16 gates are the two gates of each of the 8 nets above.
 
 Release runs
 ------------

@@ -34,10 +34,11 @@ since `b541b2b`; later commits add records, documents and report
 generators. The project's own checks pass on this build: flat timing, skew
 across the hierarchy at both corners, scan shift through every chain, MBIST
 on both final netlists, the three power figures, gated flops, the
-four-state reset simulation and region utilization. `tb/pending` holds two
-open items: the top bench's run time, and antenna ratios over the limit
-that a stricter copy of the kit's antenna deck finds in the top's GDS,
-outside what sign-off checks. Figures name their run and commit.
+four-state reset simulation and region utilization. One check of our own
+misses: a stricter copy of the kit's antenna deck finds 8 nets over the
+limit in the top's GDS, outside what sign-off checks (see Status).
+`tb/pending` lists it with the top bench's run time. Figures name their
+run and commit.
 
 ## Targets and results
 
@@ -125,12 +126,14 @@ Closed:
   across the hierarchy at both corners, memory BIST on both final netlists,
   scan shift through all 28 chains of the top and the partition's six, the
   three power figures, gated flops (98.1%), the four-state reset
-  simulation, and region utilization, shapes and channels; each also fails
-  on its bad input (`make checks-reject`).
+  simulation, region utilization, shapes and channels, and the stricter
+  antenna check on the partition's GDS; each also fails on its bad input
+  (`make checks-reject`).
 
 Open:
-- A probe of the top's GDS with a stricter copy of the kit's antenna deck,
-  which gives no credit to a diode that only a higher metal joins, flags 8
+- `make check-antenna-strict` runs a stricter copy of the kit's antenna
+  deck, which gives no credit to a diode that only a higher metal joins, on
+  both levels' GDS. It fails on the top's GDS, with 8
   nets over the ratio of 200 (up to 847.6, at gates inside `u_dec1` and
   `u_dec3` near their `llr_data` inputs, and at two hold cells on partition
   outputs). Sign-off's antenna and DRC checks pass the layout. The diodes
