@@ -30,10 +30,10 @@ scripts in a clean checkout (`runs/closure-2.rst`, `runs/closure-3.rst`).
 
 Release 1.0 is these two layouts. Their release runs ran from commits
 `67207df` (partition) and `7f02534` (top), and no stage's input has changed
-since `b541b2b`; later commits add records, documents and report
-generators. The project's own checks pass on this build: flat timing, skew
-across the hierarchy at both corners, scan shift through every chain, MBIST
-on both final netlists, the three power figures, gated flops, the
+since `b541b2b`; later commits add records, documents, report generators
+and one check. The project's own checks pass on this build: flat timing,
+skew across the hierarchy at both corners, scan shift through every chain,
+MBIST on both final netlists, the three power figures, gated flops, the
 four-state reset simulation and region utilization. One check of our own
 misses: a stricter copy of the kit's antenna deck finds 8 nets over the
 limit in the top's GDS, outside what sign-off checks (see Status).
