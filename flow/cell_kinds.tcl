@@ -188,7 +188,7 @@ report_row $report "all, fill aside" $all(final) $all(synthesized)
 lassign [figures $final fill] count area
 puts $report [format "%-24s %8s %12.1f" "fill, not counted" $count $area]
 puts $report ""
-puts $report [format "Synthesis counts %d cells and %.1f um2 of standard cells, macros aside." \
+puts $report [format "Yosys counts %d cells, macros included, and %.1f um2 of standard cells." \
     [dict get $stat num_cells] [dict get $stat area]]
 
 if {[llength $macros]} {
