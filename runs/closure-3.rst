@@ -21,12 +21,14 @@ Runs
 All stages ran by make in a clean clone of the repository with ``build/``
 on the cache of the earlier pass. Make compared each stage's inputs by
 content: the top's synthesis, floorplan and grid were kept, and placement
-ran at ``028f495``. The first tree and routing (at ``028f495``) were
-stopped once the tree change was ready, and the tree, routing, ECO, final
+ran at ``028f495``. The first tree (``henan_rx-cts-6s``) was built there
+too, and its routing was stopped once the tree change was ready. The tree
+and routing then ran at ``67207df``. The ECO started on that routing and
+was stopped after two minutes for the clock slew step, and the ECO, final
 database and GDS ran at ``b541b2b``. The later commits up to ``7d620c4``
 add report generators and documents and change no stage's input. Sign-off
 ran as ``make signoff-henan_rx SIGNOFF_ARGS=--record`` (signoff 1.6d, -j
-10), then ``signoff run --release`` on each level from the same checkout.
+10), then ``signoff run --release`` on each level (below).
 
 .. table:: Stage times of the top (wall clock, 10 threads)
 
@@ -51,7 +53,9 @@ next to their first stages.
 
 The tree now holds the registers back with 16 ``sg13g2_dlygate4sd1_1``
 cells and one ``sg13g2_buf_8`` (3.34 ns at the tree's estimates), in place
-of 31 ``sg13g2_buf_8``::
+of 31 ``sg13g2_buf_8``. It was first tried on the placed database in a
+folder of its own (``henan_rx-cts-6t``), with the same result as the
+stage gave after::
 
    registers' mean arrival 6.601 ns, partition latency 4.419 ns and lead 0.600 ns (slow)
    partition trunk of 6 buffers, its end at 1.206 ns; 17 cells hold the registers back by 3.340 ns

@@ -69,6 +69,8 @@ henan_rx-route-5,2026-12-25,6ad66f9,henan_rx,route,0.992,0.000,-0.138,0,0,,
 henan_rx-eco-6,2026-12-25,6ad66f9,henan_rx,eco,0.161,0.000,0.036,,0,,
 henan_rx-final-8,2026-12-25,6ad66f9,henan_rx,final,0.158,0.000,0.043,,0,,
 henan_rx-place-12,2026-12-25,028f495,henan_rx,place,1.977,0.000,-0.643,0,,531127,53.7
+henan_rx-cts-6s,2026-12-25,028f495,henan_rx,cts,1.377,0.000,-0.761,,,,
+henan_rx-cts-6t,2026-12-25,67207df,henan_rx,cts,1.377,0.000,-0.761,,,,
 henan_rx-cts-6,2026-12-25,67207df,henan_rx,cts,1.377,0.000,-0.761,,,,
 henan_rx-route-6,2026-12-25,67207df,henan_rx,route,1.088,0.000,-0.184,0,0,,
 henan_rx-eco-7,2026-12-25,b541b2b,henan_rx,eco,0.312,0.000,0.013,,0,,
