@@ -7,6 +7,15 @@ set view $::env(VIEW)
 if {$view eq "lef"} {
     read_db $::env(INPUT)
     write_abstract_lef -bloat_occupied_layers $stage_dir/$top.lef
+    source $::env(FLOW_DIR)/antenna_lef.tcl
+    set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+    foreach master $macro_masters {
+        lappend cell_lefs $kit/sg13g2_sram/lef/$master.lef
+    }
+    if {[info exists partition]} {
+        lappend cell_lefs $::env(PARTITION_VIEWS)/$partition.lef
+    }
+    add_antenna_figures $stage_dir/$top.lef $cell_lefs
     exit
 }
 
