@@ -38,9 +38,62 @@ proc read_antenna_figures {paths} {
     return $figures
 }
 
-# Each signal pin of the block gets the gate and diffusion areas that its
-# net reaches inside the level, written into its PIN block of the LEF
-# after DIRECTION and USE. Any pin or instance pin that cannot be resolved
+# Metal area of a net's routed wire per routing layer, in square microns:
+# each segment's length and one width for its end extensions, times its
+# width. Via enclosures and patches are left out.
+proc net_metal_areas {net} {
+    set areas {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $areas
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set width 0
+    set last ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch -- $op \
+            $odb::dbWireDecoder_PATH - \
+            $odb::dbWireDecoder_JUNCTION - \
+            $odb::dbWireDecoder_SHORT - \
+            $odb::dbWireDecoder_VWIRE {
+                set layer [$decoder getLayer]
+                set width [$layer getWidth]
+                set last ""
+            } \
+            $odb::dbWireDecoder_RULE {
+                set width [[$decoder getRule] getWidth]
+            } \
+            $odb::dbWireDecoder_VIA - \
+            $odb::dbWireDecoder_TECH_VIA {
+                set layer [$decoder getLayer]
+                set width [$layer getWidth]
+            } \
+            $odb::dbWireDecoder_POINT - \
+            $odb::dbWireDecoder_POINT_EXT {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {$last ne ""} {
+                    set length [expr {abs([lindex $point 0] - [lindex $last 0]) +
+                                      abs([lindex $point 1] - [lindex $last 1])}]
+                    if {$length > 0} {
+                        set name [$layer getName]
+                        set area [expr {[um [expr {$length + $width}]] * [um $width]}]
+                        if {[dict exists $areas $name]} {
+                            set area [expr {[dict get $areas $name] + $area}]
+                        }
+                        dict set areas $name $area
+                    }
+                }
+                set last $point
+            }
+    }
+    return $areas
+}
+
+# Each signal pin of the block gets the metal area of its net's wire per
+# layer and the gate and diffusion areas that the net reaches inside the
+# level, written into its PIN block of the LEF after DIRECTION and USE. Any pin or instance pin that cannot be resolved
 # stops the run.
 proc add_antenna_figures {lef_path cell_lefs} {
     set figures [read_antenna_figures $cell_lefs]
@@ -92,6 +145,13 @@ proc add_antenna_figures {lef_path cell_lefs} {
         }
 
         set text {}
+        set metal [net_metal_areas $net]
+        foreach layer [$tech getLayers] {
+            if {[dict exists $metal [$layer getName]]} {
+                lappend text [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" \
+                    [dict get $metal [$layer getName]] [$layer getName]]
+            }
+        }
         foreach kind {diff gate} keyword {ANTENNADIFFAREA ANTENNAGATEAREA} indent {"    " "      "} {
             if {[dict get $sums $kind] == 0.0} {
                 continue
