@@ -15,6 +15,7 @@ include flow/flow.mk
 include checks/checks.mk
 include flow/handoff.mk
 include flow/reports.mk
+include flow/antenna_lef.mk
 
 # CI: the partition through placement, then the floorplan checks
 .PHONY: ci-flow

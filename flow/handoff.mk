@@ -32,13 +32,17 @@ $$($(1)_HANDOFF)/source.sha: FORCE
 	@for file in $$(addprefix $$($(1)_FINAL_DIR)/$(1),.odb .gds .v); do \
 	    test -f $$$$file || { echo "$$$$file is not built"; exit 1; }; done
 	$$(call stamp,$$@,$$(addprefix $$($(1)_FINAL_DIR)/$(1),.odb .gds .v) flow/handoff_views.tcl \
-	    flow/abstract.tcl flow/routed.tcl flow/load.tcl flow/levels/$(1).tcl $(wildcard constraints/$(1)/*.sdc))
+	    flow/abstract.tcl flow/antenna_lef.tcl flow/routed.tcl flow/load.tcl flow/levels/$(1).tcl \
+	    $(wildcard constraints/$(1)/*.sdc))
 
 # GDS and netlist as finishing wrote them with the database
 $$($(1)_HANDOFF)/$(1).gds $$($(1)_HANDOFF)/$(1).v: $$($(1)_HANDOFF)/source.sha
 	cp $$($(1)_FINAL_DIR)/$$(notdir $$@) $$@
 
-$$($(1)_HANDOFF)/$(1).lef: $$($(1)_HANDOFF)/source.sha
+# A level's LEF sums the gate areas behind its partitions' pins from their
+# hand-off LEF.
+$$($(1)_HANDOFF)/$(1).lef: $$($(1)_HANDOFF)/source.sha \
+    $$(if $$($(1)_HANDOFF_PARTITION),$(HANDOFF)/$$($(1)_HANDOFF_PARTITION)/$$($(1)_HANDOFF_PARTITION).lef)
 	$$(call handoff_openroad,$(1),lef,constraints/$(1)/func.sdc)
 	mv $$($(1)_HANDOFF)/work/$(1).lef $$@
 

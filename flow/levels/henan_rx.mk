@@ -209,7 +209,8 @@ $(foreach corner,slow typ fast,$(eval $(ldpc_dec_VIEWS)/ldpc_dec_$(corner).lib: 
 # hash is the only link, so that the top never rebuilds the partition.
 $(ldpc_dec_VIEWS)/source.sha: FORCE
 	@test -f $(ldpc_dec_ABSTRACT_SOURCE) || { echo "$(ldpc_dec_ABSTRACT_SOURCE) is not built"; exit 1; }
-	$(call stamp,$@,$(ldpc_dec_ABSTRACT_SOURCE) flow/abstract.tcl flow/routed.tcl constraints/ldpc_dec/func.sdc)
+	$(call stamp,$@,$(ldpc_dec_ABSTRACT_SOURCE) flow/abstract.tcl flow/antenna_lef.tcl flow/routed.tcl \
+	    constraints/ldpc_dec/func.sdc)
 
 $(ldpc_dec_VIEW_FILES): $(ldpc_dec_VIEWS)/source.sha
 	mkdir -p $(ldpc_dec_VIEWS)
