@@ -95,25 +95,104 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Taps: each rail's supply pin is six squares of TopMetal2, on its first
-# and last strap, over the feed straps of the margins and the channel.
-# The pins that pdngen put at every strap end on the die edge are removed.
+# Taps at the die edge
+#
+# Each rail has three taps on the south edge and three on the north, in the
+# west margin, the channel and the east margin. The outer TopMetal2 strap of
+# an edge runs the whole width, and TopMetal2 is the top metal, so the
+# chip's ring could not reach the other rail's taps behind it. That strap is
+# therefore cut around each of those taps, and the inner rail's strap is
+# carried out to the edge through the gap. The cut goes on the side of the
+# column away from the die's centre, so that the outer rail's tap stays on
+# the long part of its strap. The pdngen pins at the strap ends are removed.
 set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
-set tap_report {}
+set die_top [$die yMax]
+set tap_offset [dbu 7.5]
+set tap_gap [dbu 3.0]
+set half [expr {[dbu $tap_size] / 2}]
+
+set straps {}
 foreach net_name {VDD VSS} {
-    set net [[block] findNet $net_name]
-    set straps {}
-    foreach wire [$net getSWires] {
+    set found {}
+    foreach wire [[[block] findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
-                lappend straps [list [$box yMin] [$box yMax]]
+            if {![$box isVia] && [$box getTechLayer] eq $topmetal2} {
+                lappend found [list [$box yMin] [$box yMax]]
             }
         }
     }
-    set straps [lsort -integer -index 0 -unique $straps]
-    if {[llength $straps] < 2} {
-        error "$net_name has [llength $straps] TopMetal2 straps"
+    set found [lsort -integer -index 0 -unique $found]
+    if {[llength $found] < 2} {
+        error "$net_name has [llength $found] TopMetal2 straps"
     }
+    dict set straps $net_name south [lindex $found 0]
+    dict set straps $net_name north [lindex $found end]
+}
+
+set cut_side {margin_west -1 channel -1 margin_east 1}
+
+# Shapes of one net on TopMetal2 lose the part inside x0..x1 over y0..y1,
+# and its vias onto TopMetal2 there go.
+proc cut_topmetal2 {net_name x0 y0 x1 y1} {
+    global topmetal2
+    foreach wire [[[block] findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+                continue
+            }
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [$via getTopLayer] eq $topmetal2} {
+                    odb::dbSBox_destroy $box
+                }
+                continue
+            }
+            if {[$box getTechLayer] ne $topmetal2} {
+                continue
+            }
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+            odb::dbSBox_destroy $box
+            if {$bx0 < $x0} {
+                odb::dbSBox_create $wire $topmetal2 $bx0 $by0 $x0 $by1 STRIPE
+            }
+            if {$bx1 > $x1} {
+                odb::dbSBox_create $wire $topmetal2 $x1 $by0 $bx1 $by1 STRIPE
+            }
+        }
+    }
+}
+
+set tap_boxes {}
+foreach edge {south north} {
+    if {$edge eq "south"} {
+        set outer [expr {[lindex [dict get $straps VDD south] 0] < [lindex [dict get $straps VSS south] 0] ? "VDD" : "VSS"}]
+    } else {
+        set outer [expr {[lindex [dict get $straps VDD north] 1] > [lindex [dict get $straps VSS north] 1] ? "VDD" : "VSS"}]
+    }
+    set inner [expr {$outer eq "VDD" ? "VSS" : "VDD"}]
+    lassign [dict get $straps $outer $edge] outer_y0 outer_y1
+    lassign [dict get $straps $inner $edge] inner_y0 inner_y1
+    dict for {column centre} $feed_columns {
+        set x [expr {[dbu $centre] + [dict get $cut_side $column] * $tap_offset}]
+        cut_topmetal2 $outer [expr {$x - $half - $tap_gap}] $outer_y0 [expr {$x + $half + $tap_gap}] $outer_y1
+        if {$edge eq "south"} {
+            dict set tap_boxes $inner $edge $column [list [expr {$x - $half}] 0 [expr {$x + $half}] $inner_y1]
+        } else {
+            dict set tap_boxes $inner $edge $column [list [expr {$x - $half}] $inner_y0 [expr {$x + $half}] $die_top]
+        }
+        set x [expr {[dbu $centre] - [dict get $cut_side $column] * $tap_offset}]
+        if {$edge eq "south"} {
+            dict set tap_boxes $outer $edge $column [list [expr {$x - $half}] 0 [expr {$x + $half}] $outer_y1]
+        } else {
+            dict set tap_boxes $outer $edge $column [list [expr {$x - $half}] $outer_y0 [expr {$x + $half}] $die_top]
+        }
+    }
+}
+
+set tap_report {}
+foreach net_name {VDD VSS} {
+    set net [[block] findNet $net_name]
+    set wire [lindex [$net getSWires] 0]
     set bterm [[block] findBTerm $net_name]
     if {$bterm eq "NULL"} {
         set bterm [odb::dbBTerm_create $net $net_name]
@@ -123,15 +202,15 @@ foreach net_name {VDD VSS} {
     }
     $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
     $bterm setIoType INOUT
-    foreach strap [list [lindex $straps 0] [lindex $straps end]] {
-        lassign $strap y0 y1
-        foreach column $tap_columns {
-            set x [dbu [dict get $feed_columns $column]]
-            set half [expr {[dbu $tap_size] / 2}]
+    dict for {edge columns} [dict get $tap_boxes $net_name] {
+        dict for {column box} $columns {
+            lassign $box x0 y0 x1 y1
+            odb::dbSBox_create $wire $topmetal2 $x0 $y0 $x1 $y1 STRIPE
             set pin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $pin $topmetal2 [expr {$x - $half}] $y0 [expr {$x + $half}] $y1
+            odb::dbBox_create $pin $topmetal2 $x0 $y0 $x1 $y1
             $pin setPlacementStatus FIRM
-            lappend tap_report [format "%-4s TopMetal2 %9.2f %9.2f" $net_name [um $x] [um [expr {($y0 + $y1) / 2}]]]
+            lappend tap_report [format "%-4s %-5s %-12s TopMetal2 %9.2f %9.2f %9.2f %9.2f" $net_name $edge $column \
+                [um $x0] [um $y0] [um $x1] [um $y1]]
         }
     }
 }
@@ -142,7 +221,7 @@ foreach net {VDD VSS} {
 }
 
 set report [open $stage_dir/taps.rpt w]
-puts $report "net  layer     x (um)    y (um)"
+puts $report "net  edge  column       layer       x0 (um)   y0 (um)   x1 (um)   y1 (um)"
 puts $report [join $tap_report "\n"]
 close $report
 puts [exec cat $stage_dir/taps.rpt]

@@ -151,9 +151,10 @@ workload = "test=$power_test"
 from_ns = "${power_window}_from_ns"
 to_ns = "${power_window}_to_ns"
 mode = "func"
-# The six taps of each rail on TopMetal2: the west margin, the channels and
-# the east margin, on the southmost and northmost straps
-sources.VDD = [["TopMetal2", 14.88, 6.00], ["TopMetal2", 1448.16, 6.00], ["TopMetal2", 2881.44, 6.00],
-               ["TopMetal2", 14.88, 2178.96], ["TopMetal2", 1448.16, 2178.96], ["TopMetal2", 2881.44, 2178.96]]
-sources.VSS = [["TopMetal2", 14.88, 36.18], ["TopMetal2", 1448.16, 36.18], ["TopMetal2", 2881.44, 36.18],
-               ["TopMetal2", 14.88, 2209.14], ["TopMetal2", 1448.16, 2209.14], ["TopMetal2", 2881.44, 2209.14]]
+# The six taps of each rail on TopMetal2, fed where the chip's ring meets
+# them at the die edge, in the west margin, the channel and the east margin
+# of the south and north edges (flow/top_pdn.tcl)
+sources.VDD = [["TopMetal2", 22.38, 5.5], ["TopMetal2", 1455.66, 5.5], ["TopMetal2", 2873.94, 5.5],
+               ["TopMetal2", 7.38, 2209.58], ["TopMetal2", 1440.66, 2209.58], ["TopMetal2", 2888.94, 2209.58]]
+sources.VSS = [["TopMetal2", 7.38, 5.5], ["TopMetal2", 1440.66, 5.5], ["TopMetal2", 2888.94, 5.5],
+               ["TopMetal2", 22.38, 2209.58], ["TopMetal2", 1455.66, 2209.58], ["TopMetal2", 2873.94, 2209.58]]
