@@ -2,6 +2,7 @@
 # then each SRAM and partition clock pin is tapped onto the tree at its
 # target arrival, and setup is repaired at the slow corner
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/tree_steps.tcl
 read_libs
 read_liberty $::env(PARTITION_VIEWS)/${partition}_slow.lib
 read_db $::env(INPUT)
@@ -90,32 +91,9 @@ proc arrival {pin_name} {
     return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
 }
 
-proc centre_of {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-    }
-    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
-# A clock buffer placed at x y (dbu) in front of the given loads, which
-# move to its output net
 proc buffer_ahead {iterms master_name x y name} {
-    set upstream [[lindex $iterms 0] getNet]
-    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    set inst [clock_buffer_ahead $iterms $master_name $x $y $name ${name}_net]
     $inst setSourceType TIMING
-    set net [odb::dbNet_create [block] ${name}_net]
-    $net setSigType CLOCK
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    [$inst findITerm X] connect $net
-    [$inst findITerm A] connect $upstream
     return $inst
 }
 

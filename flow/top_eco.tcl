@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
+source $::env(FLOW_DIR)/tree_steps.tcl
 
 define_corners slow fast
 set corner_files {
@@ -145,17 +146,6 @@ set scan_latches [scan_lockup_latches $scan_chains]
 set eco_electrical_margin 5
 set resized_for_load [repair_loads $eco_electrical_margin]
 
-proc centre_of_iterms {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-    }
-    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
 # Clock pins near sign-off's slew bar
 #
 # Sign-off holds every clock pin to 150 ps at the typical corner. On
@@ -177,7 +167,6 @@ foreach pin [all_registers -clock_pins] {
         }
     }
 }
-set slew_master [[ord::get_db] findMaster $clock_balance_buffer]
 set slew_report {}
 set slew_index 0
 dict for {net_name entries} $slow_clock_pins {
@@ -186,18 +175,9 @@ dict for {net_name entries} $slow_clock_pins {
         incr slew_index
     }
     set iterms [lmap entry $entries {lindex $entry 0}]
-    lassign [centre_of_iterms $iterms] x y
-    set upstream [[lindex $iterms 0] getNet]
-    set buffer [odb::dbInst_create [block] $slew_master clock_slew_buffer_$slew_index]
-    set net [odb::dbNet_create [block] clock_slew_net_$slew_index]
-    $net setSigType CLOCK
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm X] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    lassign [centre_of $iterms] x y
+    clock_buffer_ahead $iterms $clock_balance_buffer $x $y \
+        clock_slew_buffer_$slew_index clock_slew_net_$slew_index
     set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
     lappend slew_report [format "%-40s %2d pins up to %.3f ns, clock_slew_buffer_%d" \
         $net_name [llength $iterms] $worst $slew_index]
@@ -232,7 +212,6 @@ foreach name [dict keys $port_registers] {
     }
 }
 
-set delay_master [[ord::get_db] findMaster $clock_balance_buffer]
 set delay_buffers 0
 set delay_report {}
 # A later round on an ECO database finds the earlier rounds' buffers, so
@@ -247,25 +226,16 @@ while {[[block] findInst port_register_delay_$delay_index] ne "NULL" ||
 # them, while the probe's slow arrival stays below the limit. Returns the
 # arrival before and after, and the number of buffers.
 proc delay_clock_pins {iterms probe limit} {
-    global delay_master delay_index delay_buffers
+    global clock_balance_buffer delay_index delay_buffers
     lassign [[lindex $iterms 0] getAvgXY] found x y
     set before [slow_arrival $probe]
     set reached $before
     set stages 0
     while {$reached < $limit && $stages < 12} {
-        set upstream [[lindex $iterms 0] getNet]
-        set buffer [odb::dbInst_create [block] $delay_master port_register_delay_$delay_index]
-        set net [odb::dbNet_create [block] port_register_delay_net_$delay_index]
-        $net setSigType CLOCK
+        set buffer [clock_buffer_ahead $iterms $clock_balance_buffer $x $y \
+            port_register_delay_$delay_index port_register_delay_net_$delay_index]
         incr delay_index
         incr delay_buffers
-        foreach iterm $iterms {
-            $iterm connect $net
-        }
-        [$buffer findITerm A] connect $upstream
-        [$buffer findITerm X] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
         set iterms [list [$buffer findITerm A]]
         set reached [slow_arrival $probe]
         incr stages
@@ -437,6 +407,9 @@ set delay_swaps [delay_cells_for_hold $eco_hold_margin $eco_setup_margin]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# Diodes for new cells on partition outputs and input ports
+set eco_diodes [diodes_for_new_cells $masters]
+
 # Only new and resized cells move in legalization, so that no other wire
 # is lost.
 set moved [legalize_changed $masters]
@@ -444,7 +417,7 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion
 
 set antenna_route_rounds 3
-lassign [route_in_detail] markers antenna_rounds antenna_nets
+lassign [route_with_antenna_margin] markers antenna_rounds antenna_nets margin_nets
 if {$markers || $antenna_nets} {
     write_db $stage_dir/${top}_rejected.odb
 } else {
@@ -499,10 +472,12 @@ puts $summary "facing_registers [dict size $facing_targets], already late $facin
 foreach line $facing_report {
     puts $summary "  $line"
 }
+puts $summary "eco_diodes $eco_diodes"
 puts $summary "new_or_resized_cells $moved"
 puts $summary "drc_markers $markers"
 puts $summary "antenna_rounds $antenna_rounds"
 puts $summary "antenna_nets $antenna_nets"
+puts $summary "antenna_nets_within_margin $margin_nets"
 puts $summary "misses $misses"
 close $summary
 puts [exec cat $stage_dir/summary.rpt]

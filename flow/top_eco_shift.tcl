@@ -11,6 +11,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
+source $::env(FLOW_DIR)/tree_steps.tcl
 
 define_corners slow fast
 set corner_files {
@@ -46,6 +47,7 @@ set eco_setup_margin 0.02
 set eco_hold_margin 0.05
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+set eco_diodes [diodes_for_new_cells $masters]
 set moved [legalize_changed $masters]
 check_placement -verbose
 global_route -end_incremental -allow_congestion
@@ -53,9 +55,10 @@ global_route -end_incremental -allow_congestion
 set markers 0
 set antenna_rounds 0
 set antenna_nets 0
+set margin_nets 0
 if {$moved} {
     set antenna_route_rounds 3
-    lassign [route_in_detail] markers antenna_rounds antenna_nets
+    lassign [route_with_antenna_margin] markers antenna_rounds antenna_nets margin_nets
     if {$markers || $antenna_nets} {
         write_db $stage_dir/${top}_shift_rejected.odb
     } else {
@@ -80,10 +83,12 @@ set summary [open $stage_dir/summary_shift.rpt w]
 write_corner_figures $summary "shift, extracted, before" $before_figures
 write_corner_figures $summary "shift, extracted, after" $after_figures
 puts $summary "electrical_misses $electrical"
+puts $summary "eco_diodes $eco_diodes"
 puts $summary "new_or_resized_cells $moved"
 puts $summary "drc_markers $markers"
 puts $summary "antenna_rounds $antenna_rounds"
 puts $summary "antenna_nets $antenna_nets"
+puts $summary "antenna_nets_within_margin $margin_nets"
 puts $summary "misses $misses"
 close $summary
 puts [exec cat $stage_dir/summary_shift.rpt]

@@ -1,6 +1,7 @@
-# Top routing: diodes at the partitions' edges, global route, antenna
-# repair and detailed route
+# Top routing: diodes at the partitions' edges and the input ports, global
+# route, antenna repair and detailed route
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/tree_steps.tcl
 read_libs
 read_liberty $::env(PARTITION_VIEWS)/${partition}_slow.lib
 read_db $::env(INPUT)
@@ -15,10 +16,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # input pin and one beside each gate that a partition output drives.
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes 0
-proc add_diode {net x y} {
-    global diode_master diodes
-    set inst [odb::dbInst_create [block] $diode_master partition_diode_$diodes]
-    incr diodes
+proc add_diode {name net x y} {
+    global diode_master
+    set inst [odb::dbInst_create [block] $diode_master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
@@ -38,14 +38,36 @@ foreach inst [macro_insts] {
         }
         if {[$iterm getIoType] eq "INPUT"} {
             lassign [$iterm getAvgXY] found x y
-            add_diode $net $x $y
+            add_diode partition_diode_$diodes $net $x $y
+            incr diodes
         } else {
             foreach sink [$net getITerms] {
                 if {[$sink getIoType] eq "INPUT" && ![[[$sink getInst] getMaster] isBlock]} {
                     lassign [[$sink getInst] getLocation] x y
-                    add_diode $net $x $y
+                    add_diode partition_diode_$diodes $net $x $y
+                    incr diodes
                 }
             }
+        }
+    }
+}
+
+# The chip's wire into an input port is a long antenna that this level's
+# checker never sees, so every gate that a port drives (its port buffer,
+# where one stands) gets a diode beside it too.
+set port_diodes 0
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {[$sink getIoType] eq "INPUT" && ![[$inst getMaster] isBlock] &&
+            [$inst getMaster] ne $diode_master} {
+            lassign [$inst getLocation] x y
+            add_diode port_diode_$port_diodes $net $x $y
+            incr port_diodes
         }
     }
 }
@@ -85,26 +107,31 @@ set groute_wns [sta::worst_slack -max]
 set groute_tns [sta::total_negative_slack -max]
 set groute_hold [sta::worst_slack -min]
 
-# antennas on the global route, then on the detailed one
-repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+# Antennas on the global route, then on the detailed one, within the margin
+# of the kit's cumulative limits (see with_antenna_margin)
+with_antenna_margin {repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin}
 check_placement -verbose
 
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 set antenna_rounds 0
-while {[check_antennas -report_file $stage_dir/antenna_$antenna_rounds.rpt] > 0 && $antenna_rounds < 3} {
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+while {$antenna_rounds < 3 &&
+       [with_antenna_margin {check_antennas -report_file $stage_dir/antenna_$antenna_rounds.rpt}] > 0} {
+    with_antenna_margin {repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin}
     detailed_route -output_drc $stage_dir/route_drc_$antenna_rounds.rpt -verbose 1
     incr antenna_rounds
 }
+set margin_nets [with_antenna_margin {check_antennas -report_file $stage_dir/antenna_margin.rpt}]
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 
 set summary [open $stage_dir/summary.rpt w]
 puts $summary "partition_diodes $diodes"
+puts $summary "port_diodes $port_diodes"
 puts $summary [format "wns_groute_ns %.3f" $groute_wns]
 puts $summary [format "tns_groute_ns %.3f" $groute_tns]
 puts $summary [format "hold_groute_ns %.3f" $groute_hold]
 puts $summary "antenna_rounds $antenna_rounds"
 puts $summary "antenna_nets $antenna_nets"
+puts $summary "antenna_nets_within_margin $margin_nets"
 close $summary
 puts [exec cat $stage_dir/summary.rpt]
 
