@@ -170,6 +170,283 @@ figures in Results hold only for that feed. A chip that feeds the inner
 rail of an edge only at the strap ends must have the block's drop analysed
 again with those points as its sources.
 
+Timing exceptions
+=================
+
+Each level is timed in three modes, function (``func``), scan shift
+(``shift``) and memory BIST (``mbist``). The memory BIST mode reads the
+function-mode file of its level, so its exceptions are the same lines and
+cover the same endpoints. No level has a multicycle path, a minimum delay
+or a clock group. Every exception carries its reason as a comment in the
+SDC, and the tables below repeat it in short.
+
+The counts come from ``make exceptions``, which writes
+``build/reports/LEVEL-exceptions.rpt`` with every covered pin, grouped by
+register. They were taken on the release 1.0 netlists, ``ldpc_dec-final-6``
+and ``henan_rx-final-9``, with the partition as its slow Liberty view at the
+top. The counts depend only on the netlist and the constraints, so no
+parasitics are read. What a count means depends on the kind of exception:
+
+* a maximum delay or a false path counts the endpoints of the paths it
+  matches, found before any exception is applied. A maximum delay also
+  counts the pins where its own paths stop without reaching a register,
+  such as a bypass mux input held off by case analysis, since the timer
+  checks the bound there.
+* a case analysis counts the register, clock gate, macro and port pins
+  that the held port reaches, which lose that port's paths.
+* a disabled arc counts the register clock pins behind it.
+
+Partition ``ldpc_dec``
+----------------------
+
+.. list-table:: Exceptions of ``ldpc_dec`` (``ldpc_dec-final-6``)
+   :header-rows: 1
+   :widths: 17 12 27 10 34
+
+   * - Line
+     - Modes
+     - Exception
+     - Endpoints
+     - Covers, and why
+   * - ``func.sdc:21``
+     - func, mbist
+     - ``set_case_analysis 0`` on ``test_mode``
+     - 179
+     - Scan is off. The reset bypass mux passes the synchronized reset, so
+       the raw ``rst_n`` no longer reaches 176 register reset pins and the
+       enables of three clock gates.
+   * - ``shift.sdc:21``
+     - shift
+     - ``set_case_analysis 1`` on ``test_mode``
+     - 179
+     - Test mode is held for the whole test. The same 179 pins take
+       ``rst_n`` straight from the port.
+   * - ``func.sdc:22``
+     - func, mbist
+     - ``set_case_analysis 0`` on ``scan_en``
+     - 3,119
+     - Scan is off. Holds the scan enable of all 3,057 flops and the test
+       enable of the 62 clock gates.
+   * - ``func.sdc:55``
+     - func, mbist
+     - ``set_max_delay 9.766`` from ``rst_n``
+     - 3
+     - ``rst_n`` is asynchronous at the boundary. Bounds it to the reset
+       pins of the two reset synchronizer stages (``u_reset_sync``), and
+       ends at the held-off bypass mux input.
+   * - ``func.sdc:56``
+     - func, mbist
+     - ``set_false_path -hold`` from ``rst_n``
+     - 2
+     - No removal check on the two synchronizer stages.
+   * - ``shift.sdc:49``
+     - shift
+     - ``set_max_delay 50`` from ``rst_n``
+     - 181
+     - The synchronizer is bypassed, so ``rst_n`` reaches all 178 reset pins
+       at once. It also reaches the enables of three clock gates
+       (``u_gate_root``, ``u_gate_bist`` and ``u_drain.u_gate_output``),
+       whose enables the reset forces.
+   * - ``shift.sdc:50``
+     - shift
+     - ``set_false_path -hold`` from ``rst_n``
+     - 181
+     - The same 181 pins, with no removal or gating hold check.
+
+Note that the two shift-mode lines also cover the three clock gate enables,
+which are not reset pins. Without the exceptions those enables would be
+timed as ordinary inputs. A trial with the two lines ending at the
+registers' reset pins, on the netlist with propagated clocks but without
+parasitics and at the slow corner only, found those enables met with at
+least 0.22 ns of hold slack.
+
+Top ``henan_rx``
+----------------
+
+.. list-table:: Exceptions of ``henan_rx`` (``henan_rx-final-9``)
+   :header-rows: 1
+   :widths: 17 12 27 10 34
+
+   * - Line
+     - Modes
+     - Exception
+     - Endpoints
+     - Covers, and why
+   * - ``func.sdc:26``
+     - func, mbist
+     - ``set_case_analysis 0`` on ``test_mode``
+     - 1,906
+     - Scan is off. The reset synchronizers and clock muxes are in use, so
+       the raw resets no longer reach 1,897 register reset pins, one data
+       pin (``u_apb_regs.u_sync.core_down_q``) and the partitions' ``rst_n``
+       pins, and the partitions' ``test_mode`` pins are held.
+   * - ``shift.sdc:23``
+     - shift
+     - ``set_case_analysis 1`` on ``test_mode``
+     - 1,906
+     - Test mode is held for the whole test. The same pins take the reset
+       ports directly.
+   * - ``func.sdc:27``
+     - func, mbist
+     - ``set_case_analysis 0`` on ``scan_en``
+     - 5,631
+     - Scan is off. Holds the scan enable of the 5,453 flops, the test
+       enable of the 174 clock gates and the partitions' ``scan_en`` pins.
+   * - ``func.sdc:32``
+     - func, mbist
+     - ``set_disable_timing`` A1 to X of ``u_apb_clock_mux`` and
+       ``u_tap_clock_mux``
+     - 164
+     - The timer ignores the held mux select on the clock network. Keeps
+       ``clk`` away from the 163 flops and the lockup latch of the APB and
+       TAP domains.
+   * - ``shift.sdc:27``
+     - shift
+     - ``set_disable_timing`` A0 to X of the same muxes
+     - 164
+     - The same 164 clock pins take only ``clk``, and the ``apb_pclk`` and
+       ``jtag_tck`` ports reach nothing.
+   * - ``func.sdc:88``
+     - func, mbist
+     - ``set_max_delay 9.766`` from ``rst_n``
+     - 11
+     - The resets are asynchronous. Bounds the reset pins of the core's
+       synchronizer (``u_core_reset``) and of the core reset's copy in the
+       APB domain (``u_apb_core_reset``), and ends at two held-off bypass
+       mux inputs and five antenna diodes on the reset net.
+   * - ``func.sdc:89``
+     - func, mbist
+     - ``set_false_path -hold`` from ``rst_n``
+     - 4
+     - No removal check on those four synchronizer stages.
+   * - ``func.sdc:90``
+     - func, mbist
+     - ``set_max_delay 20`` from ``apb_presetn``
+     - 6
+     - Bounds the reset pins of ``u_apb_reset`` and ``u_apb_core_reset``,
+       and ends at two held-off bypass mux inputs.
+   * - ``func.sdc:91``
+     - func, mbist
+     - ``set_false_path -hold`` from ``apb_presetn``
+     - 4
+     - No removal check on those four stages.
+   * - ``func.sdc:92``
+     - func, mbist
+     - ``set_max_delay 50`` from ``jtag_trst_n``
+     - 27
+     - Bounds the reset pins of ``u_tap_reset`` and of the TAP controller's
+       24 state and instruction flops (``state_q``, ``ir_q``,
+       ``ir_shift_q``), which take the pin directly, and ends at one
+       held-off bypass mux input.
+   * - ``func.sdc:93``
+     - func, mbist
+     - ``set_false_path -hold`` from ``jtag_trst_n``
+     - 26
+     - No removal check on those 26 flops.
+   * - ``func.sdc:100``, ``apb_pclk`` to ``clk``
+     - func, mbist
+     - ``set_max_delay 9.766``
+     - 230
+     - The crossing passes a request and acknowledge handshake. Covers the
+       request synchronizer's first stage, the core-side registers that
+       the handshake writes or loads (configuration, counters, interrupt
+       bits, read data hold, 201 flops in all), the enables of ten clock
+       gates on ``clk`` and 18 scan-chain hops.
+   * - ``func.sdc:101``, ``apb_pclk`` to ``clk``
+     - func, mbist
+     - ``set_false_path -hold``
+     - 230
+     - The same 230 endpoints.
+   * - ``func.sdc:102``, ``clk`` to ``apb_pclk``
+     - func, mbist
+     - ``set_max_delay 9.766``
+     - 55
+     - Covers ``apb_prdata`` and ``apb_pslverr``, the acknowledge and armed
+       synchronizers' first stages, the reset pins of ``u_apb_core_reset``
+       and 18 scan-chain hops.
+   * - ``func.sdc:103``, ``clk`` to ``apb_pclk``
+     - func, mbist
+     - ``set_false_path -hold``
+     - 55
+     - The same 55 endpoints.
+   * - ``func.sdc:100``, ``jtag_tck`` to ``clk``
+     - func, mbist
+     - ``set_max_delay 9.766``
+     - 6
+     - The BIST start request's synchronizer (``u_mbist_ctrl.u_request_sync``)
+       and five scan-chain hops.
+   * - ``func.sdc:101``, ``jtag_tck`` to ``clk``
+     - func, mbist
+     - ``set_false_path -hold``
+     - 6
+     - The same six endpoints.
+   * - ``func.sdc:102``, ``clk`` to ``jtag_tck``
+     - func, mbist
+     - ``set_max_delay 9.766``
+     - 28
+     - The TAP's four status synchronizers, the 19 data register bits that
+       capture the BIST status once ``done`` is synchronized, and five
+       scan-chain hops.
+   * - ``func.sdc:103``, ``clk`` to ``jtag_tck``
+     - func, mbist
+     - ``set_false_path -hold``
+     - 28
+     - The same 28 endpoints.
+   * - ``shift.sdc:56``
+     - shift
+     - ``set_max_delay 50`` from each reset port
+     - 1,861, 50, 69
+     - The synchronizers are bypassed and the tester holds the resets.
+       ``rst_n`` reaches 1,847 reset pins, the partitions' ``rst_n`` pins,
+       ``core_down_q`` and nine antenna diodes, ``apb_presetn`` 49 reset
+       pins and ``core_down_q``, ``jtag_trst_n`` 69 reset pins.
+   * - ``shift.sdc:57``
+     - shift
+     - ``set_false_path -hold`` from each reset port
+     - 1,848, 50, 69
+     - The same pins that have a hold or removal check.
+
+The two clock crossings of ``func.sdc:99`` to ``103`` also cover the scan
+hops where a chain passes between the domains. Those paths are false in
+function mode anyway, since ``scan_en`` is held at 0.
+
+Sign-off's totals
+-----------------
+
+Sign-off reports as excepted endpoints the sum over the modes of the
+path exceptions' counts: 374 for ``ldpc_dec`` and 5,412 for ``henan_rx``
+in the release runs. The same sum over the tables gives 372 and 5,379.
+The difference lies in the false hold paths only. Sign-off gives each of
+them the count of its maximum-delay twin, while the tables leave out the
+pins that have no hold check.
+
+.. list-table:: Difference to sign-off's count, by line
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Line
+     - Pins
+     - Not counted for hold
+   * - ``ldpc_dec`` ``func.sdc:56``
+     - 1 in func, 1 in mbist
+     - the bypass mux input ``_12677_/A1``
+   * - ``henan_rx`` ``func.sdc:89``
+     - 7 in func, 7 in mbist
+     - two bypass mux inputs and five antenna diodes
+   * - ``henan_rx`` ``func.sdc:91``
+     - 2 in func, 2 in mbist
+     - two bypass mux inputs
+   * - ``henan_rx`` ``func.sdc:93``
+     - 1 in func, 1 in mbist
+     - one bypass mux input
+   * - ``henan_rx`` ``shift.sdc:57``
+     - 13
+     - the four partitions' ``rst_n`` pins, which the partition's Liberty
+       view gives no hold or removal check, and nine antenna diodes
+
+That makes 2 for the partition and 33 for the top. Both levels have the
+exception lines that sign-off counts, 7 and 17.
+
 Clocks
 ======
 
