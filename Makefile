@@ -16,6 +16,7 @@ include checks/checks.mk
 include flow/handoff.mk
 include flow/reports.mk
 include flow/antenna_lef.mk
+include flow/exceptions.mk
 
 # CI: the partition through placement, then the floorplan checks
 .PHONY: ci-flow

@@ -96,7 +96,7 @@ runs/henan_rx-route.png: $(henan_rx_DIR)/final/henan_rx.odb flow/picture.py
 $(henan_rx_DIR)/cts/inputs.sha: $(henan_rx_DIR)/place/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) constraints/henan_rx/shift.sdc $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_fast.lib $(PARTITION_VIEWS)/ldpc_dec_slow.latency \
-	    flow/top_cts.tcl flow/partition_latency.tcl flow/top_hold.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/top_cts.tcl flow/tree_steps.tcl flow/partition_latency.tcl flow/top_hold.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 # Hold is repaired in sessions of its own with the fast corner loaded,
 # once a mode: the clock tree stage keeps to the slow corner, where the
@@ -113,7 +113,7 @@ $(henan_rx_DIR)/cts/henan_rx.odb: $(henan_rx_DIR)/cts/inputs.sha
 
 # diodes at the partitions, global and detailed route, antenna repair
 $(henan_rx_DIR)/route/inputs.sha: $(henan_rx_DIR)/cts/henan_rx.odb FORCE
-	$(call stamp,$@,$< $(henan_rx_SDC) flow/top_route.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	$(call stamp,$@,$< $(henan_rx_SDC) flow/top_route.tcl flow/tree_steps.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
 	$(call top_openroad,flow/top_route.tcl,route,$(henan_rx_DIR)/cts/henan_rx.odb)
@@ -125,7 +125,7 @@ $(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
 $(henan_rx_DIR)/eco/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_slow.latency flow/partition_latency.tcl \
-	    flow/extract.tcl flow/top_eco.tcl flow/top_eco_shift.tcl flow/eco_steps.tcl flow/scan_order.tcl flow/routed.tcl \
+	    flow/extract.tcl flow/top_eco.tcl flow/top_eco_shift.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/scan_order.tcl flow/routed.tcl \
 	    flow/load.tcl flow/levels/henan_rx.tcl $(henan_rx_SHIFT_SDC))
 
 $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
