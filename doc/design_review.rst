@@ -305,3 +305,47 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        them.
      - ``make check-antenna-strict`` on ``henan_rx-final-9``, a miss
        (runs/closure-3.rst); listed in ``tb/pending``
+   * - R27
+     - The top's mutants check leaves a survivor with the reset of the
+       CORDIC angle register ``u_burst_demod.u_cordic.z`` removed
+       (``demod_cordic``). No run of the top bench fails with it.
+     - low
+     - None needed, because no port can see it in any mode. Every start
+       loads ``z``, and the demodulator reads the angle only at the end of a
+       run (``cordic_done`` and the states that follow it), while the run
+       and step flops do have their reset. A run cut by a core reset is
+       never finished, so the value held through the reset is never read.
+       In shift mode the RTL's scan outputs are tied low.
+     - The angle path through every decoded packet, compared with the
+       model in the ``workload``, ``one_satellite``, ``mbist_abort`` and
+       ``pool`` runs of the top bench
+   * - R28
+     - The top's mutants check leaves a survivor with ``flush`` stuck at 0
+       where it clears ``busy`` in ``u_acq_search.u_decide``
+       (``acq_decide``). No run of the top bench fails with it.
+     - low
+     - None needed, because no port can see it in any mode. ``flush`` is
+       the BIST's, high for a whole run of about 10,300 cycles. A threshold
+       test that runs on, or starts in the first cycle of the flush, ends
+       within 28 cycles, while the flush still clears ``det_valid``. The
+       next job's start loads every register of the test again.
+     - ``mbist_clean`` run of the top bench, which starts the BIST as the
+       first pilot's job is queued and checks every detection after the
+       run. ``mbist_abort`` checks the counters after a BIST started in
+       traffic.
+   * - R29
+     - The top's mutants check leaves a survivor with the clock of the
+       drain's word 1 gate in ``u_dec0`` inverted
+       (``u_drain.g_word[1].u_gate_hard``). No run of the top bench fails
+       with it.
+     - low
+     - None needed, because no port can see it in zero-delay simulation.
+       The word's 12 flops then load at the falling edge in the middle of
+       the cycle in which the gate is enabled, not at the rising edge that
+       ends it. Their data comes from the capture register, which changes
+       only at rising edges, so they load the same bits. They are read
+       only after the column's eighth word, and the next column's reads
+       wait for its third output word.
+     - Every decoded data word in both benches covers the hard decisions.
+       Sign-off's timing of the built netlist covers the gate's clock edge,
+       where a falling-edge load would show as a half-cycle path.
