@@ -1,0 +1,129 @@
+# Top load repair on the ECO's routed database: each driver still over its
+# capacitance limit at the slow corner gets a buffer beside it that takes
+# over its loads, and the two nets are routed again
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/routed.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
+source $::env(FLOW_DIR)/tree_steps.tcl
+
+define_corners slow fast
+set corner_files {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+dict for {corner files} $corner_files {
+    lassign $files cell_corner sram_corner
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach master $macro_masters {
+        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
+    }
+    read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition}_$corner.lib
+}
+read_db $::env(INPUT)
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+if {![grt::have_routes]} {
+    error "$::env(INPUT) holds no global route"
+}
+read_corner_spef $::env(SPEF)
+
+# The ECO's rounds leave a pin over its limit where the repair sized a cell
+# on its pins' load alone: the shift round's hold repair put one delay cell
+# (hold11210, sg13g2_dlygate4sd3_1) at the root of the scan enable's tree,
+# where it met 0.34 pF of wire against its 0.30 once routed, took 2.4 ns
+# and left the shift path to the falling-edge jtag_tdo 0.23 ns short. A
+# delay cell has no larger size, so it keeps its delay towards the hold
+# paths, and a buffer beside it drives the wire. The same holds for an SRAM
+# output over its 0.06 pF (A_DOUT[63] of a sample SRAM at 0.065 pF).
+proc capacitance_violators {} {
+    set report $::stage_dir/capacitance.rpt
+    sta::redirect_file_begin $report
+    report_check_types -max_capacitance -violators
+    sta::redirect_file_end
+    set pins {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    close $handle
+    return $pins
+}
+
+# Loads with the test ports free, as the ECO judges them
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+
+set load_buffer_cell sg13g2_buf_8
+set masters [placed_masters]
+global_route -start_incremental -allow_congestion
+set repaired {}
+foreach name [capacitance_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set load [net_load_pf $net [slow_scene]]
+    lassign [$iterm getAvgXY] found x y
+    set index [llength $repaired]
+    insert_buffer -buffer_cell $load_buffer_cell -net [$net getName] -location [list [um $x] [um $y]] \
+        -buffer_name load_buffer_$index -net_name load_net_$index
+    foreach changed [list $net [[block] findNet load_net_$index]] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+    }
+    lappend repaired [list $name [format %.3f $load]]
+}
+set eco_diodes [diodes_for_new_cells $masters]
+set moved [legalize_changed $masters]
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+
+set markers 0
+set antenna_rounds 0
+set antenna_nets 0
+set margin_nets 0
+if {$moved} {
+    lassign [route_with_antenna_margin] markers antenna_rounds antenna_nets margin_nets
+}
+if {$markers || $antenna_nets} {
+    write_db $stage_dir/${top}_rejected.odb
+} else {
+    write_stage $top
+}
+
+# Function-mode timing on the new extraction; the shift mode is judged by
+# sign-off
+extract_spef $stage_dir/loads.spef
+read_corner_spef $stage_dir/loads.spef
+sta::redirect_file_begin $stage_dir/electrical.rpt
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+set_case_analysis 0 $test_ports
+set function_figures [report_corner_timing $stage_dir/timing.rpt]
+
+set summary [open $stage_dir/summary.rpt w]
+puts $summary "buffered_drivers [llength $repaired]"
+foreach entry $repaired {
+    puts $summary [format "  %-50s %s pF before" {*}$entry]
+}
+write_corner_figures $summary "function, extracted" $function_figures
+puts $summary "eco_diodes $eco_diodes"
+puts $summary "new_or_resized_cells $moved"
+puts $summary "drc_markers $markers"
+puts $summary "antenna_rounds $antenna_rounds"
+puts $summary "antenna_nets $antenna_nets"
+puts $summary "antenna_nets_within_margin $margin_nets"
+close $summary
+puts [exec cat $stage_dir/summary.rpt]
+
+if {$markers || $antenna_nets} {
+    error "load repair left $markers markers and $antenna_nets antenna nets"
+}
