@@ -71,6 +71,9 @@ STATUS_TAIL_CYCLES = 400
 # Sample count at which the abort run resets the core
 ABORT_RESET_COUNT = 200
 
+# Seed of the pool case's burst with a quiet change
+QUIET_SEED = 1
+
 
 # Bench noise
 
@@ -334,8 +337,8 @@ def claim_decoders(requests, decode_length, release=0, decoders=4):
     return picks
 
 
-def model_decode(scenario, burst):
-    """Demodulate and decode a burst from the detection that opened its slot."""
+def burst_llrs(scenario, burst):
+    """Demodulate a burst from the detection that opened its slot."""
     count, hypothesis, alignment, corr = burst["detection"]
     carrier = burst["carrier"]
     start = (count + alignment) % rx.WINDOW
@@ -344,9 +347,108 @@ def model_decode(scenario, burst):
     samples = (stream_i[carrier, first:first + rx.BURST_SYMBOLS],
                stream_q[carrier, first:first + rx.BURST_SYMBOLS])
     llrs = demod.demodulate(samples, hypothesis, start, corr, carrier)
-    info, iterations, ok = ldpc.decode(llrs, scenario.max_iter, scenario.early_stop)
     meta = carrier | (hypothesis << 6) | (start << 9) | (alignment << 15)
+    return meta, llrs
+
+
+def model_decode(scenario, burst):
+    """Demodulate and decode a burst from the detection that opened its slot."""
+    meta, llrs = burst_llrs(scenario, burst)
+    info, iterations, ok = ldpc.decode(llrs, scenario.max_iter, scenario.early_stop)
     return meta, info, iterations, ok
+
+
+def quiet_changes(llrs, max_iter):
+    """Replays the model's decoder layer by layer. For each iteration, returns
+    whether its reads satisfied every check, and the layers whose write-back
+    changed a hard decision."""
+    posterior = ldpc._saturate(np.asarray(llrs, dtype=np.int64)).copy()
+    gathers = ldpc._lifted_gather()
+    position = np.arange(ldpc.ROW_WEIGHT)[:, None]
+    min1 = np.zeros((ldpc.ROWS, ldpc.LIFT), dtype=np.int64)
+    min2 = np.zeros((ldpc.ROWS, ldpc.LIFT), dtype=np.int64)
+    index = np.zeros((ldpc.ROWS, ldpc.LIFT), dtype=np.int64)
+    signs = np.zeros((ldpc.ROWS, ldpc.ROW_WEIGHT, ldpc.LIFT), dtype=np.int64)
+    trace = []
+    for iteration in range(1, max_iter + 1):
+        satisfied = True
+        changed = []
+        for layer in ldpc.layer_order():
+            read = posterior[gathers[layer]]
+            read_sign = (read < 0).astype(np.int64)
+            if np.any(np.bitwise_xor.reduce(read_sign, axis=0)):
+                satisfied = False
+            if iteration == 1:
+                old = np.zeros_like(read)
+            else:
+                total = np.bitwise_xor.reduce(signs[layer], axis=0)
+                magnitude = np.where(position == index[layer], min2[layer], min1[layer])
+                old = np.where((signs[layer] ^ total) == 1, -magnitude, magnitude)
+            q = ldpc._saturate(read - old)
+            q_sign = (q < 0).astype(np.int64)
+            q_mag = np.clip(np.abs(q) - ldpc.OFFSET, 0, ldpc.MESSAGE_MAX)
+            first = np.full(ldpc.LIFT, ldpc.MESSAGE_MAX)
+            second = np.full(ldpc.LIFT, ldpc.MESSAGE_MAX)
+            where = np.zeros(ldpc.LIFT, dtype=np.int64)
+            for j in range(ldpc.ROW_WEIGHT):
+                below_first = q_mag[j] < first
+                below_second = (q_mag[j] < second) & ~below_first
+                second = np.where(below_first, first, np.where(below_second, q_mag[j], second))
+                where = np.where(below_first, j, where)
+                first = np.where(below_first, q_mag[j], first)
+            min1[layer] = first
+            min2[layer] = second
+            index[layer] = where
+            signs[layer] = q_sign
+            total = np.bitwise_xor.reduce(q_sign, axis=0)
+            magnitude = np.where(position == where, second, first)
+            written = ldpc._saturate(q + np.where((q_sign ^ total) == 1, -magnitude, magnitude))
+            if np.any((written < 0) != (read < 0)):
+                changed.append(layer)
+            posterior[gathers[layer]] = written
+        trace.append((satisfied, changed))
+    return trace
+
+
+def quiet_change_burst(scenario, carrier, start, seed, tries=8000):
+    """A noiseless burst with three or four payload samples pushed across zero,
+    chosen so that an iteration up to the limit satisfies every check on its
+    reads while a write-back before the last layer changes a hard decision.
+    Such an iteration has not converged, and the decoder ends at the limit
+    without converging."""
+    rng = np.random.default_rng(seed)
+    info, code = random_codeword(rng)
+    symbols = rx.make_burst(code)
+    burst = scenario.place(carrier, start, symbols)
+    found = [d for d in scenario.search_carrier(carrier) if d[1] - rx.WINDOW + d[4] == start]
+    if not found:
+        raise AssertionError("the noiseless pilot on carrier %d is not found" % carrier)
+    burst["detection"] = found[0][1], found[0][3], found[0][4], found[0][5]
+    limit = scenario.max_iter
+    last_layer = ldpc.layer_order()[-1]
+    for _ in range(tries):
+        pushed = symbols.copy()
+        for bit in rng.choice(ldpc.CODE_BITS, int(rng.integers(3, 5)), replace=False):
+            # Sample value on the wrong side, 64 to 127 after quantization
+            value = int(rng.integers(64, 128)) / rx.AMPLITUDE * (1 if code[bit] else -1)
+            symbol = rx.PILOT_LENGTH + bit // 2
+            if bit % 2 == 0:
+                pushed[symbol] = value + 1j * pushed[symbol].imag
+            else:
+                pushed[symbol] = pushed[symbol].real + 1j * value
+        scenario.remove(burst)
+        detection = burst["detection"]
+        burst = scenario.place(carrier, start, pushed)
+        burst["detection"] = detection
+        _, llrs = burst_llrs(scenario, burst)
+        _, iterations, ok = ldpc.decode(llrs, limit, True)
+        quiet = [n for n, (satisfied, layers) in enumerate(quiet_changes(llrs, limit), 1)
+                 if satisfied and any(layer != last_layer for layer in layers)]
+        if quiet and not ok:
+            burst["sent"] = info
+            del burst["detection"]
+            return burst
+    raise AssertionError("no burst on carrier %d with a quiet change" % carrier)
 
 
 def expect_frames(scenario, bursts, must_decode=True):
@@ -553,7 +655,10 @@ def pool_case():
     at most, and a packet cut by a core reset.
 
     The output is held from the start. Antenna 0 sends two bursts back to back,
-    which both end up in decoder 0, the first of them failing its CRC. The other
+    which both end up in decoder 0, the first of them failing its CRC. The
+    second is noiseless but for a few samples on the wrong side: one of its
+    iterations satisfies every check on its reads while a write-back changes a
+    hard decision, and it ends at the limit without converging. The other
     antennas then claim decoders 1 to 3. Decoder 0 still holds both codewords,
     the first one's packet waiting on m_axis, so antenna 0's third pilot finds no
     decoder. Once the output runs, the held bursts leave and the others follow
@@ -588,6 +693,15 @@ def pool_case():
     for carrier, start, snr_db, wanted, clocked in plan:
         burst = chosen_burst(scenario, rng, carrier, start, snr_db, wanted, 0)
         timed[id(burst)] = clocked
+
+    # Antenna 0's second burst is swapped for one with a quiet change. It is
+    # drawn from its own seed, so the other bursts stay as they were.
+    second = scenario.bursts[1]
+    scenario.remove(second)
+    second = quiet_change_burst(scenario, second["carrier"], second["start"], QUIET_SEED)
+    scenario.bursts.remove(second)
+    scenario.bursts.insert(1, second)
+    timed[id(second)] = False
     _, code = random_codeword(rng)
     pilot = rx.make_burst(code, 20.0, 0.0, 0.5, 10.0, 77)[:rx.PILOT_LENGTH]
     lost = scenario.place(lost_carrier, lost_start, pilot, FLAG_PILOT_ONLY | FLAG_LOST)

@@ -1,11 +1,13 @@
 import os
 import sys
 
+import numpy as np
 import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
 import gen_top_cases as cases  # noqa: E402
+from henan import ldpc  # noqa: E402
 
 BURST = 1184
 DECODE = cases.decode_frames(4)
@@ -46,3 +48,22 @@ def test_burst_taken_once_the_output_runs():
 def test_pilot_on_an_open_slot_is_a_case_error():
     with pytest.raises(AssertionError):
         cases.claim_decoders([(100, 0, 1200), (300, 0, 1500)], DECODE)
+
+
+def first_converged(trace):
+    return [n for n, (satisfied, layers) in enumerate(trace, 1) if satisfied and not layers][0]
+
+
+def test_replay_converges_with_the_decoder():
+    llrs = ldpc.channel_llrs(ldpc.encode(np.zeros(ldpc.INFO_BITS, dtype=np.int64)), 2.0, 5)
+    _, iterations, ok = ldpc.decode(llrs, 10, True)
+    assert ok
+    assert first_converged(cases.quiet_changes(llrs, 10)) == iterations
+
+
+def test_quiet_change_in_an_iteration_whose_reads_pass():
+    llrs = np.full(ldpc.CODE_BITS, ldpc.CHANNEL_SCALE)
+    llrs[[1343, 55, 1518]] = [-47, -30, -1]
+    trace = cases.quiet_changes(llrs, 8)
+    assert trace[2] == (True, [2])
+    assert first_converged(trace) == ldpc.decode(llrs, 8, True)[1] == 5
