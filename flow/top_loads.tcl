@@ -74,7 +74,11 @@ foreach name [capacitance_violators] {
     set index [llength $repaired]
     insert_buffer -buffer_cell $load_buffer_cell -net [$net getName] -location [list [um $x] [um $y]] \
         -buffer_name load_buffer_$index -net_name load_net_$index
-    foreach changed [list $net [[block] findNet load_net_$index]] {
+    set buffer [[block] findInst load_buffer_$index]
+    if {$buffer eq "NULL"} {
+        error "no buffer was inserted on [$net getName]"
+    }
+    foreach changed [list $net [[$buffer findITerm X] getNet]] {
         if {[$changed getWire] ne "NULL"} {
             odb::dbWire_destroy [$changed getWire]
         }
