@@ -72,20 +72,29 @@ foreach name [capacitance_violators] {
     set load [net_load_pf $net [slow_scene]]
     lassign [$iterm getAvgXY] found x y
     set index [llength $repaired]
-    insert_buffer -buffer_cell $load_buffer_cell -net [$net getName] -location [list [um $x] [um $y]] \
-        -buffer_name load_buffer_$index -net_name load_net_$index
-    set buffer [[block] findInst load_buffer_$index]
-    if {$buffer eq "NULL"} {
-        error "no buffer was inserted on [$net getName]"
-    }
-    foreach changed [list $net [[$buffer findITerm X] getNet]] {
-        if {[$changed getWire] ne "NULL"} {
-            odb::dbWire_destroy [$changed getWire]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $load_buffer_cell] load_buffer_$index]
+    set output [odb::dbNet_create [block] load_net_$index]
+    foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} {
+            $sink disconnect
+            $sink connect $output
         }
+    }
+    foreach port [$net getBTerms] {
+        $port disconnect
+        $port connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
     lappend repaired [list $name [format %.3f $load]]
 }
 set eco_diodes [diodes_for_new_cells $masters]
+global_connect
 set moved [legalize_changed $masters]
 check_placement -verbose
 global_route -end_incremental -allow_congestion
