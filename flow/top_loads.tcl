@@ -104,6 +104,7 @@ set antenna_rounds 0
 set antenna_nets 0
 set margin_nets 0
 if {$moved} {
+    set antenna_route_rounds 3
     lassign [route_with_antenna_margin] markers antenna_rounds antenna_nets margin_nets
 }
 if {$markers || $antenna_nets} {
