@@ -71,7 +71,7 @@ proc kind_of {name master synthesized drives_clock} {
         return hold
     }
     if {[regexp {^(rebuffer|split|wire|max_cap|max_length|fanout|load_slew|input|output|place)[0-9]+$} $name]
-        || [regexp {^(port_buffer|crossing)_} $name]} {
+        || [regexp {^(port_buffer|crossing|load_buffer)_} $name]} {
         # Repair buffers that landed on a clock net are part of the tree.
         if {$drives_clock} {
             return clock
