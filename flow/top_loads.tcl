@@ -1,6 +1,7 @@
 # Top load repair on the ECO's routed database: each driver still over its
 # capacitance limit at the slow corner gets a buffer beside it that takes
-# over its loads, and the two nets are routed again
+# over its loads, each group of clock pins still over the slew bar a clock
+# buffer of its own, and the changed nets are routed again
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
@@ -93,6 +94,61 @@ foreach name [capacitance_violators] {
     }
     lappend repaired [list $name [format %.3f $load]]
 }
+# Clock pins over the slew bar
+#
+# The ECO buffers the slow clock pins of a net at their centre, once a
+# round. On henan_rx-eco-8 seven flops of sample SRAM 0's write data sat
+# in two groups far apart, and each round's buffer stood between them: the
+# third left two pins at 192.5 ps at the typical corner against sign-off's
+# 150 ps. Here the slow pins of a net are grouped by distance, and each
+# group gets a clock buffer at its own centre.
+set clock_slew_limit 0.15
+set clock_group_reach [dbu 60.0]
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $clock_slew_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL" &&
+            ![[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend slow_clock_pins [[$iterm getNet] getName] $iterm
+        }
+    }
+}
+set clock_groups {}
+dict for {net_name iterms} $slow_clock_pins {
+    set groups {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [centre_of [lindex $groups $index]] group_x group_y
+            if {abs($x - $group_x) + abs($y - $group_y) <= $clock_group_reach} {
+                lset groups $index [concat [lindex $groups $index] [list $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $iterm]
+        }
+    }
+    foreach group $groups {
+        set slew_index 0
+        while {[[block] findInst clock_slew_buffer_$slew_index] ne "NULL" ||
+               [[block] findNet clock_slew_net_$slew_index] ne "NULL"} {
+            incr slew_index
+        }
+        lassign [centre_of $group] x y
+        clock_buffer_ahead $group $clock_balance_buffer $x $y \
+            clock_slew_buffer_$slew_index clock_slew_net_$slew_index
+        lappend clock_groups [format "%-40s %2d pins, clock_slew_buffer_%d" $net_name [llength $group] $slew_index]
+    }
+    set net [[block] findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 set eco_diodes [diodes_for_new_cells $masters]
 global_connect
 set moved [legalize_changed $masters]
@@ -127,6 +183,10 @@ set summary [open $stage_dir/summary.rpt w]
 puts $summary "buffered_drivers [llength $repaired]"
 foreach entry $repaired {
     puts $summary [format "  %-50s %s pF before" {*}$entry]
+}
+puts $summary "clock_slew_buffers [llength $clock_groups]"
+foreach line $clock_groups {
+    puts $summary "  $line"
 }
 write_corner_figures $summary "function, extracted" $function_figures
 puts $summary "eco_diodes $eco_diodes"
