@@ -149,6 +149,14 @@ dict for {net_name iterms} $slow_clock_pins {
     }
 }
 
+# A new clock buffer delays its flops a little: on the first build of this
+# stage write_index[2] of the sample ring missed hold at the fast corner by
+# 0.011 ns. Hold is repaired as the ECO repairs it, with scan_en free and
+# the margin of its shift round, since the new nets have no wires yet.
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
+unset_case_analysis [get_ports test_mode]
+
 set eco_diodes [diodes_for_new_cells $masters]
 global_connect
 set moved [legalize_changed $masters]
