@@ -151,10 +151,12 @@ dict for {net_name iterms} $slow_clock_pins {
 
 # A new clock buffer delays its flops a little: on the first build of this
 # stage write_index[2] of the sample ring missed hold at the fast corner by
-# 0.011 ns. Hold is repaired as the ECO repairs it, with scan_en free and
-# the margin of its shift round, since the new nets have no wires yet.
+# 0.011 ns, which the repair could not see while the buffer's nets had no
+# wires. The stage therefore runs twice, the second time on the first's
+# extracted wires, and hold is repaired as the ECO's function round does,
+# with scan_en free.
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
 unset_case_analysis [get_ports test_mode]
 
 set eco_diodes [diodes_for_new_cells $masters]

@@ -165,11 +165,19 @@ $(henan_rx_DIR)/loads/inputs.sha: $(henan_rx_DIR)/eco/henan_rx.odb FORCE
 	    flow/extract.tcl flow/top_loads.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl \
 	    flow/levels/henan_rx.tcl)
 
+# It runs twice, the second time on the first's wires, so that the hold
+# repair sees the new buffers' delays.
 $(henan_rx_DIR)/loads/henan_rx.odb: $(henan_rx_DIR)/loads/inputs.sha
-	rm -f $@
-	$(call top_openroad,flow/extract.tcl,loads,$(henan_rx_DIR)/eco/henan_rx.odb,SPEF=$(henan_rx_DIR)/loads/routed.spef)
-	mv $(henan_rx_DIR)/loads/openroad.log $(henan_rx_DIR)/loads/extract.log
-	$(call top_openroad,flow/top_loads.tcl,loads,$(henan_rx_DIR)/eco/henan_rx.odb,SPEF=$(henan_rx_DIR)/loads/routed.spef)
+	rm -f $@ $(henan_rx_DIR)/loads/summary_*.rpt
+	for pass in 1 2; do \
+	    input=$@; \
+	    test -f $$input || input=$(henan_rx_DIR)/eco/henan_rx.odb; \
+	    $(call top_openroad,flow/extract.tcl,loads,$$input,SPEF=$(henan_rx_DIR)/loads/routed.spef); \
+	    mv $(henan_rx_DIR)/loads/openroad.log $(henan_rx_DIR)/loads/extract_$$pass.log; \
+	    $(call top_openroad,flow/top_loads.tcl,loads,$$input,SPEF=$(henan_rx_DIR)/loads/routed.spef); \
+	    mv $(henan_rx_DIR)/loads/openroad.log $(henan_rx_DIR)/loads/openroad_$$pass.log; \
+	    cp $(henan_rx_DIR)/loads/summary.rpt $(henan_rx_DIR)/loads/summary_$$pass.rpt; \
+	done
 
 # fill, final database, DEF, netlist and extracted timing
 $(henan_rx_DIR)/final/inputs.sha: $(henan_rx_DIR)/loads/henan_rx.odb FORCE
