@@ -349,3 +349,62 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - Every decoded data word in both benches covers the hard decisions.
        Sign-off's timing of the built netlist covers the gate's clock edge,
        where a falling-edge load would show as a half-cycle path.
+   * - R30
+     - In shift mode the partition's bound and false hold path from
+       ``rst_n`` (``shift.sdc`` lines 49 and 50) reach, besides the 178
+       register reset pins that their reason names, the enables of three
+       clock gates (``u_gate_root``, ``u_gate_bist`` and
+       ``u_drain.u_gate_output``) through the reset bypass. Those enables
+       then have no gating hold check in shift mode.
+     - low
+     - Open. The lines should end at ``[all_registers -async_pins]``. A
+       trial with that change, at the slow corner without parasitics, met
+       the three enables with at least 0.22 ns of hold. The partition's
+       constraints are inputs of every layout stage from placement on, so
+       the change waits for the next rebuild of the partition. Until then
+       the tester holds ``rst_n`` steady through shift, as it does for the
+       reset pins.
+     - ``make exceptions`` (integration notes, section "Timing
+       exceptions")
+   * - R31
+     - The rows along the partition's port edge are full, so the diodes
+       that ``flow/port_diodes.tcl`` adds on the routed database sit where
+       legalization finds room: half of them more than 44 um from their
+       gate or pin, the farthest 106.9 um. ``llr_data[65]``'s diode made
+       its net break the Metal4 antenna rule (232 against 200), and repair
+       could not mend it.
+     - low
+     - The stage takes such a net's diodes out again and routes it once
+       more; ``llr_data[65]`` is the one input left without a diode. Diodes
+       placed before global routing, with room made in the port rows,
+       would sit beside their gates; that needs a partition rebuild from
+       placement.
+     - ``ldpc_dec-final-7`` stage summary (runs/closure-4.rst); the
+       stricter antenna check on both levels' GDS
+   * - R32
+     - The top's mutants check leaves a survivor with decoder 3's 7-cycle
+       guard in the dispatcher cut to 3 cycles (``u_dispatcher.guard_q[10]``
+       stuck at 0 in the guard countdown). A port would see it, but only
+       when a pilot is detected 4 to 7 cycles after decoder 3 takes its last
+       word while decoders 0 to 2 are busy.
+     - low
+     - Open. A directed case on RTL could not land a detection in that
+       window: the search's 16-word copy has priority over the
+       demodulator's ring reads (``sample_ring.sv``), so holding the source
+       moved the detection from the cycle of the last word straight to 13
+       cycles after it. A stimulus in which decoder 3 itself waits before
+       taking its last word may open the window.
+     - None yet; the guard's other bits and the countdown are covered by
+       the ``pool`` run
+   * - R33
+     - The top's mutants check left a survivor with the value after
+       ``iteration_done <= 1'b0`` stuck at 1 in ``u_dec0``'s
+       ``ldpc_control``. None of the top cases had a codeword in which
+       every parity check passes on the reads while an earlier write-back
+       of the same iteration changes a hard decision.
+     - low
+     - The pool case's second codeword for decoder 0 is now such a burst,
+       found by ``model/gen_top_cases.py``. With the mutant the decoder stops
+       early and the packet ends with ``tuser`` 0 instead of 1.
+     - ``pool`` run of the top bench, on the mutated netlist with this
+       mutant selected (it fails there and passes without it)

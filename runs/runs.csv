@@ -75,3 +75,11 @@ henan_rx-cts-6,2026-12-25,67207df,henan_rx,cts,1.377,0.000,-0.761,,,,
 henan_rx-route-6,2026-12-25,67207df,henan_rx,route,1.088,0.000,-0.184,0,0,,
 henan_rx-eco-7,2026-12-25,b541b2b,henan_rx,eco,0.312,0.000,0.013,,0,,
 henan_rx-final-9,2026-12-25,b541b2b,henan_rx,final,0.312,0.000,0.023,,0,,
+ldpc_dec-diodes-1,2026-12-26,efb1aaf,ldpc_dec,diodes,,,,,0,,
+ldpc_dec-diodes-2,2026-12-26,efb1aaf,ldpc_dec,diodes,,,,,0,,
+ldpc_dec-diodes-3,2026-12-26,0461247,ldpc_dec,diodes,,,,,0,,
+ldpc_dec-final-7,2026-12-26,0461247,ldpc_dec,final,0.069,0.000,0.036,,0,357313,70.9
+henan_rx-place-13,2026-12-26,0461247,henan_rx,place,1.860,0.000,-0.642,0,,531948,53.8
+henan_rx-cts-7,2026-12-26,0461247,henan_rx,cts,1.090,0.000,-0.777,,,,
+henan_rx-route-7,2026-12-26,0461247,henan_rx,route,0.655,0.000,-0.166,0,0,,
+henan_rx-eco-8,2026-12-26,0461247,henan_rx,eco,0.368,0.000,0.050,,0,,
