@@ -296,15 +296,19 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - A stricter copy of the kit's antenna deck, which credits a diode
        only where it joins the net on the layer being judged, finds 8 nets
        over the ratio of 200 in ``henan_rx-final-9`` (up to 847.6), five of
-       them at gates inside a partition near its ``llr_data`` inputs and
-       two at the ECO's hold cells on partition outputs. Sign-off's antenna
-       and DRC checks pass the layout.
+       them at gates inside a partition near its ``llr_data`` inputs, two at
+       hold cells on partition outputs and one in the spine. Sign-off's
+       antenna and DRC checks pass the layout.
      - medium
-     - Open. A diode inside the partition beside each input's first gate,
-       and one beside each new gate that a partition drives, would cover
-       them.
-     - ``make check-antenna-strict`` on ``henan_rx-final-9``, a miss
-       (runs/closure-3.rst); listed in ``tb/pending``
+     - Partly fixed in release 1.1. The partition puts a diode beside the
+       first gate of each input and at each output pin, its LEF carries
+       antenna figures, and the top's route and ECO repair antennas within
+       the 10% margin and give diodes to the input ports and to new cells
+       on partition outputs. Two nets remain, at hold cells on ``u_dec1``'s
+       outputs (334.3 and 225.3).
+     - ``make check-antenna-strict`` on ``ldpc_dec-final-7`` (passes) and
+       ``henan_rx-final-10`` (2 nets, a miss listed in ``tb/pending``),
+       runs/closure-4.rst
    * - R27
      - The top's mutants check leaves a survivor with the reset of the
        CORDIC angle register ``u_burst_demod.u_cordic.z`` removed
