@@ -83,3 +83,12 @@ henan_rx-place-13,2026-12-26,0461247,henan_rx,place,1.860,0.000,-0.642,0,,531948
 henan_rx-cts-7,2026-12-26,0461247,henan_rx,cts,1.090,0.000,-0.777,,,,
 henan_rx-route-7,2026-12-26,0461247,henan_rx,route,0.655,0.000,-0.166,0,0,,
 henan_rx-eco-8,2026-12-26,0461247,henan_rx,eco,0.368,0.000,0.050,,0,,
+henan_rx-loads-1,2026-12-26,ca4ddbf,henan_rx,loads,,,,,,,
+henan_rx-loads-2,2026-12-26,5ecc506,henan_rx,loads,,,,,,,
+henan_rx-loads-3,2026-12-26,ff98221,henan_rx,loads,,,,,,,
+henan_rx-loads-4,2026-12-26,e7fe003,henan_rx,loads,0.367,0.000,0.050,,0,,
+henan_rx-final-10t,2026-12-26,e7fe003,henan_rx,final,0.367,0.000,0.050,,0,,
+henan_rx-loads-5,2026-12-26,9e8f6d8,henan_rx,loads,0.365,0.000,-0.011,,0,,
+henan_rx-loads-6,2026-12-26,af11d27,henan_rx,loads,0.365,0.000,-0.011,,0,,
+henan_rx-loads-7,2026-12-26,d0c7cf3,henan_rx,loads,0.364,0.000,0.050,,0,,
+henan_rx-final-10,2026-12-26,d0c7cf3,henan_rx,final,0.364,0.000,0.050,,0,,
