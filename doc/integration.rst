@@ -11,23 +11,22 @@ corners and the constraints of each mode. The ports and registers are
 specified in *Henan-RX ports and registers*, and the design in the
 *Henan-RX specification*.
 
-Both levels are signed off. The partition's final database
-``ldpc_dec-final-6`` (built at ``6ad66f9``) gives SIGNOFF PASS in its
-closing run, and again in its release run with ``--release``, where 30
-checks pass. The top's final database ``henan_rx-final-9`` was built by make
-at ``b541b2b`` and signed off from a clean checkout of ``7d620c4``, whose
-commits since change no build input. It gives SIGNOFF PASS with 30 checks
-passed, and SIGNOFF PASS again in its release run with ``--release``,
-where 31 checks pass (the record of the closing run's figures among them).
-Unless a
-figure names another source, the figures below come from these two
-databases, from the sign-off runs and the project's own checks made on
-them, or from the views written from them.
+This is release 1.1. The partition's final database ``ldpc_dec-final-7``
+(built at ``0461247``) gives SIGNOFF PASS in its closing run and again in
+its release run with ``--release``, where 30 checks pass. The top's final
+database ``henan_rx-final-10`` was built by make at ``d0c7cf3``;
+its sign-off run with ``--record`` from a clean checkout of ``8a8fde6`` passed every check that had finished when these notes were written (all but DRC and mutants) except the static drop, which, fed at the taps where they meet the die edge, misses the top's share of 1.0% (see Results). The top is therefore not signed off for release 1.1. Release 1.1 adds a diode beside the first gate of
+each partition input and at each output pin, antenna figures in both
+LEFs, and supply taps that meet the die edge (``runs/closure-4.rst``).
+Figures that name ``ldpc_dec-final-6`` or ``henan_rx-final-9`` come from
+release 1.0 and were not measured again on release 1.1; the others come
+from the databases of release 1.1, the sign-off runs and the project's own
+checks made on them, or the views written from them.
 
 .. figure:: ../runs/ldpc_dec-route.png
    :width: 60%
 
-   Routed partition ``ldpc_dec`` (``ldpc_dec-final-6``): four SRAM strips
+   Routed partition ``ldpc_dec`` (``ldpc_dec-final-7``): four SRAM strips
    along its north edge, the logic columns between them and the band below.
 
 Outline and pins
@@ -87,88 +86,147 @@ grid and the partitions' supply pins, and covers the die with TopMetal2
 power straps, so the chip can route nothing over it. Pins are reached from
 outside the outline.
 
-The LEF carries no antenna values, so the chip's antenna check cannot see the
-gate behind each input pin (a port buffer or a hold delay cell inside the
-block). A long chip net that ends at a block input needs a diode on the
-chip's side. Inside the block, sign-off's antenna and DRC checks pass, but a
-stricter copy of the kit's antenna deck, which gives no credit to a diode
-that only a higher metal joins, flags eight nets over the ratio of 200, most
-of them at gates inside ``u_dec1`` and ``u_dec3`` near their ``llr_data``
-inputs. They are listed among the project's open items.
+Antenna figures
+---------------
+
+The LEF gives each signal pin the antenna figures of what it reaches inside
+the block, so that the chip's antenna check can judge the chip's nets into
+it. Each input carries ``ANTENNAGATEAREA`` (the gate area behind it) and
+``ANTENNADIFFAREA`` of the diode beside its first gate, each output the
+``ANTENNADIFFAREA`` of its driver, and every pin ``ANTENNAPARTIALMETALAREA``
+per routing layer for the block's own wire on its net. The figures are
+summed from the final database and the cells' LEFs by
+``flow/antenna_lef.tcl`` when the LEF is written, and the run stops on a pin
+that it cannot resolve. The partition's LEF carries the same figures, which
+is how the top's own antenna repair sees the gates inside the partitions.
+Ten inputs (``s_axis_tdata[31:22]``) reach no gate and carry none.
 
 Power
 =====
 
 The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. Its grid
-ends in TopMetal2 straps that run east to west across the whole width, 10 um
-wide and alternating between the rails. The two straps of each edge that
-carry the taps are widened to 25 um. Supply enters at six taps per rail,
-three on the south edge and three on the north, at the west margin, the
-middle channel and the east margin. The taps are the block's supply pins in
-the LEF, squares of 10 x 10 um of TopMetal2.
+ends in TopMetal2 straps, 10 um wide, that run east to west across the
+whole width and alternate between the rails, ``VDD`` first at the south
+edge and ``VSS`` last at the north edge. Supply enters at six taps per rail,
+three on the south edge and three on the north, in the west margin, the
+middle channel and the east margin. Each tap is a supply pin of the LEF, a
+10 um wide rectangle of TopMetal2 that meets the die edge, so the chip's ring
+joins it at the edge on TopMetal2.
 
-.. list-table:: Supply taps, centre of each 10 x 10 um TopMetal2 square (LEF of ``henan_rx-final-9``)
+The outer strap of each edge would stand between the die edge and the other
+rail's taps, so it is cut around each of them, 3 um clear on either side,
+and the inner rail's strap is carried out to the edge through the gap. The
+cut lies on the side of each column away from the die's centre, so that each
+outer tap stays on the long part of its strap.
+
+.. list-table:: Supply taps, TopMetal2 rectangles of the LEF (x0, y0 to x1, y1 in um)
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 10 10 26 27 27
 
    * - Rail
-     - x (um)
-     - y (um)
+     - Edge
+     - West margin
+     - Channel
+     - East margin
    * - ``VDD``
-     - 14.88, 1,448.16, 2,881.44
-     - 6.00 (south), 2,178.96 (north)
+     - south
+     - 17.38, 0 to 27.38, 11.00
+     - 1,450.66, 0 to 1,460.66, 11.00
+     - 2,868.94, 0 to 2,878.94, 11.00
    * - ``VSS``
-     - 14.88, 1,448.16, 2,881.44
-     - 36.18 (south), 2,209.14 (north)
+     - south
+     - 2.38, 0 to 12.38, 41.18
+     - 1,435.66, 0 to 1,445.66, 41.18
+     - 2,883.94, 0 to 2,893.94, 41.18
+   * - ``VDD``
+     - north
+     - 2.38, 2,173.96 to 12.38, 2,215.08
+     - 1,435.66, 2,173.96 to 1,445.66, 2,215.08
+     - 2,883.94, 2,173.96 to 2,893.94, 2,215.08
+   * - ``VSS``
+     - north
+     - 17.38, 2,204.14 to 27.38, 2,215.08
+     - 1,450.66, 2,204.14 to 1,460.66, 2,215.08
+     - 2,868.94, 2,204.14 to 2,878.94, 2,215.08
+
+Sign-off's drop analysis feeds each rail at its six taps, 5.5 um in from the
+die edge, which is where the chip's ring joins them. Up to release 1.0 the
+inner taps of each edge stood behind the outer strap and could be reached
+only at the strap ends; release 1.1 carries them out to the edge as above.
 
 Current per tap
 ---------------
 
-Sign-off's power check on ``henan_rx-final-9`` gives 280.93 mW at full load,
-SRAMs and partitions included (its parts are in Results). At 1.2 V that is
-234.1 mA per rail. We give the current per tap as that current divided among
-the six taps of a rail, which assumes that they share it evenly, because the
-drop analysis does not report the current of each source.
+``make check-tap-current`` reads sign-off's drop analysis of
+``henan_rx-final-10`` at full load (280.9 mW, 234.1 mA per rail) and sums
+the current into each tap. It then holds every TopMetal2 and TopMetal1
+segment near the edges and on the taps, and every TopVia2 cut there, to the
+technology LEF's ``DCCURRENTDENSITY`` at 1.25 times full load. It passes.
 
-.. list-table:: Supply current at full load (sign-off of ``henan_rx-final-9``, current per tap an estimate)
+.. list-table:: Current per tap at full load and at 1.25 x full load, mA (``make check-tap-current`` on ``henan_rx-final-10``)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 16 14 14 14 14 14 14
 
-   * - Figure
-     - Full load
-     - 1.25 x full load
-   * - power, both rails
-     - 280.93 mW
-     - 351.16 mW
-   * - current per rail
-     - 234.1 mA
-     - 292.6 mA
-   * - current per tap, an even share of six
-     - 39.0 mA
-     - 48.8 mA
-   * - largest current in one grid segment, ``VDD`` / ``VSS``
-     - 24.8 / 23.9 mA
-     -
+   * - Rail, edge
+     - West
+     - 1.25 x
+     - Channel
+     - 1.25 x
+     - East
+     - 1.25 x
+   * - ``VDD`` south
+     - 31.6
+     - 39.4
+     - 31.2
+     - 38.9
+     - 47.1
+     - 58.8
+   * - ``VDD`` north
+     - 35.0
+     - 43.8
+     - 55.4
+     - 69.3
+     - 33.8
+     - 42.3
+   * - ``VSS`` south
+     - 33.3
+     - 41.6
+     - 52.6
+     - 65.8
+     - 33.6
+     - 42.0
+   * - ``VSS`` north
+     - 41.8
+     - 52.2
+     - 47.8
+     - 59.7
+     - 25.1
+     - 31.4
 
-The technology LEF allows 16 mA per um of TopMetal2 width on average, so a
-10 um tap carries 160 mA. The static drop that the taps give is in Results.
+.. list-table:: Worst current density at 1.25 x full load (same run)
+   :header-rows: 1
+   :widths: 20 40 20 20
 
-The inner taps
---------------
+   * - Layer
+     - Where
+     - Density
+     - LEF limit
+   * - TopMetal2
+     - ``VDD`` north channel tap, 55.4 mA over 10 um
+     - 6.93 mA/um
+     - 16 mA/um
+   * - TopVia2
+     - one ``VDD`` cut at (1,467.96, 9.17) um
+     - 4.57 mA
+     - 10 mA a cut
+   * - TopMetal1
+     - ``VSS`` feed strap at x = 1,457.54 um, north
+     - 3.86 mA/um
+     - 15 mA/um
 
-At each edge the outer strap of one rail runs the whole width of the block
-between the die edge and the other rail's taps. On the south edge that is the
-``VDD`` strap (y = 1.00 to 26.00 um) in front of the ``VSS`` taps, and on the
-north edge the ``VSS`` strap (y = 2,189.14 to 2,214.14 um) in front of the
-``VDD`` taps. TopMetal2 is the top metal, so a chip ring cannot reach
-those inner taps across the outer strap. Their straps come out only where
-they meet the west and east edges (x = 0 and 2,896.32 um), next to the outer
-taps.
-
-Sign-off fed all six taps of each rail as ideal sources, and the drop
-figures in Results hold only for that feed. A chip that feeds the inner
-rail of an edge only at the strap ends must have the block's drop analysed
-again with those points as its sources.
+The narrow feed is also why the top's static drop rose in release 1.1 (see
+Results): each tap is 10 um wide, where the drop analysis of release 1.0
+fed 25 um of each edge strap.
 
 Timing exceptions
 =================
@@ -409,6 +467,58 @@ Top ``henan_rx``
 The two clock crossings of ``func.sdc:99`` to ``103`` also cover the scan
 hops where a chain passes between the domains. Those paths are false in
 function mode anyway, since ``scan_en`` is held at 0.
+
+Release 1.1
+-----------
+
+The tables count the release 1.0 netlists. On release 1.1's
+(``ldpc_dec-final-7`` and ``henan_rx-final-10``) ``make exceptions`` finds
+the same lines, and only these counts move, because every input now has an
+antenna diode beside its first gate and the reset nets lost the diodes that
+antenna repair had put on them:
+
+.. list-table:: Counts that moved in release 1.1 (each line in func and mbist alike unless a mode is named)
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Line
+     - Release 1.0
+     - Release 1.1
+     - Why
+   * - ``ldpc_dec`` ``func.sdc:55``
+     - 3
+     - 4
+     - the diode on ``rst_n``
+   * - ``ldpc_dec`` ``shift.sdc:49``
+     - 181
+     - 182
+     - the diode on ``rst_n``
+   * - ``henan_rx`` ``func.sdc:88``
+     - 11
+     - 7
+     - one diode on ``rst_n`` in place of five
+   * - ``henan_rx`` ``func.sdc:90``
+     - 6
+     - 7
+     - the diode on ``apb_presetn``
+   * - ``henan_rx`` ``func.sdc:92``
+     - 27
+     - 28
+     - the diode on ``jtag_trst_n``
+   * - ``henan_rx`` ``func.sdc:100`` and ``101``, ``apb_pclk`` to ``clk``
+     - 230
+     - 231
+     - one more scan-chain hop between the domains (19), from the
+       rebuild's stitching
+   * - ``henan_rx`` ``func.sdc:102`` and ``103``, ``clk`` to ``apb_pclk``
+     - 55
+     - 56
+     - one more scan-chain hop (19)
+   * - ``henan_rx`` ``shift.sdc:56``, from ``rst_n``, ``apb_presetn``,
+       ``jtag_trst_n``
+     - 1,861, 50, 69
+     - 1,857, 51, 70
+     - five diodes on ``rst_n`` in place of nine, one each on the others
 
 Sign-off's totals
 -----------------
@@ -835,7 +945,7 @@ netlist, the SPEF and the shift-mode SDC. ``write_timing_model`` gives
 netlist has no supply connections, so a tool that reads both may warn about
 two unconnected inputs.
 
-.. list-table:: Read-back of the views of ``ldpc_dec-final-6`` and ``henan_rx-final-9`` (``make handoff-check``)
+.. list-table:: Read-back of the views of ``ldpc_dec-final-7`` and ``henan_rx-final-10`` (``make handoff-check``)
    :header-rows: 1
    :widths: 22 22 56
 
@@ -851,12 +961,12 @@ two unconnected inputs.
      - all pass: an arc at every output, the netlist's ports
    * - netlist
      - OpenSTA
-     - both link with every leaf cell in a Liberty view (15,476 and 28,530
+     - both link with every leaf cell in a Liberty view (15,641 and 28,890
        leaf instances, SRAMs and partitions included)
    * - SPEF, three corners
      - OpenSTA
      - all pass: every net with a load is annotated. The drivers left out
-       (260 and 176) drive nothing
+       (260 and 175) drive nothing
    * - SDC, three modes
      - OpenSTA
      - all pass: only SDC commands, read without a warning, ``check_setup``
@@ -872,9 +982,11 @@ read.
 Results
 =======
 
-The sign-off figures below come from the release runs (``signoff run
---release``) on ``henan_rx-final-9`` and ``ldpc_dec-final-6``, whose
-figures equal those of the closing runs on the same databases. The voltage
+The sign-off figures below that name ``henan_rx-final-9`` or
+``ldpc_dec-final-6`` come from release 1.0's release runs (``signoff run
+--release``), whose figures equal those of the closing runs on the same
+databases. Those that name ``henan_rx-final-10`` or ``ldpc_dec-final-7``
+come from release 1.1's runs with ``--record``. The voltage
 map and the voltages of single grid nodes are read from the closing runs'
 IR results.
 
@@ -994,6 +1106,18 @@ partition, that is 1.25% and 0.75% at 1.25 times full load.
      - 12.936 mV, 1.078%
      - 1.0%
      - ``clock_balance_81`` (1,993.88, 1,050.54)
+   * - ``henan_rx-final-10``
+     - ``VDD``
+     - 15.3 mV, 1.273%
+     - 19.1 mV, 1.591%
+     - 1.0%, **missed**
+     - ``clock_balance_19`` (2,081.24, 1,076.85)
+   * - ``henan_rx-final-10``
+     - ``VSS``
+     - 14.3 mV, 1.196%
+     - 17.9 mV, 1.495%
+     - 1.0%, **missed**
+     - ``clock_balance_173`` (2,100.44, 1,043.58)
    * - ``ldpc_dec-final-6``
      - ``VDD``
      - 0.707 mV, 0.059%
@@ -1009,7 +1133,16 @@ partition, that is 1.25% and 0.75% at 1.25 times full load.
 
 The top's worst points lie in the east half of the spine, midway between
 the north and south rows of taps, the place farthest from both. The
-partition's coordinates are its own.
+partition's coordinates are its own, and ``ldpc_dec-final-7`` gives the
+same figures as ``ldpc_dec-final-6``.
+
+Release 1.1 feeds the top where the chip's ring meets the taps, at the die
+edge, and each tap is 10 um wide. Release 1.0 was fed at the straps behind
+the taps, over 25 um of each strap. The top's drop rose by half and now
+misses its share of 1.0%, though the two levels' sum, 1.33% on ``VDD`` and
+1.42% on ``VSS`` at full load, stays within the specification's 1.6%
+(2% at 1.25 times full load). The miss is listed among the open items;
+wider taps would widen the feed. The sums below are release 1.0's.
 
 The drops of the two levels add, since the partition's grid is fed from
 the top's. We add the worst of each level per rail, which bounds the drop
@@ -1048,7 +1181,7 @@ partition sees at most 9.10 mV (0.759%) on ``VDD`` and 11.17 mV (0.931%) on
 .. figure:: ../runs/henan_rx-ir.png
    :width: 100%
 
-   Static voltage of the top's cells at full load on ``henan_rx-final-9``
+   Static voltage of the top's cells at full load on ``henan_rx-final-10``
    (sign-off's IR check, drawn by ``make ir-map``): ``VDD`` drop at the
    left and ``VSS`` rise at the right, on one mV scale, with the worst pin
    of each rail ringed. Bins that hold no pin of the top's own cells are
@@ -1069,7 +1202,7 @@ top, 3,525 of the 3,659 tie cells hold a reset pin high, on the flops that
 have no reset in the RTL and on the lockup latch. Fill, decap and well-tap
 cells are not counted.
 
-.. list-table:: Cells of ``ldpc_dec-final-6`` against its synthesized netlist
+.. list-table:: Cells of ``ldpc_dec-final-7`` against its synthesized netlist
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -1097,25 +1230,25 @@ cells are not counted.
      - 1,469
      - 24,008.1
      - 0
-     - 0
+     - 0.0
    * - repair buffers
      - 1,917
      - 19,125.6
      - 0
-     - 0
+     - 0.0
    * - antenna diodes
-     - 189
-     - 1,028.8
+     - 354
+     - 1,926.9
      - 0
-     - 0
+     - 0.0
    * - tie cells
      - 592
      - 4,296.5
      - 2
      - 14.5
    * - standard cells
-     - 15,472
-     - 356,415.3
+     - 15,637
+     - 357,313.4
      - 9,748
      - 228,790.4
    * - SRAMs
@@ -1124,12 +1257,12 @@ cells are not counted.
      - 4
      - 716,117.7
    * - fill, not counted
-     - 14,119
-     - 108,637.2
+     - 13,972
+     - 107,739.1
      -
      -
 
-.. list-table:: Cells of ``henan_rx-final-9`` against its synthesized netlist
+.. list-table:: Cells of ``henan_rx-final-10`` against its synthesized netlist
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -1140,12 +1273,12 @@ cells are not counted.
      - Area (um2)
    * - logic
      - 17,642
-     - 475,632.3
+     - 475,661.3
      - 17,645
      - 396,442.8
    * - clock tree
-     - 2,580
-     - 94,497.6
+     - 2,593
+     - 94,637.3
      - 174
      - 5,367.0
    * - of which clock gates
@@ -1154,28 +1287,28 @@ cells are not counted.
      - 174
      - 5,367.0
    * - hold buffers
-     - 736
-     - 12,047.6
+     - 949
+     - 15,533.1
      - 0
-     - 0
+     - 0.0
    * - repair buffers
-     - 3,100
-     - 32,067.7
+     - 3,084
+     - 31,891.7
      - 0
-     - 0
+     - 0.0
    * - antenna diodes
-     - 807
-     - 4,392.7
+     - 957
+     - 5,209.1
      - 0
-     - 0
+     - 0.0
    * - tie cells
      - 3,659
      - 26,555.6
      - 2
      - 14.5
    * - standard cells
-     - 28,524
-     - 645,193.4
+     - 28,884
+     - 649,488.1
      - 17,821
      - 401,824.3
    * - macros: four partitions and two sample SRAMs
@@ -1184,13 +1317,15 @@ cells are not counted.
      - 6
      - 5,223,528.4
    * - fill, not counted
-     - 39,331
-     - 337,079.2
+     - 38,946
+     - 332,784.5
      -
      -
 
-With the four copies of the partition, the block holds 90,412 standard
-cells (28,524 + 4 x 15,472) and 18 SRAMs.
+With the four copies of the partition, the block holds 91,432 standard
+cells (28,884 + 4 x 15,637) and 18 SRAMs. Release 1.0 held 90,412: the
+partition gained its 165 port diodes, and the top 150 diodes, 213 hold
+buffers and 13 clock buffers, less 16 repair buffers.
 
 Estimates
 =========
