@@ -15,7 +15,7 @@ This is release 1.1. The partition's final database ``ldpc_dec-final-7``
 (built at ``0461247``) gives SIGNOFF PASS in its closing run and again in
 its release run with ``--release``, where 30 checks pass. The top's final
 database ``henan_rx-final-10`` was built by make at ``d0c7cf3``;
-its sign-off run with ``--record`` from a clean checkout of ``8a8fde6`` passed every check that had finished when these notes were written (all but DRC and mutants) except the static drop, which, fed at the taps where they meet the die edge, misses the top's share of 1.0% (see Results). The top is therefore not signed off for release 1.1. Release 1.1 adds a diode beside the first gate of
+its sign-off run with ``--record`` from a clean checkout of ``8a8fde6`` passed every check that had finished when these notes were written (all but mutants) except the static drop, which, fed at the taps where they meet the die edge, misses the top's share of 1.0% (see Results). The top is therefore not signed off for release 1.1. Release 1.1 adds a diode beside the first gate of
 each partition input and at each output pin, antenna figures in both
 LEFs, and supply taps that meet the die edge (``runs/closure-4.rst``).
 Figures that name ``ldpc_dec-final-6`` or ``henan_rx-final-9`` come from

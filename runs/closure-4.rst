@@ -141,9 +141,9 @@ PASS with ``--release``, 30 checks with the lock and record compared.
 
 The top ran ``signoff run --record`` on ``henan_rx-final-10`` from a clean
 checkout of ``8a8fde6`` (-j 11): when this record was written it had
-finished every check but DRC and mutants. Every timing, clock,
-electrical, crossing, grid, antenna, LVS, power, bench and gate-level
-check passed; the clock
+finished every check but mutants. Every timing, clock, electrical,
+crossing, grid, antenna, DRC, LVS, power, bench and gate-level check
+passed; the clock
 slew that failed ``henan_rx-final-10t`` is within the bar. The drop misses
 the top's share::
 
@@ -251,7 +251,7 @@ the ECO.
 Not done
 --------
 
-- The top's record run had not finished DRC and mutants when this landed,
+- The top's record run had not finished its mutants check when this landed,
   so ``runs/signoff.csv`` keeps release 1.0's top figures, and no
   ``--release`` run of the top was made for release 1.1.
 - Neither level was rebuilt from an empty build folder for this release.

@@ -23,7 +23,7 @@ was built by make from committed scripts (`runs/closure-4.rst`).
   passed in the whole run that renewed its record, and **SIGNOFF PASS**
   with `--release` from a clean checkout of `cd49e8f` (30 checks): setup
   +0.494 ns, hold +0.051 ns, 64.96 mW with the decoder iterating.
-- `henan_rx-final-10` (built at `d0c7cf3`), on those views: **not signed off**. Its whole run with `--record` from a clean checkout of `8a8fde6` passed every check it had finished when this landed (timing 60 of 60, clocks 27 of 27, electrical, crossings 16 of 16, antenna, grid, LVS, power, bench 17 of 17, gate-level simulation 24 of 24) but the static drop: fed where the chip's ring meets the new taps at the die edge, it is 1.27% on VDD and 1.20% on VSS against the top's share of 1.0% (`tb/pending`). DRC and mutants were still running, so `runs/signoff.csv` keeps release 1.0's top figures.
+- `henan_rx-final-10` (built at `d0c7cf3`), on those views: **not signed off**. Its whole run with `--record` from a clean checkout of `8a8fde6` passed every check it had finished when this landed (timing 60 of 60, clocks 27 of 27, electrical, crossings 16 of 16, antenna, grid, DRC, LVS, power, bench 17 of 17, gate-level simulation 24 of 24) but the static drop: fed where the chip's ring meets the new taps at the die edge, it is 1.27% on VDD and 1.20% on VSS against the top's share of 1.0% (`tb/pending`). Its mutants check was still running, so `runs/signoff.csv` keeps release 1.0's top figures.
 
 Release 1.0 was `ldpc_dec-final-6` and `henan_rx-final-9` (release runs
 from `67207df` and `7f02534`). The project's own checks on release 1.1 are listed in the table and in `runs/closure-4.rst`; the stricter antenna check misses on the top's GDS and the skew check misses by 9 ps at the fast corner. `tb/pending` lists what misses.
@@ -60,7 +60,7 @@ figures are recorded in `runs/signoff.csv`.
 | Top setup and hold | no violation | sign-off's slack check passes, 60 of 60 items, in every mode and corner; the flow's extraction reads setup +0.364 ns (slow) and hold +0.050 ns (fast), and flat timing +0.364 / +0.036 ns | whole `signoff run --record` on `henan_rx-final-10` (built at d0c7cf3), clean checkout of 8a8fde6 (`runs/closure-4.rst`) |
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
 | Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna check now reads the partition's antenna figures; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-7`, `henan_rx-eco-8`, `henan_rx-loads-7`, same run |
-| Top DRC and LVS | none | DRC not finished when this landed; LVS passed | same |
+| Top DRC and LVS | none | none; LVS passed | same |
 | Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | **missed**: 15.3 mV on VDD (1.273%) and 14.3 mV on VSS (1.196%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 1.33% / 1.42% at full load, 1.66% / 1.77% at 1.25 x against 2% (`tb/pending`); release 1.0 read 0.84% / 0.86% fed on the straps behind the taps | same |
 | Top port-register skew | within 0.5 ns of the mean (with macros) | clock checks passed, 27 of 27 items, port-register skew and clock slew within their bounds (figures in the run's report) | same |
 | Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass | same |
@@ -125,7 +125,7 @@ Closed:
   input (`make checks-reject`).
 
 Open:
-- The top is not signed off for release 1.1: with the supply fed at the die edge its static drop is 1.273% on VDD and 1.196% on VSS against its 1.0% share (the two levels' sum, 1.33% and 1.42%, is within the specification's 1.6% at full load). The new taps are 10 um wide, and the drop analysis now feeds each over a 10 by 10 um square where release 1.0 fed 25 um of strap; wider taps need the top's grid stage again (`tb/pending`, `runs/closure-4.rst`). Its sign-off run had not finished DRC and mutants when this landed, and its `--release` run was not run.
+- The top is not signed off for release 1.1: with the supply fed at the die edge its static drop is 1.273% on VDD and 1.196% on VSS against its 1.0% share (the two levels' sum, 1.33% and 1.42%, is within the specification's 1.6% at full load). The new taps are 10 um wide, and the drop analysis now feeds each over a 10 by 10 um square where release 1.0 fed 25 um of strap; wider taps need the top's grid stage again (`tb/pending`, `runs/closure-4.rst`). Its sign-off run had not finished its mutants check when this landed, and its `--release` run was not run.
 - `make check-antenna-strict` (a stricter copy of the kit's antenna deck,
   which gives no credit to a diode that only a higher metal joins) passes
   the partition's GDS and fails the top's: 4 gates on 2 nets, worst 334.3, at two hold cells on `u_dec1`'s outputs (16 gates on 8 nets,
