@@ -8,21 +8,7 @@ source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
 
-define_corners slow fast
-set corner_files {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-dict for {corner files} $corner_files {
-    lassign $files cell_corner sram_corner
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-    foreach master $macro_masters {
-        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
-    }
-    read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition}_$corner.lib
-}
-read_db $::env(INPUT)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/top_corners.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -44,11 +30,20 @@ set masters [placed_masters]
 set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
 set strap_space [dbu 5.0]
 set strap_width [dbu 25.0]
+set taps {}
+foreach net_name {VDD VSS} {
+    foreach pin [[[block] findBTerm $net_name] getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
 set straps {}
 foreach net_name {VDD VSS} {
     foreach wire [[[block] findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $topmetal2} {
+            if {![$box isVia] && [$box getTechLayer] eq $topmetal2 &&
+                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ni $taps} {
                 dict lappend straps [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax] $net_name $wire]
             }
         }
@@ -56,7 +51,9 @@ foreach net_name {VDD VSS} {
 }
 
 # Boxes that overlap in y form one strap, so that a second round finds the
-# straps already widened.
+# straps already widened. The taps are left out: each spans the edge's two
+# straps, and with them in, the edge's pair read as one strap and the next
+# pair was widened in its place.
 set rows {}
 foreach range [lsort -integer -index 0 [dict keys $straps]] {
     lassign $range y0 y1

@@ -13,21 +13,7 @@ source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
 
-define_corners slow fast
-set corner_files {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-dict for {corner files} $corner_files {
-    lassign $files cell_corner sram_corner
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-    foreach master $macro_masters {
-        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
-    }
-    read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition}_$corner.lib
-}
-read_db $::env(INPUT)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/top_corners.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set ::clock_tree_built 1
 read_constraints $::env(SHIFT_SDC_FILE)

@@ -3,21 +3,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 
-define_corners slow fast
-set corner_files {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-dict for {corner files} $corner_files {
-    lassign $files cell_corner sram_corner
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-    foreach master $macro_masters {
-        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
-    }
-    read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition}_$corner.lib
-}
-read_db $::env(INPUT)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/top_corners.tcl
 
 # A net that carries a port's name without being that port's net would be
 # merged with the port in the netlist and the DEF: the ECO's buffer on

@@ -7,21 +7,7 @@ source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
 
-define_corners slow fast
-set corner_files {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-dict for {corner files} $corner_files {
-    lassign $files cell_corner sram_corner
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
-    foreach master $macro_masters {
-        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
-    }
-    read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition}_$corner.lib
-}
-read_db $::env(INPUT)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/top_corners.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -31,14 +17,15 @@ if {![grt::have_routes]} {
 }
 read_corner_spef $::env(SPEF)
 
-# The ECO's rounds leave a pin over its limit where the repair sized a cell
-# on its pins' load alone: the shift round's hold repair put one delay cell
-# (hold11210, sg13g2_dlygate4sd3_1) at the root of the scan enable's tree,
-# where it met 0.34 pF of wire against its 0.30 once routed, took 2.4 ns
-# and left the shift path to the falling-edge jtag_tdo 0.23 ns short. A
-# delay cell has no larger size, so it keeps its delay towards the hold
-# paths, and a buffer beside it drives the wire. The same holds for an SRAM
-# output over its 0.06 pF (A_DOUT[63] of a sample SRAM at 0.065 pF).
+# The ECO's rounds can leave a pin over its limit where a repair sized a
+# cell on its pins' load alone. In the rounds of release 1.1 the shift
+# round's hold repair put a delay cell (hold11210, sg13g2_dlygate4sd3_1) at
+# the root of the scan enable's tree, where it met 0.34 pF of wire against
+# its 0.30 once routed; the third round cleared it. A delay cell has no
+# larger size, so such a cell keeps its delay towards the hold paths, and a
+# buffer beside it drives the wire. The same holds for an SRAM output over
+# its 0.06 pF: A_DOUT[63] of a sample SRAM stayed at 0.065 pF through three
+# rounds, and was the one pin that this stage buffered on henan_rx-final-10.
 proc capacitance_violators {} {
     set report $::stage_dir/capacitance.rpt
     sta::redirect_file_begin $report
@@ -72,7 +59,11 @@ foreach name [capacitance_violators] {
     set net [$iterm getNet]
     set load [net_load_pf $net [slow_scene]]
     lassign [$iterm getAvgXY] found x y
-    set index [llength $repaired]
+    # free names: the second pass finds the first pass's buffers
+    set index 0
+    while {[[block] findInst load_buffer_$index] ne "NULL" || [[block] findNet load_net_$index] ne "NULL"} {
+        incr index
+    }
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $load_buffer_cell] load_buffer_$index]
     set output [odb::dbNet_create [block] load_net_$index]
     foreach sink [$net getITerms] {

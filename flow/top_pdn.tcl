@@ -59,8 +59,10 @@ foreach {x0 x1} [list $west_x0 $west_x1 $east_x0 $east_x1] {
 # feed straps in the margins and channels
 set width [dict get $feed_strap width]
 set offset [expr {([dict get $feed_strap spacing] + $width) / 2}]
+# side of the column's centre on which each rail's feed strap stands
+set feed_side {VDD -1 VSS 1}
 dict for {name centre} $feed_columns {
-    foreach {net side} {VDD -1 VSS 1} {
+    dict for {net side} $feed_side {
         add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch $die_width -nets $net \
             -offset [expr {$centre + $side * $offset}] -number_of_straps 1
     }
@@ -95,6 +97,45 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Feed straps widened
+set column_edges [dict create \
+    margin_west [list 0.0 $west_x0] \
+    channel [list $west_x1 $east_x0] \
+    margin_east [list $east_x1 $die_width]]
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+set feed_width [dbu [dict get $feed_strap width]]
+set clearance [dict get $feed_strap clearance]
+set feed_report {}
+dict for {net_name side} $feed_side {
+    set wire [lindex [[[block] findNet $net_name] getSWires] 0]
+    foreach swire [[[block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $topmetal1 || [$box xMax] - [$box xMin] != $feed_width} {
+                continue
+            }
+            dict for {column edges} $column_edges {
+                lassign $edges x0 x1
+                if {[$box xMin] < [dbu $x0] || [$box xMax] > [dbu $x1]} {
+                    continue
+                }
+                if {$side < 0} {
+                    set outer [dbu [expr {$x0 + $clearance}]]
+                    if {$outer < [$box xMin]} {
+                        odb::dbSBox_create $wire $topmetal1 $outer [$box yMin] [$box xMax] [$box yMax] STRIPE
+                        lappend feed_report [format "%-4s %-12s %9.2f %9.2f" $net_name $column [um $outer] [um [$box xMax]]]
+                    }
+                } else {
+                    set outer [dbu [expr {$x1 - $clearance}]]
+                    if {$outer > [$box xMax]} {
+                        odb::dbSBox_create $wire $topmetal1 [$box xMin] [$box yMin] $outer [$box yMax] STRIPE
+                        lappend feed_report [format "%-4s %-12s %9.2f %9.2f" $net_name $column [um [$box xMin]] [um $outer]]
+                    }
+                }
+            }
+        }
+    }
+}
+
 # Taps at the die edge
 #
 # Each rail has three taps on the south edge and three on the north, in the
@@ -102,9 +143,13 @@ pdngen
 # an edge runs the whole width, and TopMetal2 is the top metal, so the
 # chip's ring could not reach the other rail's taps behind it. That strap is
 # therefore cut around each of those taps, and the inner rail's strap is
-# carried out to the edge through the gap. The cut goes on the side of the
-# column away from the die's centre, so that the outer rail's tap stays on
-# the long part of its strap. The pdngen pins at the strap ends are removed.
+# carried out to the edge through the gap. Each rail's tap stands over its
+# own TopMetal1 feed strap (VDD's west of the column's centre, VSS's east),
+# so that the cut never takes the outer strap's vias onto its feed strap:
+# with the cut on a fixed side of each column, two VDD taps on the south
+# edge and one VSS tap on the north lost them, and their current ran along
+# the edge strap to the spine's narrow straps. The pdngen pins at the strap
+# ends are removed.
 set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
 set die_top [$die yMax]
 set tap_offset [dbu 7.5]
@@ -128,8 +173,6 @@ foreach net_name {VDD VSS} {
     dict set straps $net_name south [lindex $found 0]
     dict set straps $net_name north [lindex $found end]
 }
-
-set cut_side {margin_west -1 channel -1 margin_east 1}
 
 # Shapes of one net on TopMetal2 lose the part inside x0..x1 over y0..y1,
 # and its vias onto TopMetal2 there go.
@@ -173,18 +216,52 @@ foreach edge {south north} {
     lassign [dict get $straps $outer $edge] outer_y0 outer_y1
     lassign [dict get $straps $inner $edge] inner_y0 inner_y1
     dict for {column centre} $feed_columns {
-        set x [expr {[dbu $centre] + [dict get $cut_side $column] * $tap_offset}]
+        set x [expr {[dbu $centre] + [dict get $feed_side $inner] * $tap_offset}]
         cut_topmetal2 $outer [expr {$x - $half - $tap_gap}] $outer_y0 [expr {$x + $half + $tap_gap}] $outer_y1
         if {$edge eq "south"} {
             dict set tap_boxes $inner $edge $column [list [expr {$x - $half}] 0 [expr {$x + $half}] $inner_y1]
         } else {
             dict set tap_boxes $inner $edge $column [list [expr {$x - $half}] $inner_y0 [expr {$x + $half}] $die_top]
         }
-        set x [expr {[dbu $centre] - [dict get $cut_side $column] * $tap_offset}]
+        set x [expr {[dbu $centre] + [dict get $feed_side $outer] * $tap_offset}]
         if {$edge eq "south"} {
             dict set tap_boxes $outer $edge $column [list [expr {$x - $half}] 0 [expr {$x + $half}] $outer_y1]
         } else {
             dict set tap_boxes $outer $edge $column [list [expr {$x - $half}] $outer_y0 [expr {$x + $half}] $die_top]
+        }
+    }
+}
+
+# A piece of an outer strap left beyond a cut with no via under it would
+# hang free, so it goes.
+foreach edge {south north} {
+    foreach net_name {VDD VSS} {
+        lassign [dict get $straps $net_name $edge] strap_y0 strap_y1
+        set vias {}
+        set pieces {}
+        foreach wire [[[block] findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box yMax] <= $strap_y0 || [$box yMin] >= $strap_y1} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    lappend vias [list [$box xMin] [$box xMax]]
+                } elseif {[$box getTechLayer] eq $topmetal2} {
+                    lappend pieces $box
+                }
+            }
+        }
+        foreach box $pieces {
+            set joined 0
+            foreach via $vias {
+                lassign $via vx0 vx1
+                if {$vx1 > [$box xMin] && $vx0 < [$box xMax]} {
+                    set joined 1
+                }
+            }
+            if {!$joined} {
+                odb::dbSBox_destroy $box
+            }
         }
     }
 }
@@ -215,6 +292,87 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# The inner rail's tap runs some 30 um from the die edge to its strap, over
+# its own feed strap, which pdngen ends at that strap. The feed strap is
+# carried on to the outer strap's edge, with vias up to the tap along the
+# way, so that the current enters TopMetal1 at the edge rather than crowd
+# through the tap's neck.
+set edge_y0 [expr {min([lindex [dict get $straps VDD south] 0], [lindex [dict get $straps VSS south] 0])}]
+set edge_y1 [expr {max([lindex [dict get $straps VDD north] 1], [lindex [dict get $straps VSS north] 1])}]
+set via_rows {}
+foreach net_name {VDD VSS} {
+    set wire [lindex [[[block] findNet $net_name] getSWires] 0]
+    set feed_boxes {}
+    set feed_vias {}
+    foreach swire [[[block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [$via getTopLayer] eq $topmetal2 && [$via getBottomLayer] eq $topmetal1} {
+                    lappend feed_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    if {[$box xMax] - [$box xMin] == $feed_width} {
+                        set feed_via $via
+                        lassign [$box getViaXY] via_x via_y
+                        set via_dx [expr {$via_x - [$box xMin]}]
+                        set via_dy [expr {$via_y - [$box yMin]}]
+                        set via_height [expr {[$box yMax] - [$box yMin]}]
+                    }
+                }
+            } elseif {[$box getTechLayer] eq $topmetal1 && [$box xMax] - [$box xMin] == $feed_width} {
+                lappend feed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    if {![info exists feed_via]} {
+        error "no via between a $net_name feed strap and TopMetal2"
+    }
+    dict for {edge columns} [dict get $tap_boxes $net_name] {
+        dict for {column box} $columns {
+            lassign $box tap_x0 tap_y0 tap_x1 tap_y1
+            foreach feed $feed_boxes {
+                lassign $feed fx0 fy0 fx1 fy1
+                if {$fx0 < $tap_x0 || $fx1 > $tap_x1 || $fy1 < $tap_y0 || $fy0 > $tap_y1} {
+                    continue
+                }
+                if {$edge eq "south"} {
+                    if {$fy0 > $edge_y0} {
+                        odb::dbSBox_create $wire $topmetal1 $fx0 $edge_y0 $fx1 $fy0 STRIPE
+                    }
+                    set starts {}
+                    for {set y0 $edge_y0} {$y0 + $via_height <= $tap_y1} {incr y0 $via_height} {
+                        lappend starts $y0
+                    }
+                } else {
+                    if {$fy1 < $edge_y1} {
+                        odb::dbSBox_create $wire $topmetal1 $fx0 $fy1 $fx1 $edge_y1 STRIPE
+                    }
+                    set starts {}
+                    for {set y1 $edge_y1} {$y1 - $via_height >= $tap_y0} {incr y1 -$via_height} {
+                        lappend starts [expr {$y1 - $via_height}]
+                    }
+                }
+                foreach y0 $starts {
+                    set y1 [expr {$y0 + $via_height}]
+                    set taken 0
+                    foreach other $feed_vias {
+                        lassign $other ox0 oy0 ox1 oy1
+                        if {$ox1 > $fx0 && $ox0 < $fx1 && $oy1 > $y0 && $oy0 < $y1} {
+                            set taken 1
+                        }
+                    }
+                    if {$taken} {
+                        continue
+                    }
+                    odb::dbSBox_create $wire $feed_via [expr {$fx0 + $via_dx}] [expr {$y0 + $via_dy}] STRIPE
+                    lappend feed_vias [list $fx0 $y0 $fx1 $y1]
+                    lappend via_rows [format "%-4s %-5s %-12s %9.2f %9.2f" $net_name $edge $column [um $y0] [um $y1]]
+                }
+            }
+        }
+    }
+    unset feed_via
+}
+
 # Every supply pin, those of the partitions and SRAMs too, must reach the taps.
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $stage_dir/$net.unconnected.rpt
@@ -223,6 +381,10 @@ foreach net {VDD VSS} {
 set report [open $stage_dir/taps.rpt w]
 puts $report "net  edge  column       layer       x0 (um)   y0 (um)   x1 (um)   y1 (um)"
 puts $report [join $tap_report "\n"]
+puts $report "\nwidened feed straps, x0 and x1 (um)"
+puts $report [join $feed_report "\n"]
+puts $report "\nvias between a tap and its feed strap (um)"
+puts $report [join $via_rows "\n"]
 close $report
 puts [exec cat $stage_dir/taps.rpt]
 

@@ -96,7 +96,7 @@ runs/henan_rx-route.png: $(henan_rx_DIR)/final/henan_rx.odb flow/picture.py
 $(henan_rx_DIR)/cts/inputs.sha: $(henan_rx_DIR)/place/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) constraints/henan_rx/shift.sdc $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_fast.lib $(PARTITION_VIEWS)/ldpc_dec_slow.latency \
-	    flow/top_cts.tcl flow/tree_steps.tcl flow/partition_latency.tcl flow/top_hold.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/top_cts.tcl flow/tree_steps.tcl flow/partition_latency.tcl flow/top_hold.tcl flow/top_corners.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 # Hold is repaired in sessions of its own with the fast corner loaded,
 # once a mode: the clock tree stage keeps to the slow corner, where the
@@ -125,7 +125,7 @@ $(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
 $(henan_rx_DIR)/eco/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_slow.latency flow/partition_latency.tcl \
-	    flow/extract.tcl flow/top_eco.tcl flow/top_eco_shift.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/scan_order.tcl flow/routed.tcl \
+	    flow/extract.tcl flow/top_eco.tcl flow/top_eco_shift.tcl flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/scan_order.tcl flow/routed.tcl \
 	    flow/load.tcl flow/levels/henan_rx.tcl $(henan_rx_SHIFT_SDC))
 
 $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
@@ -162,7 +162,7 @@ $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
 # limit gets a buffer beside it (flow/top_loads.tcl), on a fresh extraction
 $(henan_rx_DIR)/loads/inputs.sha: $(henan_rx_DIR)/eco/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
-	    flow/extract.tcl flow/top_loads.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl \
+	    flow/extract.tcl flow/top_loads.tcl flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl \
 	    flow/levels/henan_rx.tcl)
 
 # It runs twice, the second time on the first's wires, so that the hold
@@ -182,7 +182,7 @@ $(henan_rx_DIR)/loads/henan_rx.odb: $(henan_rx_DIR)/loads/inputs.sha
 # fill, final database, DEF, netlist and extracted timing
 $(henan_rx_DIR)/final/inputs.sha: $(henan_rx_DIR)/loads/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
-	    flow/top_finish.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/top_finish.tcl flow/top_corners.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/final/henan_rx.odb: $(henan_rx_DIR)/final/inputs.sha
 	$(call top_openroad,flow/top_finish.tcl,final,$(henan_rx_DIR)/loads/henan_rx.odb)
