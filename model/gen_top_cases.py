@@ -74,6 +74,15 @@ ABORT_RESET_COUNT = 200
 # Seed of the pool case's burst with a quiet change
 QUIET_SEED = 1
 
+# Workload carriers, antenna 0 first. The guard case moves antenna 0's burst
+# to carrier 9, whose pilot is then found first, and adds a lone pilot on
+# carrier 12, found by its job at count GUARD_JOB.
+WORKLOAD_CARRIERS = (2, 16 + 7, 32 + 12, 48 + 13)
+GUARD_BURST_CARRIERS = (9, 16 + 7, 32 + 12, 48 + 13)
+GUARD_CARRIER = 12
+GUARD_JOB = 1228
+GUARD_ALIGNMENT = 16
+
 
 # Bench noise
 
@@ -550,23 +559,55 @@ def decodable_burst(scenario, rng, carrier, start, snr_db, freq_hz, rate_units, 
     raise AssertionError("no burst on carrier %d decodes" % carrier)
 
 
-def workload_case():
+def workload_bursts(name, carriers=WORKLOAD_CARRIERS):
     """Four bursts, one per antenna, ending in the same symbol period and decoded with 31
     iterations. Their payloads start at the four lanes of a ring word, at 4 dB with a 20 Hz
     residual and a Doppler rate midway between grid points. The carriers start late by
     0 to 3 frames, so that their pilots sit at different counts but end together."""
     rng = np.random.default_rng(21)
-    scenario = Scenario("workload", samples=40 + 3 + rx.BURST_SYMBOLS + 8, noise_seed=0x3011,
+    scenario = Scenario(name, samples=40 + 3 + rx.BURST_SYMBOLS + 8, noise_seed=0x3011,
                         noise_gain=1, max_iter=31, early_stop=False)
-    for lane, carrier in enumerate((2, 16 + 7, 32 + 12, 48 + 13)):
+    for lane, carrier in enumerate(carriers):
         scenario.late[carrier] = 3 - lane
         decodable_burst(scenario, rng, carrier, 40 + lane, 4.0, 20.0, 0)
+    return scenario
+
+
+def workload_frames(scenario):
     scenario.search()
     bursts = open_slots(scenario)
     if len(bursts) != 4:
-        raise AssertionError("workload: %d bursts opened" % len(bursts))
+        raise AssertionError("%s: %d bursts opened" % (scenario.name, len(bursts)))
     expect_frames(scenario, bursts)
     scenario.decode_cycles = scenario.max_iter * ldpc.ITERATION_CYCLES
+    return bursts
+
+
+def workload_case():
+    scenario = workload_bursts("workload")
+    workload_frames(scenario)
+    scenario.write()
+
+
+def guard_case():
+    """The workload's bursts, with antenna 0's on carrier 9 so that its pilot is found
+    first and it goes to decoder 0, and a lone pilot on antenna 0 that is found in the
+    frame after those bursts end, while decoders 1 to 3 are still loading. The pool run
+    plays the case twice and times the source so that the pilot's detection comes
+    within decoder 0's guard after its last word, so the pilot is lost each time."""
+    scenario = workload_bursts("guard", GUARD_BURST_CARRIERS)
+    _, code = random_codeword(np.random.default_rng(23))
+    pilot = rx.make_burst(code, 20.0, 0.0, 0.5, 10.0, 78)[:rx.PILOT_LENGTH]
+    lost = scenario.place(GUARD_CARRIER, GUARD_JOB - rx.WINDOW + GUARD_ALIGNMENT, pilot,
+                          FLAG_PILOT_ONLY | FLAG_LOST)
+    bursts = workload_frames(scenario)
+    if bursts[0]["carrier"] != GUARD_BURST_CARRIERS[0]:
+        raise AssertionError("guard: antenna 0's burst does not go to decoder 0")
+    found = [d for d in scenario.detections if d[2] == GUARD_CARRIER]
+    if [(count, alignment) for _, count, _, _, alignment, _ in found] != [(GUARD_JOB, GUARD_ALIGNMENT)]:
+        raise AssertionError("guard: the pilot is found at %r" % (found,))
+    lost["info"] = GUARD_JOB
+    scenario.expect["lost"] = 1
     scenario.write()
 
 
@@ -767,6 +808,7 @@ CASES = {
     "one_satellite": one_satellite_case,
     "abort": abort_case,
     "pool": pool_case,
+    "guard": guard_case,
 }
 
 
