@@ -179,13 +179,26 @@ $(henan_rx_DIR)/loads/henan_rx.odb: $(henan_rx_DIR)/loads/inputs.sha
 	    cp $(henan_rx_DIR)/loads/summary.rpt $(henan_rx_DIR)/loads/summary_$$pass.rpt; \
 	done
 
+# Diodes on the Metal2 of each gate that a partition output drives
+# (flow/top_antenna.tcl). It extracts into its own folder, since the scaled
+# SPEF copies are written beside the file read.
+$(henan_rx_DIR)/antenna/inputs.sha: $(henan_rx_DIR)/loads/henan_rx.odb FORCE
+	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
+	    flow/extract.tcl flow/top_antenna.tcl flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl \
+	    flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+
+$(henan_rx_DIR)/antenna/henan_rx.odb: $(henan_rx_DIR)/antenna/inputs.sha
+	$(call top_openroad,flow/extract.tcl,antenna,$(henan_rx_DIR)/loads/henan_rx.odb,SPEF=$(henan_rx_DIR)/antenna/routed.spef)
+	mv $(henan_rx_DIR)/antenna/openroad.log $(henan_rx_DIR)/antenna/extract.log
+	$(call top_openroad,flow/top_antenna.tcl,antenna,$(henan_rx_DIR)/loads/henan_rx.odb,SPEF=$(henan_rx_DIR)/antenna/routed.spef)
+
 # fill, final database, DEF, netlist and extracted timing
-$(henan_rx_DIR)/final/inputs.sha: $(henan_rx_DIR)/loads/henan_rx.odb FORCE
+$(henan_rx_DIR)/final/inputs.sha: $(henan_rx_DIR)/antenna/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
 	    flow/top_finish.tcl flow/top_corners.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/final/henan_rx.odb: $(henan_rx_DIR)/final/inputs.sha
-	$(call top_openroad,flow/top_finish.tcl,final,$(henan_rx_DIR)/loads/henan_rx.odb)
+	$(call top_openroad,flow/top_finish.tcl,final,$(henan_rx_DIR)/antenna/henan_rx.odb)
 
 # GDS: the DEF streamed with the cells', SRAMs' and partitions' own GDS.
 # The partition's GDS is the copy beside its views, so that a partition
@@ -202,7 +215,7 @@ $(henan_rx_DIR)/final/henan_rx.gds: $(henan_rx_DIR)/final/henan_rx.odb $(PARTITI
 	        $(henan_rx_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(abspath $(PARTITION_GDS))" \
 	    > $(henan_rx_DIR)/final/gds.log 2>&1 || { tail -n 20 $(henan_rx_DIR)/final/gds.log; exit 1; }
 
-.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-cts henan_rx-route henan_rx-eco henan_rx-loads henan_rx-final henan_rx-gds henan_rx-picture
+.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-cts henan_rx-route henan_rx-eco henan_rx-loads henan_rx-antenna henan_rx-final henan_rx-gds henan_rx-picture
 henan_rx-synth: $(henan_rx_DIR)/synth/henan_rx.v
 henan_rx-floorplan: $(henan_rx_DIR)/floorplan/henan_rx.odb
 henan_rx-pdn: $(henan_rx_DIR)/pdn/henan_rx.odb
@@ -211,6 +224,7 @@ henan_rx-cts: $(henan_rx_DIR)/cts/henan_rx.odb
 henan_rx-route: $(henan_rx_DIR)/route/henan_rx.odb
 henan_rx-eco: $(henan_rx_DIR)/eco/henan_rx.odb
 henan_rx-loads: $(henan_rx_DIR)/loads/henan_rx.odb
+henan_rx-antenna: $(henan_rx_DIR)/antenna/henan_rx.odb
 henan_rx-final: $(henan_rx_DIR)/final/henan_rx.odb
 henan_rx-gds: $(henan_rx_DIR)/final/henan_rx.gds
 henan_rx-picture: runs/henan_rx-place.png
