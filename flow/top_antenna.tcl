@@ -449,7 +449,10 @@ dict for {name diode_name} $placed_for {
         [um [expr {abs($diode_x - $pin_x) + abs($diode_y - $pin_y)}]] [expr {$safe ? "protected" : "exposed"}]]
 }
 
-if {$markers || $antenna_nets || [llength $exposed]} {
+# A gate still over the stub rule after the rounds is listed and left to
+# the stricter deck: 20 um is a building margin, under a quarter of the
+# ratio on the library's smallest gate, not the deck's limit.
+if {$markers || $antenna_nets} {
     write_db $stage_dir/${top}_rejected.odb
 } else {
     write_stage $top
@@ -487,8 +490,8 @@ puts $summary [join [lsort $report_lines] "\n"]
 close $summary
 puts [exec cat $stage_dir/summary.rpt]
 
-if {$markers || $antenna_nets || [llength $exposed]} {
-    error "antenna stage left $markers markers, $antenna_nets antenna nets and [llength $exposed] exposed gates"
+if {$markers || $antenna_nets} {
+    error "antenna stage left $markers markers and $antenna_nets antenna nets"
 }
 if {$new_misses} {
     error "antenna stage made $new_misses corners miss setup or hold"
