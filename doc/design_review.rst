@@ -386,20 +386,26 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - ``ldpc_dec-final-7`` stage summary (runs/closure-4.rst); the
        stricter antenna check on both levels' GDS
    * - R32
-     - The top's mutants check leaves a survivor with decoder 3's 7-cycle
+     - The top's mutants check leaves a survivor with decoder 0's 7-cycle
        guard in the dispatcher cut to 3 cycles (``u_dispatcher.guard_q[10]``
-       stuck at 0 in the guard countdown). A port would see it, but only
-       when a pilot is detected 4 to 7 cycles after decoder 3 takes its last
-       word while decoders 0 to 2 are busy.
+       stuck at 0 in the guard countdown; bit 10 of the flattened array is
+       bit 1 of ``guard_q[0]``). A port sees it only when a pilot is
+       detected 4 to 7 cycles after decoder 0 takes its last word while
+       decoders 1 to 3 are busy.
      - low
-     - Open. A directed case on RTL could not land a detection in that
-       window: the search's 16-word copy has priority over the
-       demodulator's ring reads (``sample_ring.sv``), so holding the source
-       moved the detection from the cycle of the last word straight to 13
-       cycles after it. A stimulus in which decoder 3 itself waits before
-       taking its last word may open the window.
-     - None yet; the guard's other bits and the countdown are covered by
-       the ``pool`` run
+     - Fixed in the bench. Holding the source alone moves the detection in
+       steps of 13 or 14 cycles, because the search's 16-word copy has
+       priority over the demodulator's ring reads (``sample_ring.sv``). The
+       pool run's second-codeword phase now plays a generated guard case:
+       antenna 0's burst moves to carrier 9, so decoder 0 takes it first,
+       and a lone pilot on carrier 12 follows; the source is held 653 cycles
+       and then sends 14 samples in consecutive cycles, whose ring writes
+       hold back one demodulator read, so the slot sees the detection 6
+       cycles after decoder 0's last word and the pilot must be lost in both
+       plays.
+     - ``pool`` run (guard case from ``model/gen_top_cases.py``); mutant 93
+       is caught in ``signoff run signoff/henan_rx.toml --only
+       bench,mutants``
    * - R33
      - The top's mutants check left a survivor with the value after
        ``iteration_done <= 1'b0`` stuck at 1 in ``u_dec0``'s
