@@ -304,11 +304,15 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        first gate of each input and at each output pin, its LEF carries
        antenna figures, and the top's route and ECO repair antennas within
        the 10% margin and give diodes to the input ports and to new cells
-       on partition outputs. Two nets remain, at hold cells on ``u_dec1``'s
-       outputs (334.3 and 225.3).
-     - ``make check-antenna-strict`` on ``ldpc_dec-final-7`` (passes) and
-       ``henan_rx-final-10`` (2 nets, a miss listed in ``tb/pending``),
-       runs/closure-4.rst
+       on partition outputs. A top stage (``flow/top_antenna.tcl``) gives
+       each gate that a partition output drives a diode on its own Metal2,
+       which cleared the two nets left on ``henan_rx-final-10`` (334.3 and
+       225.3). On the rebuilt top one net remains, the other way across the
+       edge: 853.6 from Metal4 up at ``hold3650`` inside ``u_dec1``, behind
+       its ``llr_data[31]`` pin.
+     - ``make check-antenna-strict`` on ``ldpc_dec-final-7`` (passes),
+       ``henan_rx-final-10`` (2 nets) and ``henan_rx-final-11`` (1 net, a
+       miss listed in ``tb/pending``), runs/closure-4.rst, runs/closure-5.rst
    * - R27
      - The top's mutants check leaves a survivor with the reset of the
        CORDIC angle register ``u_burst_demod.u_cordic.z`` removed
@@ -418,3 +422,20 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        early and the packet ends with ``tuser`` 0 instead of 1.
      - ``pool`` run of the top bench, on the mutated netlist with this
        mutant selected (it fails there and passes without it)
+   * - R34
+     - The plan widens the west and east margins if the top's drop
+       analysis does not conduct through the partitions' pins, but the
+       outline is fixed at RTL freeze (6.416 mm2), and the die cannot grow
+       in x without a wider margin or channel. With the taps at the die
+       edge, ``henan_rx-final-10`` read 1.273% / 1.196% against the top's
+       1.0% share at the frozen outline, and ``henan_rx-final-11`` met the
+       share (0.754% / 0.725%) only with margins of 45.6 um and a die of
+       6.486 mm2, over the outline goal.
+     - high
+     - Open. The grid faults behind most of the first miss are fixed (the
+       cut over the outer rail's own feed strap, and the ECO widening the
+       wrong straps). The next build returns to the frozen outline with
+       those fixes, TopMetal2 straps of 16 um and feed straps as wide as
+       the 29.76 um columns allow, which the estimates put at about 0.95%.
+     - sign-off's goals and ir checks on ``henan_rx-final-10`` and
+       ``henan_rx-final-11``, runs/closure-5.rst

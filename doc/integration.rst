@@ -3,7 +3,7 @@ Henan-RX integration notes
 ==========================
 
 Henan-RX is delivered to the chip as one hard block, ``henan_rx``, a
-2,896.32 x 2,215.08 um rectangle in IHP SG13G2 that holds the receiver's own
+2,928.00 x 2,215.08 um rectangle in IHP SG13G2 that holds the receiver's own
 logic, its two sample SRAMs and four copies of the hardened decoder partition
 ``ldpc_dec``. The chip sees it through the views that ``make handoff`` writes:
 GDS, an abstract LEF, Liberty at three corners, the netlist, SPEF at three
@@ -14,13 +14,22 @@ specified in *Henan-RX ports and registers*, and the design in the
 This is release 1.1. The partition's final database ``ldpc_dec-final-7``
 (built at ``0461247``) gives SIGNOFF PASS in its closing run and again in
 its release run with ``--release``, where 30 checks pass. The top's final
-database ``henan_rx-final-10`` was built by make at ``d0c7cf3``;
-its sign-off run with ``--record`` from a clean checkout of ``8a8fde6`` passed every check that had finished when these notes were written (all but mutants) except the static drop, which, fed at the taps where they meet the die edge, misses the top's share of 1.0% (see Results). The top is therefore not signed off for release 1.1. Release 1.1 adds a diode beside the first gate of
-each partition input and at each output pin, antenna figures in both
-LEFs, and supply taps that meet the die edge (``runs/closure-4.rst``).
+database ``henan_rx-final-11`` was built by make at ``fabb2ca``; its
+sign-off run with ``--record`` from a clean checkout of ``8353dfb`` passed
+29 checks, the static drop among them, and failed the die-area goal: its
+margins were widened to 45.6 um to feed the taps, and the die is
+2,928.00 x 2,215.08 um against the 2,896.32 x 2,215.08 um fixed at RTL
+freeze. The top is therefore not signed off for release 1.1, and the
+outline above may return to 2,896.32 um in the next build.
+Release 1.1 adds a diode beside the first gate of each partition input and
+at each output pin, antenna figures in both LEFs, supply taps that meet the
+die edge with a grid that feeds them, and a stage that gives each gate that
+a partition output drives a diode on its own Metal2 (``runs/closure-4.rst``,
+``runs/closure-5.rst``).
 Figures that name ``ldpc_dec-final-6`` or ``henan_rx-final-9`` come from
-release 1.0 and were not measured again on release 1.1; the others come
-from the databases of release 1.1, the sign-off runs and the project's own
+release 1.0 and were not measured again on release 1.1, and those that
+name ``henan_rx-final-10`` come from release 1.1's first top, which the
+rebuild replaced; the others come from the databases of release 1.1, the sign-off runs and the project's own
 checks made on them, or the views written from them.
 
 .. figure:: ../runs/ldpc_dec-route.png
@@ -37,7 +46,7 @@ signal pins sit on three edges, grouped by interface, and the north edge has
 none. Each pin is a 0.2 x 0.8 um rectangle on a routing track, reaching
 0.8 um into the block.
 
-.. list-table:: Outline and pins of ``henan_rx`` (LEF of ``henan_rx-final-9``)
+.. list-table:: Outline and pins of ``henan_rx`` (LEF of ``henan_rx-final-11``)
    :header-rows: 1
    :widths: 12 40 10 14 24
 
@@ -57,13 +66,13 @@ none. Each pin is a 0.2 x 0.8 um rectangle on a routing track, reaching
        ``m_axis_tlast``, ``m_axis_tuser``, ``irq``, ``scan_out[27:0]``
      - 97
      - Metal3, 0.84 um pitch
-     - x = 2,896.32, y = 1,067.22 to 1,147.86
+     - x = 2,928.00, y = 1,067.22 to 1,147.86
    * - south
      - ``apb_*`` with ``apb_pclk`` and ``apb_presetn``, ``jtag_tck``,
        ``jtag_trst_n``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
      - 88
      - Metal2 and Metal4, 0.48 um pitch
-     - y = 0, x = 1,438.08 to 1,458.72
+     - y = 0, x = 1,453.92 to 1,474.56
    * - north
      - none
      - 0
@@ -80,7 +89,7 @@ Blockages
 ---------
 
 The abstract LEF obstructs the whole outline, from (0, 0) to
-(2,896.32, 2,214.14) um, on every layer from Metal1 to TopMetal2. The block
+(2,928.00, 2,215.08) um, on every layer from Metal1 to TopMetal2. The block
 routes signals on Metal1 to Metal5 up to its edge, uses TopMetal1 for its own
 grid and the partitions' supply pins, and covers the die with TopMetal2
 power straps, so the chip can route nothing over it. Pins are reached from
@@ -105,19 +114,23 @@ Power
 =====
 
 The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. Its grid
-ends in TopMetal2 straps, 10 um wide, that run east to west across the
+ends in TopMetal2 straps, 16 um wide, that run east to west across the
 whole width and alternate between the rails, ``VDD`` first at the south
-edge and ``VSS`` last at the north edge. Supply enters at six taps per rail,
-three on the south edge and three on the north, in the west margin, the
-middle channel and the east margin. Each tap is a supply pin of the LEF, a
-10 um wide rectangle of TopMetal2 that meets the die edge, so the chip's ring
-joins it at the edge on TopMetal2.
+edge and ``VSS`` last at the north edge. The two straps of each edge are
+widened to 25 um. TopMetal1 feed straps, one of each rail, run the full
+height in the west margin, the middle channel and the east margin; in the
+margins, which are 45.6 um wide for this reason, each is 15.9 um wide, and
+in the 29.76 um channel 8 um. Supply enters at six taps per rail, three on
+the south edge and three on the north, one over each feed strap. Each tap
+is a supply pin of the LEF, a 10 um wide rectangle of TopMetal2 that meets
+the die edge, so the chip's ring joins it at the edge on TopMetal2.
 
 The outer strap of each edge would stand between the die edge and the other
 rail's taps, so it is cut around each of them, 3 um clear on either side,
-and the inner rail's strap is carried out to the edge through the gap. The
-cut lies on the side of each column away from the die's centre, so that each
-outer tap stays on the long part of its strap.
+and the inner rail's strap is carried out to the edge through the gap. Under
+that part of an inner tap its feed strap is carried on to the outer strap's
+edge and joined to the tap by vias, so the current enters TopMetal1 at the
+edge.
 
 .. list-table:: Supply taps, TopMetal2 rectangles of the LEF (x0, y0 to x1, y1 in um)
    :header-rows: 1
@@ -130,24 +143,24 @@ outer tap stays on the long part of its strap.
      - East margin
    * - ``VDD``
      - south
-     - 17.38, 0 to 27.38, 11.00
-     - 1,450.66, 0 to 1,460.66, 11.00
-     - 2,868.94, 0 to 2,878.94, 11.00
+     - 10.30, 0 to 20.30, 17.00
+     - 1,451.50, 0 to 1,461.50, 17.00
+     - 2,892.70, 0 to 2,902.70, 17.00
    * - ``VSS``
      - south
-     - 2.38, 0 to 12.38, 41.18
-     - 1,435.66, 0 to 1,445.66, 41.18
-     - 2,883.94, 0 to 2,893.94, 41.18
+     - 25.30, 0 to 35.30, 47.09
+     - 1,466.50, 0 to 1,476.50, 47.09
+     - 2,907.70, 0 to 2,917.70, 47.09
    * - ``VDD``
      - north
-     - 2.38, 2,173.96 to 12.38, 2,215.08
-     - 1,435.66, 2,173.96 to 1,445.66, 2,215.08
-     - 2,883.94, 2,173.96 to 2,893.94, 2,215.08
+     - 10.30, 2,167.84 to 20.30, 2,215.08
+     - 1,451.50, 2,167.84 to 1,461.50, 2,215.08
+     - 2,892.70, 2,167.84 to 2,902.70, 2,215.08
    * - ``VSS``
      - north
-     - 17.38, 2,204.14 to 27.38, 2,215.08
-     - 1,450.66, 2,204.14 to 1,460.66, 2,215.08
-     - 2,868.94, 2,204.14 to 2,878.94, 2,215.08
+     - 25.30, 2,197.93 to 35.30, 2,215.08
+     - 1,466.50, 2,197.93 to 1,476.50, 2,215.08
+     - 2,907.70, 2,197.93 to 2,917.70, 2,215.08
 
 Sign-off's drop analysis feeds each rail at its six taps, 5.5 um in from the
 die edge, which is where the chip's ring joins them. Up to release 1.0 the
@@ -158,12 +171,13 @@ Current per tap
 ---------------
 
 ``make check-tap-current`` reads sign-off's drop analysis of
-``henan_rx-final-10`` at full load (280.9 mW, 234.1 mA per rail) and sums
-the current into each tap. It then holds every TopMetal2 and TopMetal1
-segment near the edges and on the taps, and every TopVia2 cut there, to the
-technology LEF's ``DCCURRENTDENSITY`` at 1.25 times full load. It passes.
+``henan_rx-final-11`` at full load (280.9 mW, 236.0 mA on ``VDD`` and
+234.8 mA on ``VSS``) and sums the current into each tap. It then holds
+every TopMetal2 and TopMetal1 segment near the edges and on the taps, and
+every TopVia2 cut there, to the technology LEF's ``DCCURRENTDENSITY`` at
+1.25 times full load. It passes.
 
-.. list-table:: Current per tap at full load and at 1.25 x full load, mA (``make check-tap-current`` on ``henan_rx-final-10``)
+.. list-table:: Current per tap at full load and at 1.25 x full load, mA (``make check-tap-current`` on ``henan_rx-final-11``)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -175,33 +189,33 @@ technology LEF's ``DCCURRENTDENSITY`` at 1.25 times full load. It passes.
      - East
      - 1.25 x
    * - ``VDD`` south
-     - 31.6
-     - 39.4
-     - 31.2
-     - 38.9
-     - 47.1
-     - 58.8
+     - 22.4
+     - 28.0
+     - 46.8
+     - 58.5
+     - 43.6
+     - 54.5
    * - ``VDD`` north
-     - 35.0
-     - 43.8
-     - 55.4
-     - 69.3
-     - 33.8
-     - 42.3
+     - 36.0
+     - 45.0
+     - 50.2
+     - 62.7
+     - 37.1
+     - 46.3
    * - ``VSS`` south
-     - 33.3
-     - 41.6
-     - 52.6
-     - 65.8
-     - 33.6
-     - 42.0
+     - 34.9
+     - 43.7
+     - 47.5
+     - 59.4
+     - 34.7
+     - 43.4
    * - ``VSS`` north
-     - 41.8
-     - 52.2
-     - 47.8
-     - 59.7
-     - 25.1
-     - 31.4
+     - 46.6
+     - 58.2
+     - 44.9
+     - 56.1
+     - 26.2
+     - 32.8
 
 .. list-table:: Worst current density at 1.25 x full load (same run)
    :header-rows: 1
@@ -212,21 +226,17 @@ technology LEF's ``DCCURRENTDENSITY`` at 1.25 times full load. It passes.
      - Density
      - LEF limit
    * - TopMetal2
-     - ``VDD`` north channel tap, 55.4 mA over 10 um
-     - 6.93 mA/um
+     - ``VSS`` south channel tap, 38.3 mA over 10 um
+     - 4.78 mA/um
      - 16 mA/um
    * - TopVia2
-     - one ``VDD`` cut at (1,467.96, 9.17) um
-     - 4.57 mA
+     - the ``VSS`` north east tap's via, 26.2 mA over 32 cuts
+     - 1.02 mA
      - 10 mA a cut
    * - TopMetal1
-     - ``VSS`` feed strap at x = 1,457.54 um, north
-     - 3.86 mA/um
+     - ``VDD`` feed strap at x = 1,460.14 um, south
+     - 2.36 mA/um
      - 15 mA/um
-
-The narrow feed is also why the top's static drop rose in release 1.1 (see
-Results): each tap is 10 um wide, where the drop analysis of release 1.0
-fed 25 um of each edge strap.
 
 Timing exceptions
 =================
@@ -472,10 +482,12 @@ Release 1.1
 -----------
 
 The tables count the release 1.0 netlists. On release 1.1's
-(``ldpc_dec-final-7`` and ``henan_rx-final-10``) ``make exceptions`` finds
-the same lines, and only these counts move, because every input now has an
-antenna diode beside its first gate and the reset nets lost the diodes that
-antenna repair had put on them:
+(``ldpc_dec-final-7`` and ``henan_rx-final-11``) ``make exceptions`` finds
+the same lines, and only these counts move. Every input now has an antenna
+diode beside its first gate, and the reset nets lost the diodes that
+antenna repair had put on them. The counts between the clock domains
+follow the top's scan chains, which are stitched by location and changed
+with the rebuilt floorplan; they were not traced pin by pin.
 
 .. list-table:: Counts that moved in release 1.1 (each line in func and mbist alike unless a mode is named)
    :header-rows: 1
@@ -507,13 +519,20 @@ antenna repair had put on them:
      - the diode on ``jtag_trst_n``
    * - ``henan_rx`` ``func.sdc:100`` and ``101``, ``apb_pclk`` to ``clk``
      - 230
-     - 231
-     - one more scan-chain hop between the domains (19), from the
-       rebuild's stitching
+     - 225
+     - scan-chain hops between the domains
    * - ``henan_rx`` ``func.sdc:102`` and ``103``, ``clk`` to ``apb_pclk``
      - 55
-     - 56
-     - one more scan-chain hop (19)
+     - 50
+     - scan-chain hops between the domains
+   * - ``henan_rx`` ``func.sdc:100`` and ``101``, ``jtag_tck`` to ``clk``
+     - 6
+     - 4
+     - scan-chain hops between the domains
+   * - ``henan_rx`` ``func.sdc:102`` and ``103``, ``clk`` to ``jtag_tck``
+     - 28
+     - 26
+     - scan-chain hops between the domains
    * - ``henan_rx`` ``shift.sdc:56``, from ``rst_n``, ``apb_presetn``,
        ``jtag_trst_n``
      - 1,861, 50, 69
@@ -525,7 +544,9 @@ Sign-off's totals
 
 Sign-off reports as excepted endpoints the sum over the modes of the
 path exceptions' counts: 374 for ``ldpc_dec`` and 5,412 for ``henan_rx``
-in the release runs. The same sum over the tables gives 372 and 5,379.
+in release 1.0's release runs. The same sum over the tables gives 372 and
+5,379. Release 1.1's runs report 380 (``ldpc_dec-final-7``) and 5,344
+(``henan_rx-final-11``), where ``make exceptions`` sums 5,317 for the top.
 The difference lies in the false hold paths only. Sign-off gives each of
 them the count of its maximum-delay twin, while the tables leave out the
 pins that have no hold check.
@@ -945,7 +966,7 @@ netlist, the SPEF and the shift-mode SDC. ``write_timing_model`` gives
 netlist has no supply connections, so a tool that reads both may warn about
 two unconnected inputs.
 
-.. list-table:: Read-back of the views of ``ldpc_dec-final-7`` and ``henan_rx-final-10`` (``make handoff-check``)
+.. list-table:: Read-back of the views of ``ldpc_dec-final-7`` and ``henan_rx-final-11`` (``make handoff-check``)
    :header-rows: 1
    :widths: 22 22 56
 
@@ -961,12 +982,12 @@ two unconnected inputs.
      - all pass: an arc at every output, the netlist's ports
    * - netlist
      - OpenSTA
-     - both link with every leaf cell in a Liberty view (15,641 and 28,890
+     - both link with every leaf cell in a Liberty view (15,641 and 29,020
        leaf instances, SRAMs and partitions included)
    * - SPEF, three corners
      - OpenSTA
      - all pass: every net with a load is annotated. The drivers left out
-       (260 and 175) drive nothing
+       (260 and 181) drive nothing
    * - SDC, three modes
      - OpenSTA
      - all pass: only SDC commands, read without a warning, ``check_setup``
@@ -985,7 +1006,7 @@ Results
 The sign-off figures below that name ``henan_rx-final-9`` or
 ``ldpc_dec-final-6`` come from release 1.0's release runs (``signoff run
 --release``), whose figures equal those of the closing runs on the same
-databases. Those that name ``henan_rx-final-10`` or ``ldpc_dec-final-7``
+databases. Those that name ``henan_rx-final-11`` or ``ldpc_dec-final-7``
 come from release 1.1's runs with ``--record``. The voltage
 map and the voltages of single grid nodes are read from the closing runs'
 IR results.
@@ -1003,7 +1024,7 @@ the partition's own runs: busy with the decoder iterating, 35.14 mW of
 standard cells over its busy window below, and idle with its clock gated,
 0.51 mW over 332 to 29,542 ns of its ``+test=idle`` run.
 
-.. list-table:: Standard-cell power by workload (``make check-power-figures`` on ``henan_rx-final-9`` and ``ldpc_dec-final-6``, typical corner)
+.. list-table:: Standard-cell power by workload (``make check-power-figures`` on ``henan_rx-final-11`` and ``ldpc_dec-final-7``, typical corner)
    :header-rows: 1
    :widths: 14 24 10 13 13 13 13
 
@@ -1017,23 +1038,23 @@ standard cells over its busy window below, and idle with its clock gated,
    * - idle
      - ``+test=idle``, 560.0 us
      - 0
-     - 10.04 mW
+     - 9.65 mW
      - 2.03 mW
-     - 12.07 mW
-     - 7.5% (15%)
+     - 11.68 mW
+     - 7.2% (15%)
    * - one satellite
      - ``+test=one_satellite``, 79.7 us
      - 1
-     - 10.75 mW
+     - 10.36 mW
      - 36.67 mW
-     - 47.41 mW
-     - 29.3% (40%)
+     - 47.03 mW
+     - 29.2% (40%)
    * - full load
      - ``+test=workload``, 188.7 us
      - 4
-     - 20.97 mW
+     - 20.64 mW
      - 140.57 mW
-     - 161.54 mW
+     - 161.22 mW
      - 100%
 
 The check gives POWER FIGURES PASS. The SRAMs are left out of these figures,
@@ -1106,18 +1127,18 @@ partition, that is 1.25% and 0.75% at 1.25 times full load.
      - 12.936 mV, 1.078%
      - 1.0%
      - ``clock_balance_81`` (1,993.88, 1,050.54)
-   * - ``henan_rx-final-10``
+   * - ``henan_rx-final-11``
      - ``VDD``
-     - 15.3 mV, 1.273%
-     - 19.1 mV, 1.591%
-     - 1.0%, **missed**
-     - ``clock_balance_19`` (2,081.24, 1,076.85)
-   * - ``henan_rx-final-10``
+     - 9.050 mV, 0.754%
+     - 11.313 mV, 0.943%
+     - 1.0%
+     - ``port_register_delay_147`` (1,739.96, 1,069.29)
+   * - ``henan_rx-final-11``
      - ``VSS``
-     - 14.3 mV, 1.196%
-     - 17.9 mV, 1.495%
-     - 1.0%, **missed**
-     - ``clock_balance_173`` (2,100.44, 1,043.58)
+     - 8.697 mV, 0.725%
+     - 10.871 mV, 0.906%
+     - 1.0%
+     - ``clkbuf_4_14_0_clk`` (2,034.96, 1,278.03)
    * - ``ldpc_dec-final-6``
      - ``VDD``
      - 0.707 mV, 0.059%
@@ -1137,12 +1158,13 @@ partition's coordinates are its own, and ``ldpc_dec-final-7`` gives the
 same figures as ``ldpc_dec-final-6``.
 
 Release 1.1 feeds the top where the chip's ring meets the taps, at the die
-edge, and each tap is 10 um wide. Release 1.0 was fed at the straps behind
-the taps, over 25 um of each strap. The top's drop rose by half and now
-misses its share of 1.0%, though the two levels' sum, 1.33% on ``VDD`` and
-1.42% on ``VSS`` at full load, stays within the specification's 1.6%
-(2% at 1.25 times full load). The miss is listed among the open items;
-wider taps would widen the feed. The sums below are release 1.0's.
+edge. Release 1.0 was fed at the straps behind the taps. The first build of
+release 1.1, ``henan_rx-final-10``, read 1.273% and 1.196% and missed the
+share: its cut in the outer strap took the vias of three taps down to their
+own feed straps, and the ECO widened the second pair of straps in place of
+the edge pair (``runs/closure-5.rst``). With those fixed, the margins' feed
+straps widened and TopMetal2 straps of 16 um, ``henan_rx-final-11`` reads
+0.754% and 0.725%, below release 1.0's 0.837% and 0.862%.
 
 The drops of the two levels add, since the partition's grid is fed from
 the top's. We add the worst of each level per rail, which bounds the drop
@@ -1160,28 +1182,28 @@ worst.
      - Sum, 1.25 x full load
      - Limit
    * - ``VDD``
-     - 10.041 mV
+     - 9.050 mV
      - 0.707 mV
-     - 10.748 mV, 0.896%
-     - 13.435 mV, 1.120%
+     - 9.757 mV, 0.813%
+     - 12.196 mV, 1.016%
      - 24 mV, 2%
    * - ``VSS``
-     - 10.349 mV
+     - 8.697 mV
      - 2.672 mV
-     - 13.021 mV, 1.085%
-     - 16.276 mV, 1.356%
+     - 11.369 mV, 0.947%
+     - 14.211 mV, 1.184%
      - 24 mV, 2%
 
 The bound is loose. The top's solver gives each partition a single node,
-which reads at most 8.40 mV on ``VDD`` (``u_dec3``) and 8.50 mV on ``VSS``
-(``u_dec1``). With the partition's own worst added, a cell inside a
-partition sees at most 9.10 mV (0.759%) on ``VDD`` and 11.17 mV (0.931%) on
-``VSS`` at full load.
+which reads at most 8.03 mV on ``VDD`` (``u_dec2``) and 8.07 mV on ``VSS``
+(``u_dec1``) on ``henan_rx-final-11``. With the partition's own worst
+added, a cell inside a partition sees at most 8.74 mV (0.728%) on ``VDD``
+and 10.74 mV (0.895%) on ``VSS`` at full load.
 
 .. figure:: ../runs/henan_rx-ir.png
    :width: 100%
 
-   Static voltage of the top's cells at full load on ``henan_rx-final-10``
+   Static voltage of the top's cells at full load on ``henan_rx-final-11``
    (sign-off's IR check, drawn by ``make ir-map``): ``VDD`` drop at the
    left and ``VSS`` rise at the right, on one mV scale, with the worst pin
    of each rail ringed. Bins that hold no pin of the top's own cells are
@@ -1262,7 +1284,7 @@ cells are not counted.
      -
      -
 
-.. list-table:: Cells of ``henan_rx-final-10`` against its synthesized netlist
+.. list-table:: Cells of ``henan_rx-final-11`` against its synthesized netlist
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -1273,12 +1295,12 @@ cells are not counted.
      - Area (um2)
    * - logic
      - 17,642
-     - 475,661.3
+     - 475,645.0
      - 17,645
      - 396,442.8
    * - clock tree
-     - 2,593
-     - 94,637.3
+     - 2,581
+     - 94,176.4
      - 174
      - 5,367.0
    * - of which clock gates
@@ -1287,18 +1309,18 @@ cells are not counted.
      - 174
      - 5,367.0
    * - hold buffers
-     - 949
-     - 15,533.1
+     - 1,108
+     - 18,093.2
      - 0
      - 0.0
    * - repair buffers
-     - 3,084
-     - 31,891.7
+     - 3,064
+     - 31,615.9
      - 0
      - 0.0
    * - antenna diodes
-     - 957
-     - 5,209.1
+     - 960
+     - 5,225.5
      - 0
      - 0.0
    * - tie cells
@@ -1307,8 +1329,8 @@ cells are not counted.
      - 2
      - 14.5
    * - standard cells
-     - 28,884
-     - 649,488.1
+     - 29,014
+     - 651,311.5
      - 17,821
      - 401,824.3
    * - macros: four partitions and two sample SRAMs
@@ -1317,15 +1339,16 @@ cells are not counted.
      - 6
      - 5,223,528.4
    * - fill, not counted
-     - 38,946
-     - 332,784.5
+     - 39,576
+     - 345,331.1
      -
      -
 
-With the four copies of the partition, the block holds 91,432 standard
-cells (28,884 + 4 x 15,637) and 18 SRAMs. Release 1.0 held 90,412: the
-partition gained its 165 port diodes, and the top 150 diodes, 213 hold
-buffers and 13 clock buffers, less 16 repair buffers.
+With the four copies of the partition, the block holds 91,562 standard
+cells (29,014 + 4 x 15,637) and 18 SRAMs. Release 1.0 held 90,412: the
+partition gained its 165 port diodes, and the top 153 diodes, 372 hold
+buffers and one clock buffer, less 36 repair buffers, most of them from the
+rebuilt floorplan's placement.
 
 Estimates
 =========

@@ -126,6 +126,12 @@ floorplan section.
      - 2,896.32 x 2,215.08 um (6.416 mm2)
      - 2,896.32 x 2,215.08 um
 
+The first build of release 1.1 that met the top's drop share
+(``henan_rx-final-11``) widens the top's west and east margins from 29.76 to
+45.6 um for the supply's feed straps, so its die is 2,928.00 x 2,215.08 um
+(6.486 mm2). That is over the outline fixed here, which remains the target,
+so that build is not signed off. The partition's outline is unchanged.
+
 With four partitions the design holds 17,991 + 4 x 9,629 = 56,507 logic
 cells. The partition's core target is 716,118 + 271,755 / 0.56 =
 1,201,395 um2. Its height is rounded up to 230 rows (869.40 um) and its

@@ -92,3 +92,11 @@ henan_rx-loads-5,2026-12-26,9e8f6d8,henan_rx,loads,0.365,0.000,-0.011,,0,,
 henan_rx-loads-6,2026-12-26,af11d27,henan_rx,loads,0.365,0.000,-0.011,,0,,
 henan_rx-loads-7,2026-12-26,d0c7cf3,henan_rx,loads,0.364,0.000,0.050,,0,,
 henan_rx-final-10,2026-12-26,d0c7cf3,henan_rx,final,0.364,0.000,0.050,,0,,
+henan_rx-place-14,2026-12-26,15a4e6d,henan_rx,place,1.014,0.000,-0.620,0,,531753,53.0
+henan_rx-cts-8,2026-12-26,15a4e6d,henan_rx,cts,1.075,0.000,-0.813,,,,
+henan_rx-route-8,2026-12-26,15a4e6d,henan_rx,route,0.767,0.000,-0.119,0,0,,
+henan_rx-eco-9,2026-12-26,15a4e6d,henan_rx,eco,0.223,0.000,0.025,,0,,
+henan_rx-loads-8,2026-12-26,15a4e6d,henan_rx,loads,0.223,0.000,0.051,,0,,
+henan_rx-antenna-1,2026-12-26,90e511e,henan_rx,antenna,0.223,0.000,0.051,,0,,
+henan_rx-antenna-2,2026-12-26,fabb2ca,henan_rx,antenna,0.223,0.000,0.051,,0,,
+henan_rx-final-11,2026-12-26,fabb2ca,henan_rx,final,0.223,0.000,0.051,,0,,

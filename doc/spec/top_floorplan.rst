@@ -52,15 +52,21 @@ next to the spine's centre.
      - north, west end
 
 A west partition and its east neighbour are 29.76 um apart (62 sites),
-under the specification's limit of 30 um. The west and east margins have the
-same width for now. A margin of one row (3.78 um) keeps the partitions off
+under the specification's limit of 30 um. The west and east margins are
+45.6 um (95 sites) each, wider than the channel, because their TopMetal1
+feed straps carry a large part of each rail's current in from the taps
+(see the power grid below). A margin of one row (3.78 um) keeps the partitions off
 the north and south edges of the die, because the partition's abstract
 obstructs 0.63 um beyond its outline (its outer rails and supply straps reach
 past its core edge).
 
 The die width follows directly:
 
-  29.76 + 1,403.52 + 29.76 + 1,403.52 + 29.76 = 2,896.32 um
+  45.6 + 1,403.52 + 29.76 + 1,403.52 + 45.6 = 2,928.00 um
+
+That is 31.68 um over the width fixed at RTL freeze (2,896.32 um, with
+margins of 29.76 um), which remains the target (see the RTL freeze
+section of the specification).
 
 Spine
 -----
@@ -84,12 +90,11 @@ For the cells we use the same utilization as the partitions, 0.56. With the
 scan flops swapped in, the top has 482,576 um2 of cells, and the two SRAMs
 take 300,205 um2:
 
-  (482,576 / 0.56 + 300,205) / 2,896.32 = 401.18 um
+  (482,576 / 0.56 + 300,205) / 2,928.00 = 396.83 um
 
 The SRAMs set the height, which becomes 453.60 um (120 rows). The die is
-then 3.78 + 876.96 + 453.60 + 876.96 + 3.78 = 2,215.08 um tall, and 6.416
-mm2 in all. Placed, the spine's rows are 53.9% full (55.8% in the west
-half around the SRAMs, 53.6% in the east half). If the top grows past about
+then 3.78 + 876.96 + 453.60 + 876.96 + 3.78 = 2,215.08 um tall, and 6.486
+mm2 in all. Placed, the spine's rows are 53.0% full (``henan_rx-place-14``). If the top grows past about
 567,000 um2 of cells, the cell term takes over and the spine grows with it.
 
 Rows are left only in the spine. The channels hold no cells: in an early run
@@ -158,11 +163,13 @@ grid, built by ``flow/top_pdn.tcl``, has these parts:
        partition column's west edge, as inside the partition
    * - TopMetal1
      - west margin, both channels, east margin
-     - a VDD and a VSS feed strap of 8.0 um, 4.88 um apart, full height
+     - a VDD and a VSS feed strap of 8.0 um, 5.6 um apart, full height; in
+       the margins each is widened away from the centre to 4.08 um from the
+       margin's edges (15.92 um)
    * - TopMetal2
      - whole die
-     - 10 um, VDD and VSS alternating every 29.97 um, from the south edge to
-       the north edge
+     - 16 um, VDD and VSS alternating every 30.1 um, from the south edge to
+       the north edge; the ECO widens the two straps of each edge to 25 um
    * - Metal5
      - over each sample SRAM
      - 2.0 um, VDD and VSS alternating every 10 um, across the SRAM's
@@ -176,8 +183,14 @@ The via stacks from the rails are kept narrow because under a wide feed
 strap they would close the Metal2 and Metal4 tracks that run past it.
 
 Supply enters at six taps per rail, which are the supply pins of the top:
-squares of 10 um of TopMetal2 on the first and last strap of the rail, over
-the feed straps. Sign-off's power sources are these points.
+10 um wide rectangles of TopMetal2 that meet the north and south die edges,
+one over each feed strap (VDD's west of each column's centre, VSS's east).
+The outer strap of each edge is cut around the other rail's taps, 3 um clear
+on either side, and the inner rail's tap is carried out to the edge through
+the gap. Under that part of an inner tap its feed strap is carried on to the
+outer strap's edge and joined to the tap by vias. Sign-off's power sources
+are the taps' points 5.5 um in from the die edge, where the chip's ring
+joins them.
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +199,11 @@ the feed straps. Sign-off's power sources are these points.
      - x (um)
      - y (um)
    * - VDD
-     - 14.88, 1,448.16, 2,881.44
-     - 6.00 and 2,178.96
+     - 15.30, 1,456.50, 2,897.70
+     - 5.50 and 2,209.58
    * - VSS
-     - 14.88, 1,448.16, 2,881.44
-     - 36.18 and 2,209.14
+     - 30.30, 1,471.50, 2,912.70
+     - 5.50 and 2,209.58
 
 The drop analysis does not conduct through the partitions' pins. It gives
 each partition one node per supply, at its centre, and it does not carry

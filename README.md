@@ -10,24 +10,37 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
-![Routed top level (henan_rx-final-10): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+![Routed top level (henan_rx-final-11): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
 **Release 1.1.** It adds antenna protection across the partition's edge,
-antenna figures in both levels' LEF abstracts, and supply taps that all
-meet the die edge; the RTL and constraints are those of release 1.0 (RTL
-frozen at `28fb2b0`, with four listed changes since, see the
-specification, section "RTL freeze"). Every database that sign-off reads
-was built by make from committed scripts (`runs/closure-4.rst`).
+antenna figures in both levels' LEF abstracts, supply taps that all meet
+the die edge with a top grid that feeds them, and a bench check for the
+last surviving mutant that a port can see; the RTL and constraints are
+those of release 1.0 (RTL frozen at `28fb2b0`, with four listed changes
+since, see the specification, section "RTL freeze"). Every database that
+sign-off reads was built by make from committed scripts
+(`runs/closure-4.rst`, `runs/closure-5.rst`).
 
 - `ldpc_dec-final-7` (built at `0461247`): **SIGNOFF PASS**, 29 checks
   passed in the whole run that renewed its record, and **SIGNOFF PASS**
   with `--release` from a clean checkout of `cd49e8f` (30 checks): setup
-  +0.494 ns, hold +0.051 ns, 64.96 mW with the decoder iterating.
-- `henan_rx-final-10` (built at `d0c7cf3`), on those views: **not signed off**. Its whole run with `--record` from a clean checkout of `8a8fde6` passed every check it had finished when this landed (timing 60 of 60, clocks 27 of 27, electrical, crossings 16 of 16, antenna, grid, DRC, LVS, power, bench 17 of 17, gate-level simulation 24 of 24) but the static drop: fed where the chip's ring meets the new taps at the die edge, it is 1.27% on VDD and 1.20% on VSS against the top's share of 1.0% (`tb/pending`). Its mutants check was still running, so `runs/signoff.csv` keeps release 1.0's top figures.
+  +0.494 ns, hold +0.051 ns, 64.96 mW with the decoder iterating. A clean
+  checkout with an empty build folder rebuilt it byte for byte.
+- `henan_rx-final-11` (built at `fabb2ca`), on those views: **not
+  signed off**. Its whole run with `--record` from a clean checkout of
+  `8353dfb` passed 29 checks, the static drop among them (0.754% on VDD and
+  0.725% on VSS against the top's 1.0%, fed at the taps where they meet the
+  die edge), DRC, LVS, timing, gate-level simulation and mutants, and
+  failed one: the die-area goal. To feed the taps, this build widened the
+  west and east margins to 45.6 um, so the die is 2,928.00 x 2,215.08 um
+  (6.486 mm2), beyond the outline fixed at RTL freeze (6.416 mm2, a locked
+  goal). The run's figures were not committed: `runs/signoff.csv` keeps
+  release 1.0's top figures, and no `--release` run of the top was made.
 
 Release 1.0 was `ldpc_dec-final-6` and `henan_rx-final-9` (release runs
-from `67207df` and `7f02534`). The project's own checks on release 1.1 are listed in the table and in `runs/closure-4.rst`; the stricter antenna check misses on the top's GDS and the skew check misses by 9 ps at the fast corner. `tb/pending` lists what misses.
-Figures name their run and commit.
+from `67207df` and `7f02534`). The project's own checks on release 1.1
+are listed in the table and in `runs/closure-5.rst`; `tb/pending` lists
+what misses. Figures name their run and commit.
 
 ## Targets and results
 
@@ -47,33 +60,33 @@ figures are recorded in `runs/signoff.csv`.
 | Partition DRC, LVS, antennas | none | none; the stricter antenna deck finds no gate over the ratio either | same; `make check-antenna-strict` |
 | Partition static IR drop | 0.6% at full load (the partition's share of the specification's 2% at 1.25 x full load, which is 1.6% at full load) | 0.223% on VSS (2.67 mV), 0.059% on VDD, with the decoder iterating | same |
 | Partition power, decoder iterating | (a part of full load) | 64.96 mW at the typical corner | same |
-| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 7.4% and one satellite 29.3% of the 161.49 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-10` and `ldpc_dec-final-7` (`runs/closure-4.rst`) |
+| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 7.2% and one satellite 29.2% of the 161.22 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-11` and `ldpc_dec-final-7` (`runs/closure-5.rst`) |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
 | Partition utilization | 56% | outline at 56% of the frozen netlist; 58.3% placed, 70.9% routed with clock tree, hold buffers and diodes | `ldpc_dec-place-7`, `ldpc_dec-final-7` |
 | Partition shape | 1.6:1 | 1,403.52 x 876.96 um die (1.600:1) | `make check-region-util` |
 | Channels between partitions | at most 30 um | 29.76 um | `make check-region-util` |
 | Flops behind clock gates | at least 90% | 98.1% of 17,681 (synthesized netlists of this build) | `make check-gated-flops` |
-| Cells | about 72,000 | 56,813 synthesized cells (top 17,821, partition 9,748 x 4); 91,432 standard cells placed and routed (top 28,884, partition 15,637 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-10` and `ldpc_dec-final-7` |
+| Cells | about 72,000 | 56,813 synthesized cells (top 17,821, partition 9,748 x 4); 91,562 standard cells placed and routed (top 29,014, partition 15,637 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-11` and `ldpc_dec-final-7` |
 | Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | CI, `signoff --only coverage` |
 | Top coverage | 90% of lines and branches | 98.9% of lines, 97.1% of branches (both levels' RTL) | whole `signoff run` on `henan_rx-final-9`; CI, `signoff --only coverage` |
-| Top setup and hold | no violation | sign-off's slack check passes, 60 of 60 items, in every mode and corner; the flow's extraction reads setup +0.364 ns (slow) and hold +0.050 ns (fast), and flat timing +0.364 / +0.036 ns | whole `signoff run --record` on `henan_rx-final-10` (built at d0c7cf3), clean checkout of 8a8fde6 (`runs/closure-4.rst`) |
+| Top setup and hold | no violation | setup +0.500 ns and hold +0.078 ns in sign-off's slack check (60 of 60 items, every mode and corner); the flow's extraction reads +0.223 / +0.051 ns and flat timing +0.223 / +0.036 ns | whole `signoff run --record` on `henan_rx-final-11` (built at fabb2ca), clean checkout of 8353dfb (`runs/closure-5.rst`) |
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
-| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna check now reads the partition's antenna figures; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-7`, `henan_rx-eco-8`, `henan_rx-loads-7`, same run |
-| Top DRC and LVS | none | none; LVS passed | same |
-| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | **missed**: 15.3 mV on VDD (1.273%) and 14.3 mV on VSS (1.196%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 1.33% / 1.42% at full load, 1.66% / 1.77% at 1.25 x against 2% (`tb/pending`); release 1.0 read 0.84% / 0.86% fed on the straps behind the taps | same |
+| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna check reads the partition's antenna figures; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-8`, `henan_rx-eco-9`, `henan_rx-loads-8`, `henan_rx-antenna-2`, same run |
+| Top DRC and LVS | none | none; DRC (3 of 3) and LVS (11 of 11) passed | same |
+| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 9.05 mV on VDD (0.754%) and 8.70 mV on VSS (0.725%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 0.81% / 0.95% at full load, 1.02% / 1.18% at 1.25 x against 2%; release 1.0 read 0.84% / 0.86% fed on the straps behind the taps, and release 1.1's first top 1.27% / 1.20% | same |
 | Top port-register skew | within 0.5 ns of the mean (with macros) | clock checks passed, 27 of 27 items, port-register skew and clock slew within their bounds (figures in the run's report) | same |
 | Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass | same |
-| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.364 ns (function, slow), worst hold +0.036 ns (shift, fast) | `make check-flat-timing` on `henan_rx-final-10` (`runs/closure-4.rst`) |
-| Skew across the hierarchy | within the check's 0.10 ns of mean skew | **misses at the fast corner**: -0.109 ns on `u_dec1`'s outputs (-0.087 ns worst at the slow corner, which passes); every crossing pair meets setup and hold (hold +0.132 ns fast, +0.563 ns slow); mean insertion 6.992 / 2.885 ns at the top, 7.020 to 7.048 / 2.938 to 2.954 ns in the partitions. Release 1.0 passed with -0.058 / -0.057 ns (`tb/pending`) | `make check-skew` on `henan_rx-final-10` (`runs/closure-4.rst`) |
-| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-10` and `ldpc_dec-final-7` |
-| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-7` and `henan_rx-final-10` |
+| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.223 ns (function, slow), worst hold +0.036 ns (shift, fast) | `make check-flat-timing` on `henan_rx-final-11` (`runs/closure-5.rst`) |
+| Skew across the hierarchy | within the check's 0.10 ns of mean skew | **misses at the fast corner**: -0.100 ns on `u_dec0`'s outputs, at the bar (-0.077 ns worst at the slow corner, which passes); every crossing pair meets setup and hold (hold +0.235 ns fast, +0.746 ns slow); mean insertion 6.702 / 2.756 ns at the top, 6.715 to 6.758 / 2.794 to 2.812 ns in the partitions. Release 1.0 passed with -0.058 / -0.057 ns (`tb/pending`) | `make check-skew` on `henan_rx-final-11` (`runs/closure-5.rst`) |
+| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-11` and `ldpc_dec-final-7` |
+| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-7` and `henan_rx-final-11` |
 
 Synthesized cell counts are every standard cell of the synthesized
 netlists, macros aside (sign-off's `synth_cells`). The partition came out
 at 9,748 cells against the plan's 14,000, so the whole design is below the
 planned 72,000; the tree, repair buffers, diodes and tie cells bring the
-routed design to 91,432 standard cells. No logic was added
+routed design to 91,562 standard cells. No logic was added
 to reach a size. `LANES` is 3 by the rule in the specification (section
 "Hypothesis lanes"), which brings the design nearest 72,000 cells.
 
@@ -98,17 +111,23 @@ Closed:
   22 on `ldpc_dec-final-7`).
 - Top bench: 12 runs pass, the pool run among them (bursts lost under long
   backpressure on `m_axis`, with an RTL assertion in every run that a word
-  offered to a draining decoder is taken at once). Gate-level simulation of
-  the top passes from all four starts on both netlists (24 of 24 on
-  `henan_rx-final-10`).
+  offered to a draining decoder is taken at once, and a generated guard
+  case whose pilot must be lost inside decoder 0's 7-cycle guard, which
+  catches mutant 93, design review R32). Gate-level simulation of the top
+  passes from all four starts on both netlists (24 of 24 on
+  `henan_rx-final-11`).
 - Both levels built by make with the post-route steps as scripted stages:
   release 1.0 (`runs/closure-2.rst`, `runs/closure-3.rst`) and release 1.1
-  (`runs/closure-4.rst`): the partition's port diodes, antenna figures in
-  the LEF abstracts, the top's antenna repair within its margin, diodes at
-  its input ports and on the ECO's new cells, the taps at the die edge, and
-  a load repair stage after the top's ECO.
+  (`runs/closure-4.rst`, `runs/closure-5.rst`): the partition's port
+  diodes, antenna figures in the LEF abstracts, the top's antenna repair
+  within its margin, diodes at its input ports and on the ECO's new cells,
+  the taps at the die edge with the grid that feeds them, a load repair
+  stage after the top's ECO, and an antenna stage that gives each gate that
+  a partition output drives a diode on its own Metal2. The partition,
+  rebuilt by make from an empty build folder, came out byte for byte as
+  `ldpc_dec-final-7`.
 - Hand-off views of both levels (`make handoff`) and their read-back check
-  (`make handoff-check`) on `ldpc_dec-final-7` and `henan_rx-final-10`: 22
+  (`make handoff-check`) on `ldpc_dec-final-7` and `henan_rx-final-11`: 22
   views read back in fresh sessions with no warning. Both LEFs carry
   antenna figures on every signal pin that reaches a gate or a diffusion,
   and the top's twelve supply taps are LEF pins that meet the north and
@@ -116,37 +135,40 @@ Closed:
 - Static IR drop and power at full load on both levels, with the partition's
   power window on the decoder iterating (`runs/ir-1.rst`; release 1.1's
   figures in the table, the top's current per tap from `make
-  check-tap-current`, which passes at 1.25 x full load with at most 46% of
+  check-tap-current`, which passes at 1.25 x full load with at most 30% of
   the LEF's current density limits).
-- Own checks on release 1.1: flat timing in every mode at both corners,
-  scan shift through all 28 chains of the top and the partition's six, memory BIST on both final netlists, the three power figures, gated flops (98.1%), the four-state reset simulation, region
-  utilization, shapes and channels, the stricter antenna check on the
-  partition's GDS and the tap current check; each also fails on its bad
+- Own checks on release 1.1: flat timing in every mode at both corners, scan shift through all 28 chains of the top and the partition's six, memory BIST on both final netlists, the three power figures, gated flops (98.1%), the four-state reset simulation, region utilization, shapes and channels, the stricter antenna check on the partition's GDS and the tap current check pass; the skew check and the stricter antenna check on the top's GDS miss (below); each also fails on its bad
   input (`make checks-reject`).
 
 Open:
-- The top is not signed off for release 1.1: with the supply fed at the die edge its static drop is 1.273% on VDD and 1.196% on VSS against its 1.0% share (the two levels' sum, 1.33% and 1.42%, is within the specification's 1.6% at full load). The new taps are 10 um wide, and the drop analysis now feeds each over a 10 by 10 um square where release 1.0 fed 25 um of strap; wider taps need the top's grid stage again (`tb/pending`, `runs/closure-4.rst`). Its sign-off run had not finished its mutants check when this landed, and its `--release` run was not run.
+- The top is not signed off: `henan_rx-final-11` meets its drop share only
+  with margins of 45.6 um, and that die (6.486 mm2) is over the outline
+  goal fixed at RTL freeze (6.416 mm2), so sign-off's goals check fails
+  (`tb/pending`, design review R34). At the frozen outline the drop read
+  1.27% / 1.20% on `henan_rx-final-10`; of that, two faults of the grid
+  stage and the ECO are fixed, and the estimates in `runs/closure-5.rst`
+  put the rest within the share only narrowly. The top's next build goes
+  back to the frozen outline with those fixes.
 - `make check-antenna-strict` (a stricter copy of the kit's antenna deck,
   which gives no credit to a diode that only a higher metal joins) passes
-  the partition's GDS and fails the top's: 4 gates on 2 nets, worst 334.3, at two hold cells on `u_dec1`'s outputs (16 gates on 8 nets,
-  worst 847.6, on release 1.0). The misses sit at hold cells that the
-  tree stage put on partition outputs. OpenROAD's own check passes them
-  even within the 10% margin, and their routes were not traced
-  (`tb/pending`, `runs/closure-4.rst`).
+  the partition's GDS and fails the top's on one net: 853.6 from Metal4 up
+  at `hold3650`, a delay cell inside `u_dec1` behind its `llr_data[31]`
+  pin (2 nets, worst 334.3, on `henan_rx-final-10`, and 8 nets, worst
+  847.6, on release 1.0). The top's antenna stage protects the gates that
+  partition outputs drive, not the partitions' inputs (`tb/pending`,
+  design review R26).
 - The partition's port diodes stand where legalization found room in its
   full port rows, half of them more than 44 um from their gate, and
   `llr_data[65]` has none (design review R31).
 - In shift mode the partition's bound and false hold path from `rst_n` also
   cover three clock gate enables; narrowing them waits for the next
   partition rebuild (design review R30).
-- One surviving mutant of the top (decoder 3's guard cut to 3 cycles) has
-  no bench check yet, though a port can see it (design review R32).
-- The top bench's twelve runs take 254 s of CPU together against the 40 s
+- The top bench's twelve runs take 266 s of CPU together against the 40 s
   that sign-off's bench guidance asks for (`tb/pending`).
-- Release 1.1 was built in the checkout's build cache, stage by stage as
-  their inputs changed; the rebuild of both levels from an empty build
-  folder was not run for it.
-- Margins that pass but are small: the partition's port-register skew (0.498 ns against 0.5) at the slow corner, and hold at the top (+0.050 ns at the flow's extraction beyond the 0.05 ns uncertainty, +0.036 ns in flat timing).
+- The top was not rebuilt from an empty build folder for release 1.1; make
+  rebuilt it from its floorplan in the build cache.
+- Margins that pass but are small: the partition's port-register skew (0.498 ns against 0.5) at the slow corner, and hold at the top (+0.051 ns at the flow's extraction beyond the 0.05 ns uncertainty).
+- `make check-skew` misses at the fast corner: the mean skew from `u_dec0`'s outputs to the top's registers is -0.100 ns, at the check's 0.10 ns bar (-0.077 ns worst at the slow corner); every crossing pair meets setup and hold (`tb/pending`).
 
 ## Building and testing
 
