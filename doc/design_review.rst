@@ -435,7 +435,8 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - Open. The grid faults behind most of the first miss are fixed (the
        cut over the outer rail's own feed strap, and the ECO widening the
        wrong straps). The next build returns to the frozen outline with
-       those fixes, TopMetal2 straps of 16 um and feed straps as wide as
-       the 29.76 um columns allow, which the estimates put at about 0.95%.
+       those fixes; with TopMetal2 straps of 20 um and feed straps as wide
+       as the 29.76 um columns allow, the estimates put it at about 0.94%,
+       which is too thin a margin to rely on without a further change.
      - sign-off's goals and ir checks on ``henan_rx-final-10`` and
        ``henan_rx-final-11``, runs/closure-5.rst

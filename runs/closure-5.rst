@@ -284,6 +284,42 @@ appeared with the rebuilt routing. ``runs/closure-4.rst`` put the rise of
 the first top's drop down to the narrower feed at each tap; that was wrong,
 and the causes are the two grid faults above.
 
+At the frozen outline
+---------------------
+
+The same estimate on the frozen outline's placement, with the tap fix, the
+neck vias and the ECO's widening of the edge straps, reads:
+
+.. list-table:: Estimated drop at the frozen outline, VDD and VSS (%)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Grid
+     - VDD
+     - VSS
+   * - TopMetal2 straps of 10 um, feed straps of 8 um
+     - 1.16
+     - 1.19
+   * - TopMetal2 straps of 20 um, feed straps of 8 um
+     - 1.09
+     - 1.10
+   * - TopMetal2 straps of 16 um, feed straps of 10.9 um
+     - 1.03
+     - 1.03
+   * - TopMetal2 straps of 20 um, feed straps of 10.9 um
+     - 1.00
+     - 1.01
+
+Scaled by sign-off's reading of ``henan_rx-final-10`` against the same
+estimate (0.936 on ``VDD``, 0.906 on ``VSS``), the last line would read
+about 0.94% and 0.92% in sign-off. A feed strap of 10.9 um leaves 1.2 um
+to the partition's outline, inside the TopMetal1 spacing to the
+abstract's obstruction (0.63 um beyond the outline), so the widest strap
+the routing check allows is nearer 9.8 um; and 20 um straps cover two
+thirds of the die, near the kit's 70% density bound. That margin is too
+thin to build on without a further change, which is why this pass widened
+the margins instead, and why the outline goal then failed.
+
 Not done
 --------
 

@@ -147,8 +147,9 @@ Open:
   (`tb/pending`, design review R34). At the frozen outline the drop read
   1.27% / 1.20% on `henan_rx-final-10`; of that, two faults of the grid
   stage and the ECO are fixed, and the estimates in `runs/closure-5.rst`
-  put the rest within the share only narrowly. The top's next build goes
-  back to the frozen outline with those fixes.
+  put the frozen outline with those fixes and wider straps at about 0.94%,
+  too narrow to rely on. The top's next build must go back to the frozen
+  outline and find the rest of the margin there.
 - `make check-antenna-strict` (a stricter copy of the kit's antenna deck,
   which gives no credit to a diode that only a higher metal joins) passes
   the partition's GDS and fails the top's on one net: 853.6 from Metal4 up
