@@ -25,7 +25,8 @@ sign-off reads was built by make from committed scripts
   passed in the whole run that renewed its record, and **SIGNOFF PASS**
   with `--release` from a clean checkout of `cd49e8f` (30 checks): setup
   +0.494 ns, hold +0.051 ns, 64.96 mW with the decoder iterating. A clean
-  checkout with an empty build folder rebuilt it byte for byte.
+  checkout of `4ef2f1d` with an empty build folder rebuilt it with the
+  same DEF, netlist, LEF and Liberty views, byte for byte, and an equal GDS.
 - `henan_rx-final-11` (built at `fabb2ca`), on those views: **not
   signed off**. Its whole run with `--record` from a clean checkout of
   `8353dfb` passed 29 checks, the static drop among them (0.754% on VDD and
@@ -124,8 +125,8 @@ Closed:
   the taps at the die edge with the grid that feeds them, a load repair
   stage after the top's ECO, and an antenna stage that gives each gate that
   a partition output drives a diode on its own Metal2. The partition,
-  rebuilt by make from an empty build folder, came out byte for byte as
-  `ldpc_dec-final-7`.
+  rebuilt by make from an empty build folder, came out as
+  `ldpc_dec-final-7` (same DEF, netlist and views; equal GDS).
 - Hand-off views of both levels (`make handoff`) and their read-back check
   (`make handoff-check`) on `ldpc_dec-final-7` and `henan_rx-final-11`: 22
   views read back in fresh sessions with no warning. Both LEFs carry
