@@ -105,6 +105,7 @@ set column_edges [dict create \
 set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
 set feed_width [dbu [dict get $feed_strap width]]
 set clearance [dict get $feed_strap clearance]
+set gap [dict get $feed_strap gap]
 set feed_report {}
 dict for {net_name side} $feed_side {
     set wire [lindex [[[block] findNet $net_name] getSWires] 0]
@@ -118,18 +119,19 @@ dict for {net_name side} $feed_side {
                 if {[$box xMin] < [dbu $x0] || [$box xMax] > [dbu $x1]} {
                     continue
                 }
+                set centre [expr {($x0 + $x1) / 2.0}]
                 if {$side < 0} {
-                    set outer [dbu [expr {$x0 + $clearance}]]
-                    if {$outer < [$box xMin]} {
-                        odb::dbSBox_create $wire $topmetal1 $outer [$box yMin] [$box xMax] [$box yMax] STRIPE
-                        lappend feed_report [format "%-4s %-12s %9.2f %9.2f" $net_name $column [um $outer] [um [$box xMax]]]
-                    }
+                    set from [dbu [expr {$x0 + $clearance}]]
+                    set to [dbu [expr {$centre - $gap / 2.0}]]
                 } else {
-                    set outer [dbu [expr {$x1 - $clearance}]]
-                    if {$outer > [$box xMax]} {
-                        odb::dbSBox_create $wire $topmetal1 [$box xMin] [$box yMin] $outer [$box yMax] STRIPE
-                        lappend feed_report [format "%-4s %-12s %9.2f %9.2f" $net_name $column [um [$box xMin]] [um $outer]]
-                    }
+                    set from [dbu [expr {$centre + $gap / 2.0}]]
+                    set to [dbu [expr {$x1 - $clearance}]]
+                }
+                set from [expr {min($from, [$box xMin])}]
+                set to [expr {max($to, [$box xMax])}]
+                if {$to - $from > $feed_width} {
+                    odb::dbSBox_create $wire $topmetal1 $from [$box yMin] $to [$box yMax] STRIPE
+                    lappend feed_report [format "%-4s %-12s %9.2f %9.2f" $net_name $column [um $from] [um $to]]
                 }
             }
         }

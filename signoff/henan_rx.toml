@@ -154,7 +154,7 @@ mode = "func"
 # The six taps of each rail on TopMetal2, fed where the chip's ring meets
 # them at the die edge, in the west margin, the channel and the east margin
 # of the south and north edges (flow/top_pdn.tcl)
-sources.VDD = [["TopMetal2", 15.3, 5.5], ["TopMetal2", 1456.5, 5.5], ["TopMetal2", 2897.7, 5.5],
-               ["TopMetal2", 15.3, 2209.58], ["TopMetal2", 1456.5, 2209.58], ["TopMetal2", 2897.7, 2209.58]]
-sources.VSS = [["TopMetal2", 30.3, 5.5], ["TopMetal2", 1471.5, 5.5], ["TopMetal2", 2912.7, 5.5],
-               ["TopMetal2", 30.3, 2209.58], ["TopMetal2", 1471.5, 2209.58], ["TopMetal2", 2912.7, 2209.58]]
+sources.VDD = [["TopMetal2", 7.38, 5.5], ["TopMetal2", 1440.66, 5.5], ["TopMetal2", 2873.94, 5.5],
+               ["TopMetal2", 7.38, 2209.58], ["TopMetal2", 1440.66, 2209.58], ["TopMetal2", 2873.94, 2209.58]]
+sources.VSS = [["TopMetal2", 22.38, 5.5], ["TopMetal2", 1455.66, 5.5], ["TopMetal2", 2888.94, 5.5],
+               ["TopMetal2", 22.38, 2209.58], ["TopMetal2", 1455.66, 2209.58], ["TopMetal2", 2888.94, 2209.58]]

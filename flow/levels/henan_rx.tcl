@@ -11,12 +11,8 @@ set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set partition ldpc_dec
 
 # floorplan
-#
-# The margins are wider than the channel so that their TopMetal1 feed
-# straps, which carry a third of each rail's current in from the taps at
-# the die edge, can be twice the channel's width.
-set margin_west 45.6
-set margin_east 45.6
+set margin_west 29.76
+set margin_east 29.76
 set margin_south 3.78
 set margin_north 3.78
 set channel_width 29.76
@@ -73,19 +69,17 @@ set rail_stack_columns 4
 
 # TopMetal1 over the spine repeats the partition's straps. Feed straps, a
 # VDD and a VSS side by side, run the full height in both margins and in
-# the channels, each under its rail's 10 um tap. The taps stand 5 um apart
-# (TopMetal2's wide-line spacing), and the east margin's VSS strap must end
-# inside the core. Each strap is then widened away from the column's
-# centre to the clearance from the column's edges, which in the channel
-# leaves it as it is.
+# the channels, each under its rail's 10 um tap (the taps stand 5 um apart,
+# TopMetal2's wide-line spacing). Each strap is then widened to the gap
+# from its neighbour and to the clearance from the column's edges, which
+# keeps it 1.87 um off the partition's obstruction.
 set spine_strap {width 2.2 pitch 30.24 first 7.56}
-set feed_strap {width 8.0 spacing 5.6 clearance 4.08}
+set feed_strap {width 8.0 spacing 5.0 gap 2.0 clearance 2.5}
 
 # TopMetal2 straps alternate VDD and VSS over the whole die. The first pair
-# lies along the south edge and the last along the north edge. At 16 um they
-# cover a little over half of the die, against the kit's global density
-# window of 25 to 70%.
-set topmetal2_strap {width 16.0 pitch 60.0 edge 1.0}
+# lies along the south edge and the last along the north edge. At 18 um they
+# cover 60% of the die, against the kit's global density window of 25 to 70%.
+set topmetal2_strap {width 18.0 pitch 60.0 edge 1.0}
 
 # Metal5 across each sample SRAM, over its upright Metal4 supply bars
 set sram_strap {width 2.0 pitch 20.0 first 6.0}
