@@ -1,5 +1,6 @@
 # Top antenna stage on the load repair stage's routed database: every gate
-# that a partition output drives must reach a diode within a short stub
+# that a partition output drives, and every partition input pin, must
+# reach a diode within a short stub
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
@@ -55,6 +56,32 @@ proc partition_fed_gates {} {
     return $gates
 }
 
+# The partition's LEF gives each input pin the diffusion of its own port
+# diode, but inside the partition that diode can join the port only
+# through an upper metal. On henan_rx-final-11 hold3650 in u_dec1 read
+# 853.6 against 200 on the stricter deck from Metal4 up on llr_data[31],
+# since neither that diode nor the top's, which the router had joined
+# through Metal5, is credited below the layer that joins it. A diode on
+# the pin's own Metal2 is credited on every layer on which the top's wire
+# reaches the gates inside, so each input pin gets the same stub rule as
+# the gates above.
+proc partition_input_pins {} {
+    global partition
+    set pins {}
+    foreach inst [macro_insts] {
+        if {[[$inst getMaster] getName] ne $partition} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
 # A net's routed shapes up to the given routing level, one element a
 # segment or a via: bottom level, top level and the box of its centre line
 proc wire_elements {net top_level} {
@@ -108,15 +135,36 @@ proc elements_touch {first second} {
                   $x1_a <= $x2_b && $x1_b <= $x2_a && $y1_a <= $y2_b && $y1_b <= $y2_a}]
 }
 
+# Lowest routing level of a pin's shapes: Metal1 on the cells, Metal2 on
+# the partition
+proc pin_level {iterm} {
+    global pin_levels
+    set mterm [$iterm getMTerm]
+    if {![info exists pin_levels($mterm)]} {
+        set level 99
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                    set level [expr {min($level, [$layer getRoutingLevel])}]
+                }
+            }
+        }
+        set pin_levels($mterm) $level
+    }
+    return $pin_levels($mterm)
+}
+
 proc element_on_pin {element iterm} {
     lassign $element bottom top x1 y1 x2 y2
+    set level [pin_level $iterm]
     set box [$iterm getBBox]
-    return [expr {$bottom == 1 && $x1 <= [$box xMax] && [$box xMin] <= $x2 &&
+    return [expr {$bottom <= $level && $level <= $top && $x1 <= [$box xMax] && [$box xMin] <= $x2 &&
                   $y1 <= [$box yMax] && [$box yMin] <= $y2}]
 }
 
 # The layer from which a diode protects the gate: the wires that the gate
-# reaches below it must stay within a stub and must not reach the
+# reaches below it must stay within a stub and must not reach another
 # partition pin, whose own metal the abstract does not show. A stub of 20
 # um of 0.2 um wire with its via landings comes to less than a quarter of
 # the kit's ratio of 200 on the library's smallest gate (0.0975 um2).
@@ -133,7 +181,7 @@ proc diode_join {gate} {
         set master [[$iterm getInst] getMaster]
         if {$master eq $diode_master} {
             lappend diodes $iterm
-        } elseif {[$master getName] eq $partition} {
+        } elseif {[$master getName] eq $partition && $iterm ne $gate} {
             lassign [$iterm getAvgXY] found x y
             set reach [dbu 1.0]
             lappend partition_pins [list [expr {$x - $reach}] [expr {$y - $reach}] \
@@ -257,7 +305,10 @@ proc site_is_free {y x_min x_max} {
 # near, so that the router meets the diode on its way to the gate. The
 # rows by the partition edges are full of hold cells, so the search goes
 # up to 8 rows each way, and to 6 um off the track where no site on it is
-# free. Returns x y orient, or nothing.
+# free. By a partition's pin rows the diodes and port flops of its
+# neighbours fill every site within 6 um, so a partition pin's search goes
+# on to 20 um, where the router reaches the diode by a Metal3 jog from a
+# short Metal2 stub. Returns x y orient, or nothing.
 proc diode_site {gate driver_y tried} {
     global diode_master rows
     set width [$diode_master getWidth]
@@ -265,8 +316,13 @@ proc diode_site {gate driver_y tried} {
     set pin_offset [expr {$width / 2}]
     lassign [$gate getAvgXY] found pin_x pin_y
     set gate_row [[[$gate getInst] getBBox] yMin]
+    set reaches [list [dbu 1.44] [dbu 6.0]]
+    if {[[[$gate getInst] getMaster] isBlock]} {
+        set gate_row [nearest_row $pin_y]
+        lappend reaches [dbu 12.0] [dbu 20.0]
+    }
     set toward [expr {$driver_y > $pin_y ? 1 : -1}]
-    foreach reach [list [dbu 1.44] [dbu 6.0]] {
+    foreach reach $reaches {
         set best {}
         set best_score 0
         for {set count -8} {$count <= 8} {incr count} {
@@ -304,6 +360,19 @@ proc diode_site {gate driver_y tried} {
     return {}
 }
 
+# The row nearest a partition pin, outside the partition
+proc nearest_row {y} {
+    global rows diode_master
+    set half [expr {[$diode_master getHeight] / 2}]
+    set nearest {}
+    foreach row_y [dict keys $rows] {
+        if {![llength $nearest] || abs($row_y + $half - $y) < abs($nearest + $half - $y)} {
+            set nearest $row_y
+        }
+    }
+    return $nearest
+}
+
 proc claim_site {y x_min x_max} {
     global occupied
     dict lappend occupied $y [list $x_min $x_max]
@@ -319,10 +388,12 @@ proc driver_y {net} {
     return 0
 }
 
-# Each exposed gate takes the nearest diode of its net that no other gate
-# relies on, or a new one, at a free site on its Metal2 track. The net's
-# wires are routed again.
-set gates [partition_fed_gates]
+# Each exposed gate or partition input pin takes the nearest diode of its
+# net that no other one relies on, or a new one, at a free site on its
+# Metal2 track. The net's wires are routed again.
+set fed_gates [partition_fed_gates]
+set input_pins [partition_input_pins]
+set gates [concat $fed_gates $input_pins]
 set gate_by_name {}
 foreach gate $gates {
     dict set gate_by_name [gate_name $gate] $gate
@@ -342,6 +413,12 @@ foreach gate $gates {
     }
 }
 set exposed_before [llength $exposed]
+set input_pins_exposed_before [llength [lmap gate $exposed {
+    if {$gate ni $input_pins} {
+        continue
+    }
+    set gate
+}]]
 
 set antenna_route_rounds 3
 set rows [row_table]
@@ -472,8 +549,10 @@ dict for {corner values} $figures_after {
 }
 
 set summary [open $stage_dir/summary.rpt w]
-puts $summary "partition_fed_gates [llength $gates]"
+puts $summary "partition_fed_gates [llength $fed_gates]"
+puts $summary "partition_input_pins [llength $input_pins]"
 puts $summary "exposed_before $exposed_before"
+puts $summary "input_pins_exposed_before $input_pins_exposed_before"
 puts $summary "exposed_after [llength $exposed] [lmap gate $exposed {gate_name $gate}]"
 puts $summary "moved_diodes $moved_diodes"
 puts $summary "new_diodes $new_diodes"
