@@ -8,6 +8,13 @@ source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
 
+# Antenna repair reroutes with the congestion that the round's global route
+# allows, as in flow/top_eco_shift.tcl
+rename repair_antennas repair_antennas_within_capacity
+proc repair_antennas {args} {
+    repair_antennas_within_capacity {*}$args -allow_congestion
+}
+
 source $::env(FLOW_DIR)/top_corners.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -13,6 +13,17 @@ source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
 
+# This round's hold buffers split APB port nets, and the global route of
+# their new wires is over capacity at the southern channel's mouth, which
+# detailed routing then clears. Antenna repair reroutes with that same
+# allowance, since without it the guides are marked congested and the
+# detailed router refuses them (DRT-0352, first shift round of
+# henan_rx-eco-10).
+rename repair_antennas repair_antennas_within_capacity
+proc repair_antennas {args} {
+    repair_antennas_within_capacity {*}$args -allow_congestion
+}
+
 source $::env(FLOW_DIR)/top_corners.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set ::clock_tree_built 1
