@@ -308,7 +308,16 @@ proc site_is_free {y x_min x_max} {
 # free. By a partition's pin rows the diodes and port flops of its
 # neighbours fill every site within 6 um, so a partition pin's search goes
 # on to 20 um, where the router reaches the diode by a Metal3 jog from a
-# short Metal2 stub. Returns x y orient, or nothing.
+# short Metal2 stub.
+#
+# Between u_dec1 and u_dec3 the llr_data pins found no free site within
+# 20 um in 8 rows (28 of the 33 pins left exposed on henan_rx-final-11),
+# so a partition pin's last try goes to 40 um along the 4 rows nearest
+# its edge. Within 4 rows the Metal2 stub stays under the 20 um rule
+# however long the Metal3 jog, and on henan_rx-final-11 the diodes that
+# this stage had put 21 to 47 um from their pins were joined within the
+# stub in 18 of 21 cases (none of the 2 beyond 50 um). Returns x y
+# orient, or nothing.
 proc diode_site {gate driver_y tried} {
     global diode_master rows
     set width [$diode_master getWidth]
@@ -316,16 +325,17 @@ proc diode_site {gate driver_y tried} {
     set pin_offset [expr {$width / 2}]
     lassign [$gate getAvgXY] found pin_x pin_y
     set gate_row [[[$gate getInst] getBBox] yMin]
-    set reaches [list [dbu 1.44] [dbu 6.0]]
+    set reaches [list [list [dbu 1.44] 8] [list [dbu 6.0] 8]]
     if {[[[$gate getInst] getMaster] isBlock]} {
         set gate_row [nearest_row $pin_y]
-        lappend reaches [dbu 12.0] [dbu 20.0]
+        lappend reaches [list [dbu 12.0] 8] [list [dbu 20.0] 8] [list [dbu 40.0] 4]
     }
     set toward [expr {$driver_y > $pin_y ? 1 : -1}]
-    foreach reach $reaches {
+    foreach tier $reaches {
+        lassign $tier reach row_reach
         set best {}
         set best_score 0
-        for {set count -8} {$count <= 8} {incr count} {
+        for {set count -$row_reach} {$count <= $row_reach} {incr count} {
             set y [expr {$gate_row + $count * $height}]
             if {![dict exists $rows $y]} {
                 continue
@@ -373,6 +383,75 @@ proc nearest_row {y} {
     return $nearest
 }
 
+# Where no site is free, a tie cell within 20 um of a partition pin's
+# track and 8 rows of its edge gives up its place to the diode. Among the
+# hold buffers and diodes by the llr_data pins between u_dec1 and u_dec3
+# stand the tie cells of the nearby flops, and a tie cell carries no
+# timing and joins no partition pin. It goes to the nearest free site
+# within 8 rows and 40 um, and its net is routed again. Returns the tie
+# cell, or nothing.
+proc free_site {gate} {
+    global diode_master rows occupied
+    set height [$diode_master getHeight]
+    set half_width [expr {[$diode_master getWidth] / 2}]
+    lassign [$gate getAvgXY] found pin_x pin_y
+    set gate_row [nearest_row $pin_y]
+    set candidates {}
+    foreach inst [[block] getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set count [expr {([$box yMin] - $gate_row) / $height}]
+        set offset [expr {max(0, max([$box xMin] + $half_width - $pin_x, $pin_x - [$box xMax] + $half_width))}]
+        if {abs($count) <= 8 && ([$box yMin] - $gate_row) % $height == 0 && $offset <= [dbu 20.0]} {
+            lappend candidates [list [expr {abs($count) * $height / 2 + $offset}] $inst]
+        }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set tie [lindex $candidate 1]
+        set box [$tie getBBox]
+        set width [$box getDX]
+        set best {}
+        set best_distance 0
+        for {set count -8} {$count <= 8} {incr count} {
+            set y [expr {[$box yMin] + $count * $height}]
+            if {![dict exists $rows $y]} {
+                continue
+            }
+            foreach row [dict get $rows $y] {
+                lassign $row row_min row_max row_orient site
+                set first [expr {([$box xMin] - $row_min) / $site}]
+                set steps [expr {[dbu 40.0] / $site}]
+                for {set step -$steps} {$step <= $steps} {incr step} {
+                    set x [expr {$row_min + ($first + $step) * $site}]
+                    set orient [site_is_free $y $x [expr {$x + $width}]]
+                    if {$orient eq ""} {
+                        continue
+                    }
+                    set distance [expr {abs($x - [$box xMin]) + abs($count) * $height}]
+                    if {![llength $best] || $distance < $best_distance} {
+                        set best [list $x $y $orient]
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        if {![llength $best]} {
+            continue
+        }
+        lassign $best x y orient
+        set old_y [$box yMin]
+        dict set occupied $old_y [lsearch -all -inline -not -exact [dict get $occupied $old_y] \
+            [list [$box xMin] [$box xMax]]]
+        $tie setOrient $orient
+        $tie setLocation $x $y
+        claim_site $y $x [expr {$x + $width}]
+        return $tie
+    }
+    return {}
+}
+
 proc claim_site {y x_min x_max} {
     global occupied
     dict lappend occupied $y [list $x_min $x_max]
@@ -395,8 +474,10 @@ set fed_gates [partition_fed_gates]
 set input_pins [partition_input_pins]
 set gates [concat $fed_gates $input_pins]
 set gate_by_name {}
+set gates_by_net {}
 foreach gate $gates {
     dict set gate_by_name [gate_name $gate] $gate
+    dict lappend gates_by_net [[$gate getNet] getName] $gate
 }
 set exposure_before {}
 set exposed {}
@@ -406,7 +487,7 @@ foreach gate $gates {
     dict set exposure_before [gate_name $gate] [list $stub $level]
     if {$safe} {
         foreach name $joined {
-            dict set relied_on $name 1
+            dict lappend relied_on $name [gate_name $gate]
         }
     } else {
         lappend exposed $gate
@@ -420,6 +501,22 @@ set input_pins_exposed_before [llength [lmap gate $exposed {
     set gate
 }]]
 
+proc exposed_among {candidates} {
+    return [lmap gate $candidates {
+        if {[lindex [diode_join $gate] 0]} {
+            continue
+        }
+        set gate
+    }]
+}
+
+# A net's partition input pins and partition-fed gates are checked again
+# as soon as the net has been routed again, and any that the new wires
+# left exposed are repaired in a further pass of the same round. On
+# henan_rx-final-11 the rerouting of llr_data[31] for u_dec1 moved u_dec3's
+# join to its diode up to Metal5, and the stricter deck then read 204.2
+# on hold3650 inside u_dec3. Each pass routes in detail again (about 13
+# minutes at 4 threads), so a round takes at most 3 passes and the stage 4.
 set antenna_route_rounds 3
 set rows [row_table]
 set occupied [occupied_table]
@@ -427,17 +524,29 @@ set tried {}
 set placed_for {}
 set moved_diodes 0
 set new_diodes 0
+set moved_ties 0
 set markers 0
 set antenna_rounds 0
 set antenna_nets 0
 set margin_nets 0
 set rounds 0
-while {[llength $exposed] && $rounds < 3} {
-    incr rounds
+set passes 0
+set round_passes 0
+set same_net_exposed 0
+set pending $exposed
+while {[llength $pending] && $passes < 4} {
+    if {$round_passes == 0} {
+        if {$rounds == 3} {
+            break
+        }
+        incr rounds
+    }
     set masters [placed_masters]
     global_route -start_incremental -allow_congestion
     set nets {}
-    foreach gate $exposed {
+    set tie_nets {}
+    set without_site {}
+    foreach gate $pending {
         set name [gate_name $gate]
         set net [$gate getNet]
         set earlier {}
@@ -445,8 +554,22 @@ while {[llength $exposed] && $rounds < 3} {
             set earlier [dict get $tried $name]
         }
         set site [diode_site $gate [driver_y $net] $earlier]
+        if {![llength $site] && [[[$gate getInst] getMaster] isBlock]} {
+            set tie [free_site $gate]
+            if {[llength $tie]} {
+                puts "[$tie getName] moved to free a site beside $name"
+                incr moved_ties
+                foreach iterm [$tie getITerms] {
+                    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                        dict set tie_nets [[$iterm getNet] getName] [$iterm getNet]
+                    }
+                }
+                set site [diode_site $gate [driver_y $net] $earlier]
+            }
+        }
         if {![llength $site]} {
             puts "no free site for a diode beside $name"
+            lappend without_site $gate
             continue
         }
         lassign $site x y orient
@@ -459,7 +582,11 @@ while {[llength $exposed] && $rounds < 3} {
             set nearest 0
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {[$inst getMaster] ne $diode_master || [dict exists $relied_on [$inst getName]]} {
+                if {[$inst getMaster] ne $diode_master} {
+                    continue
+                }
+                if {[dict exists $relied_on [$inst getName]] &&
+                    [llength [lsearch -all -inline -not -exact [dict get $relied_on [$inst getName]] $name]]} {
                     continue
                 }
                 lassign [$iterm getAvgXY] found diode_x diode_y
@@ -480,7 +607,7 @@ while {[llength $exposed] && $rounds < 3} {
             } else {
                 incr moved_diodes
             }
-            dict set relied_on [$diode getName] 1
+            dict set relied_on [$diode getName] [list $name]
             dict set placed_for $name [$diode getName]
         }
         # a moved diode is legalized with the new cells
@@ -491,25 +618,50 @@ while {[llength $exposed] && $rounds < 3} {
         claim_site $y $x [expr {$x + [$diode_master getWidth]}]
         dict set nets [$net getName] $net
     }
+    if {![dict size $nets] && ![dict size $tie_nets]} {
+        global_route -end_incremental -allow_congestion
+        if {$round_passes == 0} {
+            break
+        }
+        # none of the same-net pins found a site: on to the next round
+        set round_passes 0
+        set pending [exposed_among $gates]
+        continue
+    }
     global_connect
     legalize_changed $masters
     check_placement -verbose
-    dict for {name net} $nets {
+    dict for {name net} [dict merge $nets $tie_nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental -allow_congestion
     lassign [route_with_antenna_margin] markers antenna_rounds antenna_nets margin_nets
+    incr passes
+    incr round_passes
 
-    set exposed [lmap gate $gates {
-        if {[lindex [diode_join $gate] 0]} {
-            continue
+    # the routed nets' other pins, except those that found no site
+    set members {}
+    dict for {name net} $nets {
+        foreach gate [dict get $gates_by_net $name] {
+            if {$gate ni $without_site} {
+                lappend members $gate
+            }
         }
-        set gate
-    }]
-    puts "round $rounds: [llength $exposed] gates still exposed"
+    }
+    set pending [exposed_among $members]
+    if {[llength $pending] && $round_passes < 3} {
+        incr same_net_exposed [llength $pending]
+        puts "round $rounds, pass $round_passes: [llength $pending] pins on the routed nets exposed\
+            [lmap gate $pending {gate_name $gate}]"
+        continue
+    }
+    set round_passes 0
+    set pending [exposed_among $gates]
+    puts "round $rounds: [llength $pending] gates still exposed"
 }
+set exposed [exposed_among $gates]
 
 # each diode's gate, the gate's stub and diode layer before and after,
 # and the distance from its pin to the diode's
@@ -556,7 +708,10 @@ puts $summary "input_pins_exposed_before $input_pins_exposed_before"
 puts $summary "exposed_after [llength $exposed] [lmap gate $exposed {gate_name $gate}]"
 puts $summary "moved_diodes $moved_diodes"
 puts $summary "new_diodes $new_diodes"
+puts $summary "moved_ties $moved_ties"
 puts $summary "placement_rounds $rounds"
+puts $summary "route_passes $passes"
+puts $summary "same_net_exposed $same_net_exposed"
 write_corner_figures $summary "function, before" $figures_before
 write_corner_figures $summary "function, after" $figures_after
 puts $summary "drc_markers $markers"
