@@ -307,12 +307,21 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        on partition outputs. A top stage (``flow/top_antenna.tcl``) gives
        each gate that a partition output drives a diode on its own Metal2,
        which cleared the two nets left on ``henan_rx-final-10`` (334.3 and
-       225.3). On the rebuilt top one net remains, the other way across the
-       edge: 853.6 from Metal4 up at ``hold3650`` inside ``u_dec1``, behind
-       its ``llr_data[31]`` pin.
+       225.3). On ``henan_rx-final-11`` one net remained, the other way
+       across the edge: 853.6 from Metal4 up at ``hold3650`` inside
+       ``u_dec1``, behind its ``llr_data[31]`` pin, where both the top's
+       diode and the partition's joined the net only through Metal5. The
+       stage now holds every partition input pin to the same 20 um stub,
+       repairs the pins of a shared net together and moves a tie cell where
+       no site is free. Tried on ``henan_rx-final-11``'s load repair
+       database, finished and streamed, that layout passes the stricter deck
+       with no gate over the ratio. The top rebuilt with the stage
+       (``henan_rx-final-12``) has not been checked with the deck yet.
      - ``make check-antenna-strict`` on ``ldpc_dec-final-7`` (passes),
        ``henan_rx-final-10`` (2 nets) and ``henan_rx-final-11`` (1 net, a
-       miss listed in ``tb/pending``), runs/closure-4.rst, runs/closure-5.rst
+       miss listed in ``tb/pending``), the stricter deck on the trial
+       layout above (passes), runs/closure-4.rst, runs/closure-5.rst,
+       runs/closure-6.rst
    * - R27
      - The top's mutants check leaves a survivor with the reset of the
        CORDIC angle register ``u_burst_demod.u_cordic.z`` removed
@@ -432,11 +441,13 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        share (0.754% / 0.725%) only with margins of 45.6 um and a die of
        6.486 mm2, over the outline goal.
      - high
-     - Open. The grid faults behind most of the first miss are fixed (the
-       cut over the outer rail's own feed strap, and the ECO widening the
-       wrong straps). The next build returns to the frozen outline with
-       those fixes; with TopMetal2 straps of 20 um and feed straps as wide
-       as the 29.76 um columns allow, the estimates put it at about 0.94%,
-       which is too thin a margin to rely on without a further change.
+     - Fixed in the design, not yet signed off. The top is back at the
+       frozen outline (margins of 29.76 um) with the grid fixes of
+       closure-5 and feed straps widened to 11.38 um in every column, and
+       TopMetal2 straps of 18 um. Sign-off's drop check, run alone on the
+       rebuilt top's ECO database, read 0.741% on ``VDD`` and 0.771% on
+       ``VSS``. The final database (``henan_rx-final-12``) still needs its
+       whole sign-off run.
      - sign-off's goals and ir checks on ``henan_rx-final-10`` and
-       ``henan_rx-final-11``, runs/closure-5.rst
+       ``henan_rx-final-11``, the ir check alone on ``henan_rx-eco-10``
+       round 1, runs/closure-5.rst, runs/closure-6.rst

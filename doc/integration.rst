@@ -19,8 +19,12 @@ sign-off run with ``--record`` from a clean checkout of ``8353dfb`` passed
 29 checks, the static drop among them, and failed the die-area goal: its
 margins were widened to 45.6 um to feed the taps, and the die is
 2,928.00 x 2,215.08 um against the 2,896.32 x 2,215.08 um fixed at RTL
-freeze. The top is therefore not signed off for release 1.1, and the
-outline above may return to 2,896.32 um in the next build.
+freeze. The top is therefore not signed off for release 1.1. It has
+since been rebuilt at the frozen outline, 2,896.32 x 2,215.08 um, with wider
+feed straps in the same columns (``henan_rx-final-12``, ``runs/closure-6.rst``),
+but no hand-off views have been written from that build yet, so the
+outline, pin positions, taps and figures below are still those of
+``henan_rx-final-11``.
 Release 1.1 adds a diode beside the first gate of each partition input and
 at each output pin, antenna figures in both LEFs, supply taps that meet the
 die edge with a grid that feeds them, and a stage that gives each gate that
@@ -1371,9 +1375,9 @@ are estimates:
   (``make check-flat-timing``) passes in all three modes at both corners,
   with worst setup +0.216 ns (function, slow) and worst hold +0.027 ns
   (function, fast).
-* The top's drop analysis gives each partition one node at its centre and no
-  current along its TopMetal1 straps, so the two levels' drops are added
-  rather than solved together.
+* The top's drop analysis takes the partition's TopMetal1 pins as wires,
+  but it does not see the partition's own grid below TopMetal1, so the two
+  levels' drops are added rather than solved together.
 * The current per tap divides the total evenly among the six taps.
 
 The SRAM timing itself is no estimate. The kit gives every SRAM that the

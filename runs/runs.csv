@@ -100,3 +100,7 @@ henan_rx-loads-8,2026-12-26,15a4e6d,henan_rx,loads,0.223,0.000,0.051,,0,,
 henan_rx-antenna-1,2026-12-26,90e511e,henan_rx,antenna,0.223,0.000,0.051,,0,,
 henan_rx-antenna-2,2026-12-26,fabb2ca,henan_rx,antenna,0.223,0.000,0.051,,0,,
 henan_rx-final-11,2026-12-26,fabb2ca,henan_rx,final,0.223,0.000,0.051,,0,,
+henan_rx-place-15,2026-12-26,370e535,henan_rx,place,1.860,0.000,-0.642,0,,531948,53.8
+henan_rx-cts-9,2026-12-26,370e535,henan_rx,cts,1.090,0.000,-0.777,,,,
+henan_rx-route-9,2026-12-26,370e535,henan_rx,route,0.655,0.000,-0.166,0,0,,
+henan_rx-eco-10,2026-12-26,370e535,henan_rx,eco,0.155,0.000,-0.013,,0,,

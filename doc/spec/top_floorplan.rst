@@ -52,21 +52,15 @@ next to the spine's centre.
      - north, west end
 
 A west partition and its east neighbour are 29.76 um apart (62 sites),
-under the specification's limit of 30 um. The west and east margins are
-45.6 um (95 sites) each, wider than the channel, because their TopMetal1
-feed straps carry a large part of each rail's current in from the taps
-(see the power grid below). A margin of one row (3.78 um) keeps the partitions off
+under the specification's limit of 30 um, and the west and east margins
+have the same width. A margin of one row (3.78 um) keeps the partitions off
 the north and south edges of the die, because the partition's abstract
 obstructs 0.63 um beyond its outline (its outer rails and supply straps reach
 past its core edge).
 
-The die width follows directly:
+The die width follows directly, and it is the width fixed at RTL freeze:
 
-  45.6 + 1,403.52 + 29.76 + 1,403.52 + 45.6 = 2,928.00 um
-
-That is 31.68 um over the width fixed at RTL freeze (2,896.32 um, with
-margins of 29.76 um), which remains the target (see the RTL freeze
-section of the specification).
+  29.76 + 1,403.52 + 29.76 + 1,403.52 + 29.76 = 2,896.32 um
 
 Spine
 -----
@@ -90,11 +84,11 @@ For the cells we use the same utilization as the partitions, 0.56. With the
 scan flops swapped in, the top has 482,576 um2 of cells, and the two SRAMs
 take 300,205 um2:
 
-  (482,576 / 0.56 + 300,205) / 2,928.00 = 396.83 um
+  (482,576 / 0.56 + 300,205) / 2,896.32 = 401.17 um
 
 The SRAMs set the height, which becomes 453.60 um (120 rows). The die is
-then 3.78 + 876.96 + 453.60 + 876.96 + 3.78 = 2,215.08 um tall, and 6.486
-mm2 in all. Placed, the spine's rows are 53.0% full (``henan_rx-place-14``). If the top grows past about
+then 3.78 + 876.96 + 453.60 + 876.96 + 3.78 = 2,215.08 um tall, and 6.416
+mm2 in all. Placed, the spine's rows are 53.8% full (``henan_rx-place-15``). If the top grows past about
 567,000 um2 of cells, the cell term takes over and the spine grows with it.
 
 Rows are left only in the spine. The channels hold no cells: in an early run
@@ -163,12 +157,12 @@ grid, built by ``flow/top_pdn.tcl``, has these parts:
        partition column's west edge, as inside the partition
    * - TopMetal1
      - west margin, both channels, east margin
-     - a VDD and a VSS feed strap of 8.0 um, 5.6 um apart, full height; in
-       the margins each is widened away from the centre to 4.08 um from the
-       margin's edges (15.92 um)
+     - a VDD and a VSS feed strap, full height, 11.38 um wide and 2 um
+       apart, 2.5 um clear of the column's edges (1.87 um from the
+       partition's obstruction)
    * - TopMetal2
      - whole die
-     - 16 um, VDD and VSS alternating every 30.1 um, from the south edge to
+     - 18 um, VDD and VSS alternating every 30.07 um, from the south edge to
        the north edge; the ECO widens the two straps of each edge to 25 um
    * - Metal5
      - over each sample SRAM
@@ -199,19 +193,19 @@ joins them.
      - x (um)
      - y (um)
    * - VDD
-     - 15.30, 1,456.50, 2,897.70
+     - 7.38, 1,440.66, 2,873.94
      - 5.50 and 2,209.58
    * - VSS
-     - 30.30, 1,471.50, 2,912.70
+     - 22.38, 1,455.66, 2,888.94
      - 5.50 and 2,209.58
 
-The drop analysis does not conduct through the partitions' pins. It gives
-each partition one node per supply, at its centre, and it does not carry
-current along the partition's TopMetal1 straps. We checked this on the
-grid with the six feed straps of the margins and channels taken out: the
-connectivity check then lost the two northern partitions, although every
-TopMetal2 strap still crosses their pins. The vertical current of the
-analysis therefore runs in the feed straps alone.
+The drop analysis takes the partitions' TopMetal1 pins as wires, so
+current runs north and south along them as well as in the feed straps.
+In sign-off's
+current file of ``henan_rx-final-11``, 116 mA of ``VDD`` crossed y = 45 um
+in TopMetal1. The three feed straps carried 55 mA of it (22.4, 15.1 and
+17.2 mA, west to east), and the rest ran in the partitions' straps, most
+in those nearest a feed strap.
 
 Placement
 ---------
