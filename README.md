@@ -19,7 +19,7 @@ last surviving mutant that a port can see; the RTL and constraints are
 those of release 1.0 (RTL frozen at `28fb2b0`, with four listed changes
 since, see the specification, section "RTL freeze"). Every database that
 sign-off reads was built by make from committed scripts
-(`runs/closure-4.rst`, `runs/closure-5.rst`).
+(`runs/closure-4.rst`, `runs/closure-5.rst`, `runs/closure-6.rst`).
 
 - `ldpc_dec-final-7` (built at `0461247`): **SIGNOFF PASS**, 29 checks
   passed in the whole run that renewed its record, and **SIGNOFF PASS**
@@ -29,14 +29,17 @@ sign-off reads was built by make from committed scripts
   same DEF, netlist, LEF and Liberty views, byte for byte, and an equal GDS.
 - `henan_rx-final-11` (built at `fabb2ca`), on those views: **not
   signed off**. Its whole run with `--record` from a clean checkout of
-  `8353dfb` passed 29 checks, the static drop among them (0.754% on VDD and
-  0.725% on VSS against the top's 1.0%, fed at the taps where they meet the
-  die edge), DRC, LVS, timing, gate-level simulation and mutants, and
-  failed one: the die-area goal. To feed the taps, this build widened the
-  west and east margins to 45.6 um, so the die is 2,928.00 x 2,215.08 um
-  (6.486 mm2), beyond the outline fixed at RTL freeze (6.416 mm2, a locked
-  goal). The run's figures were not committed: `runs/signoff.csv` keeps
-  release 1.0's top figures, and no `--release` run of the top was made.
+  `8353dfb` passed 29 checks, the static drop among them (0.754% / 0.725%
+  against the top's 1.0%), and failed the die-area goal: its margins of
+  45.6 um made a die of 2,928.00 x 2,215.08 um (6.486 mm2) against the
+  outline fixed at RTL freeze (6.416 mm2, a locked goal).
+- The top has been rebuilt by make at the frozen outline (2,896.32 x
+  2,215.08 um) with wider feed straps in the same columns and an antenna
+  stage that also protects the partitions' inputs (`runs/closure-6.rst`).
+  Sign-off's drop check, run alone on its ECO database, reads 0.741% on
+  VDD and 0.771% on VSS. No whole sign-off run has judged this build yet,
+  so the top is not signed off for release 1.1, `runs/signoff.csv` keeps
+  release 1.0's top figures and no `--release` run of the top was made.
 
 Release 1.0 was `ldpc_dec-final-6` and `henan_rx-final-9` (release runs
 from `67207df` and `7f02534`). The project's own checks on release 1.1
@@ -75,7 +78,7 @@ figures are recorded in `runs/signoff.csv`.
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
 | Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna check reads the partition's antenna figures; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-8`, `henan_rx-eco-9`, `henan_rx-loads-8`, `henan_rx-antenna-2`, same run |
 | Top DRC and LVS | none | none; DRC (3 of 3) and LVS (11 of 11) passed | same |
-| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 9.05 mV on VDD (0.754%) and 8.70 mV on VSS (0.725%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 0.81% / 0.95% at full load, 1.02% / 1.18% at 1.25 x against 2%; release 1.0 read 0.84% / 0.86% fed on the straps behind the taps, and release 1.1's first top 1.27% / 1.20% | same |
+| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 9.05 mV on VDD (0.754%) and 8.70 mV on VSS (0.725%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 0.81% / 0.95% at full load, 1.02% / 1.18% at 1.25 x against 2%; release 1.0 read 0.84% / 0.86% fed on the straps behind the taps, and release 1.1's first top 1.27% / 1.20%. At the frozen outline, the ECO database of the rebuild reads 0.741% / 0.771% (8.89 / 9.25 mV, 280 mW; an estimate for the final database) | same; sign-off's `ir` check alone on `henan_rx-eco-10` round 1 (`runs/closure-6.rst`) |
 | Top port-register skew | within 0.5 ns of the mean (with macros) | clock checks passed, 27 of 27 items, port-register skew and clock slew within their bounds (figures in the run's report) | same |
 | Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass | same |
 | Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.223 ns (function, slow), worst hold +0.036 ns (shift, fast) | `make check-flat-timing` on `henan_rx-final-11` (`runs/closure-5.rst`) |
@@ -142,23 +145,20 @@ Closed:
   input (`make checks-reject`).
 
 Open:
-- The top is not signed off: `henan_rx-final-11` meets its drop share only
-  with margins of 45.6 um, and that die (6.486 mm2) is over the outline
-  goal fixed at RTL freeze (6.416 mm2), so sign-off's goals check fails
-  (`tb/pending`, design review R34). At the frozen outline the drop read
-  1.27% / 1.20% on `henan_rx-final-10`; of that, two faults of the grid
-  stage and the ECO are fixed, and the estimates in `runs/closure-5.rst`
-  put the frozen outline with those fixes and wider straps at about 0.94%,
-  too narrow to rely on. The top's next build must go back to the frozen
-  outline and find the rest of the margin there.
+- The top is not signed off. The rebuild at the frozen outline
+  (`runs/closure-6.rst`) needs its whole sign-off run with `--record`, then
+  `--release` from a clean checkout, and the project's checks on it
+  (flat timing, skew, scan shift, MBIST, power figures, tap current,
+  stricter antenna deck, hand-off). Until then the die-area goal stays in
+  `tb/pending` (design review R34).
 - `make check-antenna-strict` (a stricter copy of the kit's antenna deck,
   which gives no credit to a diode that only a higher metal joins) passes
-  the partition's GDS and fails the top's on one net: 853.6 from Metal4 up
-  at `hold3650`, a delay cell inside `u_dec1` behind its `llr_data[31]`
-  pin (2 nets, worst 334.3, on `henan_rx-final-10`, and 8 nets, worst
-  847.6, on release 1.0). The top's antenna stage protects the gates that
-  partition outputs drive, not the partitions' inputs (`tb/pending`,
-  design review R26).
+  the partition's GDS and failed `henan_rx-final-11`'s on one net: 853.6
+  from Metal4 up at `hold3650`, a delay cell inside `u_dec1` behind its
+  `llr_data[31]` pin. The top's antenna stage now protects the partitions'
+  input pins too, and on `henan_rx-final-11`'s load repair database,
+  finished and streamed, the deck passed; the rebuilt top has not been
+  checked with it (`tb/pending`, design review R26).
 - The partition's port diodes stand where legalization found room in its
   full port rows, half of them more than 44 um from their gate, and
   `llr_data[65]` has none (design review R31).
