@@ -151,6 +151,59 @@ and ``VSS`` about 0.9 mV worse; sign-off reads 0.2 mV better and 0.55 mV
 worse. This is a probe, not a sign-off figure: the final database has not
 yet been judged.
 
+Top rebuild
+-----------
+
+The floorplan changes with the margins, so the top was rebuilt from its
+floorplan by make. The first attempt (``370e535``) stopped in effect at its
+ECO stage, as described above. The second (``03fc9c5`` for the ECO stage,
+``bbe2182`` from the antenna stage on) reran the ECO from the route
+database.
+
+.. list-table:: Stages of the rebuild (ns, the flow's extraction; hold at the fast corner)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Run
+     - Setup
+     - Hold
+     - Notes
+   * - ``henan_rx-place-15``
+     - +1.860
+     - -0.642
+     - +1.278 at global route, no overflow; 53.8% of the core
+   * - ``henan_rx-cts-9``
+     - +1.090
+     - -0.777
+     - function-mode hold repaired to +0.074 at the fast corner
+   * - ``henan_rx-route-9``
+     - +0.655
+     - -0.166
+     - global route; 0 markers, 0 antenna nets after 2 rounds
+   * - ``henan_rx-eco-10``
+     - +0.155
+     - -0.013
+     - round 1 only; the four edge straps widened (1 to 26, 31.07 to
+       56.07, 2,159.04 to 2,184.04 and 2,189.11 to 2,214.11 um); shift
+       round refused (DRT-0352)
+   * - ``henan_rx-eco-11``
+     - +0.171
+     - -0.009
+     - three rounds; shift mode ended at +0.619 / +0.052 ns with no miss
+   * - ``henan_rx-loads-9``
+     - +0.171
+     - +0.052
+     - four clock slew buffers in the first pass (fast hold -0.042 ns),
+       repaired in the second
+   * - ``henan_rx-antenna-3``
+     - +0.172
+     - +0.052
+     - 74 pins and gates exposed before, 8 after (below); 2,427 s
+   * - ``henan_rx-final-12``
+     - +0.172
+     - +0.052
+     - 39,008 fill cells; 2,896.32 x 2,215.08 um
+
 Antenna stage
 -------------
 
@@ -196,7 +249,35 @@ finished, streamed and checked with the stricter deck:
      - 2,473 s (4 threads)
      - 3,787 s (4 threads)
 
+On the rebuild (``henan_rx-antenna-3``) the stage found 74 of the 712
+partition pins and partition-fed gates over its rule (62 of them input
+pins), moved 78 diodes, added 3 and moved 29 tie cells, in 2 rounds and 4
+route passes, and left 8 pins over its rule, all listed for the deck:
+``u_dec1``'s ``bist_men``, ``cfg_early_stop``, ``cfg_max_iter[4]`` and
+``llr_data[30]``, ``[32]`` and ``[33]``, ``u_dec2/llr_data[0]`` and
+``u_dec3/llr_data[39]``. Timing was unchanged (+0.172 / +0.052 ns), with no
+marker and no antenna net.
+
 With ``c28f7bf`` alone, rerouting ``llr_data[31]`` for ``u_dec1`` moved
 ``u_dec3``'s join to its diode up to Metal5, which is why a net's pins are
 now repaired together. The 19 pins still over the stage's rule pass the
 deck and are listed in the stage's report.
+
+Not done
+--------
+
+- No whole sign-off run has judged the rebuilt top yet. It needs a run
+  with ``--record`` from a clean checkout, then ``--release``, and the
+  project's checks (flat timing, skew, scan shift, MBIST, power figures,
+  tap current, the stricter antenna deck, hand-off and its read-back).
+  Until then the die-area goal stays in ``tb/pending``.
+- The drop figures above come from sign-off's ``ir`` check alone on the ECO
+  database of the first attempt, through a copy of the configuration; the
+  final database adds only cells and fill, so they are an estimate of its
+  figures.
+- The antenna stage's trial on ``henan_rx-final-11``'s database passed the
+  stricter deck, but the rebuilt top's GDS has not been checked with it.
+- The skew check's miss on ``henan_rx-final-11`` (``u_dec0``'s outputs at
+  -0.100 ns, fast) was not worked on; the ECO still aims the top's
+  registers that face a partition output 0.055 ns ahead of their target at
+  the slow corner.

@@ -104,3 +104,7 @@ henan_rx-place-15,2026-12-26,370e535,henan_rx,place,1.860,0.000,-0.642,0,,531948
 henan_rx-cts-9,2026-12-26,370e535,henan_rx,cts,1.090,0.000,-0.777,,,,
 henan_rx-route-9,2026-12-26,370e535,henan_rx,route,0.655,0.000,-0.166,0,0,,
 henan_rx-eco-10,2026-12-26,370e535,henan_rx,eco,0.155,0.000,-0.013,,0,,
+henan_rx-eco-11,2026-12-26,03fc9c5,henan_rx,eco,0.171,0.000,-0.009,,0,,
+henan_rx-loads-9,2026-12-26,03fc9c5,henan_rx,loads,0.171,0.000,0.052,,0,,
+henan_rx-antenna-3,2026-12-26,bbe2182,henan_rx,antenna,0.172,0.000,0.052,,0,,
+henan_rx-final-12,2026-12-26,bbe2182,henan_rx,final,0.172,0.000,0.052,,0,,

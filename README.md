@@ -10,7 +10,7 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
-![Routed top level (henan_rx-final-11): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+![Routed top level (henan_rx-final-12): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
 **Release 1.1.** It adds antenna protection across the partition's edge,
 antenna figures in both levels' LEF abstracts, supply taps that all meet
@@ -33,11 +33,13 @@ sign-off reads was built by make from committed scripts
   against the top's 1.0%), and failed the die-area goal: its margins of
   45.6 um made a die of 2,928.00 x 2,215.08 um (6.486 mm2) against the
   outline fixed at RTL freeze (6.416 mm2, a locked goal).
-- The top has been rebuilt by make at the frozen outline (2,896.32 x
+- `henan_rx-final-12` (built by make at `bbe2182`, its stages up to the
+  ECO at `03fc9c5`) is the top rebuilt at the frozen outline (2,896.32 x
   2,215.08 um) with wider feed straps in the same columns and an antenna
   stage that also protects the partitions' inputs (`runs/closure-6.rst`).
-  Sign-off's drop check, run alone on its ECO database, reads 0.741% on
-  VDD and 0.771% on VSS. No whole sign-off run has judged this build yet,
+  The flow's extraction reads setup +0.172 ns and hold +0.052 ns, and
+  sign-off's drop check, run alone on its ECO database, 0.741% on VDD and
+  0.771% on VSS. No whole sign-off run has judged this build yet,
   so the top is not signed off for release 1.1, `runs/signoff.csv` keeps
   release 1.0's top figures and no `--release` run of the top was made.
 
