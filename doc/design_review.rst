@@ -444,10 +444,10 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - Fixed in the design, not yet signed off. The top is back at the
        frozen outline (margins of 29.76 um) with the grid fixes of
        closure-5 and feed straps widened to 11.38 um in every column, and
-       TopMetal2 straps of 18 um. Sign-off's drop check, run alone on the
-       rebuilt top's ECO database, read 0.741% on ``VDD`` and 0.771% on
-       ``VSS``. The final database (``henan_rx-final-12``) still needs its
-       whole sign-off run.
+       TopMetal2 straps of 18 um. Sign-off's drop and goals checks, run
+       alone on ``henan_rx-final-12``, read 0.745% on ``VDD`` and 0.774% on
+       ``VSS`` and a die of 6.4156 mm2 within the goal. The build still
+       needs its whole sign-off run.
      - sign-off's goals and ir checks on ``henan_rx-final-10`` and
-       ``henan_rx-final-11``, the ir check alone on ``henan_rx-eco-10``
-       round 1, runs/closure-5.rst, runs/closure-6.rst
+       ``henan_rx-final-11``, the ir and goals checks alone on
+       ``henan_rx-final-12``, runs/closure-5.rst, runs/closure-6.rst

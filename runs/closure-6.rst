@@ -145,11 +145,18 @@ add only cells. It passed:
      - 0.771 (9.25 mV)
      - 280 mW; ``clock_balance_19`` (2,081, 1,077) and ``hold11047``
        (1,457, 1,112)
+   * - ``henan_rx-final-12``
+     - 0.745 (8.94 mV)
+     - 0.774 (9.29 mV)
+     - ``port_register_delay_87`` (1,771, 1,032) and ``hold11047``
 
 The estimate above had put ``VDD`` at about ``henan_rx-final-11``'s figure
 and ``VSS`` about 0.9 mV worse; sign-off reads 0.2 mV better and 0.55 mV
-worse. This is a probe, not a sign-off figure: the final database has not
-yet been judged.
+worse. Sign-off's placement, ir and goals checks were then run alone on
+``henan_rx-final-12`` from this checkout: the drop passes as in the table,
+and the die of 6.4156 mm2 meets the outline goal, so the goal's row left
+``tb/pending``. These are not a sign-off verdict, since the other checks
+have not run on this database.
 
 Top rebuild
 -----------
@@ -270,11 +277,10 @@ Not done
   with ``--record`` from a clean checkout, then ``--release``, and the
   project's checks (flat timing, skew, scan shift, MBIST, power figures,
   tap current, the stricter antenna deck, hand-off and its read-back).
-  Until then the die-area goal stays in ``tb/pending``.
-- The drop figures above come from sign-off's ``ir`` check alone on the ECO
-  database of the first attempt, through a copy of the configuration; the
-  final database adds only cells and fill, so they are an estimate of its
-  figures.
+- The first drop figures above come from sign-off's ``ir`` check alone on
+  the ECO database of the first attempt, through a copy of the
+  configuration; ``henan_rx-final-12``'s own come from the check run alone
+  on the final database.
 - The antenna stage's trial on ``henan_rx-final-11``'s database passed the
   stricter deck, but the rebuilt top's GDS has not been checked with it.
 - The skew check's miss on ``henan_rx-final-11`` (``u_dec0``'s outputs at

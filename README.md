@@ -37,9 +37,10 @@ sign-off reads was built by make from committed scripts
   ECO at `03fc9c5`) is the top rebuilt at the frozen outline (2,896.32 x
   2,215.08 um) with wider feed straps in the same columns and an antenna
   stage that also protects the partitions' inputs (`runs/closure-6.rst`).
-  The flow's extraction reads setup +0.172 ns and hold +0.052 ns, and
-  sign-off's drop check, run alone on its ECO database, 0.741% on VDD and
-  0.771% on VSS. No whole sign-off run has judged this build yet,
+  The flow's extraction reads setup +0.172 ns and hold +0.052 ns.
+  Sign-off's placement, ir and goals checks, run alone on it, pass the
+  drop (0.745% on VDD, 0.774% on VSS) and give a die of 6.4156 mm2,
+  within the outline goal. No whole sign-off run has judged this build yet,
   so the top is not signed off for release 1.1, `runs/signoff.csv` keeps
   release 1.0's top figures and no `--release` run of the top was made.
 
@@ -80,7 +81,7 @@ figures are recorded in `runs/signoff.csv`.
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
 | Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna check reads the partition's antenna figures; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-8`, `henan_rx-eco-9`, `henan_rx-loads-8`, `henan_rx-antenna-2`, same run |
 | Top DRC and LVS | none | none; DRC (3 of 3) and LVS (11 of 11) passed | same |
-| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 9.05 mV on VDD (0.754%) and 8.70 mV on VSS (0.725%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 0.81% / 0.95% at full load, 1.02% / 1.18% at 1.25 x against 2%; release 1.0 read 0.84% / 0.86% fed on the straps behind the taps, and release 1.1's first top 1.27% / 1.20%. At the frozen outline, the ECO database of the rebuild reads 0.741% / 0.771% (8.89 / 9.25 mV, 280 mW; an estimate for the final database) | same; sign-off's `ir` check alone on `henan_rx-eco-10` round 1 (`runs/closure-6.rst`) |
+| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 9.05 mV on VDD (0.754%) and 8.70 mV on VSS (0.725%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 0.81% / 0.95% at full load, 1.02% / 1.18% at 1.25 x against 2%; release 1.0 read 0.84% / 0.86% fed on the straps behind the taps, and release 1.1's first top 1.27% / 1.20%. At the frozen outline, `henan_rx-final-12` reads 0.745% / 0.774% (8.94 / 9.29 mV) | same; sign-off's `ir` check alone on `henan_rx-final-12` (`runs/closure-6.rst`) |
 | Top port-register skew | within 0.5 ns of the mean (with macros) | clock checks passed, 27 of 27 items, port-register skew and clock slew within their bounds (figures in the run's report) | same |
 | Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass | same |
 | Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.223 ns (function, slow), worst hold +0.036 ns (shift, fast) | `make check-flat-timing` on `henan_rx-final-11` (`runs/closure-5.rst`) |
@@ -151,8 +152,8 @@ Open:
   (`runs/closure-6.rst`) needs its whole sign-off run with `--record`, then
   `--release` from a clean checkout, and the project's checks on it
   (flat timing, skew, scan shift, MBIST, power figures, tap current,
-  stricter antenna deck, hand-off). Until then the die-area goal stays in
-  `tb/pending` (design review R34).
+  stricter antenna deck, hand-off). Its die-area goal and drop already
+  pass in sign-off's checks run alone (design review R34).
 - `make check-antenna-strict` (a stricter copy of the kit's antenna deck,
   which gives no credit to a diode that only a higher metal joins) passes
   the partition's GDS and failed `henan_rx-final-11`'s on one net: 853.6
