@@ -300,28 +300,23 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        hold cells on partition outputs and one in the spine. Sign-off's
        antenna and DRC checks pass the layout.
      - medium
-     - Partly fixed in release 1.1. The partition puts a diode beside the
-       first gate of each input and at each output pin, its LEF carries
-       antenna figures, and the top's route and ECO repair antennas within
-       the 10% margin and give diodes to the input ports and to new cells
-       on partition outputs. A top stage (``flow/top_antenna.tcl``) gives
-       each gate that a partition output drives a diode on its own Metal2,
-       which cleared the two nets left on ``henan_rx-final-10`` (334.3 and
-       225.3). On ``henan_rx-final-11`` one net remained, the other way
-       across the edge: 853.6 from Metal4 up at ``hold3650`` inside
+     - Fixed in release 1.1. The partition puts a diode beside the first
+       gate of each input and at each output pin, its LEF carries antenna
+       figures, and the top's route and ECO repair antennas within the 10%
+       margin and give diodes to the input ports and to new cells on
+       partition outputs. A top stage (``flow/top_antenna.tcl``) gives each
+       gate that a partition output drives, and each partition input pin, a
+       diode on its own Metal2, repairs the pins of a shared net together
+       and moves a tie cell where no site is free. On ``henan_rx-final-11``
+       one net had remained, 853.6 from Metal4 up at ``hold3650`` inside
        ``u_dec1``, behind its ``llr_data[31]`` pin, where both the top's
        diode and the partition's joined the net only through Metal5. The
-       stage now holds every partition input pin to the same 20 um stub,
-       repairs the pins of a shared net together and moves a tie cell where
-       no site is free. Tried on ``henan_rx-final-11``'s load repair
-       database, finished and streamed, that layout passes the stricter deck
-       with no gate over the ratio. The top rebuilt with the stage
-       (``henan_rx-final-12``) has not been checked with the deck yet.
-     - ``make check-antenna-strict`` on ``ldpc_dec-final-7`` (passes),
-       ``henan_rx-final-10`` (2 nets) and ``henan_rx-final-11`` (1 net, a
-       miss listed in ``tb/pending``), the stricter deck on the trial
-       layout above (passes), runs/closure-4.rst, runs/closure-5.rst,
-       runs/closure-6.rst
+       release build ``henan_rx-final-12`` passes the stricter deck with no
+       gate over the ratio, as does ``ldpc_dec-final-7``.
+     - ``make check-antenna-strict`` on ``ldpc_dec-final-7`` and
+       ``henan_rx-final-12`` (both pass), and earlier on
+       ``henan_rx-final-10`` (2 nets) and ``henan_rx-final-11`` (1 net);
+       runs/closure-4.rst to runs/closure-7.rst
    * - R27
      - The top's mutants check leaves a survivor with the reset of the
        CORDIC angle register ``u_burst_demod.u_cordic.z`` removed
@@ -441,13 +436,12 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        share (0.754% / 0.725%) only with margins of 45.6 um and a die of
        6.486 mm2, over the outline goal.
      - high
-     - Fixed in the design, not yet signed off. The top is back at the
-       frozen outline (margins of 29.76 um) with the grid fixes of
-       closure-5 and feed straps widened to 11.38 um in every column, and
-       TopMetal2 straps of 18 um. Sign-off's drop and goals checks, run
-       alone on ``henan_rx-final-12``, read 0.745% on ``VDD`` and 0.774% on
-       ``VSS`` and a die of 6.4156 mm2 within the goal. The build still
-       needs its whole sign-off run.
+     - Fixed in release 1.1. The top is back at the frozen outline
+       (margins of 29.76 um) with the grid fixes of closure-5, feed straps
+       widened to 11.38 um in every column and TopMetal2 straps of 18 um.
+       The release run of ``henan_rx-final-12`` reads 0.745% on ``VDD`` and
+       0.774% on ``VSS`` and a die of 6.4156 mm2 within the goal, with
+       SIGNOFF PASS.
      - sign-off's goals and ir checks on ``henan_rx-final-10`` and
-       ``henan_rx-final-11``, the ir and goals checks alone on
-       ``henan_rx-final-12``, runs/closure-5.rst, runs/closure-6.rst
+       ``henan_rx-final-11``, the whole and the release runs on
+       ``henan_rx-final-12``, runs/closure-5.rst to runs/closure-7.rst

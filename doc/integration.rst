@@ -3,7 +3,7 @@ Henan-RX integration notes
 ==========================
 
 Henan-RX is delivered to the chip as one hard block, ``henan_rx``, a
-2,928.00 x 2,215.08 um rectangle in IHP SG13G2 that holds the receiver's own
+2,896.32 x 2,215.08 um rectangle in IHP SG13G2 that holds the receiver's own
 logic, its two sample SRAMs and four copies of the hardened decoder partition
 ``ldpc_dec``. The chip sees it through the views that ``make handoff`` writes:
 GDS, an abstract LEF, Liberty at three corners, the netlist, SPEF at three
@@ -14,27 +14,22 @@ specified in *Henan-RX ports and registers*, and the design in the
 This is release 1.1. The partition's final database ``ldpc_dec-final-7``
 (built at ``0461247``) gives SIGNOFF PASS in its closing run and again in
 its release run with ``--release``, where 30 checks pass. The top's final
-database ``henan_rx-final-11`` was built by make at ``fabb2ca``; its
-sign-off run with ``--record`` from a clean checkout of ``8353dfb`` passed
-29 checks, the static drop among them, and failed the die-area goal: its
-margins were widened to 45.6 um to feed the taps, and the die is
-2,928.00 x 2,215.08 um against the 2,896.32 x 2,215.08 um fixed at RTL
-freeze. The top is therefore not signed off for release 1.1. It has
-since been rebuilt at the frozen outline, 2,896.32 x 2,215.08 um, with wider
-feed straps in the same columns (``henan_rx-final-12``, ``runs/closure-6.rst``),
-but no hand-off views have been written from that build yet, so the
-outline, pin positions, taps and figures below are still those of
-``henan_rx-final-11``.
+database ``henan_rx-final-12`` (built by make at ``bbe2182``, at the
+outline fixed at RTL freeze) gives SIGNOFF PASS in its closing run with
+``--record`` and in its release run with ``--release``
+(``runs/closure-7.rst``). The hand-off views below were written from these
+two databases.
 Release 1.1 adds a diode beside the first gate of each partition input and
 at each output pin, antenna figures in both LEFs, supply taps that meet the
-die edge with a grid that feeds them, and a stage that gives each gate that
-a partition output drives a diode on its own Metal2 (``runs/closure-4.rst``,
-``runs/closure-5.rst``).
+die edge with a grid that feeds them, and a stage that gives each
+partition pin and each gate that a partition output drives a diode on its
+own Metal2 (``runs/closure-4.rst`` to ``runs/closure-7.rst``).
 Figures that name ``ldpc_dec-final-6`` or ``henan_rx-final-9`` come from
 release 1.0 and were not measured again on release 1.1, and those that
-name ``henan_rx-final-10`` come from release 1.1's first top, which the
-rebuild replaced; the others come from the databases of release 1.1, the sign-off runs and the project's own
-checks made on them, or the views written from them.
+name ``henan_rx-final-10`` or ``henan_rx-final-11`` come from release 1.1's
+earlier tops, which the rebuild at the frozen outline replaced; the others
+come from the databases of release 1.1, the sign-off runs and the project's
+own checks made on them, or the views written from them.
 
 .. figure:: ../runs/ldpc_dec-route.png
    :width: 60%
@@ -50,7 +45,7 @@ signal pins sit on three edges, grouped by interface, and the north edge has
 none. Each pin is a 0.2 x 0.8 um rectangle on a routing track, reaching
 0.8 um into the block.
 
-.. list-table:: Outline and pins of ``henan_rx`` (LEF of ``henan_rx-final-11``)
+.. list-table:: Outline and pins of ``henan_rx`` (LEF of ``henan_rx-final-12``)
    :header-rows: 1
    :widths: 12 40 10 14 24
 
@@ -70,13 +65,13 @@ none. Each pin is a 0.2 x 0.8 um rectangle on a routing track, reaching
        ``m_axis_tlast``, ``m_axis_tuser``, ``irq``, ``scan_out[27:0]``
      - 97
      - Metal3, 0.84 um pitch
-     - x = 2,928.00, y = 1,067.22 to 1,147.86
+     - x = 2,896.32, y = 1,067.22 to 1,147.86
    * - south
      - ``apb_*`` with ``apb_pclk`` and ``apb_presetn``, ``jtag_tck``,
        ``jtag_trst_n``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
      - 88
      - Metal2 and Metal4, 0.48 um pitch
-     - y = 0, x = 1,453.92 to 1,474.56
+     - y = 0, x = 1,438.08 to 1,458.72
    * - north
      - none
      - 0
@@ -93,7 +88,7 @@ Blockages
 ---------
 
 The abstract LEF obstructs the whole outline, from (0, 0) to
-(2,928.00, 2,215.08) um, on every layer from Metal1 to TopMetal2. The block
+(2,896.32, 2,215.08) um, on every layer from Metal1 to TopMetal2. The block
 routes signals on Metal1 to Metal5 up to its edge, uses TopMetal1 for its own
 grid and the partitions' supply pins, and covers the die with TopMetal2
 power straps, so the chip can route nothing over it. Pins are reached from
@@ -118,16 +113,16 @@ Power
 =====
 
 The block has one supply, ``VDD`` at 1.2 V, and ground ``VSS``. Its grid
-ends in TopMetal2 straps, 16 um wide, that run east to west across the
-whole width and alternate between the rails, ``VDD`` first at the south
-edge and ``VSS`` last at the north edge. The two straps of each edge are
-widened to 25 um. TopMetal1 feed straps, one of each rail, run the full
-height in the west margin, the middle channel and the east margin; in the
-margins, which are 45.6 um wide for this reason, each is 15.9 um wide, and
-in the 29.76 um channel 8 um. Supply enters at six taps per rail, three on
-the south edge and three on the north, one over each feed strap. Each tap
-is a supply pin of the LEF, a 10 um wide rectangle of TopMetal2 that meets
-the die edge, so the chip's ring joins it at the edge on TopMetal2.
+ends in TopMetal2 straps, 18 um wide, that run east to west across the
+whole width and alternate between the rails every 30.07 um, ``VDD`` first
+at the south edge and ``VSS`` last at the north edge. The two straps of
+each edge are widened to 25 um. TopMetal1 feed straps, one of each rail,
+11.38 um wide and 2 um apart, run the full height in the west margin, the
+middle channel and the east margin, each 29.76 um wide. Supply enters at six
+taps per rail, three on the south edge and three on the north, one over each
+feed strap. Each tap is a supply pin of the LEF, a 10 um wide rectangle of
+TopMetal2 that meets the die edge, so the chip's ring joins it at the edge
+on TopMetal2.
 
 The outer strap of each edge would stand between the die edge and the other
 rail's taps, so it is cut around each of them, 3 um clear on either side,
@@ -136,7 +131,7 @@ that part of an inner tap its feed strap is carried on to the outer strap's
 edge and joined to the tap by vias, so the current enters TopMetal1 at the
 edge.
 
-.. list-table:: Supply taps, TopMetal2 rectangles of the LEF (x0, y0 to x1, y1 in um)
+.. list-table:: Supply taps, TopMetal2 rectangles of the LEF of ``henan_rx-final-12`` (x0, y0 to x1, y1 in um)
    :header-rows: 1
    :widths: 10 10 26 27 27
 
@@ -147,41 +142,43 @@ edge.
      - East margin
    * - ``VDD``
      - south
-     - 10.30, 0 to 20.30, 17.00
-     - 1,451.50, 0 to 1,461.50, 17.00
-     - 2,892.70, 0 to 2,902.70, 17.00
+     - 2.38, 0 to 12.38, 19.00
+     - 1,435.66, 0 to 1,445.66, 19.00
+     - 2,868.94, 0 to 2,878.94, 19.00
    * - ``VSS``
      - south
-     - 25.30, 0 to 35.30, 47.09
-     - 1,466.50, 0 to 1,476.50, 47.09
-     - 2,907.70, 0 to 2,917.70, 47.09
+     - 17.38, 0 to 27.38, 49.07
+     - 1,450.66, 0 to 1,460.66, 49.07
+     - 2,883.94, 0 to 2,893.94, 49.07
    * - ``VDD``
      - north
-     - 10.30, 2,167.84 to 20.30, 2,215.08
-     - 1,451.50, 2,167.84 to 1,461.50, 2,215.08
-     - 2,892.70, 2,167.84 to 2,902.70, 2,215.08
+     - 2.38, 2,166.04 to 12.38, 2,215.08
+     - 1,435.66, 2,166.04 to 1,445.66, 2,215.08
+     - 2,868.94, 2,166.04 to 2,878.94, 2,215.08
    * - ``VSS``
      - north
-     - 25.30, 2,197.93 to 35.30, 2,215.08
-     - 1,466.50, 2,197.93 to 1,476.50, 2,215.08
-     - 2,907.70, 2,197.93 to 2,917.70, 2,215.08
+     - 17.38, 2,196.11 to 27.38, 2,215.08
+     - 1,450.66, 2,196.11 to 1,460.66, 2,215.08
+     - 2,883.94, 2,196.11 to 2,893.94, 2,215.08
 
 Sign-off's drop analysis feeds each rail at its six taps, 5.5 um in from the
 die edge, which is where the chip's ring joins them. Up to release 1.0 the
 inner taps of each edge stood behind the outer strap and could be reached
 only at the strap ends; release 1.1 carries them out to the edge as above.
+The channel taps lie over the south signal pins, which are on Metal2 and
+Metal4 (table above).
 
 Current per tap
 ---------------
 
 ``make check-tap-current`` reads sign-off's drop analysis of
-``henan_rx-final-11`` at full load (280.9 mW, 236.0 mA on ``VDD`` and
-234.8 mA on ``VSS``) and sums the current into each tap. It then holds
-every TopMetal2 and TopMetal1 segment near the edges and on the taps, and
-every TopVia2 cut there, to the technology LEF's ``DCCURRENTDENSITY`` at
-1.25 times full load. It passes.
+``henan_rx-final-12`` at full load (release run, 280.9 mW, 236.2 mA on
+``VDD`` and 234.6 mA on ``VSS``) and sums the current into each tap. It
+then holds every TopMetal2 and TopMetal1 segment near the edges and on the
+taps, and every TopVia2 cut there, to the technology LEF's
+``DCCURRENTDENSITY`` at 1.25 times full load. It passes.
 
-.. list-table:: Current per tap at full load and at 1.25 x full load, mA (``make check-tap-current`` on ``henan_rx-final-11``)
+.. list-table:: Current per tap at full load and at 1.25 x full load, mA (``make check-tap-current`` on ``henan_rx-final-12``)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -193,33 +190,33 @@ every TopVia2 cut there, to the technology LEF's ``DCCURRENTDENSITY`` at
      - East
      - 1.25 x
    * - ``VDD`` south
-     - 22.4
-     - 28.0
-     - 46.8
-     - 58.5
-     - 43.6
-     - 54.5
+     - 19.9
+     - 24.8
+     - 51.0
+     - 63.8
+     - 41.5
+     - 51.9
    * - ``VDD`` north
-     - 36.0
-     - 45.0
-     - 50.2
-     - 62.7
-     - 37.1
-     - 46.3
+     - 35.2
+     - 44.0
+     - 53.5
+     - 66.9
+     - 35.0
+     - 43.8
    * - ``VSS`` south
      - 34.9
-     - 43.7
-     - 47.5
-     - 59.4
+     - 43.6
+     - 51.8
+     - 64.7
      - 34.7
      - 43.4
    * - ``VSS`` north
-     - 46.6
-     - 58.2
-     - 44.9
-     - 56.1
-     - 26.2
-     - 32.8
+     - 41.9
+     - 52.3
+     - 50.6
+     - 63.3
+     - 20.8
+     - 26.0
 
 .. list-table:: Worst current density at 1.25 x full load (same run)
    :header-rows: 1
@@ -230,17 +227,20 @@ every TopVia2 cut there, to the technology LEF's ``DCCURRENTDENSITY`` at
      - Density
      - LEF limit
    * - TopMetal2
-     - ``VSS`` south channel tap, 38.3 mA over 10 um
-     - 4.78 mA/um
+     - ``VSS`` south channel tap, 42.0 mA over 10 um
+     - 5.25 mA/um
      - 16 mA/um
    * - TopVia2
-     - the ``VSS`` north east tap's via, 26.2 mA over 32 cuts
-     - 1.02 mA
+     - a ``VDD`` via at (1,428.36, 13.17) um, 3.48 mA over 5 cuts
+     - 0.87 mA
      - 10 mA a cut
    * - TopMetal1
-     - ``VDD`` feed strap at x = 1,460.14 um, south
-     - 2.36 mA/um
+     - ``VSS`` feed strap at x = 2,890.88 um, north
+     - 2.28 mA/um
      - 15 mA/um
+
+The channel taps carry the most, 50.6 to 53.5 mA each at full load, and
+the west ``VDD`` tap on the south edge the least (19.9 mA).
 
 Timing exceptions
 =================
@@ -486,12 +486,13 @@ Release 1.1
 -----------
 
 The tables count the release 1.0 netlists. On release 1.1's
-(``ldpc_dec-final-7`` and ``henan_rx-final-11``) ``make exceptions`` finds
+(``ldpc_dec-final-7`` and ``henan_rx-final-12``) ``make exceptions`` finds
 the same lines, and only these counts move. Every input now has an antenna
 diode beside its first gate, and the reset nets lost the diodes that
 antenna repair had put on them. The counts between the clock domains
-follow the top's scan chains, which are stitched by location and changed
-with the rebuilt floorplan; they were not traced pin by pin.
+follow the top's scan chains, which are stitched by location and change
+with each rebuilt placement (``henan_rx-final-11`` counted 225, 50, 4 and
+26 on the four crossing lines); they were not traced pin by pin.
 
 .. list-table:: Counts that moved in release 1.1 (each line in func and mbist alike unless a mode is named)
    :header-rows: 1
@@ -523,19 +524,19 @@ with the rebuilt floorplan; they were not traced pin by pin.
      - the diode on ``jtag_trst_n``
    * - ``henan_rx`` ``func.sdc:100`` and ``101``, ``apb_pclk`` to ``clk``
      - 230
-     - 225
+     - 231
      - scan-chain hops between the domains
    * - ``henan_rx`` ``func.sdc:102`` and ``103``, ``clk`` to ``apb_pclk``
      - 55
-     - 50
+     - 56
      - scan-chain hops between the domains
    * - ``henan_rx`` ``func.sdc:100`` and ``101``, ``jtag_tck`` to ``clk``
      - 6
-     - 4
+     - 6
      - scan-chain hops between the domains
    * - ``henan_rx`` ``func.sdc:102`` and ``103``, ``clk`` to ``jtag_tck``
      - 28
-     - 26
+     - 28
      - scan-chain hops between the domains
    * - ``henan_rx`` ``shift.sdc:56``, from ``rst_n``, ``apb_presetn``,
        ``jtag_trst_n``
@@ -549,11 +550,12 @@ Sign-off's totals
 Sign-off reports as excepted endpoints the sum over the modes of the
 path exceptions' counts: 374 for ``ldpc_dec`` and 5,412 for ``henan_rx``
 in release 1.0's release runs. The same sum over the tables gives 372 and
-5,379. Release 1.1's runs report 380 (``ldpc_dec-final-7``) and 5,344
-(``henan_rx-final-11``), where ``make exceptions`` sums 5,317 for the top.
-The difference lies in the false hold paths only. Sign-off gives each of
+5,379. Release 1.1's runs report 380 (``ldpc_dec-final-7``) and 5,408
+(``henan_rx-final-12``), where ``make exceptions`` sums 375 and 5,381.
+The difference lies in the false hold paths. Sign-off gives each of
 them the count of its maximum-delay twin, while the tables leave out the
-pins that have no hold check.
+pins that have no hold check. The table below gives release 1.0's
+difference by line; release 1.1's (5 and 27) was not split by line.
 
 .. list-table:: Difference to sign-off's count, by line
    :header-rows: 1
@@ -595,12 +597,12 @@ Insertion delay is the mean clock arrival at the block's registers, measured
 from the clock pin with an ``sg13g2_buf_4`` driving it. The port budgets
 below count from that mean, and every Liberty arc includes it. The
 ``.latency`` views give the same mean for ``clk`` without the driving cell
-(6.401, 4.003 and 2.684 ns at the slow, typical and fast corners), together
+(6.995, 4.374 and 2.923 ns at the slow, typical and fast corners), together
 with the means over the registers behind the input ports and ahead of the
-output ports (6.124 and 6.328 ns at the slow corner) and the mean behind
+output ports (6.681 and 6.965 ns at the slow corner) and the mean behind
 each port.
 
-.. list-table:: Mean clock insertion delay in function mode, ns (sign-off of ``henan_rx-final-9``)
+.. list-table:: Mean clock insertion delay in function mode, ns (release run of ``henan_rx-final-12``)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -609,32 +611,41 @@ each port.
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 6.486
-     - 4.053
-     - 2.712
+     - 7.095
+     - 4.431
+     - 2.956
    * - ``apb_pclk``
-     - 1.492
-     - 0.940
-     - 0.621
+     - 1.656
+     - 1.084
+     - 0.751
    * - ``jtag_tck``
-     - 1.350
-     - 0.842
-     - 0.549
+     - 1.241
+     - 0.780
+     - 0.516
    * - ``clk`` in shift mode
-     - 6.491
-     - 4.055
-     - 2.714
+     - 7.114
+     - 4.443
+     - 2.964
+
+Release 1.0 (``henan_rx-final-9``) read 6.486, 4.053 and 2.712 ns for
+``clk``. The top's registers are held back by the tree until the
+partitions' clock pins, tapped from a trunk of their own, lie the
+partition's latency ahead of them, so their mean follows the deepest
+branches of the tree and the hold-back chain; on this build the tree stage
+put it at 6.832 ns at the slow corner against 6.601 ns in release 1.0 (the
+stage's estimates), and routing and the ECO added the rest. The rise was
+not traced further.
 
 Because the arcs include the insertion delay, a chip register that talks to
 the block sees large hold requirements unless its clock is balanced to the
 block's registers. At the slow corner the Liberty view gives
-``s_axis_tdata[0]`` a hold time of 4.96 ns and ``m_axis_tdata[0]`` a
-clock-to-output of 6.89 ns at a 10 fF load, both at the ``clk`` pin. The
+``s_axis_tdata[0]`` a hold time of 5.48 ns and ``m_axis_tdata[0]`` a
+clock-to-output of 7.52 ns at a 10 fF load, both at the ``clk`` pin. The
 chip should therefore bring the block's ``clk`` pin earlier than its own
 registers by about the latency in the ``.latency`` view of each corner, as
 the top does for its partitions.
 
-.. list-table:: Skew (``henan_rx-final-9``)
+.. list-table:: Skew (``henan_rx-final-12``, release run and ``make check-skew`` on its parasitics)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -643,41 +654,45 @@ the top does for its partitions.
      - Bar
      - From
    * - port registers of ``clk`` from their mean, slow / typical / fast
-     - 0.182 / 0.121 / 0.073 ns
+     - 0.183 / 0.111 / 0.065 ns
      - 0.5 ns
      - sign-off, clocks
    * - port registers of ``apb_pclk`` from their mean, slow / typical / fast
-     - 0.501 / 0.320 / 0.215 ns
+     - 0.498 / 0.321 / 0.217 ns
      - 0.6 ns
      - sign-off, clocks
    * - port registers of ``jtag_tck`` from their mean, slow / typical / fast
-     - 0.292 / 0.189 / 0.128 ns
+     - 0.296 / 0.194 / 0.133 ns
      - 1.5 ns
      - sign-off, clocks
    * - every register of ``clk`` in shift mode, slow
-     - 1.273 ns
+     - 1.253 ns
      - 1.5 ns
      - sign-off, clocks
    * - largest skew that sign-off reports (``clock_skew_ns``)
-     - 1.905 ns
+     - 2.226 ns
      -
      - sign-off, figures
    * - clock pin slew at the typical corner
-     - 98.9 ps
+     - 90.6 ps
      - 150 ps
      - sign-off, clocks
    * - mean skew between the top's and each partition's port registers, slow
-     - -0.032 to -0.058 ns at partition inputs, -0.023 to -0.040 ns at outputs
+     - -0.040 to -0.058 ns at partition inputs, -0.036 to -0.060 ns at outputs
      - 0.10 ns
      - ``make check-skew``
    * - the same, fast
-     - +0.011 to +0.019 ns at partition inputs, -0.053 to -0.057 ns at outputs
+     - +0.034 to +0.039 ns at partition inputs, -0.079 to -0.088 ns at outputs
      - 0.10 ns
      - ``make check-skew``
 
 ``make check-skew`` passes at both corners. The mean arrival is
-6.484 ns at the top's registers and 6.489 to 6.509 ns in the partitions at
-the slow corner, and 2.711 ns and 2.710 to 2.716 ns at the fast corner.
+7.093 ns at the top's registers and 7.125 to 7.149 ns in the partitions at
+the slow corner, and 2.955 ns and 2.985 to 2.995 ns at the fast corner.
+Every crossing pair meets setup and hold (hold at least +0.550 ns slow and
++0.153 ns fast). Release 1.0 read -0.058 / -0.057 ns at worst, and
+``henan_rx-final-11`` missed at the fast corner with -0.100 ns on
+``u_dec0``'s outputs.
 
 Port budgets
 ============
@@ -970,7 +985,7 @@ netlist, the SPEF and the shift-mode SDC. ``write_timing_model`` gives
 netlist has no supply connections, so a tool that reads both may warn about
 two unconnected inputs.
 
-.. list-table:: Read-back of the views of ``ldpc_dec-final-7`` and ``henan_rx-final-11`` (``make handoff-check``)
+.. list-table:: Read-back of the views of ``ldpc_dec-final-7`` and ``henan_rx-final-12`` (``make handoff-check``)
    :header-rows: 1
    :widths: 22 22 56
 
@@ -986,12 +1001,12 @@ two unconnected inputs.
      - all pass: an arc at every output, the netlist's ports
    * - netlist
      - OpenSTA
-     - both link with every leaf cell in a Liberty view (15,641 and 29,020
+     - both link with every leaf cell in a Liberty view (15,641 and 28,881
        leaf instances, SRAMs and partitions included)
    * - SPEF, three corners
      - OpenSTA
      - all pass: every net with a load is annotated. The drivers left out
-       (260 and 181) drive nothing
+       (260 and 175) drive nothing
    * - SDC, three modes
      - OpenSTA
      - all pass: only SDC commands, read without a warning, ``check_setup``
@@ -1010,10 +1025,11 @@ Results
 The sign-off figures below that name ``henan_rx-final-9`` or
 ``ldpc_dec-final-6`` come from release 1.0's release runs (``signoff run
 --release``), whose figures equal those of the closing runs on the same
-databases. Those that name ``henan_rx-final-11`` or ``ldpc_dec-final-7``
-come from release 1.1's runs with ``--record``. The voltage
-map and the voltages of single grid nodes are read from the closing runs'
-IR results.
+databases. Those that name ``ldpc_dec-final-7`` come from its run with
+``--record``, whose figures its release run repeats, and those that name
+``henan_rx-final-12`` from its release run (``runs/closure-7.rst``). The
+voltage map and the voltages of single grid nodes are read from those
+runs' IR results.
 
 Power by workload
 -----------------
@@ -1028,7 +1044,7 @@ the partition's own runs: busy with the decoder iterating, 35.14 mW of
 standard cells over its busy window below, and idle with its clock gated,
 0.51 mW over 332 to 29,542 ns of its ``+test=idle`` run.
 
-.. list-table:: Standard-cell power by workload (``make check-power-figures`` on ``henan_rx-final-11`` and ``ldpc_dec-final-7``, typical corner)
+.. list-table:: Standard-cell power by workload (``make check-power-figures`` on ``henan_rx-final-12`` and ``ldpc_dec-final-7``, typical corner)
    :header-rows: 1
    :widths: 14 24 10 13 13 13 13
 
@@ -1042,23 +1058,23 @@ standard cells over its busy window below, and idle with its clock gated,
    * - idle
      - ``+test=idle``, 560.0 us
      - 0
-     - 9.65 mW
+     - 10.05 mW
      - 2.03 mW
-     - 11.68 mW
-     - 7.2% (15%)
+     - 12.08 mW
+     - 7.5% (15%)
    * - one satellite
      - ``+test=one_satellite``, 79.7 us
      - 1
-     - 10.36 mW
+     - 10.76 mW
      - 36.67 mW
-     - 47.03 mW
-     - 29.2% (40%)
+     - 47.42 mW
+     - 29.4% (40%)
    * - full load
      - ``+test=workload``, 188.7 us
      - 4
-     - 20.64 mW
+     - 20.98 mW
      - 140.57 mW
-     - 161.22 mW
+     - 161.55 mW
      - 100%
 
 The check gives POWER FIGURES PASS. The SRAMs are left out of these figures,
@@ -1067,7 +1083,9 @@ as the specification asks.
 Sign-off's power check gives the whole block 280.93 mW at full load on
 ``henan_rx-final-9``, and the partition 64.96 mW with the decoder iterating
 on ``ldpc_dec-final-6``, each on its own testbench's window. The top counts
-every copy of the partition with that figure.
+every copy of the partition with that figure. The release runs of
+``henan_rx-final-12`` and ``ldpc_dec-final-7`` give the same totals, with
+20.98 mW in the top's standard cells.
 
 .. list-table:: Power at full load, typical corner (sign-off's power check)
    :header-rows: 1
@@ -1131,18 +1149,18 @@ partition, that is 1.25% and 0.75% at 1.25 times full load.
      - 12.936 mV, 1.078%
      - 1.0%
      - ``clock_balance_81`` (1,993.88, 1,050.54)
-   * - ``henan_rx-final-11``
+   * - ``henan_rx-final-12``
      - ``VDD``
-     - 9.050 mV, 0.754%
-     - 11.313 mV, 0.943%
+     - 8.94 mV, 0.745%
+     - 11.18 mV, 0.931%
      - 1.0%
-     - ``port_register_delay_147`` (1,739.96, 1,069.29)
-   * - ``henan_rx-final-11``
+     - ``port_register_delay_87`` (1,771.16, 1,032.39)
+   * - ``henan_rx-final-12``
      - ``VSS``
-     - 8.697 mV, 0.725%
-     - 10.871 mV, 0.906%
+     - 9.29 mV, 0.774%
+     - 11.61 mV, 0.968%
      - 1.0%
-     - ``clkbuf_4_14_0_clk`` (2,034.96, 1,278.03)
+     - ``hold11047`` (1,457.00, 1,111.53)
    * - ``ldpc_dec-final-6``
      - ``VDD``
      - 0.707 mV, 0.059%
@@ -1167,8 +1185,12 @@ release 1.1, ``henan_rx-final-10``, read 1.273% and 1.196% and missed the
 share: its cut in the outer strap took the vias of three taps down to their
 own feed straps, and the ECO widened the second pair of straps in place of
 the edge pair (``runs/closure-5.rst``). With those fixed, the margins' feed
-straps widened and TopMetal2 straps of 16 um, ``henan_rx-final-11`` reads
-0.754% and 0.725%, below release 1.0's 0.837% and 0.862%.
+straps widened and TopMetal2 straps of 16 um, ``henan_rx-final-11`` read
+0.754% and 0.725%, but only with margins of 45.6 um and a die over the
+outline goal. At the frozen outline, with feed straps of 11.38 um in every
+column and TopMetal2 straps of 18 um, ``henan_rx-final-12`` reads 0.745%
+and 0.774% in its release run, below release 1.0's 0.837% and 0.862%
+(``runs/closure-6.rst``, ``runs/closure-7.rst``).
 
 The drops of the two levels add, since the partition's grid is fed from
 the top's. We add the worst of each level per rail, which bounds the drop
@@ -1186,28 +1208,29 @@ worst.
      - Sum, 1.25 x full load
      - Limit
    * - ``VDD``
-     - 9.050 mV
+     - 8.94 mV
      - 0.707 mV
-     - 9.757 mV, 0.813%
-     - 12.196 mV, 1.016%
+     - 9.65 mV, 0.804%
+     - 12.06 mV, 1.005%
      - 24 mV, 2%
    * - ``VSS``
-     - 8.697 mV
+     - 9.29 mV
      - 2.672 mV
-     - 11.369 mV, 0.947%
-     - 14.211 mV, 1.184%
+     - 11.96 mV, 0.997%
+     - 14.95 mV, 1.246%
      - 24 mV, 2%
 
-The bound is loose. The top's solver gives each partition a single node,
-which reads at most 8.03 mV on ``VDD`` (``u_dec2``) and 8.07 mV on ``VSS``
-(``u_dec1``) on ``henan_rx-final-11``. With the partition's own worst
-added, a cell inside a partition sees at most 8.74 mV (0.728%) on ``VDD``
-and 10.74 mV (0.895%) on ``VSS`` at full load.
+The bound is loose. The top's solver takes the partitions' TopMetal1 pins
+as wires of its grid and reports one voltage for each partition, which
+reads at most 8.03 mV on ``VDD`` (``u_dec2``) and 8.28 mV on ``VSS``
+(``u_dec1``) on ``henan_rx-final-12``. With the partition's own worst
+added, a cell inside a partition sees about 8.74 mV (0.728%) on ``VDD``
+and 10.95 mV (0.913%) on ``VSS`` at full load.
 
 .. figure:: ../runs/henan_rx-ir.png
    :width: 100%
 
-   Static voltage of the top's cells at full load on ``henan_rx-final-11``
+   Static voltage of the top's cells at full load on ``henan_rx-final-12``
    (sign-off's IR check, drawn by ``make ir-map``): ``VDD`` drop at the
    left and ``VSS`` rise at the right, on one mV scale, with the worst pin
    of each rail ringed. Bins that hold no pin of the top's own cells are
@@ -1224,7 +1247,7 @@ from the scan flops that the floorplan stage swaps in. Every other cell
 was added by a stage of the flow: the clock tree (buffers, delay cells and
 the clock gates, which synthesis already places), hold buffers, repair
 buffers (the port buffers among them), antenna diodes and tie cells. At the
-top, 3,525 of the 3,659 tie cells hold a reset pin high, on the flops that
+top (``henan_rx-final-12``), 3,525 of the 3,659 tie cells hold a reset pin high, on the flops that
 have no reset in the RTL and on the lockup latch. Fill, decap and well-tap
 cells are not counted.
 
@@ -1288,7 +1311,7 @@ cells are not counted.
      -
      -
 
-.. list-table:: Cells of ``henan_rx-final-11`` against its synthesized netlist
+.. list-table:: Cells of ``henan_rx-final-12`` against its synthesized netlist
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -1299,12 +1322,12 @@ cells are not counted.
      - Area (um2)
    * - logic
      - 17,642
-     - 475,645.0
+     - 475,663.1
      - 17,645
      - 396,442.8
    * - clock tree
-     - 2,581
-     - 94,176.4
+     - 2,598
+     - 94,755.2
      - 174
      - 5,367.0
    * - of which clock gates
@@ -1313,18 +1336,18 @@ cells are not counted.
      - 174
      - 5,367.0
    * - hold buffers
-     - 1,108
-     - 18,093.2
+     - 958
+     - 15,680.0
      - 0
      - 0.0
    * - repair buffers
-     - 3,064
-     - 31,615.9
+     - 3,081
+     - 31,866.3
      - 0
      - 0.0
    * - antenna diodes
-     - 960
-     - 5,225.5
+     - 937
+     - 5,100.3
      - 0
      - 0.0
    * - tie cells
@@ -1333,8 +1356,8 @@ cells are not counted.
      - 2
      - 14.5
    * - standard cells
-     - 29,014
-     - 651,311.5
+     - 28,875
+     - 649,620.5
      - 17,821
      - 401,824.3
    * - macros: four partitions and two sample SRAMs
@@ -1343,16 +1366,17 @@ cells are not counted.
      - 6
      - 5,223,528.4
    * - fill, not counted
-     - 39,576
-     - 345,331.1
+     - 39,008
+     - 332,652.1
      -
      -
 
-With the four copies of the partition, the block holds 91,562 standard
-cells (29,014 + 4 x 15,637) and 18 SRAMs. Release 1.0 held 90,412: the
-partition gained its 165 port diodes, and the top 153 diodes, 372 hold
-buffers and one clock buffer, less 36 repair buffers, most of them from the
-rebuilt floorplan's placement.
+With the four copies of the partition, the block holds 91,423 standard
+cells (28,875 + 4 x 15,637) and 18 SRAMs. Release 1.0 held 90,412: the
+partition gained its 165 port diodes, and the top 130 diodes, 222 hold
+buffers and 18 clock tree cells, less 19 repair buffers. The top's
+figures are those of the rebuild at the frozen outline; ``henan_rx-final-11``
+held 29,014 standard cells, with 960 diodes and 1,108 hold buffers.
 
 Estimates
 =========

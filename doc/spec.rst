@@ -130,9 +130,9 @@ The first build of release 1.1 that met the top's drop share
 (``henan_rx-final-11``) widened the top's west and east margins from 29.76
 to 45.6 um for the supply's feed straps, so its die was 2,928.00 x 2,215.08
 um (6.486 mm2), over the outline fixed here, and it was not signed off. The
-next build (``henan_rx-final-12``) is back at 2,896.32 x 2,215.08 um and
-widens the feed straps inside the frozen columns instead. The partition's
-outline is unchanged.
+next build (``henan_rx-final-12``), which release 1.1 signs off, is back at
+2,896.32 x 2,215.08 um and widens the feed straps inside the frozen columns
+instead. The partition's outline is unchanged.
 
 With four partitions the design holds 17,991 + 4 x 9,629 = 56,507 logic
 cells. The partition's core target is 716,118 + 271,755 / 0.56 =

@@ -12,14 +12,15 @@ its spine.
 
 ![Routed top level (henan_rx-final-12): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
-**Release 1.1.** It adds antenna protection across the partition's edge,
-antenna figures in both levels' LEF abstracts, supply taps that all meet
-the die edge with a top grid that feeds them, and a bench check for the
-last surviving mutant that a port can see; the RTL and constraints are
-those of release 1.0 (RTL frozen at `28fb2b0`, with four listed changes
-since, see the specification, section "RTL freeze"). Every database that
-sign-off reads was built by make from committed scripts
-(`runs/closure-4.rst`, `runs/closure-5.rst`, `runs/closure-6.rst`).
+**Release 1.1** is signed off at both levels. It adds antenna protection
+across the partition's edge, antenna figures in both levels' LEF abstracts,
+supply taps that all meet the die edge with a top grid that feeds them at
+the outline fixed at RTL freeze, and a bench check for the last surviving
+mutant that a port can see; the RTL and constraints are those of release
+1.0 (RTL frozen at `28fb2b0`, with four listed changes since, see the
+specification, section "RTL freeze"). Every database that sign-off reads
+was built by make from committed scripts (`runs/closure-4.rst` to
+`runs/closure-7.rst`).
 
 - `ldpc_dec-final-7` (built at `0461247`): **SIGNOFF PASS**, 29 checks
   passed in the whole run that renewed its record, and **SIGNOFF PASS**
@@ -27,27 +28,19 @@ sign-off reads was built by make from committed scripts
   +0.494 ns, hold +0.051 ns, 64.96 mW with the decoder iterating. A clean
   checkout of `4ef2f1d` with an empty build folder rebuilt it with the
   same DEF, netlist, LEF and Liberty views, byte for byte, and an equal GDS.
-- `henan_rx-final-11` (built at `fabb2ca`), on those views: **not
-  signed off**. Its whole run with `--record` from a clean checkout of
-  `8353dfb` passed 29 checks, the static drop among them (0.754% / 0.725%
-  against the top's 1.0%), and failed the die-area goal: its margins of
-  45.6 um made a die of 2,928.00 x 2,215.08 um (6.486 mm2) against the
-  outline fixed at RTL freeze (6.416 mm2, a locked goal).
 - `henan_rx-final-12` (built by make at `bbe2182`, its stages up to the
-  ECO at `03fc9c5`) is the top rebuilt at the frozen outline (2,896.32 x
-  2,215.08 um) with wider feed straps in the same columns and an antenna
-  stage that also protects the partitions' inputs (`runs/closure-6.rst`).
-  The flow's extraction reads setup +0.172 ns and hold +0.052 ns.
-  Sign-off's placement, ir and goals checks, run alone on it, pass the
-  drop (0.745% on VDD, 0.774% on VSS) and give a die of 6.4156 mm2,
-  within the outline goal. No whole sign-off run has judged this build yet,
-  so the top is not signed off for release 1.1, `runs/signoff.csv` keeps
-  release 1.0's top figures and no `--release` run of the top was made.
+  ECO at `03fc9c5`), on those views: **SIGNOFF PASS** in the whole run
+  with `--record` from a clean checkout of `ace32e2` (30 checks), and
+  **SIGNOFF PASS** with `--release` from a clean checkout of `63a6d78` (31
+  checks, the record among them): setup +0.404 ns, hold +0.083 ns, drop
+  0.745% / 0.774%, 280.93 mW at full load, die 2,896.32 x 2,215.08 um
+  (`runs/closure-7.rst`).
+- The project's own checks pass on both (table below), and the hand-off
+  views were written and read back from these two databases.
 
 Release 1.0 was `ldpc_dec-final-6` and `henan_rx-final-9` (release runs
-from `67207df` and `7f02534`). The project's own checks on release 1.1
-are listed in the table and in `runs/closure-5.rst`; `tb/pending` lists
-what misses. Figures name their run and commit.
+from `67207df` and `7f02534`). `tb/pending` lists what is still open.
+Figures name their run and commit.
 
 ## Targets and results
 
@@ -67,27 +60,27 @@ figures are recorded in `runs/signoff.csv`.
 | Partition DRC, LVS, antennas | none | none; the stricter antenna deck finds no gate over the ratio either | same; `make check-antenna-strict` |
 | Partition static IR drop | 0.6% at full load (the partition's share of the specification's 2% at 1.25 x full load, which is 1.6% at full load) | 0.223% on VSS (2.67 mV), 0.059% on VDD, with the decoder iterating | same |
 | Partition power, decoder iterating | (a part of full load) | 64.96 mW at the typical corner | same |
-| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 7.2% and one satellite 29.2% of the 161.22 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-11` and `ldpc_dec-final-7` (`runs/closure-5.rst`) |
+| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 7.5% and one satellite 29.4% of the 161.55 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-12` and `ldpc_dec-final-7` (`runs/closure-7.rst`) |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
 | Partition utilization | 56% | outline at 56% of the frozen netlist; 58.3% placed, 70.9% routed with clock tree, hold buffers and diodes | `ldpc_dec-place-7`, `ldpc_dec-final-7` |
 | Partition shape | 1.6:1 | 1,403.52 x 876.96 um die (1.600:1) | `make check-region-util` |
 | Channels between partitions | at most 30 um | 29.76 um | `make check-region-util` |
 | Flops behind clock gates | at least 90% | 98.1% of 17,681 (synthesized netlists of this build) | `make check-gated-flops` |
-| Cells | about 72,000 | 56,813 synthesized cells (top 17,821, partition 9,748 x 4); 91,562 standard cells placed and routed (top 29,014, partition 15,637 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-11` and `ldpc_dec-final-7` |
+| Cells | about 72,000 | 56,813 synthesized cells (top 17,821, partition 9,748 x 4); 91,423 standard cells placed and routed (top 28,875, partition 15,637 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-12` and `ldpc_dec-final-7` |
 | Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | CI, `signoff --only coverage` |
-| Top coverage | 90% of lines and branches | 98.9% of lines, 97.1% of branches (both levels' RTL) | whole `signoff run` on `henan_rx-final-9`; CI, `signoff --only coverage` |
-| Top setup and hold | no violation | setup +0.500 ns and hold +0.078 ns in sign-off's slack check (60 of 60 items, every mode and corner); the flow's extraction reads +0.223 / +0.051 ns and flat timing +0.223 / +0.036 ns | whole `signoff run --record` on `henan_rx-final-11` (built at fabb2ca), clean checkout of 8353dfb (`runs/closure-5.rst`) |
+| Top coverage | 90% of lines and branches | 98.9% of lines, 97.1% of branches (both levels' RTL) | release run of `henan_rx-final-12` (built at bbe2182), clean checkout of 63a6d78 (`runs/closure-7.rst`); CI, `signoff --only coverage` |
+| Top setup and hold | no violation | setup +0.404 ns and hold +0.083 ns in sign-off's slack check (60 of 60 items, every mode and corner); the flow's extraction reads +0.172 / +0.052 ns and flat timing +0.172 / +0.036 ns | release run of `henan_rx-final-12` (built at bbe2182), clean checkout of 63a6d78 (`runs/closure-7.rst`); the whole run with `--record` from a clean checkout of ace32e2 gave the same figures |
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
-| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna check reads the partition's antenna figures; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-8`, `henan_rx-eco-9`, `henan_rx-loads-8`, `henan_rx-antenna-2`, same run |
-| Top DRC and LVS | none | none; DRC (3 of 3) and LVS (11 of 11) passed | same |
-| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 9.05 mV on VDD (0.754%) and 8.70 mV on VSS (0.725%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 0.81% / 0.95% at full load, 1.02% / 1.18% at 1.25 x against 2%; release 1.0 read 0.84% / 0.86% fed on the straps behind the taps, and release 1.1's first top 1.27% / 1.20%. At the frozen outline, `henan_rx-final-12` reads 0.745% / 0.774% (8.94 / 9.29 mV) | same; sign-off's `ir` check alone on `henan_rx-final-12` (`runs/closure-6.rst`) |
-| Top port-register skew | within 0.5 ns of the mean (with macros) | clock checks passed, 27 of 27 items, port-register skew and clock slew within their bounds (figures in the run's report) | same |
+| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna check reads the partition's antenna figures; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-9`, `henan_rx-eco-11`, `henan_rx-loads-9`, `henan_rx-antenna-3`, same run |
+| Top DRC, LVS, antennas | none | none; DRC (3 of 3) and LVS (11 of 11) passed; the stricter antenna deck finds no gate over the ratio | same; `make check-antenna-strict` on `henan_rx-final-12` |
+| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 8.94 mV on VDD (0.745%) and 9.29 mV on VSS (0.774%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 0.80% / 1.00% at full load, 1.01% / 1.25% at 1.25 x against 2%; release 1.0 read 0.84% / 0.86% fed on the straps behind the taps | same |
+| Top port-register skew | within 0.5 ns of the mean (with macros); `apb_pclk` within 0.6 ns | `clk` 0.183 ns, `apb_pclk` 0.498 ns, `jtag_tck` 0.296 ns at the slow corner; clock slew 90.6 ps; clock checks 27 of 27 items | same |
 | Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass | same |
-| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.223 ns (function, slow), worst hold +0.036 ns (shift, fast) | `make check-flat-timing` on `henan_rx-final-11` (`runs/closure-5.rst`) |
-| Skew across the hierarchy | within the check's 0.10 ns of mean skew | **misses at the fast corner**: -0.100 ns on `u_dec0`'s outputs, at the bar (-0.077 ns worst at the slow corner, which passes); every crossing pair meets setup and hold (hold +0.235 ns fast, +0.746 ns slow); mean insertion 6.702 / 2.756 ns at the top, 6.715 to 6.758 / 2.794 to 2.812 ns in the partitions. Release 1.0 passed with -0.058 / -0.057 ns (`tb/pending`) | `make check-skew` on `henan_rx-final-11` (`runs/closure-5.rst`) |
-| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-11` and `ldpc_dec-final-7` |
-| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-7` and `henan_rx-final-11` |
+| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.172 ns (function, slow), worst hold +0.036 ns (shift, fast) | `make check-flat-timing` on `henan_rx-final-12` with the release runs' parasitics (`runs/closure-7.rst`) |
+| Skew across the hierarchy | within the check's 0.10 ns of mean skew | -0.060 ns slow and -0.088 ns fast at worst (both on `u_dec1`'s outputs); every crossing pair meets setup and hold (hold +0.550 ns slow, +0.153 ns fast); mean insertion 7.093 / 2.955 ns at the top, 7.125 to 7.149 / 2.985 to 2.995 ns in the partitions | `make check-skew` on `henan_rx-final-12` (`runs/closure-7.rst`) |
+| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-12` and `ldpc_dec-final-7` |
+| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-7` and `henan_rx-final-12` |
 
 Synthesized cell counts are every standard cell of the synthesized
 netlists, macros aside (sign-off's `synth_cells`). The partition came out
@@ -122,19 +115,20 @@ Closed:
   case whose pilot must be lost inside decoder 0's 7-cycle guard, which
   catches mutant 93, design review R32). Gate-level simulation of the top
   passes from all four starts on both netlists (24 of 24 on
-  `henan_rx-final-11`).
+  `henan_rx-final-12`).
 - Both levels built by make with the post-route steps as scripted stages:
   release 1.0 (`runs/closure-2.rst`, `runs/closure-3.rst`) and release 1.1
-  (`runs/closure-4.rst`, `runs/closure-5.rst`): the partition's port
+  (`runs/closure-4.rst` to `runs/closure-7.rst`): the partition's port
   diodes, antenna figures in the LEF abstracts, the top's antenna repair
   within its margin, diodes at its input ports and on the ECO's new cells,
   the taps at the die edge with the grid that feeds them, a load repair
-  stage after the top's ECO, and an antenna stage that gives each gate that
-  a partition output drives a diode on its own Metal2. The partition,
+  stage after the top's ECO, and an antenna stage that gives each partition
+  input pin and each gate that a partition output drives a diode on its own
+  Metal2. The partition,
   rebuilt by make from an empty build folder, came out as
   `ldpc_dec-final-7` (same DEF, netlist and views; equal GDS).
 - Hand-off views of both levels (`make handoff`) and their read-back check
-  (`make handoff-check`) on `ldpc_dec-final-7` and `henan_rx-final-11`: 22
+  (`make handoff-check`) on `ldpc_dec-final-7` and `henan_rx-final-12`: 22
   views read back in fresh sessions with no warning. Both LEFs carry
   antenna figures on every signal pin that reaches a gate or a diffusion,
   and the top's twelve supply taps are LEF pins that meet the north and
@@ -142,38 +136,36 @@ Closed:
 - Static IR drop and power at full load on both levels, with the partition's
   power window on the decoder iterating (`runs/ir-1.rst`; release 1.1's
   figures in the table, the top's current per tap from `make
-  check-tap-current`, which passes at 1.25 x full load with at most 30% of
+  check-tap-current`, which passes at 1.25 x full load with at most 33% of
   the LEF's current density limits).
-- Own checks on release 1.1: flat timing in every mode at both corners, scan shift through all 28 chains of the top and the partition's six, memory BIST on both final netlists, the three power figures, gated flops (98.1%), the four-state reset simulation, region utilization, shapes and channels, the stricter antenna check on the partition's GDS and the tap current check pass; the skew check and the stricter antenna check on the top's GDS miss (below); each also fails on its bad
-  input (`make checks-reject`).
+- Own checks on release 1.1 (`runs/closure-7.rst`): flat timing in every
+  mode at both corners, skew across the hierarchy at both corners, scan
+  shift through all 28 chains of the top and the partition's six, memory
+  BIST on both final netlists, the three power figures, gated flops
+  (98.1%), the four-state reset simulation, region utilization, shapes and
+  channels, the stricter antenna check on both levels' GDS and the tap
+  current check pass on `henan_rx-final-12` and `ldpc_dec-final-7`; each
+  also fails on its bad input (`make checks-reject`).
 
 Open:
-- The top is not signed off. The rebuild at the frozen outline
-  (`runs/closure-6.rst`) needs its whole sign-off run with `--record`, then
-  `--release` from a clean checkout, and the project's checks on it
-  (flat timing, skew, scan shift, MBIST, power figures, tap current,
-  stricter antenna deck, hand-off). Its die-area goal and drop already
-  pass in sign-off's checks run alone (design review R34).
-- `make check-antenna-strict` (a stricter copy of the kit's antenna deck,
-  which gives no credit to a diode that only a higher metal joins) passes
-  the partition's GDS and failed `henan_rx-final-11`'s on one net: 853.6
-  from Metal4 up at `hold3650`, a delay cell inside `u_dec1` behind its
-  `llr_data[31]` pin. The top's antenna stage now protects the partitions'
-  input pins too, and on `henan_rx-final-11`'s load repair database,
-  finished and streamed, the deck passed; the rebuilt top has not been
-  checked with it (`tb/pending`, design review R26).
 - The partition's port diodes stand where legalization found room in its
   full port rows, half of them more than 44 um from their gate, and
   `llr_data[65]` has none (design review R31).
 - In shift mode the partition's bound and false hold path from `rst_n` also
   cover three clock gate enables; narrowing them waits for the next
   partition rebuild (design review R30).
-- The top bench's twelve runs take 266 s of CPU together against the 40 s
+- The top bench's twelve runs take 244 s of CPU together against the 40 s
   that sign-off's bench guidance asks for (`tb/pending`).
-- The top was not rebuilt from an empty build folder for release 1.1; make
-  rebuilt it from its floorplan in the build cache.
-- Margins that pass but are small: the partition's port-register skew (0.498 ns against 0.5) at the slow corner, and hold at the top (+0.051 ns at the flow's extraction beyond the 0.05 ns uncertainty).
-- `make check-skew` misses at the fast corner: the mean skew from `u_dec0`'s outputs to the top's registers is -0.100 ns, at the check's 0.10 ns bar (-0.077 ns worst at the slow corner); every crossing pair meets setup and hold (`tb/pending`).
+- The top's mean `clk` insertion rose to 7.095 ns at the slow corner
+  (6.486 ns in release 1.0), and the block's Liberty arcs and `.latency`
+  views with it; the rise was not traced (`tb/pending`).
+- The top's rebuild by make from a build folder that holds only the
+  partition's stages matches `henan_rx-final-12` byte for byte through
+  routing; its later stages had not finished (`runs/closure-7.rst`).
+- Margins that pass but are small: the partition's port-register skew
+  (0.498 ns against 0.5) and the top's `apb_pclk` one (0.498 ns against
+  0.6) at the slow corner, and hold at the top (+0.052 ns at the flow's
+  extraction beyond the 0.05 ns uncertainty).
 
 ## Building and testing
 
