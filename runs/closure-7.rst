@@ -95,9 +95,19 @@ tree's: the registers are held back until the partitions' clock pins, on
 their own trunk, lie the partition's latency ahead of them, so the mean
 follows the deepest branches and the hold-back chain. The tree stage put it
 at 6.832 ns against 6.601 ns in release 1.0 (its own estimates), and
-routing and the ECO added the rest; the rise was not traced further. It
-moves the block's Liberty arcs and ``.latency`` views by the same amount
-(integration notes, section "Clocks").
+routing added the rest: the ECO stage read 7.096 ns on the routed database
+before its first round, where ``henan_rx-final-11`` had read 6.722 ns at
+the tree stage and 6.701 ns at the same point. A probe with the flow's
+slow SPEF on the two final databases (OpenSTA, no derate; a script of the
+probe was not kept in the repository) puts 0.35 of the 0.41 ns between
+them at the end of the hold-back chain: the clock reaches the chain's first
+cell 0.13 ns later (0.447 against 0.313 ns) and the chain of 17
+``sg13g2_dlygate4sd1_1`` cells and one buffer takes 4.371 ns against
+4.155 ns, although the tree stage sized both chains to about the same
+hold-back on its estimates (3.283 and 3.342 ns). Why the routed chain is
+slower was not traced. The rise moves the block's Liberty arcs and
+``.latency`` views by the same amount (integration notes, section
+"Clocks").
 
 Project checks
 --------------
@@ -148,6 +158,10 @@ runs' folders (``CHECK_SIGNOFF_DIR=build/release``,
    * - ``make exceptions``
      - 17 exception lines and 5,381 endpoints at the top, 7 and 375 in the
        partition (integration notes, section "Timing exceptions")
+   * - ``make checks-reject``
+     - every check above that has a bad input rejects it: xstate, gated
+       flops, region utilization (shape and channel), scan shift, stricter
+       antenna deck, MBIST netlist, power figures and tap current
    * - ``make cell-kinds``
      - top 28,875 standard cells, 937 of them antenna diodes and 958 hold
        buffers; 91,423 in the block with four partitions
@@ -258,4 +272,5 @@ Not done
   for a partition rebuild.
 - The top bench's runs take 244 s of CPU in these runs against the 40 s of
   sign-off's guidance (``tb/pending``).
-- The rise of the top's mean clock insertion (above) was not traced.
+- The rise of the top's mean clock insertion (above) was traced to the
+  hold-back chain and the path to it, but not to its cause.

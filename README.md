@@ -158,7 +158,8 @@ Open:
   that sign-off's bench guidance asks for (`tb/pending`).
 - The top's mean `clk` insertion rose to 7.095 ns at the slow corner
   (6.486 ns in release 1.0), and the block's Liberty arcs and `.latency`
-  views with it; the rise was not traced (`tb/pending`).
+  views with it; it lies in the routed hold-back chain of the top's tree
+  and the path to it, whose cause was not traced (`tb/pending`).
 - The top's rebuild by make from a build folder that holds only the
   partition's stages matches `henan_rx-final-12` byte for byte through
   routing; its later stages had not finished (`runs/closure-7.rst`).
