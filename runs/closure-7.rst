@@ -104,8 +104,10 @@ them at the end of the hold-back chain: the clock reaches the chain's first
 cell 0.13 ns later (0.447 against 0.313 ns) and the chain of 17
 ``sg13g2_dlygate4sd1_1`` cells and one buffer takes 4.371 ns against
 4.155 ns, although the tree stage sized both chains to about the same
-hold-back on its estimates (3.283 and 3.342 ns). Why the routed chain is
-slower was not traced. The rise moves the block's Liberty arcs and
+hold-back on its estimates (3.283 and 3.342 ns). In the slow SPEF the
+chain's 17 nets carry 99 fF against 83 fF, which these weak delay cells
+feel; whether that accounts for all of the 0.22 ns, and why the path to
+the chain is slower, was not traced. The rise moves the block's Liberty arcs and
 ``.latency`` views by the same amount (integration notes, section
 "Clocks").
 
