@@ -257,12 +257,18 @@ Figures that got worse:
 Rebuild from an empty build folder
 ----------------------------------
 
-A clean checkout of ``63a6d78`` rebuilds the top by make in a build folder
-that holds only the partition's stages (those of the partition's own
-rebuild from an empty folder, closure-5). Its synthesized netlist and its
-floorplan, grid, placement, tree and routing databases are byte for byte
-those of ``henan_rx-final-12``. The ECO, load repair, antenna and final
-stages had not finished when this record was written.
+A clean checkout of ``63a6d78`` rebuilt the top by ``make henan_rx-gds``
+(10 threads, as the top's stages are pinned) in a build folder that held
+only the partition's stages, those of the partition's own rebuild from an
+empty folder (closure-5). It took 3 h 57 min beside the sign-off runs.
+Every stage's database, from the synthesized netlist through the
+floorplan, grid, placement, tree, routing, ECO, load repair and antenna
+stages to the final database, DEF and netlist, is byte for byte that of
+``henan_rx-final-12``; the final SPEF views differ only in their date line,
+and the GDS only in the dates of its library and structure records (465
+of them, compared with the dates blanked). So the release databases
+rebuild from committed files. The top's stages and the partition's were
+not run together from one empty folder.
 
 Not done
 --------

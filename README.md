@@ -35,6 +35,9 @@ was built by make from committed scripts (`runs/closure-4.rst` to
   checks, the record among them): setup +0.404 ns, hold +0.083 ns, drop
   0.745% / 0.774%, 280.93 mW at full load, die 2,896.32 x 2,215.08 um
   (`runs/closure-7.rst`).
+  A clean checkout of `63a6d78` rebuilt it by make, on the partition's
+  rebuilt stages, with every database byte for byte the same and an equal
+  GDS (its record dates aside).
 - The project's own checks pass on both (table below), and the hand-off
   views were written and read back from these two databases.
 
@@ -160,9 +163,9 @@ Open:
   (6.486 ns in release 1.0), and the block's Liberty arcs and `.latency`
   views with it; it lies in the routed hold-back chain of the top's tree
   and the path to it, whose cause was not traced (`tb/pending`).
-- The top's rebuild by make from a build folder that holds only the
-  partition's stages matches `henan_rx-final-12` byte for byte through
-  routing; its later stages had not finished (`runs/closure-7.rst`).
+- The two levels were rebuilt from empty build folders one at a time (the
+  partition from `4ef2f1d`, the top on the partition's rebuilt stages from
+  `63a6d78`), not together in one run of `make signoff`.
 - Margins that pass but are small: the partition's port-register skew
   (0.498 ns against 0.5) and the top's `apb_pclk` one (0.498 ns against
   0.6) at the slow corner, and hold at the top (+0.052 ns at the flow's
