@@ -42,7 +42,8 @@ was built by make from committed scripts (`runs/closure-4.rst` to
   views were written and read back from these two databases.
 
 Release 1.0 was `ldpc_dec-final-6` and `henan_rx-final-9` (release runs
-from `67207df` and `7f02534`). `tb/pending` lists what is still open.
+from `67207df` and `7f02534`). `tb/pending` lists what still misses, and the Status section below what is
+open.
 Figures name their run and commit.
 
 ## Targets and results
@@ -162,7 +163,8 @@ Open:
 - The top's mean `clk` insertion rose to 7.095 ns at the slow corner
   (6.486 ns in release 1.0), and the block's Liberty arcs and `.latency`
   views with it; it lies in the routed hold-back chain of the top's tree
-  and the path to it, whose cause was not traced (`tb/pending`).
+  and the path to it, whose cause was not traced (`runs/closure-7.rst`);
+  no bar applies to it, so it is not a `tb/pending` row.
 - The two levels were rebuilt from empty build folders one at a time (the
   partition from `4ef2f1d`, the top on the partition's rebuilt stages from
   `63a6d78`), not together in one run of `make signoff`.
