@@ -227,11 +227,11 @@ taps, and every TopVia2 cut there, to the technology LEF's
      - Density
      - LEF limit
    * - TopMetal2
-     - ``VSS`` south channel tap, 42.0 mA over 10 um
+     - ``VSS`` south channel tap, 52.5 mA over 10 um
      - 5.25 mA/um
      - 16 mA/um
    * - TopVia2
-     - a ``VDD`` via at (1,428.36, 13.17) um, 3.48 mA over 5 cuts
+     - a ``VDD`` via at (1,428.36, 13.17) um, 4.35 mA over 5 cuts
      - 0.87 mA
      - 10 mA a cut
    * - TopMetal1
@@ -686,9 +686,11 @@ the top does for its partitions.
      - 0.10 ns
      - ``make check-skew``
 
-``make check-skew`` passes at both corners. The mean arrival is
-7.093 ns at the top's registers and 7.125 to 7.149 ns in the partitions at
-the slow corner, and 2.955 ns and 2.985 to 2.995 ns at the fast corner.
+``make check-skew`` passes at both corners. Its own mean arrival over the
+top's 5,290 register clock pins is 7.093 ns (sign-off's clock check gives
+7.095 ns, section "Clocks"), against 7.125 to 7.149 ns in the partitions,
+at the slow corner. At the fast corner it is 2.955 ns against 2.985 to
+2.995 ns.
 Every crossing pair meets setup and hold (hold at least +0.550 ns slow and
 +0.153 ns fast). Release 1.0 read -0.058 / -0.057 ns at worst, and
 ``henan_rx-final-11`` missed at the fast corner with -0.100 ns on
@@ -814,12 +816,13 @@ Test access
 1 for the whole of a scan test, where it hands ``clk`` to the APB and TAP
 flops and bypasses the reset synchronizers. ``scan_en`` at 1 shifts and at
 0 captures, and it is 0 in function. Scan shifts on ``clk`` at 20 MHz
-(50 ns), the frequency at which shift mode is signed off (setup +1.420 ns at
-the slow corner, hold +0.059 ns at the fast corner). Every flop is a scan
+(50 ns), the frequency at which shift mode is signed off. The release run
+of ``henan_rx-final-12`` gives +0.605 ns of setup at the slow corner, on
+the bound from ``rst_n``, and +0.083 ns of hold at the fast corner. Every flop is a scan
 flop with an asynchronous reset (``sg13g2_sdfrbpq_1`` or ``_2``), and every
 clock gate takes ``scan_en`` as its test enable.
 
-.. list-table:: Scan chains (``henan_rx-final-9``, ``ldpc_dec-final-6``)
+.. list-table:: Scan chains (``make check-scan-shift`` on ``henan_rx-final-12`` and ``ldpc_dec-final-7``)
    :header-rows: 1
    :widths: 18 42 20 20
 
@@ -1081,19 +1084,18 @@ The check gives POWER FIGURES PASS. The SRAMs are left out of these figures,
 as the specification asks.
 
 Sign-off's power check gives the whole block 280.93 mW at full load on
-``henan_rx-final-9``, and the partition 64.96 mW with the decoder iterating
-on ``ldpc_dec-final-6``, each on its own testbench's window. The top counts
-every copy of the partition with that figure. The release runs of
-``henan_rx-final-12`` and ``ldpc_dec-final-7`` give the same totals, with
-20.98 mW in the top's standard cells.
+``henan_rx-final-12``, and the partition 64.96 mW with the decoder iterating
+on ``ldpc_dec-final-7``, each on its own testbench's window (release runs).
+The top counts every copy of the partition with that figure. Release 1.0
+(``henan_rx-final-9``, ``ldpc_dec-final-6``) gave the same totals.
 
 .. list-table:: Power at full load, typical corner (sign-off's power check)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Part
-     - ``henan_rx-final-9``
-     - ``ldpc_dec-final-6``
+     - ``henan_rx-final-12``
+     - ``ldpc_dec-final-7``
    * - standard cells
      - 20.97 mW
      - 35.14 mW
@@ -1397,12 +1399,11 @@ are estimates:
   abstract (their Liberty views), so paths inside a partition are timed only
   by the partition's own sign-off and by the flat check. The flat check
   (``make check-flat-timing``) passes in all three modes at both corners,
-  with worst setup +0.216 ns (function, slow) and worst hold +0.027 ns
-  (function, fast).
+  with worst setup +0.172 ns (function and BIST modes, slow) and worst hold
+  +0.036 ns (every mode, fast) on ``henan_rx-final-12``.
 * The top's drop analysis takes the partition's TopMetal1 pins as wires,
   but it does not see the partition's own grid below TopMetal1, so the two
   levels' drops are added rather than solved together.
-* The current per tap divides the total evenly among the six taps.
 
 The SRAM timing itself is no estimate. The kit gives every SRAM that the
 block uses a slow, typical and fast view, although its fast views are

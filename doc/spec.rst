@@ -97,9 +97,9 @@ that reason. Four have been made.
 The frozen netlists give the cell areas below (Yosys, slow corner, scan
 flops swapped in by the floorplan stage). The partition's outline follows
 from its SRAM area and its cell area at 56% utilization as a 1.6:1 core,
-as derived in the floorplan section. The top's die follows from the
-partition outline, the channels and the spine, as derived in the top
-floorplan section.
+as derived in section "Floorplan and clocking". The top's die follows from
+the partition outline, the channels and the spine, as derived in section
+"Top floorplan".
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +134,8 @@ next build (``henan_rx-final-12``), which release 1.1 signs off, is back at
 2,896.32 x 2,215.08 um and widens the feed straps inside the frozen columns
 instead. The partition's outline is unchanged.
 
-With four partitions the design holds 17,991 + 4 x 9,629 = 56,507 logic
-cells. The partition's core target is 716,118 + 271,755 / 0.56 =
+At RTL freeze the four partitions and the top held 17,991 + 4 x 9,629 =
+56,507 logic cells. The partition's core target is 716,118 + 271,755 / 0.56 =
 1,201,395 um2. Its height is rounded up to 230 rows (869.40 um) and its
 width is then widened to 1,403.52 um, so that the die, one row taller at
 the north and south, keeps the 1.6:1 shape. The settings fix this core with

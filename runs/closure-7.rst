@@ -81,9 +81,11 @@ Both runs give the same figures. Not applicable in both: ``frozen`` and
      - 6.486 / 2.712 ns
 
 ``runs/signoff.csv`` was renewed from the record run, since the top's
-layout is new: setup, hold, standard-cell area (+0.7%), wire length
-(+1.1%), timed and excepted endpoints moved, all of them within the record
-check's 2%. The partition's rows did not change. Setup and hold rose with
+layout is new. Setup and hold moved within the record check's tolerance
+(2% of the period, 0.195 ns), and the standard-cell area (+0.7%), wire
+length (+1.1%) and timed endpoints within its 2%. The excepted endpoints
+(5,412 to 5,408), which the check holds exactly, did not. The partition's
+rows did not change. Setup and hold rose with
 the rebuild; the cell area and wire with its diodes and hold buffers
 (below); the endpoints with the scan chains, which are stitched by
 location (integration notes, section "Release 1.1").
@@ -95,9 +97,9 @@ tree's: the registers are held back until the partitions' clock pins, on
 their own trunk, lie the partition's latency ahead of them, so the mean
 follows the deepest branches and the hold-back chain. The tree stage put it
 at 6.832 ns against 6.601 ns in release 1.0 (its own estimates), and
-routing added the rest: the ECO stage read 7.096 ns on the routed database
+routing added the rest: the ECO stage read 7.103 ns on the routed database
 before its first round, where ``henan_rx-final-11`` had read 6.722 ns at
-the tree stage and 6.701 ns at the same point. A probe with the flow's
+the tree stage and 6.682 ns at the same point. A probe with the flow's
 slow SPEF on the two final databases (OpenSTA, no derate; a script of the
 probe was not kept in the repository) puts 0.35 of the 0.41 ns between
 them at the end of the hold-back chain: the clock reaches the chain's first
@@ -127,7 +129,8 @@ runs' folders (``CHECK_SIGNOFF_DIR=build/release``,
      - Result
    * - ``make check-flat-timing``
      - FLAT TIMING PASS: worst setup +0.172 ns (function, slow), hold
-       +0.036 ns (shift, fast), 6 sessions with 5% OCV; across the
+       +0.036 ns (shift, fast, and the same in function and BIST modes), 6
+       sessions with 5% OCV; across the
        boundaries setup at least +2.787 ns and hold +0.153 ns
    * - ``make check-skew``
      - SKEW PASS: mean skew up to -0.060 ns slow and -0.088 ns fast (both
@@ -246,7 +249,9 @@ Figures that got worse:
   outputs drive, the input ports' and the ECO's), 222 hold buffers and 18
   clock tree cells, less 19 repair buffers. Of the top's 958 hold buffers
   the tree stage's repair put in 874 (658 in function mode, 216 in shift
-  mode), the ECO 77 and the load repair 1; release 1.0's split by stage
+  mode), the ECO 83 and the load repair 1. The ECO's logs report 77 of its
+  83 (22 in function mode, 55 in shift mode), and the other six were not
+  traced to a step; release 1.0's split by stage
   was not kept, so the rise was not traced to a stage.
 - Skew across the hierarchy at the fast corner: the top's registers that
   face a partition output are lined up with it at the slow corner by the
@@ -278,7 +283,7 @@ Not done
   (design review R31); in shift mode the partition's bound and false hold
   path from ``rst_n`` also cover three clock gate enables (R30). Both wait
   for a partition rebuild.
-- The top bench's runs take 244 s of CPU in these runs against the 40 s of
-  sign-off's guidance (``tb/pending``).
+- The top bench's runs took 245 s and 244 s of CPU in the record and
+  release runs against the 40 s of sign-off's guidance (``tb/pending``).
 - The rise of the top's mean clock insertion (above) was traced to the
   hold-back chain and the path to it, but not to its cause.

@@ -41,7 +41,7 @@ keep the die at 1.6:1 and rounded up to whole sites (0.48 um):
 
 Utilization is measured as cell area over the core area that the macros
 leave. The placed design adds port buffers and repair buffers and reads
-58.1%. The clock tree and hold repair will add more, so the placement check
+58.3% (``ldpc_dec-place-7``, release 1.1). The clock tree and hold repair will add more, so the placement check
 accepts 53% to 62% at this stage. Since RTL freeze, ``core_size`` in the
 settings fixes this outline.
 
@@ -85,16 +85,16 @@ and their wires to the SRAMs crossed the central pair of strips, which has
 no vertical routing and only part of Metal5. The rest of the logic is
 placed freely.
 
-.. table:: Cell density by region after placement (rows only)
+.. table:: Cells by region after placement (``make check-region-util`` on ``ldpc_dec-place-7``)
 
-   ============ ================ ============== =========
-   Region       Row area (um2)   Cells (um2)    Density
-   ============ ================ ============== =========
-   band         244,146          157,025        64.3%
-   column 1     103,317          61,098         59.1%
-   column 2     103,317          64,239         62.2%
-   all          450,780          282,362        62.6%
-   ============ ================ ============== =========
+   ============ ============== ============ ==========
+   Region       Cells (um2)    Utilization  Rows full
+   ============ ============== ============ ==========
+   band         163,490        63.3%        66.1%
+   column 1     62,170         50.6%        57.1%
+   column 2     68,461         55.7%        62.9%
+   all          294,121        58.3%        63.2%
+   ============ ============== ============ ==========
 
 Ports
 -----

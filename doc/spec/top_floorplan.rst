@@ -202,10 +202,10 @@ joins them.
 The drop analysis takes the partitions' TopMetal1 pins as wires, so
 current runs north and south along them as well as in the feed straps.
 In sign-off's
-current file of ``henan_rx-final-11``, 116 mA of ``VDD`` crossed y = 45 um
-in TopMetal1. The three feed straps carried 55 mA of it (22.4, 15.1 and
-17.2 mA, west to east), and the rest ran in the partitions' straps, most
-in those nearest a feed strap.
+current file of ``henan_rx-final-12`` (release run), 116.5 mA of ``VDD``
+crossed y = 45 um in TopMetal1. The three feed straps carried 52.6 mA of it
+(19.9, 18.6 and 14.1 mA, west to east), and the rest ran in the partitions'
+straps, the most (up to 3.5 mA a strap) in those nearest a feed strap.
 
 Placement
 ---------
@@ -214,7 +214,7 @@ Placement (``flow/top_place.tcl``) buffers every port, places the cells
 timing-driven at a target density of 0.60, stitches the top's four scan
 chains on ``scan_in[3:0]`` and ``scan_out[3:0]`` with a lockup latch ahead
 of each falling-edge flop that follows a rising-edge one (only ``jtag_tdo``,
-see the TAP section of the specification), and repairs slew,
+see section "Test access port"), and repairs slew,
 capacitance, fanout and setup at the slow corner against the partition's
 slow view. The test ports are held by case analysis in function mode, and
 the repair skips held nets, so ``scan_en`` and ``test_mode`` are repaired
@@ -225,21 +225,21 @@ cell, a net of over 3,000 pins that no repair touches because it is
 constant. Placement gives each such pin a tie cell of its own
 (``repair_tie_fanout``).
 
-.. list-table:: Recorded placement
+.. list-table:: Placement of ``henan_rx-final-12`` (``henan_rx-place-15``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - logic cells of the synthesized netlist
-     - 17,991 (5,455 flip-flops, 174 clock gates)
+     - 17,815 (5,453 flip-flops, 174 clock gates)
    * - placed cells, with buffers and tie cells
-     - 24,562, 532,416 um2
+     - 24,462, 531,948 um2
    * - setup WNS at the slow corner, placement / global route
-     - +1.936 ns / +1.394 ns, TNS 0
+     - +1.860 ns / +1.278 ns, TNS 0
    * - global-route overflow
      - 0
    * - hold WNS, ideal clocks
-     - -0.610 ns, before the clock tree
+     - -0.642 ns, before the clock tree
 
 Clock tree
 ----------
@@ -262,30 +262,36 @@ that a whole branch needs is paid once.
 The port budgets of both levels count from the mean clock arrival at their
 own registers. A partition's clock pin must therefore come earlier than
 the top's mean by the partition's own mean latency, which
-``flow/abstract.tcl`` writes beside each timing view. An SRAM's pin meets
-the top's mean. Each macro clock pin gets a buffer of its own (a tap)
-beside it, fed from the tree net that brings it nearest its target, with
-more buffers ahead of it where the net comes too early.
+``flow/abstract.tcl`` writes beside each timing view. The tree stage taps
+each partition pin a further 0.6 ns early (``clock_partition_lead``), and
+the ECO on the extracted database delays each pin onto its target. An
+SRAM's pin meets the top's mean. Each macro clock pin gets a buffer of its
+own (a tap) beside it, fed from the tree net that brings it nearest its
+target, with more buffers ahead of it where the net comes too early.
 
-.. list-table:: Mean register latencies at the slow corner, recorded run
+.. list-table:: Mean register latencies at the slow corner, tree stage of ``henan_rx-final-12`` (``henan_rx-cts-9``)
    :header-rows: 1
 
    * - Level
      - Mean latency
-   * - ``ldpc_dec`` (views of the routed partition; typical 2.479 ns, fast 1.680 ns)
-     - 3.878 ns
+   * - ``ldpc_dec`` (views of ``ldpc_dec-final-7``; typical 2.742 ns, fast 1.819 ns)
+     - 4.419 ns
    * - ``henan_rx``, registers
-     - 5.154 ns
-   * - ``henan_rx``, partition clock pins (target 1.276 ns)
-     - 1.208 to 1.440 ns
+     - 6.832 ns
+   * - ``henan_rx``, partition clock pins (target 1.813 ns, with the lead)
+     - 1.372 to 1.470 ns
 
 The partition's tree is deeper than the top's, so the partitions take the
 clock from a trunk of their own, six buffers from the clock port to the
-middle of their four pins. A chain of 19 buffers at the head of the
-register tree holds the registers back until the partitions' target lies
-past the trunk's end. The taps of ``u_dec1`` and ``u_dec3`` hang on the
-trunk's last net and still come 0.16 ns late. These arrivals are estimates
-on the placement's parasitics, taken at the slow corner only.
+middle of their four pins (its end at 1.214 ns). A chain of 17
+``sg13g2_dlygate4sd1_1`` cells and one buffer at the head of the register
+tree holds the registers back by 3.283 ns, so that the partitions' target
+lies past the trunk's end. All four taps hang on the trunk's last net, and
+``u_dec3``'s has one delay stage. These arrivals are estimates on the
+placement's parasitics, taken at the slow corner only. On the routed
+database the ECO read the registers' mean at 7.103 ns and delayed the four
+pins in three rounds from 1.27 to 1.37 ns onto 2.678 to 2.697 ns, within
+0.02 ns of their targets, and sign-off gives a mean of 7.095 ns.
 
 Setup and hold are repaired once the tree is built, at the slow and fast
 corners together, in function mode and then in shift mode
@@ -299,11 +305,17 @@ estimates.
 Routing
 -------
 
-OpenROAD's abstract of a partition has no antenna values, so the checker
-cannot see an antenna violation on a net that crosses a partition edge.
-Before global routing, ``flow/top_route.tcl`` therefore puts an
-``sg13g2_antennanp`` diode beside every partition input pin and beside
-every gate that a partition output drives (712 diodes).
+OpenROAD's own abstract of a partition has no antenna values.
+``flow/antenna_lef.tcl`` adds them to the partition's LEF from its layout
+(integration notes, section "Antenna figures"), so the top's checker and
+repair see the gates and diodes inside the partition. The top's Metal2 on a
+partition pin still reaches the pin's gates while Metal2 is etched, before
+any diode that joins above it. Before global routing,
+``flow/top_route.tcl`` therefore puts an ``sg13g2_antennanp`` diode beside
+every partition input pin and beside every gate that a partition output
+drives, and after the load repair ``flow/top_antenna.tcl`` gives each
+partition input pin and each gate that a partition output drives a diode
+on its own Metal2 within a 20 um stub.
 
 Signals route on Metal2 to Metal5. The global router keeps 20% of Metal2,
 10% of Metal3 and Metal4 and 5% of Metal5 back for the detailed router. The

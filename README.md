@@ -81,16 +81,18 @@ figures are recorded in `runs/signoff.csv`.
 | Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 8.94 mV on VDD (0.745%) and 9.29 mV on VSS (0.774%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 0.80% / 1.00% at full load, 1.01% / 1.25% at 1.25 x against 2%; release 1.0 read 0.84% / 0.86% fed on the straps behind the taps | same |
 | Top port-register skew | within 0.5 ns of the mean (with macros); `apb_pclk` within 0.6 ns | `clk` 0.183 ns, `apb_pclk` 0.498 ns, `jtag_tck` 0.296 ns at the slow corner; clock slew 90.6 ps; clock checks 27 of 27 items | same |
 | Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass | same |
-| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.172 ns (function, slow), worst hold +0.036 ns (shift, fast) | `make check-flat-timing` on `henan_rx-final-12` with the release runs' parasitics (`runs/closure-7.rst`) |
-| Skew across the hierarchy | within the check's 0.10 ns of mean skew | -0.060 ns slow and -0.088 ns fast at worst (both on `u_dec1`'s outputs); every crossing pair meets setup and hold (hold +0.550 ns slow, +0.153 ns fast); mean insertion 7.093 / 2.955 ns at the top, 7.125 to 7.149 / 2.985 to 2.995 ns in the partitions | `make check-skew` on `henan_rx-final-12` (`runs/closure-7.rst`) |
+| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.172 ns (function, slow), worst hold +0.036 ns (fast, the same in every mode) | `make check-flat-timing` on `henan_rx-final-12` with the release runs' parasitics (`runs/closure-7.rst`) |
+| Skew across the hierarchy | within the check's 0.10 ns of mean skew | -0.060 ns slow and -0.088 ns fast at worst (both on `u_dec1`'s outputs); every crossing pair meets setup and hold (hold +0.550 ns slow, +0.153 ns fast); mean insertion over the register clock pins 7.093 / 2.955 ns at the top (sign-off's clock check reads 7.095 / 2.956 ns), 7.125 to 7.149 / 2.985 to 2.995 ns in the partitions | `make check-skew` on `henan_rx-final-12` (`runs/closure-7.rst`) |
 | Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-12` and `ldpc_dec-final-7` |
 | Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-7` and `henan_rx-final-12` |
 
 Synthesized cell counts are every standard cell of the synthesized
-netlists, macros aside (sign-off's `synth_cells`). The partition came out
-at 9,748 cells against the plan's 14,000, so the whole design is below the
-planned 72,000; the tree, repair buffers, diodes and tie cells bring the
-routed design to 91,562 standard cells. No logic was added
+netlists, macros aside (sign-off's `synth_cells`). The plan counts logic
+cells, buffers and tie cells aside (sign-off's `logic_cells`): the
+partition has 9,742 against the plan's 14,000 and the top 17,815 against
+16,000, so the whole design, at 56,783, is below the planned 72,000. The
+tree, repair buffers, diodes and tie cells bring the routed design to
+91,423 standard cells. No logic was added
 to reach a size. `LANES` is 3 by the rule in the specification (section
 "Hypothesis lanes"), which brings the design nearest 72,000 cells.
 
