@@ -445,3 +445,20 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - sign-off's goals and ir checks on ``henan_rx-final-10`` and
        ``henan_rx-final-11``, the whole and the release runs on
        ``henan_rx-final-12``, runs/closure-5.rst to runs/closure-7.rst
+   * - R35
+     - The top's mean ``clk`` insertion rose from 6.486 ns (release 1.0)
+       to 7.095 ns at the slow corner in ``henan_rx-final-12``. The tree
+       stage creates every cell of the hold-back chain at one point and
+       times it there, so detailed placement spreads the chain out of
+       order (454 um of hops against 391 um in ``henan_rx-final-11``). The
+       1,450 um net from the clock port's buffer to the chain broke the
+       antenna rule on Metal3 at the chain's first gate in its first
+       detailed route, and the repair left it in pieces of Metal5 joined by
+       Metal4 jogs, at 2.30 kOhm against 0.86 kOhm.
+     - low
+     - Open. No bar applies to the insertion, and the port budgets, skew
+       and flat timing are met with it. The next top rebuild should place
+       the chain's cells in order along one row and give the chain's first
+       gate a diode before routing (or buffer the net halfway).
+     - probe of the final databases with the flow's slow SPEF,
+       runs/closure-7.rst

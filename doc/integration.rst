@@ -633,8 +633,10 @@ partitions' clock pins, tapped from a trunk of their own, lie the
 partition's latency ahead of them, so their mean follows the deepest
 branches of the tree and the hold-back chain; on this build the tree stage
 put it at 6.832 ns at the slow corner against 6.601 ns in release 1.0 (the
-stage's estimates), and routing added the rest, most of it in the
-hold-back chain (``runs/closure-7.rst``).
+stage's estimates), and routing added the rest, most of it in the clock's
+path through the hold-back chain, whose long input net was rerouted by the
+antenna repair and whose cells were spread by legalization
+(``runs/closure-7.rst``).
 
 Because the arcs include the insertion delay, a chip register that talks to
 the block sees large hold requirements unless its clock is balanced to the

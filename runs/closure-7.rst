@@ -102,14 +102,34 @@ before its first round, where ``henan_rx-final-11`` had read 6.722 ns at
 the tree stage and 6.682 ns at the same point. A probe with the flow's
 slow SPEF on the two final databases (OpenSTA, no derate; a script of the
 probe was not kept in the repository) puts 0.35 of the 0.41 ns between
-them at the end of the hold-back chain: the clock reaches the chain's first
-cell 0.13 ns later (0.447 against 0.313 ns) and the chain of 17
-``sg13g2_dlygate4sd1_1`` cells and one buffer takes 4.371 ns against
-4.155 ns, although the tree stage sized both chains to about the same
-hold-back on its estimates (3.283 and 3.342 ns). In the slow SPEF the
-chain's 17 nets carry 99 fF against 83 fF, which these weak delay cells
-feel; whether that accounts for all of the 0.22 ns, and why the path to
-the chain is slower, was not traced. The rise moves the block's Liberty arcs and
+them in the clock's path through the hold-back chain, in two parts.
+
+* The clock reaches the chain's first cell 0.13 ns later (0.447 against
+  0.313 ns). The net from the clock port's buffer to the chain and the
+  partitions' trunk runs about 1,450 um along the spine. Its first
+  detailed route broke the antenna rule on Metal3 at the chain's first
+  gate (cumulative ratio 651 against 180 with the margin,
+  ``route/antenna_0.rpt``). The repair gave the net a diode
+  (``ANTENNA_49``) and routed it again, and it came out as 1,258 um of
+  Metal5 in pieces joined by 155 um of Metal4 jogs (191 segments), where
+  ``henan_rx-final-11``'s first route had passed with 1,451 um of Metal3
+  (61 segments). With about the same capacitance, its resistance in the
+  slow SPEF is 2.30 kOhm against 0.86 kOhm. The extra 1.44 kOhm times half
+  of the net's 0.22 pF is 0.16 ns, of the order of the 0.13 ns seen.
+* The chain of 17 ``sg13g2_dlygate4sd1_1`` cells and one buffer takes
+  4.371 ns against 4.155 ns, although the tree stage sized both chains to
+  about the same hold-back on its estimates (3.283 and 3.342 ns). The tree
+  stage creates every cell of the chain at one point, beside the root's
+  first load, and detailed placement spreads them, so the chain's order
+  is not kept. The hops from cell to cell add up to 454 um against 391 um,
+  and the chain's 17 nets carry 99 fF against 83 fF in the slow SPEF. The
+  tree stage's estimates see none of this wire, since it times the chain
+  before the cells are legalized.
+
+Both are fixes for the next top rebuild: cells of the chain placed in
+order along one row, and the long clock net given a diode at the chain's
+first gate before routing (or a buffer halfway), so that it keeps one
+layer. The rise moves the block's Liberty arcs and
 ``.latency`` views by the same amount (integration notes, section
 "Clocks").
 
@@ -285,5 +305,6 @@ Not done
   for a partition rebuild.
 - The top bench's runs took 245 s and 244 s of CPU in the record and
   release runs against the 40 s of sign-off's guidance (``tb/pending``).
-- The rise of the top's mean clock insertion (above) was traced to the
-  hold-back chain and the path to it, but not to its cause.
+- The rise of the top's mean clock insertion (above) comes from the
+  antenna repair of the clock net to the hold-back chain and from the
+  chain's cells being spread by legalization. Neither is fixed.

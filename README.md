@@ -164,9 +164,12 @@ Open:
   that sign-off's bench guidance asks for (`tb/pending`).
 - The top's mean `clk` insertion rose to 7.095 ns at the slow corner
   (6.486 ns in release 1.0), and the block's Liberty arcs and `.latency`
-  views with it; it lies in the routed hold-back chain of the top's tree
-  and the path to it, whose cause was not traced (`runs/closure-7.rst`);
-  no bar applies to it, so it is not a `tb/pending` row.
+  views with it. It lies in the clock's path through the top's hold-back
+  chain: the antenna repair rerouted the long net to the chain in pieces of
+  Metal5 (2.30 kOhm against 0.86 kOhm), and legalization spread the
+  chain's cells, which the tree stage creates at one point
+  (`runs/closure-7.rst`). Both wait for the next top rebuild; no bar
+  applies to the insertion, so it is not a `tb/pending` row.
 - The two levels were rebuilt from empty build folders one at a time (the
   partition from `4ef2f1d`, the top on the partition's rebuilt stages from
   `63a6d78`), not together in one run of `make signoff`.
