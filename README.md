@@ -161,15 +161,20 @@ Open:
   cover three clock gate enables; narrowing them waits for the next
   partition rebuild (design review R30).
 - The top bench's twelve runs take 244 s of CPU together against the 40 s
-  that sign-off's bench guidance asks for (`tb/pending`).
+  that sign-off's bench guidance asks for, since four of them carry a full
+  burst, which lasts 11.84 ms on its carrier (`tb/pending`).
 - The top's mean `clk` insertion rose to 7.095 ns at the slow corner
   (6.486 ns in release 1.0), and the block's Liberty arcs and `.latency`
   views with it. It lies in the clock's path through the top's hold-back
   chain: the antenna repair rerouted the long net to the chain in pieces of
   Metal5 (2.30 kOhm against 0.86 kOhm), and legalization spread the
   chain's cells, which the tree stage creates at one point
-  (`runs/closure-7.rst`). Both wait for the next top rebuild; no bar
-  applies to the insertion, so it is not a `tb/pending` row.
+  (`runs/closure-7.rst`, design review R35). Both wait for the next top
+  rebuild; no bar applies to the insertion, so it is not a `tb/pending`
+  row. The comment in `flow/top_cts.tcl` that routing makes the top's
+  registers about 0.4 ns faster than the tree stage's estimate no longer
+  holds (0.27 ns slower on this build); it is an input of the tree stage,
+  so it is mended with that rebuild.
 - The two levels were rebuilt from empty build folders one at a time (the
   partition from `4ef2f1d`, the top on the partition's rebuilt stages from
   `63a6d78`), not together in one run of `make signoff`.
