@@ -162,7 +162,9 @@ Open:
   partition rebuild (design review R30).
 - The top bench's twelve runs take 244 s of CPU together against the 40 s
   that sign-off's bench guidance asks for, since four of them carry a full
-  burst, which lasts 11.84 ms on its carrier (`tb/pending`).
+  burst, which lasts 11.84 ms on its carrier (`tb/pending`). The same
+  length sets the time of `make ci`, 51 minutes against the 20 that CI
+  aims at (below).
 - The top's mean `clk` insertion rose to 7.095 ns at the slow corner
   (6.486 ns in release 1.0), and the block's Liberty arcs and `.latency`
   views with it. It lies in the clock's path through the top's hold-back
@@ -188,7 +190,10 @@ Open:
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs the model's tests, both benches with their mutants through
 `signoff`, the partition through placement with its floorplan checks, the
-early sign-off of both levels and the project's own checks. Other targets:
+early sign-off of both levels and the project's own checks. On a clean
+checkout of `de71507` with an empty build folder it took 51 minutes, 47 of
+them in the two benches' sign-off runs and 46 in the top's mutants check,
+which repeats the top bench's runs for each mutant. Other targets:
 
 | Target | What it does |
 |---|---|
