@@ -820,8 +820,8 @@ flops and bypasses the reset synchronizers. ``scan_en`` at 1 shifts and at
 0 captures, and it is 0 in function. Scan shifts on ``clk`` at 20 MHz
 (50 ns), the frequency at which shift mode is signed off. The release run
 of ``henan_rx-final-12`` gives +0.605 ns of setup at the slow corner, on
-the bound from ``rst_n``, and +0.083 ns of hold at the fast corner. Every flop is a scan
-flop with an asynchronous reset (``sg13g2_sdfrbpq_1`` or ``_2``), and every
+the bound from ``rst_n``, and +0.083 ns of hold at the fast corner. Every
+flop is a scan flop with an asynchronous reset (``sg13g2_sdfrbpq_1`` or ``_2``), and every
 clock gate takes ``scan_en`` as its test enable.
 
 .. list-table:: Scan chains (``make check-scan-shift`` on ``henan_rx-final-12`` and ``ldpc_dec-final-7``)

@@ -41,8 +41,8 @@ keep the die at 1.6:1 and rounded up to whole sites (0.48 um):
 
 Utilization is measured as cell area over the core area that the macros
 leave. The placed design adds port buffers and repair buffers and reads
-58.3% (``ldpc_dec-place-7``, release 1.1). The clock tree and hold repair will add more, so the placement check
-accepts 53% to 62% at this stage. Since RTL freeze, ``core_size`` in the
+58.3% (``ldpc_dec-place-7``, release 1.1). The clock tree and hold repair
+will add more, so the placement check accepts 53% to 62% at this stage. Since RTL freeze, ``core_size`` in the
 settings fixes this outline.
 
 SRAM strips and columns

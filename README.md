@@ -42,8 +42,8 @@ was built by make from committed scripts (`runs/closure-4.rst` to
   views were written and read back from these two databases.
 
 Release 1.0 was `ldpc_dec-final-6` and `henan_rx-final-9` (release runs
-from `67207df` and `7f02534`). `tb/pending` lists what still misses, and the Status section below what is
-open.
+from `67207df` and `7f02534`). `tb/pending` lists what still misses, and
+the Status section below what is open.
 Figures name their run and commit.
 
 ## Targets and results
