@@ -1,14 +1,18 @@
 # Clock tree: the tree below the root gate, SRAM clocks on the register
 # tree, then electrical, setup and hold repair at the slow and fast corners
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 load_corners_input
 read_constraints $::env(SDC_DIR)/func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
-# The tree builder puts SRAM clock pins on a macro tree of their own, which
-# it balances only coarsely against the registers. The pins come off the
-# tree here and are hung on the register tree once it is built.
+# The placement's crossing buffers come off the clock nets first, so that
+# the tree is built over the true sinks.
+set unbuffered [tree_unbuffer]
+
+# SRAM clock pins come off the clock nets here and are hung on the
+# register tree once it is built, each at its own target arrival.
 set sram_clock_pins {}
 foreach inst [macro_insts] {
     foreach iterm [$inst getITerms] {
@@ -20,69 +24,81 @@ foreach inst [macro_insts] {
     }
 }
 
-# Liberty limits every pin to a fanout of 8, clock nets too.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance \
-    -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] -apply_ndr none -repair_clock_nets
-
-# The tree builder can leave levels out of its top tree, so that one buffer
-# drove 16 others against Liberty's fanout of 8. The loads of such a net
-# are split, nearest in x, between new buffers of the driver's kind, each
-# placed at the middle of its loads, so that every branch gains the same
-# stage. Returns the number of buffers added.
-proc split_clock_fanout {limit} {
-    set added 0
-    foreach net [[block] getNets] {
-        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
-            continue
-        }
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } else {
-                lassign [[$iterm getInst] getLocation] x y
-                lappend loads [list $x $y $iterm]
-            }
-        }
-        if {$driver eq "" || [llength $loads] <= $limit} {
-            continue
-        }
-        set master [[$driver getInst] getMaster]
-        set loads [lsort -integer -index 0 $loads]
-        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-        set size [expr {([llength $loads] + $groups - 1) / $groups}]
-        for {set group 0} {$group < $groups} {incr group} {
-            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-            set name clock_split_[incr ::clock_split_count]
-            set buffer [odb::dbInst_create [block] $master ${name}_buffer]
-            set branch [odb::dbNet_create [block] ${name}_net]
-            $branch setSigType CLOCK
-            set sum_x 0
-            set sum_y 0
-            foreach entry $members {
-                lassign $entry x y iterm
-                incr sum_x $x
-                incr sum_y $y
-                $iterm disconnect
-                $iterm connect $branch
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $branch
-            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-            $buffer setPlacementStatus PLACED
-            incr added
-        }
+# The tree: flow/clock_tree.tcl builds each clock gate's tree, one for the
+# registers on the root gate's output, and the trunk from the root gate to
+# the gates, with as many levels under every gate as the largest needs.
+set tree_buffer_count 0
+set tree_padding_count 0
+set tree_column_edges [tree_columns]
+set clock_net [[[block] findBTerm $clock_port] getNet]
+set root_gate ""
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
+        set root_gate [$iterm getInst]
     }
-    global_connect
-    return $added
 }
-set clock_split_count 0
-set split_buffers [split_clock_fanout 8]
+if {$root_gate eq ""} {
+    error "no clock gate on $clock_port"
+}
+set root_net [[$root_gate findITerm GCLK] getNet]
+set gates [clock_gates $clock_gate_master]
+dict unset gates [$root_gate getName]
+set levels 0
+dict for {name net} $gates {
+    set levels [expr {max($levels, [tree_levels [llength [tree_sinks $net]]])}]
+}
 
-# Nets of the tree that a clock net feeds through buffers alone
+# The root gate's own registers hang on a buffer that stands where a gate
+# would, so that they get the gated trees' levels.
+set root_registers {}
+set trunk_sinks {}
+foreach iterm [tree_sinks $root_net] {
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
+        lappend trunk_sinks $iterm
+    } else {
+        lappend root_registers $iterm
+    }
+}
+set points {}
+foreach iterm $root_registers {
+    lappend points [list {*}[tree_point $iterm] $iterm]
+}
+lassign [tree_buffer {*}[tree_centre $points]] stand_in stand_in_net
+$stand_in swapMaster [[ord::get_db] findMaster $tree_gate_stand_in]
+foreach iterm $root_registers {
+    $iterm disconnect
+    $iterm connect $stand_in_net
+}
+[$stand_in findITerm A] connect $root_net
+lappend trunk_sinks [$stand_in findITerm A]
+
+set groups {}
+set tree_buffers 0
+dict for {name net} $gates {
+    set registers [tree_sinks $net]
+    lassign [tree_build $net $registers $levels] built head
+    incr tree_buffers $built
+    lappend groups [dict create name $name head [list $head] registers $registers]
+}
+lassign [tree_build $stand_in_net $root_registers $levels] built head
+incr tree_buffers [expr {$built + 1}]
+lappend groups [dict create name root_registers head [list $head] registers $root_registers]
+lassign [tree_build $root_net $trunk_sinks [tree_levels [llength $trunk_sinks]]] built head
+incr tree_buffers $built
+
+# The reset synchronizer's two flops, on the ungated clock beside the pin,
+# are brought to the registers' arrival by padding alone.
+set synchronizer {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root_gate} {
+        lappend synchronizer $iterm
+    }
+}
+lappend groups [dict create name synchronizer head $synchronizer registers $synchronizer]
+global_connect
+detailed_placement
+
+# Nets of the tree that a clock net feeds through buffers and padding alone
 proc tree_nets {name} {
     set found {}
     set queue [list [[block] findNet $name]]
@@ -92,7 +108,7 @@ proc tree_nets {name} {
         lappend found $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} {
                     lappend queue $output
@@ -147,6 +163,23 @@ proc sram_register_clocks {inst} {
     }
     return [dict keys $found]
 }
+
+# The wires from clock gates to their buffers in the band are long, and a
+# crossing buffer at the band's top can stand far from a gate that feeds
+# it (800 um from a prefetch slot's gate, 313 fF at sign-off's slow
+# corner), so the clock nets are repaired after the crossings.
+detailed_placement
+set crossing_buffers [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_length
+global_connect
+detailed_placement
+
+# Padding to the latest group's mean, in up to six passes
+set_propagated_clock [all_clocks]
+lassign [tree_balance $groups $tree_tolerance 6] group_means padding_cells
+global_connect
+detailed_placement
 
 # Each SRAM gets a buffer beside its clock pins, fed from the net of its
 # old clock's tree whose arrival, with the buffer, leads the SRAM's own
@@ -227,15 +260,6 @@ foreach inst [macro_insts] {
     $buffer setPlacementStatus PLACED
     lappend sram_buffers [list [$inst getName] [$best getName] $best_note]
 }
-# The wires from clock gates to their buffers in the band are long, and a
-# crossing buffer at the band's top can stand far from a gate that feeds
-# it (800 um from a prefetch slot's gate, 313 fF at sign-off's slow
-# corner), so the clock nets are repaired after the crossings.
-detailed_placement
-set crossing_buffers [buffer_crossings sg13g2_buf_4 [lindex $cts_buffers end]]
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $clock_wire_length
-global_connect
 detailed_placement
 check_placement -verbose
 
@@ -275,6 +299,9 @@ foreach entry $sram_buffers {
 }
 sta::redirect_file_end
 
+# the tree by gate level, after the repairs
+set clock_tree_cells [tree_report $stage_dir/tree.rpt $groups]
+
 # summary
 set hold_buffers 0
 set clock_buffers 0
@@ -292,9 +319,13 @@ write_corner_figures $summary "after the tree" $tree_figures
 write_corner_figures $summary "after repair" $repaired_figures
 puts $summary "clock_buffers $clock_buffers"
 puts $summary "crossing_buffers $crossing_buffers"
-puts $summary "clock_split_buffers $split_buffers"
+puts $summary "clock_tree_cells $clock_tree_cells"
+puts $summary "placement_clock_buffers_removed $unbuffered"
+puts $summary "tree_buffers $tree_buffers"
+puts $summary "tree_levels_below_gates [expr {$levels + 1}]"
+puts $summary "padding_cells $padding_cells"
 puts $summary "hold_buffers $hold_buffers"
 close $summary
-puts [exec cat $stage_dir/summary.rpt $stage_dir/clock.rpt]
+puts [exec cat $stage_dir/summary.rpt $stage_dir/clock.rpt $stage_dir/tree.rpt]
 
 write_stage $top

@@ -141,6 +141,18 @@ foreach inst [macro_insts] {
     $inst setHalo [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] 0
 }
 
+# A net that a tie cell drives. Synthesis gives each constant one tie
+# cell, so the SRAM pins tied high share their net with the reset
+# synchronizer's first stage and every tied reset pin.
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Registers at the SRAM pins: every flop whose D or Q is joined straight to
 # a macro's signal pin is placed in the column just outside the halo, in
 # the row of that pin, and held there. Left to the placer they were drawn
@@ -153,7 +165,7 @@ proc pin_registers {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" ||
-            [[$iterm getMTerm] getName] in $macro_clock_pins} {
+            [[$iterm getMTerm] getName] in $macro_clock_pins || [tied $net]} {
             continue
         }
         set box [$iterm getBBox]
@@ -290,6 +302,30 @@ foreach bterm [[block] getBTerms] {
     }
 }
 
+# The clock's first cells stand in the first row beside the clock pin, in
+# the order given, the clock pin's x at the middle of the first: the root
+# clock gate, whose enable is the next pin, and the reset synchronizer's
+# two flops, the only ones on the ungated clock, whose reset is the pin
+# before. Left to the placer in release 1.1, the gate stood 250 um from the
+# pin and the synchronizer 750 um, and the clock reached the gate through
+# six buffers, 0.97 ns at the slow corner.
+lassign [[[block] findBTerm $clock_port] getFirstPinLocation] found pin_x pin_y
+if {!$found} {
+    error "$clock_port has no placed pin"
+}
+set x [expr {$pin_x - [[[[block] findInst [lindex $clock_pin_cells 0]] getMaster] getWidth] / 2}]
+set x [expr {$site_origin + ($x - $site_origin) / $site_dbu * $site_dbu}]
+foreach name $clock_pin_cells {
+    set cell [[block] findInst $name]
+    if {$cell eq "NULL"} {
+        error "no cell $name for the clock pin's row"
+    }
+    $cell setOrient R0
+    $cell setLocation $x $row_origin
+    $cell setPlacementStatus FIRM
+    set x [expr {$x + [widest_drive [$cell getMaster]] + 2 * $site_dbu}]
+}
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -309,6 +345,10 @@ puts $report [format "core                    %.2f x %.2f um (%.0f um2)" $core_w
 puts $report [format "columns                 %.2f um each" $column_width]
 puts $report [format "slivers                 %.2f um each" $sliver_width]
 puts $report [format "pin registers           %d placed beside their SRAM pins" $pin_register_count]
+foreach name $clock_pin_cells {
+    lassign [[[block] findInst $name] getLocation] x y
+    puts $report [format "%-40s at %.2f %.2f, beside the clock pin" $name [um $x] [um $y]]
+}
 foreach entry $placed_macros {
     lassign $entry inst face
     set box [$inst getBBox]

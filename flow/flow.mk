@@ -56,7 +56,7 @@ $$($(1)_DIR)/pdn/$(1).odb: $$($(1)_DIR)/pdn/inputs.sha
 
 # placement, scan chains and global route
 $$($(1)_DIR)/place/inputs.sha: $$($(1)_DIR)/pdn/$(1).odb FORCE
-	$$(call stamp,$$@,$$< flow/place.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
+	$$(call stamp,$$@,$$< flow/place.tcl flow/port_diodes.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
 
 $$($(1)_DIR)/place/$(1).odb: $$($(1)_DIR)/place/inputs.sha
 	$$(call openroad,flow/place.tcl,$$($(1)_DIR)/place/openroad.log,$$($(1)_ENV) \
@@ -66,7 +66,7 @@ $$($(1)_DIR)/place/$(1).odb: $$($(1)_DIR)/place/inputs.sha
 
 # clock tree, with setup and hold repair at the slow and fast corners
 $$($(1)_DIR)/cts/inputs.sha: $$($(1)_DIR)/place/$(1).odb FORCE
-	$$(call stamp,$$@,$$< flow/cts.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
+	$$(call stamp,$$@,$$< flow/cts.tcl flow/clock_tree.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
 
 $$($(1)_DIR)/cts/$(1).odb: $$($(1)_DIR)/cts/inputs.sha
 	$$(call openroad,flow/cts.tcl,$$($(1)_DIR)/cts/openroad.log,$$($(1)_ENV) \
@@ -74,7 +74,7 @@ $$($(1)_DIR)/cts/$(1).odb: $$($(1)_DIR)/cts/inputs.sha
 
 # global route, repairs on its parasitics and antenna diodes
 $$($(1)_DIR)/groute/inputs.sha: $$($(1)_DIR)/cts/$(1).odb FORCE
-	$$(call stamp,$$@,$$< flow/groute.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
+	$$(call stamp,$$@,$$< flow/groute.tcl flow/port_diodes.tcl flow/load.tcl flow/levels/$(1).tcl $$(wildcard constraints/$(1)/*.sdc))
 
 $$($(1)_DIR)/groute/$(1).odb: $$($(1)_DIR)/groute/inputs.sha
 	$$(call openroad,flow/groute.tcl,$$($(1)_DIR)/groute/openroad.log,$$($(1)_ENV) \

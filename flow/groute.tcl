@@ -1,6 +1,7 @@
 # Global route: repairs on the routed parasitics, antenna diodes, and the
 # conditions for detailed routing
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/port_diodes.tcl
 load_corners_input
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/func.sdc
@@ -68,6 +69,9 @@ write_corner_figures $summary "routed, before repair" $routed_figures
 write_corner_figures $summary "after repair" $repaired_figures
 puts $summary "overflow $overflow"
 puts $summary "antenna_diodes $diodes"
+lassign [report_port_diodes $stage_dir/port_diodes.rpt [list $clock_port]] count median largest missing
+puts $summary [format "port_diodes %d median %.1f um largest %.1f um from the first gate or pin, %d ports without" \
+    $count $median $largest $missing]
 close $summary
 puts [exec cat $stage_dir/summary.rpt]
 

@@ -1,5 +1,6 @@
 # Placement: global placement, scan chains, repair, legal placement, global route
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/port_diodes.tcl
 load_stage_input
 
 # The function-mode constraints drive the repairs. Every object that they
@@ -69,6 +70,55 @@ set_dft_config -max_chains $scan_chains -clock_mixing clock_mix \
     -scan_enable_name_pattern $scan_enable_port \
     -scan_in_name_pattern "scan_in\[{}\]" -scan_out_name_pattern "scan_out\[{}\]"
 execute_dft_plan
+
+# No chain may end on a reset synchronizer's first stage, whose output
+# would then leave through scan_out straight from the asynchronous stage.
+# Stitching goes by location, and with the synchronizer beside the clock
+# pin chain 0 ended on it: such a flop changes places with the one before
+# it in its chain.
+proc driving_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [[block] findBTerm "scan_out\[$chain\]"]
+    set out_net [$port getNet]
+    set driver [driving_iterm $out_net]
+    if {$driver eq ""} {
+        continue
+    }
+    set last [$driver getInst]
+    set on_sync 0
+    foreach pattern $sync_first_stages {
+        if {[string match $pattern [$last getName]]} {
+            set on_sync 1
+        }
+    }
+    if {!$on_sync} {
+        continue
+    }
+    set last_scd [$last findITerm SCD]
+    set before_net [$last_scd getNet]
+    set before_driver [driving_iterm $before_net]
+    if {$before_driver eq ""} {
+        error "scan chain $chain ends on [$last getName], and a port feeds it"
+    }
+    set before [$before_driver getInst]
+    set before_scd [$before findITerm SCD]
+    set earlier_net [$before_scd getNet]
+    $last_scd disconnect
+    $last_scd connect $earlier_net
+    $before_scd disconnect
+    $before_scd connect $out_net
+    $port disconnect
+    $port connect $before_net
+    puts "scan chain $chain: [$last getName] moved ahead of [$before getName]"
+}
+
 foreach inst [[block] getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
         continue
@@ -168,10 +218,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         -buffer_name port_buffer_scan_out_$chain -net_name port_net_scan_out_$chain
 }
 
-# Nets between the columns go round through the band. A clock gate's
-# buffer in the band is a sink of its own for the tree builder, which
-# balances the far side's tree against it.
-set crossing_buffers [buffer_crossings sg13g2_buf_4 sg13g2_buf_8]
+# Nets between the columns go round through the band. Clock nets are left
+# to the tree stage, which builds its branches in one column or the other.
+set crossing_buffers [buffer_crossings sg13g2_buf_4 sg13g2_buf_8 0]
 
 # Every endpoint must be constrained, the scan flops' test pins too, so
 # this waits for the chains.
@@ -190,6 +239,10 @@ set held [get_ports {test_mode scan_en}]
 unset_case_analysis $held
 repair_design
 set_case_analysis 0 $held
+
+# Port diodes beside the ports' first gates, legalized with every cell
+# (flow/port_diodes.tcl)
+set port_diodes [add_port_diodes [list $clock_port]]
 detailed_placement
 check_placement -verbose
 check_macros
@@ -246,7 +299,7 @@ repair_design
 set_case_analysis 0 $held
 repair_timing -setup -skip_pin_swap
 detailed_placement
-incr crossing_buffers [buffer_crossings sg13g2_buf_4 sg13g2_buf_8]
+incr crossing_buffers [buffer_crossings sg13g2_buf_4 sg13g2_buf_8 0]
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -372,6 +425,9 @@ puts $summary [format "hold_ns %.3f" $placed_hold]
 puts $summary [format "wns_groute_before_repair_ns %.3f" $routed_wns_before]
 puts $summary [format "wns_groute_ns %.3f" $routed_wns]
 puts $summary [format "tns_groute_ns %.3f" $routed_tns]
+lassign [report_port_diodes $stage_dir/port_diodes.rpt [list $clock_port]] count median largest missing
+puts $summary [format "port_diodes %d median %.1f um largest %.1f um from the first gate or pin, %d ports without" \
+    $count $median $largest $missing]
 puts $summary "crossing_buffers $crossing_buffers"
 puts $summary "overflow_first $overflow_first"
 puts $summary "overflow $overflow"

@@ -1,15 +1,8 @@
-# Port diodes on the routed database: one antenna diode beside the first
-# gate of each signal input and one at each output pin, and the changed nets
-# routed again
-source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/routed.tcl
-source $::env(FLOW_DIR)/eco_steps.tcl
-load_stage_input
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-if {![grt::have_routes]} {
-    error "$::env(INPUT) holds no global route"
-}
-
+# Port diodes, placed with the cells before any route: one antenna diode
+# beside the first gate of each signal input and one at each output pin,
+# legalized together with every other cell, so that the port rows make
+# room for them.
+#
 # The level above joins each input on its own wiring, which a diode there
 # protects only from the layer on which it joins. A diode beside the first
 # gate inside the level, joined on the lowest routing layer, protects that
@@ -17,146 +10,99 @@ if {![grt::have_routes]} {
 # output pin protects the gates above, which share the lowest layers of the
 # pin's net with the level's own wiring: a hold cell at the top on one output
 # read 235.6 against 200 on Metal2, almost all of it this level's wire.
-# Inputs that antenna repair already gave a diode keep it. The clock input is left
-# to the checks, since its first gates are the tree's own buffers.
-set skipped_inputs {clk}
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set masters [placed_masters]
-global_route -start_incremental -allow_congestion
+# Release 1.1 added them on the routed database, where the full rows along
+# the port edge left half of them more than 44 um from their gates and
+# llr_data[65] without one. The clock input is left to the checks, since
+# its first gate is the root clock gate beside the pin.
 
-set diode_report {}
-set diodes {}
-set targets {}
-set kept 0
-foreach bterm [[block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ni {INPUT OUTPUT} || [$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    if {[$bterm getName] in $skipped_inputs} {
-        continue
-    }
-    lassign [$bterm getFirstPinLocation] found pin_x pin_y
-    if {!$found} {
-        error "input [$bterm getName] has no placed pin"
-    }
-    set gates {}
-    set protected 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
+# Adds the diodes where they belong; the caller legalizes. Returns the
+# number of diodes.
+proc add_port_diodes {skipped_inputs} {
+    global antenna_cell
+    set diode_master [[ord::get_db] findMaster $antenna_cell]
+    set count 0
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ni {INPUT OUTPUT} || [$net getSigType] ne "SIGNAL" ||
+            [$bterm getName] in $skipped_inputs} {
             continue
         }
-        if {[[$iterm getInst] getMaster] eq $diode_master} {
-            set protected 1
-        } else {
+        lassign [port_diode_target $bterm] x y beside
+        set diode [odb::dbInst_create [block] $diode_master port_diode_$count]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr count
+    }
+    global_connect
+    return $count
+}
+
+# Where a port's diode belongs: beside the input's first gate, the one
+# nearest the pin, or at the output's pin. Returns {x y what} in dbu.
+proc port_diode_target {bterm} {
+    global antenna_cell
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+        error "port [$bterm getName] has no placed pin"
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+        return [list $pin_x $pin_y pin]
+    }
+    set gates {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ne $antenna_cell} {
             lassign [$iterm getAvgXY] found x y
-            lappend gates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $iterm $x $y]
+            lappend gates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $x $y \
+                [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
     }
-    if {[$bterm getIoType] eq "INPUT" && ![llength $gates]} {
+    if {![llength $gates]} {
         error "input [$bterm getName] reaches no gate"
     }
-    if {$protected && [$bterm getIoType] eq "INPUT"} {
-        incr kept
-        continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-        lassign [lindex [lsort -integer -index 0 $gates] 0] distance iterm x y
-        set beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    } else {
-        lassign [list $pin_x $pin_y] x y
-        set beside "pin"
-    }
-    set diode [odb::dbInst_create [block] $diode_master port_diode_[llength $diode_report]]
-    lappend diodes $diode
-    dict set targets [$diode getName] [list $x $y]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    lappend diode_report [format "%-24s %-6s %-32s %8.2f %8.2f" [$bterm getName] \
-        [string tolower [$bterm getIoType]] $beside [um $x] [um $y]]
+    return [lrange [lindex [lsort -integer -index 0 $gates] 0] 1 3]
 }
-global_connect
 
-set moved [legalize_changed $masters]
-
-set distances {}
-set report_lines {}
-foreach diode $diodes line $diode_report {
-    lassign [dict get $targets [$diode getName]] target_x target_y
-    lassign [[$diode findITerm A] getAvgXY] found x y
-    set distance [um [expr {abs($x - $target_x) + abs($y - $target_y)}]]
-    lappend distances $distance
-    lappend report_lines [format "%s %8.1f  %s" $line $distance [$diode getName]]
-}
-set distances [lsort -real $distances]
-check_placement -verbose
-global_route -end_incremental -allow_congestion
-lassign [route_in_detail] markers antenna_rounds antenna_nets
-
-# The rows along the port edge are full, so legalization puts half the
-# diodes more than 40 um from their gates. A net whose longer wire then
-# breaks an antenna rule that repair cannot mend (llr_data[65], its diode
-# 106 um away, read 232 against 200 on Metal4) loses the diodes of this
-# stage and of its repairs, and is routed again without them.
-proc antenna_report_nets {path} {
-    set names {}
-    set handle [open $path]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^Net: (\S+)} $line -> name]} {
-            lappend names $name
+# Each port diode's distance from where it belongs, as the design stands
+# now, into a report. Returns {count median largest} (um); a signal port
+# without a diode counts as missing.
+proc report_port_diodes {path skipped_inputs} {
+    global antenna_cell
+    set lines {}
+    set distances {}
+    set missing {}
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ni {INPUT OUTPUT} || [$net getSigType] ne "SIGNAL" ||
+            [$bterm getName] in $skipped_inputs} {
+            continue
         }
-    }
-    close $handle
-    return $names
-}
-set dropped {}
-set dropped_nets {}
-if {$antenna_nets} {
-    global_route -start_incremental -allow_congestion
-    foreach name [antenna_report_nets $stage_dir/antenna.rpt] {
-        set net [[block] findNet $name]
+        set diode ""
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$inst getMaster] eq $diode_master && ![dict exists $masters [$inst getName]]} {
-                lappend dropped [$inst getName]
-                odb::dbInst_destroy $inst
+            if {[string match port_diode_* [[$iterm getInst] getName]]} {
+                set diode $iterm
             }
         }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$diode eq ""} {
+            lappend missing [$bterm getName]
+            continue
         }
-        lappend dropped_nets $name
+        lassign [port_diode_target $bterm] x y beside
+        lassign [$diode getAvgXY] found diode_x diode_y
+        set distance [um [expr {abs($diode_x - $x) + abs($diode_y - $y)}]]
+        lappend distances $distance
+        lappend lines [format "%-24s %-6s %-40s %8.1f" [$bterm getName] \
+            [string tolower [$bterm getIoType]] $beside $distance]
     }
-    global_route -end_incremental -allow_congestion
-    lassign [route_in_detail] markers antenna_rounds antenna_nets
-}
-
-# A stage that fails keeps its database aside, so that make runs it again.
-if {$markers || $antenna_nets} {
-    write_db $stage_dir/${top}_rejected.odb
-} else {
-    write_stage $top
-}
-
-set summary [open $stage_dir/summary.rpt w]
-puts $summary "port_diodes [llength $diode_report]"
-puts $summary "ports_with_diodes_before $kept"
-puts $summary "moved_cells $moved"
-puts $summary "nets_without_diodes [llength $dropped_nets] $dropped_nets"
-puts $summary "diodes_taken_out [llength $dropped] $dropped"
-puts $summary [format "diode_to_gate_um median %.1f worst %.1f" [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
-puts $summary "drc_markers $markers"
-puts $summary "antenna_rounds $antenna_rounds"
-puts $summary "antenna_nets $antenna_nets"
-puts $summary "port                     kind   beside                             x (um)   y (um)  distance  diode"
-puts $summary [join $report_lines "\n"]
-close $summary
-puts [exec cat $stage_dir/summary.rpt]
-
-if {$markers || $antenna_nets} {
-    error "port diodes left $markers markers and $antenna_nets antenna nets"
+    set sorted [lsort -real $distances]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set largest [lindex $sorted end]
+    set channel [open $path w]
+    puts $channel [format "port_diodes %d, distance from the first gate or pin median %.1f um, largest %.1f um" \
+        [llength $distances] $median $largest]
+    puts $channel "ports_without_diode [llength $missing] $missing"
+    puts $channel "port                     kind   beside                                   distance"
+    puts $channel [join $lines "\n"]
+    close $channel
+    return [list [llength $distances] $median $largest [llength $missing]]
 }

@@ -41,16 +41,19 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
-# The root clock gate is clocked at the root of the tree, about 4 ns ahead
-# of the registers that the budgets count from, so clk_en gets 35% outside
-# instead of half. The top drives it straight from a dispatcher flop.
+# The root clock gate stands beside the clock pin, about 2.7 ns ahead of
+# the registers that the budgets count from at the slow corner (4 ns in
+# release 1.1), so clk_en gets 35% outside instead of half. The top drives
+# it straight from a dispatcher flop.
 set_input_delay {*}$outside -max [expr {0.35 * $period}] [get_ports clk_en]
 
 # rst_n is asynchronous at this boundary: the partition releases it through
 # its own reset synchronizer (in test mode it passes the port straight on).
 # Its paths to the flops' reset pins are bounded by one period instead of a
-# budget, and have no hold check. The input delay only marks it as a timed
-# input.
+# budget, and have no hold check. The exceptions end at the asynchronous
+# pins alone: in test mode the bypass also reaches the enables of three
+# clock gates, whose gating checks stay. The input delay only marks it as a
+# timed input.
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]

@@ -3,19 +3,9 @@ ldpc_dec_RTL ?= $(sort $(wildcard rtl/ldpc_dec/*.sv)) \
     rtl/lib/clock_gate.sv rtl/lib/sync_bit.sv rtl/lib/reset_sync.sv \
     rtl/lib/sram_2p_512x32.sv rtl/lib/sram_2p_1024x32.sv
 ldpc_dec_PERIOD := 9.765625
-# Port diodes on the ECO stage's routed database, which finishing takes
-ldpc_dec_DIODES := $(BUILD)/ldpc_dec/diodes
-ldpc_dec_ROUTED := $(ldpc_dec_DIODES)/ldpc_dec.odb
-
-$(ldpc_dec_DIODES)/inputs.sha: $(BUILD)/ldpc_dec/eco/ldpc_dec.odb FORCE
-	$(call stamp,$@,$< flow/port_diodes.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl flow/levels/ldpc_dec.tcl)
-
-$(ldpc_dec_DIODES)/ldpc_dec.odb: $(ldpc_dec_DIODES)/inputs.sha
-	$(call openroad,flow/port_diodes.tcl,$(ldpc_dec_DIODES)/openroad.log,$(ldpc_dec_ENV) \
-	    STAGE_DIR=$(ldpc_dec_DIODES) INPUT=$(BUILD)/ldpc_dec/eco/ldpc_dec.odb)
-
-.PHONY: ldpc_dec-diodes
-ldpc_dec-diodes: $(ldpc_dec_DIODES)/ldpc_dec.odb
+# Finishing takes the ECO stage's routed database; the port diodes are
+# placed at global route (flow/port_diodes.tcl).
+ldpc_dec_ROUTED := $(BUILD)/ldpc_dec/eco/ldpc_dec.odb
 
 # Hand-off views in the folder that the top reads: the final GDS, netlist,
 # SPEF and SDC, the LEF and one Liberty view per corner from the final

@@ -35,6 +35,8 @@ set strips {
 }
 set sliver_width 0.0
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+# the cells that stand in the first row beside the clock pin
+set clock_pin_cells {u_gate_root.u_cell {u_reset_sync.stage1$_DFF_PN0_} {u_reset_sync.stage2$_DFF_PN0_}}
 set macro_halo 10.0
 
 # Ports in rows along an edge: edge, the corner that the row starts from,
@@ -76,11 +78,23 @@ set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.0 Metal5 0.1}
 set wire_capacitance_scale {slow 1.35 fast 1.06}
 
 # clock tree and its repairs
-set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# (flow/clock_tree.tcl): Liberty's fanout limit of 8 binds clock nets too;
+# each tree buffer is the smallest whose limit covers its estimated load in
+# fF; a buffer stands in for a gate ahead of the root gate's own registers;
+# padding cells with their nominal slow-corner delays in ns, longest first,
+# bring every group within the tolerance of the latest.
+set clock_gate_master sg13g2_slgcp_1
+set tree_fanout 8
+set tree_buffer_loads {sg13g2_buf_4 50 sg13g2_buf_8 120 sg13g2_buf_16 1e9}
+set tree_gate_stand_in sg13g2_buf_4
+set tree_padding {sg13g2_dlygate4sd3_1 0.57 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.12}
+set tree_tolerance 0.08
+# the cell that buffer_crossings puts on a clock net
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
-set clock_wire_length 250
+# Longest clock wire without a repeater, in um. With the tree's buffers a
+# repeater every 800 um gave the lowest mean arrival at the tree stage
+# (2.76 ns, against 2.81 at 600, 2.87 at 1000 and 3.79 at 250).
+set clock_wire_length 800
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_buffer_delay 0.15
 set sram_clock_lead 0.3
