@@ -1,4 +1,4 @@
-# The partition's clock tree, built level by level from the registers up.
+# The partition's clock tree, built here rather than by the tree builder.
 #
 # The tree builder of release 1.1 gave each clock gate's registers an H-tree
 # of binary levels, one buffer a level however short the branch, and then
@@ -6,13 +6,13 @@
 # (307 of them, 27 ahead of some gates, 43 ahead of the reset
 # synchronizer). Its registers saw clk 4.4 ns after the pin at the slow
 # corner, through up to 26 buffers. Liberty's fanout limit of 8 needs only
-# ceil(log8 N) levels for N sinks, so here each clock net's sinks are cut
-# into clusters of at most 8 by halving along the wider side, a buffer is
-# placed at each cluster's centre, and the buffers are clustered again until
-# at most 8 remain, which one buffer beside the net's driver drives. Every
-# gate's tree gets as many levels as the largest needs, so that the gated
-# trees come out nearly equal by construction; padding_pass then trims what
-# wire and cell differences leave.
+# ceil(log8 N) levels for N sinks. Here each clock net gets one buffer
+# beside its driver, and below it its sinks are cut into at most 8 parts,
+# each part into at most 8 again, level by level, with a buffer at the
+# centre of each part, so that the parts nest and every branch stays in its
+# region. Every gate's tree gets as many levels as the largest needs, so
+# that the gated trees come out nearly equal by construction; tree_balance
+# then pads the early ones to the latest.
 
 # Pin position of an iterm in dbu, the cell's centre where it has no shapes
 proc tree_point {iterm} {
