@@ -45,8 +45,9 @@ set_output_delay {*}$outside -min 0.0 $outputs
 # Its paths to the flops' reset pins are bounded by one period instead of a
 # budget, and have no hold check. The exceptions end at the asynchronous
 # pins alone: in test mode the bypass also reaches the enables of three
-# clock gates, whose gating checks stay. The input delay only marks it as a
-# timed input.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# clock gates, whose gating checks stay, so rst_n has the other inputs'
+# budget here.
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports rst_n] -to [all_registers -async_pins]
