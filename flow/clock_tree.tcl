@@ -50,6 +50,29 @@ proc tree_columns {} {
     return [list $strip_bottom [lindex $edges 1] [lindex $edges 2]]
 }
 
+# Which columns a list of {x y ...} has points in: none, west, east or both
+proc tree_columns_of {points} {
+    global tree_column_edges
+    lassign $tree_column_edges strip_bottom west_edge east_edge
+    set west 0
+    set east 0
+    foreach point $points {
+        lassign $point x y
+        if {$y > $strip_bottom && $x < $west_edge} {
+            set west 1
+        } elseif {$y > $strip_bottom && $x > $east_edge} {
+            set east 1
+        }
+    }
+    return [lindex {none west east both} [expr {$west + 2 * $east}]]
+}
+
+# The row at the band's top, where the crossing buffers stand too
+proc tree_band_y {} {
+    global tree_column_edges macro_halo
+    return [expr {[lindex $tree_column_edges 0] - [dbu $macro_halo] - [dbu 7.56]}]
+}
+
 # Cuts a list of {x y iterm} into the given number of groups of nearly equal
 # size, halving along the wider spread each time; a set with sinks in both
 # columns is cut under the middle strip first, so that no branch of the
@@ -227,9 +250,20 @@ proc tree_down {net points depth} {
     }
     set parts [expr {int(ceil(double([llength $points]) / pow($tree_fanout, $depth)))}]
     set parts [expr {max(1, min($tree_fanout, $parts))}]
+    # Sinks in both columns: the parts' buffers stand at the band's top below
+    # their column, so that this net stays in the band and each part's net
+    # in one column, and no crossing buffer is needed.
+    set both [expr {[tree_columns_of $points] eq "both"}]
+    if {$both} {
+        set parts [expr {max(2, $parts)}]
+    }
     set built 0
     foreach group [tree_split $points $parts] {
-        lassign [tree_buffer {*}[tree_centre $group]] inst output
+        lassign [tree_centre $group] x y
+        if {$both && [tree_columns_of $group] ne "none"} {
+            set y [tree_band_y]
+        }
+        lassign [tree_buffer $x $y] inst output
         [$inst findITerm A] connect $net
         incr built [tree_down $output $group [expr {$depth - 1}]]
         tree_size $inst
