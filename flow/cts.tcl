@@ -7,6 +7,14 @@ read_constraints $::env(SDC_DIR)/func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
+# The port diodes stay where placement put them, beside their gates and
+# pins, through every later legalization.
+foreach inst [[block] getInsts] {
+    if {[string match port_diode_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # The placement's crossing buffers come off the clock nets first, so that
 # the tree is built over the true sinks.
 set unbuffered [tree_unbuffer]

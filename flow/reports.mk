@@ -22,3 +22,23 @@ cell-kinds:
 	    REPORT=$(REPORTS)/$$level-cell-kinds.rpt \
 	    $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/cell_kinds.tcl; \
 	done
+
+# The partition's clock insertion at each corner (mean, earliest and latest
+# register arrival), from its final database and sign-off's extracted SPEF,
+# one OpenROAD session a corner
+CLOCK_LATENCY_RUN ?= $(BUILD)/signoff/ldpc_dec
+CLOCK_LATENCY_ODB ?= $(BUILD)/ldpc_dec/final/ldpc_dec.odb
+.PHONY: clock-latency
+clock-latency:
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/ldpc_dec-clock-latency.rpt
+	for corner in slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C; do \
+	    cells=$${corner%%:*}; srams=$${corner##*:}; \
+	    LEVEL_SETTINGS=flow/levels/ldpc_dec.tcl INPUT=$(CLOCK_LATENCY_ODB) \
+	    SPEF=$(CLOCK_LATENCY_RUN)/parasitics/$$cells.spef SDC=constraints/ldpc_dec/func.sdc CORNER=$$cells \
+	    LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach master,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,$(KIT_DIR)/sg13g2_sram/lib/$(master)_$$srams.lib)" \
+	    REPORT=$(REPORTS)/clock-latency-$$cells.rpt \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/clock_latency.tcl > /dev/null || exit 1; \
+	    cat $(REPORTS)/clock-latency-$$cells.rpt >> $(REPORTS)/ldpc_dec-clock-latency.rpt; \
+	done
+	cat $(REPORTS)/ldpc_dec-clock-latency.rpt

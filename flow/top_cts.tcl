@@ -298,10 +298,13 @@ foreach entry [tree_nets $clock_net] {
 source $::env(FLOW_DIR)/partition_latency.tcl
 set partition_latency [dict get [read_partition_latency $::env(PARTITION_VIEWS)/${partition}_slow.latency] mean]
 
-# Routing has made the top's registers about 0.4 ns faster than these
-# estimates, and the partitions' pins on their short trunk hardly at all.
-# The pins are therefore tapped early by a lead, and the ECO on the
-# extracted database delays each one onto its target.
+# On henan_rx-final-12 routing made the top's registers 0.27 ns slower than
+# this stage's estimate (6.832 ns here, 7.103 ns at the ECO's first
+# extraction) and the partitions' pins on their short trunk 0.09 ns faster
+# (1.37 to 1.28 ns). The ECO on the extracted database can only delay a
+# pin onto its target, so the pins are tapped at the routed target less a
+# margin of 0.1 ns: the lead is 0.1 - 0.27 - 0.09 = -0.26 ns, a tap 0.26 ns
+# after this stage's own target (flow/levels/henan_rx.tcl).
 set partition_target_latency [expr {$partition_latency + $clock_partition_lead}]
 set partitions {}
 set srams {}
@@ -385,6 +388,44 @@ if {$hold_back > 0} {
         incr held_stages
         estimate_parasitics -placement
     }
+
+    # All the chain's cells were made at one point, and legalization spread
+    # them out of order (454 um of hops against 391 um on henan_rx-final-12,
+    # design review R35). They are set in their order along the row of the
+    # chain's end, from the clock port's side, one cell width and a site
+    # apart, and the chain's first gate gets a diode on its input before
+    # any route: the 1,450 um net that feeds it broke the antenna rule in
+    # release 1.1's first detailed route, and its repair left it in pieces
+    # of Metal5.
+    set chain {}
+    set net [[$chain_end findITerm A] getNet]
+    while {[driver_of $net] ne "NULL" &&
+           [string match clock_hold_back_* [[[driver_of $net] getInst] getName]]} {
+        set cell [[driver_of $net] getInst]
+        set chain [linsert $chain 0 $cell]
+        set net [[$cell findITerm A] getNet]
+    }
+    lappend chain $chain_end
+    set site [[lindex [[block] getRows] 0] getSite]
+    set toward [expr {$port_x < $x ? -1 : 1}]
+    set at $x
+    foreach cell [lreverse $chain] {
+        set width [[$cell getMaster] getWidth]
+        if {$toward < 0} {
+            set at [expr {$at - $width - [$site getWidth]}]
+        }
+        $cell setLocation $at $y
+        if {$toward > 0} {
+            set at [expr {$at + $width + [$site getWidth]}]
+        }
+    }
+    set first_gate [[lindex $chain 0] findITerm A]
+    set diode [odb::dbInst_create [block] [[ord::get_db] findMaster $antenna_cell] clock_hold_back_diode]
+    $diode setLocation {*}[[lindex $chain 0] getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$first_gate getNet]
+    global_connect
+    detailed_placement
 }
 estimate_parasitics -placement
 set registers_mean [mean_clock_arrival $clock_port]

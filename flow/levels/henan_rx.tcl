@@ -115,12 +115,15 @@ set clock_tap_buffer sg13g2_buf_8
 set clock_tap_reach 600
 set clock_tap_tries 10
 # The partitions' trunk has a buffer every this many um, and its end must
-# lead their target by at least the allowance (ns) for a tap buffer.
+# lead their target by at least the allowance (ns) for a tap buffer: on
+# henan_rx-final-12 a tap and its wire took the pins 0.16 to 0.26 ns past
+# the trunk's end, and 0.45 left them 0.34 to 0.44 ns short of the target.
 set clock_trunk_step 250
-set clock_tap_allowance 0.45
+set clock_tap_allowance 0.25
 # Partition clock pins are tapped this much (ns) ahead of their target,
-# which the ECO then reaches by delay alone (see flow/top_cts.tcl).
-set clock_partition_lead 0.6
+# which the ECO then reaches by delay alone; negative, since routing makes
+# the top's registers slower than the estimate (see flow/top_cts.tcl).
+set clock_partition_lead -0.26
 set hold_margin 0.08
 # Slew and capacitance are repaired this far (%) inside Liberty's limits,
 # since extraction after routing adds to the estimates.
