@@ -26,7 +26,8 @@ proc tree_point {iterm} {
 }
 
 # The two columns between the strips, as {strip_bottom west_edge east_edge}
-# in dbu: a net with sinks in both must cross under the middle strip.
+# in dbu: a net with sinks in both must cross under the middle strip. A
+# level without such columns sets tree_column_edges to an empty list.
 proc tree_columns {} {
     set spans {}
     set strip_bottom [[[block] getCoreArea] yMax]
@@ -53,6 +54,9 @@ proc tree_columns {} {
 # Which columns a list of {x y ...} has points in: none, west, east or both
 proc tree_columns_of {points} {
     global tree_column_edges
+    if {![llength $tree_column_edges]} {
+        return none
+    }
     lassign $tree_column_edges strip_bottom west_edge east_edge
     set west 0
     set east 0
@@ -69,8 +73,8 @@ proc tree_columns_of {points} {
 
 # The row at the band's top, where the crossing buffers stand too
 proc tree_band_y {} {
-    global tree_column_edges macro_halo
-    return [expr {[lindex $tree_column_edges 0] - [dbu $macro_halo] - [dbu 7.56]}]
+    global tree_column_edges tree_keepout
+    return [expr {[lindex $tree_column_edges 0] - [dbu $tree_keepout] - [dbu 7.56]}]
 }
 
 # Cuts a list of {x y iterm} into the given number of groups of nearly equal
@@ -83,27 +87,23 @@ proc tree_split {points parts} {
     if {$parts <= 1 || [llength $points] <= 1} {
         return [list $points]
     }
-    lassign $tree_column_edges strip_bottom west_edge east_edge
     set xs {}
     set ys {}
-    set west {}
-    set east {}
     foreach point $points {
-        lassign $point x y
-        lappend xs $x
-        lappend ys $y
-        if {$x < ($west_edge + $east_edge) / 2} {
-            lappend west $point
-        } else {
-            lappend east $point
-        }
-        if {$y > $strip_bottom && $x < $west_edge} {
-            set in_west 1
-        } elseif {$y > $strip_bottom && $x > $east_edge} {
-            set in_east 1
-        }
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
     }
-    if {[info exists in_west] && [info exists in_east]} {
+    if {[tree_columns_of $points] eq "both"} {
+        lassign $tree_column_edges strip_bottom west_edge east_edge
+        set west {}
+        set east {}
+        foreach point $points {
+            if {[lindex $point 0] < ($west_edge + $east_edge) / 2} {
+                lappend west $point
+            } else {
+                lappend east $point
+            }
+        }
         set first [expr {max(1, min($parts - 1, int(round(double($parts) * [llength $west] / [llength $points]))))}]
         return [concat [tree_split $west $first] [tree_split $east [expr {$parts - $first}]]]
     }
@@ -117,15 +117,16 @@ proc tree_split {points parts} {
         [tree_split [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
 
-# A point in the core and outside every macro and its halo, nearest to x y
+# A point in the core and outside every macro and its keep-out
+# (tree_keepout, um), nearest to x y
 # (dbu). A cluster whose sinks face each other across a strip has its
 # centre on the SRAM; the legalizer would move its buffer far.
 proc tree_free_point {x y} {
-    global macro_halo
+    global tree_keepout
     set core [[block] getCoreArea]
     set x [expr {max([$core xMin], min([$core xMax] - [dbu 10], $x))}]
     set y [expr {max([$core yMin], min([$core yMax] - [dbu 4], $y))}]
-    set halo [dbu $macro_halo]
+    set halo [dbu $tree_keepout]
     foreach inst [macro_insts] {
         set box [$inst getBBox]
         set x_min [expr {[$box xMin] - $halo}]
@@ -347,16 +348,14 @@ proc clock_gates {master} {
     return $gates
 }
 
-# Mean clock arrival at the slow corner over register clock pins, in ns
+# Mean clock arrival at the slow corner over the given clock pins, in ns
 proc tree_mean_arrival {iterms} {
     sta::worst_slack -max
     set sum 0.0
     foreach iterm $iterms {
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        set sum [expr {$sum + [dict get $arrivals clk slow]}]
+        set sum [expr {$sum + [tree_pin_arrival $iterm]}]
     }
-    return [expr {$sum / [llength $iterms] * 1e9}]
+    return [expr {$sum / [llength $iterms]}]
 }
 
 # A padding cell ahead of the given pins, which move from their net to its
@@ -431,11 +430,18 @@ proc tree_balance {groups tolerance passes} {
     return [list $result $added]
 }
 
-# Slow-corner clock arrival of one pin, in ns
+# Clock arrival of one pin at the slow corner (the only one where a
+# session has one), in ns
 proc tree_pin_arrival {iterm} {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [expr {[dict get $arrivals clk slow] * 1e9}]
+    set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $::clock_port]
+    if {[dict exists $corners slow]} {
+        return [expr {[dict get $corners slow] * 1e9}]
+    }
+    if {[dict size $corners] != 1} {
+        error "no slow corner among [dict keys $corners]"
+    }
+    return [expr {[lindex $corners 1] * 1e9}]
 }
 
 # The tree by gate level at the slow corner: each gate's arrival at its

@@ -38,6 +38,7 @@ foreach inst [macro_insts] {
 set tree_buffer_count 0
 set tree_padding_count 0
 set tree_column_edges [tree_columns]
+set tree_keepout $macro_halo
 set clock_net [[[block] findBTerm $clock_port] getNet]
 set root_gate ""
 foreach iterm [$clock_net getITerms] {
