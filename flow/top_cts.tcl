@@ -1,4 +1,4 @@
-# Top clock tree: the tree builder clocks the registers and clock gates,
+# Top clock tree: flow/clock_tree.tcl clocks the registers and clock gates,
 # then each SRAM and partition clock pin is tapped onto the tree at its
 # target arrival, and setup is repaired at the slow corner
 source $::env(FLOW_DIR)/load.tcl
@@ -24,13 +24,79 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
-# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters
-# take 8 sinks at most.
+# The tree (flow/clock_tree.tcl, as in the partition): each clock gate's
+# registers and each test clock mux's registers get a tree of the levels
+# that their number needs, the clock's own registers one behind a buffer
+# that stands where a gate would, and the trunk from the clock port reaches
+# the gates, the muxes and that buffer; padding then brings the groups
+# together. The top's 174 gates hold 5 to over 512 registers, and with
+# every tree as deep as the largest the small ones took chains of single
+# buffers: 1,365 tree buffers and 299 padding cells on henan_rx-place-15.
+# In release 1.1 the tree builder's H-tree and a balancing pass took 2,424
+# cells besides the gates.
+source $::env(FLOW_DIR)/clock_tree.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance -no_insertion_delay
+set tree_buffer_count 0
+set tree_padding_count 0
+set tree_column_edges {}
+set tree_keepout [expr {max($macro_halo_x, $macro_halo_y)}]
+set gates [clock_gates $clock_gate_master]
+set levels 0
+dict for {name net} $gates {
+    set levels [expr {max($levels, [tree_levels [llength [tree_sinks $net]]])}]
+}
+set groups {}
+set tree_buffers 0
+# Gates behind the test clock muxes take apb_pclk or jtag_tck in function
+# mode: their trees are built alike but not padded towards clk's registers.
+dict for {name net} $gates {
+    set registers [tree_sinks $net]
+    set on_clock [expr {[[[[block] findInst $name] findITerm CLK] getNet] eq $clock_net}]
+    lassign [tree_build $net $registers [tree_levels [llength $registers]]] built head
+    incr tree_buffers $built
+    if {$on_clock} {
+        lappend groups [dict create name $name head [list $head] registers $registers]
+    }
+}
+# The test clock muxes pass apb_pclk and jtag_tck in function mode, so their
+# registers are not padded towards clk's.
+foreach inst [[block] getInsts] {
+    if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [tree_sinks $net]] > 1} {
+        incr tree_buffers [lindex [tree_build $net [tree_sinks $net] $levels] 0]
+    }
+}
+set root_registers {}
+set trunk_sinks {}
+foreach iterm [tree_sinks $clock_net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $clock_gate_master || ![$master isSequential]} {
+        lappend trunk_sinks $iterm
+    } else {
+        lappend root_registers $iterm
+    }
+}
+set points {}
+foreach iterm $root_registers {
+    lappend points [list {*}[tree_point $iterm] $iterm]
+}
+lassign [tree_buffer {*}[tree_centre $points]] stand_in stand_in_net
+$stand_in swapMaster [[ord::get_db] findMaster $tree_gate_stand_in]
+foreach iterm $root_registers {
+    $iterm disconnect
+    $iterm connect $stand_in_net
+}
+[$stand_in findITerm A] connect $clock_net
+lappend trunk_sinks [$stand_in findITerm A]
+lassign [tree_build $stand_in_net $root_registers $levels] built head
+incr tree_buffers [expr {$built + 1}]
+lappend groups [dict create name root_registers head [list $head] registers $root_registers]
+incr tree_buffers [lindex [tree_build $clock_net $trunk_sinks [tree_levels [llength $trunk_sinks]]] 0]
+global_connect
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -168,120 +234,107 @@ proc tap {name iterms target tree} {
     return [list [$fed_from getName] $reached $stages]
 }
 
-# The builder gave a few gated roots 16 branches, over Liberty's fanout
-# limit of 8. Their loads are split by position into groups of 8 at most,
-# each behind a buffer of its own.
-set split_buffers 0
-foreach entry [tree_nets $clock_net] {
-    set net [lindex $entry 0]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $x $iterm]
+# Padding shared by branches. The trunk reaches the 174 gates at times
+# that differ with their distance from the clock port, and padding each
+# group on its own took 368 cells on henan_rx-place-15. A net below which
+# every group comes early gets the delay that they all need at its head,
+# once for all of them, from the root down; the groups are then padded on
+# their own for what is left, in up to four passes.
+proc driver_input {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set inst [$driver getInst]
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return $iterm
         }
     }
-    if {[llength $loads] <= $clock_cluster_size || [driver_of $net] eq "NULL"} {
-        continue
-    }
-    set groups [expr {int(ceil([llength $loads] / double($clock_cluster_size)))}]
-    if {$groups > $clock_cluster_size} {
-        error "clock net [$net getName] has [llength $loads] loads"
-    }
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    set loads [lsort -integer -index 0 $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-        set group {}
-        foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
-            lappend group [lindex $load 1]
-        }
-        lassign [centre_of $group] x y
-        buffer_ahead $group $clock_root_buffer $x $y clock_split_$split_buffers
-        incr split_buffers
-    }
+    return ""
 }
-estimate_parasitics -placement
 
-# Balance the tree. The builder balances gated branches against free ones
-# coarsely: the free leaves came about 1.3 ns ahead of the registers behind
-# deep gates. Each net gets a chain of buffers at its head, one for about
-# each 0.11 ns by which every register below it comes early, so a delay
-# that a whole branch needs is paid once, at the branch.
-set register_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-    dict set register_pins [get_full_name $pin] 1
-}
-set children {}
-set early {}
-set arrivals {}
-foreach entry [tree_nets $clock_net] {
-    set net [lindex $entry 0]
-    dict set children $net {}
-    set times {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
-        }
-        if {[dict exists $register_pins [get_full_name [sta::find_pin [$iterm getName]]]]} {
-            lappend times [arrival [$iterm getName]]
-            continue
-        }
-        set output [[$iterm getInst] getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            dict lappend children $net [$output getNet]
+proc shared_padding {groups root} {
+    global tree_padding tree_tolerance
+    estimate_parasitics -placement
+    set means {}
+    foreach group $groups {
+        lappend means [tree_mean_arrival [dict get $group registers]]
+    }
+    set target [tcl::mathfunc::max {*}$means]
+    # the least lead of the groups below each net, and each net's nets below
+    set lead {}
+    set below {}
+    foreach group $groups mean $means {
+        set gap [expr {$target - $mean}]
+        set net [[lindex [dict get $group head] 0] getNet]
+        set child ""
+        while {$net ne "NULL"} {
+            if {![dict exists $lead $net] || [dict get $lead $net] > $gap} {
+                dict set lead $net $gap
+            }
+            if {$child ne ""} {
+                dict set below $net $child 1
+            }
+            if {$net eq $root} {
+                break
+            }
+            set input [driver_input $net]
+            if {$input eq ""} {
+                break
+            }
+            set child $net
+            set net [$input getNet]
         }
     }
-    if {[llength $times]} {
-        dict set early $net [tcl::mathfunc::max {*}$times]
-        lappend arrivals {*}$times
-    }
-}
-set arrivals [lsort -real $arrivals]
-set balance_target [lindex $arrivals [expr {int([llength $arrivals] * $clock_balance_percentile / 100.0)}]]
-
-# How early the latest register below each net comes
-proc lead_of {net} {
-    global children early balance_target lead
-    set found [expr {[dict exists $early $net] ? $balance_target - [dict get $early $net] : 1e9}]
-    foreach child [dict get $children $net] {
-        if {[dict exists $children $child]} {
-            set found [expr {min($found, [lead_of $child])}]
+    set added 0
+    set pending [list [list $root 0.0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net paid
+        set pending [lrange $pending 1 end]
+        set gap [expr {[dict get $lead $net] - $paid}]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
         }
-    }
-    dict set lead $net $found
-    return $found
-}
-set lead {}
-lead_of $clock_net
-
-proc balance {net paid} {
-    global children lead clock_balance_buffer balance_buffers
-    set stages [expr {int(floor(([dict get $lead $net] - $paid) / 0.11))}]
-    if {$stages > 0 && $stages < 1000} {
         set driver [driver_of $net]
-        if {$driver ne "NULL"} {
-            lassign [$driver getAvgXY] found x y
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm getIoType] eq "INPUT"} {
-                    lappend loads $iterm
+        if {$net ne $root && $driver ne "NULL"} {
+            set at [tree_free_point {*}[tree_point $driver]]
+            while 1 {
+                set chosen ""
+                foreach {master delay} $tree_padding {
+                    if {$gap - $delay >= $tree_tolerance / 2 && $gap > $tree_tolerance} {
+                        set chosen $master
+                        break
+                    }
                 }
+                if {$chosen eq ""} {
+                    break
+                }
+                set loads [list [tree_padding_cell $chosen $loads]]
+                [[lindex $loads 0] getInst] setLocation {*}$at
+                set gap [expr {$gap - $delay}]
+                set paid [expr {$paid + $delay}]
+                incr added
             }
-            for {set stage 0} {$stage < $stages} {incr stage} {
-                buffer_ahead $loads $clock_balance_buffer $x $y clock_balance_$balance_buffers
-                incr balance_buffers
+        }
+        if {[dict exists $below $net]} {
+            foreach child [dict keys [dict get $below $net]] {
+                lappend pending [list $child $paid]
             }
-            set paid [expr {$paid + 0.11 * $stages}]
         }
     }
-    foreach child [dict get $children $net] {
-        if {[dict exists $children $child]} {
-            balance $child $paid
-        }
-    }
+    return $added
 }
-set balance_buffers 0
-balance $clock_net 0.0
+set shared_cells [shared_padding $groups $clock_net]
+global_connect
+detailed_placement
+lassign [tree_balance $groups $tree_tolerance 4] group_means padding_cells
+incr padding_cells $shared_cells
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
@@ -460,8 +513,8 @@ set registers_mean [mean_clock_arrival $clock_port]
 set report [open $stage_dir/clock_taps.rpt w]
 puts $report [format "registers' mean arrival %.3f ns, partition latency %.3f ns and lead %.3f ns (slow)" \
     $registers_mean $partition_latency $clock_partition_lead]
-puts $report [format "%d buffers split nets over the fanout limit" $split_buffers]
-puts $report [format "%d balance buffers towards %.3f ns" $balance_buffers $balance_target]
+puts $report [format "%d tree buffers, up to %d levels below the gates, %d padding cells" $tree_buffers \
+    [expr {$levels + 1}] $padding_cells]
 puts $report [format "partition trunk of %d buffers, its end at %.3f ns; %d cells hold the registers back by %.3f ns" \
     [llength $trunk] $trunk_end $held_stages $hold_back]
 puts $report [format "%-42s %9s %9s %9s  %s" macro target reached error "fed from + delay stages"]
@@ -483,12 +536,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew -digits 3
 sta::redirect_file_end
 
+set clock_tree_cells [tree_report $stage_dir/tree.rpt $groups]
 set summary [open $stage_dir/summary.rpt w]
+puts $summary "clock_tree_cells $clock_tree_cells"
 puts $summary [format "wns_ns %.3f" [sta::worst_slack -max]]
 puts $summary [format "tns_ns %.3f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_ns %.3f" [sta::worst_slack -min]]
 puts $summary [format "registers_mean_arrival_ns %.3f" $registers_mean]
 close $summary
-puts [exec cat $stage_dir/clock_taps.rpt $stage_dir/summary.rpt]
+puts [exec cat $stage_dir/clock_taps.rpt $stage_dir/summary.rpt $stage_dir/tree.rpt]
 
 write_stage $top

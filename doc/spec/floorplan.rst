@@ -118,8 +118,10 @@ tracks.
    6      ``test_mode``, ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
    ====== ===============================================================
 
-The LLR bus, the widest, is nearest the dispatcher. ``clk`` and ``clk_en``
-sit together, so that the root clock gate is placed beside both pins.
+The LLR bus, the widest, is nearest the dispatcher. ``rst_n``, ``clk`` and
+``clk_en`` sit together, and the floorplan stage fixes the root clock gate
+and the reset synchronizer's two flops in the first row beside the clock
+pin (``clock_pin_cells``).
 
 Power grid
 ----------
@@ -200,11 +202,11 @@ mbist files read the func files.
    every top port in shift mode     40% of the period (20 ns)        ``clk``
    ================================ ================================ ==========================
 
-The partition's ``clk_en`` opens its root clock gate, which is clocked at
-the root of the tree. In the routed partition that is about 4 ns ahead of
-the registers from whose mean arrival the budgets count, so at half the
-period the enable would have a few picoseconds inside the partition. It
-gets 35% outside instead. The top drives each ``clk_en`` straight from a
+The partition's ``clk_en`` opens its root clock gate, which stands beside
+the clock pin at the root of the tree. At the tree stage that is about
+2.1 ns ahead of the registers from whose mean arrival the budgets count
+(about 4 ns in release 1.1), so at half the period the enable would have
+little time inside the partition. It gets 35% outside instead. The top drives each ``clk_en`` straight from a
 dispatcher flop, so the top's side of the path is one flop and a wire to
 the partition's pin, which 65% of the period covers easily.
 
@@ -218,6 +220,73 @@ bounded by one core period, 9.765625 ns, so that held data is stable before
 the synchronized strobe samples it, and has no hold check. No clock groups
 or full false paths are used.
 
+Clock tree
+----------
+
+The partition's tree is built by the flow's own builder
+(``flow/clock_tree.tcl``, called by ``flow/cts.tcl``), not by OpenROAD's
+tree builder. In release 1.1 that builder gave each clock gate's registers
+an H-tree of binary levels, with a buffer at every level however short the
+branch, and then brought every gated tree to the slowest one's latency
+with chains of delay buffers: 307 of them, 27 ahead of some gates and 43
+ahead of the reset synchronizer, whose two flops sat 750 um from the clock
+pin. The registers saw ``clk`` 4.4 ns after the pin at the slow corner,
+through up to 26 buffers, and the tree held 1,563 cells besides the 62
+gates (``ldpc_dec-cts-3``). Attempts to tune that builder (buffer distance
+200 and 300 um, wider clusters, two clustering levels, clustered gates)
+left the slowest gated tree between 4.4 and 5.1 ns before any balancing.
+
+Liberty's fanout limit of 8 needs only ceil(log8 N) levels for N sinks.
+The builder gives each clock net one buffer beside its driver, and below
+it cuts the sinks into at most 8 parts, each part into at most 8 again,
+with a buffer at the centre of each part, so that the parts nest and every
+branch stays in its region:
+
+- every gate's registers get as many levels as the largest group needs
+  (three buffers from gate to register), so that the gated trees come out
+  nearly equal by construction;
+- the 75 registers on the root gate's own output hang on a buffer that
+  stands where a gate would, with the same levels below it;
+- the trunk from the root gate reaches the gates and that buffer;
+- a net whose sinks lie in both columns puts its parts' buffers at the
+  band's top below each column, so that no branch crosses under the
+  middle strip and no crossing buffer is needed; a buffer whose part's
+  centre falls on an SRAM moves to the nearest free point;
+- clock wires take a repeater only past 800 um (``clock_wire_length``),
+  which gave the lowest mean at the tree stage (2.76 ns against 2.81 at
+  600 um, 2.87 at 1,000 um and 3.79 at 250 um, on the release-1.1
+  placement);
+- the groups are then padded to the latest one's mean, within 0.08 ns, by
+  delay cells between each gate and its tree (``tree_padding``); the reset
+  synchronizer's flops, on the ungated clock beside the pin, get their
+  padding ahead of them, so that they stay near the mean in shift mode.
+
+The SRAMs' clock pins are then tapped onto the tree 0.3 ns ahead of their
+own registers, as before. The tree stage reports each group's gate arrival
+and its registers' mean, earliest and latest arrival (``tree.rpt``).
+
+.. list-table:: Tree stage, release 1.1 and this build (slow corner, placement parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - ``ldpc_dec-cts-3``
+     - ``ldpc_dec-cts-4``
+   * - mean register arrival
+     - 4.384 ns
+     - 2.132 ns
+   * - earliest and latest register
+     - 3.297 and 5.289 ns
+     - 1.810 and 2.420 ns
+   * - clock-tree cells besides the gates
+     - 1,563
+     - 713
+   * - hold buffers
+     - 1,424
+     - 1,047
+   * - setup and hold after repair
+     - -0.611 / +0.050 ns
+     - +0.290 / +0.048 ns
+
 Scan
 ----
 
@@ -225,7 +294,9 @@ Scan
 is built, and after global placement the flow stitches six chains by
 location onto the RTL's ``scan_in[5:0]`` and ``scan_out[5:0]``. The chains of
 the recorded run hold 510, 510, 510, 510, 510 and 507 flops. No chain may
-end on the first stage of the reset synchronizer. Clock gates are inferred
+end on the first stage of the reset synchronizer: with the synchronizer
+beside the clock pin, stitching by location ended chain 0 on it, so the
+placement stage swaps such a flop with the one before it in its chain. Clock gates are inferred
 in synthesis on ``sg13g2_slgcp_1`` with their test enable on ``scan_en``:
 3,055 of 3,057 flops sit behind a gate, 2,980 of them behind a register
 group's own gate below the root gate.

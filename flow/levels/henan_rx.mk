@@ -96,7 +96,7 @@ runs/henan_rx-route.png: $(henan_rx_DIR)/final/henan_rx.odb flow/picture.py
 $(henan_rx_DIR)/cts/inputs.sha: $(henan_rx_DIR)/place/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) constraints/henan_rx/shift.sdc $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_fast.lib $(PARTITION_VIEWS)/ldpc_dec_slow.latency \
-	    flow/top_cts.tcl flow/tree_steps.tcl flow/partition_latency.tcl flow/top_hold.tcl flow/top_corners.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/top_cts.tcl flow/clock_tree.tcl flow/tree_steps.tcl flow/partition_latency.tcl flow/top_hold.tcl flow/top_corners.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 # Hold is repaired in sessions of its own with the fast corner loaded,
 # once a mode: the clock tree stage keeps to the slow corner, where the

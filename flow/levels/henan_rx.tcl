@@ -99,15 +99,19 @@ set antenna_cell sg13g2_antennanp
 # the east ends of the sample SRAMs at 0.3 and 0.15, and not at 0.1 and 0.05.
 set route_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.1 Metal5 0.05}
 
-# clock tree
+# clock tree (flow/clock_tree.tcl, settings as in the partition): the
+# buffer of the partitions' trunk, the fanout limit, each tree buffer the
+# smallest whose limit covers its estimated load in fF, the buffer that
+# stands in for a gate ahead of the clock's own registers, and the padding
+# cells with their nominal slow-corner delays in ns
 set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_cluster_size 8
-set clock_cluster_diameter 60
-set clock_buffer_distance 100
-# Leaves whose registers come early are delayed towards this percentile of
-# the registers' arrivals.
-set clock_balance_percentile 80
+set clock_gate_master sg13g2_slgcp_1
+set tree_fanout 8
+set tree_buffer_loads {sg13g2_buf_4 50 sg13g2_buf_8 120 sg13g2_buf_16 1e9}
+set tree_gate_stand_in sg13g2_buf_4
+set tree_padding {sg13g2_dlygate4sd3_1 0.57 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.12}
+set tree_tolerance 0.08
+# the buffer at the end of the hold-back chain
 set clock_balance_buffer sg13g2_buf_8
 # A macro clock pin is fed by its own buffer from a tree net at most this
 # far away (um), after trying the nets with the nearest estimates.
