@@ -369,15 +369,15 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        ``u_drain.u_gate_output``) through the reset bypass. Those enables
        then have no gating hold check in shift mode.
      - low
-     - Open. The lines should end at ``[all_registers -async_pins]``. A
-       trial with that change, at the slow corner without parasitics, met
-       the three enables with at least 0.22 ns of hold. The partition's
-       constraints are inputs of every layout stage from placement on, so
-       the change waits for the next rebuild of the partition. Until then
-       the tester holds ``rst_n`` steady through shift, as it does for the
-       reset pins.
+     - Fixed in release 1.2. Both lines end at
+       ``[all_registers -async_pins]`` in shift mode (and in function mode
+       alike, where nothing else is reached), so the three enables keep
+       their gating checks. With the exceptions narrowed, sign-off's sdc
+       check asks ``rst_n`` for an input budget in shift mode, and it takes
+       the other inputs' half period there. The partition was rebuilt from
+       placement with the change.
      - ``make exceptions`` (integration notes, section "Timing
-       exceptions")
+       exceptions"); sign-off of the partition, runs/closure-8.rst
    * - R31
      - The rows along the partition's port edge are full, so the diodes
        that ``flow/port_diodes.tcl`` adds on the routed database sit where
@@ -386,13 +386,17 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        its net break the Metal4 antenna rule (232 against 200), and repair
        could not mend it.
      - low
-     - The stage takes such a net's diodes out again and routes it once
-       more; ``llr_data[65]`` is the one input left without a diode. Diodes
-       placed before global routing, with room made in the port rows,
-       would sit beside their gates; that needs a partition rebuild from
-       placement.
-     - ``ldpc_dec-final-7`` stage summary (runs/closure-4.rst); the
-       stricter antenna check on both levels' GDS
+     - Fixed in release 1.2. The placement stage puts the diodes with
+       the cells, beside each input's first gate and at each output pin,
+       and legalizes them together with every other cell, so that the port
+       rows make room; from the tree stage on they are held (FIRM). All 177
+       signal ports have a diode, ``llr_data[65]`` among them. The placement
+       stage reports them 17.2 um from their gate or pin at the median and
+       59.1 um at most; the global route stage, where hold buffers have
+       become the first gates of some inputs, 30.5 and 81.1 um. The
+       diodes stage after the ECO is gone.
+     - place and groute stage reports (``port_diodes.rpt``), runs/closure-8.rst;
+       the stricter antenna check on the partition's GDS
    * - R32
      - The top's mutants check leaves a survivor with decoder 0's 7-cycle
        guard in the dispatcher cut to 3 cycles (``u_dispatcher.guard_q[10]``
@@ -457,8 +461,46 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        Metal4 jogs, at 2.30 kOhm against 0.86 kOhm.
      - low
      - Open. No bar applies to the insertion, and the port budgets, skew
-       and flat timing are met with it. The next top rebuild should place
-       the chain's cells in order along one row and give the chain's first
-       gate a diode before routing (or buffer the net halfway).
+       and flat timing are met with it. The tree stage now sets the chain's
+       cells in order along one row from the clock port's side and gives
+       the chain's first gate a diode before any route
+       (``flow/top_cts.tcl``); with the partition's shallower tree the
+       chain shortens too. The top has not been rebuilt with it.
      - probe of the final databases with the flow's slow SPEF,
        runs/closure-7.rst
+   * - R36
+     - The partition's registers saw ``clk`` 4.4 ns after its pin at the
+       slow corner, through up to 26 buffers, and its tree held 1,563 cells
+       besides the 62 gates. The tree builder gave each gate's registers an
+       H-tree of binary levels and balanced every gated tree against the
+       slowest with 307 delay buffers (43 ahead of the reset
+       synchronizer), and the root gate and the synchronizer stood 250 and
+       750 um from the clock pin. In the top, the partition's depth set a
+       hold-back of 3.3 to 4.4 ns at the head of the register tree.
+     - medium
+     - Fixed in the partition in release 1.2: the flow's own builder
+       (``flow/clock_tree.tcl``) cuts each net's sinks into nested parts
+       of at most 8, gives every gate's tree the same levels, keeps each
+       branch in one column and pads the early groups; the floorplan fixes
+       the root gate and the synchronizer beside the clock pin. Tree stage:
+       mean 2.132 ns, 713 cells. The top's tree stage uses the same
+       builder, tested at the tree stage only; the top is not yet rebuilt.
+     - ``ldpc_dec-cts-4`` (``tree.rpt``), ``make clock-latency``,
+       runs/closure-8.rst
+   * - R37
+     - With the reset synchronizer beside the clock pin, stitching scan
+       chains by location ended chain 0 on the synchronizer's first
+       stage, which the floorplan check rejects.
+     - low
+     - Fixed: the placement stage swaps a chain's last flop with the one
+       before it when the last is a synchronizer's first stage.
+     - ``make ldpc_dec-check`` (chain 0 ends on the second stage)
+   * - R38
+     - The floorplan took every flop joined to an SRAM signal pin for an
+       SRAM pin register, tie nets included: synthesis gives each
+       constant one tie cell, so the synchronizer's first stage, whose D
+       is tied high, was fixed beside an SRAM.
+     - low
+     - Fixed: nets that a tie cell drives do not make pin registers (349
+       pin registers, one fewer).
+     - floorplan stage report

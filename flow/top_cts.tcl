@@ -238,8 +238,10 @@ proc tap {name iterms target tree} {
 # that differ with their distance from the clock port, and padding each
 # group on its own took 368 cells on henan_rx-place-15. A net below which
 # every group comes early gets the delay that they all need at its head,
-# once for all of them, from the root down; the groups are then padded on
-# their own for what is left, in up to four passes.
+# once for all of them, from the root down to each group's own net. The
+# target is the latest group's mean before any padding, held through up to
+# four passes, since a cell's delay differs from its nominal one; a target
+# taken afresh each pass rose with every cell that came out longer.
 proc driver_input {net} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -255,14 +257,18 @@ proc driver_input {net} {
     return ""
 }
 
-proc shared_padding {groups root} {
-    global tree_padding tree_tolerance
+proc group_means {groups} {
     estimate_parasitics -placement
     set means {}
     foreach group $groups {
         lappend means [tree_mean_arrival [dict get $group registers]]
     }
-    set target [tcl::mathfunc::max {*}$means]
+    return $means
+}
+
+proc shared_padding {groups root target} {
+    global tree_padding tree_tolerance
+    set means [group_means $groups]
     # the least lead of the groups below each net, and each net's nets below
     set lead {}
     set below {}
@@ -329,11 +335,17 @@ proc shared_padding {groups root} {
     }
     return $added
 }
-set shared_cells [shared_padding $groups $clock_net]
-global_connect
-detailed_placement
-lassign [tree_balance $groups $tree_tolerance 4] group_means padding_cells
-incr padding_cells $shared_cells
+set padding_target [tcl::mathfunc::max {*}[group_means $groups]]
+set padding_cells 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set added [shared_padding $groups $clock_net $padding_target]
+    incr padding_cells $added
+    global_connect
+    detailed_placement
+    if {!$added} {
+        break
+    }
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
