@@ -78,12 +78,9 @@ proc tree_band_y {} {
 }
 
 # Cuts a list of {x y iterm} into the given number of groups of nearly equal
-# size, halving along the wider spread each time; a set with sinks in both
-# columns is cut under the middle strip first, so that no branch of the
-# tree runs up both columns. The order of equal coordinates is that of the
-# input, so the cut repeats exactly.
+# size, halving along the wider spread each time. The order of equal
+# coordinates is that of the input, so the cut repeats exactly.
 proc tree_split {points parts} {
-    global tree_column_edges
     if {$parts <= 1 || [llength $points] <= 1} {
         return [list $points]
     }
@@ -92,20 +89,6 @@ proc tree_split {points parts} {
     foreach point $points {
         lappend xs [lindex $point 0]
         lappend ys [lindex $point 1]
-    }
-    if {[tree_columns_of $points] eq "both"} {
-        lassign $tree_column_edges strip_bottom west_edge east_edge
-        set west {}
-        set east {}
-        foreach point $points {
-            if {[lindex $point 0] < ($west_edge + $east_edge) / 2} {
-                lappend west $point
-            } else {
-                lappend east $point
-            }
-        }
-        set first [expr {max(1, min($parts - 1, int(round(double($parts) * [llength $west] / [llength $points]))))}]
-        return [concat [tree_split $west $first] [tree_split $east [expr {$parts - $first}]]]
     }
     set wide_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set wide_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
@@ -240,7 +223,7 @@ proc tree_buffer {x y} {
 # at the centre of its part. Parts nest, so every branch stays in its
 # region. Returns the number of buffers.
 proc tree_down {net points depth} {
-    global tree_fanout
+    global tree_fanout tree_column_edges
     if {$depth == 0} {
         foreach point $points {
             set iterm [lindex $point 2]
@@ -249,17 +232,40 @@ proc tree_down {net points depth} {
         }
         return 0
     }
-    set parts [expr {int(ceil(double([llength $points]) / pow($tree_fanout, $depth)))}]
-    set parts [expr {max(1, min($tree_fanout, $parts))}]
-    # Sinks in both columns: the parts' buffers stand at the band's top below
-    # their column, so that this net stays in the band and each part's net
-    # in one column, and no crossing buffer is needed.
+    # Each buffer on this net takes at most fanout^depth sinks below it.
+    set capacity [expr {pow($tree_fanout, $depth)}]
+    # Sinks in both columns are cut under the middle strip first, each side
+    # into the parts that its own count needs, and the parts' buffers stand
+    # at the band's top below their column, so that this net stays in the
+    # band and each part's net in one column, and no crossing buffer is
+    # needed.
     set both [expr {[tree_columns_of $points] eq "both"}]
     if {$both} {
-        set parts [expr {max(2, $parts)}]
+        lassign $tree_column_edges strip_bottom west_edge east_edge
+        set west {}
+        set east {}
+        foreach point $points {
+            if {[lindex $point 0] < ($west_edge + $east_edge) / 2} {
+                lappend west $point
+            } else {
+                lappend east $point
+            }
+        }
+        set groups {}
+        foreach side [list $west $east] {
+            if {[llength $side]} {
+                set groups [concat $groups [tree_split $side \
+                    [expr {int(ceil([llength $side] / $capacity))}]]]
+            }
+        }
+    } else {
+        set groups [tree_split $points [expr {int(ceil([llength $points] / $capacity))}]]
+    }
+    if {[llength $groups] > $tree_fanout} {
+        error "[llength $points] sinks need [llength $groups] parts below [$net getName], over the fanout of $tree_fanout"
     }
     set built 0
-    foreach group [tree_split $points $parts] {
+    foreach group $groups {
         lassign [tree_centre $group] x y
         if {$both && [tree_columns_of $group] ne "none"} {
             set y [tree_band_y]
@@ -385,7 +391,10 @@ proc tree_padding_cell {master iterms} {
 }
 
 # Brings each group's mean register arrival up to the latest group's, less
-# the tolerance, by padding cells ahead of the group's head pins. A group is
+# the tolerance, by padding cells ahead of the group's head pins. The target
+# is the latest mean before any padding, held through the passes: taken
+# afresh each pass, it rose with every cell that came out longer than its
+# nominal delay. A group is
 # a dict with name, head (the pins where padding goes in) and registers.
 # Each pass adds at most one cell a group, the longest of tree_padding
 # whose nominal delay fits the gap, and times the design again. Returns the
@@ -393,13 +402,16 @@ proc tree_padding_cell {master iterms} {
 proc tree_balance {groups tolerance passes} {
     global tree_padding
     set added 0
+    set target ""
     for {set pass 0} {$pass < $passes} {incr pass} {
         estimate_parasitics -placement
         set means {}
         foreach group $groups {
             lappend means [tree_mean_arrival [dict get $group registers]]
         }
-        set target [tcl::mathfunc::max {*}$means]
+        if {$target eq ""} {
+            set target [tcl::mathfunc::max {*}$means]
+        }
         set changed 0
         set index 0
         foreach group $groups mean $means {

@@ -272,6 +272,14 @@ foreach inst [macro_insts] {
 detailed_placement
 check_placement -verbose
 
+# No clock net may pass Liberty's fanout limit, which the repairs leave
+# alone on clock nets.
+foreach net [[block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [tree_sinks $net]] > $tree_fanout} {
+        error "clock net [$net getName] has [llength [tree_sinks $net]] loads, over $tree_fanout"
+    }
+}
+
 # Port budgets count from the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_DIR)/func.sdc
