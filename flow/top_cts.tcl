@@ -506,6 +506,14 @@ foreach {group latency candidates} [list $srams 0.0 $tree $partitions $partition
 detailed_placement
 estimate_parasitics -placement
 
+# No clock net may pass Liberty's fanout limit, which the repairs leave
+# alone on clock nets.
+foreach net [[block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [tree_sinks $net]] > $tree_fanout} {
+        error "clock net [$net getName] has [llength [tree_sinks $net]] loads, over $tree_fanout"
+    }
+}
+
 # Port budgets follow the built tree: the constraints are read again, now
 # with reference pins at the registers' mean arrival.
 set ::clock_tree_built 1

@@ -149,3 +149,49 @@ are ``ldpc_dec-place-7``, ``-cts-3``, ``-groute-3``, ``-route-3``,
        extracted setup and hold (slow)
      - 0, -, +0.224 / -0.003 ns
      - 0, 2, -0.452 / -0.226 ns
+
+The top's tree stage
+--------------------
+
+``flow/top_cts.tcl`` now builds the top's ``clk`` tree with the same
+builder: each of the 174 gates' registers (5 to over 512 of them), the two
+test clock muxes' registers, and the clock's own registers behind a buffer
+that stands where a gate would; the trunk from the clock port reaches the
+gates, the muxes and that buffer. The partition pins keep their trunk and
+taps, the SRAM pins their taps. It was judged at the tree stage alone, on
+``henan_rx-place-15`` (release 1.1's placement) with release 1.1's
+partition views, whose 4.419 ns latency still sets a hold-back at the head
+of the register tree, so the means below hold that hold-back. The top has
+not been rebuilt on the new partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form (``henan_rx-place-15``, slow corner, placement parasitics)
+     - Registers' mean (hold-back)
+     - Cells on clock nets besides the gates
+   * - release 1.1 (``henan_rx-cts-9``): tree builder, balancing, 17-cell hold-back
+     - 6.832 ns (3.283 ns)
+     - 1,992 (1,544 of them ``sg13g2_buf_16``; 2,424 clock-tree cells by
+       ``make cell-kinds`` at ``henan_rx-final-12``)
+   * - every gate's tree as deep as the largest, padding per group
+     - 5.459 ns (2.521 ns)
+     - 1,720
+   * - each gate's tree as deep as its own size needs, padding per group
+     - 5.446 ns (2.534 ns)
+     - 1,366
+   * - the same, padding shared by branches from the root down, with a
+       target taken afresh in each of three passes
+     - 5.407 ns (none)
+     - 1,391
+   * - the same, the target held from before any padding (this commit)
+     - 5.318 ns (2.085 ns)
+     - 1,096
+
+The counts include the two test clock muxes and one inverter, which drive
+clock nets. Uniform depth gave the small gates chains of single buffers;
+padding each group on its own took two cells for most of them, since the
+trunk reaches the gates over 0.46 ns; a target taken afresh in each pass
+rose with every cell that came out longer than its nominal delay, so that
+the tree's own mean rose by 2.5 ns. With the held target the register tree
+alone comes to about 3.2 ns, against 3.55 ns in ``henan_rx-cts-9``.

@@ -22,8 +22,8 @@ sdc = ["constraints/ldpc_dec/mbist.sdc"]
 
 # Port budgets: half the period on each side of the boundary. clk_en has
 # 35% outside in function mode, since the root clock gate that it enables
-# is clocked about 4 ns ahead of the registers; the other inputs are named
-# so that they keep half.
+# stands beside the clock pin, about 2 ns ahead of the registers (4 ns in
+# release 1.1); the other inputs are named so that they keep half.
 [[timing.port]]
 name = "*"
 input_pct = [0, 35]
