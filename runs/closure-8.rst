@@ -120,7 +120,7 @@ Partition stages
 ----------------
 
 All from a build folder of their own by ``make ldpc_dec-handoff`` on
-``d3f020b`` and the commits before it (8 threads). Release 1.1's stages
+``d911c28`` (8 threads). Release 1.1's stages
 are ``ldpc_dec-place-7``, ``-cts-3``, ``-groute-3``, ``-route-3``,
 ``-eco-9`` and ``-final-7``.
 
@@ -137,18 +137,19 @@ are ``ldpc_dec-place-7``, ``-cts-3``, ``-groute-3``, ``-route-3``,
        median and 59.1 um at most
    * - tree (``ldpc_dec-cts-4``): setup and hold after repair, slow / fast
      - -0.611 / +0.050 ns
-     - +0.290 / +0.048 ns
-   * - tree: mean register arrival, clock-tree cells, hold buffers
-     - 4.384 ns, 1,563, 1,424
-     - 2.132 ns, 713, 1,047
+     - +0.355 / +0.050 ns
+   * - tree: mean register arrival, cells on clock nets besides the
+       gates, hold buffers
+     - 4.384 ns, 1,431, 1,424
+     - 2.148 ns, 734, 1,076
    * - global route (``ldpc_dec-groute-4``): setup, hold slow / fast,
        overflow
      - +0.005, +0.095 / -0.092 ns, 0
-     - +0.014, +0.051 / +0.043 ns, 0
+     - +0.021, +0.088 / +0.044 ns, 0
    * - detailed route (``ldpc_dec-route-4``): markers, antenna rounds,
        extracted setup and hold (slow)
      - 0, -, +0.224 / -0.003 ns
-     - 0, 2, -0.452 / -0.226 ns
+     - 0, 2, -0.355 / +0.009 ns
 
 The top's tree stage
 --------------------

@@ -273,19 +273,19 @@ and its registers' mean, earliest and latest arrival (``tree.rpt``).
      - ``ldpc_dec-cts-4``
    * - mean register arrival
      - 4.384 ns
-     - 2.132 ns
+     - 2.148 ns
    * - earliest and latest register
      - 3.297 and 5.289 ns
-     - 1.810 and 2.420 ns
-   * - clock-tree cells besides the gates
-     - 1,563
-     - 713
+     - 1.809 and 2.420 ns
+   * - cells on clock nets besides the gates
+     - 1,431
+     - 734
    * - hold buffers
      - 1,424
-     - 1,047
+     - 1,076
    * - setup and hold after repair
      - -0.611 / +0.050 ns
-     - +0.290 / +0.048 ns
+     - +0.355 / +0.050 ns
 
 Scan
 ----
