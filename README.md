@@ -200,13 +200,14 @@ which repeats the top bench's runs for each mutant. Other targets:
 | `make ldpc_dec-synth` ... `ldpc_dec-place` | partition stages, each saving a database under `build/ldpc_dec/STAGE/` |
 | `make henan_rx-synth` ... `henan_rx-place` | top-level stages on the partition's views |
 | `make ldpc_dec-views` | the partition's LEF and one Liberty view per corner, from its placed database unless `ABSTRACT_STAGE` names another stage (`make ldpc_dec-handoff` writes them from the final one, which the routed top needs) |
-| `make ldpc_dec-route`, `ldpc_dec-eco`, `ldpc_dec-diodes`, `ldpc_dec-final` | partition routing, the post-route ECO in up to `ECO_ROUNDS` rounds, the port diodes, fill and GDS |
+| `make ldpc_dec-route`, `ldpc_dec-eco`, `ldpc_dec-final` | partition routing, the post-route ECO in up to `ECO_ROUNDS` rounds, fill and GDS (the port diodes are placed at placement) |
 | `make ldpc_dec-handoff` | the partition's hand-off views: GDS, LEF, one Liberty view per corner, netlist, SPEF, SDC |
 | `make henan_rx-cts` ... `henan_rx-gds` | top clock tree, routing, ECO (`henan_rx-eco`), load repair (`henan_rx-loads`), finishing and GDS on the partition's views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (hours; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a rebuild |
 | `make checks`, `make checks-reject` | the project's own checks, and each on its bad input |
 | `make handoff`, `make handoff-check` | hand-off views of both levels for chip integration (GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC per mode) under `build/handoff/`, and their read-back in fresh sessions |
 | `make exceptions` | every timing exception of each level and mode with the endpoints it covers (`build/reports/`) |
+| `make clock-latency` | the partition's mean, earliest and latest clock arrival over its register and SRAM clock pins at each corner, from its final database and sign-off's SPEF (`build/reports/`) |
 | `make cell-kinds`, `make ir-map` | cell count and area by kind at each final database against the synthesized netlist (`build/reports/`), and the top's voltage map at full load from sign-off's drop analysis (`runs/henan_rx-ir.png`) |
 
 A stage runs again when the content of its inputs changes. `build/` may be a
