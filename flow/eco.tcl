@@ -20,13 +20,67 @@ set before_figures [report_corner_timing $stage_dir/timing_before.rpt]
 # The repair reads the sign-off corners' extraction, so its margins cover
 # only the nets that it changes.
 set eco_setup_margin 0.05
-set eco_hold_margin 0.03
+# With 0.03, ldpc_dec-final-8 read +0.025 ns of hold at the fast corner on
+# this extraction and +0.005 ns at sign-off, against +0.051 ns in release
+# 1.1.
+set eco_hold_margin 0.07
 
 # Every cell's master before the repair, so that only new and resized
 # cells move in legalization: cells that moved lost their wires, and a
 # trial that let legalization move them all started detailed routing from
 # 15,000 markers.
 set masters [placed_masters]
+
+# One antenna diode beside each listed pin, {instance pin} a pair, unless
+# one already stands on its net; an SRAM pin's diode stands just outside
+# the halo. Returns the diodes' names.
+proc add_pin_diodes {pins} {
+    global antenna_cell macro_halo
+    set diode_master [[ord::get_db] findMaster $antenna_cell]
+    set added {}
+    foreach entry $pins {
+        lassign $entry inst_name pin_name
+        set inst [[block] findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+            error "no pin $inst_name/$pin_name for an ECO diode"
+        }
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
+        set given 0
+        foreach other [$net getITerms] {
+            if {[string match eco_diode_* [[$other getInst] getName]]} {
+                set given 1
+            }
+        }
+        if {$given} {
+            continue
+        }
+        set index 0
+        while {[[block] findInst eco_diode_$index] ne "NULL"} {
+            incr index
+        }
+        set name eco_diode_$index
+        set diode [odb::dbInst_create [block] $diode_master $name]
+        lassign [$iterm getAvgXY] found x y
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {$x > ([$box xMin] + [$box xMax]) / 2} {
+                set x [expr {[$box xMax] + [dbu $macro_halo]}]
+            } else {
+                set x [expr {[$box xMin] - [dbu $macro_halo] - [$diode_master getWidth]}]
+            }
+        }
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend added $name
+    }
+    global_connect
+    return $added
+}
 
 # Electrical with the test ports free, hold with scan_en free, as in the
 # earlier stages, then setup with the test ports held
@@ -104,6 +158,23 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 set_case_analysis 0 $test_ports
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 
+# Diodes beside the gates that the kit's stricter antenna deck (make
+# check-antenna-strict) read over the ratio on ldpc_dec-final-8, the first
+# build of release 1.2: 249.3 on Metal4 at SRAM bank 2's BIST address bit
+# 8, whose net climbs 300 um from the band, and 200.6 on Metal3 at a flop
+# 680 um from its driver. The router joined those nets to their drivers
+# only through a higher metal, which check_antennas credits and the deck
+# does not. Bank 2's functional address bit 8 pins, beside them, get one
+# too. Each net loses its wires and is routed again with its diode.
+set eco_diode_pins {
+    {u_post_mem.u_bank2.u_macro A_BIST_ADDR[8]}
+    {u_post_mem.u_bank2.u_macro B_BIST_ADDR[8]}
+    {u_post_mem.u_bank2.u_macro A_ADDR[8]}
+    {u_post_mem.u_bank2.u_macro B_ADDR[8]}
+    {{u_datapath.g_lane\[7\].u_cnu.next_record\[19\]$_DFF_P_} D}
+}
+set eco_diodes [add_pin_diodes $eco_diode_pins]
+
 set moved [legalize_changed $masters]
 check_placement -verbose
 global_route -end_incremental -allow_congestion
@@ -177,6 +248,7 @@ dict for {name change} $delay_swaps {
     puts $summary [format "  %s %s -> %s, hold %.3f -> %.3f ns" $name $old $new $old_hold $new_hold]
 }
 puts $summary "hold_buffers $hold_buffers"
+puts $summary "eco_diodes [llength $eco_diodes] $eco_diodes"
 puts $summary "new_or_resized_cells $moved"
 puts $summary "marker_cleanup_rounds $cleanup_rounds"
 puts $summary "drc_markers $markers"

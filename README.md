@@ -12,15 +12,34 @@ its spine.
 
 ![Routed top level (henan_rx-final-12): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
-**Release 1.1** is signed off at both levels. It adds antenna protection
-across the partition's edge, antenna figures in both levels' LEF abstracts,
-supply taps that all meet the die edge with a top grid that feeds them at
-the outline fixed at RTL freeze, and a bench check for the last surviving
-mutant that a port can see; the RTL and constraints are those of release
-1.0 (RTL frozen at `28fb2b0`, with four listed changes since, see the
-specification, section "RTL freeze"). Every database that sign-off reads
-was built by make from committed scripts (`runs/closure-4.rst` to
-`runs/closure-7.rst`).
+**Release 1.2** is in progress and is not signed off as a whole. Its
+partition has a new clock tree, built by the flow's own builder
+(`flow/clock_tree.tcl`) in place of OpenROAD's tree builder, with the items
+that waited for its rebuild (design review R30, R31, R36 to R38). The top
+is not yet rebuilt on it (`runs/closure-8.rst`).
+
+- `ldpc_dec-final-8` (built by make at `d911c28`): PARTITION_VERDICT
+  Mean `clk` insertion at the slow corner 2.014 ns (earliest 1.782, latest
+  2.609 ns) against 4.515 ns in release 1.1 on sign-off's parasitics, 1.968
+  ns in its `.latency` view against 4.419 ns; 734 clock-tree cells besides
+  the 62 gates against 1,563, and 1,239 hold buffers against 1,469.
+- The top's tree stage uses the same builder. On the new partition views
+  it gives the registers a mean of 3.100 ns at the slow corner with no
+  hold-back (6.832 ns in `henan_rx-cts-9`), with 1,088 cells on clock nets
+  against 1,992; its routing was started and had not ended when this was
+  written. Until the top is rebuilt and signed off on the new partition,
+  the top's figures below are release 1.1's.
+
+**Release 1.1** is the signed-off release of both levels. It added antenna
+protection across the partition's edge, antenna figures in both levels'
+LEF abstracts, supply taps that all meet the die edge with a top grid that
+feeds them at the outline fixed at RTL freeze, and a bench check for the
+last surviving mutant that a port can see; the RTL and constraints were
+those of release 1.0 (RTL frozen at `28fb2b0`, with four listed changes
+since, see the specification, section "RTL freeze"). Its databases were
+built by make from the flow as it stood then (`runs/closure-4.rst` to
+`runs/closure-7.rst`); the flow at the head of this branch builds release
+1.2's partition instead.
 
 - `ldpc_dec-final-7` (built at `0461247`): **SIGNOFF PASS**, 29 checks
   passed in the whole run that renewed its record, and **SIGNOFF PASS**
@@ -38,8 +57,8 @@ was built by make from committed scripts (`runs/closure-4.rst` to
   A clean checkout of `63a6d78` rebuilt it by make, on the partition's
   rebuilt stages, with every database byte for byte the same and an equal
   GDS (its record dates aside).
-- The project's own checks pass on both (table below), and the hand-off
-  views were written and read back from these two databases.
+- The project's own checks passed on both, and the hand-off views were
+  written and read back from these two databases.
 
 Release 1.0 was `ldpc_dec-final-6` and `henan_rx-final-9` (release runs
 from `67207df` and `7f02534`). `tb/pending` lists what still misses, and
