@@ -196,3 +196,106 @@ trunk reaches the gates over 0.46 ns; a target taken afresh in each pass
 rose with every cell that came out longer than its nominal delay, so that
 the tree's own mean rose by 2.5 ns. With the held target the register tree
 alone comes to about 3.2 ns, against 3.55 ns in ``henan_rx-cts-9``.
+
+First sign-off: ``ldpc_dec-final-8``
+------------------------------------
+
+``signoff run signoff/ldpc_dec.toml --record -j 5`` from a clean checkout
+of ``8d6bdca`` (the partition's stages built at ``d911c28``): **SIGNOFF
+PASS**, 29 checks passed (``frozen``, ``rebuilt``, ``levels``, ``faults``
+and ``record`` not applicable). Against release 1.1's release run of
+``ldpc_dec-final-7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ldpc_dec-final-7``
+     - ``ldpc_dec-final-8``
+   * - setup, worst mode and corner
+     - +0.494 ns
+     - +1.066 ns
+   * - hold, worst mode and corner (fast)
+     - +0.051 ns
+     - +0.005 ns
+   * - port-register skew, slow / typical / fast
+     - 0.498 / 0.317 / 0.238 ns
+     - 0.384 / 0.218 / 0.127 ns
+   * - mean ``clk`` arrival at the register and SRAM clock pins, slow
+       (earliest, latest)
+     - 4.515 (3.338, 5.462) ns
+     - 2.014 (1.782, 2.609) ns
+   * - the same, typical
+     - 2.796 (2.067, 3.353) ns
+     - 1.290 (1.130, 1.636) ns
+   * - the same, fast
+     - 1.849 (1.358, 2.187) ns
+     - 0.872 (0.759, 1.082) ns
+   * - power, decoder iterating (typical): total / Clock group
+     - 64.96 / 13.60 mW
+     - 57.69 / 7.05 mW
+   * - Sequential, Combinational, Macro groups
+     - 14.24, 7.31, 29.82 mW
+     - 14.23, 6.60, 29.81 mW
+   * - static drop VDD / VSS
+     - 0.059% / 0.223%
+     - 0.059% / 0.317%
+   * - cell area, wire length
+     - 357,313 um2, 1.409 m
+     - 332,819 um2, 1.292 m
+   * - excepted endpoints
+     - 380
+     - 364
+
+The mean arrivals come from ``make clock-latency`` on sign-off's SPEF; the
+power groups are sign-off's power check's figures. The Clock group, the
+tree's cells and the gates with the nets that they drive, fell by 48%.
+
+Two figures got worse, and a third check failed:
+
+- Hold came to +0.005 ns at the fast corner. The ECO repairs hold to
+  0.03 ns on the flow's extraction, which read +0.025 ns here; release
+  1.1's build happened to end at +0.051 ns.
+- The drop on VSS rose to 0.317% (3.81 mV at ``clock_balance_100``, at
+  1,290 x 177 um). Within 40 um of that point stand eight padding cells
+  and two tree buffers: the padding of a group is made at its head and
+  legalization keeps it together.
+- ``make check-antenna-strict`` failed on the partition's GDS: six gates
+  over the kit's ratio, four inside SRAM bank 2 at 249.3 on Metal4 (its
+  BIST address bit 8, whose net climbs 300 um from the band) and two of
+  one flop at 200.6 on Metal3 (its D, 680 um from the driver).
+  ``check_antennas`` passes both, since the router joined the nets to
+  their drivers only through a higher metal.
+
+The ECO was therefore run again from ``ldpc_dec-route-4`` with hold
+repaired to 0.07 ns and a diode beside each of those gates' pins (and bank
+2's functional address bit 8), as ``ldpc_dec-eco-11``.
+
+The top on the new partition
+----------------------------
+
+The top's stages were run by make from the floorplan on the new
+partition's views (``ldpc_dec-final-8``; `.latency` mean 1.968 ns at the
+slow corner), as ``henan_rx-place-16`` and ``henan_rx-cts-10``, and the
+route stage was stopped after its global route:
+
+- tree stage: the registers' mean 3.100 ns at the slow corner with no
+  hold-back (6.832 ns with 3.283 ns of hold-back in ``henan_rx-cts-9``),
+  registers from 2.484 to 4.055 ns, 1,088 cells on clock nets besides the
+  gates (942 tree buffers, 113 padding cells, the trunk and the taps);
+  the partition pins reached 1.598 to 1.704 ns against their target of
+  1.393 ns, 0.2 to 0.3 ns late, with four or five tap stages;
+- hold repair at the tree stage cost setup: in function mode from +1.573
+  to +0.141 ns (release 1.1: +1.121 to +1.091 ns), and shift mode kept a
+  hold miss of -0.101 ns at the slow corner (release 1.1: +0.184 ns);
+- global route (``henan_rx-route-10``): no overflow, setup -0.113 ns and
+  hold -0.349 ns on the estimate (``henan_rx-route-9``: +0.655 and
+  -0.166 ns), the worst hold paths from the core reset synchronizer, from
+  the BIST address registers to a sample SRAM and from ``dec_dout_ready``
+  into a partition.
+
+The register tree spreads over 1.57 ns, though the padding brings the
+groups' means within 0.08 ns of each other; the spread inside the groups
+was not traced to its branches, and it is the likely cause of what the hold
+repair paid. The top was not taken further in this pass; its tree is the
+next step of release 1.2.

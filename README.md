@@ -173,36 +173,37 @@ Closed:
   also fails on its bad input (`make checks-reject`).
 
 Open:
-- The partition's port diodes stand where legalization found room in its
-  full port rows, half of them more than 44 um from their gate, and
-  `llr_data[65]` has none (design review R31).
-- In shift mode the partition's bound and false hold path from `rst_n` also
-  cover three clock gate enables; narrowing them waits for the next
-  partition rebuild (design review R30).
+- Release 1.2 is not complete (`runs/closure-8.rst`). The partition is
+  rebuilt on the new tree (PARTITION_STATUS). The top is not: its tree
+  stage on the new builder and the new partition views gives the registers
+  a mean of 3.100 ns at the slow corner with no hold-back and 1,088 cells
+  on clock nets (1,992 in release 1.1), but its registers spread over
+  1.57 ns, hold repair there took function-mode setup from +1.573 to
+  +0.141 ns and left -0.101 ns of hold in shift mode, and its global route
+  read setup -0.113 ns and hold -0.349 ns on the estimate; it was stopped
+  there. The top's figures in the table are release 1.1's, and its flow
+  at the head of this branch is untested past the global route.
+- Design review R35 (the top's hold-back chain in order along one row,
+  with a diode at its first gate) is in the top's tree stage, which the
+  new partition's latency leaves without a hold-back on this build; it is
+  not yet through a routed top.
+- The partition's drop on VSS rose from 0.223% to 0.317% of its 0.6%
+  share, at a group of eight padding cells and two tree buffers that
+  stand together near the root; its SRAM pins took 460 hold buffers
+  against 297 (the other kinds fell: shift 316 against 619, function 366
+  against 442, input ports 97 against 111), not traced further.
 - The top bench's twelve runs take 244 s of CPU together against the 40 s
   that sign-off's bench guidance asks for, since four of them carry a full
   burst, which lasts 11.84 ms on its carrier (`tb/pending`). The same
   length sets the time of `make ci`, 51 minutes against the 20 that CI
   aims at (below).
-- The top's mean `clk` insertion rose to 7.095 ns at the slow corner
-  (6.486 ns in release 1.0), and the block's Liberty arcs and `.latency`
-  views with it. It lies in the clock's path through the top's hold-back
-  chain: the antenna repair rerouted the long net to the chain in pieces of
-  Metal5 (2.30 kOhm against 0.86 kOhm), and legalization spread the
-  chain's cells, which the tree stage creates at one point
-  (`runs/closure-7.rst`, design review R35). Both wait for the next top
-  rebuild; no bar applies to the insertion, so it is not a `tb/pending`
-  row. The comment in `flow/top_cts.tcl` that routing makes the top's
-  registers about 0.4 ns faster than the tree stage's estimate no longer
-  holds (0.27 ns slower on this build); it is an input of the tree stage,
-  so it is mended with that rebuild.
-- The two levels were rebuilt from empty build folders one at a time (the
-  partition from `4ef2f1d`, the top on the partition's rebuilt stages from
-  `63a6d78`), not together in one run of `make signoff`.
-- Margins that pass but are small: the partition's port-register skew
-  (0.498 ns against 0.5) and the top's `apb_pclk` one (0.498 ns against
-  0.6) at the slow corner, and hold at the top (+0.052 ns at the flow's
-  extraction beyond the 0.05 ns uncertainty).
+- Release 1.1's two levels were rebuilt from empty build folders one at a
+  time (the partition from `4ef2f1d`, the top on the partition's rebuilt
+  stages from `63a6d78`), not together in one run of `make signoff`.
+- Margins that pass but are small in release 1.1: the top's `apb_pclk`
+  port-register skew (0.498 ns against 0.6) at the slow corner, and hold at
+  the top (+0.052 ns at the flow's extraction beyond the 0.05 ns
+  uncertainty).
 
 ## Building and testing
 
