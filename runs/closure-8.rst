@@ -299,3 +299,85 @@ groups' means within 0.08 ns of each other; the spread inside the groups
 was not traced to its branches, and it is the likely cause of what the hold
 repair paid. The top was not taken further in this pass; its tree is the
 next step of release 1.2.
+
+Second sign-off: ``ldpc_dec-final-9``
+-------------------------------------
+
+``ldpc_dec-eco-11`` repaired hold to +0.057 ns at the fast corner on the
+flow's extraction (+0.025 ns in ``-eco-10``) with 96 more hold buffers,
+and put four diodes in (the two BIST address pins share a net, so they
+share one). ``signoff run signoff/ldpc_dec.toml --record -j 12`` from a
+clean checkout of ``ac1ac8b``: **SIGNOFF PASS**, 29 checks passed.
+
+.. list-table:: Before and after, the partition (sign-off's figures unless named)
+   :header-rows: 1
+
+   * - Figure
+     - ``ldpc_dec-final-7`` (release 1.1)
+     - ``ldpc_dec-final-9``
+   * - setup, worst mode and corner
+     - +0.494 ns
+     - +1.066 ns
+   * - hold, worst mode and corner (fast)
+     - +0.051 ns
+     - +0.078 ns
+   * - port-register skew, slow / typical / fast
+     - 0.498 / 0.317 / 0.238 ns
+     - 0.386 / 0.218 / 0.128 ns
+   * - mean (earliest, latest) ``clk`` arrival, slow (``make clock-latency``)
+     - 4.515 (3.338, 5.462) ns
+     - 2.014 (1.781, 2.611) ns
+   * - the same, typical
+     - 2.796 (2.067, 3.353) ns
+     - 1.290 (1.129, 1.637) ns
+   * - the same, fast
+     - 1.849 (1.358, 2.187) ns
+     - 0.872 (0.759, 1.082) ns
+   * - ``.latency`` view mean, slow / typical / fast
+     - 4.419 / 2.742 / 1.819 ns
+     - 1.968 / 1.263 / 0.857 ns
+   * - clock-tree cells besides the gates, area (``make cell-kinds``)
+     - 1,563, 34,719 um2
+     - 734, 14,987 um2
+   * - hold buffers (shift / SRAM pins / function / input ports)
+     - 1,469 (619 / 297 / 442 / 111)
+     - 1,335 (379 / 465 / 394 / 97)
+   * - power, decoder iterating: total / Clock group
+     - 64.96 / 13.60 mW
+     - 57.78 / 7.05 mW
+   * - Sequential, Combinational, Macro groups
+     - 14.24, 7.31, 29.82 mW
+     - 14.23, 6.69, 29.81 mW
+   * - static drop VDD / VSS
+     - 0.059% / 0.223%
+     - 0.059% / 0.318%
+   * - standard cells, cell area, wire length
+     - 15,637, 357,313 um2, 1.409 m
+     - 14,596, 334,414 um2, 1.294 m
+   * - excepted endpoints (R30)
+     - 380
+     - 364
+   * - stricter antenna deck on the GDS
+     - no gate over the ratio
+     - no gate over the ratio
+
+Hold buffers are split by what the last buffer of each chain feeds: a
+scan input, an SRAM pin, another flop's data input, or a flop fed from an
+input port. The clock-tree cells and the Clock group are the issue's aims
+(at most 800 cells, at least a quarter off the Clock group): 734 and 48%
+off. The mean insertion is below the 2.8 ns aim at every measure. The
+drop on VSS is the one figure that got worse (see the first sign-off); it
+stays at half the partition's 0.6% share. The SRAM pins' hold buffers rose
+from 297 to 465 and were not traced further.
+
+Project checks on ``ldpc_dec-final-9``: ``make check-antenna-strict``
+(partition), scan shift through the six chains (3,057 of 3,057 flops,
+``checks/scan_shift --only ldpc_dec``), MBIST on the partition's final
+netlist beside release 1.1's top netlist (clean, partition and record runs
+on all 18 SRAMs), ``make exceptions-ldpc_dec`` (364 endpoints over the
+three modes: ``rst_n``'s two lines reach the 2 synchronizer reset pins in
+function mode and the 178 reset pins in shift mode, against 4 and 182 in
+release 1.1), ``make cell-kinds`` and ``make clock-latency`` pass or ran as
+stated. The power figures, gated flops, xstate, region utilization, flat
+timing, skew across the hierarchy, tap current and hand-off checks judge
+the top with the partition, and were not run, since the top is not rebuilt.

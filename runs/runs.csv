@@ -108,3 +108,14 @@ henan_rx-eco-11,2026-12-26,03fc9c5,henan_rx,eco,0.171,0.000,-0.009,,0,,
 henan_rx-loads-9,2026-12-26,03fc9c5,henan_rx,loads,0.171,0.000,0.052,,0,,
 henan_rx-antenna-3,2026-12-26,bbe2182,henan_rx,antenna,0.172,0.000,0.052,,0,,
 henan_rx-final-12,2026-12-26,bbe2182,henan_rx,final,0.172,0.000,0.052,,0,,
+ldpc_dec-place-8,2026-12-27,d911c28,ldpc_dec,place,0.109,0.000,-0.657,0,,294546,58.4
+ldpc_dec-cts-4,2026-12-27,d911c28,ldpc_dec,cts,0.355,0.000,0.050,,,,
+ldpc_dec-groute-4,2026-12-27,d911c28,ldpc_dec,groute,0.021,0.000,0.044,0,,,
+ldpc_dec-route-4,2026-12-27,d911c28,ldpc_dec,route,-0.355,-1.848,0.009,,0,,
+ldpc_dec-eco-10,2026-12-27,d911c28,ldpc_dec,eco,0.882,0.000,0.025,,0,,
+ldpc_dec-final-8,2026-12-27,d911c28,ldpc_dec,final,0.882,0.000,0.025,,0,332819,66.0
+ldpc_dec-eco-11,2026-12-27,50943c3,ldpc_dec,eco,0.883,0.000,0.057,,0,,
+ldpc_dec-final-9,2026-12-27,50943c3,ldpc_dec,final,0.883,0.000,0.057,,0,334414,66.3
+henan_rx-place-16,2026-12-27,8d6bdca,henan_rx,place,1.485,0.000,-0.616,0,,531271,53.8
+henan_rx-cts-10,2026-12-27,8d6bdca,henan_rx,cts,0.141,0.000,-0.101,,,,
+henan_rx-route-10,2026-12-27,8d6bdca,henan_rx,route,-0.113,,-0.349,0,,,

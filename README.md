@@ -18,11 +18,16 @@ partition has a new clock tree, built by the flow's own builder
 that waited for its rebuild (design review R30, R31, R36 to R38). The top
 is not yet rebuilt on it (`runs/closure-8.rst`).
 
-- `ldpc_dec-final-8` (built by make at `d911c28`): PARTITION_VERDICT
-  Mean `clk` insertion at the slow corner 2.014 ns (earliest 1.782, latest
-  2.609 ns) against 4.515 ns in release 1.1 on sign-off's parasitics, 1.968
+- `ldpc_dec-final-9` (built by make, its stages up to the tree at
+  `d911c28` and its ECO at `50943c3`): **SIGNOFF PASS**, 29 checks, in the
+  whole run with `--record` from a clean checkout of `ac1ac8b`; setup
+  +1.066 ns, hold +0.078 ns, port-register skew 0.386 ns, 57.78 mW with
+  the decoder iterating, of which the Clock group 7.05 mW (13.60 mW in
+  release 1.1). Mean `clk` insertion at the slow corner 2.014 ns (earliest
+  1.781, latest 2.611 ns) against 4.515 ns on sign-off's parasitics, 1.968
   ns in its `.latency` view against 4.419 ns; 734 clock-tree cells besides
-  the 62 gates against 1,563, and 1,239 hold buffers against 1,469.
+  the 62 gates against 1,563, and 1,335 hold buffers against 1,469. Its
+  release run is RELEASE_RUN.
 - The top's tree stage uses the same builder. On the new partition views
   it gives the registers a mean of 3.100 ns at the slow corner with no
   hold-back (6.832 ns in `henan_rx-cts-9`), with 1,088 cells on clock nets
@@ -174,7 +179,7 @@ Closed:
 
 Open:
 - Release 1.2 is not complete (`runs/closure-8.rst`). The partition is
-  rebuilt on the new tree (PARTITION_STATUS). The top is not: its tree
+  rebuilt on the new tree and signed off at its level. The top is not: its tree
   stage on the new builder and the new partition views gives the registers
   a mean of 3.100 ns at the slow corner with no hold-back and 1,088 cells
   on clock nets (1,992 in release 1.1), but its registers spread over
