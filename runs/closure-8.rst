@@ -363,7 +363,7 @@ clean checkout of ``ac1ac8b``: **SIGNOFF PASS**, 29 checks passed.
 
 Hold buffers are split by what the last buffer of each chain feeds: a
 scan input, an SRAM pin, another flop's data input, or a flop fed from an
-input port. The clock-tree cells and the Clock group are the issue's aims
+input port. The clock-tree cells and the Clock group are release 1.2's aims
 (at most 800 cells, at least a quarter off the Clock group): 734 and 48%
 off. The mean insertion is below the 2.8 ns aim at every measure. The
 drop on VSS is the one figure that got worse (see the first sign-off); it
