@@ -392,9 +392,9 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        rows make room; from the tree stage on they are held (FIRM). All 177
        signal ports have a diode, ``llr_data[65]`` among them. The placement
        stage reports them 17.2 um from their gate or pin at the median and
-       59.1 um at most; the global route stage, where hold buffers have
-       become the first gates of some inputs, 29.2 and 97.9 um. The
-       diodes stage after the ECO is gone.
+       59.1 um at most; the global route stage and the final database,
+       where hold buffers have become the first gates of some inputs, 29.2
+       and 97.9 um. The diodes stage after the ECO is gone.
      - place and groute stage reports (``port_diodes.rpt``), runs/closure-8.rst;
        the stricter antenna check on the partition's GDS
    * - R32
@@ -483,7 +483,8 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        of at most 8, gives every gate's tree the same levels, keeps each
        branch in one column and pads the early groups; the floorplan fixes
        the root gate and the synchronizer beside the clock pin. Tree stage:
-       mean 2.148 ns, 734 cells on clock nets besides the gates. The top's tree stage uses the same
+       mean 2.148 ns, 734 cells on clock nets besides the gates; sign-off of
+       ``ldpc_dec-final-9``: mean 2.014 ns at the slow corner. The top's tree stage uses the same
        builder, tested at the tree stage only; the top is not yet rebuilt.
      - ``ldpc_dec-cts-4`` (``tree.rpt``), ``make clock-latency``,
        runs/closure-8.rst

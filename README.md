@@ -110,6 +110,22 @@ figures are recorded in `runs/signoff.csv`.
 | Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-12` and `ldpc_dec-final-7` |
 | Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-7` and `henan_rx-final-12` |
 
+Release 1.2's aims for the partition, on `ldpc_dec-final-9` (sign-off's
+whole run with `--record` from a clean checkout of `ac1ac8b`, `make
+clock-latency` and `make cell-kinds`; `runs/closure-8.rst`); the table
+above stays release 1.1's until the top is rebuilt:
+
+| Aim | Release 1.1 (`ldpc_dec-final-7`) | Release 1.2 (`ldpc_dec-final-9`) |
+|---|---|---|
+| Mean `clk` insertion, slow, at most 2.8 ns | 4.515 ns (3.338 to 5.462); view 4.419 ns | 2.014 ns (1.781 to 2.611); view 1.968 ns |
+| Mean insertion, typical / fast | 2.796 / 1.849 ns | 1.290 / 0.872 ns |
+| Clock-tree cells besides the gates, at most 800 | 1,563 (34,719 um2) | 734 (14,987 um2) |
+| Hold buffers (reported) | 1,469 | 1,335 |
+| Port-register skew, at most 0.4 ns | 0.498 ns | 0.386 ns |
+| Setup / hold, no loss | +0.494 / +0.051 ns | +1.066 / +0.078 ns |
+| Static drop VDD / VSS, no loss | 0.059% / 0.223% | 0.059% / 0.318% (worse, within the 0.6% share) |
+| Clock group power, decoder iterating, a quarter off | 13.60 mW of 64.96 mW | 7.05 mW of 57.78 mW (48% off) |
+
 Synthesized cell counts are every standard cell of the synthesized
 netlists, macros aside (sign-off's `synth_cells`). The plan counts logic
 cells, buffers and tie cells aside (sign-off's `logic_cells`): the
@@ -176,6 +192,16 @@ Closed:
   channels, the stricter antenna check on both levels' GDS and the tap
   current check pass on `henan_rx-final-12` and `ldpc_dec-final-7`; each
   also fails on its bad input (`make checks-reject`).
+
+- Release 1.2's partition (`runs/closure-8.rst`): the flow's own clock
+  tree builder, the root gate and reset synchronizer beside the clock pin,
+  the `rst_n` exceptions narrowed to the asynchronous pins (design review
+  R30), port diodes placed with the cells (R31; all 177 signal ports,
+  `llr_data[65]` among them), no chain ending on the synchronizer's first
+  stage (R37), tie nets out of the SRAM pin registers (R38), and ECO
+  diodes at the gates that the stricter deck read over the ratio on the
+  first build. SIGNOFF PASS at its level; the stricter antenna check,
+  scan shift and MBIST on its final netlist pass.
 
 Open:
 - Release 1.2 is not complete (`runs/closure-8.rst`). The partition is
