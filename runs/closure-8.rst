@@ -307,7 +307,12 @@ Second sign-off: ``ldpc_dec-final-9``
 flow's extraction (+0.025 ns in ``-eco-10``) with 96 more hold buffers,
 and put four diodes in (the two BIST address pins share a net, so they
 share one). ``signoff run signoff/ldpc_dec.toml --record -j 12`` from a
-clean checkout of ``ac1ac8b``: **SIGNOFF PASS**, 29 checks passed.
+clean checkout of ``ac1ac8b``: **SIGNOFF PASS**, 29 checks passed, and
+``runs/signoff.csv`` was renewed from it (``00f3cae``). ``signoff run
+signoff/ldpc_dec.toml --release -j 12`` from a clean checkout of
+``1e20521``: **SIGNOFF PASS**, 30 checks passed, the record compared
+among them; ``frozen``, ``rebuilt``, ``levels`` and ``faults`` not
+applicable.
 
 .. list-table:: Before and after, the partition (sign-off's figures unless named)
    :header-rows: 1

@@ -26,14 +26,18 @@ is not yet rebuilt on it (`runs/closure-8.rst`).
   release 1.1). Mean `clk` insertion at the slow corner 2.014 ns (earliest
   1.781, latest 2.611 ns) against 4.515 ns on sign-off's parasitics, 1.968
   ns in its `.latency` view against 4.419 ns; 734 clock-tree cells besides
-  the 62 gates against 1,563, and 1,335 hold buffers against 1,469. Its
-  release run is RELEASE_RUN.
+  the 62 gates against 1,563, and 1,335 hold buffers against 1,469.
+  **SIGNOFF PASS** with `--release` from a clean checkout of `1e20521` (30
+  checks, the record among them).
 - The top's tree stage uses the same builder. On the new partition views
   it gives the registers a mean of 3.100 ns at the slow corner with no
   hold-back (6.832 ns in `henan_rx-cts-9`), with 1,088 cells on clock nets
-  against 1,992; its routing was started and had not ended when this was
-  written. Until the top is rebuilt and signed off on the new partition,
-  the top's figures below are release 1.1's.
+  against 1,992, but its registers spread over 1.57 ns and its global route
+  missed setup and hold on the estimate (`henan_rx-route-10`); it was
+  stopped there. Until the top is rebuilt and signed off on the new
+  partition, the top's figures below are release 1.1's, and release 1.1's
+  top (`henan_rx-final-12`) was built on `ldpc_dec-final-7`, not on this
+  partition.
 
 **Release 1.1** is the signed-off release of both levels. It added antenna
 protection across the partition's edge, antenna figures in both levels'
