@@ -306,8 +306,16 @@ proc shared_padding {groups root target} {
                 lappend loads $iterm
             }
         }
+        # A padding cell drives only one pin: on a net of several loads it
+        # goes ahead of the net's driver instead. A delay cell driving a
+        # trunk net of eight far loads took 1.4 ns more than its nominal
+        # delay on henan_rx-place-16.
+        if {[llength $loads] > 1} {
+            set input [driver_input $net]
+            set loads [expr {$input eq "" ? {} : [list $input]}]
+        }
         set driver [driver_of $net]
-        if {$net ne $root && $driver ne "NULL"} {
+        if {$net ne $root && $driver ne "NULL" && [llength $loads]} {
             set at [tree_free_point {*}[tree_point $driver]]
             while 1 {
                 set chosen ""
