@@ -294,11 +294,59 @@ route stage was stopped after its global route:
   the BIST address registers to a sample SRAM and from ``dec_dout_ready``
   into a partition.
 
-The register tree spreads over 1.57 ns, though the padding brings the
-groups' means within 0.08 ns of each other; the spread inside the groups
-was not traced to its branches, and it is the likely cause of what the hold
-repair paid. The top was not taken further in this pass; its tree is the
-next step of release 1.2.
+The spread was traced to the padding: shared padding had put delay cells
+at the head of trunk nets, where a ``sg13g2_dlygate4sd3_1`` drove eight far
+loads and came out 1.4 ns over its nominal delay, so the groups below it
+overshot the target and the others were left behind (a debug run read the
+latest group 1.38 ns past the target after the first pass). A padding cell
+on a net of several loads now goes ahead of the net's driver and drives
+that one pin. The tree stage run again by make (``henan_rx-cts-11``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner, placement parasitics)
+     - ``henan_rx-cts-9`` (release 1.1)
+     - ``henan_rx-cts-10``
+     - ``henan_rx-cts-11``
+   * - registers' mean (hold-back)
+     - 6.832 ns (3.283 ns, 17 cells)
+     - 3.100 ns (none)
+     - 2.684 ns (0.128 ns, one buffer)
+   * - registers, earliest and latest
+     - -
+     - 2.484 and 4.055 ns
+     - 2.502 and 2.971 ns
+   * - cells on clock nets besides the gates
+     - 1,992
+     - 1,088
+     - 1,145 (942 tree buffers, 184 padding cells, the trunk, taps, and
+       the two test clock muxes and an inverter)
+   * - function mode after hold repair: setup, hold slow / fast
+     - +1.091, +0.159 / +0.074 ns
+     - +0.141, +0.112 / +0.080 ns
+     - +1.220, +0.121 / +0.080 ns
+   * - shift mode after hold repair: setup, hold slow / fast
+     - +0.027, +0.184 / +0.080 ns
+     - +0.100, -0.101 / +0.053 ns
+     - +0.439, -0.014 / +0.069 ns
+   * - partition pins against their target
+     - 0.34 to 0.44 ns early
+     - 0.21 to 0.31 ns late
+     - 0.23 ns late, with no tap stage
+
+The route stage's global route on it (``henan_rx-route-11``, stopped after
+the global route when this pass ended): no overflow, setup +0.701 ns and
+hold -0.124 ns on the estimate (``henan_rx-route-9``: +0.655 and -0.166 ns),
+the worst hold paths from ``scan_in`` ports into the partitions, which the
+ECO's shift-mode round repairs on the routed top.
+
+The partition pins come late because a tap and its wire take them 0.29 ns
+past the trunk's end, more than the 0.25 ns allowance derived from
+``henan_rx-final-12``, and the hold-back is sized from the allowance. On
+the routed top the ECO can only delay a pin onto its target, so the next
+step is a larger allowance (or a shorter trunk), then the top's route,
+ECO and sign-off.
 
 Second sign-off: ``ldpc_dec-final-9``
 -------------------------------------

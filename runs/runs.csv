@@ -119,3 +119,5 @@ ldpc_dec-final-9,2026-12-27,50943c3,ldpc_dec,final,0.883,0.000,0.057,,0,334414,6
 henan_rx-place-16,2026-12-27,8d6bdca,henan_rx,place,1.485,0.000,-0.616,0,,531271,53.8
 henan_rx-cts-10,2026-12-27,8d6bdca,henan_rx,cts,0.141,0.000,-0.101,,,,
 henan_rx-route-10,2026-12-27,8d6bdca,henan_rx,route,-0.113,,-0.349,0,,,
+henan_rx-cts-11,2026-12-27,03bef4c,henan_rx,cts,1.220,0.000,-0.014,,,,
+henan_rx-route-11,2026-12-27,03bef4c,henan_rx,route,0.701,,-0.124,0,,,

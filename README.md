@@ -30,14 +30,15 @@ is not yet rebuilt on it (`runs/closure-8.rst`).
   **SIGNOFF PASS** with `--release` from a clean checkout of `1e20521` (30
   checks, the record among them).
 - The top's tree stage uses the same builder. On the new partition views
-  it gives the registers a mean of 3.100 ns at the slow corner with no
-  hold-back (6.832 ns in `henan_rx-cts-9`), with 1,088 cells on clock nets
-  against 1,992, but its registers spread over 1.57 ns and its global route
-  missed setup and hold on the estimate (`henan_rx-route-10`); it was
-  stopped there. Until the top is rebuilt and signed off on the new
-  partition, the top's figures below are release 1.1's, and release 1.1's
-  top (`henan_rx-final-12`) was built on `ldpc_dec-final-7`, not on this
-  partition.
+  (`henan_rx-cts-11`) it gives the registers a mean of 2.684 ns at the
+  slow corner (2.502 to 2.971 ns) behind a one-buffer hold-back, against
+  6.832 ns in `henan_rx-cts-9`, with 1,145 cells on clock nets against
+  1,992; the partition pins come 0.23 ns after their target. Its global
+  route reads setup +0.701 ns and hold -0.124 ns on the estimate with no
+  overflow (`henan_rx-route-11`; +0.655 / -0.166 ns in release 1.1). The
+  top is not routed in detail, ECO'd or signed off on it. Until it is, the top's figures
+  below are release 1.1's, and release 1.1's top (`henan_rx-final-12`) was
+  built on `ldpc_dec-final-7`, not on this partition.
 
 **Release 1.1** is the signed-off release of both levels. It added antenna
 protection across the partition's edge, antenna figures in both levels'
@@ -209,15 +210,15 @@ Closed:
 
 Open:
 - Release 1.2 is not complete (`runs/closure-8.rst`). The partition is
-  rebuilt on the new tree and signed off at its level. The top is not: its tree
-  stage on the new builder and the new partition views gives the registers
-  a mean of 3.100 ns at the slow corner with no hold-back and 1,088 cells
-  on clock nets (1,992 in release 1.1), but its registers spread over
-  1.57 ns, hold repair there took function-mode setup from +1.573 to
-  +0.141 ns and left -0.101 ns of hold in shift mode, and its global route
-  read setup -0.113 ns and hold -0.349 ns on the estimate; it was stopped
-  there. The top's figures in the table are release 1.1's, and its flow
-  at the head of this branch is untested past the global route.
+  rebuilt on the new tree and signed off at its level. The top is not: its
+  tree stage on the new builder and the new partition views
+  (`henan_rx-cts-11`) gives the registers a mean of 2.684 ns at the slow
+  corner and 1,145 cells on clock nets (1,992 in release 1.1), leaves
+  -0.014 ns of hold in shift mode at the slow corner after its hold
+  repair, and brings the partition pins 0.23 ns after their target, since
+  a tap takes longer than the 0.25 ns allowance. The top's figures in the
+  table are release 1.1's, and its flow at the head of this branch is
+  untested past the global route.
 - Design review R35 (the top's hold-back chain in order along one row,
   with a diode at its first gate) is in the top's tree stage, which the
   new partition's latency leaves without a hold-back on this build; it is
