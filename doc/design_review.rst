@@ -485,7 +485,8 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        the root gate and the synchronizer beside the clock pin. Tree stage:
        mean 2.148 ns, 734 cells on clock nets besides the gates; sign-off of
        ``ldpc_dec-final-9``: mean 2.014 ns at the slow corner. The top's tree stage uses the same
-       builder, tested at the tree stage only; the top is not yet rebuilt.
+       builder (``henan_rx-cts-11``: mean 2.684 ns, 1,145 cells on clock
+       nets), tested up to the global route; the top is not yet rebuilt.
      - ``ldpc_dec-cts-4`` (``tree.rpt``), ``make clock-latency``,
        runs/closure-8.rst
    * - R37
