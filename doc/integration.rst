@@ -587,6 +587,12 @@ exception lines that sign-off counts, 7 and 17.
 Clocks
 ======
 
+This section describes release 1.1's block (``henan_rx-final-12`` on
+``ldpc_dec-final-7``). Release 1.2 rebuilds both levels' trees; its
+partition, ``ldpc_dec-final-9``, is signed off with a mean ``clk``
+insertion of 1.968 ns in its slow ``.latency`` view (4.419 ns in release
+1.1), but the block is not yet rebuilt on it (``runs/closure-8.rst``).
+
 The block has three clocks, each with its own tree inside the block.
 ``clk`` runs at 102.4 MHz, ``apb_pclk`` at 50 MHz and ``jtag_tck`` at 20 MHz,
 and the last two are asynchronous to ``clk``. In shift mode ``test_mode``

@@ -1,5 +1,6 @@
 # Clock insertion of a level at one corner: the mean, earliest and latest
-# arrival of clk's rising edge at the register clock pins, from a final
+# arrival of clk's rising edge at the register and SRAM clock pins (as
+# all_registers gives them, and as sign-off counts its mean), from a final
 # database and its extracted SPEF, one corner a session as sign-off times
 # them. Environment: LEVEL_SETTINGS, INPUT (database), SPEF, SDC, LIBS (the
 # corner's Liberty files), CORNER (its name in the report), REPORT.
