@@ -341,12 +341,16 @@ hold -0.124 ns on the estimate (``henan_rx-route-9``: +0.655 and -0.166 ns),
 the worst hold paths from ``scan_in`` ports into the partitions, which the
 ECO's shift-mode round repairs on the routed top.
 
-The partition pins come late because a tap and its wire take them 0.29 ns
-past the trunk's end, more than the 0.25 ns allowance derived from
-``henan_rx-final-12``, and the hold-back is sized from the allowance. On
-the routed top the ECO can only delay a pin onto its target, so the next
-step is a larger allowance (or a shorter trunk), then the top's route,
-ECO and sign-off.
+The partition pins come late. A trial with the tap allowance at 0.35 ns
+(``henan_rx-cts-12``, built at ``6068f28`` and reverted) grew the hold-back
+to 0.228 ns and the registers' mean to 2.917 ns (2.735 to 3.205 ns), and
+the taps took two or three delay stages, yet the report after the stage's
+clock-net and design repairs still read the pins 0.17 to 0.27 ns late;
+shift-mode hold after repair read -0.047 ns. The taps are chosen before
+those repairs, and where the pins' paths gain the time was not traced. On
+the routed top the ECO can only delay a pin onto its target, so the taps
+must be chosen (or checked again) after the repairs before the top's
+route, ECO and sign-off.
 
 Second sign-off: ``ldpc_dec-final-9``
 -------------------------------------

@@ -121,3 +121,4 @@ henan_rx-cts-10,2026-12-27,8d6bdca,henan_rx,cts,0.141,0.000,-0.101,,,,
 henan_rx-route-10,2026-12-27,8d6bdca,henan_rx,route,-0.113,,-0.349,0,,,
 henan_rx-cts-11,2026-12-27,03bef4c,henan_rx,cts,1.220,0.000,-0.014,,,,
 henan_rx-route-11,2026-12-27,03bef4c,henan_rx,route,0.701,,-0.124,0,,,
+henan_rx-cts-12,2026-12-27,6068f28,henan_rx,cts,1.220,0.000,-0.047,,,,

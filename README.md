@@ -215,8 +215,9 @@ Open:
   (`henan_rx-cts-11`) gives the registers a mean of 2.684 ns at the slow
   corner and 1,145 cells on clock nets (1,992 in release 1.1), leaves
   -0.014 ns of hold in shift mode at the slow corner after its hold
-  repair, and brings the partition pins 0.23 ns after their target, since
-  a tap takes longer than the 0.25 ns allowance. The top's figures in the
+  repair, and brings the partition pins 0.23 ns after their target; a
+  trial with a larger tap allowance left them as late after the stage's
+  repairs, which come after the taps are chosen. The top's figures in the
   table are release 1.1's, and its flow at the head of this branch is
   untested past the global route.
 - Design review R35 (the top's hold-back chain in order along one row,
