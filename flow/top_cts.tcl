@@ -354,8 +354,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
         break
     }
 }
-global_connect
-detailed_placement
 estimate_parasitics -placement
 
 # Targets at the slow corner. The registers' mean arrival is what the port
