@@ -116,6 +116,31 @@ a buffer at the top of the west column and back, with a crossing buffer
 each way. Without padding the nested form's latest group came at 2.22 ns
 against 2.79 ns for the same groups built from the registers up.
 
+Builds stopped on the way
+-------------------------
+
+Five partition builds of this pass were stopped before the one recorded
+below, each on a finding that changed the flow (none is a row of the runs
+table, since none was kept):
+
+- the floorplan check on the first placement with the synchronizer beside
+  the clock pin rejected chain 0, which ended on the synchronizer's first
+  stage (R37);
+- early sign-off's sdc check on the next placement asked ``rst_n`` for a
+  shift-mode input budget once its exceptions ended at the asynchronous
+  pins (R30);
+- the global route of the next build read the port diodes up to 135 um
+  from their pins, moved by later legalizations, so they are held FIRM
+  from the tree stage on (R31);
+- a tree stage on the release-1.1 placement read the prefetch slots 0.5 ns
+  after every other group, their branches crossing between the columns
+  twice, which gave the cut under the middle strip (``b306c21``);
+- the tree stage and ECO of the next build read ten and eleven loads on
+  leaf buffers of nets with sinks in both columns, over Liberty's fanout
+  of 8, from the proportional cut between the sides; each side now takes
+  the parts that its own count needs, and the tree stage stops on any
+  clock net over the limit (``d911c28``).
+
 Partition stages
 ----------------
 
