@@ -4,6 +4,8 @@
 // 64 samples to all lanes once per pass, each lane taking one Doppler-rate
 // hypothesis, until all 8 are done. After each pass the lane peaks are merged
 // into the job's peak, and the last merge hands the peak to the threshold test.
+// No job is dropped: a sample waits in the input FIFO while its carrier's
+// window is still to be copied, or while its own job would find no room.
 module acq_search #(
     parameter int LANES = 2
 ) (
@@ -13,6 +15,11 @@ module acq_search #(
 
     input  logic [63:0] cfg_search_mask,
     input  logic [7:0]  cfg_threshold,
+
+    input  logic        offer_valid,
+    input  logic [5:0]  offer_carrier,
+    input  logic [5:0]  offer_index,
+    output logic        sample_hold,
 
     input  logic        smp_valid,
     input  logic [5:0]  smp_carrier,
@@ -32,38 +39,63 @@ module acq_search #(
     output logic [15:0] det_corr_i,
     output logic [15:0] det_corr_q,
 
-    output logic        evt_job_dropped,
     output logic        evt_burst_detected
 );
 
     localparam int PASSES = (8 + LANES - 1) / LANES;
     localparam int LATENCY = 9;
 
-    // Job trigger, once the carrier has 64 samples since reset or flush
+    // Job trigger, decided as the sample leaves the input FIFO, once the
+    // carrier has 64 samples since reset or flush
     logic [63:0] filled;
+    logic        offer_trigger;
+    logic        taken;
+    logic        flight_trigger [2];
+    logic [5:0]  flight_carrier [2];
     logic        trigger;
     logic [5:0]  trigger_oldest;
+
+    assign offer_trigger = cfg_search_mask[offer_carrier] & (filled[offer_carrier] | (offer_index == 6'd63))
+                         & (offer_index[4:0] + 5'd1 == offer_carrier[4:0]);
+    assign taken = offer_valid & ~sample_hold & ~flush;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             filled <= 64'd0;
         end else if (flush) begin
             filled <= 64'd0;
-        end else if (smp_valid & (smp_index == 6'd63)) begin
-            filled[smp_carrier] <= 1'b1;
+        end else if (taken & (offer_index == 6'd63)) begin
+            filled[offer_carrier] <= 1'b1;
         end
     end
 
-    assign trigger = smp_valid & cfg_search_mask[smp_carrier] & (filled[smp_carrier] | (smp_index == 6'd63))
-                   & (smp_index[4:0] + 5'd1 == smp_carrier[4:0]);
+    // The trigger travels with the sample and reaches the queue with its
+    // ring write notification, two cycles later
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flight_trigger[0] <= 1'b0;
+            flight_trigger[1] <= 1'b0;
+        end else if (flush) begin
+            flight_trigger[0] <= 1'b0;
+            flight_trigger[1] <= 1'b0;
+        end else begin
+            flight_trigger[0] <= taken & offer_trigger;
+            flight_trigger[1] <= flight_trigger[0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        flight_carrier[0] <= offer_carrier;
+        flight_carrier[1] <= flight_carrier[0];
+    end
+
+    assign trigger = flight_trigger[1];
     assign trigger_oldest = smp_index + 6'd1;
 
     // Queue of two waiting jobs, entry 0 the older
     logic       queue_valid [2];
     logic [5:0] queue_carrier [2];
     logic [5:0] queue_oldest [2];
-    logic       queue_hit [2];
-    logic       queue_keep [2];
     logic       pop;
 
     // Job being copied
@@ -72,8 +104,6 @@ module acq_search #(
     logic [5:0] copy_oldest;
     logic [4:0] granted;
     logic [4:0] received;
-    logic [3:0] written_word;
-    logic       copy_hit;
     logic       copy_done;
     logic [1:0] outstanding;
 
@@ -87,28 +117,23 @@ module acq_search #(
     logic       last_read;
     logic       can_start;
 
-    for (genvar e = 0; e < 2; e++) begin : g_queue_hit
-        assign queue_hit[e] = smp_valid & queue_valid[e] & (queue_carrier[e] == smp_carrier);
-        assign queue_keep[e] = queue_valid[e] & ~queue_hit[e];
-    end
-
-    // A write into a word not yet granted would reach the snapshot
-    assign written_word = smp_index[5:2] - copy_oldest[5:2];
-    assign copy_hit = smp_valid & copy_active & (copy_carrier == smp_carrier) & ({1'b0, written_word} >= granted);
-
     assign last_read = running & (sample_number == 6'd63) & (pass == 2'(PASSES - 1));
     assign can_start = ~copy_active & ~preparing & (outstanding == 2'd0) & (~running | last_read);
-    assign pop = can_start & queue_keep[0];
+    assign pop = can_start & queue_valid[0];
+
+    // Input hold
+    logic       carrier_pending;
+    logic [2:0] jobs_waiting;
+
+    assign carrier_pending = (queue_valid[0] & (queue_carrier[0] == offer_carrier))
+                           | (queue_valid[1] & (queue_carrier[1] == offer_carrier))
+                           | (copy_active & (copy_carrier == offer_carrier))
+                           | (flight_trigger[0] & (flight_carrier[0] == offer_carrier))
+                           | (flight_trigger[1] & (flight_carrier[1] == offer_carrier));
+    assign jobs_waiting = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(flight_trigger[0]) + 3'(flight_trigger[1]);
+    assign sample_hold = carrier_pending | (offer_trigger & (jobs_waiting >= 3'd2));
 
     // Queue update
-    logic       push_free;
-    logic       push_rejected;
-    logic [1:0] drops;
-
-    assign push_free = ~(queue_keep[0] & ~pop) | ~queue_keep[1];
-    assign push_rejected = trigger & ~push_free;
-    assign drops = 2'(queue_hit[0]) + 2'(queue_hit[1]) + 2'(copy_hit) + 2'(push_rejected);
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_valid[0] <= 1'b0;
@@ -117,10 +142,10 @@ module acq_search #(
             queue_valid[0] <= 1'b0;
             queue_valid[1] <= 1'b0;
         end else begin
-            if (queue_keep[0] & ~pop) begin
+            if (queue_valid[0] & ~pop) begin
                 queue_valid[0] <= 1'b1;
-                queue_valid[1] <= queue_keep[1] | trigger;
-            end else if (queue_keep[1]) begin
+                queue_valid[1] <= queue_valid[1] | trigger;
+            end else if (queue_valid[1]) begin
                 queue_valid[0] <= 1'b1;
                 queue_valid[1] <= trigger;
             end else begin
@@ -131,12 +156,12 @@ module acq_search #(
     end
 
     always_ff @(posedge clk) begin
-        if (queue_keep[0] & ~pop) begin
-            if (~queue_keep[1]) begin
+        if (queue_valid[0] & ~pop) begin
+            if (~queue_valid[1]) begin
                 queue_carrier[1] <= smp_carrier;
                 queue_oldest[1] <= trigger_oldest;
             end
-        end else if (queue_keep[1]) begin
+        end else if (queue_valid[1]) begin
             queue_carrier[0] <= queue_carrier[1];
             queue_oldest[0] <= queue_oldest[1];
             queue_carrier[1] <= smp_carrier;
@@ -147,30 +172,20 @@ module acq_search #(
         end
     end
 
-    // Drop events, at most one pulse a cycle
-    logic [1:0] drops_pending;
-    logic [2:0] drops_total;
-
-    assign drops_total = 3'(drops) + 3'(drops_pending);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            drops_pending <= 2'd0;
-            evt_job_dropped <= 1'b0;
-        end else if (flush) begin
-            drops_pending <= 2'd0;
-            evt_job_dropped <= 1'b0;
-        end else begin
-            evt_job_dropped <= (drops_total != 3'd0);
-            drops_pending <= (drops_total == 3'd0) ? 2'd0 : (drops_total > 3'd3) ? 2'd3 : 2'(drops_total - 3'd1);
-        end
-    end
+    // The hold keeps room for every job on its way, and no sample of a
+    // carrier reaches the ring while its window waits to be copied
+    trigger_written: assert property (@(posedge clk) disable iff (!rst_n || flush) !trigger || smp_valid);
+    queue_room: assert property (@(posedge clk) disable iff (!rst_n || flush) !(trigger && queue_valid[1] && !pop));
+    window_kept: assert property (@(posedge clk) disable iff (!rst_n || flush)
+        !(smp_valid && ((queue_valid[0] && queue_carrier[0] == smp_carrier)
+                        || (queue_valid[1] && queue_carrier[1] == smp_carrier)
+                        || (copy_active && copy_carrier == smp_carrier))));
 
     // Copy
     assign search_rd_req = copy_active & ~granted[4] & ~flush;
     assign search_rd_carrier = copy_carrier;
     assign search_rd_word = copy_oldest[5:2] + granted[3:0];
-    assign copy_done = copy_active & search_rd_valid & (received == 5'd15) & ~copy_hit;
+    assign copy_done = copy_active & search_rd_valid & (received == 5'd15);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -183,7 +198,7 @@ module acq_search #(
             outstanding <= {outstanding[0], search_rd_gnt};
             if (pop) begin
                 copy_active <= 1'b1;
-            end else if (copy_hit | copy_done) begin
+            end else if (copy_done) begin
                 copy_active <= 1'b0;
             end
         end

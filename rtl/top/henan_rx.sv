@@ -47,7 +47,6 @@ module henan_rx #(
     logic [7:0]   cfg_threshold;
     logic [4:0]   cfg_max_iter;
     logic         cfg_early_stop;
-    logic         evt_job_dropped;
     logic         evt_burst_detected;
     logic         evt_burst_lost;
     logic         evt_delivered_good;
@@ -85,6 +84,8 @@ module henan_rx #(
     logic         sample_valid;
     logic         sample_ready;
     logic [21:0]  sample_data;
+    logic [5:0]   offer_index;
+    logic         sample_hold;
 
     // Ring notifications and reads
     logic         smp_valid;
@@ -204,6 +205,8 @@ module henan_rx #(
         .sample_valid      (sample_valid),
         .sample_ready      (sample_ready),
         .sample_data       (sample_data),
+        .offer_index       (offer_index),
+        .sample_hold       (sample_hold),
         .smp_valid         (smp_valid),
         .smp_carrier       (smp_carrier),
         .smp_index         (smp_index),
@@ -235,6 +238,10 @@ module henan_rx #(
         .flush              (flush),
         .cfg_search_mask    (cfg_search_mask),
         .cfg_threshold      (cfg_threshold),
+        .offer_valid        (sample_valid),
+        .offer_carrier      (sample_data[21:16]),
+        .offer_index        (offer_index),
+        .sample_hold        (sample_hold),
         .smp_valid          (smp_valid),
         .smp_carrier        (smp_carrier),
         .smp_index          (smp_index),
@@ -250,7 +257,6 @@ module henan_rx #(
         .det_start          (det_start),
         .det_corr_i         (det_corr_i),
         .det_corr_q         (det_corr_q),
-        .evt_job_dropped    (evt_job_dropped),
         .evt_burst_detected (evt_burst_detected)
     );
 
@@ -471,7 +477,7 @@ module henan_rx #(
         .cfg_max_iter         (cfg_max_iter),
         .cfg_early_stop       (cfg_early_stop),
         .evt_burst_detected   (evt_burst_detected),
-        .evt_job_dropped      (evt_job_dropped),
+        .evt_job_dropped      (1'b0),  // the search holds its input rather than drop a job
         .evt_burst_lost       (evt_burst_lost),
         .evt_delivered_good   (evt_delivered_good),
         .evt_delivered_failed (evt_delivered_failed),

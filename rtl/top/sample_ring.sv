@@ -1,6 +1,7 @@
 // Sample ring: the last 64 samples of every carrier in two 512 x 64 SRAMs.
 // A sample takes one cycle to look up and bump its carrier's count, and is
-// written in the next with the bit mask of its 16-bit lane. That write owns
+// written in the next with the bit mask of its 16-bit lane. The search sees
+// the count first and can hold the sample in the input FIFO. That write owns
 // the SRAMs for the cycle, otherwise the search and then the demodulator may
 // read. Read data is registered after a 2:1 choice between the SRAMs and so
 // appears two cycles after the grant.
@@ -12,6 +13,8 @@ module sample_ring (
     input  logic         sample_valid,
     output logic         sample_ready,
     input  logic [21:0]  sample_data,
+    output logic [5:0]   offer_index,
+    input  logic         sample_hold,
 
     output logic         smp_valid,
     output logic [5:0]   smp_carrier,
@@ -60,9 +63,10 @@ module sample_ring (
     logic [63:0] sram_rd_data [2];
 
     // Count lookup
-    assign sample_ready = ~flush;
+    assign sample_ready = ~flush & ~sample_hold;
     assign accept = sample_valid & sample_ready;
     assign carrier_count = count[sample_data[21:16]];
+    assign offer_index = carrier_count;
 
     // A flush clears every count, so all 64 share one masked next value
     always_ff @(posedge clk or negedge rst_n) begin
