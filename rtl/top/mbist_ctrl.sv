@@ -236,7 +236,6 @@ module mbist_ctrl (
             bist_addr_q <= 10'd0;
             bist_din_q <= 1'b0;
             bist_clear_q <= 1'b0;
-            ring_en_q <= 1'b0;
             ring_men_q <= 1'b0;
             ring_wen_q <= 1'b0;
             ring_ren_q <= 1'b0;
@@ -250,13 +249,18 @@ module mbist_ctrl (
             bist_addr_q <= address_q;
             bist_din_q <= op_value;
             bist_clear_q <= (run_state_q == RUN_SETTLE) & (wait_q == SETTLE_CYCLES);
-            ring_en_q <= (run_state_q == RUN_SETTLE) | (run_state_q == RUN_MARCH) | (run_state_q == RUN_DRAIN);
             ring_men_q <= (run_state_q == RUN_MARCH) & ~address_q[9];
             ring_wen_q <= (run_state_q == RUN_MARCH) & ~address_q[9] & ~op_read;
             ring_ren_q <= (run_state_q == RUN_MARCH) & ~address_q[9] & op_read;
             ring_addr_q <= address_q[8:0];
             ring_din_q <= op_value;
         end
+    end
+
+    // rst_n clears the ring's enables at once, so its BIST_EN must fall one
+    // edge later to keep the macro's access rule, as in the decoders' collars
+    always_ff @(posedge clk) begin
+        ring_en_q <= (run_state_q == RUN_SETTLE) | (run_state_q == RUN_MARCH) | (run_state_q == RUN_DRAIN);
     end
 
     assign bist_en = bist_en_q;
