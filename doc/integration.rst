@@ -802,7 +802,8 @@ at power-up. The *Henan-RX specification*, section Resets, gives the reasons.
        and ``irq`` go low at once, a packet on ``m_axis`` is cut without
        ``tlast``, and a running BIST stops. An APB access in progress ends
        with ``apb_pslverr`` = 1 once the core is out of reset, and a later
-       one waits.
+       one waits. An access still waiting for the APB front end to leave an
+       earlier reset is not cut. It waits and then executes normally.
    * - ``apb_presetn``
      - 40 ns, with ``apb_pclk`` running
      - Clears the APB front end. An access in progress ends without a

@@ -157,11 +157,19 @@ and the stream carries at most 6.4 Msps on average (one sample per 16 cycles).
 A short input FIFO absorbs bunching of the tags.
 
 ``s_axis_tready`` follows AXI4-Stream. It is low while ``rst_n`` is asserted
-and for the few cycles after its release, while the memory BIST runs (from the
-start of the run until the ring has been cleared) and while the input FIFO is
-full. Samples offered while it is low are not taken and are not lost, because
-AXI4-Stream keeps them at the source. A source that cannot wait loses them
-there.
+and rises on the third rising edge of ``clk`` after ``rst_n`` goes high. It is
+also low while the memory BIST runs (from the start of the run until the ring
+has been cleared) and while the input FIFO is full. The FIFO fills only when
+the acquisition search holds a sample back so as not to lose a search job. It
+holds a sample while a search job of the sample's carrier has not yet copied
+its window, and while two jobs wait and the sample would queue a third.
+``s_axis_tready`` then falls in the cycle after the FIFO's second entry is
+written and rises again once the held sample has left the FIFO, less than 600
+``clk`` cycles later with ``LANES`` = 2 and less than 460 with ``LANES`` = 3.
+In frame order (tags 0 to 63, one sample every 16 cycles) no sample is held,
+so ``s_axis_tready`` stays high there. Samples offered while it is low are not
+taken and are not lost, because AXI4-Stream keeps them at the source in their
+order. A source that cannot wait loses them there.
 
 Decoded burst output
 --------------------
@@ -323,13 +331,14 @@ APB3 slave
      - interrupt, level, high while any enabled status bit is set
 
 The slave follows APB3 with wait states. Every register lives in the ``clk``
-domain, so an access is carried across by a four-phase handshake and takes
-about 6 ``apb_pclk`` cycles of wait states. ``apb_prdata``, ``apb_pready`` and
-``apb_pslverr`` come straight from flops. ``apb_pslverr`` is 1 for an access to
-an unmapped address or with ``apb_paddr[1:0]`` not zero, which has no effect
-and reads 0, and for an access interrupted by a core reset (see `Where requests
-meet`_). Writes to read-only registers are ignored without an error. An access
-starts in its setup phase and ``apb_pready`` rises only in its access phase.
+domain, so an access is carried across by a four-phase handshake and takes 3 to
+6 ``apb_pclk`` cycles of wait states when no reset intervenes. ``apb_prdata``,
+``apb_pready`` and ``apb_pslverr`` come straight from flops. ``apb_pslverr`` is
+1 for an access to an unmapped address or with ``apb_paddr[1:0]`` not zero,
+which has no effect and reads 0, and for an access interrupted by a core reset
+(see `Where requests meet`_). Writes to read-only registers are ignored without
+an error. An access starts in its setup phase and ``apb_pready`` rises only in
+its access phase.
 
 JTAG TAP
 --------
@@ -501,12 +510,14 @@ and W1C (write 1 to clear). A counter counts events since ``rst_n`` modulo
      - W1C
      - 0
      - ``[0]`` burst delivered good, ``[1]`` burst delivered failed, ``[2]``
-       search job dropped, ``[3]`` burst lost, ``[4]`` BIST run done
+       search job dropped (never set, because the search drops no job),
+       ``[3]`` burst lost, ``[4]`` BIST run done
    * - 0x024
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - one enable per ``IRQ_STATUS`` bit
+     - one enable per ``IRQ_STATUS`` bit. ``[2]`` can be written and read,
+       but its status bit is never set.
    * - 0x030
      - ``DETECTIONS``
      - counter
@@ -516,8 +527,8 @@ and W1C (write 1 to clear). A counter counts events since ``rst_n`` modulo
      - ``JOBS_DROPPED``
      - counter
      - 0
-     - ``[15:0]`` search jobs dropped because the carrier's window moved on
-       before the job could start
+     - ``[15:0]`` search jobs dropped. It always reads 0, because the search
+       holds its input back rather than drop a job (see `Sample input`_).
    * - 0x038
      - ``BURSTS_LOST``
      - counter
@@ -533,7 +544,8 @@ and W1C (write 1 to clear). A counter counts events since ``rst_n`` modulo
      - ``CRC_ERRORS``
      - counter
      - 0
-     - ``[15:0]`` delivered bursts whose CRC did not match
+     - ``[15:0]`` delivered bursts whose CRC did not match. A packet aborted
+       by the BIST counts as failed but not here.
    * - 0x044
      - ``BIST_STATUS``
      - RO
@@ -556,12 +568,19 @@ Where requests meet
    * - Ring write against snapshot and demodulator reads of the same ring
      - The write always wins. The reads wait, and the ring's arbitration,
        given in the sample ring section of the specification, bounds the wait.
+   * - Sample of a carrier whose search job has not yet copied its window, or
+       a sample that would queue a third waiting job
+     - The sample waits in the input FIFO, and the samples behind it wait in
+       the FIFO and at the port (see `Sample input`_). No search job is
+       dropped.
    * - Burst detected while no decoder can take it (``dec_available`` low)
      - The burst is dropped and counted in ``BURSTS_LOST`` and ``IRQ_STATUS[3]``.
        Bursts already assigned go on.
    * - Several decoders finish at once
      - They are collected one codeword at a time, round robin starting after
-       the decoder served last. The others wait in their decoders.
+       the decoder served last. The others wait in their decoders. After
+       ``rst_n`` the round robin starts at decoder 0, and a BIST run leaves it
+       where it was.
    * - Output held back by ``m_axis_tready`` low
      - The packet waits, then the decoded words wait in the decoders, which
        stop draining. No word is lost or reordered. A decoder that still holds
@@ -573,7 +592,9 @@ Where requests meet
        low. The access completes a few ``apb_pclk`` cycles after ``rst_n``
        rises, once the core is armed again, with ``apb_pslverr`` = 1 and read
        data 0. It has no effect, because it is never executed after the reset
-       and the reset clears every register.
+       and the reset clears every register. An access that is still waiting
+       for the front end to leave an earlier reset when ``rst_n`` falls is not
+       cut. It waits and then executes normally.
    * - APB access that starts later, while ``rst_n`` is asserted or while the
        core comes out of reset
      - ``apb_pready`` stays low until the core is out of reset and the

@@ -192,13 +192,14 @@ Hypothesis lanes
 The acquisition search has ``LANES`` Doppler-rate hypothesis lanes (parameter
 of ``henan_rx``). A search job tests 8 hypotheses, so it takes ceil(8 /
 ``LANES``) passes. Jobs arrive every 512 cycles on average when all 64 carriers
-are searched, and a job that cannot start before its carrier's next sample is
-dropped, which loses the burst because a burst has one pilot. With one lane a
-job needs eight passes and cannot finish in 512 cycles even at one sample per
-cycle (8 x 64 + 16 = 528 cycles), so ``LANES`` = 1 is excluded although the
+are searched. A burst has one pilot and would be lost with its job, so the
+search drops no job. It holds its input back instead while a job waits for its
+window. With one lane a job needs eight passes and cannot finish in 512 cycles
+even at one sample per cycle (8 x 64 + 16 = 528 cycles), so the input would be
+held back below the full rate, and ``LANES`` = 1 is excluded although the
 requirements accept it. ``LANES`` is chosen from 2 and 3, whichever brings the
 whole design nearer 72,000 cells after the first synthesis, and the 64-carrier
-workload must drop no job.
+workload in frame order must never be held back.
 
 .. include:: spec/decoder.rst
 .. include:: spec/receiver.rst

@@ -80,12 +80,13 @@ Collecting codewords
 
 A decoder is ready for collection when its ``dout_valid`` is high, its gate is
 open, and it holds a codeword with a stored header. Several ready decoders are
-served round robin, starting after the decoder served last. The chosen decoder
-is collected to the end of its codeword before the next is chosen. Its stored
-descriptor is sent first, as two 32-bit beats, then its 36 info words and its
-status word are taken one at a time with ``dout_ready`` from a flop, so
-``dout_ready`` is high at most every second cycle. While the output is held
-back, ``dout_ready`` stays low and the codeword waits in the decoder.
+served round robin, starting after the decoder served last. After ``rst_n`` the
+round robin starts at decoder 0, and a BIST run leaves it where it was. The
+chosen decoder is collected to the end of its codeword before the next is
+chosen. Its stored descriptor is sent first, as two 32-bit beats, then its 36
+info words and its status word are taken one at a time with ``dout_ready`` from
+a flop, so ``dout_ready`` is high at most every second cycle. While the output
+is held back, ``dout_ready`` stays low and the codeword waits in the decoder.
 The stored descriptor is released when the status word is taken, so a
 codeword counts against its decoder's two buffers from its claim until it has
 left the decoder completely.
@@ -224,8 +225,12 @@ ring takes its functional enable low directly from ``flush``, so its
 functional ``MEN`` is low from 5 cycles before the ``BIST_EN`` rise until 3
 cycles after its fall. Each decoder takes its functional enables low from its
 registered ``bist_en``, and its macros' ``BIST_EN`` pins follow one register
-later, as the decoder section describes. A run takes 10,268 cycles, about
-100.3 us.
+later, as the decoder section describes. ``ring_bist_en`` comes from a flop
+without reset that follows the run state. A ``rst_n`` during a run therefore
+clears the ring's BIST enables (``ring_bist_men``, ``ring_bist_wen``,
+``ring_bist_ren``) at once and ``ring_bist_en`` on the next rising edge of
+``clk``, as the decoders' collars do, so no access lies on the edges next to
+the ``BIST_EN`` change. A run takes 10,268 cycles, about 100.3 us.
 
 March C-
 --------

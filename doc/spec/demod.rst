@@ -115,7 +115,8 @@ symbol. All phases are in units of 1/4096 of a turn.
    * - rate ``rho``
      - 23
      - bits 22:8
-     - turns per symbol squared, signed, 4 integer and 19 fraction bits
+     - turns per symbol squared, signed, 4 integer and 19 fraction bits,
+       modulo 2^23
    * - error ``e``
      - 10
      -
@@ -222,10 +223,14 @@ CORDIC
 
 One CORDIC serves both passes, one micro-rotation per cycle over nine steps.
 It first turns the input by half a turn when needed (in vectoring mode when
-``I`` < 0, in rotation mode when the angle lies between a quarter and three
-quarters of a turn). The arctangents of 2^-i for i = 0 to 8 are 512, 302, 160,
-81, 41, 20, 10, 5 and 3 units. ``x`` and ``y`` are 12 bits with two fraction
-bits, and shifts are arithmetic.
+``I`` < 0, in rotation mode when the angle is 1,024 to 3,071). In rotation mode
+the residual starts at the angle to turn by (-``phi`` in the second pass), less
+the half turn where one was taken, and each step turns counter-clockwise when
+the residual, as a 12-bit two's complement number, is 0 or more, and clockwise
+otherwise. In vectoring mode each step turns clockwise when ``y`` is 0 or
+more. The arctangents of 2^-i for i = 0 to 8 are 512, 302, 160, 81, 41, 20,
+10, 5 and 3 units. ``x`` and ``y`` are 12 bits with two fraction bits, and
+shifts are arithmetic.
 
 Timing
 ------

@@ -147,12 +147,15 @@ Sample input
 
 ``rx_input`` takes the stream into a two-entry FIFO. ``s_axis_tready`` comes
 from a flop and is gated only by ``flush``, so it is low while ``rst_n`` is
-asserted, in the first cycle after the reset ends, and in every cycle in which
-``flush`` is high. The FIFO passes one sample a cycle to the ring, which takes
-one whenever ``flush`` is low, so the port can accept a transfer in every cycle
-and the FIFO never holds more than one sample in normal operation. A flush
-empties the FIFO, and the samples in it are lost. Bits 31:22 of
-``s_axis_tdata`` are ignored and every tag value is valid.
+asserted, in the first cycle after the reset ends, in every cycle in which
+``flush`` is high, and in every cycle that begins with both FIFO entries full.
+The FIFO passes one sample a cycle to the ring, which takes it unless ``flush``
+is high or the search holds it (see Jobs). Without a hold the port can accept
+a transfer in every cycle and the FIFO never holds more than one sample. A held
+sample stays at the head of the FIFO, the next transfer fills the second entry,
+and ``s_axis_tready`` is then low until the held sample has left, so the
+samples keep their order. A flush empties the FIFO, and the samples in it are
+lost. Bits 31:22 of ``s_axis_tdata`` are ignored and every tag value is valid.
 
 Sample ring
 ===========
@@ -264,23 +267,36 @@ samples since reset or the last flush. In frame order the carriers then queue
 in turn, two per frame and 512 cycles apart. The window of a job is the 64
 samples up to and including the one that queued it, so its oldest sample has
 the index ``w`` = (``smp_index`` + 1) mod 64, which is ``c`` mod 32 or that
-plus 32. The mask is read when the job is queued.
+plus 32. Whether a sample queues a job is decided in the cycle in which it
+leaves the input FIFO, two cycles before its ``smp_valid``, and the mask is
+read then. The job joins the queue with that ``smp_valid``.
 
 A job starts when the search is free and the read of the ring word holding the
 oldest sample is granted. It copies the carrier's 16 ring words oldest first
-into a snapshot, and every pass reads the snapshot. A new sample of the carrier
-overwrites the oldest sample first, so a sample written after the first word's
-grant does not disturb the copy. The job is dropped, and ``evt_job_dropped``
-pulses once for it, in these cases:
+into a snapshot, and every pass reads the snapshot. Two jobs can wait, and the
+older starts first.
 
-* a sample of its carrier is written before the job starts;
-* a sample of its carrier is written during the copy into a word not yet read
-  (only possible when one carrier receives more than four samples in a row);
-* it is queued while two jobs are already waiting.
+The search holds a sample at the head of the input FIFO, so that the ring
+does not take it, in every cycle in which either of these is true:
 
-Two jobs can wait. A dropped job loses its window for good, and a burst whose
-pilot falls in that window is missed. When two jobs are dropped in one cycle,
-the second pulse follows in the next cycle.
+* its carrier has a job whose copy has not ended: a job queued by a sample of
+  that carrier taken in the two cycles before, a job waiting in the queue, or
+  the job being copied;
+* it would queue a job while two jobs are waiting, counting the jobs of the
+  samples taken in the two cycles before.
+
+No sample of a job's carrier is therefore written from the one that queued it
+until the copy ends, and the queue always has room. Every job copies its own
+window and no sample can drop a job, whatever the order and rate of the input,
+so ``JOBS_DROPPED`` always reads 0 and ``IRQ_STATUS[2]`` is never set. Only a
+flush discards jobs (see Flush).
+
+A held sample waits at most for the job in progress, one waiting job and the
+copy of its own carrier's window, that is 56 + 128 ceil(8 / ``LANES``) + 3 ``W``
+cycles, where each of the three copies meets at most ``W`` ring writes. No
+sample leaves the FIFO while one is held, so ``W`` is at most 2, and the wait
+is under 600 cycles with ``LANES`` = 2 and under 460 with ``LANES`` = 3. In
+frame order no sample is held (see Passes and timing).
 
 Snapshot and derotation
 -----------------------
@@ -292,10 +308,10 @@ rounded to a multiple of pi/4:
 
     q_h(n) = floor(((2h - 7) (n - 32)^2 + 1024) / 2048) mod 8.
 
-The turn by a multiple of pi/2 is exact. An odd ``q`` adds a turn by -pi/4,
-which takes the sum and difference of I and Q, multiplies by 23/32 in place of
-1/sqrt(2), rounds (adding 16 before the shift by 5) and clips to +-15. The
-result is ``y_h(n)``.
+The turn by a multiple of pi/2 is exact and comes first. An odd ``q`` then
+adds a turn by -pi/4, which takes the sum and difference of I and Q,
+multiplies by 23/32 in place of 1/sqrt(2), rounds (adding 16 before the shift
+by 5) and clips to +-15. The result is ``y_h(n)``.
 
 Correlation
 -----------
@@ -342,9 +358,10 @@ the search for 19 + ``W`` + 64 ceil(8 / ``LANES``) cycles: 275 + ``W`` with
 ``LANES`` = 2 and 211 + ``W`` with ``LANES`` = 3. In frame order a job arrives
 every 512 cycles and a copy meets about one ring write, so with ``LANES`` = 2 a
 job ends more than 200 cycles inside the 480 cycles that the plan allows, and
-the queue is empty when the next job arrives. With ``LANES`` = 1 a job would
-take 19 + 512 = 531 cycles, longer than the mean interval of 512 cycles, so
-jobs would pile up and be dropped at full load.
+the queue is empty when the next job arrives, so no sample is ever held. With
+``LANES`` = 1 a job would take 19 + 512 = 531 cycles, longer than the mean
+interval of 512 cycles, so jobs would pile up and the search would hold the
+input back below the full rate.
 ``LANES`` must therefore be 2 or 3.
 
 Peak and threshold
@@ -432,8 +449,8 @@ be the newest sample in the ring at that point.
 Flush
 -----
 
-While ``flush`` is high the search drops its queue and any job in progress
-without counting them, holds ``search_rd_req`` low, starts no detection, and
-forgets how many samples each carrier has received, so a carrier queues again
-only after 64 new samples. The snapshot, lane contents and peaks left over are
-never used.
+While ``flush`` is high the search empties its queue and ends any job in
+progress without counting them, holds ``search_rd_req`` low, starts no
+detection, and forgets how many samples each carrier has received, so a carrier
+queues again only after 64 new samples. The snapshot, lane contents and peaks
+left over are never used.

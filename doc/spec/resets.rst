@@ -146,8 +146,9 @@ edge, so the state machine works from a single registered copy. At the first
 edge at which the flop shows the reset, the access on the bus, if any, is
 marked as cut. That is the access whose ``apb_psel`` was high at the first
 rising edge of ``apb_pclk`` after ``rst_n`` fell, since ``apb_psel`` only
-changes after an edge. The front end starts no request while the flop shows
-the reset. These rules give the outcomes below.
+changes after an edge. If the flop still shows an earlier reset, no access is
+cut. The front end starts no request while the flop shows the reset. These
+rules give the outcomes below.
 
 .. list-table::
    :header-rows: 1
