@@ -4,7 +4,7 @@
 // 64 samples to all lanes once per pass, each lane taking one Doppler-rate
 // hypothesis, until all 8 are done. After each pass the lane peaks are merged
 // into the job's peak, and the last merge hands the peak to the threshold test.
-// No job is dropped: a sample waits in the input FIFO while its carrier's
+// No job is dropped: the ring's write of a sample waits while its carrier's
 // window is still to be copied, or while its own job would find no room.
 module acq_search #(
     parameter int LANES = 2
@@ -45,13 +45,11 @@ module acq_search #(
     localparam int PASSES = (8 + LANES - 1) / LANES;
     localparam int LATENCY = 9;
 
-    // Job trigger, decided as the sample leaves the input FIFO, once the
-    // carrier has 64 samples since reset or flush
+    // Job trigger, decided as the ring writes the sample, once the carrier
+    // has 64 samples since reset or flush
     logic [63:0] filled;
     logic        offer_trigger;
     logic        taken;
-    logic        flight_trigger [2];
-    logic [5:0]  flight_carrier [2];
     logic        trigger;
     logic [5:0]  trigger_oldest;
 
@@ -69,27 +67,15 @@ module acq_search #(
         end
     end
 
-    // The trigger travels with the sample and reaches the queue with its
-    // ring write notification, two cycles later
+    // The trigger reaches the queue with the write notification
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            flight_trigger[0] <= 1'b0;
-            flight_trigger[1] <= 1'b0;
-        end else if (flush) begin
-            flight_trigger[0] <= 1'b0;
-            flight_trigger[1] <= 1'b0;
+            trigger <= 1'b0;
         end else begin
-            flight_trigger[0] <= taken & offer_trigger;
-            flight_trigger[1] <= flight_trigger[0];
+            trigger <= taken & offer_trigger;
         end
     end
 
-    always_ff @(posedge clk) begin
-        flight_carrier[0] <= offer_carrier;
-        flight_carrier[1] <= flight_carrier[0];
-    end
-
-    assign trigger = flight_trigger[1];
     assign trigger_oldest = smp_index + 6'd1;
 
     // Queue of two waiting jobs, entry 0 the older
@@ -123,15 +109,14 @@ module acq_search #(
 
     // Input hold
     logic       carrier_pending;
-    logic [2:0] jobs_waiting;
+    logic [1:0] jobs_waiting;
 
     assign carrier_pending = (queue_valid[0] & (queue_carrier[0] == offer_carrier))
                            | (queue_valid[1] & (queue_carrier[1] == offer_carrier))
                            | (copy_active & (copy_carrier == offer_carrier))
-                           | (flight_trigger[0] & (flight_carrier[0] == offer_carrier))
-                           | (flight_trigger[1] & (flight_carrier[1] == offer_carrier));
-    assign jobs_waiting = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(flight_trigger[0]) + 3'(flight_trigger[1]);
-    assign sample_hold = carrier_pending | (offer_trigger & (jobs_waiting >= 3'd2));
+                           | (trigger & (smp_carrier == offer_carrier));
+    assign jobs_waiting = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(trigger);
+    assign sample_hold = carrier_pending | (offer_trigger & (jobs_waiting >= 2'd2));
 
     // Queue update
     always_ff @(posedge clk or negedge rst_n) begin

@@ -84,6 +84,8 @@ module henan_rx #(
     logic         sample_valid;
     logic         sample_ready;
     logic [21:0]  sample_data;
+    logic         offer_valid;
+    logic [5:0]   offer_carrier;
     logic [5:0]   offer_index;
     logic         sample_hold;
 
@@ -205,6 +207,8 @@ module henan_rx #(
         .sample_valid      (sample_valid),
         .sample_ready      (sample_ready),
         .sample_data       (sample_data),
+        .offer_valid       (offer_valid),
+        .offer_carrier     (offer_carrier),
         .offer_index       (offer_index),
         .sample_hold       (sample_hold),
         .smp_valid         (smp_valid),
@@ -238,8 +242,8 @@ module henan_rx #(
         .flush              (flush),
         .cfg_search_mask    (cfg_search_mask),
         .cfg_threshold      (cfg_threshold),
-        .offer_valid        (sample_valid),
-        .offer_carrier      (sample_data[21:16]),
+        .offer_valid        (offer_valid),
+        .offer_carrier      (offer_carrier),
         .offer_index        (offer_index),
         .sample_hold        (sample_hold),
         .smp_valid          (smp_valid),

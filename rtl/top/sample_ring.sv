@@ -1,7 +1,7 @@
 // Sample ring: the last 64 samples of every carrier in two 512 x 64 SRAMs.
 // A sample takes one cycle to look up and bump its carrier's count, and is
-// written in the next with the bit mask of its 16-bit lane. The search sees
-// the count first and can hold the sample in the input FIFO. That write owns
+// written in the next with the bit mask of its 16-bit lane. The search can
+// hold the write back, and the FIFO then waits behind it. That write owns
 // the SRAMs for the cycle, otherwise the search and then the demodulator may
 // read. Read data is registered after a 2:1 choice between the SRAMs and so
 // appears two cycles after the grant.
@@ -13,6 +13,9 @@ module sample_ring (
     input  logic         sample_valid,
     output logic         sample_ready,
     input  logic [21:0]  sample_data,
+
+    output logic         offer_valid,
+    output logic [5:0]   offer_carrier,
     output logic [5:0]   offer_index,
     input  logic         sample_hold,
 
@@ -46,6 +49,7 @@ module sample_ring (
     logic        accept;
 
     logic        write_valid;
+    logic        write_go;
     logic [5:0]  write_carrier;
     logic [5:0]  write_index;
     logic [15:0] write_sample;
@@ -63,10 +67,9 @@ module sample_ring (
     logic [63:0] sram_rd_data [2];
 
     // Count lookup
-    assign sample_ready = ~flush & ~sample_hold;
+    assign sample_ready = ~flush & ~(write_valid & sample_hold);
     assign accept = sample_valid & sample_ready;
     assign carrier_count = count[sample_data[21:16]];
-    assign offer_index = carrier_count;
 
     // A flush clears every count, so all 64 share one masked next value
     always_ff @(posedge clk or negedge rst_n) begin
@@ -87,7 +90,7 @@ module sample_ring (
         if (!rst_n) begin
             write_valid <= 1'b0;
         end else begin
-            write_valid <= accept;
+            write_valid <= accept | (write_valid & sample_hold & ~flush);
         end
     end
 
@@ -99,25 +102,31 @@ module sample_ring (
         end
     end
 
+    // Write, unless the search holds it
+    assign offer_valid = write_valid;
+    assign offer_carrier = write_carrier;
+    assign offer_index = write_index;
+    assign write_go = write_valid & ~sample_hold;
+
     // Write notification, after the SRAM has taken the write
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             smp_valid <= 1'b0;
         end else begin
-            smp_valid <= write_valid & ~flush;
+            smp_valid <= write_go & ~flush;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (write_valid) begin
+        if (write_go) begin
             smp_carrier <= write_carrier;
             smp_index <= write_index;
         end
     end
 
     // Arbitration
-    assign search_rd_gnt = search_rd_req & ~write_valid & ~flush;
-    assign demod_rd_gnt = demod_rd_req & ~search_rd_req & ~write_valid & ~flush;
+    assign search_rd_gnt = search_rd_req & ~write_go & ~flush;
+    assign demod_rd_gnt = demod_rd_req & ~search_rd_req & ~write_go & ~flush;
     assign read_grant = search_rd_gnt | demod_rd_gnt;
     assign read_carrier = search_rd_req ? search_rd_carrier : demod_rd_carrier;
     assign read_word = search_rd_req ? search_rd_word : demod_rd_word;
@@ -129,15 +138,15 @@ module sample_ring (
         end
     end
 
-    assign sram_addr = write_valid ? {write_carrier[4:0], write_index[5:2]} : {read_carrier[4:0], read_word};
-    assign sram_enable[0] = ~flush & (write_valid ? ~write_carrier[5] : read_grant & ~read_carrier[5]);
-    assign sram_enable[1] = ~flush & (write_valid ? write_carrier[5] : read_grant & read_carrier[5]);
+    assign sram_addr = write_go ? {write_carrier[4:0], write_index[5:2]} : {read_carrier[4:0], read_word};
+    assign sram_enable[0] = ~flush & (write_go ? ~write_carrier[5] : read_grant & ~read_carrier[5]);
+    assign sram_enable[1] = ~flush & (write_go ? write_carrier[5] : read_grant & read_carrier[5]);
 
     for (genvar s = 0; s < 2; s++) begin : g_sram
         sram_1p_512x64 u_sram (
             .clk          (clk),
             .enable       (sram_enable[s]),
-            .write        (write_valid),
+            .write        (write_go),
             .addr         (sram_addr),
             .wr_data      ({4{write_sample}}),
             .wr_mask      (write_mask),
