@@ -164,8 +164,9 @@ the acquisition search holds a sample back so as not to lose a search job. It
 holds a sample while a search job of the sample's carrier has not yet copied
 its window, and while two jobs wait and the sample would queue a third.
 ``s_axis_tready`` then falls in the cycle after the FIFO's second entry is
-written and rises again once the held sample has left the FIFO, less than 600
-``clk`` cycles later with ``LANES`` = 2 and less than 460 with ``LANES`` = 3.
+written and rises again once the held sample has been written to the ring,
+less than 600 ``clk`` cycles later with ``LANES`` = 2 and less than 460 with
+``LANES`` = 3.
 In frame order (tags 0 to 63, one sample every 16 cycles) no sample is held,
 so ``s_axis_tready`` stays high there. Samples offered while it is low are not
 taken and are not lost, because AXI4-Stream keeps them at the source in their

@@ -150,10 +150,10 @@ from a flop and is gated only by ``flush``, so it is low while ``rst_n`` is
 asserted, in the first cycle after the reset ends, in every cycle in which
 ``flush`` is high, and in every cycle that begins with both FIFO entries full.
 The FIFO passes one sample a cycle to the ring, which takes it unless ``flush``
-is high or the search holds it (see Jobs). Without a hold the port can accept
-a transfer in every cycle and the FIFO never holds more than one sample. A held
-sample stays at the head of the FIFO, the next transfer fills the second entry,
-and ``s_axis_tready`` is then low until the held sample has left, so the
+is high or the ring's write is held (see Jobs). Without a hold the port can
+accept a transfer in every cycle and the FIFO never holds more than one sample.
+While the search holds a write, the next two transfers fill the FIFO and
+``s_axis_tready`` is then low until the held write has gone ahead, so the
 samples keep their order. A flush empties the FIFO, and the samples in it are
 lost. Bits 31:22 of ``s_axis_tdata`` are ignored and every tag value is valid.
 
@@ -180,8 +180,10 @@ with consecutive indices.
 
 A sample leaves the FIFO in cycle ``t``, when its carrier's count is read and
 incremented. It is written in cycle ``t`` + 1 with the bit mask of its lane,
-and in cycle ``t`` + 2 the ring pulses ``smp_valid`` with ``smp_carrier`` and
-``smp_index`` (the index of the sample just written). A read requested in the
+or in the first later cycle in which the search does not hold it (``sample_hold``,
+see Jobs). The FIFO passes no sample while a write is held. In the cycle after
+the write the ring pulses ``smp_valid`` with ``smp_carrier`` and ``smp_index``
+(the index of the sample just written). A read requested in the
 cycle of the pulse therefore returns the new sample. At that point the ring
 holds samples ``smp_index`` - 63 to ``smp_index`` (modulo 64) of the carrier,
 and the sample with index ``smp_index`` + 1 is the oldest. Two samples of one
@@ -193,11 +195,11 @@ Reads
 Two requesters share one read port: the search (``search_rd_*``) and the
 demodulator (``demod_rd_*``). A requester holds ``*_rd_req`` with a carrier and
 a word number (``*_rd_word``, 0 to 15) until it sees its grant, which comes
-combinationally in the cycle the read is accepted. A write always wins, and the
-search wins over the demodulator. The word comes on ``ring_rd_data`` exactly
-two cycles after the grant, marked by ``search_rd_valid`` or ``demod_rd_valid``.
-A sample written in the cycle after a grant is not in the data returned for
-it.
+combinationally in the cycle the read is accepted. A write always wins, unless
+the search holds it, and the search wins over the demodulator. The word comes
+on ``ring_rd_data`` exactly two cycles after the grant, marked by
+``search_rd_valid`` or ``demod_rd_valid``. A sample written in the cycle after
+a grant is not in the data returned for it.
 
 .. list-table:: Ring port priority in one cycle
    :header-rows: 1
@@ -267,23 +269,23 @@ samples since reset or the last flush. In frame order the carriers then queue
 in turn, two per frame and 512 cycles apart. The window of a job is the 64
 samples up to and including the one that queued it, so its oldest sample has
 the index ``w`` = (``smp_index`` + 1) mod 64, which is ``c`` mod 32 or that
-plus 32. Whether a sample queues a job is decided in the cycle in which it
-leaves the input FIFO, two cycles before its ``smp_valid``, and the mask is
-read then. The job joins the queue with that ``smp_valid``.
+plus 32. Whether a sample queues a job is decided in the cycle in which the
+ring writes it, one cycle before its ``smp_valid``, and the mask is read then.
+The job joins the queue with that ``smp_valid``.
 
 A job starts when the search is free and the read of the ring word holding the
 oldest sample is granted. It copies the carrier's 16 ring words oldest first
 into a snapshot, and every pass reads the snapshot. Two jobs can wait, and the
 older starts first.
 
-The search holds a sample at the head of the input FIFO, so that the ring
-does not take it, in every cycle in which either of these is true:
+The search holds the ring's write of a sample (``sample_hold``) in every
+cycle in which either of these is true:
 
-* its carrier has a job whose copy has not ended: a job queued by a sample of
-  that carrier taken in the two cycles before, a job waiting in the queue, or
-  the job being copied;
-* it would queue a job while two jobs are waiting, counting the jobs of the
-  samples taken in the two cycles before.
+* its carrier has a job whose copy has not ended: a job queued by the sample
+  written in the cycle before, a job waiting in the queue, or the job being
+  copied;
+* it would queue a job while two jobs are waiting, counting the job of the
+  sample written in the cycle before.
 
 No sample of a job's carrier is therefore written from the one that queued it
 until the copy ends, and the queue always has room. Every job copies its own
@@ -294,7 +296,7 @@ flush discards jobs (see Flush).
 A held sample waits at most for the job in progress, one waiting job and the
 copy of its own carrier's window, that is 56 + 128 ceil(8 / ``LANES``) + 3 ``W``
 cycles, where each of the three copies meets at most ``W`` ring writes. No
-sample leaves the FIFO while one is held, so ``W`` is at most 2, and the wait
+other write goes ahead while one is held, so ``W`` is at most 1, and the wait
 is under 600 cycles with ``LANES`` = 2 and under 460 with ``LANES`` = 3. In
 frame order no sample is held (see Passes and timing).
 
