@@ -165,12 +165,12 @@ proc buffer_ahead {iterms master_name x y name} {
 
 # A tap is a buffer beside the pins. Its input goes to the tree net that
 # brings the pins nearest the target, tried in the order of an estimate
-# (the net's own arrival, 0.5 ps a micron to the tap and one buffer).
+# (the net's own arrival, 0.5 ps a micron to the tap and one buffer), and
+# delay stages ahead of it make up the rest.
 proc tap {name iterms target tree} {
-    global clock_tap_buffer clock_tap_reach clock_tap_tries
-    set master [[ord::get_db] findMaster $clock_tap_buffer]
+    global clock_tap_buffer
     lassign [centre_of $iterms] x y
-    set inst [odb::dbInst_create [block] $master clock_tap_$name]
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $clock_tap_buffer] clock_tap_$name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     $inst setSourceType TIMING
@@ -180,9 +180,15 @@ proc tap {name iterms target tree} {
     foreach iterm $iterms {
         $iterm connect $net
     }
-    set probe [[lindex $iterms 0] getName]
-    set input [$inst findITerm A]
+    tap_feed $name $iterms $target $tree
+    return [tap_stages $name $iterms $target]
+}
 
+proc tap_feed {name iterms target tree} {
+    global clock_tap_reach clock_tap_tries
+    lassign [centre_of $iterms] x y
+    set probe [[lindex $iterms 0] getName]
+    set input [[[block] findInst clock_tap_$name] findITerm A]
     set ranked {}
     foreach candidate $tree {
         set driver [driver_of $candidate]
@@ -212,12 +218,37 @@ proc tap {name iterms target tree} {
         $input disconnect
     }
     $input connect [lindex $best 0]
+    estimate_parasitics -placement
+}
 
-    # Buffers ahead of the tap while they bring the pins nearer the target
-    lassign $best fed_from reached
-    set stages 0
-    while {$reached < $target - 0.055 && $stages < 12} {
-        set buffer [buffer_ahead [list $input] $clock_tap_buffer $x $y clock_tap_${name}_delay_$stages]
+# Delay stages come off a tap whose pins are late and go on one whose pins
+# are early, while each brings the pins nearer the target.
+proc tap_stages {name iterms target} {
+    global clock_tap_buffer
+    lassign [centre_of $iterms] x y
+    set probe [[lindex $iterms 0] getName]
+    set input [[[block] findInst clock_tap_$name] findITerm A]
+    set reached [arrival $probe]
+    while {$reached > $target + 0.055} {
+        set driver [driver_of [$input getNet]]
+        if {$driver eq "NULL" || ![string match clock_tap_${name}_delay_* [[$driver getInst] getName]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        set downstream [$input getNet]
+        $input connect [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $downstream
+        estimate_parasitics -placement
+        set reached [arrival $probe]
+    }
+    set stage 0
+    set added 0
+    while {$reached < $target - 0.055 && $added < 12} {
+        while {[[block] findInst clock_tap_${name}_delay_$stage] ne "NULL"} {
+            incr stage
+        }
+        set buffer [buffer_ahead [list $input] $clock_tap_buffer $x $y clock_tap_${name}_delay_$stage]
         estimate_parasitics -placement
         set later [arrival $probe]
         if {abs($later - $target) >= abs($reached - $target)} {
@@ -229,9 +260,21 @@ proc tap {name iterms target tree} {
             break
         }
         set reached $later
+        incr added
+    }
+    return $reached
+}
+
+# The net that feeds a tap, through its delay stages, and their count
+proc tap_source {name} {
+    set net [[[[block] findInst clock_tap_$name] findITerm A] getNet]
+    set stages 0
+    while {[driver_of $net] ne "NULL" &&
+           [string match clock_tap_${name}_delay_* [[[driver_of $net] getInst] getName]]} {
+        set net [[[[driver_of $net] getInst] findITerm A] getNet]
         incr stages
     }
-    return [list [$fed_from getName] $reached $stages]
+    return [list [$net getName] $stages]
 }
 
 # Padding shared by branches. The trunk reaches the 174 gates at times
@@ -501,12 +544,9 @@ if {$hold_back > 0} {
 estimate_parasitics -placement
 set registers_mean [mean_clock_arrival $clock_port]
 
-set tap_report {}
 foreach {group latency candidates} [list $srams 0.0 $tree $partitions $partition_target_latency $trunk] {
     dict for {name iterms} $group {
-        set tap_name [regsub -all {[^A-Za-z0-9]+} $name _]
-        lassign [tap $tap_name $iterms [expr {$registers_mean - $latency}] $candidates] fed_from reached stages
-        lappend tap_report [list $name $latency "$fed_from + $stages" [[lindex $iterms 0] getName]]
+        tap [regsub -all {[^A-Za-z0-9]+} $name _] $iterms [expr {$registers_mean - $latency}] $candidates
     }
 }
 detailed_placement
@@ -531,6 +571,24 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
+
+# The repairs move the registers' mean and the pins' arrivals, and on
+# henan_rx-cts-11 left the partition pins 0.23 ns after their target, so
+# every tap is set again on the repaired tree: its stages first, and its
+# feed as well where the pins are still late with none left.
+estimate_parasitics -placement
+set registers_mean [mean_clock_arrival $clock_port]
+foreach {group latency candidates} [list $srams 0.0 $tree $partitions $partition_target_latency $trunk] {
+    dict for {name iterms} $group {
+        set tap_name [regsub -all {[^A-Za-z0-9]+} $name _]
+        set target [expr {$registers_mean - $latency}]
+        if {[tap_stages $tap_name $iterms $target] > $target + 0.055} {
+            tap_feed $tap_name $iterms $target $candidates
+            tap_stages $tap_name $iterms $target
+        }
+    }
+}
+detailed_placement
 check_placement -verbose
 
 # report
@@ -544,12 +602,14 @@ puts $report [format "%d tree buffers, up to %d levels below the gates, %d paddi
 puts $report [format "partition trunk of %d buffers, its end at %.3f ns; %d cells hold the registers back by %.3f ns" \
     [llength $trunk] $trunk_end $held_stages $hold_back]
 puts $report [format "%-42s %9s %9s %9s  %s" macro target reached error "fed from + delay stages"]
-foreach entry $tap_report {
-    lassign $entry name latency fed_from pin
-    set target [expr {$registers_mean - $latency}]
-    set reached [arrival $pin]
-    puts $report [format "%-42s %9.3f %9.3f %+9.3f  %s" $name $target $reached \
-        [expr {$reached - $target}] $fed_from]
+foreach {group latency} [list $srams 0.0 $partitions $partition_target_latency] {
+    dict for {name iterms} $group {
+        set target [expr {$registers_mean - $latency}]
+        set reached [arrival [[lindex $iterms 0] getName]]
+        lassign [tap_source [regsub -all {[^A-Za-z0-9]+} $name _]] fed_from stages
+        puts $report [format "%-42s %9.3f %9.3f %+9.3f  %s + %d" $name $target $reached \
+            [expr {$reached - $target}] $fed_from $stages]
+    }
 }
 close $report
 
