@@ -43,7 +43,7 @@ ci-early: ldpc_dec-place henan_rx-synth
 	$(SIGNOFF) run signoff/ldpc_dec.toml --early $(BUILD)/ldpc_dec/place/ldpc_dec.odb --out $(CI_OUT)/ldpc_dec-early
 	$(SIGNOFF) run signoff/henan_rx.toml --early $(BUILD)/henan_rx/synth/henan_rx.v --out $(CI_OUT)/henan_rx-early
 
-ci-checks: check-xstate check-xstate-reject check-gated-flops check-gated-flops-reject
+ci-checks: check-xstate check-xstate-reject check-gated-flops check-gated-flops-reject check-lanes check-lanes-reject
 
 # Sign-off from a clean checkout: every level to GDS, the partition's
 # hand-off views, the command at each level, then the project's own checks

@@ -2,6 +2,7 @@
 
 import os
 import re
+import shutil
 import subprocess
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -115,3 +116,33 @@ def compile_bench(bench, bench_top, sources, binary, log, timeout, annotations=N
         errors = compile_errors(result.stdout)
         return errors or [("iverilog", "0", f"exit {result.returncode}, see {log}")]
     return None
+
+
+def apply_patch(patch, work, source_root=ROOT):
+    """Copies the files that a unified diff names into work/patched and
+    patches the copies. Returns {path in the tree: patched copy}."""
+    targets = []
+    with open(patch) as handle:
+        for line in handle:
+            if line.startswith("+++ "):
+                path = line[4:].split()[0]
+                targets.append(path[2:] if path.startswith("b/") else path)
+    if not targets:
+        raise CannotRun(f"{patch} names no file")
+    tree = os.path.join(work, "patched")
+    shutil.rmtree(tree, ignore_errors=True)
+    replaced = {}
+    for path in targets:
+        source = os.path.join(source_root, path)
+        if not os.path.exists(source):
+            raise CannotRun(f"{patch} patches {path}, which does not exist")
+        copy = os.path.join(tree, path)
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        shutil.copyfile(source, copy)
+        replaced[os.path.normpath(path)] = copy
+    with open(patch) as handle:
+        result = subprocess.run(["patch", "-s", "-p1", "-d", tree], stdin=handle, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0:
+        raise CannotRun(f"{patch} does not apply: {result.stdout.strip()}")
+    return replaced

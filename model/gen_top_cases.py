@@ -46,6 +46,8 @@ CFG = {
     "late": 19,
     "late_base": 20,
     "cut_after": 21,
+    "order_carrier": 22,
+    "order_count": 23,
 }
 
 # Burst flags
@@ -70,6 +72,10 @@ STATUS_TAIL_CYCLES = 400
 
 # Sample count at which the abort run resets the core
 ABORT_RESET_COUNT = 200
+
+# Carrier of the abort case's noiseless burst. The bench moves it behind its
+# partner carrier + 32 in the frame that queues the job holding its pilot.
+ORDER_CARRIER = 16 + 9
 
 # Seed of the pool case's burst with a quiet change
 QUIET_SEED = 1
@@ -132,6 +138,7 @@ class Scenario:
         self.decode_cycles = 0
         self.late = {}
         self.cut_after = 0
+        self.order = (0, 0)
 
     def stream(self, epoch):
         if epoch not in self.streams:
@@ -223,6 +230,8 @@ class Scenario:
             "detections": len(self.detections),
             "decode_cycles": self.decode_cycles,
             "cut_after": self.cut_after,
+            "order_carrier": self.order[0],
+            "order_count": self.order[1],
         }
         values.update(self.expect)
         bursts = sorted(self.bursts, key=lambda b: (b["carrier"], b["start"]))
@@ -268,7 +277,7 @@ def rate_hz(units):
 
 
 def coded_burst(scenario, rng, carrier, start, snr_db, freq_hz=0.0, rate_units=0, epoch=0):
-    """A coded burst with its pilot at sample count start."""
+    """A coded burst with its pilot at sample count start, noiseless when snr_db is None."""
     info, code = random_codeword(rng)
     symbols = rx.make_burst(code, freq_hz, rate_hz(rate_units), rng.uniform(0, 2 * np.pi), snr_db,
                             int(rng.integers(1 << 30)))
@@ -629,7 +638,8 @@ def abort_case():
     """Bursts on all four antennas cut by a core reset while they load, then four more at 20 Hz
     residual, decoded with 10 iterations: the first fails to decode and goes out as decoded, the
     second, at a rate midway between grid points, goes out whole under backpressure, and the run
-    starts the BIST while the third drains and the fourth iterates."""
+    starts the BIST while the third drains and the fourth iterates. The second is noiseless, and
+    the bench moves its carrier in the frame that queues the job holding its pilot."""
     rng = np.random.default_rng(24)
     start = 40
     scenario = Scenario("abort", samples=start + rx.BURST_SYMBOLS + 8, noise_seed=0xAB0E,
@@ -656,8 +666,10 @@ def abort_case():
     else:
         raise AssertionError("no burst found that fails to decode")
     for carrier, rate in zip(carriers[1:], (2, -6, 4)):
-        coded_burst(scenario, rng, carrier, start, 15.0, 20.0, rate, epoch=1)
+        snr_db = None if carrier == ORDER_CARRIER else 15.0
+        coded_burst(scenario, rng, carrier, start, snr_db, 20.0, rate, epoch=1)
     scenario.search(epochs=(1, 2))
+    scenario.order = (ORDER_CARRIER, order_change_job(scenario, ORDER_CARRIER, epoch=1))
     bursts = open_slots(scenario, epoch=1)
     if len(bursts) != 4:
         raise AssertionError("abort: %d bursts opened" % len(bursts))
@@ -666,6 +678,24 @@ def abort_case():
         if burst["carrier"] != carriers[0] and not np.array_equal(b_frame_info(scenario, burst), burst["sent"]):
             raise AssertionError("abort: the model does not decode the burst on carrier %d" % burst["carrier"])
     scenario.write()
+
+
+def order_change_job(scenario, carrier, epoch=0):
+    """Count of the job that finds the carrier's pilot, for an order that sends
+    carrier + 32 and then the carrier last in that job's frame. Both must be
+    searched, carrier + 32 must carry noise alone, and the carrier must find
+    its pilot once."""
+    if not 1 <= carrier <= 30:
+        raise ValueError("the order change needs a carrier from 1 to 30, not %d" % carrier)
+    partner = carrier + 32
+    if not (scenario.mask >> carrier) & 1 or not (scenario.mask >> partner) & 1:
+        raise AssertionError("carriers %d and %d must both be searched" % (carrier, partner))
+    if [b for b in scenario.bursts if b["carrier"] == partner and b["epoch"] == epoch]:
+        raise AssertionError("carrier %d must carry noise alone" % partner)
+    found = [d for d in scenario.detections if d[0] == epoch and d[2] == carrier]
+    if len(found) != 1:
+        raise AssertionError("carrier %d is found %d times" % (carrier, len(found)))
+    return found[0][1]
 
 
 def b_frame_info(scenario, burst):

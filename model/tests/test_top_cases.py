@@ -67,3 +67,29 @@ def test_quiet_change_in_an_iteration_whose_reads_pass():
     trace = cases.quiet_changes(llrs, 8)
     assert trace[2] == (True, [2])
     assert first_converged(trace) == ldpc.decode(llrs, 8, True)[1] == 5
+
+
+def order_scenario(partner_burst=False):
+    scenario = cases.Scenario("order", samples=160, noise_seed=7, noise_gain=1)
+    pilot = cases.rx.make_burst(ldpc.encode(np.zeros(ldpc.INFO_BITS, dtype=np.int64)))[:cases.rx.PILOT_LENGTH]
+    scenario.place(25, 40, pilot, cases.FLAG_PILOT_ONLY)
+    if partner_burst:
+        scenario.place(57, 100, pilot, cases.FLAG_PILOT_ONLY)
+    scenario.search()
+    return scenario
+
+
+def test_order_change_job_holds_the_pilot():
+    count = cases.order_change_job(order_scenario(), 25)
+    assert count % 32 == 25
+    assert count - cases.rx.WINDOW <= 40 <= count - cases.rx.PILOT_LENGTH
+
+
+def test_order_change_needs_noise_on_the_partner():
+    with pytest.raises(AssertionError):
+        cases.order_change_job(order_scenario(partner_burst=True), 25)
+
+
+def test_order_change_needs_a_carrier_below_31():
+    with pytest.raises(ValueError):
+        cases.order_change_job(order_scenario(), 31)
