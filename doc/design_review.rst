@@ -26,9 +26,9 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - high
      - Carrier c queues a job when its sample count modulo 32 equals c modulo
        32, so jobs arrive evenly every 512 cycles. A job copies its window to
-       a snapshot buffer at start and fits 480 cycles at ``LANES`` = 2. A job
-       whose carrier receives a sample before it starts is dropped and
-       counted.
+       a snapshot buffer at start and fits 480 cycles at ``LANES`` = 2. The
+       ring's write of a sample whose carrier has a job still to copy waits
+       (R39), so no job is dropped.
      - top bench ``alignment``: pilots at every alignment 0 to 32, all
        detected, no job dropped
    * - R2
@@ -133,9 +133,10 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        jobs take longer than their mean interval, so nearly half the jobs, and
        their bursts, are dropped at full load.
      - medium
-     - ``LANES`` is chosen from 2 and 3 only. The 64-carrier workload must
-       drop no job.
-     - top bench ``workload`` and ``alignment``: drop counter zero
+     - ``LANES`` is chosen from 2 and 3 only. The 64-carrier workload in
+       frame order must never hold the input back.
+     - top bench ``workload`` and ``alignment``: ``s_axis_tready`` high at
+       every sample slot
    * - R13
      - BIST started through the TAP while a decoder iterates overwrites its
        posterior memory. A March ending on a zero background leaves an
@@ -506,3 +507,35 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - Fixed: nets that a tie cell drives do not make pin registers (349
        pin registers, one fewer).
      - floorplan stage report
+   * - R39
+     - A waiting search job held no copy of its window, so any sample of its
+       carrier written before the search was free dropped it. Legal inputs
+       did so: carrier X + 32 at frame position 62 and X at 63 with X first
+       in the next frame (X's job waits 211 + ``W`` cycles behind X + 32's,
+       and X's next sample comes 16 cycles after the one that queued it), a
+       new tag order in every frame (about 0.15% of jobs), and four frames
+       at one sample a cycle every 4,096 cycles (about 236 of 512 jobs). A
+       pilot in a dropped window is never searched, so its burst is lost.
+       R1 had worked through frame order alone.
+     - high
+     - Fixed: the ring's write of a sample waits while its carrier has a
+       job whose copy has not ended, or while its job would find both queue
+       entries taken, and the FIFO and ``s_axis_tready`` wait behind it. No
+       sample can drop a job, so ``JOBS_DROPPED`` reads 0. Frame order is
+       never held.
+     - top bench ``mbist_abort`` (the three orders while its bursts come
+       in, no job dropped, every burst delivered, the wait for
+       ``s_axis_tready`` within its bound); ``make check-lanes`` (the same
+       with ``LANES`` = 2); the RTL assertions ``queue_room`` and
+       ``window_kept`` in every run
+   * - R40
+     - A ``rst_n`` during a BIST run cleared the ring SRAMs' ``BIST_EN``
+       together with their BIST enables, so ``BIST_EN`` fell right after an
+       edge that carried a March access, which the macro forbids. R17 had
+       mended the decoders' collars only.
+     - medium
+     - Fixed: ``ring_bist_en`` comes from a flop without reset that follows
+       the run state, so it falls on the first edge of the reset, with the
+       enables already low.
+     - top bench ``mbist_abort`` (``rst_n`` near March address 230 of
+       element 0, the SRAM models' access rule on)

@@ -41,7 +41,7 @@ RTL freeze
 
 The RTL is frozen at commit ``28fb2b0``. A later RTL change needs a reason
 from a report, a review or a failing test, and is listed in this section with
-that reason. Four have been made.
+that reason. Six have been made.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +93,22 @@ that reason. Four have been made.
        requests meet) asks. The testbench sees only the decoders' ports in
        the netlists, so the rule is checked in the RTL, in the pool run and
        every other run.
+   * - ``343ef27``, ``5da9cd2``
+     - The search decides a sample's job when the ring writes it and holds
+       that write while the carrier has a job whose copy has not ended, or
+       while the job would find both queue entries taken. The drop logic is
+       gone and ``JOBS_DROPPED`` is tied to 0. Assertions check the queue's
+       room and that no sample of a waiting carrier is written.
+     - A legal order of carriers (X + 32 at frame position 62, X at 63 and
+       X first in the next frame), a new order in every frame, and four
+       frames at one sample a cycle dropped search jobs, and the bursts
+       whose pilots lay in those windows were lost (design review R39).
+   * - ``c30be38``
+     - In ``mbist_ctrl`` the flop that drives the ring SRAMs' ``BIST_EN``
+       has no reset and follows the run state, as in the decoders' collars.
+     - A ``rst_n`` at a March address below 512 put a ring SRAM access on
+       the edge next to a ``BIST_EN`` change, which the SRAM model reports
+       (design review R40).
 
 The frozen netlists give the cell areas below (Yosys, slow corner, scan
 flops swapped in by the floorplan stage). The partition's outline follows
