@@ -484,33 +484,43 @@ set trunk_end [arrival [[driver_of [lindex $trunk end]] getName]]
 # are held back by the whole amount. sg13g2_dlygate4sd1_1's ratio is 2.44
 # to 2.48 in the Liberty tables at 5 to 100 fF.
 set clock_hold_back_cell sg13g2_dlygate4sd1_1
-set registers_mean [mean_clock_arrival $clock_port]
-set hold_back [expr {$trunk_end + $clock_tap_allowance - ($registers_mean - $partition_target_latency)}]
-set held_stages 0
-if {$hold_back > 0} {
+
+# Cells are added ahead of the chain's end until the root's loads come
+# later by the amount asked, on a new chain or on the one already there.
+proc hold_back {amount} {
+    global root_loads clock_balance_buffer clock_hold_back_cell
     set probe [[lindex $root_loads 0] getName]
     set held_from [arrival $probe]
-    lassign [[lindex $root_loads 0] getAvgXY] found x y
-    set chain_end [buffer_ahead $root_loads $clock_balance_buffer $x $y clock_hold_back_0]
-    set held_stages 1
-    estimate_parasitics -placement
-    while {[arrival $probe] - $held_from < $hold_back} {
-        if {$held_stages >= 100} {
-            error "the hold-back chain reached 100 cells short of $hold_back ns"
-        }
-        buffer_ahead [list [$chain_end findITerm A]] $clock_hold_back_cell $x $y clock_hold_back_$held_stages
-        incr held_stages
+    set chain_end [[block] findInst clock_hold_back_0]
+    if {$chain_end eq "NULL"} {
+        lassign [[lindex $root_loads 0] getAvgXY] found x y
+        set chain_end [buffer_ahead $root_loads $clock_balance_buffer $x $y clock_hold_back_0]
         estimate_parasitics -placement
     }
+    lassign [$chain_end getLocation] x y
+    set stage 1
+    while {[arrival $probe] - $held_from < $amount} {
+        while {[[block] findInst clock_hold_back_$stage] ne "NULL"} {
+            incr stage
+        }
+        if {$stage >= 100} {
+            error "the hold-back chain reached 100 cells short of $amount ns"
+        }
+        buffer_ahead [list [$chain_end findITerm A]] $clock_hold_back_cell $x $y clock_hold_back_$stage
+        estimate_parasitics -placement
+    }
+    return [place_hold_back $chain_end $x $y]
+}
 
-    # All the chain's cells were made at one point, and legalization spread
-    # them out of order (454 um of hops against 391 um on henan_rx-final-12,
-    # design review R35). They are set in their order along the row of the
-    # chain's end, from the clock port's side, one cell width and a site
-    # apart, and the chain's first gate gets a diode on its input before
-    # any route: the 1,450 um net that feeds it broke the antenna rule in
-    # release 1.1's first detailed route, and its repair left it in pieces
-    # of Metal5.
+# All the chain's cells were made at one point, and legalization spread
+# them out of order (454 um of hops against 391 um on henan_rx-final-12,
+# design review R35). They are set in their order along the row of the
+# chain's end, from the clock port's side, one cell width and a site
+# apart, and the chain's first gate gets a diode on its input before any
+# route: the 1,450 um net that feeds it broke the antenna rule in release
+# 1.1's first detailed route, and its repair left it in pieces of Metal5.
+proc place_hold_back {chain_end x y} {
+    global port_x antenna_cell
     set chain {}
     set net [[$chain_end findITerm A] getNet]
     while {[driver_of $net] ne "NULL" &&
@@ -533,13 +543,23 @@ if {$hold_back > 0} {
             set at [expr {$at + $width + [$site getWidth]}]
         }
     }
-    set first_gate [[lindex $chain 0] findITerm A]
-    set diode [odb::dbInst_create [block] [[ord::get_db] findMaster $antenna_cell] clock_hold_back_diode]
+    set diode [[block] findInst clock_hold_back_diode]
+    if {$diode eq "NULL"} {
+        set diode [odb::dbInst_create [block] [[ord::get_db] findMaster $antenna_cell] clock_hold_back_diode]
+    }
     $diode setLocation {*}[[lindex $chain 0] getLocation]
     $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$first_gate getNet]
+    [$diode findITerm A] connect [[[lindex $chain 0] findITerm A] getNet]
     global_connect
     detailed_placement
+    return [llength $chain]
+}
+
+set registers_mean [mean_clock_arrival $clock_port]
+set held_by [expr {$trunk_end + $clock_tap_allowance - ($registers_mean - $partition_target_latency)}]
+set held_stages 0
+if {$held_by > 0} {
+    set held_stages [hold_back $held_by]
 }
 estimate_parasitics -placement
 set registers_mean [mean_clock_arrival $clock_port]
@@ -575,20 +595,41 @@ detailed_placement
 # The repairs move the registers' mean and the pins' arrivals, and on
 # henan_rx-cts-11 left the partition pins 0.23 ns after their target, so
 # every tap is set again on the repaired tree: its stages first, and its
-# feed as well where the pins are still late with none left.
-estimate_parasitics -placement
-set registers_mean [mean_clock_arrival $clock_port]
-foreach {group latency candidates} [list $srams 0.0 $tree $partitions $partition_target_latency $trunk] {
-    dict for {name iterms} $group {
-        set tap_name [regsub -all {[^A-Za-z0-9]+} $name _]
-        set target [expr {$registers_mean - $latency}]
-        if {[tap_stages $tap_name $iterms $target] > $target + 0.055} {
-            tap_feed $tap_name $iterms $target $candidates
-            tap_stages $tap_name $iterms $target
+# feed as well where the pins are still late with none left. Returns the
+# partition pins' largest lateness.
+proc retune_taps {} {
+    global clock_port srams tree partitions partition_target_latency trunk
+    estimate_parasitics -placement
+    set registers_mean [mean_clock_arrival $clock_port]
+    set late 0.0
+    foreach {group latency candidates} [list $srams 0.0 $tree $partitions $partition_target_latency $trunk] {
+        dict for {name iterms} $group {
+            set tap_name [regsub -all {[^A-Za-z0-9]+} $name _]
+            set target [expr {$registers_mean - $latency}]
+            set reached [tap_stages $tap_name $iterms $target]
+            if {$reached > $target + 0.055} {
+                tap_feed $tap_name $iterms $target $candidates
+                set reached [tap_stages $tap_name $iterms $target]
+            }
+            if {$latency > 0 && $reached - $target > $late} {
+                set late [expr {$reached - $target}]
+            }
         }
     }
+    detailed_placement
+    return $late
 }
-detailed_placement
+
+# A pin that is late even on the trunk's end is met by holding the
+# registers back further, since the repairs had made them earlier than the
+# chain aimed for; the taps are then set again on the longer chain.
+set late [retune_taps]
+if {$late > 0.055} {
+    set held_stages [hold_back $late]
+    set held_by [expr {max($held_by, 0.0) + $late}]
+    retune_taps
+}
+estimate_parasitics -placement
 check_placement -verbose
 
 # report
@@ -600,7 +641,7 @@ puts $report [format "registers' mean arrival %.3f ns, partition latency %.3f ns
 puts $report [format "%d tree buffers, up to %d levels below the gates, %d padding cells" $tree_buffers \
     [expr {$levels + 1}] $padding_cells]
 puts $report [format "partition trunk of %d buffers, its end at %.3f ns; %d cells hold the registers back by %.3f ns" \
-    [llength $trunk] $trunk_end $held_stages $hold_back]
+    [llength $trunk] $trunk_end $held_stages $held_by]
 puts $report [format "%-42s %9s %9s %9s  %s" macro target reached error "fed from + delay stages"]
 foreach {group latency} [list $srams 0.0 $partitions $partition_target_latency] {
     dict for {name iterms} $group {
