@@ -63,10 +63,14 @@ if {[dict size $late_pins]} {
         write_db $stage_dir/${top}_rejected.odb
         error "shift hold route left $markers markers and $antenna_nets antenna nets"
     }
+}
+
+# Extraction rewrites the wires that it reads, so the stage is written first
+write_stage $top
+if {[dict size $late_pins]} {
     extract_spef $stage_dir/shift_hold.spef
     read_corner_spef $stage_dir/shift_hold.spef
 }
-write_stage $top
 set after_figures [report_corner_timing $stage_dir/timing.rpt]
 
 set summary [open $stage_dir/summary.rpt w]
