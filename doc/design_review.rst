@@ -466,7 +466,9 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        cells in order along one row from the clock port's side and gives
        the chain's first gate a diode before any route
        (``flow/top_cts.tcl``); with the partition's shallower tree the
-       chain shortens too. The top has not been rebuilt with it.
+       chain shortens too. ``henan_rx-final-13`` is built with it, behind a
+       chain of three cells; the release 1.2 aims that would close the row
+       are not judged on it yet.
      - probe of the final databases with the flow's slow SPEF,
        runs/closure-7.rst
    * - R36
@@ -487,7 +489,8 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        mean 2.148 ns, 734 cells on clock nets besides the gates; sign-off of
        ``ldpc_dec-final-9``: mean 2.014 ns at the slow corner. The top's tree stage uses the same
        builder (``henan_rx-cts-11``: mean 2.684 ns, 1,145 cells on clock
-       nets), tested up to the global route; the top is not yet rebuilt.
+       nets), and the top is built with it as ``henan_rx-final-13``
+       (runs/closure-9.rst).
      - ``ldpc_dec-cts-4`` (``tree.rpt``), ``make clock-latency``,
        runs/closure-8.rst
    * - R37

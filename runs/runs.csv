@@ -122,3 +122,21 @@ henan_rx-route-10,2026-12-27,8d6bdca,henan_rx,route,-0.113,,-0.349,0,,,
 henan_rx-cts-11,2026-12-27,03bef4c,henan_rx,cts,1.220,0.000,-0.014,,,,
 henan_rx-route-11,2026-12-27,03bef4c,henan_rx,route,0.701,,-0.124,0,,,
 henan_rx-cts-12,2026-12-27,6068f28,henan_rx,cts,1.220,0.000,-0.047,,,,
+ldpc_dec-place-9,2026-12-27,4bfca27,ldpc_dec,place,0.109,0.000,-0.657,0,,294546,58.4
+ldpc_dec-cts-5,2026-12-27,4bfca27,ldpc_dec,cts,0.355,0.000,0.050,,,,
+ldpc_dec-groute-5,2026-12-27,4bfca27,ldpc_dec,groute,0.021,0.000,0.044,0,,,
+ldpc_dec-route-5,2026-12-27,4bfca27,ldpc_dec,route,-0.355,-1.848,0.009,,0,,
+ldpc_dec-eco-12,2026-12-27,4bfca27,ldpc_dec,eco,0.883,0.000,0.057,,0,,
+ldpc_dec-final-10,2026-12-27,4bfca27,ldpc_dec,final,0.883,0.000,0.057,,0,334414,66.3
+henan_rx-place-17,2026-12-27,842edb1,henan_rx,place,1.287,0.000,-0.657,0,,529705,53.6
+henan_rx-cts-13,2026-12-27,842edb1,henan_rx,cts,1.273,0.000,0.022,,,,
+henan_rx-cts-14,2026-12-27,0005942,henan_rx,cts,1.273,0.000,-0.017,,,,
+henan_rx-route-12,2026-12-27,0005942,henan_rx,route,0.743,,-0.026,0,0,,
+henan_rx-eco-13,2026-12-27,0005942,henan_rx,eco,0.293,0.000,-0.115,,0,,
+henan_rx-shift-hold-1,2026-12-27,0ee3c00,henan_rx,shift_hold,1.606,0.000,0.015,,0,,
+henan_rx-loads-10,2026-12-27,0ee3c00,henan_rx,loads,0.293,0.000,0.035,,0,,
+henan_rx-antenna-4,2026-12-27,0ee3c00,henan_rx,antenna,,,,,,,
+henan_rx-shift-hold-2,2026-12-27,fda6b5b,henan_rx,shift_hold,1.606,0.000,0.015,,0,,
+henan_rx-loads-11,2026-12-27,fda6b5b,henan_rx,loads,0.293,0.000,0.035,,0,,
+henan_rx-antenna-5,2026-12-27,fda6b5b,henan_rx,antenna,0.295,0.000,0.035,,0,,
+henan_rx-final-13,2026-12-27,fda6b5b,henan_rx,final,0.295,0.000,0.035,,0,,
