@@ -187,3 +187,42 @@ and the third moved no cell and so reported its estimate (+0.087 ns),
 which ended the stage without a miss. The new stage ``henan_rx-shift-hold``
 (``flow/top_shift_hold.tcl``) extracts the ECO's database afresh and puts a
 delay cell ahead of every data pin that still misses hold in shift mode.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/henan_rx.toml --record -j 13`` from a clean checkout
+of ``e1aca03``: **SIGNOFF PASS**, 30 checks, ``runs/signoff.csv`` renewed.
+A first whole run, started before the partition's, stopped on LVS
+(``nothing shows that this macro is clean``) and was ended; the partition
+was signed off and the top's run repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``henan_rx-final-12`` (release 1.1)
+     - ``henan_rx-final-13``
+   * - setup / hold (sign-off, worst mode and corner)
+     - +0.404 / +0.083 ns
+     - +0.538 / +0.039 ns
+   * - mean ``clk`` insertion, slow / fast
+     - 7.095 / 2.956 ns
+     - 2.956 / 1.259 ns
+   * - power at full load (Clock group)
+     - 280.93 mW
+     - 244.76 mW (5.03 mW)
+   * - worst static drop
+     - 0.774%
+     - 0.657%
+   * - placed cells (sign-off's count)
+     - 28,875
+     - 27,647
+
+Own checks on ``henan_rx-final-13`` with this run's files: memory BIST on
+both final netlists, skew across the hierarchy (mean skew -0.047 ns slow,
++0.056 ns fast), the tap current (1.9% of the limit) and region
+utilization pass. Flat timing misses: hold -0.019 ns at the slow corner
+and -0.017 ns at the fast one on the output path from ``m_axis_tdata[4]``'s
+register, in every mode, not traced. Scan shift, the power figures, the
+stricter antenna deck on the top's GDS and the hand-off views were not run.

@@ -10,13 +10,44 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
-![Routed top level (henan_rx-final-12): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+![Routed top level (henan_rx-final-13): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+
+**The head of this branch** mends two faults of the top's RTL since release
+1.1 (design review R39 and R40, `runs/closure-9.rst`). The acquisition
+search holds the ring's write of a sample, and with it the input, rather
+than drop a search job, so no legal order of carriers loses a burst; and a
+core reset during a BIST run drops the ring SRAMs' `BIST_EN` one edge after
+their enables. The partition's RTL is unchanged. The top is laid out again
+on the repaired RTL and on release 1.2's partition, and that layout is the
+one whose figures are given here; the table below still holds release
+1.1's.
+
+- `henan_rx-final-13` (built by make, its stages up to the ECO at
+  `0005942` and the new shift-hold stage on at `fda6b5b`), on
+  `ldpc_dec-final-10`: **SIGNOFF PASS**, 30 checks, in the
+  whole run with `--record` from a clean checkout of `e1aca03`, which
+  renewed `runs/signoff.csv`: setup +0.538 ns, hold +0.039 ns (every mode
+  and corner), mean `clk` insertion 2.956 ns at the slow corner (release
+  1.1: 7.095 ns) and 1.259 ns at the fast one, 244.76 mW at full load
+  (280.93 mW), of which the Clock group 5.03 mW, drop 0.657%, no DRC
+  violation, LVS clean. The partition, rebuilt from an empty build folder
+  as `ldpc_dec-final-10`, gave SIGNOFF PASS (30 checks, its record
+  compared) from the same checkout.
+- `ldpc_dec-final-10` was rebuilt by make from an empty build folder at
+  `4bfca27`; every stage's figures equal those of `ldpc_dec-final-9`
+  below, whose files were not kept for a byte-for-byte comparison.
+- The new tests are in the top bench's `mbist_abort` run (three carrier
+  orders while its bursts come in, and a core reset in element 0 of a BIST
+  run), and `make check-lanes` runs the bench on a two-lane build. Each
+  new test fails on the RTL before the repairs (`4bfca27`).
 
 **Release 1.2** is in progress and is not signed off as a whole. Its
 partition has a new clock tree, built by the flow's own builder
 (`flow/clock_tree.tcl`) in place of OpenROAD's tree builder, with the items
-that waited for its rebuild (design review R30, R31, R36 to R38). The top
-is not yet rebuilt on it (`runs/closure-8.rst`).
+that waited for its rebuild (design review R30, R31, R36 to R38)
+(`runs/closure-8.rst`). The top above is built on it, but release 1.2's
+aims for the top (insertion, tree cells, power, the before-and-after
+table) are not judged yet.
 
 - `ldpc_dec-final-9` (built by make, its stages up to the tree at
   `d911c28` and its ECO at `50943c3`): **SIGNOFF PASS**, 29 checks, in the
@@ -29,16 +60,6 @@ is not yet rebuilt on it (`runs/closure-8.rst`).
   the 62 gates against 1,563, and 1,335 hold buffers against 1,469.
   **SIGNOFF PASS** with `--release` from a clean checkout of `1e20521` (30
   checks, the record among them).
-- The top's tree stage uses the same builder. On the new partition views
-  (`henan_rx-cts-11`) it gives the registers a mean of 2.684 ns at the
-  slow corner (2.502 to 2.971 ns) behind a one-buffer hold-back, against
-  6.832 ns in `henan_rx-cts-9`, with 1,145 cells on clock nets against
-  1,992; the partition pins come 0.23 ns after their target. Its global
-  route reads setup +0.701 ns and hold -0.124 ns on the estimate with no
-  overflow (`henan_rx-route-11`; +0.655 / -0.166 ns in release 1.1). The
-  top is not routed in detail, ECO'd or signed off on it. Until it is, the top's figures
-  below are release 1.1's, and release 1.1's top (`henan_rx-final-12`) was
-  built on `ldpc_dec-final-7`, not on this partition.
 
 **Release 1.1** is the signed-off release of both levels. It added antenna
 protection across the partition's edge, antenna figures in both levels'
@@ -198,6 +219,15 @@ Closed:
   current check pass on `henan_rx-final-12` and `ldpc_dec-final-7`; each
   also fails on its bad input (`make checks-reject`).
 
+- Top-level RTL repairs (design review R39, R40; `runs/closure-9.rst`):
+  the search holds the ring's write of a sample instead of dropping a
+  job, and the ring SRAMs' `BIST_EN` falls one edge after a core reset
+  clears their enables. The top bench's `mbist_abort` run plays three
+  carrier orders (the reported order change, bunched frames, a new order
+  each frame) and a core reset in a BIST run; each fails on the RTL before
+  the repairs and passes after, also with `LANES` = 2 (`make
+  check-lanes`). The top's mutants check keeps release 1.1's three
+  survivors only.
 - Release 1.2's partition (`runs/closure-8.rst`): the flow's own clock
   tree builder, the root gate and reset synchronizer beside the clock pin,
   the `rst_n` exceptions narrowed to the asynchronous pins (design review
@@ -209,21 +239,41 @@ Closed:
   scan shift and MBIST on its final netlist pass.
 
 Open:
-- Release 1.2 is not complete (`runs/closure-8.rst`). The partition is
-  rebuilt on the new tree and signed off at its level. The top is not: its
-  tree stage on the new builder and the new partition views
-  (`henan_rx-cts-11`) gives the registers a mean of 2.684 ns at the slow
-  corner and 1,145 cells on clock nets (1,992 in release 1.1), leaves
-  -0.014 ns of hold in shift mode at the slow corner after its hold
-  repair, and brings the partition pins 0.23 ns after their target; a
-  trial with a larger tap allowance left them as late after the stage's
-  repairs, which come after the taps are chosen. The top's figures in the
-  table are release 1.1's, and its flow at the head of this branch is
-  untested past the global route.
-- Design review R35 (the top's hold-back chain in order along one row,
-  with a diode at its first gate) is in the top's tree stage, which the
-  new partition's latency leaves without a hold-back on this build; it is
-  not yet through a routed top.
+- Flat timing misses on `henan_rx-final-13` (`make check-flat-timing`
+  with the sign-off runs' parasitics): hold -0.019 ns at the slow corner
+  (-0.017 ns fast) on the output path from `m_axis_tdata[4]`'s register,
+  in every mode, where sign-off's own slack check of the top, on the
+  partition's Liberty views, passes. Not traced yet.
+- The top's other own checks on `henan_rx-final-13`: memory BIST on both
+  final netlists, skew across the hierarchy at both corners (mean skew up
+  to -0.047 ns slow and +0.056 ns fast against 0.10; mean insertion at the
+  top 2.935 / 1.258 ns, in the partitions 3.375 to 3.378 / 1.445 to 1.448
+  ns), the tap current (1.9% of the limit) and region utilization pass.
+  Not run on it: scan shift (its top run takes over two hours), the three
+  power figures, the stricter antenna deck on the top's GDS, and the
+  hand-off views with their read-back.
+- The tree stage's lead (`clock_partition_lead`, -0.26 ns in
+  `flow/levels/henan_rx.tcl`) was derived from release 1.1, whose long
+  hold-back chain made routing slow the registers by 0.27 ns. Behind the
+  new three-cell chain routing made them 0.17 ns faster, so on
+  `henan_rx-eco-13` the partition pins came 0.46 ns after the ECO's
+  target, and the ECO moved the 225 top registers that face the
+  partitions onto the partitions' port registers with 256 clock buffers
+  (`runs/closure-9.rst`). The lead is to be derived again from this build.
+- The ECO's shift rounds repair hold on the resizer's estimate and report
+  a round that moves no cell on that estimate; the shift-hold stage after
+  it now checks and mends hold on a fresh extraction
+  (`flow/top_shift_hold.tcl`), but the ECO's own figures for such a round
+  stay estimates.
+- Release 1.2's aims for the top (mean insertion, tree cells, hold
+  buffers by stage, clock power per window, the Liberty view's hold and
+  clock-to-output at the ports) and its before-and-after table are not
+  judged on `henan_rx-final-13`; the integration notes' section "Clocks"
+  still describes release 1.1. Design review R35 (the chain in order
+  along one row with a diode at its first gate) is through a routed top
+  now but not closed.
+- `make check-lanes` leaves out the pool run, whose guard case is timed
+  for three lanes.
 - The partition's drop on VSS rose from 0.223% to 0.317% of its 0.6%
   share, at a group of eight padding cells and two tree buffers that
   stand together near the root; its SRAM pins took 460 hold buffers
