@@ -215,7 +215,7 @@ was signed off and the top's run repeated.
    * - worst static drop
      - 0.774%
      - 0.657%
-   * - placed cells (sign-off's count)
+   * - placed standard cells (release 1.1 by make cell-kinds, now by sign-off)
      - 28,875
      - 27,647
 
