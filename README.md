@@ -279,11 +279,12 @@ Open:
   stand together near the root; its SRAM pins took 460 hold buffers
   against 297 (the other kinds fell: shift 316 against 619, function 366
   against 442, input ports 97 against 111), not traced further.
-- The top bench's twelve runs take 244 s of CPU together against the 40 s
-  that sign-off's bench guidance asks for, since four of them carry a full
-  burst, which lasts 11.84 ms on its carrier (`tb/pending`). The same
-  length sets the time of `make ci`, 51 minutes against the 20 that CI
-  aims at (below).
+- The top bench's twelve runs take 272 s of CPU together (sign-off's
+  bench check on `henan_rx-final-13`) against the 40 s that sign-off's
+  bench guidance asks for, since four of them carry a full burst, which
+  lasts 11.84 ms on its carrier (`tb/pending`). The same length sets the
+  time of `make ci`, 60 minutes in the last landed CI run against the 20
+  that CI aims at (below).
 - Release 1.1's two levels were rebuilt from empty build folders one at a
   time (the partition from `4ef2f1d`, the top on the partition's rebuilt
   stages from `63a6d78`), not together in one run of `make signoff`.
