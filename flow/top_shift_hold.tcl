@@ -7,27 +7,8 @@
 # apb_pwdata[7] into u_apb_regs as fixed in two rounds while extraction
 # left it at -0.115 ns, and a third round that moved no cell reported the
 # estimate as its result.
-source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/routed.tcl
-source $::env(FLOW_DIR)/eco_steps.tcl
-source $::env(FLOW_DIR)/tree_steps.tcl
-
-# New wires at the APB ports meet the southern channel's mouth, as in the
-# ECO's shift rounds (flow/top_eco_shift.tcl)
-rename repair_antennas repair_antennas_within_capacity
-proc repair_antennas {args} {
-    repair_antennas_within_capacity {*}$args -allow_congestion
-}
-
-source $::env(FLOW_DIR)/top_corners.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set ::clock_tree_built 1
-read_constraints $::env(SHIFT_SDC_FILE)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-if {![grt::have_routes]} {
-    error "$::env(INPUT) holds no global route"
-}
-read_corner_spef $::env(SPEF)
+set eco_sdc $::env(SHIFT_SDC_FILE)
+source $::env(FLOW_DIR)/top_eco_session.tcl
 set before_figures [report_corner_timing $stage_dir/timing_before.rpt]
 
 set late_pins {}
@@ -38,32 +19,9 @@ foreach corner {slow fast} {
     }
 }
 
-set markers 0
-set antenna_rounds 0
-set antenna_nets 0
-set margin_nets 0
-set eco_diodes 0
-if {[dict size $late_pins]} {
-    set masters [placed_masters]
-    global_route -start_incremental -allow_congestion
-    set index 0
-    dict for {name pin} $late_pins {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
-            -buffer_name shift_hold_delay_$index -net_name shift_hold_delay_net_$index
-        incr index
-    }
-    set eco_diodes [diodes_for_new_cells $masters]
-    legalize_changed $masters
-    check_placement -verbose
-    global_route -end_incremental -allow_congestion
-
-    set antenna_route_rounds 3
-    lassign [route_with_antenna_margin] markers antenna_rounds antenna_nets margin_nets
-    if {$markers || $antenna_nets} {
-        write_db $stage_dir/${top}_rejected.odb
-        error "shift hold route left $markers markers and $antenna_nets antenna nets"
-    }
-}
+set delay_masters [dict map {name pin} $late_pins {string cat sg13g2_dlygate4sd1_1}]
+lassign [insert_delay_cells $late_pins $delay_masters shift_hold_delay] \
+    eco_diodes markers antenna_rounds antenna_nets margin_nets
 
 # Extraction rewrites the wires that it reads, so the stage is written first
 write_stage $top

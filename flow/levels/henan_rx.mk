@@ -164,8 +164,8 @@ $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
 # file read.
 $(henan_rx_DIR)/shift_hold/inputs.sha: $(henan_rx_DIR)/eco/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SHIFT_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
-	    flow/extract.tcl flow/top_shift_hold.tcl flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl \
-	    flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/extract.tcl flow/top_shift_hold.tcl flow/top_eco_session.tcl flow/top_corners.tcl flow/tree_steps.tcl \
+	    flow/eco_steps.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/shift_hold/henan_rx.odb: $(henan_rx_DIR)/shift_hold/inputs.sha
 	$(call top_openroad,flow/extract.tcl,shift_hold,$(henan_rx_DIR)/eco/henan_rx.odb,SPEF=$(henan_rx_DIR)/shift_hold/routed.spef)
@@ -173,9 +173,25 @@ $(henan_rx_DIR)/shift_hold/henan_rx.odb: $(henan_rx_DIR)/shift_hold/inputs.sha
 	$(call top_openroad,flow/top_shift_hold.tcl,shift_hold,$(henan_rx_DIR)/eco/henan_rx.odb,\
 	    SPEF=$(henan_rx_DIR)/shift_hold/routed.spef SHIFT_SDC_FILE=$(henan_rx_SHIFT_SDC))
 
+# Output-port hold against the partitions' flops, on a fresh extraction: a
+# port on the core clock under their lateness gets a delay cell ahead of
+# its buffer (flow/top_port_hold.tcl). It extracts into its own folder.
+$(henan_rx_DIR)/port_hold/inputs.sha: $(henan_rx_DIR)/shift_hold/henan_rx.odb FORCE
+	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
+	    $(PARTITION_VIEWS)/ldpc_dec_slow.latency $(PARTITION_VIEWS)/ldpc_dec_fast.latency \
+	    flow/extract.tcl flow/top_port_hold.tcl flow/top_eco_session.tcl flow/partition_latency.tcl \
+	    flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl \
+	    flow/levels/henan_rx.tcl)
+
+$(henan_rx_DIR)/port_hold/henan_rx.odb: $(henan_rx_DIR)/port_hold/inputs.sha
+	$(call top_openroad,flow/extract.tcl,port_hold,$(henan_rx_DIR)/shift_hold/henan_rx.odb,SPEF=$(henan_rx_DIR)/port_hold/routed.spef)
+	mv $(henan_rx_DIR)/port_hold/openroad.log $(henan_rx_DIR)/port_hold/extract.log
+	$(call top_openroad,flow/top_port_hold.tcl,port_hold,$(henan_rx_DIR)/shift_hold/henan_rx.odb,\
+	    SPEF=$(henan_rx_DIR)/port_hold/routed.spef)
+
 # Load repair on the ECO's database: a driver still over its capacitance
 # limit gets a buffer beside it (flow/top_loads.tcl), on a fresh extraction
-$(henan_rx_DIR)/loads/inputs.sha: $(henan_rx_DIR)/shift_hold/henan_rx.odb FORCE
+$(henan_rx_DIR)/loads/inputs.sha: $(henan_rx_DIR)/port_hold/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
 	    flow/extract.tcl flow/top_loads.tcl flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl \
 	    flow/levels/henan_rx.tcl)
@@ -186,7 +202,7 @@ $(henan_rx_DIR)/loads/henan_rx.odb: $(henan_rx_DIR)/loads/inputs.sha
 	rm -f $@ $(henan_rx_DIR)/loads/summary_*.rpt
 	for pass in 1 2; do \
 	    input=$@; \
-	    test -f $$input || input=$(henan_rx_DIR)/shift_hold/henan_rx.odb; \
+	    test -f $$input || input=$(henan_rx_DIR)/port_hold/henan_rx.odb; \
 	    $(call top_openroad,flow/extract.tcl,loads,$$input,SPEF=$(henan_rx_DIR)/loads/routed.spef); \
 	    mv $(henan_rx_DIR)/loads/openroad.log $(henan_rx_DIR)/loads/extract_$$pass.log; \
 	    $(call top_openroad,flow/top_loads.tcl,loads,$$input,SPEF=$(henan_rx_DIR)/loads/routed.spef); \
@@ -230,7 +246,7 @@ $(henan_rx_DIR)/final/henan_rx.gds: $(henan_rx_DIR)/final/henan_rx.odb $(PARTITI
 	        $(henan_rx_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(abspath $(PARTITION_GDS))" \
 	    > $(henan_rx_DIR)/final/gds.log 2>&1 || { tail -n 20 $(henan_rx_DIR)/final/gds.log; exit 1; }
 
-.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-cts henan_rx-route henan_rx-eco henan_rx-shift-hold henan_rx-loads henan_rx-antenna henan_rx-final henan_rx-gds henan_rx-picture
+.PHONY: henan_rx-synth henan_rx-floorplan henan_rx-pdn henan_rx-place henan_rx-cts henan_rx-route henan_rx-eco henan_rx-shift-hold henan_rx-port-hold henan_rx-loads henan_rx-antenna henan_rx-final henan_rx-gds henan_rx-picture
 henan_rx-synth: $(henan_rx_DIR)/synth/henan_rx.v
 henan_rx-floorplan: $(henan_rx_DIR)/floorplan/henan_rx.odb
 henan_rx-pdn: $(henan_rx_DIR)/pdn/henan_rx.odb
@@ -239,6 +255,7 @@ henan_rx-cts: $(henan_rx_DIR)/cts/henan_rx.odb
 henan_rx-route: $(henan_rx_DIR)/route/henan_rx.odb
 henan_rx-eco: $(henan_rx_DIR)/eco/henan_rx.odb
 henan_rx-shift-hold: $(henan_rx_DIR)/shift_hold/henan_rx.odb
+henan_rx-port-hold: $(henan_rx_DIR)/port_hold/henan_rx.odb
 henan_rx-loads: $(henan_rx_DIR)/loads/henan_rx.odb
 henan_rx-antenna: $(henan_rx_DIR)/antenna/henan_rx.odb
 henan_rx-final: $(henan_rx_DIR)/final/henan_rx.odb
