@@ -67,7 +67,7 @@ proc kind_of {name master synthesized drives_clock} {
     if {[regexp {^(clkbuf_|clkload[0-9]|delaybuf_|sram_clock_buffer_|port_register_delay_|clock_(split|balance|trunk|tap|hold_back|slew_buffer)_)} $name]} {
         return clock
     }
-    if {[regexp {^hold[0-9]+$} $name]} {
+    if {[regexp {^hold[0-9]+$} $name] || [regexp {^(shift|port)_hold_delay_[0-9]+$} $name]} {
         return hold
     }
     if {[regexp {^(rebuffer|split|wire|max_cap|max_length|fanout|load_slew|input|output|place)[0-9]+$} $name]
