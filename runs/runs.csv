@@ -140,3 +140,8 @@ henan_rx-shift-hold-2,2026-12-27,fda6b5b,henan_rx,shift_hold,1.606,0.000,0.015,,
 henan_rx-loads-11,2026-12-27,fda6b5b,henan_rx,loads,0.293,0.000,0.035,,0,,
 henan_rx-antenna-5,2026-12-27,fda6b5b,henan_rx,antenna,0.295,0.000,0.035,,0,,
 henan_rx-final-13,2026-12-27,fda6b5b,henan_rx,final,0.295,0.000,0.035,,0,,
+henan_rx-shift-hold-3,2026-12-28,39ce6ce,henan_rx,shift_hold,1.606,0.000,0.015,,0,,
+henan_rx-port-hold-1,2026-12-28,39ce6ce,henan_rx,port_hold,0.293,0.000,0.035,,0,,
+henan_rx-loads-12,2026-12-28,39ce6ce,henan_rx,loads,0.293,0.000,0.035,,0,,
+henan_rx-antenna-6,2026-12-28,39ce6ce,henan_rx,antenna,0.295,0.000,0.035,,0,,
+henan_rx-final-14,2026-12-28,39ce6ce,henan_rx,final,0.295,0.000,0.035,,0,,
