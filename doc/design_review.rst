@@ -542,3 +542,23 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        enables already low.
      - top bench ``mbist_abort`` (``rst_n`` near March address 230 of
        element 0, the SRAM models' access rule on)
+   * - R41
+     - Flat timing of ``henan_rx-final-13`` missed hold by 0.019 ns at the
+       slow corner (0.017 ns fast) from ``m_axis_tdata[4]``'s register to
+       its port, in every mode, while sign-off's slack check of the top
+       passed. An output's budget counts from the register nearest the mean
+       ``clk`` arrival. At the top, where a partition is a macro, that is a
+       top register; in the flat block it is a partition flop, and the
+       partitions' flops came 0.43 ns (slow) and 0.19 ns (fast) after the
+       top's registers, since the tree stage's lead left the partitions'
+       pins late and the ECO delayed only the registers that face them.
+     - medium
+     - Fixed for the ports: a stage after shift hold
+       (``flow/top_port_hold.tcl``) gives each output on ``clk`` whose hold
+       slack at the top lies under the partitions' lateness (times the
+       late derate) a delay cell ahead of its port buffer, on a fresh
+       extraction. On ``henan_rx-port-hold-1`` that is 64 ``m_axis_tdata``
+       bits and ``scan_out[0]``. The lead that leaves the partitions late
+       stays open (README, Status).
+     - ``make check-flat-timing``; the stage's summary
+       (``ports_short``), runs/closure-10.rst

@@ -10,7 +10,7 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
-![Routed top level (henan_rx-final-13): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+![Routed top level (henan_rx-final-14): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
 **The head of this branch** mends two faults of the top's RTL since release
 1.1 (design review R39 and R40, `runs/closure-9.rst`). The acquisition
@@ -18,24 +18,25 @@ search holds the ring's write of a sample, and with it the input, rather
 than drop a search job, so no legal order of carriers loses a burst; and a
 core reset during a BIST run drops the ring SRAMs' `BIST_EN` one edge after
 their enables. The partition's RTL is unchanged. The top is laid out again
-on the repaired RTL and on release 1.2's partition, and that layout is the
-one whose figures are given here; the table below still holds release
-1.1's.
+on the repaired RTL and on release 1.2's partition, with a new stage that
+holds the outputs on `clk` against the partitions' flops (R41,
+`runs/closure-10.rst`). The table below gives that layout's figures.
 
-- `henan_rx-final-13` (built by make, its stages up to the ECO at
-  `0005942` and the new shift-hold stage on at `fda6b5b`), on
-  `ldpc_dec-final-10`: **SIGNOFF PASS**, 30 checks, in the
-  whole run with `--record` from a clean checkout of `e1aca03`, which
-  renewed `runs/signoff.csv`: setup +0.538 ns, hold +0.039 ns (every mode
-  and corner), mean `clk` insertion 2.956 ns at the slow corner (release
-  1.1: 7.095 ns) and 1.259 ns at the fast one, 244.76 mW at full load
-  (280.93 mW), of which the Clock group 5.03 mW, drop 0.657%, no DRC
-  violation, LVS clean. The partition, rebuilt from an empty build folder
-  as `ldpc_dec-final-10`, gave SIGNOFF PASS (30 checks, its record
-  compared) from the same checkout.
+- `henan_rx-final-14` (built by make, its stages up to the ECO at
+  `0005942`, shift hold and the new port-hold stage on at `39ce6ce`), on
+  `ldpc_dec-final-10`: **SIGNOFF PASS**, 30 checks, in the whole run
+  with `--record` from a clean checkout of `39ce6ce`, which renewed
+  `runs/signoff.csv`: setup +0.538 ns, hold +0.039 ns (every mode and
+  corner), mean `clk` insertion 2.956 ns at the slow corner (release
+  1.1: 7.095 ns) and 1.259 ns at the fast one, 244.76 mW at full
+  load (280.93 mW), of which the Clock group 5.03 mW, drop
+  0.657%, no DRC violation, LVS clean. Every own check of the project
+  passes on it and on the partition (table below, `runs/closure-10.rst`).
 - `ldpc_dec-final-10` was rebuilt by make from an empty build folder at
   `4bfca27`; every stage's figures equal those of `ldpc_dec-final-9`
-  below, whose files were not kept for a byte-for-byte comparison.
+  below, whose files were not kept for a byte-for-byte comparison. It gave
+  SIGNOFF PASS (30 checks, its record compared) from a clean checkout of
+  `e1aca03`.
 - The new tests are in the top bench's `mbist_abort` run (three carrier
   orders while its bursts come in, and a core reset in element 0 of a BIST
   run), and `make check-lanes` runs the bench on a two-lane build. Each
@@ -106,40 +107,41 @@ figures are recorded in `runs/signoff.csv`.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Clock | 102.4 MHz (9.766 ns) | all flows, benches and sign-off at 9.766 ns | |
-| Partition setup | no violation | +0.494 ns (SIGNOFF PASS, 29 checks; with `--release`, 30 checks) | whole `signoff run --record` on `ldpc_dec-final-7` (built at 0461247), release run from a clean checkout of cd49e8f |
-| Partition hold | no violation, 50 ps uncertainty | +0.051 ns | same |
-| Partition port-register skew | within 0.5 ns of the mean | 0.498 ns slow (`bist_addr_q[3]` 0.50 ns early), 0 of 204 over | same |
+| Clock | 102.4 MHz (9.766 ns) | all flows, benches and sign-off at 9.766 ns |  |
+| Partition setup | no violation | +1.066 ns (SIGNOFF PASS, 30 checks) | whole `signoff run --record` on `ldpc_dec-final-10` (built at 4bfca27), clean checkout of e1aca03 |
+| Partition hold | no violation, 50 ps uncertainty | +0.078 ns | same |
+| Partition port-register skew | within 0.5 ns of the mean | 0.386 ns slow (`u_post_mem.g_bank[0].bank_rd_en` 0.39 ns late), 0 of 204 over | same |
 | Partition capacitance, slew, fanout | Liberty limits | electrical passed, 28 of 28 items | same |
-| Partition DRC, LVS, antennas | none | none; the stricter antenna deck finds no gate over the ratio either | same; `make check-antenna-strict` |
-| Partition static IR drop | 0.6% at full load (the partition's share of the specification's 2% at 1.25 x full load, which is 1.6% at full load) | 0.223% on VSS (2.67 mV), 0.059% on VDD, with the decoder iterating | same |
-| Partition power, decoder iterating | (a part of full load) | 64.96 mW at the typical corner | same |
-| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 7.5% and one satellite 29.4% of the 161.55 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-12` and `ldpc_dec-final-7` (`runs/closure-7.rst`) |
+| Partition DRC, LVS, antennas | none | none (DRC 3 of 3, LVS 11 of 11); the stricter antenna deck finds no gate over the ratio either | same; `make check-antenna-strict` |
+| Partition static IR drop | 0.6% at full load (the partition's share of the specification's 2% at 1.25 x full load, which is 1.6% at full load) | 0.318% on VSS (3.81 mV), 0.059% on VDD (0.71 mV), with the decoder iterating | same |
+| Partition power, decoder iterating | (a part of full load) | 57.78 mW at the typical corner, of which the Clock group 7.05 mW | same |
+| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 4.3% and one satellite 27.0% of the 125.39 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-14` and `ldpc_dec-final-10` |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
-| Partition utilization | 56% | outline at 56% of the frozen netlist; 58.3% placed, 70.9% routed with clock tree, hold buffers and diodes | `ldpc_dec-place-7`, `ldpc_dec-final-7` |
+| Partition utilization | 56% | outline at 56% of the frozen netlist; rows of the full band 66.5%, columns 55.6% and 63.0% placed; 334,414 um2 of standard cells routed with clock tree, hold buffers and diodes | `make check-region-util`, `make cell-kinds` on `ldpc_dec-final-10` |
 | Partition shape | 1.6:1 | 1,403.52 x 876.96 um die (1.600:1) | `make check-region-util` |
 | Channels between partitions | at most 30 um | 29.76 um | `make check-region-util` |
-| Flops behind clock gates | at least 90% | 98.1% of 17,681 (synthesized netlists of this build) | `make check-gated-flops` |
-| Cells | about 72,000 | 56,813 synthesized cells (top 17,821, partition 9,748 x 4); 91,423 standard cells placed and routed (top 28,875, partition 15,637 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-12` and `ldpc_dec-final-7` |
-| Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | CI, `signoff --only coverage` |
-| Top coverage | 90% of lines and branches | 98.9% of lines, 97.1% of branches (both levels' RTL) | release run of `henan_rx-final-12` (built at bbe2182), clean checkout of 63a6d78 (`runs/closure-7.rst`); CI, `signoff --only coverage` |
-| Top setup and hold | no violation | setup +0.404 ns and hold +0.083 ns in sign-off's slack check (60 of 60 items, every mode and corner); the flow's extraction reads +0.172 / +0.052 ns and flat timing +0.172 / +0.036 ns | release run of `henan_rx-final-12` (built at bbe2182), clean checkout of 63a6d78 (`runs/closure-7.rst`); the whole run with `--record` from a clean checkout of ace32e2 gave the same figures |
+| Flops behind clock gates | at least 90% | 98.1% of 17,664 (synthesized netlists of this build) | `make check-gated-flops` |
+| Cells | about 72,000 | 56,700 synthesized cells (top 17,708, partition 9,748 x 4); 86,096 standard cells placed and routed (top 27,712, partition 14,596 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-14` and `ldpc_dec-final-10` |
+| Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | whole `signoff run --record` on `ldpc_dec-final-10` (built at 4bfca27), clean checkout of e1aca03; CI, `signoff --only coverage` |
+| Top coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches (both levels' RTL) | whole `signoff run --record` on `henan_rx-final-14` (built at 39ce6ce), clean checkout of 39ce6ce; CI, `signoff --only coverage` |
+| Top setup and hold | no violation | setup +0.538 ns and hold +0.039 ns in sign-off's slack check (60 of 60 items, every mode and corner); the flow's extraction reads +0.295 / +0.035 ns and flat timing +0.295 / +0.018 ns | whole `signoff run --record` on `henan_rx-final-14` (built at 39ce6ce), clean checkout of 39ce6ce |
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
-| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna check reads the partition's antenna figures; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-9`, `henan_rx-eco-11`, `henan_rx-loads-9`, `henan_rx-antenna-3`, same run |
-| Top DRC, LVS, antennas | none | none; DRC (3 of 3) and LVS (11 of 11) passed; the stricter antenna deck finds no gate over the ratio | same; `make check-antenna-strict` on `henan_rx-final-12` |
-| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 8.94 mV on VDD (0.745%) and 9.29 mV on VSS (0.774%), fed at the taps where they meet the die edge, 280.9 mW; with the partition's drop added, 0.80% / 1.00% at full load, 1.01% / 1.25% at 1.25 x against 2%; release 1.0 read 0.84% / 0.86% fed on the straps behind the taps | same |
-| Top port-register skew | within 0.5 ns of the mean (with macros); `apb_pclk` within 0.6 ns | `clk` 0.183 ns, `apb_pclk` 0.498 ns, `jtag_tck` 0.296 ns at the slow corner; clock slew 90.6 ps; clock checks 27 of 27 items | same |
+| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna check reads the partition's antenna figures; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-12`, `henan_rx-eco-13`, `henan_rx-shift-hold-3`, `henan_rx-port-hold-1`, `henan_rx-loads-12`, `henan_rx-antenna-6`, same run |
+| Top DRC, LVS, antennas | none | none; DRC (3 of 3) and LVS (11 of 11) passed; the stricter antenna deck finds no gate over the ratio | same; `make check-antenna-strict` on `henan_rx-final-14` |
+| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 7.60 mV on VDD (0.634%) and 7.88 mV on VSS (0.657%), fed at the taps where they meet the die edge, 244.76 mW; with the partition's drop added (0.059% / 0.318%), 0.69% / 0.97% at full load, 0.87% / 1.22% at 1.25 x against 2%; the taps' current at 1.25 x full load is at most 28.5% of the LEF's density limits (TopMetal2 at a VSS tap) | same; `make check-tap-current` |
+| Top port-register skew | within 0.5 ns of the mean (with macros); `apb_pclk` within 0.6 ns | `clk` 0.223 ns, `apb_pclk` 0.512 ns, `jtag_tck` 0.335 ns at the slow corner; every `clk` register in shift mode 0.937 ns (bar 1.5); clock slew 83.9 ps; clock checks 27 of 27 items | same |
 | Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass | same |
-| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.172 ns (function, slow), worst hold +0.036 ns (fast, the same in every mode) | `make check-flat-timing` on `henan_rx-final-12` with the release runs' parasitics (`runs/closure-7.rst`) |
-| Skew across the hierarchy | within the check's 0.10 ns of mean skew | -0.060 ns slow and -0.088 ns fast at worst (both on `u_dec1`'s outputs); every crossing pair meets setup and hold (hold +0.550 ns slow, +0.153 ns fast); mean insertion over the register clock pins 7.093 / 2.955 ns at the top (sign-off's clock check reads 7.095 / 2.956 ns), 7.125 to 7.149 / 2.985 to 2.995 ns in the partitions | `make check-skew` on `henan_rx-final-12` (`runs/closure-7.rst`) |
-| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-12` and `ldpc_dec-final-7` |
-| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,681 of 17,681 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-7` and `henan_rx-final-12` |
+| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.295 ns (function, slow), worst hold +0.018 ns (fast, `u_dec0/sts_busy` into `u_dispatcher.busy_q[0]`, the same in every mode); `henan_rx-final-13` missed by 0.019 ns at `m_axis_tdata[4]`, and every `m_axis_tdata` bit now holds by at least +0.254 ns (slow) and +0.083 ns (fast) | `make check-flat-timing` on `henan_rx-final-14` with the sign-off run's parasitics (`runs/closure-10.rst`) |
+| Skew across the hierarchy | within the check's 0.10 ns of mean skew | -0.047 ns slow (`u_dec1` inputs) and +0.056 ns fast (`u_dec2` outputs) at worst; every crossing pair meets setup and hold (hold +0.305 ns slow, +0.018 ns fast); mean insertion over the register clock pins 2.935 / 1.258 ns at the top, 3.375 to 3.378 / 1.445 to 1.448 ns in the partitions | `make check-skew` on `henan_rx-final-14` |
+| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-14` and `ldpc_dec-final-10` |
+| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,664 of 17,664 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-10` and `henan_rx-final-14` |
 
+Release 1.1's figures for the same targets are in this README as of
+`63a6d78` (its release run) and in `runs/closure-7.rst`.
 Release 1.2's aims for the partition, on `ldpc_dec-final-9` (sign-off's
 whole run with `--record` from a clean checkout of `ac1ac8b`, `make
-clock-latency` and `make cell-kinds`; `runs/closure-8.rst`); the table
-above stays release 1.1's until the top is rebuilt:
+clock-latency` and `make cell-kinds`; `runs/closure-8.rst`):
 
 | Aim | Release 1.1 (`ldpc_dec-final-7`) | Release 1.2 (`ldpc_dec-final-9`) |
 |---|---|---|
@@ -155,10 +157,10 @@ above stays release 1.1's until the top is rebuilt:
 Synthesized cell counts are every standard cell of the synthesized
 netlists, macros aside (sign-off's `synth_cells`). The plan counts logic
 cells, buffers and tie cells aside (sign-off's `logic_cells`): the
-partition has 9,742 against the plan's 14,000 and the top 17,815 against
-16,000, so the whole design, at 56,783, is below the planned 72,000. The
-tree, repair buffers, diodes and tie cells bring the routed design to
-91,423 standard cells. No logic was added
+partition has 9,742 against the plan's 14,000 and the top 17,702 against
+16,000 (`henan_rx-final-14`), so the whole design, at 56,670, is below the
+planned 72,000. The tree, repair buffers, diodes and tie cells bring the
+routed design to 86,096 standard cells. No logic was added
 to reach a size. `LANES` is 3 by the rule in the specification (section
 "Hypothesis lanes"), which brings the design nearest 72,000 cells.
 
@@ -180,14 +182,14 @@ Closed:
   decoder until the codeword's status word has left.
 - Partition bench: 11 runs pass, 99.5% of lines and 99.2% of branches;
   gate-level simulation of the synthesized and final netlists passes (22 of
-  22 on `ldpc_dec-final-7`).
+  22 on `ldpc_dec-final-10`).
 - Top bench: 12 runs pass, the pool run among them (bursts lost under long
   backpressure on `m_axis`, with an RTL assertion in every run that a word
   offered to a draining decoder is taken at once, and a generated guard
   case whose pilot must be lost inside decoder 0's 7-cycle guard, which
   catches mutant 93, design review R32). Gate-level simulation of the top
   passes from all four starts on both netlists (24 of 24 on
-  `henan_rx-final-12`).
+  `henan_rx-final-14`).
 - Both levels built by make with the post-route steps as scripted stages:
   release 1.0 (`runs/closure-2.rst`, `runs/closure-3.rst`) and release 1.1
   (`runs/closure-4.rst` to `runs/closure-7.rst`): the partition's port
@@ -200,16 +202,18 @@ Closed:
   rebuilt by make from an empty build folder, came out as
   `ldpc_dec-final-7` (same DEF, netlist and views; equal GDS).
 - Hand-off views of both levels (`make handoff`) and their read-back check
-  (`make handoff-check`) on `ldpc_dec-final-7` and `henan_rx-final-12`: 22
-  views read back in fresh sessions with no warning. Both LEFs carry
+  (`make handoff-check`) on `ldpc_dec-final-7` and `henan_rx-final-12`,
+  and again on `ldpc_dec-final-10` and `henan_rx-final-14`: 22 views read
+  back in fresh sessions with no warning. Both LEFs carry
   antenna figures on every signal pin that reaches a gate or a diffusion,
   and the top's twelve supply taps are LEF pins that meet the north and
   south edges (integration notes, sections "Antenna figures" and "Power").
 - Static IR drop and power at full load on both levels, with the partition's
-  power window on the decoder iterating (`runs/ir-1.rst`; release 1.1's
-  figures in the table, the top's current per tap from `make
-  check-tap-current`, which passes at 1.25 x full load with at most 33% of
-  the LEF's current density limits).
+  power window on the decoder iterating (`runs/ir-1.rst`; the head's
+  figures in the table, release 1.1's in `runs/closure-7.rst`; the top's
+  current per tap from `make check-tap-current`, which passes at 1.25 x
+  full load with at most 28.5% of the LEF's current density limits on
+  `henan_rx-final-14`, 33% in release 1.1).
 - Own checks on release 1.1 (`runs/closure-7.rst`): flat timing in every
   mode at both corners, skew across the hierarchy at both corners, scan
   shift through all 28 chains of the top and the partition's six, memory
@@ -218,7 +222,9 @@ Closed:
   channels, the stricter antenna check on both levels' GDS and the tap
   current check pass on `henan_rx-final-12` and `ldpc_dec-final-7`; each
   also fails on its bad input (`make checks-reject`).
-
+- Own checks on the head (`runs/closure-10.rst`): the same checks, and
+  the two-lane bench, pass on `henan_rx-final-14` and `ldpc_dec-final-10`
+  (table above).
 - Top-level RTL repairs (design review R39, R40; `runs/closure-9.rst`):
   the search holds the ring's write of a sample instead of dropping a
   job, and the ring SRAMs' `BIST_EN` falls one edge after a core reset
@@ -227,7 +233,15 @@ Closed:
   each frame) and a core reset in a BIST run; each fails on the RTL before
   the repairs and passes after, also with `LANES` = 2 (`make
   check-lanes`). The top's mutants check keeps release 1.1's three
-  survivors only.
+  survivors only. The top is laid out again on them as
+  `henan_rx-final-14` and signed off at its level.
+- Output-port hold across the hierarchy (design review R41,
+  `runs/closure-10.rst`): flat timing of `henan_rx-final-13` missed hold
+  by 0.019 ns at `m_axis_tdata[4]`, since it counts the output budgets
+  from a partition flop and the partitions' flops sit 0.43 ns (slow) after
+  the top's registers. The stage `henan_rx-port-hold` gives each output on
+  `clk` under that lateness a delay cell ahead of its port buffer (65
+  ports); flat timing passes on `henan_rx-final-14`.
 - Release 1.2's partition (`runs/closure-8.rst`): the flow's own clock
   tree builder, the root gate and reset synchronizer beside the clock pin,
   the `rst_n` exceptions narrowed to the asynchronous pins (design review
@@ -239,19 +253,6 @@ Closed:
   scan shift and MBIST on its final netlist pass.
 
 Open:
-- Flat timing misses on `henan_rx-final-13` (`make check-flat-timing`
-  with the sign-off runs' parasitics): hold -0.019 ns at the slow corner
-  (-0.017 ns fast) on the output path from `m_axis_tdata[4]`'s register,
-  in every mode, where sign-off's own slack check of the top, on the
-  partition's Liberty views, passes. Not traced yet.
-- The top's other own checks on `henan_rx-final-13`: memory BIST on both
-  final netlists, skew across the hierarchy at both corners (mean skew up
-  to -0.047 ns slow and +0.056 ns fast against 0.10; mean insertion at the
-  top 2.935 / 1.258 ns, in the partitions 3.375 to 3.378 / 1.445 to 1.448
-  ns), the tap current (1.9% of the limit) and region utilization pass.
-  Not run on it: scan shift (its top run takes over two hours), the three
-  power figures, the stricter antenna deck on the top's GDS, and the
-  hand-off views with their read-back.
 - The tree stage's lead (`clock_partition_lead`, -0.26 ns in
   `flow/levels/henan_rx.tcl`) was derived from release 1.1, whose long
   hold-back chain made routing slow the registers by 0.27 ns. Behind the
@@ -259,7 +260,12 @@ Open:
   `henan_rx-eco-13` the partition pins came 0.46 ns after the ECO's
   target, and the ECO moved the 225 top registers that face the
   partitions onto the partitions' port registers with 256 clock buffers
-  (`runs/closure-9.rst`). The lead is to be derived again from this build.
+  (`runs/closure-9.rst`). The partitions' flops still sit 0.43 ns (slow)
+  after the top's registers on `henan_rx-final-14`, which the port-hold
+  stage answers at the outputs. The lead is to be derived again (about
+  +0.3 ns on these figures, `runs/closure-10.rst`) and the top rebuilt
+  from its tree stage; that would also raise the top's insertion towards
+  the partitions' flops.
 - The ECO's shift rounds repair hold on the resizer's estimate and report
   a round that moves no cell on that estimate; the shift-hold stage after
   it now checks and mends hold on a fresh extraction
@@ -268,8 +274,8 @@ Open:
 - Release 1.2's aims for the top (mean insertion, tree cells, hold
   buffers by stage, clock power per window, the Liberty view's hold and
   clock-to-output at the ports) and its before-and-after table are not
-  judged on `henan_rx-final-13`; the integration notes' section "Clocks"
-  still describes release 1.1. Design review R35 (the chain in order
+  judged on `henan_rx-final-14`; the integration notes describe release
+  1.1 throughout. Design review R35 (the chain in order
   along one row with a diode at its first gate) is through a routed top
   now but not closed.
 - `make check-lanes` leaves out the pool run, whose guard case is timed
@@ -279,19 +285,26 @@ Open:
   stand together near the root; its SRAM pins took 460 hold buffers
   against 297 (the other kinds fell: shift 316 against 619, function 366
   against 442, input ports 97 against 111), not traced further.
-- The top bench's twelve runs take 272 s of CPU together (sign-off's
-  bench check on `henan_rx-final-13`) against the 40 s that sign-off's
+- The top bench's twelve runs take 259 s of CPU together (sign-off's
+  bench check on `henan_rx-final-14`) against the 40 s that sign-off's
   bench guidance asks for, since four of them carry a full burst, which
   lasts 11.84 ms on its carrier (`tb/pending`). The same length sets the
-  time of `make ci`, 60 minutes in the last landed CI run against the 20
+  time of `make ci`, 37 minutes in the last landed CI run against the 20
   that CI aims at (below).
 - Release 1.1's two levels were rebuilt from empty build folders one at a
   time (the partition from `4ef2f1d`, the top on the partition's rebuilt
   stages from `63a6d78`), not together in one run of `make signoff`.
-- Margins that pass but are small in release 1.1: the top's `apb_pclk`
-  port-register skew (0.498 ns against 0.6) at the slow corner, and hold at
-  the top (+0.052 ns at the flow's extraction beyond the 0.05 ns
-  uncertainty).
+- Margins that pass but are small on `henan_rx-final-14`: the top's
+  `apb_pclk` port-register skew (0.512 ns against 0.6) at the slow corner,
+  hold at the top (+0.039 ns in sign-off's slack check, +0.035 ns at the
+  flow's extraction, beyond the 0.05 ns uncertainty), and flat hold from
+  `u_dec0/sts_busy` into the dispatcher (+0.018 ns fast; release 1.1 read
+  +0.036 ns).
+- `duplicates` lists the session setup of the ECO's shift round
+  (`flow/top_eco_shift.tcl`) against `flow/top_eco_session.tcl`, and the
+  extraction and summary ends of the two hold stages against each other.
+  Folding either changes the inputs of stages of the signed-off top, so it
+  waits for the next top rebuild.
 
 ## Building and testing
 
@@ -310,7 +323,7 @@ which repeats the top bench's runs for each mutant. Other targets:
 | `make ldpc_dec-views` | the partition's LEF and one Liberty view per corner, from its placed database unless `ABSTRACT_STAGE` names another stage (`make ldpc_dec-handoff` writes them from the final one, which the routed top needs) |
 | `make ldpc_dec-route`, `ldpc_dec-eco`, `ldpc_dec-final` | partition routing, the post-route ECO in up to `ECO_ROUNDS` rounds, fill and GDS (the port diodes are placed at placement) |
 | `make ldpc_dec-handoff` | the partition's hand-off views: GDS, LEF, one Liberty view per corner, netlist, SPEF, SDC |
-| `make henan_rx-cts` ... `henan_rx-gds` | top clock tree, routing, ECO (`henan_rx-eco`), load repair (`henan_rx-loads`), finishing and GDS on the partition's views |
+| `make henan_rx-cts` ... `henan_rx-gds` | top clock tree, routing, ECO (`henan_rx-eco`), shift-mode hold on a fresh extraction (`henan_rx-shift-hold`), output-port hold against the partitions' flops (`henan_rx-port-hold`), load repair (`henan_rx-loads`), partition-edge diodes (`henan_rx-antenna`), finishing and GDS on the partition's views |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the project's own checks (hours; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a rebuild |
 | `make checks`, `make checks-reject` | the project's own checks, and each on its bad input |
 | `make handoff`, `make handoff-check` | hand-off views of both levels for chip integration (GDS, LEF, Liberty and SPEF per corner, netlist, resolved SDC per mode) under `build/handoff/`, and their read-back in fresh sessions |
