@@ -167,17 +167,65 @@ The bench's twelve runs took 259 s of CPU in the bench check.
    * - ``make cell-kinds``
      - every cell of both final databases has a kind (the script now counts the two hold stages' delay cells as hold buffers)
 
+Trial of the lead
+-----------------
+
+The lead (``clock_partition_lead``) sits in ``flow/levels/henan_rx.tcl``,
+which every stage of the top hashes, so a new value rebuilds the top from
+synthesis. To see what a new value gives, the stages from the tree on were
+built once more in a scratch build folder, from ``f75b42a`` with one line
+added to ``flow/top_cts.tcl`` ahead of its use, ``set
+clock_partition_lead 0.35``. Nothing of this trial is committed, and its
+database was not signed off. Figures are the flow's own, at the slow corner
+unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``henan_rx-final-14`` (lead -0.26 ns)
+     - trial (lead +0.35 ns)
+   * - tree stage: registers' mean, hold-back cells
+     - 3.085 ns, 3 cells (``henan_rx-cts-14``)
+     - 3.712 ns, 6 cells (0.987 ns)
+   * - ECO's first extraction: registers' mean
+     - 2.911 ns
+     - 3.611 ns
+   * - partition pins against the ECO's target
+     - 0.46 ns late; 225 facing registers delayed with 256 buffers
+     - 0.16 to 0.27 ns early, delayed with 2 or 3 buffers each; 84
+       buffers at facing registers
+   * - ECO rounds to no miss, function / shift
+     - 3 / 3
+     - 1 / 1
+   * - shift-hold and port-hold delay cells
+     - 1 and 65
+     - 0 and 8 (margins 0.039 / 0.041 ns)
+   * - final setup, hold slow / fast (function mode)
+     - +0.295, +0.147 / +0.035 ns
+     - +0.535, +0.055 / +0.042 ns
+   * - standard cells; clock tree (173 gates); hold buffers
+     - 27,712; 1,658; 930
+     - 27,394; 1,486; 809
+
+Routing made the registers 0.10 ns faster than the tree stage's estimate,
+not 0.17, so every pin came early. The latest pin (``u_dec2``) was 0.16 ns
+early, where the ECO needs 0.055 ns, so a lead near +0.25 ns would meet the
+target with the same margin and put the registers' mean near 3.5 ns at the
+slow corner. That is 0.55 ns above ``henan_rx-final-14``'s top registers,
+and at the partitions' flops (3.36 to 3.38 ns there), so the block's mean
+arrival would be one for both levels.
+
 Left open
 ---------
 
 - The tree stage's lead (``clock_partition_lead``, -0.26 ns) still leaves
-  the partition pins late: 0.46 ns after the ECO's target at its first
-  extraction (closure-9), and the partitions' flops 0.43 ns after the top's
-  registers at sign-off (slow). The port-hold stage mends the effect at the
-  ports; the lead itself needs the top rebuilt from the tree stage. On these
-  figures a lead of about +0.20 ns would have put the pins on the target,
-  and since the ECO can only delay them, the next build wants them some
-  0.1 ns early, a lead near +0.3 ns. This is not tried here.
+  the partitions' flops 0.43 ns after the top's registers at sign-off
+  (slow). The port-hold stage mends the effect at the ports. The trial
+  above puts the new lead near +0.25 ns; it goes into
+  ``flow/levels/henan_rx.tcl`` with the next rebuild of the top from
+  synthesis, together with its sign-off and own checks, which did not fit
+  in this build.
 - ``duplicates`` lists the ECO's shift round (``flow/top_eco_shift.tcl``)
   against ``flow/top_eco_session.tcl``, and the ends of the two hold stages
   (extraction and summary) against each other. Folding either changes the

@@ -262,10 +262,15 @@ Open:
   partitions onto the partitions' port registers with 256 clock buffers
   (`runs/closure-9.rst`). The partitions' flops still sit 0.43 ns (slow)
   after the top's registers on `henan_rx-final-14`, which the port-hold
-  stage answers at the outputs. The lead is to be derived again (about
-  +0.3 ns on these figures, `runs/closure-10.rst`) and the top rebuilt
-  from its tree stage; that would also raise the top's insertion towards
-  the partitions' flops.
+  stage answers at the outputs. A trial of the stages from the tree on,
+  with the lead at +0.35 ns and nothing of it committed or signed off
+  (`runs/closure-10.rst`), needed 84 clock buffers at facing registers
+  instead of 256, one ECO round instead of three and 8 port-hold cells
+  instead of 65, and ended at setup +0.535 ns and hold +0.055 / +0.042 ns
+  at the flow's extraction, with the top's registers' mean at 3.61 ns. It
+  puts the lead near +0.25 ns, which goes into `flow/levels/henan_rx.tcl`
+  with the next rebuild of the top from synthesis (every top stage hashes
+  that file).
 - The ECO's shift rounds repair hold on the resizer's estimate and report
   a round that moves no cell on that estimate; the shift-hold stage after
   it now checks and mends hold on a fresh extraction
