@@ -25,15 +25,11 @@ if {![grt::have_routes]} {
 read_corner_spef $::env(SPEF)
 
 # Delay cells ahead of the given pins ({name pin} dict, master per name),
-# placed, routed with the antenna margin and written as the stage. Returns
-# {diodes markers antenna_rounds antenna_nets margin_nets}.
+# placed and routed with the antenna margin. Returns the route's figures as
+# a dict in the order of the stage summaries.
 proc insert_delay_cells {pins masters_by_name prefix} {
     global stage_dir top
-    set markers 0
-    set antenna_rounds 0
-    set antenna_nets 0
-    set margin_nets 0
-    set diodes 0
+    set route {eco_diodes 0 drc_markers 0 antenna_rounds 0 antenna_nets 0 antenna_nets_within_margin 0}
     if {[dict size $pins]} {
         set masters [placed_masters]
         global_route -start_incremental -allow_congestion
@@ -43,7 +39,7 @@ proc insert_delay_cells {pins masters_by_name prefix} {
                 -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
             incr index
         }
-        set diodes [diodes_for_new_cells $masters]
+        dict set route eco_diodes [diodes_for_new_cells $masters]
         legalize_changed $masters
         check_placement -verbose
         global_route -end_incremental -allow_congestion
@@ -54,6 +50,31 @@ proc insert_delay_cells {pins masters_by_name prefix} {
             write_db $stage_dir/${top}_rejected.odb
             error "$prefix route left $markers markers and $antenna_nets antenna nets"
         }
+        dict set route drc_markers $markers
+        dict set route antenna_rounds $antenna_rounds
+        dict set route antenna_nets $antenna_nets
+        dict set route antenna_nets_within_margin $margin_nets
     }
-    return [list $diodes $markers $antenna_rounds $antenna_nets $margin_nets]
+    return $route
+}
+
+# Writes the stage, then, if cells were added, extracts it into NAME.spef
+# and reads that back (extraction rewrites the wires that it reads, so the
+# stage is written first). Returns the timing figures that follow.
+proc write_and_extract {changed name} {
+    global stage_dir top
+    write_stage $top
+    if {$changed} {
+        extract_spef $stage_dir/$name.spef
+        read_corner_spef $stage_dir/$name.spef
+    }
+    return [report_corner_timing $stage_dir/timing.rpt]
+}
+
+# The route's figures and the misses left, the last lines of a summary
+proc write_route_figures {channel route after_figures} {
+    dict for {key value} $route {
+        puts $channel "$key $value"
+    }
+    puts $channel "misses [timing_misses $after_figures]"
 }

@@ -77,6 +77,13 @@ proc port_slacks {port corner} {
     return $found
 }
 
+# The hold slack (ns) that a port needs at one corner, from port_slacks:
+# the partitions' lateness on the core clock, else none
+proc port_margin {slacks corner} {
+    global clock_port lateness
+    return [expr {[dict get $slacks clock] eq $clock_port ? [dict get $lateness $corner] : 0.0}]
+}
+
 # The input pin of the cell that drives a port
 proc port_buffer_pin {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
@@ -103,7 +110,6 @@ set port_masters {}
 set left {}
 foreach port [all_outputs] {
     set name [get_full_name $port]
-    set need 0.0
     set setup 1e9
     set margins {}
     foreach corner {slow fast} {
@@ -111,8 +117,7 @@ foreach port [all_outputs] {
         if {![dict size $slacks]} {
             continue
         }
-        set margin [expr {[dict get $slacks clock] eq $clock_port ? [dict get $lateness $corner] : 0.0}]
-        dict set margins $corner [expr {$margin - [dict get $slacks min]}]
+        dict set margins $corner [expr {[port_margin $slacks $corner] - [dict get $slacks min]}]
         set setup [expr {min($setup, [dict get $slacks max])}]
     }
     if {![dict size $margins] || [tcl::mathfunc::max {*}[dict values $margins]] <= 0.0} {
@@ -141,16 +146,8 @@ foreach port [all_outputs] {
     dict set port_masters $name $chosen
 }
 
-lassign [insert_delay_cells $port_pins $port_masters port_hold_delay] \
-    eco_diodes markers antenna_rounds antenna_nets margin_nets
-
-# Extraction rewrites the wires that it reads, so the stage is written first
-write_stage $top
-if {[dict size $port_pins]} {
-    extract_spef $stage_dir/port_hold.spef
-    read_corner_spef $stage_dir/port_hold.spef
-}
-set after_figures [report_corner_timing $stage_dir/timing.rpt]
+set route [insert_delay_cells $port_pins $port_masters port_hold_delay]
+set after_figures [write_and_extract [dict size $port_pins] port_hold]
 
 # Ports still under their margin on the new extraction
 set short {}
@@ -161,7 +158,7 @@ foreach port [all_outputs] {
         if {![dict size $slacks]} {
             continue
         }
-        set margin [expr {[dict get $slacks clock] eq $clock_port ? [dict get $lateness $corner] : 0.0}]
+        set margin [port_margin $slacks $corner]
         if {[dict get $slacks min] < $margin} {
             lappend short [format "%s %s hold %.3f ns against %.3f ns" $name $corner [dict get $slacks min] $margin]
         }
@@ -186,11 +183,6 @@ puts $summary "ports_short [llength $short]"
 foreach line $short {
     puts $summary "  $line"
 }
-puts $summary "eco_diodes $eco_diodes"
-puts $summary "drc_markers $markers"
-puts $summary "antenna_rounds $antenna_rounds"
-puts $summary "antenna_nets $antenna_nets"
-puts $summary "antenna_nets_within_margin $margin_nets"
-puts $summary "misses [timing_misses $after_figures]"
+write_route_figures $summary $route $after_figures
 close $summary
 puts [exec cat $stage_dir/summary.rpt]

@@ -20,16 +20,8 @@ foreach corner {slow fast} {
 }
 
 set delay_masters [dict map {name pin} $late_pins {string cat sg13g2_dlygate4sd1_1}]
-lassign [insert_delay_cells $late_pins $delay_masters shift_hold_delay] \
-    eco_diodes markers antenna_rounds antenna_nets margin_nets
-
-# Extraction rewrites the wires that it reads, so the stage is written first
-write_stage $top
-if {[dict size $late_pins]} {
-    extract_spef $stage_dir/shift_hold.spef
-    read_corner_spef $stage_dir/shift_hold.spef
-}
-set after_figures [report_corner_timing $stage_dir/timing.rpt]
+set route [insert_delay_cells $late_pins $delay_masters shift_hold_delay]
+set after_figures [write_and_extract [dict size $late_pins] shift_hold]
 
 set summary [open $stage_dir/summary.rpt w]
 write_corner_figures $summary "shift, extracted, before" $before_figures
@@ -38,11 +30,6 @@ puts $summary "hold_delay_cells [dict size $late_pins]"
 dict for {name pin} $late_pins {
     puts $summary "  $name"
 }
-puts $summary "eco_diodes $eco_diodes"
-puts $summary "drc_markers $markers"
-puts $summary "antenna_rounds $antenna_rounds"
-puts $summary "antenna_nets $antenna_nets"
-puts $summary "antenna_nets_within_margin $margin_nets"
-puts $summary "misses [timing_misses $after_figures]"
+write_route_figures $summary $route $after_figures
 close $summary
 puts [exec cat $stage_dir/summary.rpt]
