@@ -175,9 +175,11 @@ which every stage of the top hashes, so a new value rebuilds the top from
 synthesis. To see what a new value gives, the stages from the tree on were
 built once more in a scratch build folder, from ``f75b42a`` with one line
 added to ``flow/top_cts.tcl`` ahead of its use, ``set
-clock_partition_lead 0.35``. Nothing of this trial is committed, and its
-database was not signed off. Figures are the flow's own, at the slow corner
-unless named:
+clock_partition_lead 0.35``, as ``henan_rx-cts-15t`` to
+``henan_rx-final-15t`` (``runs/runs.csv``, where the commit column gives
+``f75b42a`` without that line). Nothing else of this trial is committed,
+and its database was not signed off. Figures are the flow's own, at the
+slow corner unless named:
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +229,13 @@ Left open
   synthesis, together with its sign-off and own checks, which did not fit
   in this build.
 - ``duplicates`` lists the ECO's shift round (``flow/top_eco_shift.tcl``)
-  against ``flow/top_eco_session.tcl``, and the ends of the two hold stages
-  (extraction and summary) against each other. Folding either changes the
-  inputs of stages that this build signed off.
+  against ``flow/top_eco_session.tcl``. Folding it changes the ECO's
+  inputs, so it waits for the next top rebuild.
+
+Afterwards the two hold stages' ends (write, extraction, summary) were
+made one set of procedures in ``flow/top_eco_session.tcl`` (``b43e2e8``).
+Built again from ``henan_rx-eco-13`` in a scratch build folder
+(``henan_rx-shift-hold-5`` to ``henan_rx-final-16``), the shift-hold and
+port-hold summaries and the final DEF and netlist came out
+the same byte for byte, and the GDS differed only in its date fields, so
+``henan_rx-final-14`` and its sign-off stand for that commit too.

@@ -145,3 +145,16 @@ henan_rx-port-hold-1,2026-12-28,39ce6ce,henan_rx,port_hold,0.293,0.000,0.035,,0,
 henan_rx-loads-12,2026-12-28,39ce6ce,henan_rx,loads,0.293,0.000,0.035,,0,,
 henan_rx-antenna-6,2026-12-28,39ce6ce,henan_rx,antenna,0.295,0.000,0.035,,0,,
 henan_rx-final-14,2026-12-28,39ce6ce,henan_rx,final,0.295,0.000,0.035,,0,,
+henan_rx-cts-15t,2026-12-28,f75b42a,henan_rx,cts,1.273,0.000,-0.041,,,,
+henan_rx-route-13t,2026-12-28,f75b42a,henan_rx,route,0.747,,-0.029,0,0,,
+henan_rx-eco-14t,2026-12-28,f75b42a,henan_rx,eco,0.542,0.000,0.011,,0,,
+henan_rx-shift-hold-4t,2026-12-28,f75b42a,henan_rx,shift_hold,1.557,0.000,0.042,,0,,
+henan_rx-port-hold-2t,2026-12-28,f75b42a,henan_rx,port_hold,0.536,0.000,0.041,,0,,
+henan_rx-loads-13t,2026-12-28,f75b42a,henan_rx,loads,0.536,0.000,0.041,,0,,
+henan_rx-antenna-7t,2026-12-28,f75b42a,henan_rx,antenna,0.535,0.000,0.042,,0,,
+henan_rx-final-15t,2026-12-28,f75b42a,henan_rx,final,0.535,0.000,0.042,,0,,
+henan_rx-shift-hold-5,2026-12-28,b43e2e8,henan_rx,shift_hold,1.606,0.000,0.015,,0,,
+henan_rx-port-hold-3,2026-12-28,b43e2e8,henan_rx,port_hold,0.293,0.000,0.035,,0,,
+henan_rx-loads-14,2026-12-28,b43e2e8,henan_rx,loads,0.293,0.000,0.035,,0,,
+henan_rx-antenna-8,2026-12-28,b43e2e8,henan_rx,antenna,0.295,0.000,0.035,,0,,
+henan_rx-final-16,2026-12-28,b43e2e8,henan_rx,final,0.295,0.000,0.035,,0,,

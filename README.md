@@ -23,7 +23,8 @@ holds the outputs on `clk` against the partitions' flops (R41,
 `runs/closure-10.rst`). The table below gives that layout's figures.
 
 - `henan_rx-final-14` (built by make, its stages up to the ECO at
-  `0005942`, shift hold and the new port-hold stage on at `39ce6ce`), on
+  `0005942`, shift hold and the new port-hold stage on at `39ce6ce`, and
+  rebuilt from the ECO at `b43e2e8` with the same DEF and netlist), on
   `ldpc_dec-final-10`: **SIGNOFF PASS**, 30 checks, in the whole run
   with `--record` from a clean checkout of `39ce6ce`, which renewed
   `runs/signoff.csv`: setup +0.538 ns, hold +0.039 ns (every mode and
@@ -262,9 +263,9 @@ Open:
   partitions onto the partitions' port registers with 256 clock buffers
   (`runs/closure-9.rst`). The partitions' flops still sit 0.43 ns (slow)
   after the top's registers on `henan_rx-final-14`, which the port-hold
-  stage answers at the outputs. A trial of the stages from the tree on,
-  with the lead at +0.35 ns and nothing of it committed or signed off
-  (`runs/closure-10.rst`), needed 84 clock buffers at facing registers
+  stage answers at the outputs. A trial of the stages from the tree on
+  (`henan_rx-cts-15t` to `henan_rx-final-15t`), with the lead at +0.35 ns
+  and nothing of it committed or signed off (`runs/closure-10.rst`), needed 84 clock buffers at facing registers
   instead of 256, one ECO round instead of three and 8 port-hold cells
   instead of 65, and ended at setup +0.535 ns and hold +0.055 / +0.042 ns
   at the flow's extraction, with the top's registers' mean at 3.61 ns. It
@@ -306,10 +307,10 @@ Open:
   `u_dec0/sts_busy` into the dispatcher (+0.018 ns fast; release 1.1 read
   +0.036 ns).
 - `duplicates` lists the session setup of the ECO's shift round
-  (`flow/top_eco_shift.tcl`) against `flow/top_eco_session.tcl`, and the
-  extraction and summary ends of the two hold stages against each other.
-  Folding either changes the inputs of stages of the signed-off top, so it
-  waits for the next top rebuild.
+  (`flow/top_eco_shift.tcl`) against `flow/top_eco_session.tcl`. Folding
+  it changes the ECO's inputs, so it waits for the next top rebuild. (The
+  two hold stages' ends were folded at `b43e2e8`; a rebuild from the ECO
+  gave the same DEF and netlist, byte for byte.)
 
 ## Building and testing
 
