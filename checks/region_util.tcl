@@ -50,7 +50,8 @@ if {$::env(LEVEL) eq "ldpc_dec"} {
     shape "shape" [box_um [$block getDieArea]]
 
     # Regions from the strips: the band below them, and the columns and
-    # slivers in the gaps between them and beside them
+    # slivers in the gaps between them and beside them; a gap narrower
+    # than two halos holds no rows and is no region
     set strips [insts_of $macro_masters]
     if {[llength $strips] == 0} {
         error "no instance of $macro_masters"
@@ -68,7 +69,7 @@ if {$::env(LEVEL) eq "ldpc_dec"} {
     set columns 0
     foreach span [lsort -real -index 0 $spans] {
         lassign $span x0 x1
-        if {$x0 - $left > 1.0} {
+        if {$x0 - $left > 2 * $macro_halo} {
             if {$left == $core_x0} {
                 lappend regions [list "sliver west" $left $strip_bottom $x0 $core_y1]
             } else {
@@ -77,7 +78,7 @@ if {$::env(LEVEL) eq "ldpc_dec"} {
         }
         set left [expr {max($left, $x1)}]
     }
-    if {$core_x1 - $left > 1.0} {
+    if {$core_x1 - $left > 2 * $macro_halo} {
         lappend regions [list "sliver east" $left $strip_bottom $core_x1 $core_y1]
     }
     if {[lsearch -glob -index 0 $regions sliver*] < 0} {

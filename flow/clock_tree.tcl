@@ -29,6 +29,7 @@ proc tree_point {iterm} {
 # in dbu: a net with sinks in both must cross under the middle strip. A
 # level without such columns sets tree_column_edges to an empty list.
 proc tree_columns {} {
+    global macro_halo
     set spans {}
     set strip_bottom [[[block] getCoreArea] yMax]
     foreach inst [macro_insts] {
@@ -41,7 +42,8 @@ proc tree_columns {} {
     for {set index 1} {$index < [llength $spans]} {incr index} {
         set left [lindex $spans [expr {$index - 1}] 1]
         set right [lindex $spans $index 0]
-        if {$right - $left > [dbu 1.0]} {
+        # a gap of two halos or less holds no rows: macros back to back
+        if {$right - $left > [dbu [expr {2 * $macro_halo}]]} {
             lappend edges $left $right
         }
     }

@@ -62,7 +62,8 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Strips: every macro stands turned by 90 degrees, flush with the north edge
-# of the core. The columns share the width that macros and slivers leave.
+# of the core. Two macros side by side stand macro_gap apart. The columns
+# share the width that macros, gaps and slivers leave.
 proc macro_of {master_name rank} {
     set found {}
     foreach inst [macro_insts] {
@@ -79,15 +80,21 @@ proc macro_of {master_name rank} {
 
 set macros_width 0.0
 set columns 0
+set gaps 0
+set previous column
 foreach strip $strips {
     if {[lindex $strip 0] eq "column"} {
         incr columns
     } else {
         set master [[ord::get_db] findMaster [lindex $strip 1]]
         set macros_width [expr {$macros_width + [um [$master getHeight]]}]
+        if {$previous eq "macro"} {
+            incr gaps
+        }
     }
+    set previous [lindex $strip 0]
 }
-set column_width [expr {($core_width - $macros_width - 2 * $sliver_width) / $columns}]
+set column_width [expr {($core_width - $macros_width - $gaps * $macro_gap - 2 * $sliver_width) / $columns}]
 set column_width [expr {floor($column_width / 0.005) * 0.005}]
 if {$column_width < 2 * $macro_halo} {
     error "strips need [format %.1f $macros_width] um of a [format %.1f $core_width] um core"
@@ -98,11 +105,17 @@ set orientation {east R90 west R270}
 set x [expr {$margin_x + $sliver_width}]
 set core_top [expr {$margin_y + $core_height}]
 set placed_macros {}
+set previous column
 foreach strip $strips {
     if {[lindex $strip 0] eq "column"} {
         set x [expr {$x + $column_width}]
+        set previous column
         continue
     }
+    if {$previous eq "macro"} {
+        set x [expr {$x + $macro_gap}]
+    }
+    set previous macro
     lassign $strip kind master_name rank face
     set inst [macro_of $master_name $rank]
     set master [$inst getMaster]
@@ -344,6 +357,7 @@ puts $report [format "core                    %.2f x %.2f um (%.0f um2)" $core_w
     [expr {$core_width * $core_height}]]
 puts $report [format "columns                 %.2f um each" $column_width]
 puts $report [format "slivers                 %.2f um each" $sliver_width]
+puts $report [format "gaps between macros     %.2f um, %d" $macro_gap $gaps]
 puts $report [format "pin registers           %d placed beside their SRAM pins" $pin_register_count]
 foreach name $clock_pin_cells {
     lassign [[[block] findInst $name] getLocation] x y

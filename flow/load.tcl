@@ -188,7 +188,8 @@ proc buffer_crossings {signal_cell clock_cell {with_clocks 1}} {
     for {set index 1} {$index < [llength $spans]} {incr index} {
         set left [lindex $spans [expr {$index - 1}] 1]
         set right [lindex $spans $index 0]
-        if {$right - $left > [dbu 1.0]} {
+        # a gap of two halos or less holds no rows: macros back to back
+        if {$right - $left > [dbu [expr {2 * $macro_halo}]]} {
             lappend columns [list $left $right]
         }
     }

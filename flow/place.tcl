@@ -317,7 +317,8 @@ set routed_tns [sta::total_negative_slack -max]
 
 # Density of each region: the band below the strips, and the columns and
 # slivers between and beside them. A region's capacity is the area of its
-# rows, so halos don't count.
+# rows, so halos don't count; a gap narrower than two halos holds no rows
+# and is no region.
 proc region_density {x0 y0 x1 y1} {
     set capacity 0.0
     foreach row [[block] getRows] {
@@ -360,12 +361,12 @@ set left $core_x0
 set gaps {}
 foreach span $spans {
     lassign $span x0 x1
-    if {$x0 - $left > 1.0} {
+    if {$x0 - $left > 2 * $macro_halo} {
         lappend gaps [list $left $x0]
     }
     set left [expr {max($left, $x1)}]
 }
-if {$core_x1 - $left > 1.0} {
+if {$core_x1 - $left > 2 * $macro_halo} {
     lappend gaps [list $left $core_x1]
 }
 set column 0

@@ -59,17 +59,26 @@ east and R270 to the west.
    Instance                         Orientation   Pins face        x (um)
    ================================ ============= ================ =====================
    ``u_post_mem.u_bank0.u_macro``   R90           east, column 1   0 to 219.77
-   column 1                                                        219.77 to 399.19
-   ``u_post_mem.u_bank1.u_macro``   R270          west, column 1   399.19 to 618.96
-   ``u_post_mem.u_bank2.u_macro``   R90           east, column 2   618.96 to 838.73
-   column 2                                                        838.73 to 1,018.14
+   column 1                                                        219.77 to 398.23
+   ``u_post_mem.u_bank1.u_macro``   R270          west, column 1   398.23 to 618.00
+   ``u_post_mem.u_bank2.u_macro``   R90           east, column 2   619.91 to 839.68
+   column 2                                                        839.68 to 1,018.14
    ``u_rec_mem.u_bank.u_macro``     R270          west, column 2   1,018.14 to 1,403.51
    ================================ ============= ================ =====================
 
-The two columns share the width that the strips leave,
-(1,403.52 - 1,044.68) / 2 = 179.42 um each. The outer strips have no pins
-on their backs, so they stand flush with the west and east edges and leave
-no slivers. The central pair stands back to back. The band below the strips
+The central pair stands back to back with a gap (``macro_gap``, 1.92 um,
+1.91 um on the database grid) between them. Each SRAM's NWell reaches its
+outline and its Metal2 comes to 0.03 um of it, so two SRAMs that abut
+break the kit's rules NW.b (NWell space, 0.62 um) and M2.b (Metal2 space,
+0.21 um). The gap also clears NW.b1 (1.8 um between NWells of different
+nets). Sign-off's DRC takes the SRAMs as black boxes and does not judge one
+against the other, so ``make check-macro-edges-drc`` runs the kit's decks,
+main and extra rules, in windows around every macro outline of both levels.
+
+The two columns share the width that the strips and the gap leave,
+(1,403.52 - 1,044.68 - 1.92) / 2 = 178.46 um each. The outer strips have no
+pins on their backs, so they stand flush with the west and east edges and
+leave no slivers. The band below the strips
 is 869.40 - 685.49 = 183.91 um tall.
 
 Every macro has a 10 um halo on all sides, in which no row is left, so the

@@ -34,6 +34,11 @@ set strips {
     {macro RM_IHPSG13_2P_1024x32_c2_bm_bist 0 west}
 }
 set sliver_width 0.0
+# Macros that stand back to back keep this gap. The SRAMs' NWell reaches
+# their outline and their Metal2 comes 0.03 um within it, so abutted they
+# break NW.b (0.62 um) and M2.b (0.21 um). The gap also clears NW.b1
+# (1.8 um between NWells of different nets) and is four Metal2 pitches.
+set macro_gap 1.92
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 # the cells that stand in the first row beside the clock pin
 set clock_pin_cells {u_gate_root.u_cell {u_reset_sync.stage1$_DFF_PN0_} {u_reset_sync.stage2$_DFF_PN0_}}
