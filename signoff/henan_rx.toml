@@ -158,3 +158,8 @@ sources.VDD = [["TopMetal2", 7.38, 5.5], ["TopMetal2", 1440.66, 5.5], ["TopMetal
                ["TopMetal2", 7.38, 2209.58], ["TopMetal2", 1440.66, 2209.58], ["TopMetal2", 2873.94, 2209.58]]
 sources.VSS = [["TopMetal2", 22.38, 5.5], ["TopMetal2", 1455.66, 5.5], ["TopMetal2", 2888.94, 5.5],
                ["TopMetal2", 22.38, 2209.58], ["TopMetal2", 1455.66, 2209.58], ["TopMetal2", 2888.94, 2209.58]]
+
+# DRC: the kit's extra rules run at a release too. A release of a design
+# of this size leaves them out unless told.
+[decks]
+extra_rules = true

@@ -95,3 +95,8 @@ power_window = "busy"
 workload = "test=$power_test"
 from_ns = "${power_window}_from_ns"
 to_ns = "${power_window}_to_ns"
+
+# DRC: the kit's extra rules run at a release too. A release of a design
+# of this size leaves them out unless told.
+[decks]
+extra_rules = true
