@@ -562,3 +562,18 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        stays open (README, Status).
      - ``make check-flat-timing``; the stage's summary
        (``ports_short``), runs/closure-10.rst
+   * - R42
+     - The kit's decks found NW.b (NWell space, 0.62 um) and M2.b (Metal2
+       space, 0.21 um) along the shared edge of the partition's two central
+       SRAMs, which stood back to back with no gap, in the partition's GDS
+       and in each partition copy at the top. Each SRAM's NWell reaches its
+       outline and its Metal2 comes to 0.03 um of it. Sign-off's DRC
+       passed, since it takes the kit's SRAMs as black boxes and does not
+       judge one against another.
+     - high
+     - The two SRAMs stand ``macro_gap`` (1.92 um) apart, which also clears
+       NW.b1 (1.8 um between NWells of different nets); the columns beside
+       them give up the width. A project check runs the kit's main and
+       extra rules in windows around every macro outline of both levels.
+     - ``make check-macro-edges-drc`` and its bad input (two of the SRAMs
+       abutted), runs/closure-11.rst

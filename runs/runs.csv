@@ -158,3 +158,9 @@ henan_rx-port-hold-3,2026-12-28,b43e2e8,henan_rx,port_hold,0.293,0.000,0.035,,0,
 henan_rx-loads-14,2026-12-28,b43e2e8,henan_rx,loads,0.293,0.000,0.035,,0,,
 henan_rx-antenna-8,2026-12-28,b43e2e8,henan_rx,antenna,0.295,0.000,0.035,,0,,
 henan_rx-final-16,2026-12-28,b43e2e8,henan_rx,final,0.295,0.000,0.035,,0,,
+ldpc_dec-place-10,2026-12-28,07d90b7,ldpc_dec,place,0.629,0.000,-0.658,0,,294096,58.3
+ldpc_dec-cts-6,2026-12-28,07d90b7,ldpc_dec,cts,0.170,0.000,0.050,,,,
+ldpc_dec-groute-6,2026-12-28,07d90b7,ldpc_dec,groute,0.095,0.000,-0.017,0,,,
+ldpc_dec-route-6,2026-12-28,07d90b7,ldpc_dec,route,0.740,0.000,0.020,,0,,
+ldpc_dec-eco-13,2026-12-28,07d90b7,ldpc_dec,eco,0.253,0.000,0.067,,0,,
+ldpc_dec-final-11,2026-12-28,07d90b7,ldpc_dec,final,0.253,0.000,0.067,,0,332277,65.9
