@@ -162,11 +162,16 @@ repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 # check-antenna-strict) read over the ratio on ldpc_dec-final-8, the first
 # build of release 1.2: 249.3 on Metal4 at SRAM bank 2's BIST address bit
 # 8, whose net climbs 300 um from the band, and 200.6 on Metal3 at a flop
-# 680 um from its driver. The router joined those nets to their drivers
-# only through a higher metal, which check_antennas credits and the deck
-# does not. Bank 2's functional address bit 8 pins, beside them, get one
-# too. Each net loses its wires and is routed again with its diode.
+# 680 um from its driver; and on ldpc_dec-final-11 200.9 on Metal4 to
+# TopMetal2 at SRAM bank 1's B_MEN and B_WEN, which share one net. The
+# router joined those nets to their drivers only through a higher metal,
+# which check_antennas credits and the deck does not. Bank 2's functional
+# address bit 8 pins, beside them, get one too. A net gets one diode
+# however many of its pins are listed; each loses its wires and is routed
+# again with its diode.
 set eco_diode_pins {
+    {u_post_mem.u_bank1.u_macro B_MEN}
+    {u_post_mem.u_bank1.u_macro B_WEN}
     {u_post_mem.u_bank2.u_macro A_BIST_ADDR[8]}
     {u_post_mem.u_bank2.u_macro B_BIST_ADDR[8]}
     {u_post_mem.u_bank2.u_macro A_ADDR[8]}
