@@ -164,3 +164,5 @@ ldpc_dec-groute-6,2026-12-28,07d90b7,ldpc_dec,groute,0.095,0.000,-0.017,0,,,
 ldpc_dec-route-6,2026-12-28,07d90b7,ldpc_dec,route,0.740,0.000,0.020,,0,,
 ldpc_dec-eco-13,2026-12-28,07d90b7,ldpc_dec,eco,0.253,0.000,0.067,,0,,
 ldpc_dec-final-11,2026-12-28,07d90b7,ldpc_dec,final,0.253,0.000,0.067,,0,332277,65.9
+ldpc_dec-eco-14,2026-12-28,2a407d7,ldpc_dec,eco,0.236,0.000,0.070,,0,,
+ldpc_dec-final-12,2026-12-28,2a407d7,ldpc_dec,final,0.236,0.000,0.070,,0,332255,65.9

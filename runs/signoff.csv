@@ -29,16 +29,16 @@ ldpc_dec,bench_idle_from_ns,332
 ldpc_dec,bench_idle_to_ns,29542
 ldpc_dec,bench_run_from_ns,0
 ldpc_dec,bench_run_to_ns,803087
-ldpc_dec,cell_area_um2,332277
+ldpc_dec,cell_area_um2,332255
 ldpc_dec,core_area_um2,1.22022e+06
 ldpc_dec,die_area_um2,1.23083e+06
 ldpc_dec,excepted_endpoints,364
 ldpc_dec,exceptions,7
-ldpc_dec,hold_slack_ns,0.084736
+ldpc_dec,hold_slack_ns,0.085862
 ldpc_dec,max_delays_ns,59.7656
 ldpc_dec,period_ns,9.76562
-ldpc_dec,power_mw,57.8695
-ldpc_dec,setup_slack_ns,0.453149
+ldpc_dec,power_mw,57.8629
+ldpc_dec,setup_slack_ns,0.436098
 ldpc_dec,synth_cells,9748
 ldpc_dec,timed_endpoints,23627
-ldpc_dec,wire_length_um,1.30515e+06
+ldpc_dec,wire_length_um,1.30546e+06

@@ -1,0 +1,94 @@
+closure-11: a gap between the partition's back-to-back SRAMs
+=============================================================
+
+The kit's DRC decks, run on areas cut out of the GDS of ``ldpc_dec-final-10``
+and ``henan_rx-final-14``, found NW.b and M2.b where the partition's two
+central SRAMs meet. Sign-off had passed both levels. This record gives the
+cause, the floorplan's fix, the project check that now covers macro outlines,
+and both levels built again from an empty build folder on that floorplan.
+
+The fault
+---------
+
+``u_post_mem.u_bank1.u_macro`` (R270, pins west) and
+``u_post_mem.u_bank2.u_macro`` (R90, pins east) stood back to back at x =
+618.96 um of the partition, with no gap. The kit's GDS of the two-port
+512 x 32 SRAM has its NWell reaching the outline on that edge and its
+Metal2 0.03 um inside it (read from the kit's GDS with KLayout; the
+1024 x 32 SRAM is drawn the same way, and the top's one-port 512 x 64 has
+its Metal2 0.025 um inside).
+Abutted, the two NWells stand closer than NW.b's 0.62 um in places, and
+the two Metal2 edges 0.06 um apart against M2.b's 0.21 um. At the top the
+same markers repeat in each partition copy (x = 648.715 um in ``u_dec0``).
+
+Sign-off's DRC takes the kit's SRAMs as black boxes (its note: "black
+boxes, not checked inside"): it judges the design's shapes against a
+macro's metal, but not one macro's shapes against another's, so its DRC
+check passed.
+
+The fix
+-------
+
+``flow/floorplan.tcl`` puts ``macro_gap`` (1.92 um, in
+``flow/levels/ldpc_dec.tcl``) between two macro strips that follow each
+other; the two columns share what is left, 178.46 um each against 179.42.
+On the database grid the gap is 1.91 um (``u_bank1`` ends at 618.00,
+``u_bank2`` starts at 619.91). The gap also clears NW.b1 (1.8 um between
+NWells of different nets). The scripts that find the columns from the gaps
+between macros (placement densities, crossing buffers, the tree's columns,
+the region check) take a gap of two halos or less as no column.
+
+A pair of the kit's 512 x 32 SRAMs in that turn, cut to a window 12 um
+either side of the shared edge and run through the kit's ``run_drc.py``
+(main and extra rules, flat), gave NW.b (4) and M2.b (1,034) within 3 um
+of the edge at a gap of 0, and nothing there at 0.62 and 1.8 um. The
+other markers of those runs lay at the window's cut edges.
+
+Check of the macro outlines
+---------------------------
+
+``make check-macro-edges-drc`` (``checks/macro_edges_drc``) cuts windows
+10 um either side of every macro outline out of each level's GDS: the
+SRAMs in the partition, the partitions and the sample SRAMs at the top
+(the partitions' own SRAMs are judged in the partition's run). It runs the
+kit's ``run_drc.py`` on them flat with the main and the extra rules
+(density and antennas left out, since the windows are no whole die) and
+fails on any marker within 3 um of an outline. Markers further out come
+from the windows' own cut edges and are counted apart. A deck part whose
+log lacks its completion line, a report it cannot read or a crash is a
+check that could not run (exit 2).
+
+Its bad input, ``make check-macro-edges-drc-reject``, draws two of the
+partition's SRAMs back to back with no gap from the kit's GDS
+(``tests/cases/checks/macro_edges_pair.py``); the check reports NW.b (4)
+and M2.b (1,034) and fails. The same pair at 1.92 um passes.
+
+Both sign-off configurations now set ``[decks] extra_rules = true``, so
+that a release run of these designs (over 10,000 cells) keeps the kit's
+extra rules as the whole runs already do.
+
+The partition
+-------------
+
+``make THREADS=8 ldpc_dec-handoff`` from an empty build folder at
+``07d90b7`` built ``ldpc_dec-place-10`` to ``ldpc_dec-final-11``. Sign-off
+passed on it (29 checks, whole run from a clean checkout of ``c798e8b``),
+and ``check-macro-edges-drc-partition`` found no marker at the four SRAM
+outlines, but the stricter antenna deck (``make check-antenna-strict``)
+read four gates over the ratio: 200.9 and 200.3 against 200, on Metal4 to
+TopMetal2, at ``u_bank1``'s ``B_MEN`` and ``B_WEN``. The two pins share
+one net, which the router joined to its driver only through TopMetal2.
+The ECO's list of diode pins (``flow/eco.tcl``) now holds them, and the
+stages from the ECO were built again at ``2a407d7`` as ``ldpc_dec-eco-14``
+and ``ldpc_dec-final-12`` (one more ECO diode; 14,438 cells, as before).
+A top build that had started on ``ldpc_dec-final-11``'s views was stopped
+at its antenna stage and is not recorded: ``ldpc_dec-final-12``'s views
+differ (clock latency and timing arcs by about 0.01 ns, antenna areas of
+one pin).
+
+PARTITION_RESULTS
+
+The top
+-------
+
+TOP_RESULTS
