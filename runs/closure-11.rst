@@ -86,9 +86,47 @@ at its antenna stage and is not recorded: ``ldpc_dec-final-12``'s views
 differ (clock latency and timing arcs by about 0.01 ns, antenna areas of
 one pin).
 
-PARTITION_RESULTS
+.. list-table:: The partition before and after the gap (sign-off's whole runs)
+   :header-rows: 1
+
+   * - Figure
+     - ``ldpc_dec-final-10``
+     - ``ldpc_dec-final-12``
+   * - Verdict
+     - SIGNOFF PASS (30 checks, record compared)
+     - SIGNOFF PASS (29 checks, record written), clean checkout of ``2a407d7``
+   * - Setup / hold
+     - +1.066 / +0.078 ns
+     - +0.436 / +0.086 ns
+   * - Port-register skew, slow
+     - 0.386 ns
+     - 0.305 ns
+   * - Static drop VDD / VSS
+     - 0.059% / 0.318%
+     - 0.065% / 0.219%
+   * - Power, decoder iterating (Clock group)
+     - 57.78 mW (7.05 mW)
+     - 57.86 mW (7.02 mW)
+   * - Cell area, routed
+     - 334,414 um2
+     - 332,255 um2
+   * - Kit's decks at the SRAM outlines
+     - NW.b and M2.b between ``u_bank1`` and ``u_bank2``
+     - no marker (``make check-macro-edges-drc``)
+
+The setup slack fell in the ECO's second round, which resized two cells
+for load (``ldpc_dec-eco-14``: +0.727 ns before, +0.236 ns after at the
+flow's extraction). The worst path, from
+``u_datapath.g_lane[5].u_cnu.next_record[20]`` to ``min2[1]`` of the same
+unit, runs through four
+``sg13g2_buf_1`` repair buffers in a row that take 0.38 to 1.10 ns each
+at slews up to 1.1 ns; it is left as it is (it meets timing). On ``ldpc_dec-final-12`` the
+stricter antenna deck finds no gate over the ratio, and scan shift passes
+through its six chains (3,057 of 3,057 flops).
 
 The top
 -------
 
-TOP_RESULTS
+``make henan_rx-gds`` at ``2a407d7`` built ``henan_rx-place-18`` to
+``henan_rx-final-17`` on ``ldpc_dec-final-12``'s views (stage figures in
+``runs/runs.csv``). TOP_RESULTS

@@ -166,3 +166,12 @@ ldpc_dec-eco-13,2026-12-28,07d90b7,ldpc_dec,eco,0.253,0.000,0.067,,0,,
 ldpc_dec-final-11,2026-12-28,07d90b7,ldpc_dec,final,0.253,0.000,0.067,,0,332277,65.9
 ldpc_dec-eco-14,2026-12-28,2a407d7,ldpc_dec,eco,0.236,0.000,0.070,,0,,
 ldpc_dec-final-12,2026-12-28,2a407d7,ldpc_dec,final,0.236,0.000,0.070,,0,332255,65.9
+henan_rx-place-18,2026-12-28,2a407d7,henan_rx,place,1.016,0.000,-0.643,0,,529262,53.6
+henan_rx-cts-16,2026-12-28,2a407d7,henan_rx,cts,0.941,0.000,-0.896,,,,
+henan_rx-route-14,2026-12-28,2a407d7,henan_rx,route,0.519,,-0.017,0,0,,
+henan_rx-eco-15,2026-12-28,2a407d7,henan_rx,eco,0.524,0.000,0.041,,0,,
+henan_rx-shift-hold-6,2026-12-28,2a407d7,henan_rx,shift_hold,1.634,0.000,0.053,,0,,
+henan_rx-port-hold-4,2026-12-28,2a407d7,henan_rx,port_hold,0.524,0.000,0.042,,0,,
+henan_rx-loads-15,2026-12-28,2a407d7,henan_rx,loads,0.524,0.000,0.042,,0,,
+henan_rx-antenna-9,2026-12-28,2a407d7,henan_rx,antenna,0.525,0.000,0.042,,0,,
+henan_rx-final-17,2026-12-28,2a407d7,henan_rx,final,0.525,0.000,0.042,,0,,

@@ -10,38 +10,40 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
-![Routed top level (henan_rx-final-14): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+![Routed top level (henan_rx-final-17): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
 **The head of this branch** mends two faults of the top's RTL since release
-1.1 (design review R39 and R40, `runs/closure-9.rst`). The acquisition
-search holds the ring's write of a sample, and with it the input, rather
-than drop a search job, so no legal order of carriers loses a burst; and a
-core reset during a BIST run drops the ring SRAMs' `BIST_EN` one edge after
-their enables. The partition's RTL is unchanged. The top is laid out again
-on the repaired RTL and on release 1.2's partition, with a new stage that
-holds the outputs on `clk` against the partitions' flops (R41,
-`runs/closure-10.rst`). The table below gives that layout's figures.
+1.1 (design review R39 and R40, `runs/closure-9.rst`), holds the outputs on
+`clk` against the partitions' flops with a stage of its own (R41,
+`runs/closure-10.rst`), and stands the partition's two central SRAMs
+1.92 um apart (R42, `runs/closure-11.rst`). Abutted, their NWell and Metal2
+broke the kit's rules NW.b and M2.b along their shared edge, in the
+partition and in each partition copy at the top; sign-off takes the kit's
+SRAMs as black boxes and passed. `make check-macro-edges-drc` now runs the
+kit's main and extra rules around every macro outline of both levels. Both
+levels were built again by make from an empty build folder on that
+floorplan; the table below gives their figures.
 
-- `henan_rx-final-14` (built by make, its stages up to the ECO at
-  `0005942`, shift hold and the new port-hold stage on at `39ce6ce`, and
-  rebuilt from the ECO at `b43e2e8` with the same DEF and netlist), on
-  `ldpc_dec-final-10`: **SIGNOFF PASS**, 30 checks, in the whole run
-  with `--record` from a clean checkout of `39ce6ce`, which renewed
-  `runs/signoff.csv`: setup +0.538 ns, hold +0.039 ns (every mode and
-  corner), mean `clk` insertion 2.956 ns at the slow corner (release
-  1.1: 7.095 ns) and 1.259 ns at the fast one, 244.76 mW at full
-  load (280.93 mW), of which the Clock group 5.03 mW, drop
-  0.657%, no DRC violation, LVS clean. Every own check of the project
-  passes on it and on the partition (table below, `runs/closure-10.rst`).
-- `ldpc_dec-final-10` was rebuilt by make from an empty build folder at
-  `4bfca27`; every stage's figures equal those of `ldpc_dec-final-9`
-  below, whose files were not kept for a byte-for-byte comparison. It gave
-  SIGNOFF PASS (30 checks, its record compared) from a clean checkout of
-  `e1aca03`.
-- The new tests are in the top bench's `mbist_abort` run (three carrier
-  orders while its bursts come in, and a core reset in element 0 of a BIST
-  run), and `make check-lanes` runs the bench on a two-lane build. Each
-  new test fails on the RTL before the repairs (`4bfca27`).
+- `henan_rx-final-17` (built by make at `2a407d7` on
+  `ldpc_dec-final-12`'s views): at the flow's extraction setup +0.525 ns,
+  hold +0.124 ns (slow) and +0.042 ns (fast), no router marker, no
+  antenna net. Its sign-off and the own checks on it are not yet recorded
+  here; the table's top rows still give `henan_rx-final-14`'s figures.
+- `ldpc_dec-final-12` (built by make at `07d90b7`, its ECO and final
+  stages at `2a407d7`, which adds an ECO diode that the stricter antenna
+  deck asked for on the first build, `ldpc_dec-final-11`):
+  **SIGNOFF PASS**, 29 checks, in the whole run with `--record` from a
+  clean checkout of `2a407d7`: setup +0.436 ns, hold +0.086 ns,
+  port-register skew 0.305 ns, drop 0.065% / 0.219%, 57.86 mW with the
+  decoder iterating. The kit's decks find no marker at its SRAM outlines.
+- `henan_rx-final-14` on `ldpc_dec-final-10`, signed off before at
+  `39ce6ce`, carry the NW.b and M2.b markers between the abutted SRAMs;
+  their figures are in this README as of `37f48e4` and in
+  `runs/closure-10.rst`.
+- The RTL repairs' tests are in the top bench's `mbist_abort` run (three
+  carrier orders while its bursts come in, and a core reset in element 0
+  of a BIST run), and `make check-lanes` runs the bench on a two-lane
+  build. Each fails on the RTL before the repairs (`4bfca27`).
 
 **Release 1.2** is in progress and is not signed off as a whole. Its
 partition has a new clock tree, built by the flow's own builder
@@ -109,13 +111,13 @@ figures are recorded in `runs/signoff.csv`.
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Clock | 102.4 MHz (9.766 ns) | all flows, benches and sign-off at 9.766 ns |  |
-| Partition setup | no violation | +1.066 ns (SIGNOFF PASS, 30 checks) | whole `signoff run --record` on `ldpc_dec-final-10` (built at 4bfca27), clean checkout of e1aca03 |
-| Partition hold | no violation, 50 ps uncertainty | +0.078 ns | same |
-| Partition port-register skew | within 0.5 ns of the mean | 0.386 ns slow (`u_post_mem.g_bank[0].bank_rd_en` 0.39 ns late), 0 of 204 over | same |
+| Partition setup | no violation | +0.436 ns (SIGNOFF PASS, 29 checks) | whole `signoff run --record` on `ldpc_dec-final-12` (built at 07d90b7, from its ECO at 2a407d7), clean checkout of 2a407d7 |
+| Partition hold | no violation, 50 ps uncertainty | +0.086 ns | same |
+| Partition port-register skew | within 0.5 ns of the mean | 0.305 ns slow (`u_post_mem.g_bank[0].bank_rd_en` 0.31 ns late), 0 of 202 over | same |
 | Partition capacitance, slew, fanout | Liberty limits | electrical passed, 28 of 28 items | same |
-| Partition DRC, LVS, antennas | none | none (DRC 3 of 3, LVS 11 of 11); the stricter antenna deck finds no gate over the ratio either | same; `make check-antenna-strict` |
-| Partition static IR drop | 0.6% at full load (the partition's share of the specification's 2% at 1.25 x full load, which is 1.6% at full load) | 0.318% on VSS (3.81 mV), 0.059% on VDD (0.71 mV), with the decoder iterating | same |
-| Partition power, decoder iterating | (a part of full load) | 57.78 mW at the typical corner, of which the Clock group 7.05 mW | same |
+| Partition DRC, LVS, antennas | none | none (DRC 3 of 3, LVS 11 of 11); the stricter antenna deck finds no gate over the ratio either; the kit's main and extra rules find no marker within 3 um of the four SRAM outlines, which sign-off takes as black boxes | same; `make check-antenna-strict`, `make check-macro-edges-drc` |
+| Partition static IR drop | 0.6% at full load (the partition's share of the specification's 2% at 1.25 x full load, which is 1.6% at full load) | 0.219% on VSS (2.62 mV), 0.065% on VDD (0.78 mV), with the decoder iterating | same |
+| Partition power, decoder iterating | (a part of full load) | 57.86 mW at the typical corner, of which the Clock group 7.02 mW | same |
 | Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 4.3% and one satellite 27.0% of the 125.39 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-14` and `ldpc_dec-final-10` |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
@@ -124,7 +126,7 @@ figures are recorded in `runs/signoff.csv`.
 | Channels between partitions | at most 30 um | 29.76 um | `make check-region-util` |
 | Flops behind clock gates | at least 90% | 98.1% of 17,664 (synthesized netlists of this build) | `make check-gated-flops` |
 | Cells | about 72,000 | 56,700 synthesized cells (top 17,708, partition 9,748 x 4); 86,096 standard cells placed and routed (top 27,712, partition 14,596 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-14` and `ldpc_dec-final-10` |
-| Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | whole `signoff run --record` on `ldpc_dec-final-10` (built at 4bfca27), clean checkout of e1aca03; CI, `signoff --only coverage` |
+| Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | whole `signoff run --record` on `ldpc_dec-final-12`, clean checkout of 2a407d7; CI, `signoff --only coverage` |
 | Top coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches (both levels' RTL) | whole `signoff run --record` on `henan_rx-final-14` (built at 39ce6ce), clean checkout of 39ce6ce; CI, `signoff --only coverage` |
 | Top setup and hold | no violation | setup +0.538 ns and hold +0.039 ns in sign-off's slack check (60 of 60 items, every mode and corner); the flow's extraction reads +0.295 / +0.035 ns and flat timing +0.295 / +0.018 ns | whole `signoff run --record` on `henan_rx-final-14` (built at 39ce6ce), clean checkout of 39ce6ce |
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
