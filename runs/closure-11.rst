@@ -129,4 +129,43 @@ The top
 
 ``make henan_rx-gds`` at ``2a407d7`` built ``henan_rx-place-18`` to
 ``henan_rx-final-17`` on ``ldpc_dec-final-12``'s views (stage figures in
-``runs/runs.csv``). TOP_RESULTS
+``runs/runs.csv``). At the flow's extraction it reads setup +0.525 ns and hold +0.124 ns
+(slow) and +0.042 ns (fast), with no router marker and no antenna net.
+The port-hold stage gave 64 delay cells and lists one port a little under
+its own margin (``m_axis_tdata[44]``, fast hold 0.156 ns against 0.159);
+flat timing below holds it.
+
+Sign-off of the top: running when this record was last written.
+
+Own checks on ``henan_rx-final-17`` and ``ldpc_dec-final-12``:
+
+- flat timing (``make check-flat-timing``, sign-off's parasitics): passes
+  in three modes at both corners, worst setup +0.236 ns (function, slow,
+  inside a partition) and worst hold +0.026 ns (fast, at ``u_dec3``'s
+  outputs);
+- skew across the hierarchy (``make check-skew``): -0.035 ns (slow) and
+  +0.042 ns (fast) of mean skew against 0.10; the registers' mean arrival
+  is 2.912 / 1.251 ns at the top and 3.260 to 3.265 / 1.402 to 1.406 ns
+  in the partitions, so the partitions' flops still sit 0.35 ns (slow)
+  after the top's registers (the tree stage's lead, README, Status);
+- memory BIST on both final netlists: passes on all 18 SRAMs;
+- the stricter antenna deck: no gate over the ratio at either level;
+- scan shift: the partition's six chains pass (3,057 of 3,057 flops);
+  the top's run was not finished when this record was last written;
+- the kit's decks at the macro outlines: the partition passes (four
+  SRAMs, no marker). The top fails with 16 markers of
+  ``metal1_pin_Offgrid`` within 3 um of the west sample SRAM's outline,
+  at (31.651, 1175.340) and along the same row. They are the kit's own
+  Metal1 pin shapes of ``RM_IHPSG13_1P_512x64_c2_bm_bist``: 256 of that
+  GDS's 11,995 pin shapes lie off the 5 nm grid (the first at (1.471,
+  33.600) in the macro), and the SRAM stands on the grid at (30.180,
+  1141.740). No marker of any other rule lies within 3 um of the six
+  outlines (four partitions, two SRAMs), and none between the partitions'
+  SRAMs, which the partition's run covers. The check counts the kit's
+  off-grid pins as it counts any marker at an outline, so it stays
+  failed and the miss is listed (README, Status);
+- hand-off views of the partition (``make handoff`` and ``make
+  handoff-check`` for ``ldpc_dec``): 11 views read back, no warning.
+
+Not run on these two databases yet: power figures, tap current, region
+utilization, cell kinds and the top's hand-off views.

@@ -135,9 +135,9 @@ figures are recorded in `runs/signoff.csv`.
 | Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 7.60 mV on VDD (0.634%) and 7.88 mV on VSS (0.657%), fed at the taps where they meet the die edge, 244.76 mW; with the partition's drop added (0.059% / 0.318%), 0.69% / 0.97% at full load, 0.87% / 1.22% at 1.25 x against 2%; the taps' current at 1.25 x full load is at most 28.5% of the LEF's density limits (TopMetal2 at a VSS tap) | same; `make check-tap-current` |
 | Top port-register skew | within 0.5 ns of the mean (with macros); `apb_pclk` within 0.6 ns | `clk` 0.223 ns, `apb_pclk` 0.512 ns, `jtag_tck` 0.335 ns at the slow corner; every `clk` register in shift mode 0.937 ns (bar 1.5); clock slew 83.9 ps; clock checks 27 of 27 items | same |
 | Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass | same |
-| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.295 ns (function, slow), worst hold +0.018 ns (fast, `u_dec0/sts_busy` into `u_dispatcher.busy_q[0]`, the same in every mode); `henan_rx-final-13` missed by 0.019 ns at `m_axis_tdata[4]`, and every `m_axis_tdata` bit now holds by at least +0.254 ns (slow) and +0.083 ns (fast) | `make check-flat-timing` on `henan_rx-final-14` with the sign-off run's parasitics (`runs/closure-10.rst`) |
-| Skew across the hierarchy | within the check's 0.10 ns of mean skew | -0.047 ns slow (`u_dec1` inputs) and +0.056 ns fast (`u_dec2` outputs) at worst; every crossing pair meets setup and hold (hold +0.305 ns slow, +0.018 ns fast); mean insertion over the register clock pins 2.935 / 1.258 ns at the top, 3.375 to 3.378 / 1.445 to 1.448 ns in the partitions | `make check-skew` on `henan_rx-final-14` |
-| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-14` and `ldpc_dec-final-10` |
+| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.236 ns (function, slow, inside a partition), worst hold +0.026 ns (fast, at `u_dec3`'s outputs, the same in every mode) | `make check-flat-timing` on `henan_rx-final-17` with the sign-off run's parasitics |
+| Skew across the hierarchy | within the check's 0.10 ns of mean skew | -0.035 ns slow (`u_dec0` inputs) and +0.042 ns fast (`u_dec0` outputs) at worst; every crossing pair meets setup and hold (hold +0.329 ns slow, +0.026 ns fast); mean insertion over the register clock pins 2.912 / 1.251 ns at the top, 3.260 to 3.265 / 1.402 to 1.406 ns in the partitions | `make check-skew` on `henan_rx-final-17` |
+| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-17` and `ldpc_dec-final-12` |
 | Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,664 of 17,664 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-10` and `henan_rx-final-14` |
 
 Release 1.1's figures for the same targets are in this README as of
@@ -245,6 +245,13 @@ Closed:
   the top's registers. The stage `henan_rx-port-hold` gives each output on
   `clk` under that lateness a delay cell ahead of its port buffer (65
   ports); flat timing passes on `henan_rx-final-14`.
+- Macro outlines (design review R42, `runs/closure-11.rst`): the
+  partition's two central SRAMs stand 1.92 um apart (`macro_gap`), and
+  `make check-macro-edges-drc` runs the kit's main and extra rules in
+  windows around every macro outline of both levels, which sign-off's DRC
+  takes as black boxes. It passes on `ldpc_dec-final-12` (four SRAMs) and
+  fails on its bad input, two of the SRAMs abutted (NW.b and M2.b).
+  Both sign-off configurations ask for the extra rules at a release too.
 - Release 1.2's partition (`runs/closure-8.rst`): the flow's own clock
   tree builder, the root gate and reset synchronizer beside the clock pin,
   the `rst_n` exceptions narrowed to the asynchronous pins (design review
@@ -263,17 +270,18 @@ Open:
   `henan_rx-eco-13` the partition pins came 0.46 ns after the ECO's
   target, and the ECO moved the 225 top registers that face the
   partitions onto the partitions' port registers with 256 clock buffers
-  (`runs/closure-9.rst`). The partitions' flops still sit 0.43 ns (slow)
-  after the top's registers on `henan_rx-final-14`, which the port-hold
-  stage answers at the outputs. A trial of the stages from the tree on
+  (`runs/closure-9.rst`). The partitions' flops still sit 0.35 ns (slow)
+  after the top's registers on `henan_rx-final-17`, which was built with
+  the same lead, and the port-hold stage answers that at the outputs (64
+  delay cells). A trial of the stages from the tree on
   (`henan_rx-cts-15t` to `henan_rx-final-15t`), with the lead at +0.35 ns
   and nothing of it committed or signed off (`runs/closure-10.rst`), needed 84 clock buffers at facing registers
   instead of 256, one ECO round instead of three and 8 port-hold cells
   instead of 65, and ended at setup +0.535 ns and hold +0.055 / +0.042 ns
   at the flow's extraction, with the top's registers' mean at 3.61 ns. It
-  puts the lead near +0.25 ns, which goes into `flow/levels/henan_rx.tcl`
-  with the next rebuild of the top from synthesis (every top stage hashes
-  that file).
+  puts the lead near +0.25 ns. That change to `flow/levels/henan_rx.tcl`
+  is still to be made; the top's rebuild for the SRAM gap kept the lead
+  as it was.
 - The ECO's shift rounds repair hold on the resizer's estimate and report
   a round that moves no cell on that estimate; the shift-hold stage after
   it now checks and mends hold on a fresh extraction
@@ -286,6 +294,13 @@ Open:
   1.1 throughout. Design review R35 (the chain in order
   along one row with a diode at its first gate) is through a routed top
   now but not closed.
+- `make check-macro-edges-drc` fails at the top with 16 markers of
+  `metal1_pin_Offgrid` within 3 um of the west sample SRAM's outline. They
+  are the kit's own Metal1 pin shapes of `RM_IHPSG13_1P_512x64_c2_bm_bist`,
+  256 of which lie off the 5 nm grid in the kit's GDS; the SRAM stands on
+  the grid. No other rule has a marker at the top's six macro outlines
+  (`runs/closure-11.rst`). The check judges every marker at an outline,
+  the macro's own among them, so this stays a listed miss.
 - `make check-lanes` leaves out the pool run, whose guard case is timed
   for three lanes.
 - The partition's drop on VSS rose from 0.223% to 0.317% of its 0.6%
