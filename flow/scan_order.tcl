@@ -200,11 +200,13 @@ proc scan_lockup_latches {count} {
 # Sign-off's crossings check wants a synchronizer's first stage to feed its
 # second stage and nothing else. Stitching by location does not see this:
 # on henan_rx-final-8 it put the lockup latch ahead of jtag_tdo after
-# u_tap_reset.stage1, whose second stage sat elsewhere in the chain. Each
-# second stage (NAME.stage2, beside NAME.stage1) that does not follow its
-# first is taken out of its place, its predecessor then feeding its
-# successor, and put right after the first. Returns the second stages
-# moved.
+# u_tap_reset.stage1, whose second stage sat elsewhere in the chain. A
+# first stage is a flop named NAME.stage1; its second stage is the one scan
+# flop whose D its Q drives, whatever its name (sync_bit's second stage
+# takes the name of its output net, such as u_jtag_tap.running_sync). Each
+# second stage that does not follow its first is taken out of its place,
+# its predecessor then feeding its successor, and put right after the
+# first. Returns the second stages moved.
 
 # A net's loads in the chain: scan inputs, lockup latches' data inputs and
 # output ports. Functional loads, a reset tree's buffers among them, stay.
@@ -237,11 +239,22 @@ proc synchronizer_stages_together {} {
         if {![regexp {^(.*)\.stage1(\$.*)$} [$first getName] -> prefix suffix]} {
             continue
         }
-        set second [[block] findInst $prefix.stage2$suffix]
-        if {$second eq "NULL" || [$second findITerm SCD] eq "NULL" || [$first findITerm SCD] eq "NULL"} {
+        if {[$first findITerm SCD] eq "NULL"} {
             continue
         }
         set first_q [[$first findITerm Q] getNet]
+        set seconds {}
+        foreach iterm [$first_q getITerms] {
+            set inst [$iterm getInst]
+            if {$inst ne $first && [[$iterm getMTerm] getName] eq "D" && [$inst findITerm SCD] ne "NULL"} {
+                lappend seconds $inst
+            }
+        }
+        if {[llength $seconds] != 1} {
+            puts "synchronizer_stages_together: [$first getName] drives [llength $seconds] scan flops' D; left in place"
+            continue
+        }
+        set second [lindex $seconds 0]
         set second_scd [$second findITerm SCD]
         if {[$second_scd getNet] eq $first_q || [[$second findITerm D] getNet] ne $first_q} {
             continue
