@@ -577,3 +577,17 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        extra rules in windows around every macro outline of both levels.
      - ``make check-macro-edges-drc`` and its bad input (two of the SRAMs
        abutted), runs/closure-11.rst
+   * - R43
+     - Sign-off's crossings check failed on ``henan_rx-final-17``: the
+       scan chain put the lockup latch ahead of ``jtag_tdo`` right after
+       ``u_jtag_tap.u_running_sync.stage1``, which then fed the latch as
+       well as its second stage. The placement step that keeps a
+       synchronizer's stages together looked for ``NAME.stage2``, and
+       ``sync_bit``'s second stage is named after its output net, so the
+       step never acted on the top's ``sync_bit`` pairs.
+     - medium
+     - The step takes the one scan flop whose D the first stage's Q drives
+       as the second stage (``flow/scan_order.tcl``); on
+       ``henan_rx-place-18`` it moves eight. Open: the top's rebuild from
+       placement with it (README, Status).
+     - sign-off's crossings check, runs/closure-11.rst

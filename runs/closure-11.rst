@@ -135,7 +135,23 @@ The port-hold stage gave 64 delay cells and lists one port a little under
 its own margin (``m_axis_tdata[44]``, fast hold 0.156 ns against 0.159);
 flat timing below holds it.
 
-Sign-off of the top: running when this record was last written.
+Sign-off of the top, whole run from a clean checkout of ``db05231``:
+**SIGNOFF FAIL**, 29 checks passed and crossings failed (15 of 16 items).
+Setup +0.774 ns, hold +0.046 ns, drop 0.630% / 0.653%, 244.58 mW at full
+load, DRC 3 of 3 and LVS 11 of 11, mutants, bench and gate-level
+simulation passed. The failed item is the JTAG status synchronizer
+``u_jtag_tap.u_running_sync``: its first stage's scan successor is the
+lockup latch ahead of ``jtag_tdo``, so the stage feeds the latch as well
+as its second stage, ``u_jtag_tap.running_sync``. The placement stage's
+step that puts a synchronizer's second stage right after its first
+(``flow/scan_order.tcl``) looked it up as ``NAME.stage2``; ``sync_bit``
+names its second stage after its output net, so the step never acted on
+the top's ``sync_bit`` pairs, and ``henan_rx-final-14`` passed by its
+chain order alone. The step now takes the one scan flop whose D the first
+stage drives (``9d09c1a``). Run on ``henan_rx-place-18`` it moves eight
+second stages, ``running_sync`` then follows its first stage, and a second
+pass moves none. The top has not been rebuilt from placement with it, so
+it is not signed off at the head.
 
 Own checks on ``henan_rx-final-17`` and ``ldpc_dec-final-12``:
 
@@ -150,8 +166,15 @@ Own checks on ``henan_rx-final-17`` and ``ldpc_dec-final-12``:
   after the top's registers (the tree stage's lead, README, Status);
 - memory BIST on both final netlists: passes on all 18 SRAMs;
 - the stricter antenna deck: no gate over the ratio at either level;
-- scan shift: the partition's six chains pass (3,057 of 3,057 flops);
-  the top's run was not finished when this record was last written;
+- scan shift: the partition's six chains (3,057 of 3,057 flops) and the
+  top's 28 (17,664 of 17,664) shift;
+- power figures: idle 3.9% and one satellite 26.7% of the 125.21 mW full
+  load;
+- tap current: at most 28.4% of the LEF's limits at 1.25 x full load
+  (TopMetal2 at a VSS tap);
+- region utilization: the partition's placed rows 67.5% (band), 55.6%
+  and 61.0% (columns) on ``ldpc_dec-place-10``, 74.6%, 64.9% and 70.2% on
+  ``ldpc_dec-final-12``; outline 1.600:1; channels 29.76 um;
 - the kit's decks at the macro outlines: the partition passes (four
   SRAMs, no marker). The top fails with 16 markers of
   ``metal1_pin_Offgrid`` within 3 um of the west sample SRAM's outline,
@@ -167,5 +190,8 @@ Own checks on ``henan_rx-final-17`` and ``ldpc_dec-final-12``:
 - hand-off views of the partition (``make handoff`` and ``make
   handoff-check`` for ``ldpc_dec``): 11 views read back, no warning.
 
-Not run on these two databases yet: power figures, tap current, region
-utilization, cell kinds and the top's hand-off views.
+``make cell-kinds``: 27,622 standard cells at the top (1,595 in the
+clock tree with 173 gates, 909 hold buffers, 914 diodes) and 14,438 in
+the partition (796 in the clock tree, 1,201 hold buffers), fill aside.
+The top's hand-off views were not written from ``henan_rx-final-17`` for
+this record.

@@ -22,13 +22,25 @@ partition and in each partition copy at the top; sign-off takes the kit's
 SRAMs as black boxes and passed. `make check-macro-edges-drc` now runs the
 kit's main and extra rules around every macro outline of both levels. Both
 levels were built again by make from an empty build folder on that
-floorplan; the table below gives their figures.
+floorplan; the table below gives their figures. The partition is signed
+off; the top is not (below).
 
 - `henan_rx-final-17` (built by make at `2a407d7` on
   `ldpc_dec-final-12`'s views): at the flow's extraction setup +0.525 ns,
   hold +0.124 ns (slow) and +0.042 ns (fast), no router marker, no
-  antenna net. Its sign-off and the own checks on it are not yet recorded
-  here; the table's top rows still give `henan_rx-final-14`'s figures.
+  antenna net. **SIGNOFF FAIL** in the whole run from a clean checkout of
+  `db05231`: 29 checks pass (DRC and LVS among them; setup +0.774 ns,
+  hold +0.046 ns, 244.58 mW, drop 0.653%), and crossings fails on one
+  item. The scan chain puts a lockup latch right after
+  `u_jtag_tap.u_running_sync.stage1`, which then feeds the latch as well
+  as its second stage. The flow's step that keeps a synchronizer's two
+  stages together in the chain looked for a second stage named
+  `NAME.stage2`, which `sync_bit`'s is not, so it never acted on them;
+  the earlier tops passed by their chain order alone. The step now finds
+  the second stage by its D pin (`9d09c1a`); the top is not yet rebuilt
+  from placement with it, so the top is not signed off at the head.
+  Every own check of the project passes on it but the macro-outline check
+  (the kit's own off-grid SRAM pins, Status).
 - `ldpc_dec-final-12` (built by make at `07d90b7`, its ECO and final
   stages at `2a407d7`, which adds an ECO diode that the stricter antenna
   deck asked for on the first build, `ldpc_dec-final-11`):
@@ -118,27 +130,27 @@ figures are recorded in `runs/signoff.csv`.
 | Partition DRC, LVS, antennas | none | none (DRC 3 of 3, LVS 11 of 11); the stricter antenna deck finds no gate over the ratio either; the kit's main and extra rules find no marker within 3 um of the four SRAM outlines, which sign-off takes as black boxes | same; `make check-antenna-strict`, `make check-macro-edges-drc` |
 | Partition static IR drop | 0.6% at full load (the partition's share of the specification's 2% at 1.25 x full load, which is 1.6% at full load) | 0.219% on VSS (2.62 mV), 0.065% on VDD (0.78 mV), with the decoder iterating | same |
 | Partition power, decoder iterating | (a part of full load) | 57.86 mW at the typical corner, of which the Clock group 7.02 mW | same |
-| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 4.3% and one satellite 27.0% of the 125.39 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-14` and `ldpc_dec-final-10` |
+| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 3.9% and one satellite 26.7% of the 125.21 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-17` and `ldpc_dec-final-12` |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
-| Partition utilization | 56% | outline at 56% of the frozen netlist; rows of the full band 66.5%, columns 55.6% and 63.0% placed; 334,414 um2 of standard cells routed with clock tree, hold buffers and diodes | `make check-region-util`, `make cell-kinds` on `ldpc_dec-final-10` |
+| Partition utilization | 56% | outline at 56% of the frozen netlist; rows of the full band 67.5%, columns 55.6% and 61.0% placed (`ldpc_dec-place-10`); 332,255 um2 of standard cells routed with clock tree, hold buffers and diodes | `make check-region-util`, `make cell-kinds` on `ldpc_dec-final-12` |
 | Partition shape | 1.6:1 | 1,403.52 x 876.96 um die (1.600:1) | `make check-region-util` |
 | Channels between partitions | at most 30 um | 29.76 um | `make check-region-util` |
 | Flops behind clock gates | at least 90% | 98.1% of 17,664 (synthesized netlists of this build) | `make check-gated-flops` |
-| Cells | about 72,000 | 56,700 synthesized cells (top 17,708, partition 9,748 x 4); 86,096 standard cells placed and routed (top 27,712, partition 14,596 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-14` and `ldpc_dec-final-10` |
+| Cells | about 72,000 | 56,700 synthesized cells (top 17,708, partition 9,748 x 4); 85,374 standard cells placed and routed (top 27,622, partition 14,438 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-17` and `ldpc_dec-final-12` |
 | Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | whole `signoff run --record` on `ldpc_dec-final-12`, clean checkout of 2a407d7; CI, `signoff --only coverage` |
-| Top coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches (both levels' RTL) | whole `signoff run --record` on `henan_rx-final-14` (built at 39ce6ce), clean checkout of 39ce6ce; CI, `signoff --only coverage` |
-| Top setup and hold | no violation | setup +0.538 ns and hold +0.039 ns in sign-off's slack check (60 of 60 items, every mode and corner); the flow's extraction reads +0.295 / +0.035 ns and flat timing +0.295 / +0.018 ns | whole `signoff run --record` on `henan_rx-final-14` (built at 39ce6ce), clean checkout of 39ce6ce |
+| Top coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches (both levels' RTL) | whole `signoff run` on `henan_rx-final-17` (built at 2a407d7), clean checkout of db05231: SIGNOFF FAIL, crossings; CI, `signoff --only coverage` |
+| Top setup and hold | no violation | setup +0.774 ns and hold +0.046 ns in sign-off's slack check (60 of 60 items, every mode and corner); the flow's extraction reads +0.525 / +0.042 ns and flat timing +0.236 / +0.026 ns | whole `signoff run` on `henan_rx-final-17` (built at 2a407d7), clean checkout of db05231: SIGNOFF FAIL, crossings |
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
-| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; sign-off's antenna check reads the partition's antenna figures; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-12`, `henan_rx-eco-13`, `henan_rx-shift-hold-3`, `henan_rx-port-hold-1`, `henan_rx-loads-12`, `henan_rx-antenna-6`, same run |
-| Top DRC, LVS, antennas | none | none; DRC (3 of 3) and LVS (11 of 11) passed; the stricter antenna deck finds no gate over the ratio | same; `make check-antenna-strict` on `henan_rx-final-14` |
-| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 7.60 mV on VDD (0.634%) and 7.88 mV on VSS (0.657%), fed at the taps where they meet the die edge, 244.76 mW; with the partition's drop added (0.059% / 0.318%), 0.69% / 0.97% at full load, 0.87% / 1.22% at 1.25 x against 2%; the taps' current at 1.25 x full load is at most 28.5% of the LEF's density limits (TopMetal2 at a VSS tap) | same; `make check-tap-current` |
-| Top port-register skew | within 0.5 ns of the mean (with macros); `apb_pclk` within 0.6 ns | `clk` 0.223 ns, `apb_pclk` 0.512 ns, `jtag_tck` 0.335 ns at the slow corner; every `clk` register in shift mode 0.937 ns (bar 1.5); clock slew 83.9 ps; clock checks 27 of 27 items | same |
-| Top clock-domain crossings | sign-off's crossings rules | 16 of 16 items pass | same |
+| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-14`, `henan_rx-eco-15`, `henan_rx-shift-hold-6`, `henan_rx-port-hold-4`, `henan_rx-loads-15`, `henan_rx-antenna-9`, same run |
+| Top DRC, LVS, antennas | none | DRC (3 of 3) and LVS (11 of 11) passed; the stricter antenna deck finds no gate over the ratio; the kit's main and extra rules at the six macro outlines find 16 `metal1_pin_Offgrid` markers on the kit's own off-grid pin shapes of the sample SRAM and nothing else (a listed miss, Status) | same; `make check-antenna-strict`, `make check-macro-edges-drc` on `henan_rx-final-17` |
+| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 7.56 mV on VDD (0.630%) and 7.84 mV on VSS (0.653%), fed at the taps where they meet the die edge, 244.58 mW; with the partition's drop added (0.065% / 0.219%), 0.70% / 0.87% at full load, 0.87% / 1.09% at 1.25 x against 2%; the taps' current at 1.25 x full load is at most 28.4% of the LEF's density limits (TopMetal2 at a VSS tap) | same; `make check-tap-current` |
+| Top port-register skew | within 0.5 ns of the mean (with macros); `apb_pclk` within 0.6 ns | `clk` 0.214 ns, `apb_pclk` 0.513 ns, `jtag_tck` 0.348 ns at the slow corner; every `clk` register in shift mode 0.970 ns (bar 1.5); clock slew 86.9 ps; clock checks 27 of 27 items | same |
+| Top clock-domain crossings | sign-off's crossings rules | **fails**, 15 of 16 items: the scan chain puts a lockup latch right after `u_jtag_tap.u_running_sync.stage1`, which then feeds the latch and its second stage; the flow's fix is committed (`9d09c1a`), the top not yet rebuilt with it | same |
 | Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.236 ns (function, slow, inside a partition), worst hold +0.026 ns (fast, at `u_dec3`'s outputs, the same in every mode) | `make check-flat-timing` on `henan_rx-final-17` with the sign-off run's parasitics |
 | Skew across the hierarchy | within the check's 0.10 ns of mean skew | -0.035 ns slow (`u_dec0` inputs) and +0.042 ns fast (`u_dec0` outputs) at worst; every crossing pair meets setup and hold (hold +0.329 ns slow, +0.026 ns fast); mean insertion over the register clock pins 2.912 / 1.251 ns at the top, 3.260 to 3.265 / 1.402 to 1.406 ns in the partitions | `make check-skew` on `henan_rx-final-17` |
 | Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-17` and `ldpc_dec-final-12` |
-| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,664 of 17,664 flops, chain 0 with a lockup latch ahead of the falling-edge flop `jtag_tdo` | `make check-scan-shift` on `ldpc_dec-final-10` and `henan_rx-final-14` |
+| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,664 of 17,664 flops | `make check-scan-shift` on `ldpc_dec-final-12` and `henan_rx-final-17` |
 
 Release 1.1's figures for the same targets are in this README as of
 `63a6d78` (its release run) and in `runs/closure-7.rst`.
@@ -161,9 +173,9 @@ Synthesized cell counts are every standard cell of the synthesized
 netlists, macros aside (sign-off's `synth_cells`). The plan counts logic
 cells, buffers and tie cells aside (sign-off's `logic_cells`): the
 partition has 9,742 against the plan's 14,000 and the top 17,702 against
-16,000 (`henan_rx-final-14`), so the whole design, at 56,670, is below the
+16,000 (`henan_rx-final-17`), so the whole design, at 56,670, is below the
 planned 72,000. The tree, repair buffers, diodes and tie cells bring the
-routed design to 86,096 standard cells. No logic was added
+routed design to 85,374 standard cells. No logic was added
 to reach a size. `LANES` is 3 by the rule in the specification (section
 "Hypothesis lanes"), which brings the design nearest 72,000 cells.
 
@@ -185,14 +197,14 @@ Closed:
   decoder until the codeword's status word has left.
 - Partition bench: 11 runs pass, 99.5% of lines and 99.2% of branches;
   gate-level simulation of the synthesized and final netlists passes (22 of
-  22 on `ldpc_dec-final-10`).
+  22 on `ldpc_dec-final-12`).
 - Top bench: 12 runs pass, the pool run among them (bursts lost under long
   backpressure on `m_axis`, with an RTL assertion in every run that a word
   offered to a draining decoder is taken at once, and a generated guard
   case whose pilot must be lost inside decoder 0's 7-cycle guard, which
   catches mutant 93, design review R32). Gate-level simulation of the top
   passes from all four starts on both netlists (24 of 24 on
-  `henan_rx-final-14`).
+  `henan_rx-final-17`).
 - Both levels built by make with the post-route steps as scripted stages:
   release 1.0 (`runs/closure-2.rst`, `runs/closure-3.rst`) and release 1.1
   (`runs/closure-4.rst` to `runs/closure-7.rst`): the partition's port
@@ -206,8 +218,9 @@ Closed:
   `ldpc_dec-final-7` (same DEF, netlist and views; equal GDS).
 - Hand-off views of both levels (`make handoff`) and their read-back check
   (`make handoff-check`) on `ldpc_dec-final-7` and `henan_rx-final-12`,
-  and again on `ldpc_dec-final-10` and `henan_rx-final-14`: 22 views read
-  back in fresh sessions with no warning. Both LEFs carry
+  again on `ldpc_dec-final-10` and `henan_rx-final-14` (22 views), and
+  on `ldpc_dec-final-12` (11 views): read back in fresh sessions with no
+  warning. Both LEFs carry
   antenna figures on every signal pin that reaches a gate or a diffusion,
   and the top's twelve supply taps are LEF pins that meet the north and
   south edges (integration notes, sections "Antenna figures" and "Power").
@@ -215,8 +228,8 @@ Closed:
   power window on the decoder iterating (`runs/ir-1.rst`; the head's
   figures in the table, release 1.1's in `runs/closure-7.rst`; the top's
   current per tap from `make check-tap-current`, which passes at 1.25 x
-  full load with at most 28.5% of the LEF's current density limits on
-  `henan_rx-final-14`, 33% in release 1.1).
+  full load with at most 28.4% of the LEF's current density limits on
+  `henan_rx-final-17`, 33% in release 1.1).
 - Own checks on release 1.1 (`runs/closure-7.rst`): flat timing in every
   mode at both corners, skew across the hierarchy at both corners, scan
   shift through all 28 chains of the top and the partition's six, memory
@@ -225,9 +238,14 @@ Closed:
   channels, the stricter antenna check on both levels' GDS and the tap
   current check pass on `henan_rx-final-12` and `ldpc_dec-final-7`; each
   also fails on its bad input (`make checks-reject`).
-- Own checks on the head (`runs/closure-10.rst`): the same checks, and
-  the two-lane bench, pass on `henan_rx-final-14` and `ldpc_dec-final-10`
-  (table above).
+- Own checks on the head (`runs/closure-11.rst`): flat timing, skew,
+  scan shift, memory BIST, the power figures, the stricter antenna check,
+  tap current and region utilization pass on `henan_rx-final-17` and
+  `ldpc_dec-final-12`, and the macro-outline check on the partition;
+  gated flops, the four-state reset simulation and the two-lane bench
+  read only synthesized netlists or RTL, which did not change, and were
+  not run again. `make check-macro-edges-drc-reject` fails on its bad
+  input as it should.
 - Top-level RTL repairs (design review R39, R40; `runs/closure-9.rst`):
   the search holds the ring's write of a sample instead of dropping a
   job, and the ring SRAMs' `BIST_EN` falls one edge after a core reset
@@ -236,15 +254,14 @@ Closed:
   each frame) and a core reset in a BIST run; each fails on the RTL before
   the repairs and passes after, also with `LANES` = 2 (`make
   check-lanes`). The top's mutants check keeps release 1.1's three
-  survivors only. The top is laid out again on them as
-  `henan_rx-final-14` and signed off at its level.
+  survivors only (also on `henan_rx-final-17`).
 - Output-port hold across the hierarchy (design review R41,
   `runs/closure-10.rst`): flat timing of `henan_rx-final-13` missed hold
   by 0.019 ns at `m_axis_tdata[4]`, since it counts the output budgets
   from a partition flop and the partitions' flops sit 0.43 ns (slow) after
   the top's registers. The stage `henan_rx-port-hold` gives each output on
   `clk` under that lateness a delay cell ahead of its port buffer (65
-  ports); flat timing passes on `henan_rx-final-14`.
+  ports; 64 on `henan_rx-final-17`); flat timing passes on both tops.
 - Macro outlines (design review R42, `runs/closure-11.rst`): the
   partition's two central SRAMs stand 1.92 um apart (`macro_gap`), and
   `make check-macro-edges-drc` runs the kit's main and extra rules in
@@ -263,6 +280,14 @@ Closed:
   scan shift and MBIST on its final netlist pass.
 
 Open:
+- The top is not signed off at the head: sign-off's crossings check fails
+  on `henan_rx-final-17` (15 of 16 items), where the scan chain puts a
+  lockup latch right after `u_jtag_tap.u_running_sync.stage1`. The flow's
+  fix (`9d09c1a`, `flow/scan_order.tcl`) pairs each synchronizer's stages
+  by connection and moves eight second stages on `henan_rx-place-18`; the
+  top is to be rebuilt from placement with it and signed off again. The
+  hand-off views of the top were not written from `henan_rx-final-17`
+  for the record, nor the release run made.
 - The tree stage's lead (`clock_partition_lead`, -0.26 ns in
   `flow/levels/henan_rx.tcl`) was derived from release 1.1, whose long
   hold-back chain made routing slow the registers by 0.27 ns. Behind the
@@ -290,7 +315,7 @@ Open:
 - Release 1.2's aims for the top (mean insertion, tree cells, hold
   buffers by stage, clock power per window, the Liberty view's hold and
   clock-to-output at the ports) and its before-and-after table are not
-  judged on `henan_rx-final-14`; the integration notes describe release
+  judged on `henan_rx-final-17`; the integration notes describe release
   1.1 throughout. Design review R35 (the chain in order
   along one row with a diode at its first gate) is through a routed top
   now but not closed.
@@ -303,9 +328,11 @@ Open:
   the macro's own among them, so this stays a listed miss.
 - `make check-lanes` leaves out the pool run, whose guard case is timed
   for three lanes.
-- The partition's drop on VSS rose from 0.223% to 0.317% of its 0.6%
-  share, at a group of eight padding cells and two tree buffers that
-  stand together near the root; its SRAM pins took 460 hold buffers
+- The partition's drop on VSS read 0.317% of its 0.6% share on
+  `ldpc_dec-final-10` (0.223% in release 1.1), at a group of eight
+  padding cells and two tree buffers that stand together near the root,
+  and 0.219% on `ldpc_dec-final-12`; on `ldpc_dec-final-10` its SRAM pins
+  took 460 hold buffers
   against 297 (the other kinds fell: shift 316 against 619, function 366
   against 442, input ports 97 against 111), not traced further.
 - The top bench's twelve runs take 259 s of CPU together (sign-off's
@@ -317,12 +344,13 @@ Open:
 - Release 1.1's two levels were rebuilt from empty build folders one at a
   time (the partition from `4ef2f1d`, the top on the partition's rebuilt
   stages from `63a6d78`), not together in one run of `make signoff`.
-- Margins that pass but are small on `henan_rx-final-14`: the top's
-  `apb_pclk` port-register skew (0.512 ns against 0.6) at the slow corner,
-  hold at the top (+0.039 ns in sign-off's slack check, +0.035 ns at the
-  flow's extraction, beyond the 0.05 ns uncertainty), and flat hold from
-  `u_dec0/sts_busy` into the dispatcher (+0.018 ns fast; release 1.1 read
-  +0.036 ns).
+- Margins that pass but are small on `henan_rx-final-17`: the top's
+  `apb_pclk` port-register skew (0.513 ns against 0.6) at the slow corner,
+  hold at the top (+0.046 ns in sign-off's slack check, +0.042 ns at the
+  flow's extraction, beyond the 0.05 ns uncertainty), flat hold at
+  `u_dec3`'s outputs (+0.026 ns fast), and the port-hold stage's own
+  margin, which `m_axis_tdata[44]` misses by 3 ps (0.156 against 0.159 ns
+  fast; flat timing holds it).
 - `duplicates` lists the session setup of the ECO's shift round
   (`flow/top_eco_shift.tcl`) against `flow/top_eco_session.tcl`. Folding
   it changes the ECO's inputs, so it waits for the next top rebuild. (The
