@@ -187,11 +187,9 @@ Own checks on ``henan_rx-final-17`` and ``ldpc_dec-final-12``:
   SRAMs, which the partition's run covers. The check counts the kit's
   off-grid pins as it counts any marker at an outline, so it stays
   failed and the miss is listed (README, Status);
-- hand-off views of the partition (``make handoff`` and ``make
-  handoff-check`` for ``ldpc_dec``): 11 views read back, no warning.
 
 ``make cell-kinds``: 27,622 standard cells at the top (1,595 in the
 clock tree with 173 gates, 909 hold buffers, 914 diodes) and 14,438 in
 the partition (796 in the clock tree, 1,201 hold buffers), fill aside.
-The top's hand-off views were not written from ``henan_rx-final-17`` for
-this record.
+``make handoff`` and ``make handoff-check`` on both databases: 22 views
+read back in fresh sessions, no warning.

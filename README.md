@@ -218,9 +218,9 @@ Closed:
   `ldpc_dec-final-7` (same DEF, netlist and views; equal GDS).
 - Hand-off views of both levels (`make handoff`) and their read-back check
   (`make handoff-check`) on `ldpc_dec-final-7` and `henan_rx-final-12`,
-  again on `ldpc_dec-final-10` and `henan_rx-final-14` (22 views), and
-  on `ldpc_dec-final-12` (11 views): read back in fresh sessions with no
-  warning. Both LEFs carry
+  again on `ldpc_dec-final-10` and `henan_rx-final-14`, and on
+  `ldpc_dec-final-12` and `henan_rx-final-17`: 22 views read back in
+  fresh sessions with no warning. Both LEFs carry
   antenna figures on every signal pin that reaches a gate or a diffusion,
   and the top's twelve supply taps are LEF pins that meet the north and
   south edges (integration notes, sections "Antenna figures" and "Power").
@@ -285,9 +285,9 @@ Open:
   lockup latch right after `u_jtag_tap.u_running_sync.stage1`. The flow's
   fix (`9d09c1a`, `flow/scan_order.tcl`) pairs each synchronizer's stages
   by connection and moves eight second stages on `henan_rx-place-18`; the
-  top is to be rebuilt from placement with it and signed off again. The
-  hand-off views of the top were not written from `henan_rx-final-17`
-  for the record, nor the release run made.
+  top is to be rebuilt from placement with it and signed off again (whole
+  run with `--record`; `runs/signoff.csv` still holds
+  `henan_rx-final-14`'s top rows), and no release run was made.
 - The tree stage's lead (`clock_partition_lead`, -0.26 ns in
   `flow/levels/henan_rx.tcl`) was derived from release 1.1, whose long
   hold-back chain made routing slow the registers by 0.27 ns. Behind the
