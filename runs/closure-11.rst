@@ -150,8 +150,12 @@ the top's ``sync_bit`` pairs, and ``henan_rx-final-14`` passed by its
 chain order alone. The step now takes the one scan flop whose D the first
 stage drives (``9d09c1a``). Run on ``henan_rx-place-18`` it moves eight
 second stages, ``running_sync`` then follows its first stage, and a second
-pass moves none. The top has not been rebuilt from placement with it, so
-it is not signed off at the head.
+pass moves none. A trial of the placement stage alone at ``738cbe8``, in a
+scratch build folder on the same floorplan (``henan_rx-place-19t``),
+moved 11 second stages (3 before: the three reset synchronizers named
+``stage2``), put ``running_sync`` right after its first stage, and gave
+the same cells, area and slack as ``henan_rx-place-18``. The top has not
+been rebuilt from there on, so it is not signed off at the head.
 
 Own checks on ``henan_rx-final-17`` and ``ldpc_dec-final-12``:
 

@@ -175,3 +175,4 @@ henan_rx-port-hold-4,2026-12-28,2a407d7,henan_rx,port_hold,0.524,0.000,0.042,,0,
 henan_rx-loads-15,2026-12-28,2a407d7,henan_rx,loads,0.524,0.000,0.042,,0,,
 henan_rx-antenna-9,2026-12-28,2a407d7,henan_rx,antenna,0.525,0.000,0.042,,0,,
 henan_rx-final-17,2026-12-28,2a407d7,henan_rx,final,0.525,0.000,0.042,,0,,
+henan_rx-place-19t,2026-12-28,738cbe8,henan_rx,place,1.016,0.000,-0.643,0,,529262,53.6

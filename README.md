@@ -284,8 +284,10 @@ Open:
   on `henan_rx-final-17` (15 of 16 items), where the scan chain puts a
   lockup latch right after `u_jtag_tap.u_running_sync.stage1`. The flow's
   fix (`9d09c1a`, `flow/scan_order.tcl`) pairs each synchronizer's stages
-  by connection and moves eight second stages on `henan_rx-place-18`; the
-  top is to be rebuilt from placement with it and signed off again (whole
+  by connection; a trial of the placement stage with it
+  (`henan_rx-place-19t`) moved 11 second stages against 3 and put
+  `running_sync` right after its first stage. The top is to be rebuilt
+  from placement with it and signed off again (whole
   run with `--record`; `runs/signoff.csv` still holds
   `henan_rx-final-14`'s top rows), and no release run was made.
 - The tree stage's lead (`clock_partition_lead`, -0.26 ns in
