@@ -31,16 +31,13 @@ off; the top is not (below).
   antenna net. **SIGNOFF FAIL** in the whole run from a clean checkout of
   `db05231`: 29 checks pass (DRC and LVS among them; setup +0.774 ns,
   hold +0.046 ns, 244.58 mW, drop 0.653%), and crossings fails on one
-  item. The scan chain puts a lockup latch right after
+  item: the scan chain puts a lockup latch right after
   `u_jtag_tap.u_running_sync.stage1`, which then feeds the latch as well
-  as its second stage. The flow's step that keeps a synchronizer's two
-  stages together in the chain looked for a second stage named
-  `NAME.stage2`, which `sync_bit`'s is not, so it never acted on them;
-  the earlier tops passed by their chain order alone. The step now finds
-  the second stage by its D pin (`9d09c1a`); the top is not yet rebuilt
-  from placement with it, so the top is not signed off at the head.
-  Every own check of the project passes on it but the macro-outline check
-  (the kit's own off-grid SRAM pins, Status).
+  as its second stage. The flow now keeps each synchronizer's second
+  stage right after its first by connection, not by name (`9d09c1a`); the
+  top is not yet rebuilt from placement with it, so it is not signed off
+  at the head. The own checks run on it pass, but for the macro-outline
+  check (the kit's own off-grid SRAM pins, Status).
 - `ldpc_dec-final-12` (built by make at `07d90b7`, its ECO and final
   stages at `2a407d7`, which adds an ECO diode that the stricter antenna
   deck asked for on the first build, `ldpc_dec-final-11`):
