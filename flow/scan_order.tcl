@@ -236,7 +236,7 @@ proc move_load {load net} {
 proc synchronizer_stages_together {} {
     set moved {}
     foreach first [[block] getInsts] {
-        if {![regexp {^(.*)\.stage1(\$.*)$} [$first getName] -> prefix suffix]} {
+        if {![regexp {\.stage1\$} [$first getName]]} {
             continue
         }
         if {[$first findITerm SCD] eq "NULL"} {
@@ -256,7 +256,7 @@ proc synchronizer_stages_together {} {
         }
         set second [lindex $seconds 0]
         set second_scd [$second findITerm SCD]
-        if {[$second_scd getNet] eq $first_q || [[$second findITerm D] getNet] ne $first_q} {
+        if {[$second_scd getNet] eq $first_q} {
             continue
         }
         set second_q [[$second findITerm Q] getNet]
