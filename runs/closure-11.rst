@@ -82,9 +82,10 @@ The ECO's list of diode pins (``flow/eco.tcl``) now holds them, and the
 stages from the ECO were built again at ``2a407d7`` as ``ldpc_dec-eco-14``
 and ``ldpc_dec-final-12`` (one more ECO diode; 14,438 cells, as before).
 A top build that had started on ``ldpc_dec-final-11``'s views was stopped
-at its antenna stage and is not recorded: ``ldpc_dec-final-12``'s views
-differ (clock latency and timing arcs by about 0.01 ns, antenna areas of
-one pin).
+at its antenna stage, since ``ldpc_dec-final-12``'s views differ (clock
+latency and timing arcs by about 0.01 ns, antenna areas of one pin); its
+stages are in ``runs/runs.csv`` as ``henan_rx-place-18s`` to
+``henan_rx-loads-15s``.
 
 .. list-table:: The partition before and after the gap (sign-off's whole runs)
    :header-rows: 1

@@ -164,6 +164,13 @@ ldpc_dec-groute-6,2026-12-28,07d90b7,ldpc_dec,groute,0.095,0.000,-0.017,0,,,
 ldpc_dec-route-6,2026-12-28,07d90b7,ldpc_dec,route,0.740,0.000,0.020,,0,,
 ldpc_dec-eco-13,2026-12-28,07d90b7,ldpc_dec,eco,0.253,0.000,0.067,,0,,
 ldpc_dec-final-11,2026-12-28,07d90b7,ldpc_dec,final,0.253,0.000,0.067,,0,332277,65.9
+henan_rx-place-18s,2026-12-28,c798e8b,henan_rx,place,1.038,0.000,-0.657,0,,529213,53.6
+henan_rx-cts-16s,2026-12-28,c798e8b,henan_rx,cts,1.122,0.000,-0.995,,,,
+henan_rx-route-14s,2026-12-28,c798e8b,henan_rx,route,0.744,,-0.106,0,0,,
+henan_rx-eco-15s,2026-12-28,c798e8b,henan_rx,eco,0.616,0.000,0.019,,0,,
+henan_rx-shift-hold-6s,2026-12-28,c798e8b,henan_rx,shift_hold,0.535,0.000,0.051,,0,,
+henan_rx-port-hold-4s,2026-12-28,c798e8b,henan_rx,port_hold,0.616,0.000,0.046,,0,,
+henan_rx-loads-15s,2026-12-28,c798e8b,henan_rx,loads,0.616,0.000,0.046,,0,,
 ldpc_dec-eco-14,2026-12-28,2a407d7,ldpc_dec,eco,0.236,0.000,0.070,,0,,
 ldpc_dec-final-12,2026-12-28,2a407d7,ldpc_dec,final,0.236,0.000,0.070,,0,332255,65.9
 henan_rx-place-18,2026-12-28,2a407d7,henan_rx,place,1.016,0.000,-0.643,0,,529262,53.6

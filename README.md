@@ -334,8 +334,8 @@ Open:
   took 460 hold buffers
   against 297 (the other kinds fell: shift 316 against 619, function 366
   against 442, input ports 97 against 111), not traced further.
-- The top bench's twelve runs take 259 s of CPU together (sign-off's
-  bench check on `henan_rx-final-14`) against the 40 s that sign-off's
+- The top bench's twelve runs take 213 s of CPU together (sign-off's
+  bench check on `henan_rx-final-17`; 259 s on `henan_rx-final-14`) against the 40 s that sign-off's
   bench guidance asks for, since four of them carry a full burst, which
   lasts 11.84 ms on its carrier (`tb/pending`). The same length sets the
   time of `make ci`, 37 minutes in the last landed CI run against the 20
