@@ -574,9 +574,11 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
      - The two SRAMs stand ``macro_gap`` (1.92 um) apart, which also clears
        NW.b1 (1.8 um between NWells of different nets); the columns beside
        them give up the width. A project check runs the kit's main and
-       extra rules in windows around every macro outline of both levels.
-     - ``make check-macro-edges-drc`` and its bad input (two of the SRAMs
-       abutted), runs/closure-11.rst
+       extra rules in windows around every macro outline of both levels,
+       and another runs the kit's NWell and Metal2-to-Metal5 tables over
+       each level's whole GDS.
+     - ``make check-macro-edges-drc``, ``make check-kit-tables`` and their
+       bad input (two of the SRAMs abutted), runs/closure-11.rst
    * - R43
      - Sign-off's crossings check failed on ``henan_rx-final-17``: the
        scan chain put the lockup latch ahead of ``jtag_tdo`` right after

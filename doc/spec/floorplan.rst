@@ -73,7 +73,10 @@ break the kit's rules NW.b (NWell space, 0.62 um) and M2.b (Metal2 space,
 0.21 um). The gap also clears NW.b1 (1.8 um between NWells of different
 nets). Sign-off's DRC takes the SRAMs as black boxes and does not judge one
 against the other, so ``make check-macro-edges-drc`` runs the kit's decks,
-main and extra rules, in windows around every macro outline of both levels.
+main and extra rules, in windows around every macro outline of both levels,
+and ``make check-kit-tables`` runs the kit's NWell and Metal2-to-Metal5
+tables over each level's whole GDS, the SRAMs' insides and, at the top,
+the four partition copies included.
 
 The two columns share the width that the strips and the gap leave,
 (1,403.52 - 1,044.68 - 1.92) / 2 = 178.46 um each. The outer strips have no
