@@ -1,7 +1,7 @@
 # Reports for the integration notes, read from the final databases and
 # sign-off's results as they stand. Neither target rebuilds a level.
 
-.PHONY: ir-map cell-kinds
+.PHONY: ir-map cell-kinds synchronizers
 
 # static IR drop of the top, one panel a rail
 IR_MAP_DIR ?= $(BUILD)/signoff/henan_rx/ir
@@ -21,6 +21,15 @@ cell-kinds:
 	    INPUT=$(BUILD)/$$level/final/$$level.odb SYNTH_DIR=$(BUILD)/$$level/synth \
 	    REPORT=$(REPORTS)/$$level-cell-kinds.rpt \
 	    $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/cell_kinds.tcl; \
+	done
+
+# each synchronizer's first stage, its loads and both stages' clock nets
+synchronizers:
+	mkdir -p $(REPORTS)
+	for level in $(CELL_KINDS_LEVELS); do \
+	    INPUT=$(BUILD)/$$level/final/$$level.odb REPORT=$(REPORTS)/$$level-synchronizers.rpt \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/synchronizers.tcl || exit 1; \
+	    cat $(REPORTS)/$$level-synchronizers.rpt; \
 	done
 
 # The partition's clock insertion at each corner (mean, earliest and latest

@@ -216,6 +216,70 @@ foreach name [dict keys $port_registers] {
     }
 }
 
+# A synchronizer's first stage rides with its second
+#
+# A register moved behind delay buffers may be a synchronizer's second
+# stage (the core reset synchronizer's faces the partitions). Left where it
+# was, its first stage would then clock about 0.5 ns earlier, and hold
+# repair would put a delay cell between the two stages, which shortens the
+# time the first stage has to settle. The first stage (a flop named
+# NAME.stage1 that drives the register's D) is therefore moved onto the
+# second stage's delayed clock net, wherever the lists had it, and the net
+# between the stages is kept from hold repair below.
+proc synchronizer_first_stage_clock {clock_iterm} {
+    set d [[$clock_iterm getInst] findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+        return ""
+    }
+    foreach iterm [[$d getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {\.stage1\$} [$driver getName]] &&
+            [$driver findITerm CLK] ne "NULL"} {
+            return [$driver findITerm CLK]
+        }
+    }
+    return ""
+}
+
+# Takes the {net {entry ...}} lists of clock pins to delay, an entry being
+# {iterm sta_pin ...}, and returns them with each first stage in its second
+# stage's list, with that entry's further fields
+set riding_first_stages {}
+proc with_first_stages {pins_by_net} {
+    global clock_port riding_first_stages
+    set riders {}
+    dict for {net_name entries} $pins_by_net {
+        foreach entry $entries {
+            set first [synchronizer_first_stage_clock [lindex $entry 0]]
+            if {$first eq ""} {
+                continue
+            }
+            set first_pin [get_pins -quiet [[$first getInst] getName]/CLK]
+            if {$first_pin eq "" || [get_full_name [get_property $first_pin clocks]] ne $clock_port} {
+                continue
+            }
+            dict set riders $first [list $net_name [lreplace $entry 0 1 $first $first_pin]]
+        }
+    }
+    set result {}
+    dict for {net_name entries} $pins_by_net {
+        foreach entry $entries {
+            if {![dict exists $riders [lindex $entry 0]]} {
+                dict lappend result $net_name $entry
+            }
+        }
+    }
+    dict for {first ride} $riders {
+        lassign $ride net_name entry
+        if {[dict exists $result $net_name]} {
+            dict lappend result $net_name $entry
+            lappend riding_first_stages [[$first getInst] getName]
+        }
+    }
+    return $result
+}
+set early_pins [with_first_stages $early_pins]
+
 set delay_buffers 0
 set delay_report {}
 # A later round on an ECO database finds the earlier rounds' buffers, so
@@ -345,6 +409,7 @@ dict for {name targets} $facing_targets {
         incr facing_late
     }
 }
+set facing_pins [with_first_stages $facing_pins]
 set facing_report {}
 dict for {net_name entries} $facing_pins {
     set iterms [lmap entry $entries {lindex $entry 0}]
@@ -406,10 +471,20 @@ while {[llength $queue]} {
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+# No repair cell between a synchronizer's two stages
+set synchronizer_nets {}
+foreach inst [[block] getInsts] {
+    if {[regexp {\.stage1\$} [$inst getName]] && [$inst findITerm Q] ne "NULL" &&
+        [[$inst findITerm Q] getNet] ne "NULL"} {
+        lappend synchronizer_nets [[[$inst findITerm Q] getNet] getName]
+    }
+}
+set_dont_touch [get_nets $synchronizer_nets]
 unset_case_analysis [get_ports scan_en]
 set delay_swaps [delay_cells_for_hold $eco_hold_margin $eco_setup_margin]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch [get_nets $synchronizer_nets]
 
 # Diodes for new cells on partition outputs and input ports
 set eco_diodes [diodes_for_new_cells $masters]
@@ -463,6 +538,7 @@ foreach line $slew_report {
 }
 puts $summary "port_registers [dict size $port_registers], on output paths [dict size $output_registers]"
 puts $summary "port_register_delay_buffers $delay_buffers"
+puts $summary "synchronizer_first_stages_moved [llength $riding_first_stages] $riding_first_stages"
 foreach line $delay_report {
     puts $summary "  $line"
 }
