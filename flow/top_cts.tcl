@@ -3,6 +3,7 @@
 # target arrival, and setup is repaired at the slow corner
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
+source $::env(FLOW_DIR)/synchronizer_pairs.tcl
 read_libs
 read_liberty $::env(PARTITION_VIEWS)/${partition}_slow.lib
 read_db $::env(INPUT)
@@ -586,10 +587,12 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_clock_nets
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+keeping_synchronizer_pairs {repair_design -slew_margin $repair_margin -cap_margin $repair_margin}
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+keeping_synchronizer_pairs {
+    repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+}
 detailed_placement
 
 # The repairs move the registers' mean and the pins' arrivals, and on

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
+source $::env(FLOW_DIR)/synchronizer_pairs.tcl
 
 # Antenna repair reroutes with the congestion that the round's global route
 # allows, as in flow/top_eco_shift.tcl
@@ -148,7 +149,7 @@ set scan_latches [scan_lockup_latches $scan_chains]
 # sign-off's extraction (the ECO's figure for a net came within 1% of
 # sign-off's), so the margin need only cover the new nets, which are short.
 set eco_electrical_margin 5
-set resized_for_load [repair_loads $eco_electrical_margin]
+set resized_for_load [keeping_synchronizer_pairs {repair_loads $eco_electrical_margin}]
 
 # Clock pins near sign-off's slew bar
 #
@@ -470,21 +471,13 @@ while {[llength $queue]} {
 # repaired with the others.
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
-repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-# No repair cell between a synchronizer's two stages
-set synchronizer_nets {}
-foreach inst [[block] getInsts] {
-    if {[regexp {\.stage1\$} [$inst getName]] && [$inst findITerm Q] ne "NULL" &&
-        [[$inst findITerm Q] getNet] ne "NULL"} {
-        lappend synchronizer_nets [[[$inst findITerm Q] getNet] getName]
-    }
+keeping_synchronizer_pairs {
+    repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+    unset_case_analysis [get_ports scan_en]
+    set delay_swaps [delay_cells_for_hold $eco_hold_margin $eco_setup_margin]
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    set_case_analysis 0 [get_ports scan_en]
 }
-set_dont_touch [get_nets $synchronizer_nets]
-unset_case_analysis [get_ports scan_en]
-set delay_swaps [delay_cells_for_hold $eco_hold_margin $eco_setup_margin]
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_touch [get_nets $synchronizer_nets]
 
 # Diodes for new cells on partition outputs and input ports
 set eco_diodes [diodes_for_new_cells $masters]

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
+source $::env(FLOW_DIR)/synchronizer_pairs.tcl
 
 # New wires at the APB ports meet the southern channel's mouth, as in the
 # ECO's shift rounds (flow/top_eco_shift.tcl)
@@ -26,9 +27,13 @@ read_corner_spef $::env(SPEF)
 
 # Delay cells ahead of the given pins ({name pin} dict, master per name),
 # placed and routed with the antenna margin. Returns the route's figures as
-# a dict in the order of the stage summaries.
+# a dict in the order of the stage summaries. A pin on a synchronizer's
+# first-stage net is refused: the callers leave such pins out.
 proc insert_delay_cells {pins masters_by_name prefix} {
     global stage_dir top
+    if {[dict size [without_synchronizer_pins $pins]] != [dict size $pins]} {
+        error "$prefix: a delay cell was asked for between a synchronizer's stages"
+    }
     set route {eco_diodes 0 drc_markers 0 antenna_rounds 0 antenna_nets 0 antenna_nets_within_margin 0}
     if {[dict size $pins]} {
         set masters [placed_masters]

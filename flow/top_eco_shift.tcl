@@ -12,6 +12,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
+source $::env(FLOW_DIR)/synchronizer_pairs.tcl
 
 # This round's hold buffers split APB port nets, and the global route of
 # their new wires is over capacity at the southern channel's mouth, which
@@ -42,8 +43,10 @@ global_route -start_incremental -allow_congestion
 # so hold is repaired with 0.05 ns to spare; each fix is a buffer or two.
 set eco_setup_margin 0.02
 set eco_hold_margin 0.05
-repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+keeping_synchronizer_pairs {
+    repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+}
 set eco_diodes [diodes_for_new_cells $masters]
 set moved [legalize_changed $masters]
 check_placement -verbose

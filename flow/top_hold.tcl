@@ -2,6 +2,7 @@
 # once a mode: function mode, then shift mode, where scan_en is free and
 # the scan paths between the domains' flops are timed on clk.
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/synchronizer_pairs.tcl
 
 source $::env(FLOW_DIR)/top_corners.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -37,8 +38,10 @@ set before [slacks]
 
 # Setup first: in shift mode scan_en has 40% of the period outside, and
 # the TAP's falling-edge jtag_tdo flop gives it half a period in all.
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+keeping_synchronizer_pairs {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

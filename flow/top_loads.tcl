@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/routed.tcl
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
+source $::env(FLOW_DIR)/synchronizer_pairs.tcl
 
 source $::env(FLOW_DIR)/top_corners.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -50,6 +51,7 @@ set load_buffer_cell sg13g2_buf_8
 set masters [placed_masters]
 global_route -start_incremental -allow_congestion
 set repaired {}
+set synchronizer_nets [synchronizer_first_stage_nets]
 foreach name [capacitance_violators] {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
@@ -57,6 +59,9 @@ foreach name [capacitance_violators] {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
+    if {[lsearch -exact $synchronizer_nets $net] >= 0} {
+        error "$name: a load buffer would stand between a synchronizer's stages"
+    }
     set load [net_load_pf $net [slow_scene]]
     lassign [$iterm getAvgXY] found x y
     # free names: the second pass finds the first pass's buffers
@@ -92,7 +97,9 @@ foreach name [capacitance_violators] {
 # in two groups far apart, and each round's buffer stood between them: the
 # third left two pins at 192.5 ps at the typical corner against sign-off's
 # 150 ps. Here the slow pins of a net are grouped by distance, and each
-# group gets a clock buffer at its own centre.
+# group gets a clock buffer at its own centre. The two stages of a
+# synchronizer on one clock net go into one group together, so that no
+# buffer comes between their clocks.
 set clock_slew_limit 0.15
 set clock_group_reach [dbu 60.0]
 set slow_clock_pins {}
@@ -107,8 +114,25 @@ foreach pin [all_registers -clock_pins] {
 }
 set clock_groups {}
 dict for {net_name iterms} $slow_clock_pins {
+    foreach iterm $iterms {
+        set partner [synchronizer_clock_partner $iterm]
+        if {$partner ne "" && [lsearch -exact $iterms $partner] < 0} {
+            lappend iterms $partner
+        }
+    }
     set groups {}
     foreach iterm $iterms {
+        set partner [synchronizer_clock_partner $iterm]
+        set partner_group -1
+        for {set index 0} {$partner ne "" && $index < [llength $groups]} {incr index} {
+            if {[lsearch -exact [lindex $groups $index] $partner] >= 0} {
+                set partner_group $index
+            }
+        }
+        if {$partner_group >= 0} {
+            lset groups $partner_group [concat [lindex $groups $partner_group] [list $iterm]]
+            continue
+        }
         lassign [$iterm getAvgXY] found x y
         set placed 0
         for {set index 0} {$index < [llength $groups]} {incr index} {
@@ -147,7 +171,7 @@ dict for {net_name iterms} $slow_clock_pins {
 # extracted wires, and hold is repaired as the ECO's function round does,
 # with scan_en free.
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
+keeping_synchronizer_pairs {repair_timing -hold -hold_margin 0.03 -setup_margin 0.05}
 unset_case_analysis [get_ports test_mode]
 
 set eco_diodes [diodes_for_new_cells $masters]

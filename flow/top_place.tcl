@@ -2,6 +2,7 @@
 # legal placement and global route
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
+source $::env(FLOW_DIR)/synchronizer_pairs.tcl
 read_libs
 read_liberty $::env(PARTITION_VIEWS)/${partition}_slow.lib
 read_db $::env(INPUT)
@@ -101,11 +102,13 @@ if {$setup_problems ne ""} {
 estimate_parasitics -placement
 set held [get_ports {test_mode scan_en}]
 unset_case_analysis $held
-repair_design
+keeping_synchronizer_pairs {repair_design}
 set_case_analysis 0 $held
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+keeping_synchronizer_pairs {
+    repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+}
 detailed_placement
 
 check_placement -verbose

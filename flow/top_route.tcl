@@ -2,6 +2,7 @@
 # route, antenna repair and detailed route
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/tree_steps.tcl
+source $::env(FLOW_DIR)/synchronizer_pairs.tcl
 read_libs
 read_liberty $::env(PARTITION_VIEWS)/${partition}_slow.lib
 read_db $::env(INPUT)
@@ -87,7 +88,7 @@ estimate_parasitics -global_routing
 # the placement estimate a few SRAM data pins and long partition inputs
 # came out over their limits once extracted.
 global_route -start_incremental
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+keeping_synchronizer_pairs {repair_design -slew_margin $repair_margin -cap_margin $repair_margin}
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -19,6 +19,10 @@ foreach corner {slow fast} {
     }
 }
 
+# No delay cell between a synchronizer's stages; a miss there stays, and
+# the summary lists it
+set all_late_pins $late_pins
+set late_pins [without_synchronizer_pins $late_pins]
 set delay_masters [dict map {name pin} $late_pins {string cat sg13g2_dlygate4sd1_1}]
 set route [insert_delay_cells $late_pins $delay_masters shift_hold_delay]
 set after_figures [write_and_extract [dict size $late_pins] shift_hold]
@@ -30,6 +34,7 @@ puts $summary "hold_delay_cells [dict size $late_pins]"
 dict for {name pin} $late_pins {
     puts $summary "  $name"
 }
+puts $summary "synchronizer_pins_left [expr {[dict size $all_late_pins] - [dict size $late_pins]}]"
 write_route_figures $summary $route $after_figures
 close $summary
 puts [exec cat $stage_dir/summary.rpt]

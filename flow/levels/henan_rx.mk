@@ -71,7 +71,7 @@ $(henan_rx_DIR)/pdn/henan_rx.odb: $(henan_rx_DIR)/pdn/inputs.sha
 # placement, scan chains, repair and global route
 $(henan_rx_DIR)/place/inputs.sha: $(henan_rx_DIR)/pdn/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
-	    flow/top_place.tcl flow/scan_order.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/top_place.tcl flow/scan_order.tcl flow/synchronizer_pairs.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/place/henan_rx.odb: $(henan_rx_DIR)/place/inputs.sha
 	$(call top_openroad,flow/top_place.tcl,place,$(henan_rx_DIR)/pdn/henan_rx.odb)
@@ -96,7 +96,7 @@ runs/henan_rx-route.png: $(henan_rx_DIR)/final/henan_rx.odb flow/picture.py
 $(henan_rx_DIR)/cts/inputs.sha: $(henan_rx_DIR)/place/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) constraints/henan_rx/shift.sdc $(PARTITION_VIEWS)/ldpc_dec_slow.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_fast.lib $(PARTITION_VIEWS)/ldpc_dec_slow.latency \
-	    flow/top_cts.tcl flow/clock_tree.tcl flow/tree_steps.tcl flow/partition_latency.tcl flow/top_hold.tcl flow/top_corners.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	    flow/top_cts.tcl flow/clock_tree.tcl flow/tree_steps.tcl flow/synchronizer_pairs.tcl flow/partition_latency.tcl flow/top_hold.tcl flow/top_corners.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 # Hold is repaired in sessions of its own with the fast corner loaded,
 # once a mode: the clock tree stage keeps to the slow corner, where the
@@ -113,7 +113,7 @@ $(henan_rx_DIR)/cts/henan_rx.odb: $(henan_rx_DIR)/cts/inputs.sha
 
 # diodes at the partitions, global and detailed route, antenna repair
 $(henan_rx_DIR)/route/inputs.sha: $(henan_rx_DIR)/cts/henan_rx.odb FORCE
-	$(call stamp,$@,$< $(henan_rx_SDC) flow/top_route.tcl flow/tree_steps.tcl flow/load.tcl flow/levels/henan_rx.tcl)
+	$(call stamp,$@,$< $(henan_rx_SDC) flow/top_route.tcl flow/tree_steps.tcl flow/synchronizer_pairs.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
 	$(call top_openroad,flow/top_route.tcl,route,$(henan_rx_DIR)/cts/henan_rx.odb)
@@ -125,7 +125,7 @@ $(henan_rx_DIR)/route/henan_rx.odb: $(henan_rx_DIR)/route/inputs.sha
 $(henan_rx_DIR)/eco/inputs.sha: $(henan_rx_DIR)/route/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_slow.latency flow/partition_latency.tcl \
-	    flow/extract.tcl flow/top_eco.tcl flow/top_eco_shift.tcl flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/scan_order.tcl flow/routed.tcl \
+	    flow/extract.tcl flow/top_eco.tcl flow/top_eco_shift.tcl flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/scan_order.tcl flow/synchronizer_pairs.tcl flow/routed.tcl \
 	    flow/load.tcl flow/levels/henan_rx.tcl $(henan_rx_SHIFT_SDC))
 
 $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
@@ -164,7 +164,7 @@ $(henan_rx_DIR)/eco/henan_rx.odb: $(henan_rx_DIR)/eco/inputs.sha
 # file read.
 $(henan_rx_DIR)/shift_hold/inputs.sha: $(henan_rx_DIR)/eco/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SHIFT_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
-	    flow/extract.tcl flow/top_shift_hold.tcl flow/top_eco_session.tcl flow/top_corners.tcl flow/tree_steps.tcl \
+	    flow/extract.tcl flow/top_shift_hold.tcl flow/top_eco_session.tcl flow/synchronizer_pairs.tcl flow/top_corners.tcl flow/tree_steps.tcl \
 	    flow/eco_steps.tcl flow/routed.tcl flow/load.tcl flow/levels/henan_rx.tcl)
 
 $(henan_rx_DIR)/shift_hold/henan_rx.odb: $(henan_rx_DIR)/shift_hold/inputs.sha
@@ -179,7 +179,7 @@ $(henan_rx_DIR)/shift_hold/henan_rx.odb: $(henan_rx_DIR)/shift_hold/inputs.sha
 $(henan_rx_DIR)/port_hold/inputs.sha: $(henan_rx_DIR)/shift_hold/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
 	    $(PARTITION_VIEWS)/ldpc_dec_slow.latency $(PARTITION_VIEWS)/ldpc_dec_fast.latency \
-	    flow/extract.tcl flow/top_port_hold.tcl flow/top_eco_session.tcl flow/partition_latency.tcl \
+	    flow/extract.tcl flow/top_port_hold.tcl flow/top_eco_session.tcl flow/synchronizer_pairs.tcl flow/partition_latency.tcl \
 	    flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl \
 	    flow/levels/henan_rx.tcl)
 
@@ -193,7 +193,7 @@ $(henan_rx_DIR)/port_hold/henan_rx.odb: $(henan_rx_DIR)/port_hold/inputs.sha
 # limit gets a buffer beside it (flow/top_loads.tcl), on a fresh extraction
 $(henan_rx_DIR)/loads/inputs.sha: $(henan_rx_DIR)/port_hold/henan_rx.odb FORCE
 	$(call stamp,$@,$< $(henan_rx_SDC) $(PARTITION_VIEWS)/ldpc_dec_slow.lib $(PARTITION_VIEWS)/ldpc_dec_fast.lib \
-	    flow/extract.tcl flow/top_loads.tcl flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl \
+	    flow/extract.tcl flow/top_loads.tcl flow/synchronizer_pairs.tcl flow/top_corners.tcl flow/tree_steps.tcl flow/eco_steps.tcl flow/routed.tcl flow/load.tcl \
 	    flow/levels/henan_rx.tcl)
 
 # It runs twice, the second time on the first's wires, so that the hold
