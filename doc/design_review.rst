@@ -589,7 +589,24 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        step never acted on the top's ``sync_bit`` pairs.
      - medium
      - The step takes the one scan flop whose D the first stage's Q drives
-       as the second stage (``flow/scan_order.tcl``); on
-       ``henan_rx-place-18`` it moves eight. Open: the top's rebuild from
-       placement with it (README, Status).
-     - sign-off's crossings check, runs/closure-11.rst
+       as the second stage (``flow/scan_order.tcl``). On the top's
+       placement it moves 11 second stages, and every one of the top's 12
+       synchronizers has its second stage as its first stage's only scan
+       successor.
+     - sign-off's crossings check (16 of 16 items), runs/closure-12.rst
+   * - R44
+     - The core reset synchronizer's second stage drives the partitions'
+       reset, so the ECO delayed its clock onto the partitions' port
+       registers (four buffers, about 0.75 ns at the slow corner) and left
+       its first stage on the tree. Hold repair then put a delay cell
+       between the two stages, which took about 0.56 ns from the first
+       stage's settling time. Sign-off's crossings check passed it.
+     - medium
+     - The ECO moves a synchronizer's first stage onto its second stage's
+       delayed clock net (``flow/top_eco.tcl``). Every top stage that adds
+       or sizes cells holds the nets between the stages out of its repairs,
+       the stages that insert delay cells at chosen pins leave such pins
+       out, and the load stage's clock buffers take both stages of a pair
+       or neither (``flow/synchronizer_pairs.tcl``).
+     - the ECO's summary (``synchronizer_first_stages_moved``); the
+       stages' connections on the final database, runs/closure-12.rst

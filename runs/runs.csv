@@ -183,3 +183,12 @@ henan_rx-loads-15,2026-12-28,2a407d7,henan_rx,loads,0.524,0.000,0.042,,0,,
 henan_rx-antenna-9,2026-12-28,2a407d7,henan_rx,antenna,0.525,0.000,0.042,,0,,
 henan_rx-final-17,2026-12-28,2a407d7,henan_rx,final,0.525,0.000,0.042,,0,,
 henan_rx-place-19t,2026-12-28,738cbe8,henan_rx,place,1.016,0.000,-0.643,0,,529262,53.6
+henan_rx-place-19,2026-12-28,dc67e6a,henan_rx,place,1.016,0.000,-0.643,0,,529262,53.6
+henan_rx-cts-17,2026-12-28,dc67e6a,henan_rx,cts,0.941,0.000,-0.896,,,,
+henan_rx-route-15,2026-12-28,dc67e6a,henan_rx,route,0.519,,-0.017,0,0,,
+henan_rx-eco-16,2026-12-28,dc67e6a,henan_rx,eco,0.570,0.000,0.005,,0,,
+henan_rx-shift-hold-7,2026-12-28,dc67e6a,henan_rx,shift_hold,1.426,0.000,0.050,,0,,
+henan_rx-port-hold-5,2026-12-28,dc67e6a,henan_rx,port_hold,0.571,0.000,0.050,,0,,
+henan_rx-loads-16,2026-12-28,dc67e6a,henan_rx,loads,0.571,0.000,0.050,,0,,
+henan_rx-antenna-10,2026-12-28,dc67e6a,henan_rx,antenna,0.569,0.000,0.049,,0,,
+henan_rx-final-18,2026-12-28,dc67e6a,henan_rx,final,0.569,0.000,0.049,,0,,
