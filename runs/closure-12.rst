@@ -54,8 +54,49 @@ The mend
   one; the load stage's capacitance buffers refuse one, and its clock-slew
   groups take both stages of a pair on one clock net together.
 
-A build from the ECO at ``0b87613`` (``henan_rx-final-19``, from
-``henan_rx-route-15``) moved ``u_core_reset.stage1`` onto its second
-stage's net and ended at setup +0.560 ns, hold +0.053 ns (slow) and
-+0.050 ns (fast) at the flow's extraction. It was not signed off, and its
-stage figures were not kept; the build below replaces it.
+A build from the ECO at ``0b87613``, on ``henan_rx-route-15``, moved
+``u_core_reset.stage1`` onto its second stage's net and ended at setup
++0.560 ns, hold +0.053 ns (slow) and +0.050 ns (fast) at the flow's
+extraction. It was not signed off, and its stage figures were not kept,
+so it has no run name; the build below replaces it.
+
+Both levels from an empty build folder
+--------------------------------------
+
+``make THREADS=8 ldpc_dec-handoff`` at ``0b87613`` rebuilt the partition
+(``ldpc_dec-place-11`` to ``ldpc_dec-final-13``). Its flow's inputs are
+those of ``2a407d7``, and it came out with ``ldpc_dec-final-12``'s
+figures in every stage summary: 14,438 cells, 332,255 um2, setup
++0.236 ns and hold +0.070 ns at the flow's extraction. Sign-off's whole
+run from a clean checkout of ``1e69642`` (``-j 4``, record compared, not
+written) gave **SIGNOFF PASS**, 29 checks, the record check 23 of 23:
+setup +0.436 ns, hold +0.086 ns, 57.86 mW, as recorded for
+``ldpc_dec-final-12``.
+
+``make henan_rx-gds`` at ``1e69642`` then built ``henan_rx-place-20`` to
+``henan_rx-final-19`` on those views (stage figures in
+``runs/runs.csv``):
+
+- placement moved the same 11 second stages next to their first stages
+  and gave ``henan_rx-place-19``'s figures (setup +1.016 ns, 529,262 um2);
+- the ECO's first round moved ``u_core_reset.stage1`` onto
+  ``port_register_delay_net_8`` with its second stage, and its shift
+  round left -0.031 ns at the fast corner, which the second round
+  mended; the shift-hold stage then found no late pin
+  (``synchronizer_pins_left 0``), and the port-hold stage put 64 delay
+  cells ahead of output ports, none short of its margin;
+- the antenna stage moved 33 diodes and added 3, and left four partition
+  input pins with a stub above Metal2 (``u_dec1/llr_data[31]``, ``[34]``,
+  ``[42]``, ``u_dec2/llr_data[2]``), which the stricter antenna deck
+  judges below;
+- at the flow's extraction ``henan_rx-final-19`` reads setup +0.560 ns,
+  hold +0.053 ns (slow) and +0.050 ns (fast), no router marker and no
+  antenna net: the same figures as the build from the ECO at ``0b87613``,
+  so the wider hold-out of ``d6362c0`` changed nothing in this layout.
+
+``make synchronizers`` on ``henan_rx-final-19`` lists 12 first stages.
+Each drives only its second stage's D and SCD, and both stages of each
+pair hang on one clock net (``u_core_reset``'s on
+``port_register_delay_net_8``, the others on the tree's leaf nets).
+``make cell-kinds``: 27,610 standard cells at the top (1,602 in the
+clock tree with 173 gates, 902 hold buffers, 904 diodes), fill aside.

@@ -192,3 +192,15 @@ henan_rx-port-hold-5,2026-12-28,dc67e6a,henan_rx,port_hold,0.571,0.000,0.050,,0,
 henan_rx-loads-16,2026-12-28,dc67e6a,henan_rx,loads,0.571,0.000,0.050,,0,,
 henan_rx-antenna-10,2026-12-28,dc67e6a,henan_rx,antenna,0.569,0.000,0.049,,0,,
 henan_rx-final-18,2026-12-28,dc67e6a,henan_rx,final,0.569,0.000,0.049,,0,,
+ldpc_dec-place-11,2026-12-29,0b87613,ldpc_dec,place,0.629,0.000,-0.658,0,,294096,58.3
+ldpc_dec-eco-15,2026-12-29,0b87613,ldpc_dec,eco,0.236,0.000,0.070,,0,,
+ldpc_dec-final-13,2026-12-29,0b87613,ldpc_dec,final,0.236,0.000,0.070,,0,332255,65.9
+henan_rx-place-20,2026-12-29,1e69642,henan_rx,place,1.016,0.000,-0.643,0,,529262,53.6
+henan_rx-cts-18,2026-12-29,1e69642,henan_rx,cts,0.941,0.000,-0.896,,,,
+henan_rx-route-16,2026-12-29,1e69642,henan_rx,route,0.519,,-0.017,0,0,,
+henan_rx-eco-17,2026-12-29,1e69642,henan_rx,eco,0.562,0.000,0.050,,0,,
+henan_rx-shift-hold-8,2026-12-29,1e69642,henan_rx,shift_hold,1.409,0.000,0.050,,0,,
+henan_rx-port-hold-6,2026-12-29,1e69642,henan_rx,port_hold,0.562,0.000,0.050,,0,,
+henan_rx-loads-17,2026-12-29,1e69642,henan_rx,loads,0.562,0.000,0.050,,0,,
+henan_rx-antenna-11,2026-12-29,1e69642,henan_rx,antenna,0.560,0.000,0.050,,0,,
+henan_rx-final-19,2026-12-29,1e69642,henan_rx,final,0.560,0.000,0.050,,0,,
