@@ -593,7 +593,8 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        placement it moves 11 second stages, and every one of the top's 12
        synchronizers has its second stage as its first stage's only scan
        successor.
-     - sign-off's crossings check (16 of 16 items), runs/closure-12.rst
+     - sign-off's crossings check (16 of 16 items on
+       ``henan_rx-final-19``), runs/closure-12.rst
    * - R44
      - The core reset synchronizer's second stage drives the partitions'
        reset, so the ECO delayed its clock onto the partitions' port
@@ -608,5 +609,6 @@ covers it. No requirement was eased. Test names refer to runs of the top bench
        the stages that insert delay cells at chosen pins leave such pins
        out, and the load stage's clock buffers take both stages of a pair
        or neither (``flow/synchronizer_pairs.tcl``).
-     - the ECO's summary (``synchronizer_first_stages_moved``); the
-       stages' connections on the final database, runs/closure-12.rst
+     - the ECO's summary (``synchronizer_first_stages_moved``) and ``make
+       synchronizers`` (each first stage's loads and both stages' clock
+       nets) on ``henan_rx-final-19``, runs/closure-12.rst

@@ -100,3 +100,70 @@ pair hang on one clock net (``u_core_reset``'s on
 ``port_register_delay_net_8``, the others on the tree's leaf nets).
 ``make cell-kinds``: 27,610 standard cells at the top (1,602 in the
 clock tree with 173 gates, 902 hold buffers, 904 diodes), fill aside.
+
+Sign-off of the top
+-------------------
+
+Two whole runs of ``henan_rx-final-19``, each from a clean checkout:
+
+- from a checkout of ``1e69642`` in a folder where sign-off found no
+  copy of the specification's locked limits to compare (``-j 8``,
+  ``--record`` written there and not committed): **SIGNOFF PASS**, 29
+  checks, the lock check not applicable;
+- from a checkout of ``4bb9b0a`` where it found them (``-j 8``,
+  ``--record``, whose top rows ``runs/signoff.csv`` now holds):
+  **SIGNOFF PASS**, 30 checks, the lock check among them.
+
+Both gave the same figures: crossings 16 of 16 items; setup +0.810 ns
+(``u_rx_input.read_pointer`` to ``u_sample_ring.count[65]``, slow) and
+hold +0.077 ns (``det_start[5]`` to ``slot_meta[14]``'s scan input, fast)
+over 60 items of every mode and corner; 244.60 mW at full load; drop
+0.631% on VDD and 0.653% on VSS; port-register skew ``clk`` 0.221 ns,
+``apb_pclk`` 0.509 ns, ``jtag_tck`` 0.352 ns at the slow corner, every
+``clk`` register in shift mode 0.928 ns; clock slew 88.4 ps; DRC 3 of 3,
+LVS 11 of 11, gate-level simulation 24 of 24; coverage 99.3% of lines and
+97.8% of branches; mutants 27 of 30 caught, the same three survivors as
+before. The bench's twelve runs took 125 s and 147 s in all in the two runs.
+
+The partition's whole run from the checkout of ``4bb9b0a`` gave **SIGNOFF PASS**, 30 checks, with the record check matching
+``ldpc_dec-final-12``'s rows (23 of 23).
+
+Own checks
+----------
+
+On ``henan_rx-final-19``, with ``ldpc_dec-final-13`` where a check reads
+both levels:
+
+- flat timing (``make check-flat-timing``, sign-off's parasitics): passes
+  in three modes at both corners, worst setup +0.236 ns (function, slow,
+  inside a partition) and worst hold +0.014 ns (fast, from ``u_dec3``'s
+  BIST fail flag of bank 1 to ``status_fail[15]``, the same in every
+  mode; +0.026 ns on ``henan_rx-final-17``);
+- skew across the hierarchy (``make check-skew``): -0.045 ns (slow,
+  ``u_dec1`` inputs) and +0.043 ns (fast, ``u_dec1`` outputs) of mean
+  skew against 0.10; the registers' mean arrival is 2.930 / 1.259 ns at
+  the top and 3.280 to 3.291 / 1.409 to 1.418 ns in the partitions;
+- memory BIST on both final netlists: passes on all 18 SRAMs;
+- scan shift: the partition's six chains (3,057 of 3,057 flops) and the
+  top's 28 (17,664 of 17,664) shift;
+- the stricter antenna deck: no gate over the ratio at the top, the four
+  partition pins that the antenna stage left with a stub above Metal2
+  among them;
+- the kit's NWell and Metal2-to-Metal5 tables over the whole GDS (``make
+  check-kit-tables-top``): no marker, the four partition copies and the
+  SRAMs' insides included;
+- the kit's main and extra rules at the six macro outlines (``make
+  check-macro-edges-drc-top``): fails with the same 16
+  ``metal1_pin_Offgrid`` markers on the kit's own pin shapes of the west
+  sample SRAM as on ``henan_rx-final-17`` (runs/closure-11.rst), and no
+  other marker within 3 um of an outline;
+- power figures (``make check-power-figures``, sign-off's power check in
+  each window): idle 4.952 mW (4.0%) and one satellite 33.505 mW (26.8%)
+  of the 125.235 mW full load of the standard cells, against 15% and
+  40%; the partitions' share is an estimate from their own runs;
+- tap current: at most 28.4% of the LEF's limits at 1.25 x full load
+  (TopMetal2 at a VSS tap);
+- region utilization: the partition's placed rows 67.5% (band), 55.6%
+  and 61.0% (columns), outline 1.600:1, channels 29.76 um;
+- ``make handoff`` and ``make handoff-check``: 22 views read back in
+  fresh sessions, no warning.

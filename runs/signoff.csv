@@ -8,19 +8,19 @@ henan_rx,bench_idle_to_ns,646763
 henan_rx,bench_one_satellite_cycles,8160
 henan_rx,bench_one_satellite_from_ns,1.23028e+07
 henan_rx,bench_one_satellite_to_ns,1.23825e+07
-henan_rx,cell_area_um2,585061
+henan_rx,cell_area_um2,582636
 henan_rx,core_area_um2,6.41558e+06
 henan_rx,die_area_um2,6.41558e+06
-henan_rx,excepted_endpoints,5344
+henan_rx,excepted_endpoints,5320
 henan_rx,exceptions,17
-henan_rx,hold_slack_ns,0.03914
+henan_rx,hold_slack_ns,0.076593
 henan_rx,max_delays_ns,79.7656
 henan_rx,period_ns,9.76562
-henan_rx,power_mw,244.764
-henan_rx,setup_slack_ns,0.537706
+henan_rx,power_mw,244.602
+henan_rx,setup_slack_ns,0.809871
 henan_rx,synth_cells,17708
 henan_rx,timed_endpoints,47717
-henan_rx,wire_length_um,1.66703e+06
+henan_rx,wire_length_um,1.66708e+06
 ldpc_dec,bench_busy_cycles,5038
 ldpc_dec,bench_busy_from_ns,195242
 ldpc_dec,bench_busy_to_ns,244443

@@ -10,41 +10,42 @@ holds the shared logic and two sample SRAMs, and places four copies of the
 hardened decoder partition `ldpc_dec` (four SRAMs each) two by two around
 its spine.
 
-![Routed top level (henan_rx-final-17): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
+![Routed top level (henan_rx-final-19): four partitions around the spine, the sample SRAMs in the spine's west half](runs/henan_rx-route.png)
 
 **The head of this branch** mends two faults of the top's RTL since release
 1.1 (design review R39 and R40, `runs/closure-9.rst`), holds the outputs on
 `clk` against the partitions' flops with a stage of its own (R41,
-`runs/closure-10.rst`), and stands the partition's two central SRAMs
-1.92 um apart (R42, `runs/closure-11.rst`). Abutted, their NWell and Metal2
-broke the kit's rules NW.b and M2.b along their shared edge, in the
-partition and in each partition copy at the top; sign-off takes the kit's
-SRAMs as black boxes and passed. `make check-macro-edges-drc` now runs the
-kit's main and extra rules around every macro outline of both levels. Both
-levels were built again by make from an empty build folder on that
-floorplan; the table below gives their figures. The partition is signed
-off; the top is not (below).
+`runs/closure-10.rst`), stands the partition's two central SRAMs
+1.92 um apart (R42, `runs/closure-11.rst`), and keeps each synchronizer
+of the top alone with its two stages: the second stage is the first
+stage's only load and scan successor, on the same clock net, with no
+lockup latch, delay cell or buffer between them (R43 and R44,
+`runs/closure-12.rst`). Both levels were built again by make from an
+empty build folder, and both are signed off; the table below gives
+their figures.
 
-- `henan_rx-final-17` (built by make at `2a407d7` on
-  `ldpc_dec-final-12`'s views): at the flow's extraction setup +0.525 ns,
-  hold +0.124 ns (slow) and +0.042 ns (fast), no router marker, no
-  antenna net. **SIGNOFF FAIL** in the whole run from a clean checkout of
-  `db05231`: 29 checks pass (DRC and LVS among them; setup +0.774 ns,
-  hold +0.046 ns, 244.58 mW, drop 0.653%), and crossings fails on one
-  item: the scan chain puts a lockup latch right after
-  `u_jtag_tap.u_running_sync.stage1`, which then feeds the latch as well
-  as its second stage. The flow now keeps each synchronizer's second
-  stage right after its first by connection, not by name (`9d09c1a`); the
-  top is not yet rebuilt from placement with it, so it is not signed off
-  at the head. The own checks run on it pass, but for the macro-outline
-  check (the kit's own off-grid SRAM pins, Status).
-- `ldpc_dec-final-12` (built by make at `07d90b7`, its ECO and final
-  stages at `2a407d7`, which adds an ECO diode that the stricter antenna
-  deck asked for on the first build, `ldpc_dec-final-11`):
-  **SIGNOFF PASS**, 29 checks, in the whole run with `--record` from a
-  clean checkout of `2a407d7`: setup +0.436 ns, hold +0.086 ns,
+- `henan_rx-final-19` (built by make at `1e69642` on the partition's
+  views from `ldpc_dec-final-13`): **SIGNOFF PASS**, 30 checks, in
+  the whole run with `--record` from a clean checkout of `4bb9b0a`:
+  setup +0.810 ns, hold +0.077 ns, crossings 16 of 16, 244.60 mW at full
+  load, drop 0.631% / 0.653%. `make synchronizers` lists its 12 first
+  stages, each driving only its second stage, both on one clock net. The
+  project's own checks pass on it, but for the macro-outline check,
+  which fails on the kit's own off-grid SRAM pins (Status).
+- `ldpc_dec-final-13` (built by make at `0b87613`, from flow inputs equal
+  to `2a407d7`'s): the figures of `ldpc_dec-final-12` in every stage
+  summary, and **SIGNOFF PASS**, 30 checks, in the whole run from a clean
+  checkout of `4bb9b0a`, whose record check matched `ldpc_dec-final-12`'s
+  rows in `runs/signoff.csv` (23 of 23): setup +0.436 ns, hold +0.086 ns,
   port-register skew 0.305 ns, drop 0.065% / 0.219%, 57.86 mW with the
-  decoder iterating. The kit's decks find no marker at its SRAM outlines.
+  decoder iterating. The kit's decks find no marker at the SRAM outlines
+  of `ldpc_dec-final-12`.
+- `henan_rx-final-17` (built at `2a407d7`) failed sign-off's crossings
+  check at `u_jtag_tap.u_running_sync`, and `henan_rx-final-18` (built
+  at `dc67e6a`) passed sign-off with a delay cell that the ECO's hold
+  repair had put between the core reset synchronizer's stages (R44); its
+  record was not committed, and neither is signed off
+  (`runs/closure-11.rst`, `runs/closure-12.rst`).
 - `henan_rx-final-14` on `ldpc_dec-final-10`, signed off before at
   `39ce6ce`, carry the NW.b and M2.b markers between the abutted SRAMs;
   their figures are in this README as of `37f48e4` and in
@@ -120,34 +121,34 @@ figures are recorded in `runs/signoff.csv`.
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Clock | 102.4 MHz (9.766 ns) | all flows, benches and sign-off at 9.766 ns |  |
-| Partition setup | no violation | +0.436 ns (SIGNOFF PASS, 29 checks) | whole `signoff run --record` on `ldpc_dec-final-12` (built at 07d90b7, from its ECO at 2a407d7), clean checkout of 2a407d7 |
+| Partition setup | no violation | +0.436 ns (SIGNOFF PASS, 29 checks) | whole `signoff run --record` on `ldpc_dec-final-12` (built at 07d90b7, from its ECO at 2a407d7), clean checkout of 2a407d7; matched (record 23 of 23, SIGNOFF PASS, 30 checks) by the whole run on `ldpc_dec-final-13` (rebuilt at 0b87613), clean checkout of 4bb9b0a |
 | Partition hold | no violation, 50 ps uncertainty | +0.086 ns | same |
 | Partition port-register skew | within 0.5 ns of the mean | 0.305 ns slow (`u_post_mem.g_bank[0].bank_rd_en` 0.31 ns late), 0 of 202 over | same |
 | Partition capacitance, slew, fanout | Liberty limits | electrical passed, 28 of 28 items | same |
-| Partition DRC, LVS, antennas | none | none (DRC 3 of 3, LVS 11 of 11); the stricter antenna deck finds no gate over the ratio either; the kit's main and extra rules find no marker within 3 um of the four SRAM outlines, which sign-off takes as black boxes | same; `make check-antenna-strict`, `make check-macro-edges-drc` |
+| Partition DRC, LVS, antennas | none | none (DRC 3 of 3, LVS 11 of 11); the stricter antenna deck finds no gate over the ratio either; the kit's main and extra rules find no marker within 3 um of the four SRAM outlines, which sign-off takes as black boxes | same; `make check-antenna-strict`, `make check-macro-edges-drc` on `ldpc_dec-final-12` |
 | Partition static IR drop | 0.6% at full load (the partition's share of the specification's 2% at 1.25 x full load, which is 1.6% at full load) | 0.219% on VSS (2.62 mV), 0.065% on VDD (0.78 mV), with the decoder iterating | same |
 | Partition power, decoder iterating | (a part of full load) | 57.86 mW at the typical corner, of which the Clock group 7.02 mW | same |
-| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 3.9% and one satellite 26.7% of the 125.21 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-17` and `ldpc_dec-final-12` |
+| Idle and one-satellite power | at most 15% and 40% of full load (standard cells) | idle 4.0% and one satellite 26.8% of the 125.24 mW full load (partitions counted idle or busy by their own runs, so their share is an estimate) | `make check-power-figures` on `henan_rx-final-19` and `ldpc_dec-final-13` |
 | Codeword at 10 iterations, loading hidden | at most 8,500 cycles | 8,160 cycles (`FIGURE codeword_cycles`) | partition bench `workload` |
 | Write-back after read | at most 16 cycles, no stall | 14 cycles, RTL assertion in every run | partition bench, all runs |
-| Partition utilization | 56% | outline at 56% of the frozen netlist; rows of the full band 67.5%, columns 55.6% and 61.0% placed (`ldpc_dec-place-10`); 332,255 um2 of standard cells routed with clock tree, hold buffers and diodes | `make check-region-util`, `make cell-kinds` on `ldpc_dec-final-12` |
+| Partition utilization | 56% | outline at 56% of the frozen netlist; rows of the full band 67.5%, columns 55.6% and 61.0% placed (`ldpc_dec-place-11`); 332,255 um2 of standard cells routed with clock tree, hold buffers and diodes | `make check-region-util`, `make cell-kinds` on `ldpc_dec-final-13` |
 | Partition shape | 1.6:1 | 1,403.52 x 876.96 um die (1.600:1) | `make check-region-util` |
 | Channels between partitions | at most 30 um | 29.76 um | `make check-region-util` |
 | Flops behind clock gates | at least 90% | 98.1% of 17,664 (synthesized netlists of this build) | `make check-gated-flops` |
-| Cells | about 72,000 | 56,700 synthesized cells (top 17,708, partition 9,748 x 4); 85,374 standard cells placed and routed (top 27,622, partition 14,438 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-17` and `ldpc_dec-final-12` |
+| Cells | about 72,000 | 56,700 synthesized cells (top 17,708, partition 9,748 x 4); 85,362 standard cells placed and routed (top 27,610, partition 14,438 x 4), fill aside | sign-off's `synth_cells` and `make cell-kinds` on `henan_rx-final-19` and `ldpc_dec-final-13` |
 | Partition coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | whole `signoff run --record` on `ldpc_dec-final-12`, clean checkout of 2a407d7; CI, `signoff --only coverage` |
-| Top coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches (both levels' RTL) | whole `signoff run` on `henan_rx-final-17` (built at 2a407d7), clean checkout of db05231: SIGNOFF FAIL, crossings; CI, `signoff --only coverage` |
-| Top setup and hold | no violation | setup +0.774 ns and hold +0.046 ns in sign-off's slack check (60 of 60 items, every mode and corner); the flow's extraction reads +0.525 / +0.042 ns and flat timing +0.236 / +0.026 ns | whole `signoff run` on `henan_rx-final-17` (built at 2a407d7), clean checkout of db05231: SIGNOFF FAIL, crossings |
+| Top coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches (both levels' RTL) | whole `signoff run --record` on `henan_rx-final-19` (built at 1e69642), clean checkout of 4bb9b0a; CI, `signoff --only coverage` |
+| Top setup and hold | no violation | setup +0.810 ns and hold +0.077 ns in sign-off's slack check (60 of 60 items, every mode and corner); the flow's extraction reads +0.560 / +0.050 ns and flat timing +0.236 / +0.014 ns | whole `signoff run --record` on `henan_rx-final-19` (built at 1e69642), clean checkout of 4bb9b0a |
 | Top capacitance, slew, fanout, port buffers | Liberty limits, a buffer at every digital port | electrical passed, 28 of 28 items | same |
-| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-14`, `henan_rx-eco-15`, `henan_rx-shift-hold-6`, `henan_rx-port-hold-4`, `henan_rx-loads-15`, `henan_rx-antenna-9`, same run |
-| Top DRC, LVS, antennas | none | DRC (3 of 3) and LVS (11 of 11) passed; the stricter antenna deck finds no gate over the ratio; the kit's main and extra rules at the six macro outlines find 16 `metal1_pin_Offgrid` markers on the kit's own off-grid pin shapes of the sample SRAM and nothing else (a listed miss, Status) | same; `make check-antenna-strict`, `make check-macro-edges-drc` on `henan_rx-final-17` |
-| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 7.56 mV on VDD (0.630%) and 7.84 mV on VSS (0.653%), fed at the taps where they meet the die edge, 244.58 mW; with the partition's drop added (0.065% / 0.219%), 0.70% / 0.87% at full load, 0.87% / 1.09% at 1.25 x against 2%; the taps' current at 1.25 x full load is at most 28.4% of the LEF's density limits (TopMetal2 at a VSS tap) | same; `make check-tap-current` |
-| Top port-register skew | within 0.5 ns of the mean (with macros); `apb_pclk` within 0.6 ns | `clk` 0.214 ns, `apb_pclk` 0.513 ns, `jtag_tck` 0.348 ns at the slow corner; every `clk` register in shift mode 0.970 ns (bar 1.5); clock slew 86.9 ps; clock checks 27 of 27 items | same |
-| Top clock-domain crossings | sign-off's crossings rules | **fails**, 15 of 16 items: the scan chain puts a lockup latch right after `u_jtag_tap.u_running_sync.stage1`, which then feeds the latch and its second stage; the flow's fix is committed (`9d09c1a`), the top not yet rebuilt with it | same |
-| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.236 ns (function, slow, inside a partition), worst hold +0.026 ns (fast, at `u_dec3`'s outputs, the same in every mode) | `make check-flat-timing` on `henan_rx-final-17` with the sign-off run's parasitics |
-| Skew across the hierarchy | within the check's 0.10 ns of mean skew | -0.035 ns slow (`u_dec0` inputs) and +0.042 ns fast (`u_dec0` outputs) at worst; every crossing pair meets setup and hold (hold +0.329 ns slow, +0.026 ns fast); mean insertion over the register clock pins 2.912 / 1.251 ns at the top, 3.260 to 3.265 / 1.402 to 1.406 ns in the partitions | `make check-skew` on `henan_rx-final-17` |
-| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-17` and `ldpc_dec-final-12` |
-| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,664 of 17,664 flops | `make check-scan-shift` on `ldpc_dec-final-12` and `henan_rx-final-17` |
+| Top routing | no overflow before detailed routing, no markers, no antennas | no overflow; no markers and no antenna nets; antenna, grid, parasitics, routing and structure checks passed | `henan_rx-route-16`, `henan_rx-eco-17`, `henan_rx-shift-hold-8`, `henan_rx-port-hold-6`, `henan_rx-loads-17`, `henan_rx-antenna-11`, same run |
+| Top DRC, LVS, antennas | none | DRC (3 of 3) and LVS (11 of 11) passed; the stricter antenna deck finds no gate over the ratio; the kit's NWell and Metal2-to-Metal5 tables over the whole GDS, the four partition copies and the SRAMs' insides included, find no marker; the kit's main and extra rules at the six macro outlines find 16 `metal1_pin_Offgrid` markers on the kit's own off-grid pin shapes of the sample SRAM and nothing else (a listed miss, Status) | same; `make check-antenna-strict`, `make check-kit-tables`, `make check-macro-edges-drc` on `henan_rx-final-19` |
+| Top static IR drop | 1.0% at full load (the top's share of the same 1.6%) | 7.57 mV on VDD (0.631%) and 7.84 mV on VSS (0.653%), fed at the taps where they meet the die edge, 244.60 mW; with the partition's drop added (0.065% / 0.219%), 0.70% / 0.87% at full load, 0.87% / 1.09% at 1.25 x against 2%; the taps' current at 1.25 x full load is at most 28.4% of the LEF's density limits (TopMetal2 at a VSS tap) | same; `make check-tap-current` |
+| Top port-register skew | within 0.5 ns of the mean (with macros); `apb_pclk` within 0.6 ns | `clk` 0.221 ns, `apb_pclk` 0.509 ns, `jtag_tck` 0.352 ns at the slow corner; every `clk` register in shift mode 0.928 ns (bar 1.5); clock slew 88.4 ps; clock checks 27 of 27 items | same |
+| Top clock-domain crossings | sign-off's crossings rules | passed, 16 of 16 items; each of the 12 synchronizers' first stages drives only its second stage, both on one clock net | same; `make synchronizers` on `henan_rx-final-19` |
+| Flat timing across the hierarchy | no violation | passes in three modes at both corners: worst setup +0.236 ns (function, slow, inside a partition), worst hold +0.014 ns (fast, from `u_dec3`'s BIST fail flag of bank 1 to `status_fail[15]`, the same in every mode) | `make check-flat-timing` on `henan_rx-final-19` with the sign-off run's parasitics |
+| Skew across the hierarchy | within the check's 0.10 ns of mean skew | -0.045 ns slow (`u_dec1` inputs) and +0.043 ns fast (`u_dec1` outputs) at worst; every crossing pair meets setup and hold (hold +0.312 ns slow, +0.014 ns fast); mean insertion over the register clock pins 2.930 / 1.259 ns at the top, 3.280 to 3.291 / 1.409 to 1.418 ns in the partitions | `make check-skew` on `henan_rx-final-19` |
+| Memory BIST | clean and faulty runs from an idle pool | passed on the final netlists of both levels, all 18 SRAMs | `make check-mbist-netlist` on `henan_rx-final-19` and `ldpc_dec-final-13` |
+| Scan shift | every chain shifts | partition: 6 chains, 3,057 of 3,057 flops; top: 28 chains, 17,664 of 17,664 flops | `make check-scan-shift` on `ldpc_dec-final-13` and `henan_rx-final-19` |
 
 Release 1.1's figures for the same targets are in this README as of
 `63a6d78` (its release run) and in `runs/closure-7.rst`.
@@ -170,9 +171,9 @@ Synthesized cell counts are every standard cell of the synthesized
 netlists, macros aside (sign-off's `synth_cells`). The plan counts logic
 cells, buffers and tie cells aside (sign-off's `logic_cells`): the
 partition has 9,742 against the plan's 14,000 and the top 17,702 against
-16,000 (`henan_rx-final-17`), so the whole design, at 56,670, is below the
+16,000 (`henan_rx-final-19`), so the whole design, at 56,670, is below the
 planned 72,000. The tree, repair buffers, diodes and tie cells bring the
-routed design to 85,374 standard cells. No logic was added
+routed design to 85,362 standard cells. No logic was added
 to reach a size. `LANES` is 3 by the rule in the specification (section
 "Hypothesis lanes"), which brings the design nearest 72,000 cells.
 
@@ -201,7 +202,7 @@ Closed:
   case whose pilot must be lost inside decoder 0's 7-cycle guard, which
   catches mutant 93, design review R32). Gate-level simulation of the top
   passes from all four starts on both netlists (24 of 24 on
-  `henan_rx-final-17`).
+  `henan_rx-final-19`).
 - Both levels built by make with the post-route steps as scripted stages:
   release 1.0 (`runs/closure-2.rst`, `runs/closure-3.rst`) and release 1.1
   (`runs/closure-4.rst` to `runs/closure-7.rst`): the partition's port
@@ -215,9 +216,10 @@ Closed:
   `ldpc_dec-final-7` (same DEF, netlist and views; equal GDS).
 - Hand-off views of both levels (`make handoff`) and their read-back check
   (`make handoff-check`) on `ldpc_dec-final-7` and `henan_rx-final-12`,
-  again on `ldpc_dec-final-10` and `henan_rx-final-14`, and on
-  `ldpc_dec-final-12` and `henan_rx-final-17`: 22 views read back in
-  fresh sessions with no warning. Both LEFs carry
+  again on `ldpc_dec-final-10` and `henan_rx-final-14`, on
+  `ldpc_dec-final-12` and `henan_rx-final-17`, and on `ldpc_dec-final-13`
+  and `henan_rx-final-19`: 22 views read back in fresh sessions with no
+  warning. Both LEFs carry
   antenna figures on every signal pin that reaches a gate or a diffusion,
   and the top's twelve supply taps are LEF pins that meet the north and
   south edges (integration notes, sections "Antenna figures" and "Power").
@@ -226,7 +228,7 @@ Closed:
   figures in the table, release 1.1's in `runs/closure-7.rst`; the top's
   current per tap from `make check-tap-current`, which passes at 1.25 x
   full load with at most 28.4% of the LEF's current density limits on
-  `henan_rx-final-17`, 33% in release 1.1).
+  `henan_rx-final-19`, 33% in release 1.1).
 - Own checks on release 1.1 (`runs/closure-7.rst`): flat timing in every
   mode at both corners, skew across the hierarchy at both corners, scan
   shift through all 28 chains of the top and the partition's six, memory
@@ -235,14 +237,17 @@ Closed:
   channels, the stricter antenna check on both levels' GDS and the tap
   current check pass on `henan_rx-final-12` and `ldpc_dec-final-7`; each
   also fails on its bad input (`make checks-reject`).
-- Own checks on the head (`runs/closure-11.rst`): flat timing, skew,
+- Own checks on the head (`runs/closure-12.rst`): flat timing, skew,
   scan shift, memory BIST, the power figures, the stricter antenna check,
-  tap current and region utilization pass on `henan_rx-final-17` and
-  `ldpc_dec-final-12`, and the macro-outline check on the partition;
-  gated flops, the four-state reset simulation and the two-lane bench
-  read only synthesized netlists or RTL, which did not change, and were
-  not run again. `make check-macro-edges-drc-reject` fails on its bad
-  input as it should.
+  the kit's NWell and Metal2-to-Metal5 tables over the whole GDS, tap
+  current and region utilization pass on `henan_rx-final-19` (scan shift,
+  memory BIST, power and region utilization with `ldpc_dec-final-13`);
+  the macro-outline check and the stricter antenna check pass on
+  `ldpc_dec-final-12`, whose figures `ldpc_dec-final-13` repeats. Gated
+  flops, the four-state reset simulation and the two-lane bench read only
+  synthesized netlists or RTL, which did not change, and were not run
+  again. `make check-macro-edges-drc-reject` and `make
+  check-kit-tables-reject` fail on their bad input as they should.
 - Top-level RTL repairs (design review R39, R40; `runs/closure-9.rst`):
   the search holds the ring's write of a sample instead of dropping a
   job, and the ring SRAMs' `BIST_EN` falls one edge after a core reset
@@ -251,21 +256,34 @@ Closed:
   each frame) and a core reset in a BIST run; each fails on the RTL before
   the repairs and passes after, also with `LANES` = 2 (`make
   check-lanes`). The top's mutants check keeps release 1.1's three
-  survivors only (also on `henan_rx-final-17`).
+  survivors only (also on `henan_rx-final-19`).
 - Output-port hold across the hierarchy (design review R41,
   `runs/closure-10.rst`): flat timing of `henan_rx-final-13` missed hold
   by 0.019 ns at `m_axis_tdata[4]`, since it counts the output budgets
   from a partition flop and the partitions' flops sit 0.43 ns (slow) after
   the top's registers. The stage `henan_rx-port-hold` gives each output on
   `clk` under that lateness a delay cell ahead of its port buffer (65
-  ports; 64 on `henan_rx-final-17`); flat timing passes on both tops.
+  ports; 64 on `henan_rx-final-19`); flat timing passes on both tops.
 - Macro outlines (design review R42, `runs/closure-11.rst`): the
   partition's two central SRAMs stand 1.92 um apart (`macro_gap`), and
   `make check-macro-edges-drc` runs the kit's main and extra rules in
   windows around every macro outline of both levels, which sign-off's DRC
   takes as black boxes. It passes on `ldpc_dec-final-12` (four SRAMs) and
   fails on its bad input, two of the SRAMs abutted (NW.b and M2.b).
+  `make check-kit-tables` runs the kit's NWell and Metal2-to-Metal5
+  tables over each level's whole GDS, and finds no marker on
+  `henan_rx-final-19`, the four partition copies included.
   Both sign-off configurations ask for the extra rules at a release too.
+- Synchronizer pairs at the top (design review R43 and R44,
+  `runs/closure-12.rst`): the placement stage puts each synchronizer's
+  second stage, found by the D pin that its first stage drives, right
+  after its first stage in the chain; the ECO moves a first stage onto
+  its second stage's delayed clock net; and every top stage that adds or
+  sizes cells holds the net between the stages out of its repairs
+  (`flow/synchronizer_pairs.tcl`). On `henan_rx-final-19` sign-off's
+  crossings check passes 16 of 16 items, and `make synchronizers` lists
+  each of the 12 first stages driving only its second stage, both on one
+  clock net.
 - Release 1.2's partition (`runs/closure-8.rst`): the flow's own clock
   tree builder, the root gate and reset synchronizer beside the clock pin,
   the `rst_n` exceptions narrowed to the asynchronous pins (design review
@@ -277,16 +295,6 @@ Closed:
   scan shift and MBIST on its final netlist pass.
 
 Open:
-- The top is not signed off at the head: sign-off's crossings check fails
-  on `henan_rx-final-17` (15 of 16 items), where the scan chain puts a
-  lockup latch right after `u_jtag_tap.u_running_sync.stage1`. The flow's
-  fix (`9d09c1a`, `flow/scan_order.tcl`) pairs each synchronizer's stages
-  by connection; a trial of the placement stage with it
-  (`henan_rx-place-19t`) moved 11 second stages against 3 and put
-  `running_sync` right after its first stage. The top is to be rebuilt
-  from placement with it and signed off again (whole
-  run with `--record`; `runs/signoff.csv` still holds
-  `henan_rx-final-14`'s top rows), and no release run was made.
 - The tree stage's lead (`clock_partition_lead`, -0.26 ns in
   `flow/levels/henan_rx.tcl`) was derived from release 1.1, whose long
   hold-back chain made routing slow the registers by 0.27 ns. Behind the
@@ -295,7 +303,7 @@ Open:
   target, and the ECO moved the 225 top registers that face the
   partitions onto the partitions' port registers with 256 clock buffers
   (`runs/closure-9.rst`). The partitions' flops still sit 0.35 ns (slow)
-  after the top's registers on `henan_rx-final-17`, which was built with
+  after the top's registers on `henan_rx-final-19`, which was built with
   the same lead, and the port-hold stage answers that at the outputs (64
   delay cells). A trial of the stages from the tree on
   (`henan_rx-cts-15t` to `henan_rx-final-15t`), with the lead at +0.35 ns
@@ -304,8 +312,8 @@ Open:
   instead of 65, and ended at setup +0.535 ns and hold +0.055 / +0.042 ns
   at the flow's extraction, with the top's registers' mean at 3.61 ns. It
   puts the lead near +0.25 ns. That change to `flow/levels/henan_rx.tcl`
-  is still to be made; the top's rebuild for the SRAM gap kept the lead
-  as it was.
+  is still to be made; the top's rebuilds for the SRAM gap and the
+  synchronizer pairs kept the lead as it was.
 - The ECO's shift rounds repair hold on the resizer's estimate and report
   a round that moves no cell on that estimate; the shift-hold stage after
   it now checks and mends hold on a fresh extraction
@@ -314,7 +322,7 @@ Open:
 - Release 1.2's aims for the top (mean insertion, tree cells, hold
   buffers by stage, clock power per window, the Liberty view's hold and
   clock-to-output at the ports) and its before-and-after table are not
-  judged on `henan_rx-final-17`; the integration notes describe release
+  judged on `henan_rx-final-19`; the integration notes describe release
   1.1 throughout. Design review R35 (the chain in order
   along one row with a diode at its first gate) is through a routed top
   now but not closed.
@@ -323,8 +331,11 @@ Open:
   are the kit's own Metal1 pin shapes of `RM_IHPSG13_1P_512x64_c2_bm_bist`,
   256 of which lie off the 5 nm grid in the kit's GDS; the SRAM stands on
   the grid. No other rule has a marker at the top's six macro outlines
-  (`runs/closure-11.rst`). The check judges every marker at an outline,
+  (`runs/closure-11.rst`; the same 16 on `henan_rx-final-19`,
+  `runs/closure-12.rst`). The check judges every marker at an outline,
   the macro's own among them, so this stays a listed miss.
+- No release run (`signoff run --release`) was made of the head's two
+  levels.
 - `make check-lanes` leaves out the pool run, whose guard case is timed
   for three lanes.
 - The partition's drop on VSS read 0.317% of its 0.6% share on
@@ -334,8 +345,9 @@ Open:
   took 460 hold buffers
   against 297 (the other kinds fell: shift 316 against 619, function 366
   against 442, input ports 97 against 111), not traced further.
-- The top bench's twelve runs take 213 s of CPU together (sign-off's
-  bench check on `henan_rx-final-17`; 259 s on `henan_rx-final-14`) against the 40 s that sign-off's
+- The top bench's twelve runs take 147 s together (sign-off's bench
+  check on `henan_rx-final-19`, from a clean checkout of `4bb9b0a`; 213 s
+  of CPU on `henan_rx-final-17`) against the 40 s that sign-off's
   bench guidance asks for, since four of them carry a full burst, which
   lasts 11.84 ms on its carrier (`tb/pending`). The same length sets the
   time of `make ci`, 37 minutes in the last landed CI run against the 20
@@ -343,13 +355,12 @@ Open:
 - Release 1.1's two levels were rebuilt from empty build folders one at a
   time (the partition from `4ef2f1d`, the top on the partition's rebuilt
   stages from `63a6d78`), not together in one run of `make signoff`.
-- Margins that pass but are small on `henan_rx-final-17`: the top's
-  `apb_pclk` port-register skew (0.513 ns against 0.6) at the slow corner,
-  hold at the top (+0.046 ns in sign-off's slack check, +0.042 ns at the
-  flow's extraction, beyond the 0.05 ns uncertainty), flat hold at
-  `u_dec3`'s outputs (+0.026 ns fast), and the port-hold stage's own
-  margin, which `m_axis_tdata[44]` misses by 3 ps (0.156 against 0.159 ns
-  fast; flat timing holds it).
+- Margins that pass but are small on `henan_rx-final-19`: the top's
+  `apb_pclk` port-register skew (0.509 ns against 0.6) at the slow corner,
+  hold at the top (+0.077 ns in sign-off's slack check, +0.050 ns at the
+  flow's extraction, at the 0.05 ns uncertainty), and flat hold at
+  `u_dec3`'s outputs (+0.014 ns fast, from bank 1's BIST fail flag to
+  `status_fail[15]`), against +0.026 ns on `henan_rx-final-17`.
 - `duplicates` lists the session setup of the ECO's shift round
   (`flow/top_eco_shift.tcl`) against `flow/top_eco_session.tcl`. Folding
   it changes the ECO's inputs, so it waits for the next top rebuild. (The
